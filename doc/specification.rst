@@ -1,0 +1,260 @@
+zaratite-jam specification
+==========================
+
+zaratite-jam is a four-lane 25GBASE-R inline frame jammer. It takes 64-bit
+words from four receive SerDes lanes on the west edge, decodes their frames,
+decides for each frame whether to pass, drop, truncate, duplicate or replace
+it, and sends the result to the transmit SerDes on the east edge. Every frame
+start leaves a fixed time after it arrived, and that time is the same on all
+four lanes. The block is built in ASAP7 with a 1.0 GHz core clock.
+
+Ports, registers and the configuration frame format are in the interface
+note. This note gives the behaviour, the clocking, the latency and the
+floorplan.
+
+Structure
+---------
+
+The design has two levels. The lane partition ``jam_lane`` is hardened once
+and placed four times as ``u_lane0`` to ``u_lane3``. The top ``zaratite_jam``
+holds the eight SRAMs, the deskew controller, the timestamp counter and the
+configuration decoder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - planned cells
+   * - top
+     - ``zaratite_jam``
+     - 14,000 and 8 SRAMs
+   * - lane partition
+     - ``jam_lane``
+     - 26,000 each
+
+The lane's size is set by ``NUM_MATCHERS`` (4 to 12). Its default is chosen
+after the first synthesis to bring the four lanes and the top nearest 118,000
+cells, and the top never overrides it.
+
+Normal operation
+----------------
+
+Receive path (``rx_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``rx_gearbox`` turns 64-bit words into 66-bit blocks, 32 blocks in 33 words.
+  It registers the word and has one more stage. On a slip request it moves the
+  block boundary one bit later.
+* ``block_lock`` follows IEEE 802.3 clause 49: lock after 64 good sync headers
+  in a row, and while locked lose lock and slip after 16 bad headers within
+  64. While not locked every bad header slips.
+* ``rx_descrambler`` is the self-synchronizing x^58 + x^39 + 1 descrambler
+  over the 64 payload bits of every block. Sync headers are not scrambled.
+* ``rx_elastic_buffer`` writes each locked block with the rx word count of the
+  word that holds the block's first bit and that bit's position in the word
+  (0 to 63). It is an 8-entry asynchronous FIFO with Gray pointers.
+
+Core path (``core_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane reads at most one block per core cycle and never stalls. The line
+offers 0.39 blocks a cycle, so the elastic buffer stays near empty.
+
+* ``frame_decoder`` decodes 64b/66b blocks. Type 0x78 starts a frame at
+  lane 0, types 0x33 and 0x66 at lane 4. Types 0x87 to 0xFF end a frame with
+  0 to 7 data bytes. Idle and ordered-set blocks carry no data. It realigns
+  lane-4 starts so that word k holds frame bytes 8k to 8k+7, counts bytes and
+  marks configuration frames (EtherType 0x88B5).
+* It computes the arrival time of each frame start as
+  ``rx_time_ref + (index - rx_ref_count) * P + offset * P / 64``, with the
+  signed 6-bit difference of the counts and the nominal rx period
+  P = 2.482424 ns, plus a half block for a lane-4 start. The start's target is
+  the arrival time plus L.
+* ``fcs_check`` computes the CRC-32 of every frame.
+* ``frame_matcher`` (``NUM_MATCHERS`` of them) compares an 8-byte window at
+  any byte offset from 0 to 128 with a masked 64-bit value. It hits at most
+  once a frame and counts the frames in which it hit. Windows end by byte
+  135, so the last word that a decision needs is word 16.
+* ``trigger_sequencer`` has four stages. Each has an AND select and an OR
+  select of matcher hits, a 16-bit occurrence count and threshold, an action
+  and a next stage. The rule is given below.
+* ``delay_line`` keeps each block, in 32 entries, until its release time,
+  which is its own arrival time plus a fixed delay. Matchers and sequencer
+  work while the block waits.
+* ``frame_editor`` applies the decision as the start leaves the delay line.
+  It captures outgoing frames into the duplicate buffer, reads copies and
+  templates back, writes read data into configuration frames, and places
+  every start on its transmit slot by the gap rule below.
+* ``fcs_generator`` computes the outgoing CRC-32 over 64 bits a cycle, with a
+  final word of 1 to 8 bytes, in a pipeline.
+* ``block_encoder`` encodes 64b/66b with the start at lane 0 (even slot) or
+  lane 4 (odd slot), and writes only frame blocks, not idles, into the tx
+  buffer, the start block tagged with its slot.
+
+Transmit path (``tx_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``tx_buffer`` is an asynchronous FIFO of encoded blocks with Gray pointers.
+* ``tx_scheduler`` keeps the 6-bit tx word count and the block count. Between
+  frames it sends idle blocks until the block whose slot holds the head
+  start, then sends that frame's blocks back to back to its terminate. A start
+  whose slot has passed is dropped whole and counted in LATE.
+* ``tx_scrambler`` and ``tx_gearbox`` scramble the payload, turn 66-bit blocks
+  into 64-bit words, and drive ``tx_word`` from a register.
+
+Top
+~~~
+
+* ``timestamp_counter`` keeps a free-running 48-bit count of core cycles that
+  software cannot write, and a 48-bit offset. The visible timestamp is their
+  sum, and a TIME_LO write sets the offset. Frame release uses only the
+  free-running count, whose low 16 bits go to every lane as ``core_time``, so
+  setting the time never disturbs traffic.
+* ``deskew_controller`` synchronizes each lane's Gray rx word count and the
+  Gray tx word count of the top's own tx replica into ``core_clk``. For each
+  count it tracks the pin time of every count step with a first-order loop of
+  gain 1/16 (in 1/1024 ns internally), and gives it to the lanes in 1/16 ns.
+  It converts tx words to slots (64 slots in 33 words) with the word's phase
+  within the 33-word cycle. An estimate is valid after 64 steps following its
+  reset, and not valid while its count stops.
+* ``config_decoder`` parses each lane's configuration words. Reads go out at
+  once and their data returns to the lane. Writes are queued, 16 a lane, and
+  committed on a good FCS, one a cycle, lowest lane first in each target.
+* The template store wrapper of each lane muxes the lane's reads with the
+  decoder's writes (reads win, and a two-word hold register keeps waiting
+  writes) and keeps the store's reservation.
+
+Decisions
+---------
+
+Every frame that is not a configuration frame gets one decision, at its end or
+once word 16 is known, whichever comes first. Matchers whose window lies past
+the frame's end do not hit. With jam enable clear the action is pass, and the
+sequencer keeps its state, while hit counters still count.
+
+In the current stage, the frame meets the stage's condition when its AND
+select is not zero and every selected matcher hit, or when any matcher of its
+OR select hit. A frame that meets it adds one to the stage's occurrence count.
+When the count reaches the threshold (0 acts as 1), the frame gets the
+stage's action, the count clears and the sequencer moves to the next stage.
+Any other frame passes.
+
+Output rules
+------------
+
+Every frame leaves with a recomputed FCS. A start leaves in the first transmit
+slot whose pin time is at or after its target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - action
+     - what leaves
+   * - pass
+     - the frame as received. Its FCS is inverted if the received FCS was bad
+       or a block error was seen in it
+   * - drop
+     - nothing. Idles fill the frame's time. Counted in DROPPED
+   * - truncate
+     - the first TRUNCATE_LENGTH - 4 bytes and an FCS over them, inverted
+       only if a block error was seen in the kept bytes. A frame no longer
+       than TRUNCATE_LENGTH passes. Truncated frames whose received FCS later
+       fails are counted in TRUNCATED_BAD_FCS
+   * - duplicate
+     - the frame as for pass, then a copy of it in the first slot that clears
+       its terminate and the gap. The copy's FCS is inverted when the
+       original's was. A frame of over 2,048 bytes without FCS overflows the
+       capture and a cut frame is never copied: both count in
+       COPY_CANCELLED
+   * - replace
+     - the lane's template and its FCS in the frame's start slot, whatever
+       the frame's length. Idles fill the frame's other slots. Without a
+       valid template the frame passes and counts in NO_TEMPLATE
+   * - configuration frame
+     - as for pass, with read data in its read commands
+
+A block error is a data or control block with a bad sync header or an unknown
+block type inside a frame. It leaves as an error block (every character /E/),
+counts in BLOCK_ERRORS, and marks the frame bad.
+
+A frame that is cut before its terminate (loss of lock, rx reset, or 9,216
+bytes reached) is closed with an error block as its last block and counted in
+CUT (and in OVERSIZE when it reached 9,216 bytes). Its copy is cancelled.
+
+Gap rule
+~~~~~~~~
+
+Character positions count the 8 characters of each block along the transmit
+stream. Every start must lie at least 6 characters after the terminate of
+whatever left before it (the terminate and a gap of 5). A start that breaks
+this after a copy or a template is dropped whole and counted in
+START_DROPPED. A start that breaks it after an ordinary frame (input gaps
+shrunk by ppm drift) moves to the first slot that clears it and is counted in
+SLOT_MOVED. With input gaps of 9 bytes or more neither happens, and the
+latency figures below hold for such input.
+
+Frames whose decision finds ``rx_ref_valid`` or ``tx_ref_valid`` clear are
+dropped whole and counted in NOT_SETTLED.
+
+Resets of one domain
+--------------------
+
+Every register of a domain is reset synchronously from that domain's
+synchronized reset. Only the reset synchronizers themselves use the
+asynchronous pins. ``core_rst_n`` and ``tx_rst_n`` are synchronized once in
+the top and reach the lanes and the top's own logic through the same number
+of retiming stages, so every lane leaves reset in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does
+   * - ``core_rst_n``
+     - resets the core logic of every lane and of the top, every register and
+       counter, both ends of the elastic buffers and of the tx buffers, the tx
+       domains and the rx word counts. Frames in flight are lost. Output is
+       idle until new frames arrive
+   * - ``tx_rst_n``
+     - resets every tx domain and the core side of every tx buffer. Frames
+       queued for transmit are lost. The tx estimate is not valid until it
+       settles, and frames decided meanwhile are counted in NOT_SETTLED
+   * - ``rx_rst_nN``
+     - resets lane N's rx domain and the core side of its elastic buffer. A
+       frame in progress is cut. Lane N's rx estimate is not valid until it
+       settles, and its frames are counted in NOT_SETTLED. The other lanes
+       are not touched
+
+Each end of a crossing combines its own reset with the other domain's reset
+synchronized into its clock. The reader stays empty until the writer's
+pointer has been reset, so that no Gray pointer jumps while it is sampled. No
+port accepts a transfer while the logic behind it is in reset, and the first
+cycle after a reset ends is an ordinary cycle.
+
+Latency and lane alignment
+--------------------------
+
+A frame start leaves at the first transmit slot (1.28 ns) at or after its
+arrival plus L, with L = 97 ns pin to pin. The pin times are those of the
+``rx_clk`` edge that samples the word holding the start, plus the start's
+position in it, and of the ``tx_clk`` edge that launches the word holding the
+transmitted start, plus its position.
+
+All lanes use one transmit slot grid, because ``tx_clk`` and the synchronized
+``tx_rst_n`` are common, so an error of the tx estimate is the same for every
+lane. Each lane's rx estimate lies within 0.5 ns of one common offset, which
+includes the flight time of its rx word count bus, so those buses must match
+within 0.1 ns. Lane-to-lane mismatch is then at most the slot quantization,
+the spread of two estimates and the ``tx_clk`` skew between lane output
+registers, 1.28 + 1.0 + 0.1 = 2.38 ns, under 2.56 ns. The worst latency is
+97 + 1.28 + 0.5 + 0.1 = 98.9 ns, under 100 ns.
+
+Decision budget
+~~~~~~~~~~~~~~~
+
+The start block carries the preamble, so frame byte 0 arrives one block after
+the start. Word 16 (bytes 128 to 135) is complete 18 blocks after a lane-0
+start, or 18.5 after a lane-4 start. With the estimate 0.5 ns early the
+decision on word 16 comes at 19 + 17.5 x 2.56 + 7 + 0.5 + 1.28 = 72.58 ns at
+worst, ahead of the release at 73.5 ns.
