@@ -412,9 +412,13 @@ Configuration words
 A lane sends every word of every frame whose EtherType (bytes 12 and 13) is
 0x88B5, from word 0 to the word that holds the last FCS byte, one word per
 cycle with ``cfg_valid`` set. The top returns one ``cfg_rd_valid`` pulse for
-every read command that it carries out, at most 16 core cycles after the
-command word, and the lane writes ``cfg_rd_data`` into bytes 4 to 7 of the
-word with that tag before the word leaves.
+every read command that it carries out, and the lane writes ``cfg_rd_data``
+into bytes 4 to 7 of the word with that tag before the word leaves. A command
+is carried out once the next word shows that its 8 bytes lie ahead of the FCS.
+Each lane's register bus takes one access a cycle, so with all four lanes
+reading one lane at line rate the data returns within 33 core cycles of the
+command word, well before the word's release 70 ns after its arrival. The
+top keeps at most 16 reads outstanding per lane.
 
 Register bus
 ~~~~~~~~~~~~
