@@ -548,8 +548,8 @@ Lane registers
      - TRUNCATE_LENGTH
      - RW
      - 64
-     - bits 11:0, length of a truncated frame in bytes with its FCS; values
-       below 64 act as 64
+     - bits 11:0, length of a truncated frame in bytes with its FCS. Reads
+       return the value written, and values below 64 act as 64
    * - 0x002
      - STATUS
      - RO
@@ -800,5 +800,11 @@ Where requests meet
      - refused whole and counted in TEMPLATE_REFUSED
    * - a replace while the lane's template is being written
      - the frame passes and is counted in NO_TEMPLATE
+   * - CONTROL restart in the cycle of a decision
+     - the decision uses the old state, then the sequencer is at stage 0
+       with every count cleared
+   * - a lane's replace request and a template frame's first word reach a
+       free store in one cycle
+     - the request wins and the template frame is refused
    * - a register write in the cycle after any reset ends
      - taken

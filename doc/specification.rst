@@ -128,9 +128,10 @@ Top
 Decisions
 ---------
 
-Every frame that is not a configuration frame gets one decision, at its end or
-once word 16 is known, whichever comes first. Matchers whose window lies past
-the frame's end do not hit. With jam enable clear the action is pass, and the
+Every frame gets one decision, five core cycles after its word 16 or its last
+word, whichever comes first. Configuration frames and frames cut before that
+point pass and leave the sequencer alone. Matchers whose window lies past the
+frame's end do not hit. With jam enable clear the action is pass, and the
 sequencer keeps its state, while hit counters still count.
 
 In the current stage, the frame meets the stage's condition when its AND
@@ -138,7 +139,8 @@ select is not zero and every selected matcher hit, or when any matcher of its
 OR select hit. A frame that meets it adds one to the stage's occurrence count.
 When the count reaches the threshold (0 acts as 1), the frame gets the
 stage's action, the count clears and the sequencer moves to the next stage.
-Any other frame passes.
+A threshold written below the current count fires on the next frame that
+meets the stage. Any other frame passes.
 
 Output rules
 ------------
