@@ -1,0 +1,1 @@
+tb/zaratite_jam_tb.sv

@@ -1,0 +1,1059 @@
+#!/usr/bin/env python3
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.dirname(os.path.dirname(HERE)))
+
+from model import frames as fr                              # noqa: E402
+from model import registers as reg                          # noqa: E402
+from model import scenario as sc                            # noqa: E402
+from model.jammer import Ambiguous                          # noqa: E402
+from model.timing import NOMINAL_PERIOD_FS                   # noqa: E402
+
+GENERATOR = "tests/cases/generate.py"
+START_NS = 2600.0
+KEY = reg.DEFAULT_KEY
+
+
+# COMMAND HELPERS
+def write(target, offset, value):
+    return (reg.OPCODE_WRITE, reg.address(target, offset), value)
+
+
+def read(target, offset):
+    return (reg.OPCODE_READ, reg.address(target, offset), 0xDEADBEEF)
+
+
+def matcher_writes(lane, index, offset, mask, value, enable=1):
+    return [
+        write(lane, reg.matcher(index, reg.MATCH_OFFSET), offset),
+        write(lane, reg.matcher(index, reg.MATCH_MASK_HI), mask >> 32),
+        write(lane, reg.matcher(index, reg.MATCH_MASK_LO), mask & 0xFFFFFFFF),
+        write(lane, reg.matcher(index, reg.MATCH_VALUE_HI), value >> 32),
+        write(lane, reg.matcher(index, reg.MATCH_VALUE_LO), value & 0xFFFFFFFF),
+        write(lane, reg.matcher(index, reg.MATCH_ENABLE), enable),
+    ]
+
+
+def stage_writes(lane, index, and_select=0, or_select=0, threshold=1, action=0, next_stage=0):
+    return [
+        write(lane, reg.stage(index, reg.STAGE_AND), and_select),
+        write(lane, reg.stage(index, reg.STAGE_OR), or_select),
+        write(lane, reg.stage(index, reg.STAGE_THRESHOLD), threshold),
+        write(lane, reg.stage(index, reg.STAGE_ACTION), action | next_stage << 4),
+    ]
+
+
+def byte_mask(offset, width=1):
+    """Matcher mask and shift for window bytes offset to offset + width - 1."""
+    mask = 0
+    for index in range(offset, offset + width):
+        mask |= 0xFF << (8 * (7 - index))
+    return mask
+
+
+def value_at(values):
+    """Matcher value from a dict of window byte -> byte."""
+    result = 0
+    for index, byte in values.items():
+        result |= byte << (8 * (7 - index))
+    return result
+
+
+def shadowed(commands):
+    """Copy matchers 0 to 3 into matchers 4 to 11 and widen the stage selects to match.
+
+    The lane has NUM_MATCHERS of 4 to 12 matchers. Writes to matchers that are not
+    there do nothing, and copies hit exactly when their originals do, so every
+    outcome is the same whatever NUM_MATCHERS is, while every matcher is in use.
+    """
+    selects = [reg.stage(index, register) for index in range(4)
+               for register in (reg.STAGE_AND, reg.STAGE_OR)]
+    result = []
+    for opcode, address, value in commands:
+        target, offset = address >> 12, address & 0xFFF
+        if opcode == reg.OPCODE_WRITE and target < 4 and offset in selects:
+            value = (value & 0xF) * 0x111
+        result.append((opcode, address, value))
+        if opcode == reg.OPCODE_WRITE and target < 4 and 0x100 <= offset < 0x120:
+            for copy in (1, 2):
+                result.append((opcode, reg.address(target, offset + 32 * copy), value))
+    return result
+
+
+def lane_readback(target):
+    commands = [read(target, reg.COUNTER_ADDRESS[name]) for name in reg.COUNTERS]
+    commands += [read(target, reg.STATUS), read(target, reg.CONTROL),
+                 read(target, reg.TRUNCATE_LENGTH)]
+    commands += [read(target, reg.matcher(index, reg.MATCH_HITS)) for index in range(4)]
+    commands += [read(target, reg.stage(index, reg.STAGE_COUNT)) for index in range(4)]
+    return commands
+
+
+def top_readback():
+    commands = [read(reg.TOP, reg.KEY), read(reg.TOP, reg.VERSION),
+                read(reg.TOP, reg.DESKEW_STATUS)]
+    for base in (reg.TEMPLATE_STATUS, reg.CFG_ACCEPTED, reg.CFG_REJECTED, reg.TEMPLATE_REFUSED):
+        commands += [read(reg.TOP, base + index) for index in range(4)]
+    return commands
+
+
+def chunks(commands, size=15):
+    """Split commands into frames, each ending with a harmless write so that it counts."""
+    result = []
+    for index in range(0, len(commands), size):
+        part = list(commands[index:index + size])
+        if not any(command[0] == reg.OPCODE_WRITE for command in part):
+            part.append(write(5, 0x000, 0))
+        result.append(part)
+    return result
+
+
+# RUN HELPERS
+def configure(run, lane, commands, gap=sc.MIN_GAP, **options):
+    last = None
+    for part in chunks(commands, 16):
+        last = lane.send(run.config(part, **options), gap)
+    return last
+
+
+def quiet_until(run, time):
+    for lane in run.lanes:
+        lane.idle_until(time)
+
+
+def latest(run):
+    return max(lane.now() for lane in run.lanes)
+
+
+def readback(run, frames_figure=False, pause=400.0):
+    """Read every lane's registers and the top's, with no traffic on the lanes read."""
+    quiet_until(run, latest(run) + pause)
+    reader = run.lanes[0]
+    for target in (1, 2, 3):
+        for part in chunks(lane_readback(target)):
+            arrival = reader.send(run.config(part), 12)
+            if frames_figure:
+                arrival.flags.add("frames_figure")
+    for part in chunks(top_readback()):
+        reader.send(run.config(part), 12)
+    quiet_until(run, latest(run) + pause)
+    for part in chunks(lane_readback(0)):
+        arrival = run.lanes[1].send(run.config(part), 12)
+        if frames_figure:
+            arrival.flags.add("frames_figure")
+    quiet_until(run, latest(run) + 300.0)
+
+
+def setup(run, per_lane, start=START_NS):
+    """Program every lane from its own port, then leave time for the writes to land."""
+    quiet_until(run, start)
+    for lane in run.lanes:
+        configure(run, lane, shadowed(per_lane(lane.index)))
+    quiet_until(run, latest(run) + 300.0)
+
+
+def template_bytes(lane, length, seed):
+    rng = random.Random(seed)
+    data = fr.header(0x02000000E000 + lane, 0x02000000E100 + lane, 0x0800)
+    data += bytes(rng.randrange(256) for _ in range(length - len(data)))
+    return data
+
+
+def send_template(run, lane, length, seed, gap=sc.MIN_GAP, **options):
+    template = template_bytes(lane.index, length, seed)
+    frame = run.config(kind=reg.KIND_TEMPLATE, template=template, **options)
+    return lane.send(frame, gap)
+
+
+def build(name, builder, attempts=40):
+    """Build a run, neutralizing frames whose outcome the model calls timing dependent."""
+    overrides = {}
+    for _ in range(attempts):
+        run = builder(overrides)
+        try:
+            run.finish(run.end_ns)
+            return run
+        except Ambiguous as problem:
+            if problem.frame is None:
+                raise
+            if problem.gap:
+                overrides[problem.frame] = overrides.get(problem.frame, 0) + 4
+            elif problem.frame in overrides:
+                raise
+            else:
+                overrides[problem.frame] = "neutral"
+    raise RuntimeError("%s: too many timing-dependent frames" % name)
+
+
+class Traffic:
+    """Frame sending with the gap overrides that build() hands back."""
+
+    def __init__(self, run, overrides):
+        self.run = run
+        self.overrides = overrides
+        self.group = 0
+
+    def send(self, lane, length, explicit=b"", gap=sc.MIN_GAP, lane4=None, sync=0, flags=(),
+             **options):
+        override = self.overrides.get(self.run.next_id)
+        if isinstance(override, int):
+            gap += override
+        if override == "neutral":
+            explicit = body(lane.index, {})
+        frame = self.run.frame(length, explicit, **options)
+        arrival = lane.send(frame, gap, lane4, sync)
+        arrival.flags.update(flags)
+        return arrival
+
+    def config(self, lane, commands, gap=sc.MIN_GAP, **options):
+        override = self.overrides.get(self.run.next_id)
+        if isinstance(override, int):
+            gap += override
+        return lane.send(self.run.config(commands, **options), gap)
+
+    def together(self, length, marks=None, gap=sc.MIN_GAP, lane4=None, flags=(), **options):
+        """One frame on every lane at the same time, as one lane-match group."""
+        self.group += 1
+        quiet_until(self.run, latest(self.run))
+        arrivals = []
+        for lane in self.run.lanes:
+            explicit = body(lane.index, (marks(lane.index) if callable(marks) else marks) or {})
+            arrivals.append(self.send(lane, length, explicit, gap, lane4, self.group, flags,
+                                      **options))
+        return arrivals
+
+
+def body(lane, marks, source=0x020000000100):
+    """Explicit frame bytes: a header, a zero class field and the given marks."""
+    data = fr.header(0x020000000010 + lane, source + lane) + bytes(2)
+    for offset, value in sorted(marks.items()):
+        data = fr.place(data, offset, bytes(value))
+    return data
+
+
+# WORKLOAD
+# Line rate on every lane at +-100 and +-50 ppm, with latency and output gaps checked
+# on every start (R4, R8).
+def workload(overrides):
+    run = sc.Run("workload", rx_ppm=(100, -100, 50, -50), rx_phase_ps=(1300, 2100, 1750, 2450))
+    run.flags |= sc.RUN_WORKLOAD_FIGURE
+    rng = random.Random(11)
+
+    def per_lane(index):
+        commands = [write(index, reg.TRUNCATE_LENGTH, 128 + 64 * index)]
+        for matcher in range(3):
+            commands += matcher_writes(index, matcher, 14, byte_mask(0) | byte_mask(2),
+                                       value_at({0: 0xA0 + matcher, 2: 0x5A}))
+        commands += matcher_writes(index, 3, 15, byte_mask(0, 2), value_at({0: 0xA3, 1: 0x5A}))
+        commands += stage_writes(index, 0, or_select=0b0001, action=reg.ACTION_DROP, next_stage=1)
+        commands += stage_writes(index, 1, or_select=0b0010, action=reg.ACTION_TRUNCATE,
+                                 next_stage=2)
+        commands += stage_writes(index, 2, or_select=0b0100, threshold=2,
+                                 action=reg.ACTION_DUPLICATE, next_stage=3)
+        commands += stage_writes(index, 3, and_select=0b1001, or_select=0b0000,
+                                 action=reg.ACTION_REPLACE, next_stage=0)
+        commands += [write(index, reg.CONTROL, 1)]
+        return commands
+
+    quiet_until(run, START_NS)
+    for lane in run.lanes:
+        send_template(run, lane, 90 + 40 * lane.index, 100 + lane.index)
+    setup(run, per_lane, latest(run) + 300.0)
+
+    sizes = [64, 64, 64, 72, 128, 256, 512, 594, 1024, 1518]
+    begin = latest(run)
+    finish = begin + 10000.0
+    for lane in run.lanes:
+        lane.idle_until(begin)
+        first_block = lane.chars // 8
+        while lane.now() < finish:
+            length = rng.choice(sizes)
+            marker = rng.choice([0, 0, 0, 0, 0xA0, 0xA1, 0xA2, 0xA2, 0xA3, 0xA3])
+            gap = rng.choice([9, 9, 10, 12, 12, 16, 24])
+            sequence = rng.random() < 0.1
+            frame_id = run.next_id
+            if overrides.get(frame_id) == "neutral":
+                marker = 0x00
+            if isinstance(overrides.get(frame_id), int):
+                gap += overrides[frame_id]
+            explicit = fr.header(0x020000001000 + lane.index, 0x020000002000 + frame_id)
+            second = rng.randrange(256)
+            tail = 0x5A if rng.random() < 0.8 else 0x5B
+            if marker == 0xA3:
+                marker, second = 0xA0, 0xA3
+            explicit += bytes([marker, second, tail])
+            frame = run.frame(length, explicit, sequence=False)
+            position = lane.start_position(gap)
+            if sequence and position % 8 == 4:
+                frame.sequence = True
+            lane.send(frame, gap)
+        run.window[lane.index] = (first_block, lane.chars // 8)
+    readback(run, frames_figure=True)
+    run.end_ns = latest(run) + 200.0
+    return run
+
+
+# ACTIONS
+B0 = {14: [0xB0]}
+B1 = {15: [0xB1]}
+BOTH = {14: [0xB0], 15: [0xB1]}
+C2 = {56: [0xC2] * 4}
+P57 = {57: [0x57] * 3}
+
+
+def reprogram(run, traffic, per_lane, pause=300.0):
+    quiet_until(run, latest(run) + 150.0)
+    for lane in run.lanes:
+        for part in chunks(shadowed(per_lane(lane.index)), 16):
+            traffic.config(lane, part)
+    quiet_until(run, latest(run) + pause)
+
+
+def sequencer_reads(run, traffic):
+    """Read every lane's stage and occurrence counts while the lanes are quiet."""
+    quiet_until(run, latest(run) + 300.0)
+    for target in (1, 2, 3):
+        commands = [read(target, reg.STATUS)]
+        commands += [read(target, reg.stage(index, reg.STAGE_COUNT)) for index in range(4)]
+        traffic.config(run.lanes[0], commands + [write(5, 0, 0)], 12)
+    quiet_until(run, latest(run) + 200.0)
+    commands = [read(0, reg.STATUS)]
+    commands += [read(0, reg.stage(index, reg.STAGE_COUNT)) for index in range(4)]
+    traffic.config(run.lanes[1], commands + [write(5, 0, 0)], 12)
+    quiet_until(run, latest(run) + 300.0)
+
+
+def actions(overrides):
+    run = sc.Run("actions", rx_ppm=(20, -20, 60, -60), rx_phase_ps=(1500, 1800, 2200, 2400))
+    traffic = Traffic(run, overrides)
+
+    def base(index):
+        commands = [write(index, reg.TRUNCATE_LENGTH, 100)]
+        commands += matcher_writes(index, 0, 14, byte_mask(0), value_at({0: 0xB0}))
+        commands += matcher_writes(index, 1, 15, byte_mask(0), value_at({0: 0xB1}))
+        commands += matcher_writes(index, 2, 56, byte_mask(0, 4),
+                                   value_at({0: 0xC2, 1: 0xC2, 2: 0xC2, 3: 0xC2}))
+        commands += matcher_writes(index, 3, 57, byte_mask(0, 3),
+                                   value_at({0: 0x57, 1: 0x57, 2: 0x57}))
+        commands += stage_writes(index, 0, or_select=0b0001, action=reg.ACTION_DROP)
+        commands += [write(index, reg.CONTROL, 1)]
+        return commands
+
+    quiet_until(run, START_NS)
+    for lane in run.lanes:
+        send_template(run, lane, 300, 200 + lane.index)
+    setup(run, base, latest(run) + 300.0)
+
+    # drop
+    traffic.together(64, B0)
+    traffic.together(64)
+    traffic.together(300, B0, lane4=True)
+    traffic.together(1518, B0)
+    traffic.together(128, lane4=True)
+    traffic.together(72, B0, gap=20)
+    traffic.together(90)
+
+    # truncate, and the 64-byte floor of TRUNCATE_LENGTH
+    reprogram(run, traffic, lambda index: [
+        write(index, reg.stage(0, reg.STAGE_ACTION), reg.ACTION_TRUNCATE)])
+    traffic.together(100, B0)
+    traffic.together(101, B0)
+    traffic.together(64, B0, lane4=True)
+    traffic.together(1518, B0)
+    traffic.together(200)
+    reprogram(run, traffic, lambda index: [write(index, reg.TRUNCATE_LENGTH, 0xFFFF0000 | 10)])
+    traffic.together(65, B0)
+    traffic.together(64, B0)
+    traffic.together(700, B0, lane4=True)
+
+    # duplicate, with minimum-gap frames falling inside the copy (R8)
+    reprogram(run, traffic, lambda index: [
+        write(index, reg.stage(0, reg.STAGE_ACTION), reg.ACTION_DUPLICATE)])
+    traffic.together(200, B0)
+    for _ in range(5):
+        traffic.together(64)
+    traffic.together(2052, B0, gap=400)
+    traffic.together(2053, B0, gap=2000)
+    traffic.together(64, B0, gap=800, lane4=True)
+    traffic.together(300, gap=800)
+
+    # replace, with minimum-gap frames falling inside the template (R8)
+    reprogram(run, traffic, lambda index: [
+        write(index, reg.stage(0, reg.STAGE_ACTION), reg.ACTION_REPLACE)])
+    traffic.together(64, B0)
+    for _ in range(5):
+        traffic.together(64)
+    traffic.together(1518, B0, gap=400)
+    traffic.together(80, gap=400)
+    traffic.together(400, B0, gap=400, lane4=True)
+
+    # sequencer: AND and OR selects, thresholds, next stages
+    def sequencer(index):
+        commands = [write(index, reg.TRUNCATE_LENGTH, 100)]
+        commands += stage_writes(index, 0, and_select=0b0011, threshold=2,
+                                 action=reg.ACTION_DROP, next_stage=1)
+        commands += stage_writes(index, 1, or_select=0b1100, threshold=0,
+                                 action=reg.ACTION_TRUNCATE, next_stage=2)
+        commands += stage_writes(index, 2, or_select=0b0001, threshold=3,
+                                 action=reg.ACTION_DUPLICATE, next_stage=3)
+        commands += stage_writes(index, 3, and_select=0b0010, action=5, next_stage=0)
+        commands += [write(index, reg.CONTROL, 3)]
+        return commands
+
+    reprogram(run, traffic, sequencer)
+    traffic.together(64, BOTH)
+    traffic.together(200, B0)
+    traffic.together(200, BOTH)
+    traffic.together(200, B0)
+    traffic.together(200, C2)
+    traffic.together(300, B0)
+    traffic.together(300, B0)
+    sequencer_reads(run, traffic)
+    traffic.together(300, B0)
+    traffic.together(100, B1, gap=500)
+    traffic.together(65, P57, gap=200)
+    traffic.together(64, P57)
+    traffic.together(64, BOTH)
+    sequencer_reads(run, traffic)
+
+    # jam enable clear: every frame passes and the sequencer holds
+    reprogram(run, traffic, lambda index: [write(index, reg.CONTROL, 0)])
+    traffic.together(64, BOTH)
+    traffic.together(64, BOTH)
+    traffic.together(200, C2)
+    sequencer_reads(run, traffic)
+    reprogram(run, traffic, lambda index: [write(index, reg.CONTROL, 1)])
+    traffic.together(64, BOTH)
+    sequencer_reads(run, traffic)
+    reprogram(run, traffic, lambda index: [write(index, reg.CONTROL, 3)])
+    sequencer_reads(run, traffic)
+
+    # matcher limits: offset 129 never hits, a disabled matcher never hits, and offset 128
+    # needs 136 bytes
+    def limits(index):
+        commands = matcher_writes(index, 0, 129, 0, 0)
+        commands += matcher_writes(index, 1, 0, 0, 0, enable=0)
+        commands += matcher_writes(index, 2, 128, 0, 0)
+        commands += stage_writes(index, 0, or_select=0b0111, action=reg.ACTION_DROP)
+        return commands
+
+    reprogram(run, traffic, limits)
+    traffic.together(1518)
+    traffic.together(135)
+    traffic.together(136)
+    traffic.together(137, lane4=True)
+    readback(run)
+    run.end_ns = latest(run) + 200.0
+    return run
+
+
+# CONFIGURATION
+def every_lane_register(target):
+    commands = [read(target, reg.CONTROL), read(target, reg.TRUNCATE_LENGTH)]
+    for index in range(4):
+        for offset in (reg.MATCH_OFFSET, reg.MATCH_MASK_LO, reg.MATCH_MASK_HI,
+                       reg.MATCH_VALUE_LO, reg.MATCH_VALUE_HI, reg.MATCH_ENABLE):
+            commands.append(read(target, reg.matcher(index, offset)))
+    for index in range(4):
+        for offset in (reg.STAGE_AND, reg.STAGE_OR, reg.STAGE_THRESHOLD, reg.STAGE_ACTION):
+            commands.append(read(target, reg.stage(index, offset)))
+    return commands
+
+
+def pattern_writes(target, seed):
+    rng = random.Random(seed)
+    commands = [write(target, reg.TRUNCATE_LENGTH, rng.randrange(64, 4096))]
+    for index in range(4):
+        commands.append(write(target, reg.matcher(index, reg.MATCH_OFFSET), rng.randrange(129)))
+        for offset in (reg.MATCH_MASK_LO, reg.MATCH_MASK_HI, reg.MATCH_VALUE_LO,
+                       reg.MATCH_VALUE_HI):
+            commands.append(write(target, reg.matcher(index, offset), rng.getrandbits(32)))
+        commands.append(write(target, reg.matcher(index, reg.MATCH_ENABLE), rng.randrange(2)))
+    for index in range(4):
+        commands.append(write(target, reg.stage(index, reg.STAGE_AND), rng.randrange(16)))
+        commands.append(write(target, reg.stage(index, reg.STAGE_OR), rng.randrange(16)))
+        commands.append(write(target, reg.stage(index, reg.STAGE_THRESHOLD),
+                              rng.randrange(65536)))
+        commands.append(write(target, reg.stage(index, reg.STAGE_ACTION),
+                              rng.randrange(8) | rng.randrange(4) << 4))
+    return commands
+
+
+UNMAPPED_LANE = [0x003, 0x00F, 0x021, 0x0FF, 0x107, 0x11F, 0x205, 0x207, 0x220, 0x3FF, 0xFFF]
+UNMAPPED_TOP = [0x004, 0x00F, 0x014, 0x01F, 0x02C, 0x02F, 0x031, 0x100, 0xFFF]
+
+
+def config(overrides):
+    run = sc.Run("config", rx_ppm=(-30, 30, -80, 80), rx_phase_ps=(2000, 1500, 2600, 1800))
+    traffic = Traffic(run, overrides)
+    quiet_until(run, START_NS)
+
+    # defaults, read from another lane than the one read
+    for target in range(4):
+        reader = run.lanes[(target + 1) % 4]
+        for part in chunks(every_lane_register(target) + lane_readback(target)):
+            traffic.config(reader, part, 12)
+    quiet_until(run, latest(run) + 300.0)
+    for part in chunks(top_readback() + [read(reg.TOP, offset) for offset in (
+            reg.TIME_HI, reg.TEMPLATE_STATUS)]):
+        traffic.config(run.lanes[2], part, 12)
+    reads = [read(target, offset) for target in range(4) for offset in UNMAPPED_LANE]
+    reads += [read(reg.TOP, offset) for offset in UNMAPPED_TOP]
+    reads += [read(target, 0x010) for target in (5, 9, 15)]
+    for part in chunks(reads):
+        traffic.config(run.lanes[3], part, 12)
+    quiet_until(run, latest(run) + 300.0)
+
+    # every writable lane register, written from another lane and read back
+    for target in range(4):
+        writer = run.lanes[(target + 2) % 4]
+        for part in chunks(pattern_writes(target, 40 + target), 16):
+            traffic.config(writer, part, 12)
+    quiet_until(run, latest(run) + 300.0)
+    for target in range(4):
+        for part in chunks(every_lane_register(target)):
+            traffic.config(run.lanes[(target + 1) % 4], part, 12)
+    quiet_until(run, latest(run) + 300.0)
+
+    # writes to nothing change nothing, writes to read-only registers are ignored
+    junk = [write(target, offset, 0xFFFFFFFF) for target in range(4)
+            for offset in (0x0FF, 0x107, 0x205, 0x3FF, reg.STATUS, reg.COUNTER_ADDRESS["FRAMES"])]
+    junk += [write(reg.TOP, offset, 0xFFFFFFFF) for offset in (reg.VERSION, 0x0FF, 0x031,
+                                                               reg.DESKEW_STATUS)]
+    junk += [write(target, 0x000, 0xFFFFFFFF) for target in (5, 8, 15)]
+    for part in chunks(junk, 16):
+        traffic.config(run.lanes[0], part, 12)
+    quiet_until(run, latest(run) + 300.0)
+    for target in range(4):
+        for part in chunks(every_lane_register(target)[:14] + [read(reg.TOP, reg.VERSION),
+                                                                read(reg.TOP, reg.KEY)]):
+            traffic.config(run.lanes[(target + 1) % 4], part, 12)
+    quiet_until(run, latest(run) + 300.0)
+
+    # a read returns the value before a write of the same frame
+    traffic.config(run.lanes[1], [
+        write(2, reg.TRUNCATE_LENGTH, 0x123), read(2, reg.TRUNCATE_LENGTH),
+        write(2, reg.TRUNCATE_LENGTH, 0x456), read(2, reg.TRUNCATE_LENGTH)])
+    quiet_until(run, latest(run) + 300.0)
+    traffic.config(run.lanes[3], [read(2, reg.TRUNCATE_LENGTH), write(5, 0, 0)])
+    quiet_until(run, latest(run) + 300.0)
+
+    # bad FCS: reads return data, writes are dropped and the frame is counted
+    traffic.config(run.lanes[2], [read(1, reg.TRUNCATE_LENGTH), write(1, reg.TRUNCATE_LENGTH, 77),
+                                  read(reg.TOP, reg.VERSION)], bad_fcs=True)
+    quiet_until(run, latest(run) + 300.0)
+
+    # a command that runs into the FCS, and a seventeenth command, are ignored
+    explicit = fr.config_bytes([write(5, 0, 0)] * 3 + [read(3, reg.TRUNCATE_LENGTH)])
+    explicit = explicit + bytes([reg.OPCODE_WRITE, 0x30, 0x01, 0])
+    traffic.send(run.lanes[0], 64, explicit)
+    commands = [write(5, 0, 0)] * 16 + [write(3, reg.CONTROL, 1)]
+    traffic.config(run.lanes[1], commands)
+    traffic.config(run.lanes[2], [write(0, reg.matcher(0, reg.MATCH_VALUE_LO), index)
+                                  for index in range(16)])
+    quiet_until(run, latest(run) + 300.0)
+    traffic.config(run.lanes[1], [read(3, reg.TRUNCATE_LENGTH), read(3, reg.CONTROL),
+                                  read(0, reg.matcher(0, reg.MATCH_VALUE_LO)), write(5, 0, 0)])
+    quiet_until(run, latest(run) + 300.0)
+
+    # a new key: frames with the old key do nothing, other kinds do nothing
+    new_key = 0x13579BDF
+    traffic.config(run.lanes[3], [write(reg.TOP, reg.KEY, new_key)])
+    quiet_until(run, latest(run) + 300.0)
+    traffic.config(run.lanes[0], [read(reg.TOP, reg.KEY), write(2, reg.CONTROL, 1)])
+    traffic.config(run.lanes[0], [read(reg.TOP, reg.KEY), write(2, reg.TRUNCATE_LENGTH, 500)],
+                   key=new_key)
+    traffic.config(run.lanes[1], [read(reg.TOP, reg.KEY), write(2, reg.CONTROL, 1)],
+                   key=new_key, kind=0x03)
+    traffic.config(run.lanes[2], [read(reg.TOP, reg.KEY)], key=new_key, bad_fcs=True)
+    quiet_until(run, latest(run) + 300.0)
+    traffic.config(run.lanes[3], [read(2, reg.CONTROL), read(2, reg.TRUNCATE_LENGTH),
+                                  write(reg.TOP, reg.KEY, KEY)], key=new_key)
+    quiet_until(run, latest(run) + 300.0)
+
+    # two lanes write one register, the later or higher lane's value stays
+    quiet_until(run, latest(run))
+    traffic.config(run.lanes[0], [write(3, reg.matcher(1, reg.MATCH_VALUE_HI), 0x1111)])
+    traffic.config(run.lanes[1], [write(3, reg.matcher(1, reg.MATCH_VALUE_HI), 0x2222)],
+                   pad_to=80)
+    quiet_until(run, latest(run) + 300.0)
+    traffic.config(run.lanes[2], [read(3, reg.matcher(1, reg.MATCH_VALUE_HI)), write(5, 0, 0)])
+    quiet_until(run, latest(run) + 300.0)
+
+    # configuration frames at lane 4, behind an ordered set, and never jammed
+    def jam_all(index):
+        commands = matcher_writes(index, 0, 0, 0, 0)
+        commands += stage_writes(index, 0, or_select=1, action=reg.ACTION_DROP)
+        return commands + [write(index, reg.CONTROL, 1)]
+
+    for lane in run.lanes:
+        traffic.config(lane, jam_all(lane.index))
+    quiet_until(run, latest(run) + 300.0)
+    for lane in run.lanes:
+        traffic.send(lane, 64, body(lane.index, {}))
+        frame = run.config([read((lane.index + 1) % 4, reg.CONTROL), write(5, 0, 0)],
+                           sequence=True)
+        lane.send(frame, 12, lane4=True)
+        traffic.config(lane, [read((lane.index + 2) % 4, reg.CONTROL), write(5, 0, 0)], 12)
+    quiet_until(run, latest(run) + 300.0)
+    for lane in run.lanes:
+        traffic.config(lane, [write(lane.index, reg.CONTROL, 0)])
+
+    # a receive clock that stops for 1.5 us: its estimate is not valid meanwhile
+    quiet_until(run, latest(run) + 300.0)
+    resume = run.lanes[2].stall(latest(run), 1500.0)
+    run.lanes[0].idle_until(resume - 900.0)
+    traffic.config(run.lanes[0], [read(reg.TOP, reg.DESKEW_STATUS), read(2, reg.STATUS),
+                                  read(1, reg.STATUS), write(5, 0, 0)])
+    quiet_until(run, resume + 800.0)
+    traffic.config(run.lanes[3], [read(reg.TOP, reg.DESKEW_STATUS), read(2, reg.STATUS),
+                                  write(5, 0, 0)])
+
+    # the timestamp: set in-band while other lanes carry frames about to leave (C1)
+    quiet_until(run, latest(run) + 300.0)
+    for part in range(3):
+        for lane in run.lanes[1:]:
+            traffic.send(lane, 512, body(lane.index, {}))
+    when = run.lanes[1].arrivals[-2].t_start + 40.0
+    run.lanes[0].idle_until(when)
+    traffic.config(run.lanes[0], [write(reg.TOP, reg.TIME_HI, 0x0000BEEF),
+                                  write(reg.TOP, reg.TIME_LO, 0x40000000)])
+    for part in range(3):
+        for lane in run.lanes[1:]:
+            traffic.send(lane, 512, body(lane.index, {}))
+    quiet_until(run, latest(run) + 500.0)
+    traffic.config(run.lanes[2], [read(reg.TOP, reg.TIME_HI), read(reg.TOP, reg.TIME_LO),
+                                  read(reg.TOP, reg.TIME_HI), write(5, 0, 0)])
+    quiet_until(run, latest(run) + 300.0)
+    readback(run)
+    run.end_ns = latest(run) + 200.0
+    return run
+
+
+# ERRORS
+def frame_block(lane, length, gap, byte):
+    """Block of the lane's stream that will hold a frame byte, for a frame sent next."""
+    start = lane.start_position(gap)
+    return (start + 8 + byte) // 8
+
+
+def errors(overrides):
+    run = sc.Run("errors", rx_ppm=(50, -50, 0, 90), rx_phase_ps=(1700, 2300, 1400, 2000))
+    traffic = Traffic(run, overrides)
+
+    def base(index):
+        commands = [write(index, reg.TRUNCATE_LENGTH, 64)]
+        commands += matcher_writes(index, 0, 14, byte_mask(0), value_at({0: 0xD1}))
+        commands += matcher_writes(index, 1, 14, byte_mask(0), value_at({0: 0xD2}))
+        commands += matcher_writes(index, 2, 14, byte_mask(0), value_at({0: 0xD3}))
+        commands += stage_writes(index, 0, or_select=0b0001, action=reg.ACTION_TRUNCATE)
+        commands += stage_writes(index, 1, or_select=0b0010, action=reg.ACTION_DUPLICATE)
+        commands += stage_writes(index, 2, or_select=0b0100, action=reg.ACTION_REPLACE)
+        return commands + [write(index, reg.CONTROL, 1)]
+
+    truncate = {14: [0xD1]}
+    duplicate = {14: [0xD2]}
+    replace = {14: [0xD3]}
+
+    def stage_to(stage):
+        return lambda index: [
+            write(index, reg.stage(0, reg.STAGE_OR), 1 << stage),
+            write(index, reg.stage(0, reg.STAGE_ACTION),
+                  [reg.ACTION_TRUNCATE, reg.ACTION_DUPLICATE, reg.ACTION_REPLACE][stage])]
+
+    quiet_until(run, START_NS)
+    for lane in run.lanes:
+        send_template(run, lane, 200, 300 + lane.index)
+    setup(run, base, latest(run) + 300.0)
+
+    # bad FCS passes with an inverted FCS, and a bad-FCS truncate keeps a good FCS (R3)
+    traffic.together(64, bad_fcs=True)
+    traffic.together(1518, bad_fcs=True, lane4=True)
+    traffic.together(1518, truncate, bad_fcs=True)
+    traffic.together(300, truncate)
+
+    # single block errors: a bad sync header and a bad block type inside frames, and one between
+    for lane in run.lanes:
+        lane.idle_until(latest(run) + 100.0)
+        lane.bad_header(frame_block(lane, 400, sc.MIN_GAP, 200))
+        traffic.send(lane, 400, body(lane.index, {}))
+        traffic.send(lane, 100, body(lane.index, {}), lane4=True)
+        lane.bad_type(frame_block(lane, 600, sc.MIN_GAP, 300))
+        traffic.send(lane, 600, body(lane.index, {}), lane4=True)
+        traffic.send(lane, 100, body(lane.index, {}), lane4=False)
+        lane.idle(200)
+        lane.align_block()
+        lane.bad_header(lane.chars // 8 + 3)
+        lane.bad_type(lane.chars // 8 + 10)
+        lane.idle(200)
+        traffic.send(lane, 300, body(lane.index, {}))
+    quiet_until(run, latest(run) + 300.0)
+
+    # oversize frames are cut at 9,216 bytes on lanes 0 and 1, while lanes 2 and 3
+    # replace a jumbo frame (R3)
+    reprogram(run, traffic, stage_to(2))
+    quiet_until(run, latest(run))
+    for lane in run.lanes:
+        if lane.index < 2:
+            traffic.send(lane, 9300, body(lane.index, {}))
+        else:
+            traffic.send(lane, 9000, body(lane.index, replace))
+    traffic.together(128, gap=40)
+
+    # jumbo duplicate (copy cancelled) and a bad-FCS duplicate (C4)
+    reprogram(run, traffic, stage_to(1))
+    traffic.together(2200, duplicate)
+    traffic.together(200, duplicate, bad_fcs=True, gap=400)
+    traffic.together(100, gap=400)
+
+    # loss of lock in the middle of a frame, plain on lanes 0 and 2 and under a duplicate
+    # on lanes 1 and 3 (R3, C4)
+    quiet_until(run, latest(run) + 100.0)
+    for lane in run.lanes:
+        lane.bad_header(frame_block(lane, 1500, sc.MIN_GAP, 700 + 100 * lane.index), 40)
+        traffic.send(lane, 1500, body(lane.index, duplicate if lane.index % 2 else {}))
+    quiet_until(run, latest(run) + 2700.0)
+    traffic.together(100)
+    traffic.together(120, duplicate)
+    readback(run)
+    run.end_ns = latest(run) + 200.0
+    return run
+
+
+# TEMPLATES
+def templates(overrides):
+    run = sc.Run("templates", rx_ppm=(-70, 70, 10, -10), rx_phase_ps=(2400, 1600, 1900, 2200))
+    traffic = Traffic(run, overrides)
+    replace = {14: [0xE4]}
+
+    def base(index):
+        commands = matcher_writes(index, 0, 14, byte_mask(0), value_at({0: 0xE4}))
+        commands += stage_writes(index, 0, or_select=0b0001, action=reg.ACTION_REPLACE)
+        return commands + [write(index, reg.CONTROL, 1)]
+
+    def template_status(reader):
+        traffic.config(run.lanes[reader], [read(reg.TOP, reg.TEMPLATE_STATUS + index)
+                                           for index in range(4)] + [write(5, 0, 0)], 12)
+
+    setup(run, base)
+
+    # no template yet: the frame passes and counts in NO_TEMPLATE
+    traffic.together(100, replace)
+    template_status(0)
+
+    # shortest and longest legal templates, and one byte outside each limit
+    for length, seed in ((59, 1), (60, 2), (2045, 3), (2044, 4)):
+        quiet_until(run, latest(run) + 300.0)
+        for lane in run.lanes:
+            send_template(run, lane, length, seed * 10 + lane.index)
+        quiet_until(run, latest(run) + 300.0)
+        template_status(1)
+        traffic.together(64, replace, gap=100)
+        traffic.together(64, gap=3000 if length == 2044 else 100)
+    quiet_until(run, latest(run) + 300.0)
+
+    # a bad-FCS template leaves no template, and the replace passes (R5)
+    for lane in run.lanes:
+        send_template(run, lane, 120, 50 + lane.index, bad_fcs=True)
+    quiet_until(run, latest(run) + 300.0)
+    template_status(2)
+    traffic.together(300, replace)
+    quiet_until(run, latest(run) + 300.0)
+
+    # a template frame while the lane sends its template is refused whole (R5)
+    for lane in run.lanes:
+        send_template(run, lane, 1500, 60 + lane.index)
+    quiet_until(run, latest(run) + 300.0)
+    traffic.together(64, replace)
+    for lane in run.lanes:
+        lane.idle_until(lane.arrivals[-1].t_start + 250.0)
+        send_template(run, lane, 200, 70 + lane.index)
+    quiet_until(run, latest(run) + 400.0)
+    template_status(3)
+    traffic.together(64, replace)
+    quiet_until(run, latest(run) + 800.0)
+
+    # a template frame after the replace is decided and before it leaves (C3)
+    for lane in run.lanes:
+        send_template(run, lane, 400, 80 + lane.index)
+    quiet_until(run, latest(run) + 300.0)
+    quiet_until(run, latest(run))
+    for lane in run.lanes:
+        first = traffic.send(lane, 64, body(lane.index, replace), sync=0)
+        first.flags.add("either_replace")
+        template = send_template(run, lane, 600, 90 + lane.index, gap=32)
+        template.flags.add("may_refuse")
+    quiet_until(run, latest(run) + 800.0)
+    for lane in run.lanes:
+        send_template(run, lane, 160, 100 + lane.index)
+    quiet_until(run, latest(run) + 300.0)
+    template_status(0)
+    traffic.together(1000, replace)
+    traffic.together(64, gap=60)
+    readback(run)
+    run.end_ns = latest(run) + 200.0
+    return run
+
+
+# RESETS
+def steady(traffic, until, lengths=(64, 128, 300, 700, 1518), marks=None, gap=sc.MIN_GAP,
+           seed=0):
+    """Frames on every lane at once, one lane-match group each, until a time."""
+    rng = random.Random(seed)
+    run = traffic.run
+    while latest(run) < until:
+        traffic.together(rng.choice(lengths), marks, gap=gap)
+
+
+def drop_on_class(index):
+    commands = matcher_writes(index, 0, 14, byte_mask(0), value_at({0: 0xF1}))
+    commands += stage_writes(index, 0, or_select=0b0001, action=reg.ACTION_DROP)
+    return commands + [write(index, reg.CONTROL, 1)]
+
+
+def access_after(run, traffic, release, length=64):
+    """A frame on every lane in the first receive cycle after a reset ends."""
+    for lane in run.lanes:
+        lane.idle_until_word(lane.clock.first_edge_after(release))
+        traffic.send(lane, length, body(lane.index, {}), gap=0)
+
+
+def reset_core(overrides):
+    run = sc.Run("reset_core", rx_ppm=(40, -40, 80, -80), rx_phase_ps=(1900, 2500, 1350, 2100))
+    traffic = Traffic(run, overrides)
+    setup(run, drop_on_class)
+    steady(traffic, latest(run) + 1500.0, seed=1)
+    traffic.together(64, {14: [0xF1]})
+    steady(traffic, latest(run) + 400.0, seed=2)
+
+    # core reset alone in mid-traffic, with a frame in the first cycle after it ends (R7)
+    at = latest(run) - 20.0
+    run.core_reset(at, 40.0)
+    access_after(run, traffic, at + 40.0)
+    quiet_until(run, at + 40.0 + 1600.0)
+    readback(run)
+    setup(run, drop_on_class, latest(run) + 100.0)
+    traffic.together(200, {14: [0xF1]})
+    steady(traffic, latest(run) + 1500.0, seed=3)
+    traffic.together(300, {14: [0xF1]})
+    steady(traffic, latest(run) + 300.0, seed=4)
+
+    # core reset released 20 ps before a tx_clk edge (C2), then lanes must still match
+    release = run.tx_edge_after(latest(run) + 20.0) - 0.020
+    run.core_reset(release - 40.0, 40.0)
+    quiet_until(run, release + 1600.0)
+    setup(run, drop_on_class, latest(run) + 100.0)
+    steady(traffic, latest(run) + 2500.0, seed=5)
+    readback(run)
+    run.end_ns = latest(run) + 200.0
+    return run
+
+
+def reset_tx(overrides):
+    run = sc.Run("reset_tx", rx_ppm=(-60, 60, 20, -20), rx_phase_ps=(2250, 1450, 2650, 1650))
+    traffic = Traffic(run, overrides)
+    setup(run, drop_on_class)
+    steady(traffic, latest(run) + 1500.0, seed=6)
+    traffic.together(64, {14: [0xF1]})
+    steady(traffic, latest(run) + 400.0, seed=7)
+
+    # tx reset alone in mid-traffic, and the frame right after it is decided unsettled (R7)
+    at = latest(run) - 20.0
+    run.tx_reset(at, 40.0)
+    access_after(run, traffic, at + 40.0)
+    quiet_until(run, at + 40.0 + 500.0)
+    steady(traffic, latest(run) + 2000.0, seed=8)
+    traffic.together(64, {14: [0xF1]})
+    steady(traffic, latest(run) + 300.0, seed=9)
+
+    # a second, longer one released near a tx_clk edge
+    release = run.tx_edge_after(latest(run) + 20.0) - 0.020
+    run.tx_reset(release - 80.0, 80.0)
+    access_after(run, traffic, release, 300)
+    quiet_until(run, release + 500.0)
+    steady(traffic, latest(run) + 2000.0, seed=10)
+    readback(run)
+    run.end_ns = latest(run) + 200.0
+    return run
+
+
+def reset_rx(overrides):
+    run = sc.Run("reset_rx", rx_ppm=(70, -30, 30, -70), rx_phase_ps=(1650, 2350, 2050, 1450))
+    traffic = Traffic(run, overrides)
+    setup(run, drop_on_class)
+    rng = random.Random(12)
+    for victim in range(4):
+        steady(traffic, latest(run) + 600.0, seed=20 + victim)
+        quiet_until(run, latest(run))
+        lane = run.lanes[victim]
+
+        # cut a frame in progress, then send a long frame in the first cycle after the reset,
+        # which must not leave even if lock returns inside it (R7)
+        traffic.send(lane, 1500, body(victim, {}), cut_bytes=600)
+        assert_time, release = lane.rx_reset(6)
+        traffic.send(lane, 1500, body(victim, {}), gap=0)
+
+        # the other lanes carry on, untouched
+        for other in run.lanes:
+            if other is not lane:
+                other.idle_until(assert_time - 300.0)
+                while other.now() < release + 2700.0:
+                    traffic.send(other, rng.choice((64, 200, 600)), body(other.index, {}))
+        lane.idle_until(release + 2700.0)
+    steady(traffic, latest(run) + 800.0, seed=30)
+    readback(run)
+    run.end_ns = latest(run) + 200.0
+    return run
+
+
+# ALIGNMENT
+# Four receive phases and +-100 ppm, with latency and lane match checked on every
+# start and every output gap held to 5 characters (R1, R4, R8).
+def alignment(overrides):
+    run = sc.Run("alignment", rx_ppm=(100, -100, 100, -100), rx_phase_ps=(1250, 1900, 2550, 3100),
+                 tx_phase_ps=1234, core_phase_ps=170)
+    run.flags |= sc.RUN_ALIGNMENT_FIGURES
+    traffic = Traffic(run, overrides)
+    setup(run, lambda index: [write(index, reg.CONTROL, 1)])
+    rng = random.Random(13)
+    end = latest(run) + 17000.0
+    while latest(run) < end:
+        traffic.together(rng.choice((64, 64, 65, 66, 67, 68, 69, 70, 71, 128, 200, 333, 800,
+                                     1518)), gap=rng.choice((9, 10, 12, 15, 20)),
+                         lane4=rng.choice((None, True, False)))
+    readback(run)
+    run.end_ns = latest(run) + 200.0
+    return run
+
+
+# CAPACITY
+def capacity_phase(run, traffic, fast, readers):
+    """Run some lanes at the core period with frames, then read their counters from others."""
+    start = latest(run) + 100.0
+    for lane in fast:
+        lane.idle_until(start)
+        lane.change_period(start, 1000000)
+        lane.idle(64)
+    begin = max(lane.now() for lane in fast)
+    for lane in fast:
+        while lane.now() < begin + 2500.0:
+            traffic.send(lane, 216, body(lane.index, {}), gap=560)
+    stop = latest(run) + 200.0
+    for lane in fast:
+        lane.idle_until(stop)
+        lane.change_period(stop, NOMINAL_PERIOD_FS)
+    run.blind(begin - 50.0, stop - begin + 1500.0)
+    quiet_until(run, stop + 2700.0)
+    for reader, target in readers:
+        commands = [read(target, reg.COUNTER_ADDRESS[name])
+                    for name in ("FRAMES", "BAD_FCS", "BLOCK_ERRORS", "CUT", "LOCK_LOSSES",
+                                 "NOT_SETTLED", "LATE")] + [read(target, reg.STATUS)]
+        traffic.config(run.lanes[reader], commands + [write(5, 0, 0)], 12)
+    quiet_until(run, latest(run) + 300.0)
+
+
+def capacity(overrides):
+    run = sc.Run("capacity", rx_ppm=(0, 0, 0, 0), rx_phase_ps=(1300, 1500, 1700, 1900))
+    traffic = Traffic(run, overrides)
+    setup(run, lambda index: [write(index, reg.TRUNCATE_LENGTH, 64)])
+    capacity_phase(run, traffic, run.lanes[1:], [(0, 1), (0, 2), (0, 3)])
+    capacity_phase(run, traffic, run.lanes[:1], [(1, 0), (2, 0), (3, 0)])
+    run.end_ns = latest(run) + 200.0
+    return run
+
+
+# DECISIONS ON WORD 16
+# Windows at offset 128 decide drop, truncate, replace and duplicate on lane-4 starts
+# over every receive phase against the core clock (R2, C5).
+def decision(overrides):
+    run = sc.Run("decision", rx_ppm=(15, -15, 25, -25), rx_phase_ps=(1300, 1940, 2580, 3220),
+                 tx_phase_ps=900, core_phase_ps=450)
+    run.flags |= sc.RUN_LANE4_COVERAGE
+    traffic = Traffic(run, overrides)
+    values = [0x1122334455667788 ^ (0x0101010101010101 * matcher) for matcher in range(4)]
+    offsets = [[128 - 3 * lane, 100 + lane, 9 + 2 * lane, 30 + 3 * lane] for lane in range(4)]
+    actions_by_lane = [reg.ACTION_DROP, reg.ACTION_TRUNCATE, reg.ACTION_REPLACE,
+                       reg.ACTION_DUPLICATE]
+
+    def base(index):
+        commands = [write(index, reg.TRUNCATE_LENGTH, 160)]
+        for matcher in range(4):
+            commands += matcher_writes(index, matcher, offsets[index][matcher],
+                                       0xFFFFFFFFFFFFFFFF, values[matcher])
+        commands += stage_writes(index, 0, and_select=0b1111, action=actions_by_lane[index])
+        return commands + [write(index, reg.CONTROL, 1)]
+
+    quiet_until(run, START_NS)
+    for lane in run.lanes:
+        send_template(run, lane, 100, 400 + lane.index)
+    setup(run, base, latest(run) + 300.0)
+    rng = random.Random(14)
+
+    # Four windows, one of them at or near offset 128, all across a word boundary. The first
+    # half selects them by AND and the second by OR, so that copies that never hit and copies
+    # that always hit are both seen. A miss differs in one bit of one window byte, a different
+    # one each time.
+    def windows(hits, flip):
+        def marks(lane):
+            result = {}
+            for matcher in range(4):
+                value = values[matcher] if matcher in hits else values[matcher] ^ flip
+                result[offsets[lane][matcher]] = list(value.to_bytes(8, "big"))
+            return result
+        return marks
+
+    for index in range(48):
+        flip = 1 << (8 * (index // 2 % 8) + index % 7)
+        if index == 24:
+            reprogram(run, traffic, lambda lane: stage_writes(
+                lane, 0, or_select=0b1111, action=actions_by_lane[lane]))
+        if index < 24:
+            hits = range(4) if index % 2 == 0 else [m for m in range(4) if m != index // 2 % 4]
+        else:
+            hits = [index // 2 % 4] if index % 2 == 0 else []
+        length = rng.choice((137, 200, 260, 400, 600))
+        traffic.together(length, windows(hits, flip), gap=rng.choice((9, 12, 40, 300)),
+                         lane4=index % 4 in (0, 1), flags=("word16",))
+
+    # a start with no gap after a terminate in lane 7 moves to the first slot that clears it
+    for length in (71, 79, 135):
+        quiet_until(run, latest(run) + 300.0)
+        for lane in run.lanes:
+            traffic.send(lane, length, body(lane.index, {}), lane4=False)
+            traffic.send(lane, 64, body(lane.index, {}), gap=0)
+            traffic.send(lane, 64, body(lane.index, {}), gap=40)
+    readback(run)
+    run.end_ns = latest(run) + 200.0
+    return run
+
+
+RUNS = {
+    "workload": workload,
+    "actions": actions,
+    "config": config,
+    "errors": errors,
+    "templates": templates,
+    "reset_core": reset_core,
+    "reset_tx": reset_tx,
+    "reset_rx": reset_rx,
+    "alignment": alignment,
+    "capacity": capacity,
+    "decision": decision,
+}
+
+
+def main(names):
+    for name in names or RUNS:
+        run = build(name, RUNS[name])
+        path = os.path.join(HERE, name + ".hex")
+        size = run.write(path, GENERATOR)
+        records = sum(len(records) for records in run.model.records)
+        print("%-12s %6d words %5d frames %5d expected, ends at %.1f us"
+              % (name, size, len(run.frames), records, run.end_ns / 1000))
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
