@@ -87,17 +87,17 @@ Top level ``zaratite_jam``
      - test mode, 0 in functional mode
    * - ``scan_in``
      - in
-     - 68
+     - 76
      - per chain
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 68
+     - 76
      - per chain
      - scan chain outputs
 
 Scan chain ``16N+k`` of the top (N = 0 to 3, k = 0 to 15) is chain ``k`` of lane
-N. Chains 64 to 66 are the top's ``core_clk`` chains and chain 67 its
+N. Chains 64 to 74 are the top's ``core_clk`` chains and chain 75 its
 ``tx_clk`` chain. There is no management port, so every register is reached
 in-band.
 
@@ -375,7 +375,7 @@ South edge
      - in
      - 16
      - per chain
-     - chain 0 is ``rx_clk``, chain 1 ``tx_clk``, chains 2 to 15 ``core_clk``
+     - chains 0 and 1 are ``rx_clk``, chain 2 ``tx_clk``, chains 3 to 15 ``core_clk``
    * - ``scan_out``
      - out
      - 16

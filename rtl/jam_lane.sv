@@ -1,6 +1,6 @@
 // One lane of the jammer, from its receive SerDes words to its transmit words.
 module jam_lane #(
-  parameter int NUM_MATCHERS = 8
+  parameter int NUM_MATCHERS = 4
 ) (
   // west edge
   input  logic        rx_clk,

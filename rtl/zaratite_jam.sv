@@ -22,8 +22,8 @@ module zaratite_jam (
   output logic [63:0] tx_word3,
   input  logic        scan_en,
   input  logic        scan_mode,
-  input  logic [67:0] scan_in,
-  output logic [67:0] scan_out
+  input  logic [75:0] scan_in,
+  output logic [75:0] scan_out
 );
 
   // Every consumer of a synchronized reset gets its own copy through the same
@@ -417,10 +417,10 @@ module zaratite_jam (
   end
 
   // TOP SCAN CHAINS
-  // Chains 64 to 67 are stitched after synthesis.
-  logic [3:0] unused_scan_in;
+  // Chains 64 to 75 are stitched after synthesis.
+  logic [11:0] unused_scan_in;
 
-  assign unused_scan_in = scan_in[67:64];
-  assign scan_out[67:64] = '0;
+  assign unused_scan_in = scan_in[75:64];
+  assign scan_out[75:64] = '0;
 
 endmodule
