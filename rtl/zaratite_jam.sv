@@ -315,12 +315,12 @@ module zaratite_jam (
   logic [3:0]        tmpl_deny;
   logic [3:0][11:0]  tmpl_length;
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    logic        store_ce;
-    logic        store_we;
-    logic [7:0]  store_address;
-    logic [63:0] store_wdata;
+  logic [3:0]        store_ce;
+  logic [3:0]        store_we;
+  logic [3:0][7:0]   store_address;
+  logic [3:0][63:0]  store_wdata;
 
+  for (genvar lane = 0; lane < 4; lane++) begin : g_template
     template_arbiter u_template_arbiter (
       .clk           (core_clk),
       .rst_n         (template_rst_n),
@@ -338,83 +338,294 @@ module zaratite_jam (
       .frame_good    (template_good[lane]),
       .frame_length  (template_length[lane]),
       .frame_refused (template_refused[lane]),
-      .store_ce      (store_ce),
-      .store_we      (store_we),
-      .store_address (store_address),
-      .store_wdata   (store_wdata),
+      .store_ce      (store_ce[lane]),
+      .store_we      (store_we[lane]),
+      .store_address (store_address[lane]),
+      .store_wdata   (store_wdata[lane]),
       .status        (template_status[lane])
     );
-
-    sram_256x64 u_template_store (
-      .clk   (core_clk),
-      .ce    (store_ce),
-      .we    (store_we),
-      .addr  (store_address),
-      .wdata (store_wdata),
-      .rdata (tmpl_rdata[lane])
-    );
-
-    sram_256x64 u_dup_buffer (
-      .clk   (core_clk),
-      .ce    (dup_ce[lane]),
-      .we    (dup_we[lane]),
-      .addr  (dup_addr[lane]),
-      .wdata (dup_wdata[lane]),
-      .rdata (dup_rdata[lane])
-    );
-
-    jam_lane u_lane (
-      .rx_clk          (rx_clk[lane]),
-      .rx_rst_n        (rx_rst_n[lane]),
-      .rx_word         (rx_word[lane]),
-      .tx_word         (tx_word[lane]),
-      .core_clk        (core_clk),
-      .tx_clk          (tx_clk),
-      .core_rst_n_sync (lane_core_rst_n[lane]),
-      .tx_rst_n_core   (lane_tx_rst_n_core[lane]),
-      .tx_rst_n_sync   (lane_tx_rst_n[lane]),
-      .core_time       (lane_core_time[lane]),
-      .rx_count_gray   (rx_count_gray[lane]),
-      .rx_time_ref     (rx_time_ref[lane]),
-      .rx_ref_count    (rx_ref_count[lane]),
-      .rx_ref_valid    (rx_ref_valid[lane]),
-      .tx_slot_time    (tx_slot_time),
-      .tx_slot_ref     (tx_slot_ref),
-      .tx_ref_valid    (tx_ref_valid),
-      .cfg_valid       (cfg_valid[lane]),
-      .cfg_data        (cfg_data[lane]),
-      .cfg_first       (cfg_first[lane]),
-      .cfg_last        (cfg_last[lane]),
-      .cfg_bytes       (cfg_bytes[lane]),
-      .cfg_tag         (cfg_tag[lane]),
-      .cfg_fcs_valid   (cfg_fcs_valid[lane]),
-      .cfg_fcs_good    (cfg_fcs_good[lane]),
-      .cfg_rd_valid    (cfg_rd_valid[lane]),
-      .cfg_rd_tag      (cfg_rd_tag[lane]),
-      .cfg_rd_data     (cfg_rd_data[lane]),
-      .reg_wr_en       (reg_wr_en[lane]),
-      .reg_rd_en       (reg_rd_en[lane]),
-      .reg_addr        (reg_addr[lane]),
-      .reg_wr_data     (reg_wr_data[lane]),
-      .reg_rd_data     (reg_rd_data[lane]),
-      .dup_ce          (dup_ce[lane]),
-      .dup_we          (dup_we[lane]),
-      .dup_addr        (dup_addr[lane]),
-      .dup_wdata       (dup_wdata[lane]),
-      .dup_rdata       (dup_rdata[lane]),
-      .tmpl_ce         (tmpl_ce[lane]),
-      .tmpl_addr       (tmpl_addr[lane]),
-      .tmpl_rdata      (tmpl_rdata[lane]),
-      .tmpl_req        (tmpl_req[lane]),
-      .tmpl_grant      (tmpl_grant[lane]),
-      .tmpl_deny       (tmpl_deny[lane]),
-      .tmpl_length     (tmpl_length[lane]),
-      .scan_en         (scan_en),
-      .scan_mode       (scan_mode),
-      .scan_in         (scan_in[16*lane +: 16]),
-      .scan_out        (scan_out[16*lane +: 16])
-    );
   end
+
+  // Each lane's memories and partition keep the names that the floorplan places.
+  sram_256x64 u_template_store0 (
+    .clk   (core_clk),
+    .ce    (store_ce[0]),
+    .we    (store_we[0]),
+    .addr  (store_address[0]),
+    .wdata (store_wdata[0]),
+    .rdata (tmpl_rdata[0])
+  );
+
+  sram_256x64 u_dup_buffer0 (
+    .clk   (core_clk),
+    .ce    (dup_ce[0]),
+    .we    (dup_we[0]),
+    .addr  (dup_addr[0]),
+    .wdata (dup_wdata[0]),
+    .rdata (dup_rdata[0])
+  );
+
+  sram_256x64 u_template_store1 (
+    .clk   (core_clk),
+    .ce    (store_ce[1]),
+    .we    (store_we[1]),
+    .addr  (store_address[1]),
+    .wdata (store_wdata[1]),
+    .rdata (tmpl_rdata[1])
+  );
+
+  sram_256x64 u_dup_buffer1 (
+    .clk   (core_clk),
+    .ce    (dup_ce[1]),
+    .we    (dup_we[1]),
+    .addr  (dup_addr[1]),
+    .wdata (dup_wdata[1]),
+    .rdata (dup_rdata[1])
+  );
+
+  sram_256x64 u_template_store2 (
+    .clk   (core_clk),
+    .ce    (store_ce[2]),
+    .we    (store_we[2]),
+    .addr  (store_address[2]),
+    .wdata (store_wdata[2]),
+    .rdata (tmpl_rdata[2])
+  );
+
+  sram_256x64 u_dup_buffer2 (
+    .clk   (core_clk),
+    .ce    (dup_ce[2]),
+    .we    (dup_we[2]),
+    .addr  (dup_addr[2]),
+    .wdata (dup_wdata[2]),
+    .rdata (dup_rdata[2])
+  );
+
+  sram_256x64 u_template_store3 (
+    .clk   (core_clk),
+    .ce    (store_ce[3]),
+    .we    (store_we[3]),
+    .addr  (store_address[3]),
+    .wdata (store_wdata[3]),
+    .rdata (tmpl_rdata[3])
+  );
+
+  sram_256x64 u_dup_buffer3 (
+    .clk   (core_clk),
+    .ce    (dup_ce[3]),
+    .we    (dup_we[3]),
+    .addr  (dup_addr[3]),
+    .wdata (dup_wdata[3]),
+    .rdata (dup_rdata[3])
+  );
+
+  jam_lane u_lane0 (
+    .rx_clk          (rx_clk[0]),
+    .rx_rst_n        (rx_rst_n[0]),
+    .rx_word         (rx_word[0]),
+    .tx_word         (tx_word[0]),
+    .core_clk        (core_clk),
+    .tx_clk          (tx_clk),
+    .core_rst_n_sync (lane_core_rst_n[0]),
+    .tx_rst_n_core   (lane_tx_rst_n_core[0]),
+    .tx_rst_n_sync   (lane_tx_rst_n[0]),
+    .core_time       (lane_core_time[0]),
+    .rx_count_gray   (rx_count_gray[0]),
+    .rx_time_ref     (rx_time_ref[0]),
+    .rx_ref_count    (rx_ref_count[0]),
+    .rx_ref_valid    (rx_ref_valid[0]),
+    .tx_slot_time    (tx_slot_time),
+    .tx_slot_ref     (tx_slot_ref),
+    .tx_ref_valid    (tx_ref_valid),
+    .cfg_valid       (cfg_valid[0]),
+    .cfg_data        (cfg_data[0]),
+    .cfg_first       (cfg_first[0]),
+    .cfg_last        (cfg_last[0]),
+    .cfg_bytes       (cfg_bytes[0]),
+    .cfg_tag         (cfg_tag[0]),
+    .cfg_fcs_valid   (cfg_fcs_valid[0]),
+    .cfg_fcs_good    (cfg_fcs_good[0]),
+    .cfg_rd_valid    (cfg_rd_valid[0]),
+    .cfg_rd_tag      (cfg_rd_tag[0]),
+    .cfg_rd_data     (cfg_rd_data[0]),
+    .reg_wr_en       (reg_wr_en[0]),
+    .reg_rd_en       (reg_rd_en[0]),
+    .reg_addr        (reg_addr[0]),
+    .reg_wr_data     (reg_wr_data[0]),
+    .reg_rd_data     (reg_rd_data[0]),
+    .dup_ce          (dup_ce[0]),
+    .dup_we          (dup_we[0]),
+    .dup_addr        (dup_addr[0]),
+    .dup_wdata       (dup_wdata[0]),
+    .dup_rdata       (dup_rdata[0]),
+    .tmpl_ce         (tmpl_ce[0]),
+    .tmpl_addr       (tmpl_addr[0]),
+    .tmpl_rdata      (tmpl_rdata[0]),
+    .tmpl_req        (tmpl_req[0]),
+    .tmpl_grant      (tmpl_grant[0]),
+    .tmpl_deny       (tmpl_deny[0]),
+    .tmpl_length     (tmpl_length[0]),
+    .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
+    .scan_in         (scan_in[15:0]),
+    .scan_out        (scan_out[15:0])
+  );
+
+  jam_lane u_lane1 (
+    .rx_clk          (rx_clk[1]),
+    .rx_rst_n        (rx_rst_n[1]),
+    .rx_word         (rx_word[1]),
+    .tx_word         (tx_word[1]),
+    .core_clk        (core_clk),
+    .tx_clk          (tx_clk),
+    .core_rst_n_sync (lane_core_rst_n[1]),
+    .tx_rst_n_core   (lane_tx_rst_n_core[1]),
+    .tx_rst_n_sync   (lane_tx_rst_n[1]),
+    .core_time       (lane_core_time[1]),
+    .rx_count_gray   (rx_count_gray[1]),
+    .rx_time_ref     (rx_time_ref[1]),
+    .rx_ref_count    (rx_ref_count[1]),
+    .rx_ref_valid    (rx_ref_valid[1]),
+    .tx_slot_time    (tx_slot_time),
+    .tx_slot_ref     (tx_slot_ref),
+    .tx_ref_valid    (tx_ref_valid),
+    .cfg_valid       (cfg_valid[1]),
+    .cfg_data        (cfg_data[1]),
+    .cfg_first       (cfg_first[1]),
+    .cfg_last        (cfg_last[1]),
+    .cfg_bytes       (cfg_bytes[1]),
+    .cfg_tag         (cfg_tag[1]),
+    .cfg_fcs_valid   (cfg_fcs_valid[1]),
+    .cfg_fcs_good    (cfg_fcs_good[1]),
+    .cfg_rd_valid    (cfg_rd_valid[1]),
+    .cfg_rd_tag      (cfg_rd_tag[1]),
+    .cfg_rd_data     (cfg_rd_data[1]),
+    .reg_wr_en       (reg_wr_en[1]),
+    .reg_rd_en       (reg_rd_en[1]),
+    .reg_addr        (reg_addr[1]),
+    .reg_wr_data     (reg_wr_data[1]),
+    .reg_rd_data     (reg_rd_data[1]),
+    .dup_ce          (dup_ce[1]),
+    .dup_we          (dup_we[1]),
+    .dup_addr        (dup_addr[1]),
+    .dup_wdata       (dup_wdata[1]),
+    .dup_rdata       (dup_rdata[1]),
+    .tmpl_ce         (tmpl_ce[1]),
+    .tmpl_addr       (tmpl_addr[1]),
+    .tmpl_rdata      (tmpl_rdata[1]),
+    .tmpl_req        (tmpl_req[1]),
+    .tmpl_grant      (tmpl_grant[1]),
+    .tmpl_deny       (tmpl_deny[1]),
+    .tmpl_length     (tmpl_length[1]),
+    .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
+    .scan_in         (scan_in[31:16]),
+    .scan_out        (scan_out[31:16])
+  );
+
+  jam_lane u_lane2 (
+    .rx_clk          (rx_clk[2]),
+    .rx_rst_n        (rx_rst_n[2]),
+    .rx_word         (rx_word[2]),
+    .tx_word         (tx_word[2]),
+    .core_clk        (core_clk),
+    .tx_clk          (tx_clk),
+    .core_rst_n_sync (lane_core_rst_n[2]),
+    .tx_rst_n_core   (lane_tx_rst_n_core[2]),
+    .tx_rst_n_sync   (lane_tx_rst_n[2]),
+    .core_time       (lane_core_time[2]),
+    .rx_count_gray   (rx_count_gray[2]),
+    .rx_time_ref     (rx_time_ref[2]),
+    .rx_ref_count    (rx_ref_count[2]),
+    .rx_ref_valid    (rx_ref_valid[2]),
+    .tx_slot_time    (tx_slot_time),
+    .tx_slot_ref     (tx_slot_ref),
+    .tx_ref_valid    (tx_ref_valid),
+    .cfg_valid       (cfg_valid[2]),
+    .cfg_data        (cfg_data[2]),
+    .cfg_first       (cfg_first[2]),
+    .cfg_last        (cfg_last[2]),
+    .cfg_bytes       (cfg_bytes[2]),
+    .cfg_tag         (cfg_tag[2]),
+    .cfg_fcs_valid   (cfg_fcs_valid[2]),
+    .cfg_fcs_good    (cfg_fcs_good[2]),
+    .cfg_rd_valid    (cfg_rd_valid[2]),
+    .cfg_rd_tag      (cfg_rd_tag[2]),
+    .cfg_rd_data     (cfg_rd_data[2]),
+    .reg_wr_en       (reg_wr_en[2]),
+    .reg_rd_en       (reg_rd_en[2]),
+    .reg_addr        (reg_addr[2]),
+    .reg_wr_data     (reg_wr_data[2]),
+    .reg_rd_data     (reg_rd_data[2]),
+    .dup_ce          (dup_ce[2]),
+    .dup_we          (dup_we[2]),
+    .dup_addr        (dup_addr[2]),
+    .dup_wdata       (dup_wdata[2]),
+    .dup_rdata       (dup_rdata[2]),
+    .tmpl_ce         (tmpl_ce[2]),
+    .tmpl_addr       (tmpl_addr[2]),
+    .tmpl_rdata      (tmpl_rdata[2]),
+    .tmpl_req        (tmpl_req[2]),
+    .tmpl_grant      (tmpl_grant[2]),
+    .tmpl_deny       (tmpl_deny[2]),
+    .tmpl_length     (tmpl_length[2]),
+    .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
+    .scan_in         (scan_in[47:32]),
+    .scan_out        (scan_out[47:32])
+  );
+
+  jam_lane u_lane3 (
+    .rx_clk          (rx_clk[3]),
+    .rx_rst_n        (rx_rst_n[3]),
+    .rx_word         (rx_word[3]),
+    .tx_word         (tx_word[3]),
+    .core_clk        (core_clk),
+    .tx_clk          (tx_clk),
+    .core_rst_n_sync (lane_core_rst_n[3]),
+    .tx_rst_n_core   (lane_tx_rst_n_core[3]),
+    .tx_rst_n_sync   (lane_tx_rst_n[3]),
+    .core_time       (lane_core_time[3]),
+    .rx_count_gray   (rx_count_gray[3]),
+    .rx_time_ref     (rx_time_ref[3]),
+    .rx_ref_count    (rx_ref_count[3]),
+    .rx_ref_valid    (rx_ref_valid[3]),
+    .tx_slot_time    (tx_slot_time),
+    .tx_slot_ref     (tx_slot_ref),
+    .tx_ref_valid    (tx_ref_valid),
+    .cfg_valid       (cfg_valid[3]),
+    .cfg_data        (cfg_data[3]),
+    .cfg_first       (cfg_first[3]),
+    .cfg_last        (cfg_last[3]),
+    .cfg_bytes       (cfg_bytes[3]),
+    .cfg_tag         (cfg_tag[3]),
+    .cfg_fcs_valid   (cfg_fcs_valid[3]),
+    .cfg_fcs_good    (cfg_fcs_good[3]),
+    .cfg_rd_valid    (cfg_rd_valid[3]),
+    .cfg_rd_tag      (cfg_rd_tag[3]),
+    .cfg_rd_data     (cfg_rd_data[3]),
+    .reg_wr_en       (reg_wr_en[3]),
+    .reg_rd_en       (reg_rd_en[3]),
+    .reg_addr        (reg_addr[3]),
+    .reg_wr_data     (reg_wr_data[3]),
+    .reg_rd_data     (reg_rd_data[3]),
+    .dup_ce          (dup_ce[3]),
+    .dup_we          (dup_we[3]),
+    .dup_addr        (dup_addr[3]),
+    .dup_wdata       (dup_wdata[3]),
+    .dup_rdata       (dup_rdata[3]),
+    .tmpl_ce         (tmpl_ce[3]),
+    .tmpl_addr       (tmpl_addr[3]),
+    .tmpl_rdata      (tmpl_rdata[3]),
+    .tmpl_req        (tmpl_req[3]),
+    .tmpl_grant      (tmpl_grant[3]),
+    .tmpl_deny       (tmpl_deny[3]),
+    .tmpl_length     (tmpl_length[3]),
+    .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
+    .scan_in         (scan_in[63:48]),
+    .scan_out        (scan_out[63:48])
+  );
 
   // TOP SCAN CHAINS
   // Chains 64 to 75 are stitched after synthesis.
