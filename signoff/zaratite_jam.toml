@@ -28,3 +28,24 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after synthesis, on the placed database"
+
+# PORT BUDGETS
+[[timing.port]]
+name = "rx_word*"
+modes = ["shift"]
+input_pct = [0, 40]
+against = "pin"
+
+[[timing.port]]
+name = "tx_word*"
+modes = ["shift"]
+output_pct = [0, 40]
+against = "pin"
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+against = "pin"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
