@@ -1,0 +1,194 @@
+# LAYOUT
+# Each stage is one script run by the router, with its inputs and outputs in the environment. Stages save a
+# database in the level's folder, and the later ones read it back.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+LAYOUT_COMMON := flow/settings.tcl flow/load.tcl
+LANE_SDC := constraints/jam_lane.func.sdc
+LANE_SHIFT_SDC := constraints/jam_lane.shift.sdc
+TOP_SDC := constraints/zaratite_jam.func.sdc
+TOP_SHIFT_SDC := constraints/zaratite_jam.shift.sdc
+SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# $(1) level folder, $(2) script, $(3) log, $(4) further environment
+define layout_stage
+	@mkdir -p $(1)
+	start=$$SECONDS; FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) OUT_DIR=$(1) $(4) \
+	    $(PNR) flow/$(2) > $(1)/$(3).log 2>&1 || { tail -20 $(1)/$(3).log; exit 1; }; \
+	    echo "$(1) $(3): $$((SECONDS - start)) s"
+endef
+
+# LANE
+LANE_ENV = LEVEL=lane NETLIST=$(LANE)/synth.v SDC=$(LANE_SDC)
+
+$(LANE)/1_floorplan.odb: $(LANE)/synth.v $(LANE_SDC) flow/lane_floorplan.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,$(LANE),lane_floorplan.tcl,floorplan,$(LANE_ENV))
+
+$(LANE)/2_scan.odb: $(LANE)/1_floorplan.odb flow/scan_swap.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,$(LANE),scan_swap.tcl,scan_swap,$(LANE_ENV))
+
+$(LANE)/3_place.odb: $(LANE)/2_scan.odb $(LANE_SDC) $(LANE_SHIFT_SDC) flow/place.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,$(LANE),place.tcl,place,$(LANE_ENV) SHIFT_SDC=$(LANE_SHIFT_SDC))
+
+$(LANE)/4_stitched.odb $(LANE)/placed.def $(LANE)/placed.v $(LANE)/scan_chains.tsv &: \
+    $(LANE)/3_place.odb $(LANE_SDC) flow/scan_stitch.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,$(LANE),scan_stitch.tcl,scan_stitch,$(LANE_ENV))
+
+$(LANE)/timing.func.summary.tsv: $(LANE)/4_stitched.odb $(LANE_SDC) flow/timing.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,$(LANE),timing.tcl,timing.func,$(LANE_ENV) STAGE=4_stitched MODE=func)
+
+$(LANE)/timing.shift.summary.tsv: $(LANE)/4_stitched.odb $(LANE_SHIFT_SDC) flow/timing.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,$(LANE),timing.tcl,timing.shift,LEVEL=lane SDC=$(LANE_SHIFT_SDC) STAGE=4_stitched MODE=shift)
+
+# The views are written from constraints without the driving cells, which the top's timing would count
+# twice, and each corner in a session of its own.
+$(LANE)/abstract.sdc: $(LANE_SDC)
+	@mkdir -p $(dir $@)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(LANE)/jam_lane_ss.lib $(LANE)/jam_lane.lef &: $(LANE)/4_stitched.odb $(LANE)/abstract.sdc \
+    flow/lane_abstract.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,$(LANE),lane_abstract.tcl,abstract.ss,CORNER=SS ABSTRACT_SDC=$(LANE)/abstract.sdc)
+
+$(LANE)/jam_lane_ff.lib: $(LANE)/4_stitched.odb $(LANE)/abstract.sdc flow/lane_abstract.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,$(LANE),lane_abstract.tcl,abstract.ff,CORNER=FF ABSTRACT_SDC=$(LANE)/abstract.sdc)
+
+# TOP
+TOP_MACROS = MACRO_LEFS="$(LANE)/jam_lane.lef $(SRAM_LEF)" MACRO_LIBS_SS="$(LANE)/jam_lane_ss.lib $(SRAM_LIB)"
+TOP_ENV = LEVEL=top NETLIST=$(TOP)/synth.v SDC=$(TOP_SDC) $(TOP_MACROS)
+TOP_VIEWS := $(LANE)/jam_lane.lef $(LANE)/jam_lane_ss.lib
+
+$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(TOP_SDC) $(TOP_VIEWS) flow/top_floorplan.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,$(TOP),top_floorplan.tcl,floorplan,$(TOP_ENV))
+
+$(TOP)/2_scan.odb: $(TOP)/1_floorplan.odb flow/scan_swap.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,$(TOP),scan_swap.tcl,scan_swap,$(TOP_ENV))
+
+$(TOP)/3_place.odb: $(TOP)/2_scan.odb $(TOP_SDC) $(TOP_SHIFT_SDC) flow/place.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,$(TOP),place.tcl,place,$(TOP_ENV) SHIFT_SDC=$(TOP_SHIFT_SDC))
+
+$(TOP)/4_stitched.odb $(TOP)/placed.def $(TOP)/placed.v $(TOP)/scan_chains.tsv &: \
+    $(TOP)/3_place.odb $(TOP_SDC) flow/scan_stitch.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,$(TOP),scan_stitch.tcl,scan_stitch,$(TOP_ENV))
+
+$(TOP)/timing.func.summary.tsv: $(TOP)/4_stitched.odb $(TOP_SDC) flow/timing.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,$(TOP),timing.tcl,timing.func,$(TOP_ENV) STAGE=4_stitched MODE=func)
+
+$(TOP)/timing.shift.summary.tsv: $(TOP)/4_stitched.odb $(TOP_SHIFT_SDC) flow/timing.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,$(TOP),timing.tcl,timing.shift,$(TOP_ENV) SDC=$(TOP_SHIFT_SDC) STAGE=4_stitched MODE=shift)
+
+# PICTURES
+# The GUI runs off screen, so that cells can be coloured by unit: $(4) lists a name pattern for each colour,
+# the last one for all other cells.
+# $(1) DEF, $(2) picture, $(3) macro LEFs, $(4) highlights
+define layout_picture
+	@mkdir -p $(dir $(2))
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(1) IMAGE=$(2) WIDTH=640 MACRO_LEFS="$(3)" \
+	    HIGHLIGHT="$(4)" $(OPENROAD) -gui -no_splash -threads $(THREADS) flow/picture.tcl > $(2:.png=.log) 2>&1 \
+	    || { tail -20 $(2:.png=.log); exit 1; }
+endef
+
+LANE_HIGHLIGHT := ^u_(rx_gearbox|block_lock|rx_descrambler|elastic_buffer) ^u_tx_(buffer|scheduler|scrambler|gearbox) .
+TOP_HIGHLIGHT := ^u_deskew_controller ^u_config_decoder .
+
+$(LANE)/placed.png: $(LANE)/placed.def flow/picture.tcl
+	$(call layout_picture,$<,$@,,$(LANE_HIGHLIGHT))
+
+$(TOP)/placed.png: $(TOP)/placed.def $(LANE)/jam_lane.lef flow/picture.tcl
+	$(call layout_picture,$<,$@,$(LANE)/jam_lane.lef $(SRAM_LEF),$(TOP_HIGHLIGHT))
+
+# FLOORPLAN CHECK
+# check-floorplan-fails passes only when the check accepts the small lane case with every pin on its side and
+# rejects the kept copy with one receive pin moved east, for that pin alone.
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --platform $(PLATFORM_DIR)
+BAD_PIN_CASE := tests/cases/floorplan_pin_side
+
+# TARGETS
+.PHONY: floorplan-jam_lane place-jam_lane abstract-jam_lane floorplan-zaratite_jam place-zaratite_jam \
+        layout-images check-floorplan check-floorplan-fails
+
+floorplan-jam_lane: $(LANE)/1_floorplan.odb
+place-jam_lane: $(LANE)/placed.def $(LANE)/timing.func.summary.tsv $(LANE)/timing.shift.summary.tsv
+abstract-jam_lane: $(LANE)/jam_lane.lef $(LANE)/jam_lane_ss.lib $(LANE)/jam_lane_ff.lib
+floorplan-zaratite_jam: $(TOP)/1_floorplan.odb
+place-zaratite_jam: $(TOP)/placed.def $(TOP)/timing.func.summary.tsv $(TOP)/timing.shift.summary.tsv
+
+layout-images: $(LANE)/placed.png $(TOP)/placed.png
+	mkdir -p doc/images
+	cp $(LANE)/placed.png doc/images/jam_lane_placed.png
+	cp $(TOP)/placed.png doc/images/zaratite_jam_placed.png
+
+check-floorplan: $(LANE)/placed.def $(LANE)/jam_lane.lef $(TOP)/placed.def
+	$(FLOORPLAN_CHECK) lane $(LANE)/placed.def --chains $(LANE)/scan_chains.tsv; lane=$$?; \
+	$(FLOORPLAN_CHECK) top $(TOP)/placed.def --lane-lef $(LANE)/jam_lane.lef --chains $(TOP)/scan_chains.tsv; \
+	test $$lane -eq 0 -a $$? -eq 0
+
+check-floorplan-fails:
+	@mkdir -p $(BUILD)/floorplan_check
+	$(PYTHON) $(BAD_PIN_CASE)/generate.py --check --good $(BUILD)/floorplan_check/good.def
+	$(FLOORPLAN_CHECK) lane $(BUILD)/floorplan_check/good.def
+	! $(FLOORPLAN_CHECK) lane $(BAD_PIN_CASE)/placed.def > $(BUILD)/floorplan_check/bad.out
+	cat $(BUILD)/floorplan_check/bad.out
+	test "$$(grep '^FAIL' $(BUILD)/floorplan_check/bad.out | cut -d: -f1)" = "FAIL pin side"
+
+# LANE CLOCK TREE, ROUTING AND FINISH
+# Each of these stages repairs and reports both modes at the slow and the fast corner (flow/corners.tcl).
+LANE_MODES_ENV = $(LANE_ENV) SHIFT_SDC=$(LANE_SHIFT_SDC)
+LANE_TIMED := $(LANE_SDC) $(LANE_SHIFT_SDC) flow/corners.tcl $(LAYOUT_COMMON)
+
+$(LANE)/5_cts.odb: $(LANE)/4_stitched.odb flow/cts.tcl $(LANE_TIMED)
+	$(call layout_stage,$(LANE),cts.tcl,cts,$(LANE_MODES_ENV))
+
+$(LANE)/6_grt.odb $(LANE)/7_route.odb &: $(LANE)/5_cts.odb flow/route.tcl $(LANE_TIMED)
+	$(call layout_stage,$(LANE),route.tcl,route,$(LANE_MODES_ENV))
+
+$(LANE)/final.odb $(LANE)/final.def $(LANE)/final.spef $(LANE)/final.slack.tsv &: $(LANE)/7_route.odb \
+    flow/finish.tcl $(LANE_TIMED)
+	$(call layout_stage,$(LANE),finish.tcl,finish,$(LANE_MODES_ENV))
+
+# GDS
+# KLayout merges the DEF with the cells' own layout, under the platform's layer map (pins on datatype 251).
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(LANE)/final.gds: $(LANE)/final.def flow/gds.py
+	start=$$SECONDS; $(PYTHON) flow/gds.py --def $< --top jam_lane --tech $(KLAYOUT_TECH) --lef $(CELL_LEFS) \
+	    --gds $(CELL_GDS) --out $@ > $(LANE)/gds.log 2>&1 || { tail -20 $(LANE)/gds.log; exit 1; }; \
+	    echo "$(LANE) gds: $$((SECONDS - start)) s"
+
+# ROUTED VIEWS
+# As the placed views, from the routed lane and its extracted wires, one corner a session.
+LANE_VIEWS := $(LANE)/views
+
+$(LANE_VIEWS)/jam_lane_ss.lib $(LANE_VIEWS)/jam_lane.lef &: $(LANE)/final.odb $(LANE)/final.spef \
+    $(LANE)/abstract.sdc flow/views.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,$(LANE),views.tcl,views.ss,CORNER=SS ABSTRACT_SDC=$(LANE)/abstract.sdc VIEW_DIR=$(LANE_VIEWS))
+
+$(LANE_VIEWS)/jam_lane_ff.lib: $(LANE)/final.odb $(LANE)/final.spef $(LANE)/abstract.sdc flow/views.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,$(LANE),views.tcl,views.ff,CORNER=FF ABSTRACT_SDC=$(LANE)/abstract.sdc VIEW_DIR=$(LANE_VIEWS))
+
+# ROUTED PICTURE
+$(LANE)/routed.png: $(LANE)/final.def flow/routed_picture.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ WIDTH=640 \
+	    $(OPENROAD) -gui -no_splash -threads $(THREADS) flow/routed_picture.tcl > $(@:.png=.log) 2>&1 \
+	    || { tail -20 $(@:.png=.log); exit 1; }
+
+.PHONY: cts-jam_lane route-jam_lane gds-jam_lane views-jam_lane routed-image-jam_lane signoff-jam_lane
+
+cts-jam_lane: $(LANE)/5_cts.odb
+route-jam_lane: $(LANE)/final.def $(LANE)/final.slack.tsv
+gds-jam_lane: $(LANE)/final.gds
+views-jam_lane: $(LANE_VIEWS)/jam_lane.lef $(LANE_VIEWS)/jam_lane_ss.lib $(LANE_VIEWS)/jam_lane_ff.lib
+
+routed-image-jam_lane: $(LANE)/routed.png
+	mkdir -p doc/images
+	cp $< doc/images/jam_lane_routed.png
+
+signoff-jam_lane: $(BUILD)/jam_lane/synth.v $(BUILD)/jam_lane/final.def $(BUILD)/jam_lane/final.gds
+	signoff run signoff/jam_lane.toml -j 8 --out build/signoff/jam_lane
