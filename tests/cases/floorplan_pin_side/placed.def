@@ -287,8 +287,8 @@ NETS 73 ;
     - chain8_flop1_QN ( chain8_flop1 QN ) ( chain8_flop2 SI ) + USE SIGNAL ;
     - chain9_flop0_QN ( chain9_flop0 QN ) ( chain9_flop1 SI ) + USE SIGNAL ;
     - chain9_flop1_QN ( chain9_flop1 QN ) ( chain9_flop2 SI ) + USE SIGNAL ;
-    - core_clk ( chain2_flop0 CLK ) ( chain2_flop1 CLK ) ( chain2_flop2 CLK ) ( chain3_flop0 CLK ) ( chain3_flop1 CLK ) ( chain3_flop2 CLK ) ( chain4_flop0 CLK ) ( chain4_flop1 CLK ) ( chain4_flop2 CLK ) ( chain5_flop0 CLK ) ( chain5_flop1 CLK ) ( chain5_flop2 CLK ) ( chain6_flop0 CLK ) ( chain6_flop1 CLK ) ( chain6_flop2 CLK ) ( chain7_flop0 CLK ) ( chain7_flop1 CLK ) ( chain7_flop2 CLK ) ( chain8_flop0 CLK ) ( chain8_flop1 CLK ) ( chain8_flop2 CLK ) ( chain9_flop0 CLK ) ( chain9_flop1 CLK ) ( chain9_flop2 CLK ) ( chain10_flop0 CLK ) ( chain10_flop1 CLK ) ( chain10_flop2 CLK ) ( chain11_flop0 CLK ) ( chain11_flop1 CLK ) ( chain11_flop2 CLK ) ( chain12_flop0 CLK ) ( chain12_flop1 CLK ) ( chain12_flop2 CLK ) ( chain13_flop0 CLK ) ( chain13_flop1 CLK ) ( chain13_flop2 CLK ) ( chain14_flop0 CLK ) ( chain14_flop1 CLK ) ( chain14_flop2 CLK ) ( chain15_flop0 CLK ) ( chain15_flop1 CLK ) ( chain15_flop2 CLK ) ( PIN core_clk ) + USE SIGNAL ;
-    - rx_clk ( chain0_flop0 CLK ) ( chain0_flop1 CLK ) ( chain0_flop2 CLK ) ( PIN rx_clk ) ( PIN rx_clk ) + USE SIGNAL ;
+    - core_clk ( chain3_flop0 CLK ) ( chain3_flop1 CLK ) ( chain3_flop2 CLK ) ( chain4_flop0 CLK ) ( chain4_flop1 CLK ) ( chain4_flop2 CLK ) ( chain5_flop0 CLK ) ( chain5_flop1 CLK ) ( chain5_flop2 CLK ) ( chain6_flop0 CLK ) ( chain6_flop1 CLK ) ( chain6_flop2 CLK ) ( chain7_flop0 CLK ) ( chain7_flop1 CLK ) ( chain7_flop2 CLK ) ( chain8_flop0 CLK ) ( chain8_flop1 CLK ) ( chain8_flop2 CLK ) ( chain9_flop0 CLK ) ( chain9_flop1 CLK ) ( chain9_flop2 CLK ) ( chain10_flop0 CLK ) ( chain10_flop1 CLK ) ( chain10_flop2 CLK ) ( chain11_flop0 CLK ) ( chain11_flop1 CLK ) ( chain11_flop2 CLK ) ( chain12_flop0 CLK ) ( chain12_flop1 CLK ) ( chain12_flop2 CLK ) ( chain13_flop0 CLK ) ( chain13_flop1 CLK ) ( chain13_flop2 CLK ) ( chain14_flop0 CLK ) ( chain14_flop1 CLK ) ( chain14_flop2 CLK ) ( chain15_flop0 CLK ) ( chain15_flop1 CLK ) ( chain15_flop2 CLK ) ( PIN core_clk ) + USE SIGNAL ;
+    - rx_clk ( chain0_flop0 CLK ) ( chain0_flop1 CLK ) ( chain0_flop2 CLK ) ( chain1_flop0 CLK ) ( chain1_flop1 CLK ) ( chain1_flop2 CLK ) ( PIN rx_clk ) ( PIN rx_clk ) + USE SIGNAL ;
     - rx_rst_n ( PIN rx_rst_n ) + USE SIGNAL ;
     - rx_word[0] ( PIN rx_word[0] ) + USE SIGNAL ;
     - rx_word[1] ( PIN rx_word[1] ) + USE SIGNAL ;
@@ -325,7 +325,7 @@ NETS 73 ;
     - scan_out[7] ( chain7_flop2 QN ) ( PIN scan_out[7] ) + USE SIGNAL ;
     - scan_out[8] ( chain8_flop2 QN ) ( PIN scan_out[8] ) + USE SIGNAL ;
     - scan_out[9] ( chain9_flop2 QN ) ( PIN scan_out[9] ) + USE SIGNAL ;
-    - tx_clk ( chain1_flop0 CLK ) ( chain1_flop1 CLK ) ( chain1_flop2 CLK ) ( PIN tx_clk ) + USE SIGNAL ;
+    - tx_clk ( chain2_flop0 CLK ) ( chain2_flop1 CLK ) ( chain2_flop2 CLK ) ( PIN tx_clk ) + USE SIGNAL ;
     - tx_word[0] ( PIN tx_word[0] ) + USE SIGNAL ;
     - tx_word[1] ( PIN tx_word[1] ) + USE SIGNAL ;
 END NETS
