@@ -1,5 +1,5 @@
 level,NUM_MATCHERS,cells,flip-flops,area_um2,commit
-jam_lane,8,36144,10883,5996.0,9248636
-zaratite_jam,8,29569,9003,10150.7,9248636
 jam_lane,4,33106,10119,5494.2,f4e3aec
 zaratite_jam,4,29719,9003,10147.1,f4e3aec
+jam_lane,8,36144,10883,5996.0,48a161b
+zaratite_jam,8,29719,9003,10147.1,48a161b

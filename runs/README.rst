@@ -1,0 +1,87 @@
+Runs
+====
+
+One row per run that decided something. Slack is the worst setup slack at the
+slow corner (SS) with the 5% derates and the locked uncertainties, in ns.
+Each run has a record of its own, named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS func (core, rx, tx)
+     - TNS func
+     - hold
+     - overflow
+     - DRC
+     - cells / area
+     - record
+   * - synthesis, 8 matchers
+     - 48a161b
+     - jam_lane
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 36,144 / 5,996 um2
+     - ``matchers.rst``
+   * - synthesis, 4 matchers
+     - f4e3aec
+     - jam_lane
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 33,106 / 5,494 um2
+     - ``matchers.rst``
+   * - synthesis
+     - f4e3aec
+     - zaratite_jam
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 29,719 / 10,147 um2 with SRAMs
+     - ``matchers.rst``
+   * - first stitch
+     - bd08366
+     - both
+     - scan stitched
+     - 
+     -
+     -
+     -
+     -
+     - lane rx chain 1,028 flops, top core chains 2,988
+     - ``scan_chains.rst``
+   * - trial placement
+     - 48a161b
+     - jam_lane
+     - global placement, stitched
+     - +0.011, +0.093, +0.112
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 59.5% of 179.3 x 59.9 um core
+     - ``trial_placement.rst``
+   * - trial placement
+     - 48a161b
+     - zaratite_jam
+     - global placement, stitched
+     - -0.029, +0.761, +0.583
+     - -0.053
+     - not timed
+     - not routed
+     - not routed
+     - die 185.1 x 354.2 um
+     - ``trial_placement.rst``
