@@ -1,0 +1,140 @@
+zaratite-jam design review
+==========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and read a second time later. Each row is a fault
+shown with a concrete case, the fix now in the specification, and the bench
+run or script that covers it. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Lane match allowed each rx estimate an error of up to 1 ns, but two
+       estimates can err in opposite directions. With 0.9 ns late on one lane,
+       0.9 ns early on another and a start just past a slot edge, the lanes
+       differ by 3.07 ns. The tx_clk skew between output registers and the
+       different flight times of the rx count buses were left out too.
+     - serious
+     - Every estimate lies within 0.5 ns of one common offset, the rx count
+       buses match within 0.1 ns, and the budget is 1.28 + 1.0 + 0.1 =
+       2.38 ns.
+     - ``test=alignment``, and the Gray-bus spread in flat timing (not run yet)
+   * - R2
+     - A lane-4 start leaving in a lane-4 slot, with a drop on a late window
+       and the estimate early, got its decision about 2 ns after the start
+       had left the delay line. The latency table also added up to 101 ns.
+     - serious
+     - L = 97 ns, windows end by byte 135, and the budget is rebuilt from
+       stage counts (see C5).
+     - ``test=decision`` (windows ending in word 16, lane-4 starts in and out)
+   * - R3
+     - The output rules needed a frame's end before it arrived: a jumbo
+       replace, a truncated frame whose FCS fails later, and a frame cut by a
+       loss of lock that never ends.
+     - serious
+     - Replace works at any length, the 2,048-byte limit applies to the
+       duplicate capture only, a truncated FCS is inverted only for a block
+       error in the kept bytes, and a cut frame is closed by an error block.
+     - ``test=errors`` (jumbo replace and duplicate, bad-FCS truncate, loss of lock)
+   * - R4
+     - A half-block slot count steps by two in most tx cycles, so its Gray
+       code changes two bits at once and a sample can be wrong by a slot.
+     - serious
+     - The deskew controller samples a Gray tx word count, which steps once a
+       cycle, and converts words to slots in core_clk.
+     - ``test=alignment``, ``test=workload`` (every start's latency and its spread)
+   * - R5
+     - A template frame with a bad FCS overwrote the stored template in
+       place, so the next replace sent a mixture with a good FCS.
+     - serious
+     - A template-valid bit per lane, cleared by the first template word and
+       set with the length on a good FCS. A replace without it passes and is
+       counted.
+     - ``test=templates``
+   * - R6
+     - The Gray-bus bound used an SDC flag that OpenSTA does not have, and an
+       800 ps bound alone allowed 750 ps of skew.
+     - serious
+     - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``,
+       250 ps on in-lane pointer buses and 800 ps on the rx count buses,
+       whose skew and spread a script measures.
+     - ``signoff run --early`` in CI, and the Gray-bus figures in flat timing (not run yet)
+   * - R7
+     - A reset of one domain left the other end of a crossing running, so
+       stale or phantom blocks were read, and a tx reset left queued slot
+       tags that never matched.
+     - serious
+     - Both ends of every crossing reset on either domain's reset, the reader
+       stays empty until the writer is reset, and frames on an old slot
+       numbering are dropped and counted.
+     - ``test=reset_core``, ``test=reset_tx``, ``test=reset_rx``
+   * - R8
+     - A start had no minimum distance from the terminate before it, so a
+       frame could need the same block as a copy's terminate, and ppm drift
+       could shrink a 5-byte gap to 1 byte.
+     - serious
+     - Every start clears the terminate before it and a gap of 5 bytes.
+       Starts inside a copy or template are dropped and counted. A passing
+       start brought too close by drift moves one slot later.
+     - ``test=actions``, ``test=workload``, ``test=alignment``
+   * - R9
+     - Fixed rx and tx regions left the core domain's region about 82% full.
+     - minor
+     - Regions are placement guides sized from each domain's measured area.
+     - the floorplan script's region report
+   * - R10
+     - The floorplan stack added to 294 um, the SRAM pins face east or west,
+       only M7 crosses a lane north to south, and one lane of each pair has
+       its SRAMs at the far end of the band.
+     - minor
+     - Corrected in the floorplan. The extra wire fits the read budget.
+     - the placed floorplan picture and the lane-to-SRAM paths
+   * - C1
+     - Setting the timestamp in-band moved the time base that releases
+       frames in all four lanes, so delay lines overflowed and frames were
+       lost on every lane.
+     - serious
+     - Release uses a free-running count that cannot be written. The visible
+       timestamp is that count plus a settable offset.
+     - ``test=config`` (TIME_LO and TIME_HI written while other lanes carry frames)
+   * - C2
+     - After a core reset alone, each lane synchronized the core reset into
+       tx_clk on its own, so two lanes could restart their tx word counts one
+       cycle apart and differ by 4.86 ns.
+     - serious
+     - The core and tx resets are combined and synchronized into tx_clk once,
+       in the top, and reach every lane and the replica through equal
+       retiming stages.
+     - ``test=reset_core`` (release 20 ps before a tx_clk edge)
+   * - C3
+     - A template frame that arrived after a replace was committed, but
+       before it was sent, could overwrite the template, so the lane sent
+       unchecked words with a good FCS.
+     - serious
+     - The store is reserved in one place. A committed replace holds it
+       until sent, and a template frame without the grant is refused whole
+       and counted.
+     - ``test=templates``
+   * - C4
+     - The copy of a frame with a bad FCS was regenerated with a good FCS,
+       and the copy of a frame cut by a loss of lock was still sent.
+     - serious
+     - The capture keeps the original's error state. The copy's FCS is
+       inverted when the original's was, and the copy of a cut frame is
+       cancelled and counted.
+     - ``test=errors``
+   * - C5
+     - The decision budget took the start block as frame bytes 0 to 7, but
+       it carries the preamble, so a window ending at byte 143 was decided
+       1.64 ns after release at the worst phase.
+     - serious
+     - Windows end by byte 135 (offset 0 to 128). The worst decision then
+       comes at 72.58 ns, ahead of the release at 73.5 ns.
+     - ``test=decision``, over all receive phases
