@@ -252,11 +252,94 @@ the spread of two estimates and the ``tx_clk`` skew between lane output
 registers, 1.28 + 1.0 + 0.1 = 2.38 ns, under 2.56 ns. The worst latency is
 97 + 1.28 + 0.5 + 0.1 = 98.9 ns, under 100 ns.
 
+Latency budget
+~~~~~~~~~~~~~~
+
+The table follows a frame start through the real stages, at its worst for the
+transmit side. Release is the start's own arrival time plus 70 ns, so the rx
+path and the elastic buffer's wait do not enter it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - worst
+   * - delay-line release after arrival
+     - 70.00 ns
+   * - release rounding to the core cycle
+     - 1.00 ns
+   * - editor, FCS generator, encoder, tx buffer write (5 core cycles)
+     - 5.00 ns
+   * - tx buffer to the pin: pointer flight 0.25 ns, one tx cycle of sampling,
+       two synchronizer cycles, scheduler, scrambler, gearbox and output
+       register (6 tx cycles in all), and up to 62/64 of a word for the start's
+       place in its word
+     - 17.55 ns
+   * - start moved to the other half of its block
+     - 1.28 ns
+   * - tx estimate error
+     - 1.00 ns
+   * - total, against L = 97 ns
+     - 95.83 ns
+
+The 1.17 ns left over keeps every start ahead of its slot at the scheduler.
+
 Decision budget
 ~~~~~~~~~~~~~~~
 
 The start block carries the preamble, so frame byte 0 arrives one block after
-the start. Word 16 (bytes 128 to 135) is complete 18 blocks after a lane-0
-start, or 18.5 after a lane-4 start. With the estimate 0.5 ns early the
-decision on word 16 comes at 19 + 17.5 x 2.56 + 7 + 0.5 + 1.28 = 72.58 ns at
-worst, ahead of the release at 73.5 ns.
+the start, and word 16 (bytes 128 to 135) is complete 17 blocks later. The
+decoder holds a word until the next block shows whether the frame ends there,
+so a lane-0 start is the worst case: block 18 is complete at the pins 48.6 ns
+after the start. The rx path to the elastic buffer read takes 10.7 ns at most,
+the decoder 2 core cycles to the frame word, the decision 5 core cycles (7 are
+allowed), and an early rx estimate 0.5 ns. The decision therefore comes at
+most 66.8 ns after arrival (68.8 ns with 7 cycles), ahead of the start's
+release at 70 ns. A replace asks for its template at the decision and reads
+its first two words ahead, so a replace decided at the deadline still leaves
+on time.
+
+Buffer depths
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffer
+     - depth
+     - derivation
+   * - elastic buffer
+     - 8
+     - The reader takes one block a core cycle against 0.39 offered, so it
+       holds at most the blocks of one pointer round trip (2 to 3 core cycles
+       plus one rx cycle), about 2. Eight covers a 1 ns rx clock too.
+   * - delay line
+     - 32
+     - A block waits 70 ns less the 10.7 ns to its read, at most 59.3 ns or 24
+       blocks at 2.56 ns, plus one for release rounding.
+   * - tx buffer
+     - 16
+     - A block waits at most 16.8 ns between its write and the scheduler, about
+       7.6 blocks. The writer sees 1.3 blocks of read-pointer lag, and ppm
+       drift over a jumbo frame adds under a quarter block, so it sees at most
+       10. Copies and templates are paced to leave 5 entries free and run up
+       to 11 blocks ahead, which ends a copy before the next legal start is
+       released.
+   * - duplicate buffer
+     - 256 words
+     - One frame of up to 2,048 bytes without FCS.
+   * - template store
+     - 256 words
+     - One template of up to 2,044 bytes.
+   * - template hold register
+     - 2 words
+     - A template word arrives at most every 2.56 ns and a lane read holds the
+       port for one cycle, so one word waits at most, and two cover a read in
+       two cycles running.
+   * - write queue
+     - 16 per lane
+     - One frame's 16 commands.
+   * - outstanding reads
+     - 16 per lane
+     - One frame's 16 commands. A read returns within 33 core cycles even
+       with all four lanes reading one lane.
