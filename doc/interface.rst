@@ -768,6 +768,23 @@ Top registers
      -
      - bits 3:0 rx estimate valid of each lane, bit 4 tx estimate valid
 
+Counting rules
+--------------
+
+* FRAMES counts every start decoded, configuration frames and frames later
+  dropped, cut or not settled included.
+* DUPLICATED counts copies that were sent. A copy whose original is dropped
+  at its start counts in neither DUPLICATED nor COPY_CANCELLED.
+* A frame is cut once a byte past 9,216 arrives, so a frame of exactly 9,216
+  bytes passes. A cut frame leaves with the words before the cut and an error
+  block in place of the word at the cut, with no FCS.
+* CFG_ACCEPTED counts register frames whose writes were committed and template
+  frames whose template became valid. A configuration frame with more writes
+  than its lane's write queue holds commits none of them and counts in
+  CFG_REJECTED.
+* A read that finds the lane's 16 outstanding reads in use is not carried out,
+  and its bytes leave unchanged.
+
 Where requests meet
 -------------------
 
