@@ -25,5 +25,5 @@ function-%:
 early-jam_lane: build/jam_lane/placed.def
 	signoff run signoff/jam_lane.toml -j $(CI_CORES) --early build/jam_lane/placed.def --out build/signoff-ci/jam_lane.early
 
-early-zaratite_jam: build/zaratite_jam/synth.v
-	signoff run signoff/zaratite_jam.toml -j $(CI_CORES) --early build/zaratite_jam/synth.v --out build/signoff-ci/zaratite_jam.early
+early-zaratite_jam: build/zaratite_jam/synth.v abstract-jam_lane
+	signoff run signoff/zaratite_jam.toml -j $(CI_CORES) -D lane_views=build/jam_lane --early build/zaratite_jam/synth.v --out build/signoff-ci/zaratite_jam.early

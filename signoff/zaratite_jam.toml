@@ -1,6 +1,11 @@
 include = "signoff/zaratite_jam.limits.toml"
 design = "design.json"
 
+# The lane's views: the routed lane's by default; CI's early run points at
+# the placed lane's with -D lane_views=build/jam_lane.
+[vars]
+lane_views = "build/jam_lane/views"
+
 [files]
 synth = "build/zaratite_jam/synth.v"
 def = "build/zaratite_jam/final.def"
@@ -19,9 +24,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "jam_lane"
-lef = "build/jam_lane/jam_lane.lef"
+lef = "$lane_views/jam_lane.lef"
 gds = "build/jam_lane/final.gds"
-lib = { slow = "build/jam_lane/jam_lane_ss.lib", fast = "build/jam_lane/jam_lane_ff.lib" }
+lib = { slow = "$lane_views/jam_lane_ss.lib", fast = "$lane_views/jam_lane_ff.lib", typical = "$lane_views/jam_lane_tt.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -34,18 +39,15 @@ reason = "scan flops and chains are put in after synthesis, on the placed databa
 name = "rx_word*"
 modes = ["shift"]
 input_pct = [0, 40]
-against = "pin"
 
 [[timing.port]]
 name = "tx_word*"
 modes = ["shift"]
 output_pct = [0, 40]
-against = "pin"
 
 [[timing.port]]
 name = "*"
 input_pct = [0, 40]
 output_pct = [0, 40]
-against = "pin"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
