@@ -82,3 +82,10 @@ space := $(empty) $(empty)
 comma := ,
 EQUIVALENCE_LIB_LIST := $(subst $(space),$(comma) ,$(foreach lib,$(EQUIVALENCE_LIBS),'$(lib)'))
 
+
+# SIMULATION
+# The project's own checks (flow/checks.mk) run the simulator through these: four-state RTL runs, and
+# gate-level netlists with the kit's cell models, specify paths and timing checks off. Each call appends
+# "-f FILES.f --top TOP" and plusargs.
+SIMULATE := poppy sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps
+SIMULATE_NETLIST := $(SIMULATE) -nospecify
