@@ -121,7 +121,8 @@
       "tests/cases/reset_rx.hex",
       "tests/cases/alignment.hex",
       "tests/cases/capacity.hex",
-      "tests/cases/decision.hex"
+      "tests/cases/decision.hex",
+      "tests/cases/twins.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -135,7 +136,8 @@
       "+test=reset_rx",
       "+test=alignment",
       "+test=capacity",
-      "+test=decision"
+      "+test=decision",
+      "+test=twins"
     ],
     "timescale": "1ns/1ps"
   },

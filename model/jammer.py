@@ -361,9 +361,13 @@ class Model:
                     if assert_time <= arrival.t_start < release + LOCK_MIN_NS:
                         arrival.state = "lost"
                     elif release + LOCK_MIN_NS <= arrival.t_start < release + RELOCK_NS:
-                        raise Ambiguous("frame %d may arrive before lock returns" % frame.id)
+                        if "relock" not in arrival.flags:
+                            raise Ambiguous("frame %d may arrive before lock returns" % frame.id)
+                        arrival.state = "relock"
                 if arrival.t_start < self.run.reset_release_ns + RELOCK_NS:
-                    raise Ambiguous("frame %d before the lanes lock" % frame.id)
+                    if "relock" not in arrival.flags:
+                        raise Ambiguous("frame %d before the lanes lock" % frame.id)
+                    arrival.state = "relock"
 
                 duration = self.duration(frame.length)
                 for start, end in self.core_resets:
@@ -435,7 +439,7 @@ class Model:
     def on_start(self, arrival):
         lane = arrival.lane.index
         time = arrival.t_start
-        certain = arrival.state != "core_access"
+        certain = arrival.state not in ("core_access", "relock")
         if arrival.state == "core_flight":
             return
         self.lane_count(lane, "FRAMES", time, time + PIPE_LATE, certain)
@@ -507,12 +511,14 @@ class Model:
                 self.lane_count(lane, name, early, out_late + 1000.0, False)
             arrival.outcome = "none"
             return
-        if arrival.state in ("core_access", "tx_unsettled", "tx_window"):
+        if arrival.state in ("core_access", "tx_unsettled", "tx_window", "relock"):
             if hits and self.lane_registers[lane][reg.CONTROL] & 1:
                 raise Ambiguous("frame %d near a reset hits a matcher" % frame.id)
             certain = arrival.state == "tx_unsettled"
             self.lane_count(lane, "NOT_SETTLED", early, out_late, certain)
-            if arrival.state == "tx_window":
+            if arrival.state == "relock":
+                arrival.outcome = "optional"
+            elif arrival.state == "tx_window":
                 self.lane_count(lane, "LATE", early, out_late, False)
                 arrival.outcome = "optional"
             else:

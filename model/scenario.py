@@ -20,6 +20,7 @@ COMMAND_END = 0xF
 EVENT_CORE_RESET = 0x1
 EVENT_TX_RESET = 0x2
 EVENT_BLIND = 0x3
+EVENT_TEST_MODE = 0x4
 
 # RECORD FLAGS
 RECORD_FRAME = 1
@@ -37,6 +38,7 @@ FLAG_FRAMES_FIGURE = 1 << 13
 RUN_WORKLOAD_FIGURE = 1 << 0
 RUN_ALIGNMENT_FIGURES = 1 << 1
 RUN_LANE4_COVERAGE = 1 << 2
+RUN_TWIN_LANES = 1 << 3
 
 
 class Arrival:
@@ -171,15 +173,19 @@ class Lane:
             block += 1
         self.idle(block * 8 - self.chars)
 
-    def rx_reset(self, words):
-        """Reset the lane's receive side at the next block boundary for a number of words."""
+    def rx_reset(self, words, offset=0):
+        """Reset the lane's receive side at the next block boundary for a number of words.
+
+        The stream resumes at the given bit offset of the first word after the reset, behind
+        zeros.
+        """
         self.align_block()
         block = self.chars // 8
         old = self.block_bit(block)
         first_reset_word = math.ceil(old / 64)
-        new = (first_reset_word + words) * 64
+        new = (first_reset_word + words) * 64 + offset
         self.shifts.append((block, new - old))
-        self.commands.append((COMMAND_RX_RESET, words))
+        self.commands.append((COMMAND_RX_RESET, words, offset))
         assert_time = self.clock.edge(first_reset_word) - self.clock.period(first_reset_word) / 2
         release_time = self.clock.edge(first_reset_word + words) - self.clock.period(
             first_reset_word + words) / 2
@@ -262,6 +268,10 @@ class Run:
     def blind(self, time_ns, length_ns):
         """Leave the output unjudged for a while, where the specification gives no outcome."""
         self.events.append((time_ns, EVENT_BLIND, length_ns))
+
+    def test_mode(self, time_ns, length_ns):
+        """Hold scan_mode high for a while, so that every reset pin bypasses its synchronizer."""
+        self.events.append((time_ns, EVENT_TEST_MODE, length_ns))
 
     def tx_edge_after(self, time_ns):
         period = self.tx_period_fs * 1e-6
@@ -373,8 +383,10 @@ class Run:
 
 def encode_command(command):
     kind = command[0]
-    if kind in (COMMAND_IDLE, COMMAND_FRAME, COMMAND_RX_RESET):
+    if kind in (COMMAND_IDLE, COMMAND_FRAME):
         return [kind << 28 | command[1]]
+    if kind == COMMAND_RX_RESET:
+        return [kind << 28 | command[2] << 20 | command[1]]
     if kind == COMMAND_BAD_HEADER:
         return [kind << 28 | command[2], command[1]]
     if kind == COMMAND_BAD_TYPE:

@@ -25,6 +25,7 @@ module zaratite_jam_tb;
   localparam int RUN_WORKLOAD_FIGURE = 1;
   localparam int RUN_ALIGNMENT_FIGURES = 2;
   localparam int RUN_LANE4_COVERAGE = 4;
+  localparam int RUN_TWIN_LANES = 8;
 
   localparam int REC_CUT = 2;
   localparam int FLAG_INVERTED = 1 << 4;
@@ -40,6 +41,10 @@ module zaratite_jam_tb;
   localparam int CMD_RX_RESET = 3;
   localparam int CMD_BAD_HEADER = 4;
   localparam int CMD_BAD_TYPE = 5;
+
+  localparam int EVENT_CORE_RESET = 1;
+  localparam int EVENT_BLIND = 3;
+  localparam int EVENT_TEST_MODE = 4;
 
   // LATENCY LIMITS (ns)
   localparam real LATENCY_MIN = 96.4;
@@ -258,6 +263,7 @@ module zaratite_jam_tb;
   bit frame_active [4];
   bit stream_done [4];
   int reset_request [4];
+  int reset_offset [4];
   int reset_words_left [4];
   logic [191:0] rx_buffer [4];
   int rx_bits [4];
@@ -418,7 +424,8 @@ module zaratite_jam_tb;
       command = case_data[command_pointer[lane]];
       if (int'(command[31:28]) == CMD_RX_RESET) begin
         command_pointer[lane]++;
-        reset_request[lane] = int'(command[27:0]);
+        reset_request[lane] = int'(command[19:0]);
+        reset_offset[lane] = int'(command[27:20]);
         return;
       end
     end
@@ -457,6 +464,14 @@ module zaratite_jam_tb;
     rx_block[lane]++;
   endfunction
 
+  // The stream goes on after a receive reset at a bit offset of its first word, behind zeros.
+  function automatic void resume_after_reset(int lane);
+    rx_buffer[lane] = '0;
+    rx_bits[lane] = reset_offset[lane];
+    rx_total_bits[lane] += longint'(reset_offset[lane]);
+    reset_request[lane] = 0;
+  endfunction
+
   // Next word of a lane, and whether its receive reset is held.
   function automatic logic [64:0] next_word(int lane);
     logic [63:0] word;
@@ -470,14 +485,12 @@ module zaratite_jam_tb;
         if (rx_bits[lane] > 0) begin
           word = rx_buffer[lane][63:0];
           rx_total_bits[lane] += 64 - rx_bits[lane];
-          rx_buffer[lane] = '0;
-          rx_bits[lane] = 0;
           reset_words_left[lane] = reset_request[lane];
-          reset_request[lane] = 0;
+          resume_after_reset(lane);
           return {1'b0, word};
         end
         reset_words_left[lane] = reset_request[lane] - 1;
-        reset_request[lane] = 0;
+        resume_after_reset(lane);
         rx_total_bits[lane] += 64;
         return {1'b1, 64'h0};
       end
@@ -537,6 +550,8 @@ module zaratite_jam_tb;
   real worst_latency;
   real group_latency [MAX_GROUPS][4];
   bit group_seen [MAX_GROUPS][4];
+  real group_start [MAX_GROUPS][4];
+  bit group_sent [MAX_GROUPS][4];
   bit lane4_covered;
   logic [31:0] frames_read [4];
   bit frames_read_seen [4];
@@ -789,6 +804,7 @@ module zaratite_jam_tb;
     string first_problem;
     int base;
     int flags;
+    int group;
     bit matched;
     if (tx_blind[lane] || lane_failed[lane])
       return;
@@ -824,6 +840,11 @@ module zaratite_jam_tb;
     end
     check_patches(lane, base);
     check_latency(lane, base);
+    group = int'(case_data[base + 10]);
+    if (group > 0 && group < MAX_GROUPS) begin
+      group_start[group][lane] = out_start_time[lane];
+      group_sent[group][lane] = 1;
+    end
     record_pointer[lane]++;
   endfunction
 
@@ -1018,19 +1039,29 @@ module zaratite_jam_tb;
       length = real'(case_data[first + 3 * event_index + 2]) * 1.0e-3;
       if (at > now_ns())
         #(at - now_ns());
-      if (kind == 3) begin
+      if (kind == EVENT_BLIND) begin
         for (int lane = 0; lane < 4; lane++)
           tx_blind[lane] = 1;
         blind_until = at + length;
         continue;
       end
+      if (kind == EVENT_TEST_MODE) begin
+        fork
+          begin
+            scan_mode = 1'b1;
+            #(length);
+            scan_mode = 1'b0;
+          end
+        join_none
+        continue;
+      end
       go_blind();
-      if (kind == 1)
+      if (kind == EVENT_CORE_RESET)
         core_rst_n = 1'b0;
       else
         tx_rst_n = 1'b0;
       #(length);
-      if (kind == 1)
+      if (kind == EVENT_CORE_RESET)
         core_rst_n = 1'b1;
       else
         tx_rst_n = 1'b1;
@@ -1077,6 +1108,21 @@ module zaratite_jam_tb;
     end
     if (mismatch > LANE_MISMATCH)
       fail($sformatf("lane mismatch of %0.3f ns", mismatch));
+
+    // Twin lanes get the same words on the same clock, so they must send the same frames in
+    // the same slots.
+    if ((case_data[H_FLAGS] & RUN_TWIN_LANES) != 0)
+      for (int group = 1; group < MAX_GROUPS; group++)
+        for (int lane = 0; lane < 4; lane += 2)
+          if (group_sent[group][lane] != group_sent[group][lane + 1])
+            fail($sformatf("group %0d left on lane %0d but not on its twin", group,
+                           group_sent[group][lane] ? lane : lane + 1));
+          else if (group_sent[group][lane]
+                   && (group_start[group][lane] > group_start[group][lane + 1] + 0.001
+                       || group_start[group][lane] < group_start[group][lane + 1] - 0.001))
+            fail($sformatf("group %0d left at %0.3f ns on lane %0d and at %0.3f ns on lane %0d",
+                           group, group_start[group][lane], lane,
+                           group_start[group][lane + 1], lane + 1));
 
     if ((case_data[H_FLAGS] & RUN_ALIGNMENT_FIGURES) != 0) begin
       $display("FIGURE latency_ns %0.3f", worst_latency);
@@ -1132,13 +1178,17 @@ module zaratite_jam_tb;
       rx_start_time[id] = 0.0;
     end
     for (int group = 0; group < MAX_GROUPS; group++)
-      for (int lane = 0; lane < 4; lane++)
+      for (int lane = 0; lane < 4; lane++) begin
         group_seen[group][lane] = 0;
+        group_sent[group][lane] = 0;
+        group_start[group][lane] = 0.0;
+      end
     for (int lane = 0; lane < 4; lane++) begin
       idle_left[lane] = 0;
       frame_active[lane] = 0;
       stream_done[lane] = 0;
       reset_request[lane] = 0;
+      reset_offset[lane] = 0;
       reset_words_left[lane] = 0;
       rx_buffer[lane] = '0;
       rx_bits[lane] = 0;

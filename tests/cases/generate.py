@@ -431,6 +431,23 @@ def actions(overrides):
     reprogram(run, traffic, lambda index: [write(index, reg.CONTROL, 3)])
     sequencer_reads(run, traffic)
 
+    # AND selects of two matchers on every stage, each met only where the OR select of the
+    # same matchers would already fire, and a last stage with no select that never fires
+    def and_selects(index):
+        commands = stage_writes(index, 0, and_select=0b0011, action=reg.ACTION_DROP,
+                                next_stage=1)
+        commands += stage_writes(index, 1, and_select=0b0101, action=reg.ACTION_TRUNCATE,
+                                 next_stage=2)
+        commands += stage_writes(index, 2, and_select=0b1010, action=reg.ACTION_DROP,
+                                 next_stage=3)
+        commands += stage_writes(index, 3, action=reg.ACTION_DROP)
+        return commands + [write(index, reg.CONTROL, 3)]
+
+    reprogram(run, traffic, and_selects)
+    for marks in (B0, B1, BOTH, B0, C2, {**B0, **C2}, B1, P57, {**B1, **P57}, {**BOTH, **C2}):
+        traffic.together(200, marks)
+    sequencer_reads(run, traffic)
+
     # matcher limits: offset 129 never hits, a disabled matcher never hits, and offset 128
     # needs 136 bytes
     def limits(index):
@@ -438,7 +455,7 @@ def actions(overrides):
         commands += matcher_writes(index, 1, 0, 0, 0, enable=0)
         commands += matcher_writes(index, 2, 128, 0, 0)
         commands += stage_writes(index, 0, or_select=0b0111, action=reg.ACTION_DROP)
-        return commands
+        return commands + [write(index, reg.CONTROL, 3)]
 
     reprogram(run, traffic, limits)
     traffic.together(1518)
@@ -718,6 +735,22 @@ def errors(overrides):
     quiet_until(run, latest(run) + 2700.0)
     traffic.together(100)
     traffic.together(120, duplicate)
+
+    # two bad sync headers in a row, so that every lane gets one 00 and one 11 (the bench
+    # sends 11 on odd blocks)
+    quiet_until(run, latest(run) + 100.0)
+    for lane in run.lanes:
+        lane.bad_header(frame_block(lane, 300, sc.MIN_GAP, 100), 2)
+        traffic.send(lane, 300, body(lane.index, {}))
+
+    # a register frame with a good FCS and a bad sync header after its commands commits
+    # nothing
+    for lane in run.lanes:
+        lane.bad_header(frame_block(lane, 200, sc.MIN_GAP, 160))
+        traffic.config(lane, [read(lane.index, reg.TRUNCATE_LENGTH),
+                              write(lane.index, reg.TRUNCATE_LENGTH, 0x2C0 + lane.index)],
+                       pad_to=196)
+    traffic.together(100, gap=200)
     readback(run)
     run.end_ns = latest(run) + 200.0
     return run
@@ -904,6 +937,18 @@ def reset_rx(overrides):
                     traffic.send(other, rng.choice((64, 200, 600)), body(other.index, {}))
         lane.idle_until(release + 2700.0)
     steady(traffic, latest(run) + 800.0, seed=30)
+
+    # the same on every lane at once in test mode, where each reset pin acts directly
+    quiet_until(run, latest(run))
+    begin = latest(run)
+    releases = []
+    for lane in run.lanes:
+        traffic.send(lane, 1500, body(lane.index, {}), cut_bytes=600)
+        releases.append(lane.rx_reset(6)[1])
+        traffic.send(lane, 1500, body(lane.index, {}), gap=0)
+    run.test_mode(begin - 100.0, max(releases) + 600.0 - begin)
+    quiet_until(run, max(releases) + 2700.0)
+    steady(traffic, latest(run) + 400.0, seed=31)
     readback(run)
     run.end_ns = latest(run) + 200.0
     return run
@@ -1030,6 +1075,56 @@ def decision(overrides):
     return run
 
 
+# TWIN LANES
+# Lanes 0 and 1, and lanes 2 and 3, get the same stream on the same clock, so each pair must
+# send the same frames in the same slots. Lanes 0 and 1 run at the tx frequency with their
+# starts close to a slot edge, where a small error of a start's time moves it by a slot.
+# Lock is taken at start-up and after a receive reset that resumes the stream at a bit
+# offset, with frames all through the time in which lock may return.
+def twins(overrides):
+    run = sc.Run("twins", rx_ppm=(0, 0, 40, 40), rx_phase_ps=(2100, 2100, 1500, 1500))
+    run.flags |= sc.RUN_TWIN_LANES
+    rng = random.Random(15)
+    pairs = [run.lanes[0:2], run.lanes[2:4]]
+    groups = []
+
+    def send(pair, flags):
+        groups.append(len(groups) + 1)
+        override = overrides.get(run.next_id)
+        gap = rng.choice((9, 10, 12, 15, 20)) + (override if isinstance(override, int) else 0)
+        if flags:
+            frame = run.frame(rng.choice((64, 65, 66, 67, 68, 69, 70, 71)), body(2 * pair, {}))
+            lane4 = None
+        else:
+            frame = run.frame(rng.choice((64, 65, 66, 67, 68, 69, 70, 71, 128, 333)),
+                              body(2 * pair, {}))
+            lane4 = rng.choice((None, True, False))
+        for lane in pairs[pair]:
+            arrival = lane.send(frame, gap, lane4, groups[-1])
+            arrival.flags.update(flags)
+
+    def traffic(until, relock):
+        """Frames on both pairs until a time, optional where a pair may not have lock yet."""
+        while min(pair[0].now() for pair in pairs) < until:
+            pair = 0 if pairs[0][0].now() <= pairs[1][0].now() else 1
+            send(pair, ("relock",) if relock[pair] else ())
+
+    # start-up lock
+    quiet_until(run, run.reset_release_ns + 200.0)
+    traffic(run.reset_release_ns + 2600.0, (True, True))
+
+    # each pair in turn takes a receive reset while the other carries on
+    for pair, offset in ((1, 22), (0, 45)):
+        quiet_until(run, latest(run) + 100.0)
+        releases = [lane.rx_reset(6, offset)[1] for lane in pairs[pair]]
+        for lane in pairs[pair]:
+            lane.idle_until(releases[0] + 100.0)
+        traffic(releases[0] + 2600.0, (pair == 0, pair == 1))
+    traffic(latest(run) + 300.0, (False, False))
+    run.end_ns = latest(run) + 300.0
+    return run
+
+
 RUNS = {
     "workload": workload,
     "actions": actions,
@@ -1042,6 +1137,7 @@ RUNS = {
     "alignment": alignment,
     "capacity": capacity,
     "decision": decision,
+    "twins": twins,
 }
 
 
