@@ -1,0 +1,189 @@
+# PROJECT CHECKS
+# Scan shift through every chain, a four-state reset simulation of the top, flat timing across both levels,
+# and the clock, Gray-bus and layout figures. Each script prints PASS and FAIL lines and fails its target on
+# any FAIL. Each also has a target that shows it failing on a bad case kept under tests/cases.
+CHECKS ?= $(BUILD)/checks
+SIGNOFF_BUILD := $(BUILD)/signoff
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+SRAM_MODEL := tb/models/fakeram_256x64.v
+GATE_MODEL := tb/cells/ICGx1_ASAP7_75t_R.v
+CHIP_RTL = $(strip $(call rtl_files,zaratite_jam))
+
+# The simulator's commands (SIMULATE, and SIMULATE_NETLIST for gate-level netlists) come from tools/tools.mk.
+require_simulator = $(if $(strip $($(1))),,$(error $(1) is not set, and belongs in tools/tools.mk))
+
+# NETLISTS AND PARASITICS
+# A level is read as routed where it can be: the sign-off run's own netlist and extraction once that run has
+# finished (its report is written last), else the layout's final netlist, else one written here from the
+# layout's final database, both with the layout's extraction. A level that is not routed yet is read as
+# placed, without parasitics. Nothing here rebuilds a layout.
+# $(1) sign-off folder
+signoff_done = $(and $(wildcard $(1)/report.json),$(wildcard $(1)/layout/final.v))
+
+# $(1) level folder, $(2) sign-off folder
+final_netlist = $(strip $(if $(call signoff_done,$(2)),$(2)/layout/final.v,$(if $(wildcard $(1)/final.v),\
+    $(1)/final.v,$(if $(wildcard $(1)/final.odb),$(CHECKS)/$(notdir $(1)).final.v,$(1)/placed.v))))
+
+# $(1) level folder, $(2) sign-off folder, $(3) corner
+final_parasitics = $(strip $(if $(call signoff_done,$(2)),$(2)/parasitics/$(3).spef,\
+    $(if $(filter %/placed.v,$(call final_netlist,$(1),$(2))),,$(1)/final.spef)))
+
+LANE_NETLIST := $(call final_netlist,$(LANE),$(SIGNOFF_BUILD)/jam_lane)
+TOP_NETLIST := $(call final_netlist,$(TOP),$(SIGNOFF_BUILD)/zaratite_jam)
+EXPORTED_NETLISTS := $(filter $(CHECKS)/%,$(LANE_NETLIST) $(TOP_NETLIST))
+
+# The database is read afresh on every call, since the layout may have been redone since.
+$(CHECKS)/%.final.v: FORCE
+	@mkdir -p $(dir $@)
+	DATABASE=$(BUILD)/$*/final.odb NETLIST=$@ $(PNR) scripts/write_netlist.tcl > $(@:.v=.log) 2>&1 \
+	    || { tail -20 $(@:.v=.log); exit 1; }
+
+# SCAN SHIFT
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --cells $(CELL_MODELS) --simulator "$(SIMULATE_NETLIST)"
+SCAN_CASE := tests/cases/scan_chain_gap
+
+.PHONY: scan-shift scan-shift-fails
+
+scan-shift: | $(EXPORTED_NETLISTS)
+	$(call require_simulator,SIMULATE_NETLIST)
+	$(SCAN_SHIFT) lane --netlist $(LANE_NETLIST) --chains $(LANE)/scan_chains.tsv --work $(CHECKS)/scan/lane; \
+	lane=$$?; \
+	$(SCAN_SHIFT) top --netlist $(TOP_NETLIST) $(LANE_NETLIST) --models $(SRAM_MODEL) \
+	    --chains $(TOP)/scan_chains.tsv --lane-chains $(LANE)/scan_chains.tsv --work $(CHECKS)/scan/top; \
+	test $$lane -eq 0 -a $$? -eq 0
+
+# The kept lane's chain 5 skips its middle flop. Its whole twin must pass, and the kept one must fail on
+# chain 5 alone.
+scan-shift-fails:
+	$(call require_simulator,SIMULATE_NETLIST)
+	@mkdir -p $(CHECKS)/scan_case
+	$(PYTHON) $(SCAN_CASE)/generate.py --check --good $(CHECKS)/scan_case/whole.v
+	$(SCAN_SHIFT) lane --netlist $(CHECKS)/scan_case/whole.v --chains $(SCAN_CASE)/scan_chains.tsv \
+	    --work $(CHECKS)/scan_case/whole > $(CHECKS)/scan_case/whole.out
+	! $(SCAN_SHIFT) lane --netlist $(SCAN_CASE)/placed.v --chains $(SCAN_CASE)/scan_chains.tsv \
+	    --work $(CHECKS)/scan_case/gap > $(CHECKS)/scan_case/gap.out
+	grep '^FAIL' $(CHECKS)/scan_case/gap.out
+	test "$$(grep '^FAIL scan lane chain' $(CHECKS)/scan_case/gap.out | cut -d: -f1)" = "FAIL scan lane chain 5"
+
+# RESET SIMULATION
+RESET_SIM = $(PYTHON) scripts/reset_sim.py --rtl $(CHIP_RTL) --models $(SRAM_MODEL) $(GATE_MODEL) \
+    --simulator "$(SIMULATE)"
+RESET_CASE := tests/cases/reset_request_unset
+
+.PHONY: reset-sim reset-sim-fails
+
+reset-sim:
+	$(call require_simulator,SIMULATE)
+	$(RESET_SIM) --work $(CHECKS)/reset
+
+# The kept frame editor leaves tmpl_req without a reset, which every lane must show.
+reset-sim-fails:
+	$(call require_simulator,SIMULATE)
+	@mkdir -p $(CHECKS)/reset_case
+	$(PYTHON) $(RESET_CASE)/generate.py --check
+	! $(RESET_SIM) --replace $(RESET_CASE)/frame_editor.sv --work $(CHECKS)/reset_case \
+	    > $(CHECKS)/reset_case/result.out
+	grep '^FAIL' $(CHECKS)/reset_case/result.out
+	for lane in 0 1 2 3; do grep -q "^FAIL reset u_lane$$lane.tmpl_req:" $(CHECKS)/reset_case/result.out || exit 1; done
+
+# FLAT TIMING AND CLOCK FIGURES
+# One session of the router's timer for each mode and corner. The lane's netlist is linked under every
+# instance, each with its own parasitics. $(1) script, $(2) mode, $(3) corner, $(4) report prefix, $(5) inputs
+define timing_session
+mkdir -p $(dir $(4)); \
+FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS=$(SRAM_LEF) MACRO_LIBS_SS=$(SRAM_LIB) \
+    MACRO_LIBS_FF=$(SRAM_LIB) MODE=$(2) CORNER=$(3) REPORT=$(4) $(5) $(PNR) scripts/$(1).tcl > $(4).log 2>&1; \
+status=$$?; \
+grep -E '^(PASS|FAIL|note|worst|lane exceptions|  )' $(4).log; \
+if grep -E '^(Error|\[ERROR)' $(4).log; then echo "FAIL $(1) $(2) $(3): stopped, see $(4).log"; fi; \
+test $$status -eq 0
+endef
+
+# $(1) mode, $(2) corner
+design_inputs = LANE_NETLIST=$(LANE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
+    LANE_SPEF=$(call final_parasitics,$(LANE),$(SIGNOFF_BUILD)/jam_lane,$(2)) \
+    TOP_SPEF=$(call final_parasitics,$(TOP),$(SIGNOFF_BUILD)/zaratite_jam,$(2)) \
+    TOP_SDC=constraints/zaratite_jam.$(1).sdc LANE_SDC=constraints/jam_lane.$(1).sdc
+
+DETOUR_CASE := tests/cases/rx_count_detour
+DETOUR_INPUTS := LANE_NETLIST=$(DETOUR_CASE)/jam_lane.v TOP_NETLIST=$(DETOUR_CASE)/zaratite_jam.v \
+    LANE_SPEF=$(DETOUR_CASE)/jam_lane.spef TOP_SPEF= TOP_SDC=$(DETOUR_CASE)/zaratite_jam.sdc \
+    LANE_SDC=$(DETOUR_CASE)/jam_lane.sdc
+
+# The figures come from the routed databases where they exist, else from the placed ones.
+LANE_DATABASE := $(or $(wildcard $(LANE)/final.odb),$(LANE)/4_stitched.odb)
+TOP_DATABASE := $(or $(wildcard $(TOP)/final.odb),$(TOP)/4_stitched.odb)
+
+# $(1) level, $(2) database, $(3) log, $(4) further environment
+define layout_session
+FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) DATABASE=$(2) $(4) $(PNR) scripts/layout_figures.tcl > $(3) 2>&1; \
+status=$$?; \
+echo "read $(2)"; \
+grep -E '^(PASS|FAIL|  )' $(3); \
+if grep -E '^(Error|\[ERROR)' $(3); then echo "FAIL figures $(1): stopped, see $(3)"; fi; \
+test $$status -eq 0
+endef
+
+CHANNEL_CASE := tests/cases/top_channel_wide
+
+.PHONY: flat-timing flat-timing-fails clock-figures clock-figures-fails
+
+LANE_PARASITICS_READ = $(or $(call final_parasitics,$(LANE),$(SIGNOFF_BUILD)/jam_lane,CORNER),no parasitics)
+TOP_PARASITICS_READ = $(or $(call final_parasitics,$(TOP),$(SIGNOFF_BUILD)/zaratite_jam,CORNER),no parasitics)
+
+define show_inputs
+@echo "read $(LANE_NETLIST) under every lane, with $(LANE_PARASITICS_READ)"
+@echo "read $(TOP_NETLIST), with $(TOP_PARASITICS_READ)"
+endef
+
+flat-timing: | $(EXPORTED_NETLISTS)
+	$(show_inputs)
+	failed=0; \
+	for mode in func shift; do \
+	    for corner in SS FF; do \
+	        { $(call timing_session,flat_timing,$$mode,$$corner,$(CHECKS)/flat/$$mode.$$corner,\
+	            $(call design_inputs,$$mode,$$corner)); } || failed=1; \
+	    done; \
+	done; \
+	test $$failed -eq 0
+
+# The kept case sends one bit of lane 2's receive count through 60 buffers, which must miss its 800 ps bound.
+flat-timing-fails:
+	@mkdir -p $(CHECKS)
+	$(PYTHON) $(DETOUR_CASE)/generate.py --check
+	! { $(call timing_session,flat_timing,func,SS,$(CHECKS)/flat_case/func.SS,$(DETOUR_INPUTS)); } \
+	    > $(CHECKS)/flat_case.out
+	cat $(CHECKS)/flat_case.out
+	grep -q '^FAIL flat timing func SS setup' $(CHECKS)/flat_case.out
+	grep '^worst setup' $(CHECKS)/flat_case.out | head -1 | grep -q 'u_lane2/u_rx_gearbox.word_count_gray\[1\]'
+
+clock-figures: | $(EXPORTED_NETLISTS)
+	$(show_inputs)
+	@mkdir -p $(CHECKS)/figures
+	failed=0; \
+	for corner in SS FF; do \
+	    { $(call timing_session,clock_figures,func,$$corner,$(CHECKS)/figures/$$corner,\
+	        $(call design_inputs,func,$$corner)); } || failed=1; \
+	done; \
+	{ $(call layout_session,lane,$(LANE_DATABASE),$(CHECKS)/figures/lane.log); } || failed=1; \
+	{ $(call layout_session,top,$(TOP_DATABASE),$(CHECKS)/figures/top.log); } || failed=1; \
+	test $$failed -eq 0
+
+# The detour case must fail lane 2's count bus on its delay and its bit skew, and the lanes' match, and
+# nothing else. The channel case has lanes 1 and 2 20 um apart, which must fail the channel width.
+clock-figures-fails:
+	@mkdir -p $(CHECKS)
+	$(PYTHON) $(DETOUR_CASE)/generate.py --check
+	$(PYTHON) $(CHANNEL_CASE)/generate.py --check
+	! { $(call timing_session,clock_figures,func,SS,$(CHECKS)/figures_case/SS,$(DETOUR_INPUTS)); } \
+	    > $(CHECKS)/figures_case.out
+	grep '^FAIL' $(CHECKS)/figures_case.out
+	test "$$(grep -c '^FAIL' $(CHECKS)/figures_case.out)" = 3
+	grep -q '^FAIL gray_delay SS u_lane2/rx_count_gray:' $(CHECKS)/figures_case.out
+	grep -q '^FAIL gray_skew SS u_lane2/rx_count_gray:' $(CHECKS)/figures_case.out
+	grep -q '^FAIL rx_count_spread SS lanes:' $(CHECKS)/figures_case.out
+	! { $(call layout_session,top,$(CHANNEL_CASE)/top.def,$(CHECKS)/figures_case/top.log,\
+	    LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CHANNEL_CASE)/blocks.lef"); } \
+	    > $(CHECKS)/channel_case.out
+	cat $(CHECKS)/channel_case.out
+	grep -q '^FAIL channels zaratite_jam: widest 20.000 um' $(CHECKS)/channel_case.out

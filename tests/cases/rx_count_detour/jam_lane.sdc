@@ -1,0 +1,8 @@
+set_max_delay 250 -ignore_clock_latency -from [get_cells {u_elastic_buffer.write_pointer_gray[*]*}] -to [get_cells {u_elastic_buffer.u_write_pointer_sync.stage[*]*}]
+set_false_path -hold -from [get_cells {u_elastic_buffer.write_pointer_gray[*]*}] -to [get_cells {u_elastic_buffer.u_write_pointer_sync.stage[*]*}]
+set_max_delay 250 -ignore_clock_latency -from [get_cells {u_elastic_buffer.read_pointer_gray[*]*}] -to [get_cells {u_elastic_buffer.u_read_pointer_sync.stage[*]*}]
+set_false_path -hold -from [get_cells {u_elastic_buffer.read_pointer_gray[*]*}] -to [get_cells {u_elastic_buffer.u_read_pointer_sync.stage[*]*}]
+set_max_delay 250 -ignore_clock_latency -from [get_cells {u_tx_buffer.write_pointer_gray[*]*}] -to [get_cells {u_tx_buffer.u_write_pointer_sync.stage[*]*}]
+set_false_path -hold -from [get_cells {u_tx_buffer.write_pointer_gray[*]*}] -to [get_cells {u_tx_buffer.u_write_pointer_sync.stage[*]*}]
+set_max_delay 250 -ignore_clock_latency -from [get_cells {u_tx_buffer.read_pointer_gray[*]*}] -to [get_cells {u_tx_buffer.u_read_pointer_sync.stage[*]*}]
+set_false_path -hold -from [get_cells {u_tx_buffer.read_pointer_gray[*]*}] -to [get_cells {u_tx_buffer.u_read_pointer_sync.stage[*]*}]
