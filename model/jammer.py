@@ -48,6 +48,7 @@ class Record:
         self.alternative = None
         self.sync = 0
         self.word16 = False
+        self.twin_behind = False
         self.start_char = None
         self.end_char = None
         self.note = ""
@@ -62,6 +63,7 @@ class Record:
         flags |= sc.FLAG_ERRORS if self.errors else 0
         flags |= sc.FLAG_ALTERNATIVE if self.alternative else 0
         flags |= sc.FLAG_WORD16 if self.word16 else 0
+        flags |= sc.FLAG_TWIN_BEHIND if self.twin_behind else 0
         first = len(patches)
         patches.extend(self.patches)
         if self.kind == "cut":
@@ -817,6 +819,7 @@ class Model:
             record.latency_ref = frame.id
             record.sync = arrival.sync
             record.word16 = "word16" in arrival.flags
+            record.twin_behind = "twin_behind" in arrival.flags
             return record
         cut = frame.cut_bytes is not None or arrival.loss or frame.length > reg.OVERSIZE_LENGTH
         if cut:
@@ -845,6 +848,7 @@ class Model:
         record.latency_ref = frame.id
         record.sync = arrival.sync
         record.word16 = "word16" in arrival.flags
+        record.twin_behind = "twin_behind" in arrival.flags
         if outcome == "config":
             record.patches = list(arrival.patches)
         if outcome == "optional":

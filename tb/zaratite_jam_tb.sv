@@ -35,6 +35,7 @@ module zaratite_jam_tb;
   localparam int FLAG_ERRORS = 1 << 10;
   localparam int FLAG_ALTERNATIVE = 1 << 11;
   localparam int FLAG_WORD16 = 1 << 12;
+  localparam int FLAG_TWIN_BEHIND = 1 << 14;
 
   localparam int CMD_IDLE = 1;
   localparam int CMD_FRAME = 2;
@@ -552,6 +553,7 @@ module zaratite_jam_tb;
   bit group_seen [MAX_GROUPS][4];
   real group_start [MAX_GROUPS][4];
   bit group_sent [MAX_GROUPS][4];
+  bit group_behind [MAX_GROUPS];
   bit lane4_covered;
   logic [31:0] frames_read [4];
   bit frames_read_seen [4];
@@ -844,6 +846,8 @@ module zaratite_jam_tb;
     if (group > 0 && group < MAX_GROUPS) begin
       group_start[group][lane] = out_start_time[lane];
       group_sent[group][lane] = 1;
+      if ((flags & FLAG_TWIN_BEHIND) != 0)
+        group_behind[group] = 1;
     end
     record_pointer[lane]++;
   endfunction
@@ -1071,6 +1075,7 @@ module zaratite_jam_tb;
   // RESULTS
   function automatic void finish_run();
     real mismatch;
+    real slot_ns;
     real rate;
     real lowest_rate;
     int open_records;
@@ -1110,11 +1115,20 @@ module zaratite_jam_tb;
       fail($sformatf("lane mismatch of %0.3f ns", mismatch));
 
     // Twin lanes get the same words on the same clock, so they must send the same frames in
-    // the same slots.
+    // the same slots. A twin one bit behind may leave one slot later, never earlier, and
+    // may take lock at another time, so only frames sent on both are compared.
+    slot_ns = tx_period * 33.0 / 64.0;
     if ((case_data[H_FLAGS] & RUN_TWIN_LANES) != 0)
       for (int group = 1; group < MAX_GROUPS; group++)
         for (int lane = 0; lane < 4; lane += 2)
-          if (group_sent[group][lane] != group_sent[group][lane + 1])
+          if (group_behind[group]) begin
+            if (group_sent[group][lane] && group_sent[group][lane + 1]
+                && (group_start[group][lane + 1] < group_start[group][lane] - 0.001
+                    || group_start[group][lane + 1] > group_start[group][lane] + slot_ns + 0.001))
+              fail($sformatf("group %0d left at %0.3f ns on lane %0d and %0.3f ns on lane %0d behind",
+                             group, group_start[group][lane], lane,
+                             group_start[group][lane + 1], lane + 1));
+          end else if (group_sent[group][lane] != group_sent[group][lane + 1])
             fail($sformatf("group %0d left on lane %0d but not on its twin", group,
                            group_sent[group][lane] ? lane : lane + 1));
           else if (group_sent[group][lane]

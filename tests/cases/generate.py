@@ -975,12 +975,18 @@ def alignment(overrides):
 
 
 # CAPACITY
+# The fast lanes run 1 ps under the core period, so their phase against the core clock
+# slips a whole cycle every 1 us and the burst meets every phase of the elastic buffer's
+# pointer crossings.
+FAST_PERIOD_FS = 999000
+
+
 def capacity_phase(run, traffic, fast, readers):
-    """Run some lanes at the core period with frames, then read their counters from others."""
+    """Run some lanes near the core period with frames, then read their counters from others."""
     start = latest(run) + 100.0
     for lane in fast:
         lane.idle_until(start)
-        lane.change_period(start, 1000000)
+        lane.change_period(start, FAST_PERIOD_FS)
         lane.idle(64)
     begin = max(lane.now() for lane in fast)
     for lane in fast:
@@ -1092,7 +1098,7 @@ def twins(overrides):
         groups.append(len(groups) + 1)
         override = overrides.get(run.next_id)
         gap = rng.choice((9, 10, 12, 15, 20)) + (override if isinstance(override, int) else 0)
-        if flags:
+        if "relock" in flags:
             frame = run.frame(rng.choice((64, 65, 66, 67, 68, 69, 70, 71)), body(2 * pair, {}))
             lane4 = None
         else:
@@ -1103,11 +1109,14 @@ def twins(overrides):
             arrival = lane.send(frame, gap, lane4, groups[-1])
             arrival.flags.update(flags)
 
-    def traffic(until, relock):
+    def traffic(until, relock, behind=False):
         """Frames on both pairs until a time, optional where a pair may not have lock yet."""
         while min(pair[0].now() for pair in pairs) < until:
             pair = 0 if pairs[0][0].now() <= pairs[1][0].now() else 1
-            send(pair, ("relock",) if relock[pair] else ())
+            flags = ("relock",) if relock[pair] else ()
+            if behind and pair == 0:
+                flags += ("twin_behind",)
+            send(pair, flags)
 
     # start-up lock
     quiet_until(run, run.reset_release_ns + 200.0)
@@ -1121,6 +1130,15 @@ def twins(overrides):
             lane.idle_until(releases[0] + 100.0)
         traffic(releases[0] + 2600.0, (pair == 0, pair == 1))
     traffic(latest(run) + 300.0, (False, False))
+
+    # Pair 0 resumes with lane 1 one bit behind lane 0. Offset 21 puts some starts within
+    # that bit of a slot edge, where lane 1 leaves one slot after lane 0.
+    quiet_until(run, latest(run) + 100.0)
+    releases = [lane.rx_reset(6, 21 + index)[1] for index, lane in enumerate(pairs[0])]
+    for lane in pairs[0]:
+        lane.idle_until(releases[0] + 100.0)
+    traffic(releases[0] + 2600.0, (True, False), behind=True)
+    traffic(latest(run) + 1800.0, (False, False), behind=True)
     run.end_ns = latest(run) + 300.0
     return run
 
