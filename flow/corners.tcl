@@ -15,6 +15,7 @@ foreach vt $vt_flavors {
     read_liberty [lindex $files 0]
   }
 }
+
 # The fast XOR and XNOR cells add an unconditional arc beside the
 # conditional ones that both corners have. The timer passes it by and
 # warns at each timing update, which would fail read_checked_sdc.

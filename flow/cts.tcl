@@ -8,6 +8,11 @@ set_routing_layers -signal M2-$top_layer -clock $clock_layers
 set_wire_rc -clock -layers $clock_rc_layers
 estimate_parasitics -placement
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, so that the top sees
+# one known cell at each pin. Clock inputs and constant ports are left out.
+buffer_ports
+
 # ELECTRICAL REPAIR
 # scan_en is held by case analysis in both modes, and repair passes the net
 # of such a port by unless -case_ports is given.

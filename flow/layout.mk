@@ -56,6 +56,9 @@ $(LANE)/jam_lane_ss.lib $(LANE)/jam_lane.lef &: $(LANE)/4_stitched.odb $(LANE)/a
 $(LANE)/jam_lane_ff.lib: $(LANE)/4_stitched.odb $(LANE)/abstract.sdc flow/lane_abstract.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,$(LANE),lane_abstract.tcl,abstract.ff,CORNER=FF ABSTRACT_SDC=$(LANE)/abstract.sdc)
 
+$(LANE)/jam_lane_tt.lib: $(LANE)/4_stitched.odb $(LANE)/abstract.sdc flow/lane_abstract.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,$(LANE),lane_abstract.tcl,abstract.tt,CORNER=TT ABSTRACT_SDC=$(LANE)/abstract.sdc)
+
 # TOP
 TOP_MACROS = MACRO_LEFS="$(LANE)/jam_lane.lef $(SRAM_LEF)" MACRO_LIBS_SS="$(LANE)/jam_lane_ss.lib $(SRAM_LIB)"
 TOP_ENV = LEVEL=top NETLIST=$(TOP)/synth.v SDC=$(TOP_SDC) $(TOP_MACROS)
@@ -112,7 +115,7 @@ BAD_PIN_CASE := tests/cases/floorplan_pin_side
 
 floorplan-jam_lane: $(LANE)/1_floorplan.odb
 place-jam_lane: $(LANE)/placed.def $(LANE)/timing.func.summary.tsv $(LANE)/timing.shift.summary.tsv
-abstract-jam_lane: $(LANE)/jam_lane.lef $(LANE)/jam_lane_ss.lib $(LANE)/jam_lane_ff.lib
+abstract-jam_lane: $(LANE)/jam_lane.lef $(LANE)/jam_lane_ss.lib $(LANE)/jam_lane_ff.lib $(LANE)/jam_lane_tt.lib
 floorplan-zaratite_jam: $(TOP)/1_floorplan.odb
 place-zaratite_jam: $(TOP)/placed.def $(TOP)/timing.func.summary.tsv $(TOP)/timing.shift.summary.tsv
 
@@ -172,6 +175,9 @@ $(LANE_VIEWS)/jam_lane_ss.lib $(LANE_VIEWS)/jam_lane.lef &: $(LANE)/final.odb $(
 $(LANE_VIEWS)/jam_lane_ff.lib: $(LANE)/final.odb $(LANE)/final.spef $(LANE)/abstract.sdc flow/views.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,$(LANE),views.tcl,views.ff,CORNER=FF ABSTRACT_SDC=$(LANE)/abstract.sdc VIEW_DIR=$(LANE_VIEWS))
 
+$(LANE_VIEWS)/jam_lane_tt.lib: $(LANE)/final.odb $(LANE)/final.spef $(LANE)/abstract.sdc flow/views.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,$(LANE),views.tcl,views.tt,CORNER=TT ABSTRACT_SDC=$(LANE)/abstract.sdc VIEW_DIR=$(LANE_VIEWS))
+
 # ROUTED PICTURE
 $(LANE)/routed.png: $(LANE)/final.def flow/routed_picture.tcl
 	@mkdir -p $(dir $@)
@@ -184,7 +190,7 @@ $(LANE)/routed.png: $(LANE)/final.def flow/routed_picture.tcl
 cts-jam_lane: $(LANE)/5_cts.odb
 route-jam_lane: $(LANE)/final.def $(LANE)/final.slack.tsv
 gds-jam_lane: $(LANE)/final.gds
-views-jam_lane: $(LANE_VIEWS)/jam_lane.lef $(LANE_VIEWS)/jam_lane_ss.lib $(LANE_VIEWS)/jam_lane_ff.lib
+views-jam_lane: $(LANE_VIEWS)/jam_lane.lef $(LANE_VIEWS)/jam_lane_ss.lib $(LANE_VIEWS)/jam_lane_ff.lib $(LANE_VIEWS)/jam_lane_tt.lib
 
 routed-image-jam_lane: $(LANE)/routed.png
 	mkdir -p doc/images
@@ -192,3 +198,54 @@ routed-image-jam_lane: $(LANE)/routed.png
 
 signoff-jam_lane: $(BUILD)/jam_lane/synth.v $(BUILD)/jam_lane/final.def $(BUILD)/jam_lane/final.gds
 	signoff run signoff/jam_lane.toml -j 8 --out build/signoff/jam_lane
+
+-include flow/checks.mk
+
+# TOP CLOCK TREES, ROUTING AND FINISH
+# From the clock tree on, the top reads the lane's views written from its routed layout, and repairs and
+# reports both modes at the slow and the fast corner (flow/top_corners.tcl).
+TOP_ROUTED_MACROS = MACRO_LEFS="$(LANE_VIEWS)/jam_lane.lef $(SRAM_LEF)" \
+    MACRO_LIBS_SS="$(LANE_VIEWS)/jam_lane_ss.lib $(SRAM_LIB)" MACRO_LIBS_FF="$(LANE_VIEWS)/jam_lane_ff.lib $(SRAM_LIB)"
+TOP_ROUTED_ENV = LEVEL=top NETLIST=$(TOP)/synth.v SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) $(TOP_ROUTED_MACROS)
+TOP_TIMED := $(TOP_SDC) $(TOP_SHIFT_SDC) flow/corners.tcl flow/top_corners.tcl $(LAYOUT_COMMON) \
+    $(LANE_VIEWS)/jam_lane.lef $(LANE_VIEWS)/jam_lane_ss.lib $(LANE_VIEWS)/jam_lane_ff.lib
+
+$(TOP)/5_cts.odb: $(TOP)/4_stitched.odb flow/top_cts.tcl $(TOP_TIMED)
+	$(call layout_stage,$(TOP),top_cts.tcl,cts,$(TOP_ROUTED_ENV))
+
+$(TOP)/6_grt.odb $(TOP)/7_route.odb &: $(TOP)/5_cts.odb flow/top_route.tcl $(TOP_TIMED)
+	$(call layout_stage,$(TOP),top_route.tcl,route,$(TOP_ROUTED_ENV))
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef $(TOP)/final.slack.tsv &: $(TOP)/7_route.odb \
+    flow/top_finish.tcl $(TOP_TIMED)
+	$(call layout_stage,$(TOP),top_finish.tcl,finish,$(TOP_ROUTED_ENV))
+
+# TOP GDS
+# The lane's GDS goes in as a macro. The SRAMs have no layout in the kit, so their cells stay empty and
+# sign-off takes them as black boxes with their LEF pins.
+$(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds $(LANE_VIEWS)/jam_lane.lef flow/top_gds.py
+	start=$$SECONDS; $(PYTHON) flow/top_gds.py --def $< --top zaratite_jam --tech $(KLAYOUT_TECH) \
+	    --lef $(CELL_LEFS) $(LANE_VIEWS)/jam_lane.lef $(SRAM_LEF) --gds $(CELL_GDS) --block $(LANE)/final.gds \
+	    --allow-empty 'fakeram_.*' --out $@ > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }; \
+	    echo "$(TOP) gds: $$((SECONDS - start)) s"
+
+$(TOP)/routed.png: $(TOP)/final.def $(LANE_VIEWS)/jam_lane.lef flow/top_routed_picture.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ WIDTH=480 \
+	    MACRO_LEFS="$(LANE_VIEWS)/jam_lane.lef $(SRAM_LEF)" \
+	    $(OPENROAD) -gui -no_splash -threads $(THREADS) flow/top_routed_picture.tcl > $(@:.png=.log) 2>&1 \
+	    || { tail -20 $(@:.png=.log); exit 1; }
+
+.PHONY: cts-zaratite_jam route-zaratite_jam gds-zaratite_jam routed-image-zaratite_jam signoff-zaratite_jam
+
+cts-zaratite_jam: $(TOP)/5_cts.odb
+route-zaratite_jam: $(TOP)/final.def $(TOP)/final.slack.tsv
+gds-zaratite_jam: $(TOP)/final.gds
+
+routed-image-zaratite_jam: $(TOP)/routed.png
+	mkdir -p doc/images
+	cp $< doc/images/zaratite_jam_routed.png
+
+# The levels check needs the lane's own whole run in build/signoff/jam_lane.
+signoff-zaratite_jam: $(TOP)/synth.v $(TOP)/final.def $(TOP)/final.gds $(LANE_VIEWS)/jam_lane_tt.lib
+	signoff run signoff/zaratite_jam.toml -j 8 --out build/signoff/zaratite_jam

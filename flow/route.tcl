@@ -33,7 +33,10 @@ estimate_parasitics -global_routing
 report_scene_slack $::env(OUT_DIR)/grt.repaired.slack.tsv
 
 # ANTENNAS
-puts "antenna violations on global routes: [check_antennas]"
+# ASAP7's technology LEF states no antenna rule and its library has no
+# diode, so repair and check find nothing here. Both run for a kit that has
+# them.
+repair_antennas
 save_stage 6_grt
 
 # DETAILED ROUTE

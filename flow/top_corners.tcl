@@ -1,0 +1,67 @@
+# MACRO VIEWS BY CORNER
+# corners.tcl builds each fast scene from the cells' fast libraries alone.
+# The lanes' fast view is read ahead of it and kept out of the slow scenes,
+# and the SRAMs' single view serves both corners.
+set macro_fast_views {}
+foreach file $::env(MACRO_LIBS_FF) {
+  if {$file in $::env(MACRO_LIBS_SS)} {
+    continue
+  }
+  set known [lmap library [get_libs *] {get_name $library}]
+  read_liberty $file
+  foreach library [get_libs *] {
+    if {[get_name $library] ni $known} {
+      lappend macro_fast_views [get_name $library]
+    }
+  }
+}
+
+rename define_scene define_cell_scene
+proc define_scene {name args} {
+  global macro_fast_views sram_master
+  set libraries {}
+  foreach library [dict get $args -liberty] {
+    if {$library ni $macro_fast_views} {
+      lappend libraries $library
+    }
+  }
+  if {[string match ff_* $name]} {
+    lappend libraries {*}$macro_fast_views $sram_master
+  }
+  dict set args -liberty $libraries
+  define_cell_scene $name {*}$args
+}
+source $::env(FLOW_DIR)/corners.tcl
+rename define_scene {}
+rename define_cell_scene define_scene
+
+# CLOCK ARRIVALS
+# Late arrivals at the slow corner, at the lanes' and SRAMs' clock pins of
+# each clock and at the top's own registers.
+proc report_clock_arrivals {file} {
+  set out [open $file w]
+  puts $out "clock\tsinks\tcount\tmin_ps\tmean_ps\tmax_ps"
+  foreach clock {core_clk tx_clk} {
+    set groups {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+      if {![$master isBlock]} {
+        dict lappend groups registers $pin
+      } elseif {$clock in [lmap each [get_property $pin clocks] {get_name $each}]} {
+        dict lappend groups [$master getName] $pin
+      }
+    }
+    dict for {kind pins} $groups {
+      set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+      set sum 0.0
+      foreach arrival $arrivals {
+        set sum [expr {$sum + $arrival}]
+      }
+      set line [list $clock $kind [llength $pins] [format %.1f [tcl::mathfunc::min {*}$arrivals]] \
+        [format %.1f [expr {$sum / [llength $arrivals]}]] [format %.1f [tcl::mathfunc::max {*}$arrivals]]]
+      puts $out [join $line "\t"]
+      puts "clock arrivals: [join $line { }]"
+    }
+  }
+  close $out
+}

@@ -1,0 +1,325 @@
+source $::env(FLOW_DIR)/load.tcl
+
+read_db $::env(OUT_DIR)/4_stitched.odb
+source $::env(FLOW_DIR)/top_corners.tcl
+source $::env(FLOW_DIR)/top_fishbone.tcl
+source $platform/setRC.tcl
+set_routing_layers -signal M2-$top_top_layer -clock $top_clock_layers
+set_wire_rc -clock -layers $top_clock_rc_layers
+estimate_parasitics -placement
+
+# ELECTRICAL REPAIR
+# scan_en is held by case analysis in both modes, and repair passes the net
+# of such a port by unless -case_ports is given.
+repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+detailed_placement
+
+# SCAN ENABLE TREE
+set block [ord::get_db_block]
+set enable_loads {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict incr enable_loads [[[$inst findITerm SE] getNet] getName]
+  }
+}
+set largest [tcl::mathfunc::max {*}[dict values $enable_loads]]
+puts "scan_en: [dict size $enable_loads] nets reach the scan flops, at most $largest flops a net"
+if {$largest > $scan_enable_fanout} {
+  error "scan_en reaches $largest flops on one net"
+}
+
+# FISHBONE FROM THE FLOORPLAN
+# The trunk runs east to west through the middle of the band, between the
+# two rows of SRAMs, and is driven at the middle of the die.
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set band_bottom 1e12
+set band_top 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set band_bottom [expr {min($band_bottom, [$box yMin])}]
+  set band_top [expr {max($band_top, [$box yMax])}]
+}
+set trunk_y [expr {($band_bottom + $band_top) / 2.0 / $dbu}]
+set middle_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+puts [format "trunk at y %.3f um, driven at x %.3f um" $trunk_y $middle_x]
+
+# SINKS
+set srams {}
+set lanes {}
+set gates {}
+set registers {}
+foreach iterm [[$block findNet core_clk] getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master getName] eq $sram_master} {
+    lappend srams $iterm
+  } elseif {[$master isBlock]} {
+    lappend lanes $iterm
+  } elseif {[string match ICG* [$master getName]]} {
+    lappend gates $iterm
+  } else {
+    lappend registers $iterm
+  }
+}
+puts "core_clk: [llength $lanes] lanes, [llength $srams] SRAMs, [llength $gates] clock gates,\
+  [llength $registers] registers"
+
+# The SRAMs come off the net until the leaf trees stand. The tree builder
+# would give them a macro tree of their own, clocked well ahead of the
+# registers that they talk to.
+foreach iterm $srams {
+  $iterm disconnect
+}
+
+# ROOT
+# The root buffer sits at the port, so that the port drives no long wire,
+# and its net feeds the lane ribs and the trunk driver at the middle.
+set port [$block findBTerm core_clk]
+set port_box [$port getBBox]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+set root [insert_buffer -buffer_cell $fishbone_root_buffer -net core_clk \
+  -location [list 1.0 $port_y] -buffer_name core_clk_root -net_name core_clk_feed]
+set feed [[[sta::sta_to_db_inst $root] findITerm Y] getNet]
+
+# LANE RIBS
+# Each lane's rib leaves the middle of the trunk for its clock pin, over
+# the nearer lane on M7 where it has one to cross.
+set fishbone_nets [list $feed]
+foreach iterm $lanes {
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $fishbone_lane_buffer \
+    -load_pins [get_pins [pin_name $iterm]] -location [list $middle_x $trunk_y] \
+    -buffer_name core_clk_lane -net_name core_clk_lane]]
+  lappend fishbone_nets [[$buffer findITerm Y] getNet]
+}
+
+# COLUMNS
+# Each run of rows beside the SRAMs is a region: the strips at the die's
+# edges, the pin channels and the logic between the pairs. A row that spans
+# others (between the two rows of SRAMs) is no region of its own, and its
+# registers join the nearest region. The widest region is cut into
+# fishbone_columns columns of equal count, and every other region is one
+# column.
+set spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set span [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+  if {$span ni $spans} {
+    lappend spans $span
+  }
+}
+set regions {}
+foreach span $spans {
+  lassign $span low high
+  set inner 0
+  foreach other $spans {
+    if {$other ne $span && [lindex $other 0] >= $low && [lindex $other 1] <= $high} {
+      set inner 1
+    }
+  }
+  if {!$inner} {
+    lappend regions $span
+  }
+}
+set regions [lsort -real -index 0 $regions]
+
+set members {}
+foreach iterm [concat $registers $gates] {
+  set x [lindex [pin_location $iterm] 0]
+  set nearest ""
+  set best 1e12
+  foreach region $regions {
+    lassign $region low high
+    set distance [expr {$x < $low ? $low - $x : ($x > $high ? $x - $high : 0.0)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $region
+    }
+  }
+  dict lappend members $nearest [list $x $iterm]
+}
+
+# A region with fewer registers than a leaf cluster joins its neighbour.
+foreach region $regions {
+  if {![dict exists $members $region] || [llength [dict get $members $region]] >= $clock_cluster_size} {
+    continue
+  }
+  set nearest ""
+  set best 1e12
+  foreach other [dict keys $members] {
+    set distance [expr {abs([lindex $other 0] - [lindex $region 0])}]
+    if {$other ne $region && $distance < $best} {
+      set best $distance
+      set nearest $other
+    }
+  }
+  dict lappend members $nearest {*}[dict get $members $region]
+  dict unset members $region
+}
+set regions [lsort -real -index 0 [dict keys $members]]
+
+set widest [lindex [lsort -real -decreasing -index 0 [lmap region $regions {
+  list [expr {[lindex $region 1] - [lindex $region 0]}] $region}]] 0 1]
+set columns {}
+foreach region $regions {
+  set keyed [lsort -real -index 0 [dict get $members $region]]
+  set count [expr {$region eq $widest ? $fishbone_columns : 1}]
+  for {set column 0} {$column < $count} {incr column} {
+    lappend columns [lrange $keyed [expr {$column * [llength $keyed] / $count}] \
+      [expr {($column + 1) * [llength $keyed] / $count - 1}]]
+  }
+  puts [format "region %.2f to %.2f um: %d sinks, %d columns" {*}$region [llength $keyed] $count]
+}
+
+# RIBS
+# Each column gets a rib north and a rib south of the trunk, at its median.
+# Clock gates get ribs of their own, from the middle, fed ahead of the trunk
+# driver: a gate and the tree below it take about as long as the trunk
+# driver and a rib's tree.
+set ribs {}
+set gate_ribs {}
+foreach column $columns {
+  set rib_x [lindex $column [expr {[llength $column] / 2}] 0]
+  foreach side {north south} offset [list $row_height [expr {-$row_height}]] {
+    foreach kind {register gate} {
+      set pins {}
+      foreach item $column {
+        set iterm [lindex $item 1]
+        set y [lindex [pin_location $iterm] 1]
+        set is_gate [string match ICG* [[[$iterm getInst] getMaster] getName]]
+        if {($side eq "north") == ($y >= $trunk_y) && $is_gate == ($kind eq "gate")} {
+          lappend pins $iterm
+        }
+      }
+      if {[llength $pins] == 0} {
+        continue
+      }
+      if {$kind eq "gate"} {
+        set cell $fishbone_gate_buffer
+        set location [list $middle_x [expr {$trunk_y + $offset}]]
+      } else {
+        set cell $fishbone_rib_buffer
+        set location [list $rib_x [expr {$trunk_y + $offset}]]
+      }
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell \
+        -load_pins [get_pins [lmap iterm $pins {pin_name $iterm}]] -location $location \
+        -buffer_name core_clk_${kind}_rib -net_name core_clk_${kind}_rib]]
+      dict set ribs $buffer $pins
+      if {$kind eq "gate"} {
+        lappend gate_ribs $buffer
+      }
+      puts [format "%s %s rib for x %.2f um: %d sinks" $side $kind $rib_x [llength $pins]]
+    }
+  }
+}
+
+# TRUNK
+set rib_inputs {}
+dict for {buffer pins} $ribs {
+  if {$buffer ni $gate_ribs} {
+    lappend rib_inputs [pin_name [$buffer findITerm A]]
+  }
+}
+set trunk_driver [sta::sta_to_db_inst [insert_buffer -buffer_cell $fishbone_trunk_buffer \
+  -load_pins [get_pins $rib_inputs] -location [list $middle_x $trunk_y] \
+  -buffer_name core_clk_trunk_driver -net_name core_clk_trunk]]
+lappend fishbone_nets [[$trunk_driver findITerm Y] getNet]
+
+# The trunk, the feed and the lane ribs are long and carry the whole
+# clock, so they keep twice the spacing from their neighbours.
+create_ndr -name fishbone -spacing $fishbone_spacing
+foreach net $fishbone_nets {
+  assign_ndr -ndr fishbone -net [$net getName]
+}
+detailed_placement
+
+# LEAF TREES
+# Trees are built below each register rib and each clock gate, and from the
+# port of tx_clk to its lane pins and the top's registers. A gate rib drives
+# its few gates as it stands, since a gate and the tree below it already
+# take longer than a register rib's tree. rx_clkN meets only its lane's pin.
+set tree_nets {}
+dict for {buffer pins} $ribs {
+  if {![string match core_clk_gate_rib* [$buffer getName]]} {
+    lappend tree_nets [[[$buffer findITerm Y] getNet] getName]
+  }
+  foreach iterm $pins {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+  }
+}
+clock_tree_synthesis -clk_nets [concat $tree_nets tx_clk] -buf_list $clock_buffers \
+  -root_buf $clock_root_buffer -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_cts -out_file $::env(OUT_DIR)/cts.rpt
+
+# SRAMS ON THE REGISTER TREE
+# Each SRAM gets a buffer of its own beside a buffer of the nearest
+# free-running register's tree, fishbone_sram_level levels above the
+# register, and fed from the same net. Its large clock pin would slow a leaf,
+# and the lanes' registers that drive its inputs need it a little early for
+# its hold time.
+set free_registers {}
+foreach iterm $registers {
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver ne "NULL" && ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    lappend free_registers $iterm
+  }
+}
+set rib_buffers [dict keys $ribs]
+foreach iterm $srams {
+  lassign [pin_location $iterm] sram_x sram_y
+  set nearest ""
+  set best 1e12
+  foreach register $free_registers {
+    lassign [pin_location $register] x y
+    set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $register
+    }
+  }
+  set driver [[[$nearest getNet] getFirstOutput] getInst]
+  for {set level 1} {$level < $fishbone_sram_level && $driver ni $rib_buffers} {incr level} {
+    set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+  }
+  $iterm connect [[$driver findITerm A] getNet]
+  insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins [get_pins [pin_name $iterm]] \
+    -location [list $sram_x $sram_y] -buffer_name core_clk_sram -net_name core_clk_sram
+  puts "[pin_name $iterm]: beside [$driver getName], [format %.1f $best] um from [pin_name $nearest]"
+}
+detailed_placement
+estimate_parasitics -placement
+
+# BALANCE
+set fishbone_routed 0
+balance_ribs 4
+balance_lanes
+freeze_clock_tree
+
+# PORT BUDGETS
+set ::clock_tree_built 1
+read_modes
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TIMING REPAIR
+repair_timing -setup -setup_margin $cts_setup_margin
+skew_registers
+end_edit
+freeze_clock_tree
+repair_timing -hold -hold_margin $cts_hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_scene_slack $::env(OUT_DIR)/cts.slack.tsv
+report_clock_arrivals $::env(OUT_DIR)/cts.clocks.tsv
+foreach scene {ss_func ff_func} {
+  report_clock_latency -scenes $scene -digits 1
+}
+report_design_area
+save_stage 5_cts

@@ -1,0 +1,368 @@
+# FISHBONE BALANCE
+# The clock tree and the routing stages both balance core_clk. Ribs differ
+# by their leaf trees and their places on the trunk, and each early rib gets
+# delay buffers ahead of its rib buffer, up to the latest one. The lanes' own
+# trees then take about lane_clock_mean behind their pins, and the top's
+# registers must arrive with the lane registers' mean: the side that is
+# early gets delay buffers, ahead of the lane ribs or of the trunk driver
+# and the gate ribs, and the other side loses any that it has. All is
+# measured at the slow corner. The tree stage balances on estimated wires,
+# which overrate the long ones, and the routing stage again on global routes.
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [get_property [get_pins [pin_name $iterm]] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+# Registers below a net, through buffers and clock gates; macros are left out.
+proc clocked_registers {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$iterm isOutputSignal] || [$master isBlock]} {
+      continue
+    }
+    set output [$inst findITerm [expr {[string match ICG* [$master getName]] ? "GCLK" : "Y"}]]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend registers {*}[clocked_registers [$output getNet]]
+    } elseif {[$master isSequential]} {
+      lappend registers $iterm
+    }
+  }
+  return $registers
+}
+
+# Buffers and gates below a net, for dont_touch.
+proc clock_cells {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach output {Y GCLK} {
+      set pin [$inst findITerm $output]
+      if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+        lappend cells $inst {*}[clock_cells [$pin getNet]]
+      }
+    }
+  }
+  return $cells
+}
+
+proc fishbone_cells {pattern} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+proc lane_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst findITerm core_clk] ne "NULL"} {
+      lappend pins [$inst findITerm core_clk]
+    }
+  }
+  return $pins
+}
+
+# Delay stages in a row ahead of a pin.
+proc delay_stages {iterm} {
+  set count 0
+  set driver [[$iterm getNet] getFirstOutput]
+  while {$driver ne "NULL" && [string match core_clk_delay* [[$driver getInst] getName]]} {
+    incr count
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  return $count
+}
+
+# Each new stage goes in right ahead of the given pins, which share a net.
+proc add_delay {iterms count {cell ""}} {
+  global fishbone_delay_buffer
+  if {$cell eq ""} {
+    set cell $fishbone_delay_buffer
+  }
+  set pins [get_pins [lmap iterm $iterms {pin_name $iterm}]]
+  lassign [pin_location [lindex $iterms 0]] x y
+  for {set stage 0} {$stage < $count} {incr stage} {
+    insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+      -buffer_name core_clk_delay -net_name core_clk_delay
+  }
+}
+
+# Removes the stages nearest the pin, whose loads move to the stage's input.
+proc remove_delay {iterm count} {
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set net [$iterm getNet]
+    set buffer [[$net getFirstOutput] getInst]
+    if {![string match core_clk_delay* [$buffer getName]]} {
+      return
+    }
+    set input [[$buffer findITerm A] getNet]
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $input
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
+
+# On global routes an edit is routed before it is timed again.
+proc begin_edit {} {
+  global fishbone_routed
+  if {$fishbone_routed} {
+    global_route -start_incremental
+  }
+}
+
+proc end_edit {} {
+  global fishbone_routed
+  detailed_placement
+  if {$fishbone_routed} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+# The balance edits the fishbone, which an earlier stage may have frozen.
+proc thaw_fishbone {} {
+  foreach inst [fishbone_cells core_clk_*] {
+    unset_dont_touch [sta::db_to_sta_inst $inst]
+    unset_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+  }
+}
+
+proc rib_registers {} {
+  set ribs {}
+  foreach buffer [fishbone_cells core_clk_*_rib*] {
+    dict set ribs $buffer [clocked_registers [[$buffer findITerm Y] getNet]]
+  }
+  return $ribs
+}
+
+# A rib's floor is its mean without its delay stages, and every rib is
+# brought up to the latest floor.
+proc balance_ribs {rounds} {
+  thaw_fishbone
+  set ribs [rib_registers]
+  set stage 0.0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set means [dict map {buffer registers} $ribs {mean_arrival $registers}]
+    set stages [dict map {buffer registers} $ribs {delay_stages [$buffer findITerm A]}]
+    puts [format "rib balance %d: means %.1f to %.1f ps, %d delay stages" $round \
+      [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] \
+      [tcl::mathop::+ {*}[dict values $stages]]]
+    if {$stage == 0.0} {
+      set earliest [lindex [lsort -stride 2 -index 1 -real $means] 0]
+      begin_edit
+      add_delay [$earliest findITerm A] 1
+      end_edit
+      set stage [expr {[mean_arrival [dict get $ribs $earliest]] - [dict get $means $earliest]}]
+      puts [format "rib balance: a delay stage takes %.1f ps" $stage]
+      if {$stage < 1} {
+        error "a delay stage moves its rib by [format %.1f $stage] ps"
+      }
+      continue
+    }
+    set floors [dict map {buffer mean} $means {expr {$mean - [dict get $stages $buffer] * $stage}}]
+    set target [tcl::mathfunc::max {*}[dict values $floors]]
+    set changed 0
+    begin_edit
+    dict for {buffer floor} $floors {
+      set change [expr {round(($target - $floor) / $stage) - [dict get $stages $buffer]}]
+      if {$change > 0} {
+        add_delay [$buffer findITerm A] $change
+      } elseif {$change < 0} {
+        remove_delay [$buffer findITerm A] [expr {-$change}]
+      }
+      incr changed [expr {abs($change)}]
+    }
+    end_edit
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $stage
+}
+
+# The feed from the root buffer splits into the lanes' side and the
+# registers' side: a load of the feed leads to the lanes if a lane's clock
+# pin lies behind it, through delay stages and a lane rib buffer.
+proc leads_to_lanes {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[[$load getMaster] isBlock]
+        || ([regexp {^core_clk_(delay|lane)} [$load getName]] && [leads_to_lanes $load])} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc feed_side {lanes} {
+  set feed [[[lindex [fishbone_cells core_clk_root*] 0] findITerm Y] getNet]
+  set entries {}
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isInputSignal] && [leads_to_lanes [$iterm getInst]] == $lanes} {
+      lappend entries $iterm
+    }
+  }
+  return $entries
+}
+
+# A side loses a stage only where one delay buffer alone takes it off the
+# feed.
+proc remove_entry_stage {lanes} {
+  set entries [feed_side $lanes]
+  set buffer [[lindex $entries 0] getInst]
+  if {[llength $entries] != 1 || ![string match core_clk_delay* [$buffer getName]]} {
+    return 0
+  }
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      remove_delay $iterm 1
+      return 1
+    }
+  }
+  return 0
+}
+
+proc lane_gap {} {
+  global derate_late lane_clock_mean
+  set registers [concat {*}[dict values [rib_registers]]]
+  return [expr {[mean_arrival [lane_pins]] + $derate_late * $lane_clock_mean - [mean_arrival $registers]}]
+}
+
+# Stages ahead of the trunk driver and the gate ribs, or ahead of the lane
+# ribs, drive several inputs and differ in delay, so each move is tried, and
+# taken back unless it brings the two sides closer: first a stage off the
+# late side, then one more on the early side.
+proc balance_lanes {} {
+  global fishbone_side_buffer
+  thaw_fishbone
+  set gap [lane_gap]
+  puts [format "lane balance: registers %.1f ps before the lane registers' mean" $gap]
+  for {set move 0} {$move < 6} {incr move} {
+    set early_lanes [expr {$gap < 0}]
+    set improved 0
+    foreach kind {remove add} {
+      begin_edit
+      if {$kind eq "remove"} {
+        set done [remove_entry_stage [expr {!$early_lanes}]]
+      } else {
+        add_delay [feed_side $early_lanes] 1 $fishbone_side_buffer
+        set done 1
+      }
+      end_edit
+      if {!$done} {
+        continue
+      }
+      set moved [lane_gap]
+      if {abs($moved) < abs($gap)} {
+        set gap $moved
+        set improved 1
+        puts [format "lane balance: %s a stage, registers %.1f ps before" \
+          [expr {$kind eq "remove" ? "took off" : "added"}] $gap]
+        break
+      }
+      begin_edit
+      if {$kind eq "remove"} {
+        add_delay [feed_side [expr {!$early_lanes}]] 1 $fishbone_side_buffer
+      } else {
+        remove_entry_stage $early_lanes
+      }
+      end_edit
+    }
+    if {!$improved} {
+      break
+    }
+  }
+}
+
+# USEFUL SKEW
+# Where a register misses setup and the paths that it starts have much to
+# spare, its clock pin gets delay stages of its own, behind its leaf buffer,
+# within useful_skew_limit and the slack that its own paths leave. Registers
+# on port paths keep their place near the mean.
+proc skew_registers {} {
+  global useful_skew_limit useful_skew_margin useful_skew_stage fishbone_delay_buffer
+  set groups {}
+  foreach path [find_timing_paths -scenes ss_func -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max 0] {
+    set endpoint [get_property $path endpoint]
+    if {[get_property $endpoint is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $endpoint]
+    set clock [get_pins -quiet -of_objects $cell -filter "is_register_clock==1"]
+    if {[llength $clock] != 1 || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      continue
+    }
+    set inputs [get_property [lindex [find_timing_paths -scenes ss_func -path_delay max -to $cell \
+      -group_path_count 1] 0] startpoint]
+    set outputs [find_timing_paths -scenes ss_func -path_delay max -from $cell -group_path_count 1]
+    if {[llength $outputs] == 0 || [get_property [get_property [lindex $outputs 0] endpoint] is_port]
+        || [get_property $inputs is_port]} {
+      continue
+    }
+    set room [expr {min($useful_skew_limit, [get_property [lindex $outputs 0] slack] - $useful_skew_margin)}]
+    set stages [expr {min(int(ceil(-[get_property $path slack] / $useful_skew_stage)), int($room / $useful_skew_stage))}]
+    if {$stages < 1} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $clock]
+    dict lappend groups [list [[$iterm getNet] getName] $stages] [get_full_name $clock]
+  }
+  set count 0
+  dict for {key pins} $groups {
+    lassign $key net stages
+    set loads [get_pins $pins]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set buffer [insert_buffer -buffer_cell $fishbone_delay_buffer -load_pins $loads \
+        -buffer_name core_clk_skew -net_name core_clk_skew]
+      set loads [get_pins -of_objects $buffer -filter "direction==input"]
+    }
+    incr count [llength $pins]
+  }
+  puts "useful skew: [dict size $groups] groups of [expr {$count}] registers"
+}
+
+# Repair leaves the balanced tree as it stands: the port's net, every
+# buffer and gate of the fishbone and the trees below, and the fishbone's
+# own nets.
+proc freeze_clock_tree {} {
+  set_dont_touch [get_nets core_clk]
+  foreach inst [clock_cells [[ord::get_db_block] findNet core_clk]] {
+    set_dont_touch [sta::db_to_sta_inst $inst]
+  }
+  foreach inst [fishbone_cells core_clk_*] {
+    set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+  }
+}
