@@ -19,8 +19,12 @@ ci:
 	echo "$$pass passed, $$fail failed"; \
 	test $$fail -eq 0
 
-function-%:
-	signoff run signoff/$*.toml -j $(CI_CORES) --only $(FUNCTION_CHECKS) --out build/signoff-ci/$*.function
+# Make finds no pattern rule for a phony target, so each level has its own.
+function-jam_lane:
+	signoff run signoff/jam_lane.toml -j $(CI_CORES) --only $(FUNCTION_CHECKS) --out build/signoff-ci/jam_lane.function
+
+function-zaratite_jam:
+	signoff run signoff/zaratite_jam.toml -j $(CI_CORES) --only $(FUNCTION_CHECKS) --out build/signoff-ci/zaratite_jam.function
 
 early-jam_lane: build/jam_lane/placed.def
 	signoff run signoff/jam_lane.toml -j $(CI_CORES) --early build/jam_lane/placed.def --out build/signoff-ci/jam_lane.early
