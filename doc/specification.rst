@@ -299,6 +299,95 @@ release at 70 ns. A replace asks for its template at the decision and reads
 its first two words ahead, so a replace decided at the deadline still leaves
 on time.
 
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - func period
+     - shift period
+     - reaches
+     - insertion, skew
+   * - ``core_clk``
+     - on-chip PLL, west end of the band
+     - 1.000 ns
+     - 10 ns
+     - every lane, the SRAMs, the top
+     - 600 ps, 100 ps over all levels
+   * - ``rx_clk0`` to ``rx_clk3``
+     - SerDes CDR, west edge of its lane
+     - 2.482 ns
+     - 10 ns
+     - lane N, and the top's synchronizer of its count
+     - 350 ps, 80 ps inside the lane
+   * - ``tx_clk``
+     - transmit PLL, east end of the band
+     - 2.482 ns
+     - 10 ns
+     - every lane and the top's replica
+     - 600 ps, 100 ps over all levels
+
+The rx period is 402.83 MHz plus 100 ppm, rounded down. The clocks are
+asynchronous to each other, and every crossing is a Gray pointer, a toggle or
+a reset through a two-stage synchronizer, bounded in the constraints by a
+maximum delay with its hold check removed.
+
+``core_clk`` is a fishbone. A trunk runs along the middle of the band, driven
+at its middle, and ribs leave it for the four lane clock pins and for eight
+columns of the band's registers, each with a north and a south rib. The SRAMs
+hang on the register tree, not on a tree of their own, so that they are
+clocked with the registers around them. Each lane builds its own tree, about
+250 ps from its pin, so the top's budget to a lane pin is at most 300 ps and
+the top's own sinks are balanced to the lane registers' mean. ``tx_clk`` has a
+plain tree from its pin to the four lane pins and the top's replica. Each
+``rx_clkN`` stays inside its lane. Clock nets above the leaves run on M6 and
+M7 at the top and on the lane's upper layers inside it.
+
+Floorplan
+---------
+
+The lane is placed four times in a column, lanes 0 and 1 above a band that
+holds the top's logic and the eight SRAMs, lanes 2 and 3 mirrored (MX) below
+it, so every lane faces the band with its south edge. Channels between lanes
+are 6 um and hold no rows or cells, and 2 um separate the band from the
+lanes beside it. SRAMs cannot sit in a 12 um channel, which is why the top is
+a band. Each lane's two SRAMs face each other east to west across a 10 um pin
+channel (R0 and MY), one pair a row, with a 2 um keep-out around each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane edge
+     - pins
+   * - west
+     - ``rx_clk``, ``rx_rst_n``, ``rx_word``
+   * - east
+     - ``tx_word``
+   * - south (toward the band)
+     - everything else: clocks, synchronized resets, SRAM, configuration,
+       deskew, timestamp and scan ports
+
+Inside the lane the rx domain sits at the west end, the tx domain at the east
+end, and the core logic between them. Their regions are placement guides
+sized from each domain's synthesized area, not fences, since the core domain
+holds most of the cells.
+
+The lane's outline is set from its cell area after the scan flops are swapped
+in, at 58% utilization and an aspect near 3:1: 181.0 x 61.0 um at four
+matchers. The top's die is then 185.1 x 354.2 um with a band 94 um high. The
+outline is fixed at RTL freeze.
+
+Power grid
+----------
+
+The lane's grid runs on M1 rails up to M5 straps at 5.4 um pitch, and the M5
+straps are its supply pins. The top has M6 and M7 straps over everything at
+10.8 um pitch and M5 straps over the SRAMs down to their M4 rails. Static drop
+is shared 1.5% in the lane and 1.5% in the top, with 3 mW for each SRAM.
+
 Buffer depths
 -------------
 
