@@ -3,7 +3,8 @@ First whole sign-off runs
 
 Both levels were taken through clock trees, routing, fill and GDS (``make
 route-jam_lane gds-jam_lane views-jam_lane``, then the top's stages) on the
-work of commit 7c9b773, and each was given a whole ``signoff run``.
+working tree that became commit 7c9b773, and each was given a whole
+``signoff run``.
 
 Lane
 ----
