@@ -85,3 +85,25 @@ Each run has a record of its own, named in the last column.
      - not routed
      - die 185.1 x 354.2 um
      - ``trial_placement.rst``
+   * - first whole sign-off
+     - 737995d and later
+     - jam_lane
+     - GDS, whole sign-off: SIGNOFF PASS
+     - setup +0.045 (all clocks, both modes, SS to FF)
+     - 0
+     - +0.006
+     - 0
+     - 0 router markers
+     - 33,106 / 6,891 um2 of cells
+     - ``first_signoff.rst``
+   * - first whole sign-off
+     - 7c9b773
+     - zaratite_jam
+     - GDS, whole sign-off: fails
+     - -0.111 inside, -0.234 on scan outputs
+     - 
+     - +0.012
+     - 0
+     - 0 router markers
+     - 162,045 over all levels, die 185.1 x 354.2 um
+     - ``first_signoff.rst``
