@@ -98,18 +98,19 @@ set top_clock_rc_layers {M6 M7}         ;# the trunk, feed and ribs are long and
 set fishbone_columns 8                  ;# register columns, each with a north and a south rib
 set fishbone_root_buffer BUFx16f_ASAP7_75t_R
 set fishbone_trunk_buffer BUFx16f_ASAP7_75t_R
-set fishbone_rib_buffer BUFx4_ASAP7_75t_R    ;# drives the root of its rib's tree
+set fishbone_rib_buffer BUFx4_ASAP7_75t_R     ;# drives the root of its rib's tree
 set fishbone_gate_buffer BUFx12f_ASAP7_75t_R
 set fishbone_lane_buffer BUFx12f_ASAP7_75t_R
 set fishbone_delay_buffer BUFx2_ASAP7_75t_R
-set fishbone_side_buffer BUFx6f_ASAP7_75t_R   ;# ahead of all four lane ribs, or the trunk and gate ribs
+set fishbone_side_buffer BUFx6f_ASAP7_75t_R    ;# ahead of all four lane ribs, or the trunk and gate ribs
 set fishbone_sram_level 2               ;# tree levels above the registers where an SRAM joins
-set fishbone_spacing *2                 ;# root, trunk and lane ribs
-set lane_clock_mean 232                 ;# ps at SS behind a lane's core_clk pin, mean over its registers
+set fishbone_spacing *2                 ;# feed, trunk and lane ribs
+set lane_clock_mean 232                 ;# ps at SS behind a lane's core_clk pin, mean over the routed lane's registers
 set useful_skew_limit 60                ;# ps, keeps every register within 100 ps over all levels
 set useful_skew_margin 50               ;# ps left on the paths that a skewed register starts
 set useful_skew_stage 25                ;# ps, a delay stage before a few clock pins at SS
 
 # TOP ROUTING
-# The band's pin channels between SRAM pairs crowd M2 to M4 at their mouths.
+# The lane's adjustments serve the band too, and its global route ends with no
+# overflow.
 set top_route_adjustments {M2 0.4 M3 0.25 M4 0.1 M5 0.2}

@@ -74,7 +74,11 @@ foreach iterm $srams {
 
 # ROOT
 # The root buffer sits at the port, so that the port drives no long wire,
-# and its net feeds the lane ribs and the trunk driver at the middle.
+# and its net feeds the lane ribs, the gate ribs and the trunk driver at the
+# middle. As in Implementation of FISHBONE-based clock structure in
+# ten-million gates block (sections 2.3 and 2.6), the hardened blocks and the
+# registers hang on drivers of their own behind the root, and the two are
+# balanced afterwards.
 set port [$block findBTerm core_clk]
 set port_box [$port getBBox]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
@@ -226,7 +230,10 @@ set trunk_driver [sta::sta_to_db_inst [insert_buffer -buffer_cell $fishbone_trun
 lappend fishbone_nets [[$trunk_driver findITerm Y] getNet]
 
 # The trunk, the feed and the lane ribs are long and carry the whole
-# clock, so they keep twice the spacing from their neighbours.
+# clock, so they keep twice the spacing from their neighbours. Design and
+# Optimization of Multi-trunk Fishbone Clock Tree Structure (section 3)
+# widens them instead, but M6 and M7 allow only 0.032 um and then 0.16 um
+# and up.
 create_ndr -name fishbone -spacing $fishbone_spacing
 foreach net $fishbone_nets {
   assign_ndr -ndr fishbone -net [$net getName]

@@ -27,7 +27,7 @@ proc mean_arrival {iterms} {
   return [expr {$sum / [llength $iterms]}]
 }
 
-# Registers below a net, through buffers and clock gates; macros are left out.
+# Registers below a net, through buffers and clock gates, with macros left out.
 proc clocked_registers {net} {
   set registers {}
   foreach iterm [$net getITerms] {
@@ -325,11 +325,10 @@ proc skew_registers {} {
     if {[llength $clock] != 1 || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
       continue
     }
-    set inputs [get_property [lindex [find_timing_paths -scenes ss_func -path_delay max -to $cell \
-      -group_path_count 1] 0] startpoint]
     set outputs [find_timing_paths -scenes ss_func -path_delay max -from $cell -group_path_count 1]
-    if {[llength $outputs] == 0 || [get_property [get_property [lindex $outputs 0] endpoint] is_port]
-        || [get_property $inputs is_port]} {
+    if {[llength $outputs] == 0
+        || [llength [find_timing_paths -path_delay max -from $cell -to [all_outputs] -group_path_count 1]] > 0
+        || [llength [find_timing_paths -path_delay max -from [all_inputs] -to $cell -group_path_count 1]] > 0} {
       continue
     }
     set room [expr {min($useful_skew_limit, [get_property [lindex $outputs 0] slack] - $useful_skew_margin)}]

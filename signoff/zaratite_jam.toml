@@ -51,3 +51,39 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.rx_count_gray", "u_tx_word_counter.count_gray"]
+reason = "each lane's Gray receive word count and the transmit replica's Gray word count, bit by bit into a two-stage synchronizer of core_clk in the deskew controller"
+
+[[crossing]]
+scheme = "reset"
+from = ["tx_rst_n"]
+to = ["u_tx_reset_core_sync.stage", "u_tx_reset_sync.stage"]
+reason = "the asynchronous transmit reset pin, released through reset synchronizers in core_clk and tx_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage", "u_tx_reset_sync.stage"]
+reason = "the asynchronous core reset pin, released through the core_clk reset synchronizer and, with the transmit reset, through the tx_clk one"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n*"]
+to = ["g_rx_reset[*].u_rx_reset_sync.stage"]
+reason = "each asynchronous receive reset pin, released into core_clk through a reset synchronizer for the deskew controller"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["g_lane_reset[*].u_core.stage", "u_config_reset.stage", "u_deskew_reset.stage", "u_template_reset.stage", "u_time_reset.stage"]
+reason = "the core reset pin clears the core_clk reset synchronizer at once, and the retiming stages behind it take its output as a synchronous reset. Only that assertion, held for four cycles or more, reaches them unsynchronized, and the release comes from the synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n*"]
+to = ["u_lane*.rx_rst_n"]
+reason = "each receive reset pin goes straight to its lane, which synchronizes it in rx_clk and core_clk behind its own pin, under the lane's own reset entry"
