@@ -50,3 +50,14 @@ top's registers 366 ps mean arrival, the SRAMs 320 ps and the lane pins
 Next: split the step-time sum in the RTL, buffer the top's scan outputs and
 lane ports, write the scan port delays against the mean arrival, list the
 top's crossings, and run both levels from one commit.
+
+The top's run started while the lane's build folder was being rebuilt (the
+rebuild gave the same layout, with GDS bytes that differ only in stamps), so
+its levels result must be taken again. The top's flow still reads the placed
+lane's views, not the routed ones in ``build/jam_lane/views/``.
+
+The lane's FF hold slack of +6 ps is about what flat timing takes off inside a
+block, so flat timing at the top must be checked on it. The project's own
+equivalence target still proves the placed netlist, not the routed one, which
+timing repair rebuilt in about 700 cones (sign-off's equiv and rtl checks pass
+on it).
