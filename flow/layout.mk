@@ -207,7 +207,7 @@ signoff-jam_lane: $(BUILD)/jam_lane/synth.v $(BUILD)/jam_lane/final.def $(BUILD)
 TOP_ROUTED_MACROS = MACRO_LEFS="$(LANE_VIEWS)/jam_lane.lef $(SRAM_LEF)" \
     MACRO_LIBS_SS="$(LANE_VIEWS)/jam_lane_ss.lib $(SRAM_LIB)" MACRO_LIBS_FF="$(LANE_VIEWS)/jam_lane_ff.lib $(SRAM_LIB)"
 TOP_ROUTED_ENV = LEVEL=top NETLIST=$(TOP)/synth.v SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) $(TOP_ROUTED_MACROS)
-TOP_TIMED := $(TOP_SDC) $(TOP_SHIFT_SDC) flow/corners.tcl flow/top_corners.tcl $(LAYOUT_COMMON) \
+TOP_TIMED := $(TOP_SDC) $(TOP_SHIFT_SDC) flow/corners.tcl flow/top_corners.tcl flow/top_fishbone.tcl $(LAYOUT_COMMON) \
     $(LANE_VIEWS)/jam_lane.lef $(LANE_VIEWS)/jam_lane_ss.lib $(LANE_VIEWS)/jam_lane_ff.lib
 
 $(TOP)/5_cts.odb: $(TOP)/4_stitched.odb flow/top_cts.tcl $(TOP_TIMED)

@@ -61,3 +61,14 @@ block, so flat timing at the top must be checked on it. The project's own
 equivalence target still proves the placed netlist, not the routed one, which
 timing repair rebuilt in about 700 cones (sign-off's equiv and rtl checks pass
 on it).
+
+Second top run
+--------------
+
+After the crossing entries and a rebalanced fishbone, the top's second whole
+run ended SIGNOFF OPEN: 26 checks pass (routing, DRC, LVS, IR, clocks,
+crossings, levels among them), and slack (-0.226 ns on scan outputs and
+-0.108 ns on the step-time sum at SS, -0.021 ns at TT), port buffers, scan
+port delays and record stand on their pending rows. core_clk reaches the lane
+pins at 115 to 127 ps, the SRAMs at 306 to 327 ps and the top registers at
+325 to 424 ps at SS, 99 ps of skew over all levels.
