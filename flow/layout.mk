@@ -6,6 +6,7 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 
 LAYOUT_COMMON := flow/settings.tcl flow/load.tcl
+TOP_COMMON := $(LAYOUT_COMMON) flow/top_settings.tcl
 LANE_SDC := constraints/jam_lane.func.sdc
 LANE_SHIFT_SDC := constraints/jam_lane.shift.sdc
 TOP_SDC := constraints/zaratite_jam.func.sdc
@@ -64,23 +65,23 @@ TOP_MACROS = MACRO_LEFS="$(LANE)/jam_lane.lef $(SRAM_LEF)" MACRO_LIBS_SS="$(LANE
 TOP_ENV = LEVEL=top NETLIST=$(TOP)/synth.v SDC=$(TOP_SDC) $(TOP_MACROS)
 TOP_VIEWS := $(LANE)/jam_lane.lef $(LANE)/jam_lane_ss.lib
 
-$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(TOP_SDC) $(TOP_VIEWS) flow/top_floorplan.tcl $(LAYOUT_COMMON)
+$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(TOP_SDC) $(TOP_VIEWS) flow/top_floorplan.tcl $(TOP_COMMON)
 	$(call layout_stage,$(TOP),top_floorplan.tcl,floorplan,$(TOP_ENV))
 
-$(TOP)/2_scan.odb: $(TOP)/1_floorplan.odb flow/scan_swap.tcl $(LAYOUT_COMMON)
+$(TOP)/2_scan.odb: $(TOP)/1_floorplan.odb flow/scan_swap.tcl $(TOP_COMMON)
 	$(call layout_stage,$(TOP),scan_swap.tcl,scan_swap,$(TOP_ENV))
 
-$(TOP)/3_place.odb: $(TOP)/2_scan.odb $(TOP_SDC) $(TOP_SHIFT_SDC) flow/place.tcl $(LAYOUT_COMMON)
+$(TOP)/3_place.odb: $(TOP)/2_scan.odb $(TOP_SDC) $(TOP_SHIFT_SDC) flow/place.tcl $(TOP_COMMON)
 	$(call layout_stage,$(TOP),place.tcl,place,$(TOP_ENV) SHIFT_SDC=$(TOP_SHIFT_SDC))
 
 $(TOP)/4_stitched.odb $(TOP)/placed.def $(TOP)/placed.v $(TOP)/scan_chains.tsv &: \
-    $(TOP)/3_place.odb $(TOP_SDC) flow/scan_stitch.tcl $(LAYOUT_COMMON)
+    $(TOP)/3_place.odb $(TOP_SDC) flow/scan_stitch.tcl $(TOP_COMMON)
 	$(call layout_stage,$(TOP),scan_stitch.tcl,scan_stitch,$(TOP_ENV))
 
-$(TOP)/timing.func.summary.tsv: $(TOP)/4_stitched.odb $(TOP_SDC) flow/timing.tcl $(LAYOUT_COMMON)
+$(TOP)/timing.func.summary.tsv: $(TOP)/4_stitched.odb $(TOP_SDC) flow/timing.tcl $(TOP_COMMON)
 	$(call layout_stage,$(TOP),timing.tcl,timing.func,$(TOP_ENV) STAGE=4_stitched MODE=func)
 
-$(TOP)/timing.shift.summary.tsv: $(TOP)/4_stitched.odb $(TOP_SHIFT_SDC) flow/timing.tcl $(LAYOUT_COMMON)
+$(TOP)/timing.shift.summary.tsv: $(TOP)/4_stitched.odb $(TOP_SHIFT_SDC) flow/timing.tcl $(TOP_COMMON)
 	$(call layout_stage,$(TOP),timing.tcl,timing.shift,$(TOP_ENV) SDC=$(TOP_SHIFT_SDC) STAGE=4_stitched MODE=shift)
 
 # PICTURES
@@ -106,7 +107,7 @@ $(TOP)/placed.png: $(TOP)/placed.def $(LANE)/jam_lane.lef flow/picture.tcl
 # FLOORPLAN CHECK
 # check-floorplan-fails passes only when the check accepts the small lane case with every pin on its side and
 # rejects the kept copy with one receive pin moved east, for that pin alone.
-FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --platform $(PLATFORM_DIR)
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl flow/top_settings.tcl --platform $(PLATFORM_DIR)
 BAD_PIN_CASE := tests/cases/floorplan_pin_side
 
 # TARGETS
@@ -207,7 +208,7 @@ signoff-jam_lane: $(BUILD)/jam_lane/synth.v $(BUILD)/jam_lane/final.def $(BUILD)
 TOP_ROUTED_MACROS = MACRO_LEFS="$(LANE_VIEWS)/jam_lane.lef $(SRAM_LEF)" \
     MACRO_LIBS_SS="$(LANE_VIEWS)/jam_lane_ss.lib $(SRAM_LIB)" MACRO_LIBS_FF="$(LANE_VIEWS)/jam_lane_ff.lib $(SRAM_LIB)"
 TOP_ROUTED_ENV = LEVEL=top NETLIST=$(TOP)/synth.v SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) $(TOP_ROUTED_MACROS)
-TOP_TIMED := $(TOP_SDC) $(TOP_SHIFT_SDC) flow/corners.tcl flow/top_corners.tcl flow/top_fishbone.tcl $(LAYOUT_COMMON) \
+TOP_TIMED := $(TOP_SDC) $(TOP_SHIFT_SDC) flow/corners.tcl flow/top_corners.tcl flow/top_fishbone.tcl $(TOP_COMMON) \
     $(LANE_VIEWS)/jam_lane.lef $(LANE_VIEWS)/jam_lane_ss.lib $(LANE_VIEWS)/jam_lane_ff.lib
 
 $(TOP)/5_cts.odb: $(TOP)/4_stitched.odb flow/top_cts.tcl $(TOP_TIMED)

@@ -1,4 +1,7 @@
 source $::env(FLOW_DIR)/settings.tcl
+if {[info exists ::env(LEVEL)] && $::env(LEVEL) eq "top"} {
+  source $::env(FLOW_DIR)/top_settings.tcl
+}
 set_thread_count 4
 
 set platform $::env(PLATFORM_DIR)

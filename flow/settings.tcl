@@ -43,28 +43,7 @@ set derate_late 1.05
 set derate_early 0.95
 set sram_derate_late 1.10
 set sram_derate_early 0.90
-
-# TOP FLOORPLAN
-set top_margin_x 2.016              ;# west and east, room for the port pins
-set top_lane_channel 6.0
-set top_band_gap 2.0
-set top_macro_halo 2.0
-set top_sram_channel 10.0
-set top_sram_row_gap 6.0
-set top_band_margin_x 3.0
-set top_lane_orients {R0 R0 MX MX}  ;# lanes 0 to 3, north to south
-set top_sram_orients {MY R0}        ;# duplicate buffer west, template store east
-set top_sram_ends {west east west east}
-set top_top_layer M7
-set sram_master fakeram_256x64
-
-# TOP POWER
-set top_m5_pitch 5.4
-set top_m6_width 0.288
-set top_m6_pitch 10.8
-set top_m7_width 0.288
-set top_m7_pitch 10.8
-set top_sram_strap_pitch 2.16
+set sram_master fakeram_256x64     ;# the top's SRAM macro, which gets the wider derate
 
 # CLOCK TREE
 set clock_layers M4-M5
@@ -89,28 +68,3 @@ set route_threads 8
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}  ;# each Vt fills its own neighbours
-
-# TOP CLOCK TREES
-# core_clk is a fishbone: a trunk along the middle of the band, driven at its
-# middle, with ribs to the lanes and to columns of the band's registers.
-set top_clock_layers M4-M7
-set top_clock_rc_layers {M6 M7}         ;# the trunk, feed and ribs are long and run high
-set fishbone_columns 8                  ;# register columns, each with a north and a south rib
-set fishbone_root_buffer BUFx16f_ASAP7_75t_R
-set fishbone_trunk_buffer BUFx16f_ASAP7_75t_R
-set fishbone_rib_buffer BUFx4_ASAP7_75t_R     ;# drives the root of its rib's tree
-set fishbone_gate_buffer BUFx12f_ASAP7_75t_R
-set fishbone_lane_buffer BUFx12f_ASAP7_75t_R
-set fishbone_delay_buffer BUFx2_ASAP7_75t_R
-set fishbone_side_buffer BUFx6f_ASAP7_75t_R    ;# ahead of all four lane ribs, or the trunk and gate ribs
-set fishbone_sram_level 2               ;# tree levels above the registers where an SRAM joins
-set fishbone_spacing *2                 ;# feed, trunk and lane ribs
-set lane_clock_mean 232                 ;# ps at SS behind a lane's core_clk pin, mean over the routed lane's registers
-set useful_skew_limit 60                ;# ps, keeps every register within 100 ps over all levels
-set useful_skew_margin 50               ;# ps left on the paths that a skewed register starts
-set useful_skew_stage 25                ;# ps, a delay stage before a few clock pins at SS
-
-# TOP ROUTING
-# The lane's adjustments serve the band too, and its global route ends with no
-# overflow.
-set top_route_adjustments {M2 0.4 M3 0.25 M4 0.1 M5 0.2}

@@ -467,7 +467,7 @@ def main():
     parser = argparse.ArgumentParser(description="Holds a placed lane or top to the floorplan and scan targets.")
     parser.add_argument("level", choices=["lane", "top"])
     parser.add_argument("def_file", metavar="DEF")
-    parser.add_argument("--settings", required=True, help="the flow's settings (Tcl)")
+    parser.add_argument("--settings", required=True, nargs="+", help="the flow's settings files (Tcl), read in order")
     parser.add_argument("--platform", required=True, help="the kit's platform folder")
     parser.add_argument("--lane-lef", help="the lane's LEF view, for the top")
     parser.add_argument("--chains", help="the chain list that the flow wrote, compared with the layout")
@@ -475,7 +475,9 @@ def main():
 
     report = Report()
     try:
-        settings = read_settings(arguments.settings)
+        settings = {}
+        for path in arguments.settings:
+            settings.update(read_settings(path))
         macros = {}
         layers = []
         platform = Path(arguments.platform)
