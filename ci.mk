@@ -4,7 +4,7 @@
 CI_STEPS = function-jam_lane function-zaratite_jam place-jam_lane equiv-jam_lane \
            early-jam_lane early-zaratite_jam check-floorplan check-floorplan-fails
 CI_CORES ?= 8
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci $(CI_STEPS)
 
