@@ -276,9 +276,9 @@ module zaratite_jam_tb;
   int bad_entries [4];
   longint bad_type_block [4][16];
   int bad_type_entries [4];
-  real rx_start_time [MAX_FRAMES];
-  bit rx_start_lane4 [MAX_FRAMES];
-  bit rx_started [MAX_FRAMES];
+  real rx_start_time [4][MAX_FRAMES];
+  bit rx_start_lane4 [4][MAX_FRAMES];
+  bit rx_started [4][MAX_FRAMES];
   real window_time [4][2];
 
   function automatic logic [8:0] frame_char(int lane);
@@ -442,9 +442,9 @@ module zaratite_jam_tb;
           if (ordered_set)
             characters[0] = CH_SEQUENCE;
         end
-        rx_start_time[id] = rx_bit_time(lane, block_bit);
-        rx_start_lane4[id] = index == 4;
-        rx_started[id] = 1;
+        rx_start_time[lane][id] = rx_bit_time(lane, block_bit);
+        rx_start_lane4[lane][id] = index == 4;
+        rx_started[lane][id] = 1;
       end
     end
     block = encode_block(characters, ordered_set);
@@ -776,16 +776,16 @@ module zaratite_jam_tb;
     flags = int'(case_data[base]);
     reference = int'(case_data[base + 5]);
     group = int'(case_data[base + 10]);
-    if ((flags & FLAG_WORD16) != 0 && reference != 0 && rx_start_lane4[reference]
+    if ((flags & FLAG_WORD16) != 0 && reference != 0 && rx_start_lane4[lane][reference]
         && out_start_lane4[lane])
       lane4_covered = 1;
     if ((flags & FLAG_LATENCY) == 0 || reference == 0)
       return;
-    if (!rx_started[reference]) begin
+    if (!rx_started[lane][reference]) begin
       fail($sformatf("lane %0d: no start time for frame %0d", lane, reference));
       return;
     end
-    latency = out_start_time[lane] - rx_start_time[reference];
+    latency = out_start_time[lane] - rx_start_time[lane][reference];
     if (latency < LATENCY_MIN || latency > LATENCY_MAX)
       fail($sformatf("lane %0d: frame %0d latency %0.3f ns", lane, reference, latency));
     if (latency_count[lane] == 0 || latency < latency_low[lane])
@@ -1187,9 +1187,11 @@ module zaratite_jam_tb;
       tx_launch[index] = 0.0;
     for (int id = 0; id < MAX_FRAMES; id++) begin
       crc_known[id] = 0;
-      rx_started[id] = 0;
-      rx_start_lane4[id] = 0;
-      rx_start_time[id] = 0.0;
+      for (int lane = 0; lane < 4; lane++) begin
+        rx_started[lane][id] = 0;
+        rx_start_lane4[lane][id] = 0;
+        rx_start_time[lane][id] = 0.0;
+      end
     end
     for (int group = 0; group < MAX_GROUPS; group++)
       for (int lane = 0; lane < 4; lane++) begin

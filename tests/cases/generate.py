@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import math
 import os
 import random
 import sys
@@ -1082,6 +1083,82 @@ def decision(overrides):
 
 
 # TWIN LANES
+class TwinLanes:
+    """Lanes 0 and 1, and lanes 2 and 3, as two pairs that get each frame alike."""
+
+    def __init__(self, run, overrides, seed):
+        self.run = run
+        self.overrides = overrides
+        self.rng = random.Random(seed)
+        self.pairs = [run.lanes[0:2], run.lanes[2:4]]
+        self.groups = 0
+
+    def send(self, pair, flags):
+        self.groups += 1
+        rng = self.rng
+        override = self.overrides.get(self.run.next_id)
+        gap = rng.choice((9, 10, 12, 15, 20)) + (override if isinstance(override, int) else 0)
+        if "relock" in flags:
+            frame = self.run.frame(rng.choice((64, 65, 66, 67, 68, 69, 70, 71)),
+                                   body(2 * pair, {}))
+            lane4 = None
+        else:
+            frame = self.run.frame(rng.choice((64, 65, 66, 67, 68, 69, 70, 71, 128, 333)),
+                                   body(2 * pair, {}))
+            lane4 = rng.choice((None, True, False))
+        for lane in self.pairs[pair]:
+            arrival = lane.send(frame, gap, lane4, self.groups)
+            arrival.flags.update(flags)
+
+    def traffic(self, until, relock, behind=False):
+        """Frames on both pairs until a time, optional where a pair may not have lock yet."""
+        pairs = self.pairs
+        while min(pair[0].now() for pair in pairs) < until:
+            pair = 0 if pairs[0][0].now() <= pairs[1][0].now() else 1
+            flags = ("relock",) if relock[pair] else ()
+            if behind and pair == 0:
+                flags += ("twin_behind",)
+            self.send(pair, flags)
+
+    # Idles are counted on the first lane of a pair and repeated on its twin. Counted on
+    # each lane, a twin one bit behind gets one idle block less whenever the time falls
+    # within that bit, and its stream is then a block ahead of the first lane's.
+    def idle_until(self, pair, time):
+        first, twin = self.pairs[pair]
+        first.idle_until(time)
+        twin.idle(first.chars - twin.chars)
+
+    def quiet_until(self, time):
+        for pair in range(2):
+            self.idle_until(pair, time)
+
+    def rx_reset(self, pair, offsets, words=6):
+        """Reset both lanes of a pair in the same words, each resuming at its own offset."""
+        lanes = self.pairs[pair]
+        for lane in lanes:
+            lane.align_block()
+
+        # A twin one bit behind a lane whose stream ends on a word boundary would take its
+        # reset a word later. One more idle block moves both off the boundary.
+        if len({math.ceil(lane.block_bit(lane.chars // 8) / 64) for lane in lanes}) > 1:
+            for lane in lanes:
+                lane.idle(8)
+        releases = [lane.rx_reset(words, offset)[1] for lane, offset in zip(lanes, offsets)]
+        self.idle_until(pair, releases[0] + 100.0)
+        return releases[0]
+
+    def check(self):
+        """Both lanes of each pair must carry the same stream, apart from reset offsets."""
+        for first, twin in self.pairs:
+            ours = [command[:2] for command in first.commands]
+            theirs = [command[:2] for command in twin.commands]
+            if ours != theirs:
+                index = next(index for index, (a, b) in enumerate(zip(ours, theirs)) if a != b)
+                raise RuntimeError("%s: lanes %d and %d differ at command %d: %s and %s"
+                                   % (self.run.name, first.index, twin.index, index,
+                                      first.commands[index], twin.commands[index]))
+
+
 # Lanes 0 and 1, and lanes 2 and 3, get the same stream on the same clock, so each pair must
 # send the same frames in the same slots. Lanes 0 and 1 run at the tx frequency with their
 # starts close to a slot edge, where a small error of a start's time moves it by a slot.
@@ -1090,55 +1167,35 @@ def decision(overrides):
 def twins(overrides):
     run = sc.Run("twins", rx_ppm=(0, 0, 40, 40), rx_phase_ps=(2100, 2100, 1500, 1500))
     run.flags |= sc.RUN_TWIN_LANES
-    rng = random.Random(15)
-    pairs = [run.lanes[0:2], run.lanes[2:4]]
-    groups = []
-
-    def send(pair, flags):
-        groups.append(len(groups) + 1)
-        override = overrides.get(run.next_id)
-        gap = rng.choice((9, 10, 12, 15, 20)) + (override if isinstance(override, int) else 0)
-        if "relock" in flags:
-            frame = run.frame(rng.choice((64, 65, 66, 67, 68, 69, 70, 71)), body(2 * pair, {}))
-            lane4 = None
-        else:
-            frame = run.frame(rng.choice((64, 65, 66, 67, 68, 69, 70, 71, 128, 333)),
-                              body(2 * pair, {}))
-            lane4 = rng.choice((None, True, False))
-        for lane in pairs[pair]:
-            arrival = lane.send(frame, gap, lane4, groups[-1])
-            arrival.flags.update(flags)
-
-    def traffic(until, relock, behind=False):
-        """Frames on both pairs until a time, optional where a pair may not have lock yet."""
-        while min(pair[0].now() for pair in pairs) < until:
-            pair = 0 if pairs[0][0].now() <= pairs[1][0].now() else 1
-            flags = ("relock",) if relock[pair] else ()
-            if behind and pair == 0:
-                flags += ("twin_behind",)
-            send(pair, flags)
+    twin_lanes = TwinLanes(run, overrides, 15)
 
     # start-up lock
     quiet_until(run, run.reset_release_ns + 200.0)
-    traffic(run.reset_release_ns + 2600.0, (True, True))
+    twin_lanes.traffic(run.reset_release_ns + 2600.0, (True, True))
 
     # each pair in turn takes a receive reset while the other carries on
     for pair, offset in ((1, 22), (0, 45)):
-        quiet_until(run, latest(run) + 100.0)
-        releases = [lane.rx_reset(6, offset)[1] for lane in pairs[pair]]
-        for lane in pairs[pair]:
-            lane.idle_until(releases[0] + 100.0)
-        traffic(releases[0] + 2600.0, (pair == 0, pair == 1))
-    traffic(latest(run) + 300.0, (False, False))
+        twin_lanes.quiet_until(latest(run) + 100.0)
+        release = twin_lanes.rx_reset(pair, (offset, offset))
+        twin_lanes.traffic(release + 2600.0, (pair == 0, pair == 1))
+    twin_lanes.traffic(latest(run) + 300.0, (False, False))
 
     # Pair 0 resumes with lane 1 one bit behind lane 0. Offset 21 puts some starts within
     # that bit of a slot edge, where lane 1 leaves one slot after lane 0.
-    quiet_until(run, latest(run) + 100.0)
-    releases = [lane.rx_reset(6, 21 + index)[1] for index, lane in enumerate(pairs[0])]
-    for lane in pairs[0]:
-        lane.idle_until(releases[0] + 100.0)
-    traffic(releases[0] + 2600.0, (True, False), behind=True)
-    traffic(latest(run) + 1800.0, (False, False), behind=True)
+    twin_lanes.quiet_until(latest(run) + 100.0)
+    release = twin_lanes.rx_reset(0, (21, 22))
+    twin_lanes.traffic(release + 2600.0, (True, False), behind=True)
+    twin_lanes.traffic(latest(run) + 1800.0, (False, False), behind=True)
+
+    # The same at more offsets. After the resets at 38 and 104 the idles end at a time that
+    # falls within the bit between the two lanes' block edges, where idles counted on each
+    # lane apart give lane 1 one block less.
+    for offset in (38, 31, 63, 64, 104):
+        twin_lanes.quiet_until(latest(run) + 100.0)
+        release = twin_lanes.rx_reset(0, (offset, offset + 1))
+        twin_lanes.traffic(release + 2600.0, (True, False), behind=True)
+        twin_lanes.traffic(latest(run) + 800.0, (False, False), behind=True)
+    twin_lanes.check()
     run.end_ns = latest(run) + 300.0
     return run
 
