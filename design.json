@@ -28,6 +28,7 @@
     "rtl/jam_lane.sv",
     "rtl/sram_256x64.sv",
     "rtl/retiming_pipeline.sv",
+    "rtl/prefix_adder.sv",
     "rtl/time_tracker.sv",
     "rtl/slot_converter.sv",
     "rtl/deskew_controller.sv",

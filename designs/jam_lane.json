@@ -72,6 +72,7 @@
     "files": [
       "rtl/sram_256x64.sv",
       "rtl/retiming_pipeline.sv",
+      "rtl/prefix_adder.sv",
       "rtl/time_tracker.sv",
       "rtl/slot_converter.sv",
       "rtl/deskew_controller.sv",

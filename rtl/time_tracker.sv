@@ -35,7 +35,7 @@ module time_tracker #(
   logic [3:0]  idle_cycles;
 
   logic        observe_pending;
-  logic [15:0] observe_time;
+  logic [15:0] observe_time;          // core_time plus the upper bits of ERROR_BIAS
   logic [5:0]  observe_count;
   logic [5:0]  observe_advance;
   logic        observe_take;
@@ -44,8 +44,11 @@ module time_tracker #(
   logic        error_restart;
   logic [25:0] error_time;
   logic [25:0] observed_time;
+  logic [25:0] predicted_time;
   logic [5:0]  error_count;
   logic [25:0] correction;
+  logic [25:0] error_next;
+  logic [25:0] step_next;
 
   logic        locked;
   logic [6:0]  step_total;
@@ -88,7 +91,9 @@ module time_tracker #(
   // OBSERVATION HOLD
   // Steps are seen at least two cycles apart, except when a metastable sample
   // resolves late. The observation then waits here one cycle for the previous
-  // update, keeping its own time.
+  // update, keeping its own time. The time is held with the error bias already
+  // added: the lower ten bits of a core time are zero, so the bias adds to the
+  // upper bits without a carry, and the error stage is left a two-input sum.
   assign observe_take = observe_pending & ~error_valid;
 
   always_ff @(posedge clk) begin
@@ -99,7 +104,7 @@ module time_tracker #(
       observe_advance <= '0;
     end else if (step_seen) begin
       observe_pending <= 1'b1;
-      observe_time <= core_time;
+      observe_time <= core_time + ERROR_BIAS[25:10];
       observe_count <= sampled_count;
       observe_advance <= sampled_count - seen_count;
     end else if (observe_take) begin
@@ -111,19 +116,34 @@ module time_tracker #(
   assign restart = (idle_cycles == STEP_TIMEOUT) | (step_seen & observe_pending & ~observe_take);
 
   // ERROR STAGE
+  // No update runs in the cycle that an observation is taken, so step_time is
+  // the same in the next cycle and its prediction can be added here. The
+  // update is then a two-input sum too. Both sums are prefix adders, since
+  // synthesis builds them as ripple chains of about 0.9 ns.
+  prefix_adder #(
+    .WIDTH (26)
+  ) u_error_sum (
+    .a        ({observe_time, ERROR_BIAS[9:0]}),
+    .b        (~step_time),
+    .carry_in (1'b1),
+    .sum      (error_next)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_valid <= 1'b0;
       error_restart <= 1'b0;
       error_time <= '0;
       observed_time <= '0;
+      predicted_time <= '0;
       error_count <= '0;
     end else begin
       error_valid <= observe_take;
       if (observe_take) begin
         error_restart <= ~locked | (observe_advance != 6'd1);
-        error_time <= {observe_time, 10'd0} - step_time + ERROR_BIAS;
-        observed_time <= {observe_time, 10'd0} - SAMPLE_DELAY;
+        error_time <= error_next;
+        observed_time <= {observe_time, ERROR_BIAS[9:0]} - ERROR_BIAS - SAMPLE_DELAY;
+        predicted_time <= step_time + NOMINAL_PERIOD;
         error_count <= observe_count;
       end
     end
@@ -131,6 +151,15 @@ module time_tracker #(
 
   // UPDATE STAGE
   assign correction = 26'($signed(error_time) >>> 4);
+
+  prefix_adder #(
+    .WIDTH (26)
+  ) u_step_sum (
+    .a        (predicted_time),
+    .b        (correction),
+    .carry_in (1'b0),
+    .sum      (step_next)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -156,7 +185,7 @@ module time_tracker #(
         step_total <= 7'd1;
         settled <= 1'b0;
       end else if (error_valid) begin
-        step_time <= step_time + NOMINAL_PERIOD + correction;
+        step_time <= step_next;
         if (step_total != SETTLE_STEPS) begin
           step_total <= step_total + 7'd1;
         end

@@ -19,6 +19,8 @@ module timestamp_counter (
   logic [15:0] time_hi_staged;
   logic [47:0] written_time;
   logic        offset_clk;
+  logic [47:0] offset_next;
+  logic [47:0] timestamp_next;
 
   assign count_next = cycle_count + 48'd1;
   assign written_time = {time_hi_staged, write_data};
@@ -44,22 +46,42 @@ module timestamp_counter (
     .gated_clk   (offset_clk)
   );
 
+  // The 48-bit sums are prefix adders, since synthesis builds them as ripple
+  // chains that miss the core clock after layout.
+  prefix_adder #(
+    .WIDTH (48)
+  ) u_offset_sum (
+    .a        (written_time),
+    .b        (~cycle_count),
+    .carry_in (1'b0),
+    .sum      (offset_next)
+  );
+
   always_ff @(posedge offset_clk) begin
     if (!rst_n) begin
       offset <= '0;
     end else begin
-      offset <= written_time + ~cycle_count;
+      offset <= offset_next;
     end
   end
 
   // VISIBLE TIMESTAMP
+  prefix_adder #(
+    .WIDTH (48)
+  ) u_timestamp_sum (
+    .a        (cycle_count),
+    .b        (offset),
+    .carry_in (1'b1),
+    .sum      (timestamp_next)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       timestamp <= '0;
     end else if (time_lo_write) begin
       timestamp <= written_time;
     end else begin
-      timestamp <= count_next + offset;
+      timestamp <= timestamp_next;
     end
   end
 
