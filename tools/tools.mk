@@ -3,10 +3,13 @@ EQCHECK := eqcheck
 LAYPNR := laypnr
 GATESYN_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
 EQCHECK_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
+LAYPNR_VERSION := $(shell $(LAYPNR) --version 2>/dev/null)
 
 # LAYOUT
-# flow/layout.mk runs each stage as $(PNR) SCRIPT, with everything else in the environment.
+# flow/layout.mk runs each stage as $(PNR) SCRIPT, with everything else in the environment. A new router
+# version redoes every stage.
 PNR := $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
+LAYOUT_SETTINGS := $(LAYPNR_VERSION) threads=$(THREADS)
 
 ASAP7_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
