@@ -33,7 +33,8 @@ TOP := $(BUILD)/zaratite_jam
 
 # HASH STAMPS
 # A stage depends on the hash of its inputs' contents and settings. The hash file is rewritten only when that
-# hash changes, so dates alone never redo a stage.
+# hash changes, so dates alone never redo a stage. Inputs that other stages make are order-only prerequisites
+# of the hash rule, so that they are brought up to date before they are hashed.
 define hash_stamp
 	@mkdir -p $(dir $(1))
 	@{ sha256sum $(sort $(2)) /dev/null; echo '$(strip $(3))'; } | sha256sum > $(1).new

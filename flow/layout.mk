@@ -22,67 +22,80 @@ define layout_stage
 	    echo "$(1) $(3): $$((SECONDS - start)) s"
 endef
 
+# STAGE RULES
+# Each stage is redone when the contents of its script, its inputs or its environment change (hash_stamp in
+# the Makefile), never for their dates alone. The hash file stands beside the stage's log.
+# $(1) level folder, $(2) script, $(3) log, $(4) further environment, $(5) outputs, $(6) inputs
+define layout_rules
+$(1)/$(3).hash: FORCE | flow/$(2) $(6)
+	$$(call hash_stamp,$$@,$$|,$(LAYOUT_SETTINGS) $(PLATFORM_DIR) $(4))
+
+$(5) &: $(1)/$(3).hash
+	$$(call layout_stage,$(1),$(2),$(3),$(4))
+endef
+
 # LANE
 LANE_ENV = LEVEL=lane NETLIST=$(LANE)/synth.v SDC=$(LANE_SDC)
 
-$(LANE)/1_floorplan.odb: $(LANE)/synth.v $(LANE_SDC) flow/lane_floorplan.tcl $(LAYOUT_COMMON)
-	$(call layout_stage,$(LANE),lane_floorplan.tcl,floorplan,$(LANE_ENV))
+$(eval $(call layout_rules,$(LANE),lane_floorplan.tcl,floorplan,$(LANE_ENV),$(LANE)/1_floorplan.odb,\
+    $(LANE)/synth.v $(LANE_SDC) $(LAYOUT_COMMON)))
 
-$(LANE)/2_scan.odb: $(LANE)/1_floorplan.odb flow/scan_swap.tcl $(LAYOUT_COMMON)
-	$(call layout_stage,$(LANE),scan_swap.tcl,scan_swap,$(LANE_ENV))
+$(eval $(call layout_rules,$(LANE),scan_swap.tcl,scan_swap,$(LANE_ENV),$(LANE)/2_scan.odb,\
+    $(LANE)/1_floorplan.odb $(LAYOUT_COMMON)))
 
-$(LANE)/3_place.odb: $(LANE)/2_scan.odb $(LANE_SDC) $(LANE_SHIFT_SDC) flow/place.tcl $(LAYOUT_COMMON)
-	$(call layout_stage,$(LANE),place.tcl,place,$(LANE_ENV) SHIFT_SDC=$(LANE_SHIFT_SDC))
+$(eval $(call layout_rules,$(LANE),place.tcl,place,$(LANE_ENV) SHIFT_SDC=$(LANE_SHIFT_SDC),$(LANE)/3_place.odb,\
+    $(LANE)/2_scan.odb $(LANE_SDC) $(LANE_SHIFT_SDC) $(LAYOUT_COMMON)))
 
-$(LANE)/4_stitched.odb $(LANE)/placed.def $(LANE)/placed.v $(LANE)/scan_chains.tsv &: \
-    $(LANE)/3_place.odb $(LANE_SDC) flow/scan_stitch.tcl $(LAYOUT_COMMON)
-	$(call layout_stage,$(LANE),scan_stitch.tcl,scan_stitch,$(LANE_ENV))
+$(eval $(call layout_rules,$(LANE),scan_stitch.tcl,scan_stitch,$(LANE_ENV),\
+    $(LANE)/4_stitched.odb $(LANE)/placed.def $(LANE)/placed.v $(LANE)/scan_chains.tsv,\
+    $(LANE)/3_place.odb $(LANE_SDC) $(LAYOUT_COMMON)))
 
-$(LANE)/timing.func.summary.tsv: $(LANE)/4_stitched.odb $(LANE_SDC) flow/timing.tcl $(LAYOUT_COMMON)
-	$(call layout_stage,$(LANE),timing.tcl,timing.func,$(LANE_ENV) STAGE=4_stitched MODE=func)
+$(eval $(call layout_rules,$(LANE),timing.tcl,timing.func,$(LANE_ENV) STAGE=4_stitched MODE=func,\
+    $(LANE)/timing.func.summary.tsv,$(LANE)/4_stitched.odb $(LANE_SDC) $(LAYOUT_COMMON)))
 
-$(LANE)/timing.shift.summary.tsv: $(LANE)/4_stitched.odb $(LANE_SHIFT_SDC) flow/timing.tcl $(LAYOUT_COMMON)
-	$(call layout_stage,$(LANE),timing.tcl,timing.shift,LEVEL=lane SDC=$(LANE_SHIFT_SDC) STAGE=4_stitched MODE=shift)
+$(eval $(call layout_rules,$(LANE),timing.tcl,timing.shift,LEVEL=lane SDC=$(LANE_SHIFT_SDC) STAGE=4_stitched MODE=shift,\
+    $(LANE)/timing.shift.summary.tsv,$(LANE)/4_stitched.odb $(LANE_SHIFT_SDC) $(LAYOUT_COMMON)))
 
 # The views are written from constraints without the driving cells, which the top's timing would count
 # twice, and each corner in a session of its own.
-$(LANE)/abstract.sdc: $(LANE_SDC)
-	@mkdir -p $(dir $@)
-	grep -v '^ *set_driving_cell' $< > $@
+$(LANE)/abstract_sdc.hash: FORCE | $(LANE_SDC)
+	$(call hash_stamp,$@,$|,)
 
-$(LANE)/jam_lane_ss.lib $(LANE)/jam_lane.lef &: $(LANE)/4_stitched.odb $(LANE)/abstract.sdc \
-    flow/lane_abstract.tcl $(LAYOUT_COMMON)
-	$(call layout_stage,$(LANE),lane_abstract.tcl,abstract.ss,CORNER=SS ABSTRACT_SDC=$(LANE)/abstract.sdc)
+$(LANE)/abstract.sdc: $(LANE)/abstract_sdc.hash
+	grep -v '^ *set_driving_cell' $(LANE_SDC) > $@
 
-$(LANE)/jam_lane_ff.lib: $(LANE)/4_stitched.odb $(LANE)/abstract.sdc flow/lane_abstract.tcl $(LAYOUT_COMMON)
-	$(call layout_stage,$(LANE),lane_abstract.tcl,abstract.ff,CORNER=FF ABSTRACT_SDC=$(LANE)/abstract.sdc)
+$(eval $(call layout_rules,$(LANE),lane_abstract.tcl,abstract.ss,CORNER=SS ABSTRACT_SDC=$(LANE)/abstract.sdc,\
+    $(LANE)/jam_lane_ss.lib $(LANE)/jam_lane.lef,$(LANE)/4_stitched.odb $(LANE)/abstract.sdc $(LAYOUT_COMMON)))
 
-$(LANE)/jam_lane_tt.lib: $(LANE)/4_stitched.odb $(LANE)/abstract.sdc flow/lane_abstract.tcl $(LAYOUT_COMMON)
-	$(call layout_stage,$(LANE),lane_abstract.tcl,abstract.tt,CORNER=TT ABSTRACT_SDC=$(LANE)/abstract.sdc)
+$(eval $(call layout_rules,$(LANE),lane_abstract.tcl,abstract.ff,CORNER=FF ABSTRACT_SDC=$(LANE)/abstract.sdc,\
+    $(LANE)/jam_lane_ff.lib,$(LANE)/4_stitched.odb $(LANE)/abstract.sdc $(LAYOUT_COMMON)))
+
+$(eval $(call layout_rules,$(LANE),lane_abstract.tcl,abstract.tt,CORNER=TT ABSTRACT_SDC=$(LANE)/abstract.sdc,\
+    $(LANE)/jam_lane_tt.lib,$(LANE)/4_stitched.odb $(LANE)/abstract.sdc $(LAYOUT_COMMON)))
 
 # TOP
 TOP_MACROS = MACRO_LEFS="$(LANE)/jam_lane.lef $(SRAM_LEF)" MACRO_LIBS_SS="$(LANE)/jam_lane_ss.lib $(SRAM_LIB)"
 TOP_ENV = LEVEL=top NETLIST=$(TOP)/synth.v SDC=$(TOP_SDC) $(TOP_MACROS)
 TOP_VIEWS := $(LANE)/jam_lane.lef $(LANE)/jam_lane_ss.lib
 
-$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(TOP_SDC) $(TOP_VIEWS) flow/top_floorplan.tcl $(TOP_COMMON)
-	$(call layout_stage,$(TOP),top_floorplan.tcl,floorplan,$(TOP_ENV))
+$(eval $(call layout_rules,$(TOP),top_floorplan.tcl,floorplan,$(TOP_ENV),$(TOP)/1_floorplan.odb,\
+    $(TOP)/synth.v $(TOP_SDC) $(TOP_VIEWS) $(TOP_COMMON)))
 
-$(TOP)/2_scan.odb: $(TOP)/1_floorplan.odb flow/scan_swap.tcl $(TOP_COMMON)
-	$(call layout_stage,$(TOP),scan_swap.tcl,scan_swap,$(TOP_ENV))
+$(eval $(call layout_rules,$(TOP),scan_swap.tcl,scan_swap,$(TOP_ENV),$(TOP)/2_scan.odb,\
+    $(TOP)/1_floorplan.odb $(TOP_VIEWS) $(TOP_COMMON)))
 
-$(TOP)/3_place.odb: $(TOP)/2_scan.odb $(TOP_SDC) $(TOP_SHIFT_SDC) flow/place.tcl $(TOP_COMMON)
-	$(call layout_stage,$(TOP),place.tcl,place,$(TOP_ENV) SHIFT_SDC=$(TOP_SHIFT_SDC))
+$(eval $(call layout_rules,$(TOP),place.tcl,place,$(TOP_ENV) SHIFT_SDC=$(TOP_SHIFT_SDC),$(TOP)/3_place.odb,\
+    $(TOP)/2_scan.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_VIEWS) $(TOP_COMMON)))
 
-$(TOP)/4_stitched.odb $(TOP)/placed.def $(TOP)/placed.v $(TOP)/scan_chains.tsv &: \
-    $(TOP)/3_place.odb $(TOP_SDC) flow/scan_stitch.tcl $(TOP_COMMON)
-	$(call layout_stage,$(TOP),scan_stitch.tcl,scan_stitch,$(TOP_ENV))
+$(eval $(call layout_rules,$(TOP),scan_stitch.tcl,scan_stitch,$(TOP_ENV),\
+    $(TOP)/4_stitched.odb $(TOP)/placed.def $(TOP)/placed.v $(TOP)/scan_chains.tsv,\
+    $(TOP)/3_place.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_COMMON)))
 
-$(TOP)/timing.func.summary.tsv: $(TOP)/4_stitched.odb $(TOP_SDC) flow/timing.tcl $(TOP_COMMON)
-	$(call layout_stage,$(TOP),timing.tcl,timing.func,$(TOP_ENV) STAGE=4_stitched MODE=func)
+$(eval $(call layout_rules,$(TOP),timing.tcl,timing.func,$(TOP_ENV) STAGE=4_stitched MODE=func,\
+    $(TOP)/timing.func.summary.tsv,$(TOP)/4_stitched.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_COMMON)))
 
-$(TOP)/timing.shift.summary.tsv: $(TOP)/4_stitched.odb $(TOP_SHIFT_SDC) flow/timing.tcl $(TOP_COMMON)
-	$(call layout_stage,$(TOP),timing.tcl,timing.shift,$(TOP_ENV) SDC=$(TOP_SHIFT_SDC) STAGE=4_stitched MODE=shift)
+$(eval $(call layout_rules,$(TOP),timing.tcl,timing.shift,$(TOP_ENV) SDC=$(TOP_SHIFT_SDC) STAGE=4_stitched MODE=shift,\
+    $(TOP)/timing.shift.summary.tsv,$(TOP)/4_stitched.odb $(TOP_SHIFT_SDC) $(TOP_VIEWS) $(TOP_COMMON)))
 
 # PICTURES
 # The GUI runs off screen, so that cells can be coloured by unit: $(4) lists a name pattern for each colour,
@@ -98,11 +111,17 @@ endef
 LANE_HIGHLIGHT := ^u_(rx_gearbox|block_lock|rx_descrambler|elastic_buffer) ^u_tx_(buffer|scheduler|scrambler|gearbox) .
 TOP_HIGHLIGHT := ^u_deskew_controller ^u_config_decoder .
 
-$(LANE)/placed.png: $(LANE)/placed.def flow/picture.tcl
-	$(call layout_picture,$<,$@,,$(LANE_HIGHLIGHT))
+$(LANE)/placed.hash: FORCE | $(LANE)/placed.def flow/picture.tcl
+	$(call hash_stamp,$@,$|,$(PLATFORM_DIR) $(LANE_HIGHLIGHT))
 
-$(TOP)/placed.png: $(TOP)/placed.def $(LANE)/jam_lane.lef flow/picture.tcl
-	$(call layout_picture,$<,$@,$(LANE)/jam_lane.lef $(SRAM_LEF),$(TOP_HIGHLIGHT))
+$(LANE)/placed.png: $(LANE)/placed.hash
+	$(call layout_picture,$(LANE)/placed.def,$@,,$(LANE_HIGHLIGHT))
+
+$(TOP)/placed.hash: FORCE | $(TOP)/placed.def $(LANE)/jam_lane.lef flow/picture.tcl
+	$(call hash_stamp,$@,$|,$(PLATFORM_DIR) $(TOP_HIGHLIGHT))
+
+$(TOP)/placed.png: $(TOP)/placed.hash
+	$(call layout_picture,$(TOP)/placed.def,$@,$(LANE)/jam_lane.lef $(SRAM_LEF),$(TOP_HIGHLIGHT))
 
 # FLOORPLAN CHECK
 # check-floorplan-fails passes only when the check accepts the small lane case with every pin on its side and
@@ -143,15 +162,15 @@ check-floorplan-fails:
 LANE_MODES_ENV = $(LANE_ENV) SHIFT_SDC=$(LANE_SHIFT_SDC)
 LANE_TIMED := $(LANE_SDC) $(LANE_SHIFT_SDC) flow/corners.tcl $(LAYOUT_COMMON)
 
-$(LANE)/5_cts.odb: $(LANE)/4_stitched.odb flow/cts.tcl $(LANE_TIMED)
-	$(call layout_stage,$(LANE),cts.tcl,cts,$(LANE_MODES_ENV))
+$(eval $(call layout_rules,$(LANE),cts.tcl,cts,$(LANE_MODES_ENV),$(LANE)/5_cts.odb,\
+    $(LANE)/4_stitched.odb $(LANE_TIMED)))
 
-$(LANE)/6_grt.odb $(LANE)/7_route.odb &: $(LANE)/5_cts.odb flow/route.tcl $(LANE_TIMED)
-	$(call layout_stage,$(LANE),route.tcl,route,$(LANE_MODES_ENV))
+$(eval $(call layout_rules,$(LANE),route.tcl,route,$(LANE_MODES_ENV),$(LANE)/6_grt.odb $(LANE)/7_route.odb,\
+    $(LANE)/5_cts.odb $(LANE_TIMED)))
 
-$(LANE)/final.odb $(LANE)/final.def $(LANE)/final.spef $(LANE)/final.slack.tsv &: $(LANE)/7_route.odb \
-    flow/finish.tcl $(LANE_TIMED)
-	$(call layout_stage,$(LANE),finish.tcl,finish,$(LANE_MODES_ENV))
+$(eval $(call layout_rules,$(LANE),finish.tcl,finish,$(LANE_MODES_ENV),\
+    $(LANE)/final.odb $(LANE)/final.def $(LANE)/final.spef $(LANE)/final.slack.tsv,\
+    $(LANE)/7_route.odb $(LANE_TIMED)))
 
 # GDS
 # KLayout merges the DEF with the cells' own layout, under the platform's layer map (pins on datatype 251).
@@ -160,29 +179,35 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(LANE)/final.gds: $(LANE)/final.def flow/gds.py
-	start=$$SECONDS; $(PYTHON) flow/gds.py --def $< --top jam_lane --tech $(KLAYOUT_TECH) --lef $(CELL_LEFS) \
-	    --gds $(CELL_GDS) --out $@ > $(LANE)/gds.log 2>&1 || { tail -20 $(LANE)/gds.log; exit 1; }; \
+$(LANE)/gds.hash: FORCE | $(LANE)/final.def flow/gds.py
+	$(call hash_stamp,$@,$|,$(KLAYOUT_TECH) $(CELL_LEFS) $(CELL_GDS))
+
+$(LANE)/final.gds: $(LANE)/gds.hash
+	start=$$SECONDS; $(PYTHON) flow/gds.py --def $(LANE)/final.def --top jam_lane --tech $(KLAYOUT_TECH) \
+	    --lef $(CELL_LEFS) --gds $(CELL_GDS) --out $@ > $(LANE)/gds.log 2>&1 || { tail -20 $(LANE)/gds.log; exit 1; }; \
 	    echo "$(LANE) gds: $$((SECONDS - start)) s"
 
 # ROUTED VIEWS
 # As the placed views, from the routed lane and its extracted wires, one corner a session.
 LANE_VIEWS := $(LANE)/views
 
-$(LANE_VIEWS)/jam_lane_ss.lib $(LANE_VIEWS)/jam_lane.lef &: $(LANE)/final.odb $(LANE)/final.spef \
-    $(LANE)/abstract.sdc flow/views.tcl $(LAYOUT_COMMON)
-	$(call layout_stage,$(LANE),views.tcl,views.ss,CORNER=SS ABSTRACT_SDC=$(LANE)/abstract.sdc VIEW_DIR=$(LANE_VIEWS))
+LANE_ROUTED := $(LANE)/final.odb $(LANE)/final.spef $(LANE)/abstract.sdc $(LAYOUT_COMMON)
 
-$(LANE_VIEWS)/jam_lane_ff.lib: $(LANE)/final.odb $(LANE)/final.spef $(LANE)/abstract.sdc flow/views.tcl $(LAYOUT_COMMON)
-	$(call layout_stage,$(LANE),views.tcl,views.ff,CORNER=FF ABSTRACT_SDC=$(LANE)/abstract.sdc VIEW_DIR=$(LANE_VIEWS))
+$(eval $(call layout_rules,$(LANE),views.tcl,views.ss,CORNER=SS ABSTRACT_SDC=$(LANE)/abstract.sdc VIEW_DIR=$(LANE_VIEWS),\
+    $(LANE_VIEWS)/jam_lane_ss.lib $(LANE_VIEWS)/jam_lane.lef,$(LANE_ROUTED)))
 
-$(LANE_VIEWS)/jam_lane_tt.lib: $(LANE)/final.odb $(LANE)/final.spef $(LANE)/abstract.sdc flow/views.tcl $(LAYOUT_COMMON)
-	$(call layout_stage,$(LANE),views.tcl,views.tt,CORNER=TT ABSTRACT_SDC=$(LANE)/abstract.sdc VIEW_DIR=$(LANE_VIEWS))
+$(eval $(call layout_rules,$(LANE),views.tcl,views.ff,CORNER=FF ABSTRACT_SDC=$(LANE)/abstract.sdc VIEW_DIR=$(LANE_VIEWS),\
+    $(LANE_VIEWS)/jam_lane_ff.lib,$(LANE_ROUTED)))
+
+$(eval $(call layout_rules,$(LANE),views.tcl,views.tt,CORNER=TT ABSTRACT_SDC=$(LANE)/abstract.sdc VIEW_DIR=$(LANE_VIEWS),\
+    $(LANE_VIEWS)/jam_lane_tt.lib,$(LANE_ROUTED)))
 
 # ROUTED PICTURE
-$(LANE)/routed.png: $(LANE)/final.def flow/routed_picture.tcl
-	@mkdir -p $(dir $@)
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ WIDTH=640 \
+$(LANE)/routed.hash: FORCE | $(LANE)/final.def flow/routed_picture.tcl
+	$(call hash_stamp,$@,$|,$(PLATFORM_DIR))
+
+$(LANE)/routed.png: $(LANE)/routed.hash
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(LANE)/final.def IMAGE=$@ WIDTH=640 \
 	    $(OPENROAD) -gui -no_splash -threads $(THREADS) flow/routed_picture.tcl > $(@:.png=.log) 2>&1 \
 	    || { tail -20 $(@:.png=.log); exit 1; }
 
@@ -211,28 +236,33 @@ TOP_ROUTED_ENV = LEVEL=top NETLIST=$(TOP)/synth.v SDC=$(TOP_SDC) SHIFT_SDC=$(TOP
 TOP_TIMED := $(TOP_SDC) $(TOP_SHIFT_SDC) flow/corners.tcl flow/top_corners.tcl flow/top_fishbone.tcl $(TOP_COMMON) \
     $(LANE_VIEWS)/jam_lane.lef $(LANE_VIEWS)/jam_lane_ss.lib $(LANE_VIEWS)/jam_lane_ff.lib
 
-$(TOP)/5_cts.odb: $(TOP)/4_stitched.odb flow/top_cts.tcl $(TOP_TIMED)
-	$(call layout_stage,$(TOP),top_cts.tcl,cts,$(TOP_ROUTED_ENV))
+$(eval $(call layout_rules,$(TOP),top_cts.tcl,cts,$(TOP_ROUTED_ENV),$(TOP)/5_cts.odb,\
+    $(TOP)/4_stitched.odb $(TOP_TIMED)))
 
-$(TOP)/6_grt.odb $(TOP)/7_route.odb &: $(TOP)/5_cts.odb flow/top_route.tcl $(TOP_TIMED)
-	$(call layout_stage,$(TOP),top_route.tcl,route,$(TOP_ROUTED_ENV))
+$(eval $(call layout_rules,$(TOP),top_route.tcl,route,$(TOP_ROUTED_ENV),$(TOP)/6_grt.odb $(TOP)/7_route.odb,\
+    $(TOP)/5_cts.odb $(TOP_TIMED)))
 
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef $(TOP)/final.slack.tsv &: $(TOP)/7_route.odb \
-    flow/top_finish.tcl $(TOP_TIMED)
-	$(call layout_stage,$(TOP),top_finish.tcl,finish,$(TOP_ROUTED_ENV))
+$(eval $(call layout_rules,$(TOP),top_finish.tcl,finish,$(TOP_ROUTED_ENV),\
+    $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef $(TOP)/final.slack.tsv,\
+    $(TOP)/7_route.odb $(TOP_TIMED)))
 
 # TOP GDS
 # The lane's GDS goes in as a macro. The SRAMs have no layout in the kit, so their cells stay empty and
 # sign-off takes them as black boxes with their LEF pins.
-$(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds $(LANE_VIEWS)/jam_lane.lef flow/top_gds.py
-	start=$$SECONDS; $(PYTHON) flow/top_gds.py --def $< --top zaratite_jam --tech $(KLAYOUT_TECH) \
+$(TOP)/gds.hash: FORCE | $(TOP)/final.def $(LANE)/final.gds $(LANE_VIEWS)/jam_lane.lef flow/top_gds.py
+	$(call hash_stamp,$@,$|,$(KLAYOUT_TECH) $(CELL_LEFS) $(CELL_GDS) $(SRAM_LEF))
+
+$(TOP)/final.gds: $(TOP)/gds.hash
+	start=$$SECONDS; $(PYTHON) flow/top_gds.py --def $(TOP)/final.def --top zaratite_jam --tech $(KLAYOUT_TECH) \
 	    --lef $(CELL_LEFS) $(LANE_VIEWS)/jam_lane.lef $(SRAM_LEF) --gds $(CELL_GDS) --block $(LANE)/final.gds \
 	    --allow-empty 'fakeram_.*' --out $@ > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }; \
 	    echo "$(TOP) gds: $$((SECONDS - start)) s"
 
-$(TOP)/routed.png: $(TOP)/final.def $(LANE_VIEWS)/jam_lane.lef flow/top_routed_picture.tcl
-	@mkdir -p $(dir $@)
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ WIDTH=480 \
+$(TOP)/routed.hash: FORCE | $(TOP)/final.def $(LANE_VIEWS)/jam_lane.lef flow/top_routed_picture.tcl
+	$(call hash_stamp,$@,$|,$(PLATFORM_DIR))
+
+$(TOP)/routed.png: $(TOP)/routed.hash
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(TOP)/final.def IMAGE=$@ WIDTH=480 \
 	    MACRO_LEFS="$(LANE_VIEWS)/jam_lane.lef $(SRAM_LEF)" \
 	    $(OPENROAD) -gui -no_splash -threads $(THREADS) flow/top_routed_picture.tcl > $(@:.png=.log) 2>&1 \
 	    || { tail -20 $(@:.png=.log); exit 1; }
