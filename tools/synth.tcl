@@ -53,6 +53,11 @@ set_design_rules -same_polarity
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
+# A level may add constraints for synthesis alone, such as a wider setup uncertainty.
+if {[info exists env(SYNTH_EXTRA_SDC)] && $env(SYNTH_EXTRA_SDC) ne ""} {
+    read_sdc $env(SYNTH_EXTRA_SDC)
+}
+
 # The clock_gate wrapper's cells stay, also one that a constant holds open.
 set_dont_touch [get_cells *.u_icg]
 

@@ -14,7 +14,8 @@ LAYOUT_SETTINGS := $(LAYPNR_VERSION) threads=$(THREADS)
 ASAP7_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # SYNTHESIS
-# $(1) output folder, $(2) top, $(3) sources, $(4) SDC, $(5) black boxes, $(6) macros, $(7) parameters
+# $(1) output folder, $(2) top, $(3) sources, $(4) SDC, $(5) black boxes, $(6) macros, $(7) parameters,
+# $(8) constraints for synthesis alone
 SYNTHESIS_INPUTS := tools/synth.tcl tools/tools.mk
 SYNTHESIS_SETTINGS := $(GATESYN_VERSION) threads=$(THREADS)
 
@@ -22,7 +23,7 @@ define synthesize
 	@mkdir -p $(1)
 	rm -rf $(1)/stages $(1)/synth.v
 	SYNTH_TOP=$(2) SYNTH_OUT=$(1) SYNTH_FILES="$(strip $(3))" SYNTH_SDC=$(4) \
-	SYNTH_BLACKBOXES="$(strip $(5))" SYNTH_MACROS="$(strip $(6))" SYNTH_PARAMETERS="$(strip $(7))" \
+	SYNTH_BLACKBOXES="$(strip $(5))" SYNTH_MACROS="$(strip $(6))" SYNTH_PARAMETERS="$(strip $(7))" SYNTH_EXTRA_SDC="$(strip $(8))" \
 	TOOL_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1 \
 	    || { tail -20 $(1)/synth.log; exit 1; }
 	@grep -E '^(Warning|ERROR)|FLOW-04[0-2]' $(1)/synth.log | sort | uniq -c | sort -rn | head -20
