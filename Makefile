@@ -64,11 +64,13 @@ $(LANE)/synth.v: $(LANE)/synth.hash
 	$(call synthesize,$(LANE),jam_lane,$(LANE_RTL),constraints/jam_lane.func.sdc,,,$(LANE_PARAMETERS))
 
 $(TOP)/synth.hash: FORCE
-	$(call hash_stamp,$@,$(TOP_RTL) $(RTL_HEADERS) constraints/zaratite_jam.func.sdc $(SYNTHESIS_INPUTS),$(SYNTHESIS_SETTINGS))
+	$(call hash_stamp,$@,$(TOP_RTL) $(RTL_HEADERS) constraints/zaratite_jam.func.sdc constraints/zaratite_jam.synth.sdc \
+	    $(SYNTHESIS_INPUTS),$(SYNTHESIS_SETTINGS))
 
 # The lane is a hardened block at the top, so synthesis keeps it as an instance.
 $(TOP)/synth.v: $(TOP)/synth.hash
-	$(call synthesize,$(TOP),zaratite_jam,$(TOP_RTL),constraints/zaratite_jam.func.sdc,jam_lane,fakeram_256x64,)
+	$(call synthesize,$(TOP),zaratite_jam,$(TOP_RTL),constraints/zaratite_jam.func.sdc,jam_lane,fakeram_256x64,,\
+	    constraints/zaratite_jam.synth.sdc)
 
 # CELL COUNTS
 .PHONY: cells
