@@ -47,7 +47,10 @@ set_output_delay -clock tx_clk -min 0 [get_ports tx_word*]
 
 # SCAN PORTS
 # Chain 16N+k is chain k of lane N: chains 0 and 1 run on rx_clkN, chain 2 on tx_clk and the others on
-# core_clk. The top's own chains 64 to 74 run on core_clk and chain 75 on tx_clk.
+# core_clk. The top's own chains 64 to 74 run on core_clk and chain 75 on tx_clk. The budgets count from the
+# mean arrival of each clock once the tree is built, as in the functional mode.
+source /opt/signoff/sdc.tcl
+
 set chain_clocks {}
 foreach lane {0 1 2 3} {
     set first [expr {16 * $lane}]
@@ -61,12 +64,13 @@ dict lappend chain_clocks core_clk 64 65 66 67 68 69 70 71 72 73 74
 dict lappend chain_clocks tx_clk 75
 
 dict for {clock chains} $chain_clocks {
+    set outside [at_mean_arrival $clock]
     set inputs [get_ports [lmap chain $chains {string cat scan_in \[ $chain \]}]]
     set outputs [get_ports [lmap chain $chains {string cat scan_out \[ $chain \]}]]
-    set_input_delay -clock $clock -max 4000 $inputs
-    set_input_delay -clock $clock -min 0 $inputs
-    set_output_delay -clock $clock -max 4000 $outputs
-    set_output_delay -clock $clock -min 0 $outputs
+    set_input_delay {*}$outside -max 4000 $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+    set_output_delay {*}$outside -max 4000 $outputs
+    set_output_delay {*}$outside -min 0 $outputs
 }
 
 # RECEIVE WORD COUNTS (rx_clkN to core_clk)

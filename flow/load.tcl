@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/settings.tcl
+# The top's settings stand apart, so that a change to them leaves the lane's stages alone.
 if {[info exists ::env(LEVEL)] && $::env(LEVEL) eq "top"} {
   source $::env(FLOW_DIR)/top_settings.tcl
 }

@@ -8,6 +8,11 @@ set_routing_layers -signal M2-$top_top_layer -clock $top_clock_layers
 set_wire_rc -clock -layers $top_clock_rc_layers
 estimate_parasitics -placement
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, as in the lane. Those
+# beside the lanes stand in the rows west and east of them.
+buffer_ports
+
 # ELECTRICAL REPAIR
 # scan_en is held by case analysis in both modes, and repair passes the net
 # of such a port by unless -case_ports is given.

@@ -121,12 +121,21 @@ foreach index {0 1 2 3} {
 }
 
 # ROWS
-# Rows stay in the band only, clear of the SRAMs by the halo, so that the
-# channels between partitions hold no cells.
+# Rows stay in the band, clear of the SRAMs by the halo, so that the
+# channels between partitions hold no cells. Outside the band a row keeps
+# only its ends west and east of the lanes, where the port buffers stand.
+set strip_sites [expr {($lane_x - [dbu $top_port_gap]) / $site_width}]
+set east_x [expr {$die_width - $strip_sites * $site_width}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] < $band_bottom || [$box yMax] > $band_top} {
+    set name [$row getName]
+    set orient [$row getOrient]
     odb::dbRow_destroy $row
+    foreach {side x} [list west 0 east $east_x] {
+      odb::dbRow_create $block ${name}_$side $row_site $x [$box yMin] $orient HORIZONTAL \
+        $strip_sites $site_width
+    }
   }
 }
 cut_rows -halo_width_x $top_macro_halo -halo_width_y $top_macro_halo

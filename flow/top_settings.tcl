@@ -1,8 +1,6 @@
-# Settings of the top level only, read after flow/settings.tcl when LEVEL is top. Kept apart so that
-# a change here never redoes the lane's stages.
-
 # TOP FLOORPLAN
-set top_margin_x 2.016              ;# west and east, room for the port pins
+set top_margin_x 3.024              ;# west and east, the port pins and a column of port buffers
+set top_port_gap 0.5                ;# between the port buffers and a lane
 set top_lane_channel 6.0
 set top_band_gap 2.0
 set top_macro_halo 2.0
