@@ -82,11 +82,11 @@ cells: synth-jam_lane synth-zaratite_jam
 	@column -s, -t runs/synthesis_cells.csv
 
 # EQUIVALENCE
-# The lane's last netlist, after scan stitching, is proved against its RTL. Without the layout's stages the
-# synthesized netlist stands in.
+# The lane's routed netlist, written without taps and fill, is proved against its RTL. Without the layout's
+# stages the synthesized netlist stands in.
 .PHONY: equiv-jam_lane
 
-LANE_LAST_NETLIST ?= $(if $(wildcard flow/layout.mk),$(BUILD)/jam_lane/placed.v,$(BUILD)/jam_lane/synth.v)
+LANE_LAST_NETLIST ?= $(if $(wildcard flow/layout.mk),$(BUILD)/jam_lane/final.v,$(BUILD)/jam_lane/synth.v)
 
 $(BUILD)/jam_lane/equiv.hash: FORCE | $(LANE_LAST_NETLIST)
 	$(call hash_stamp,$@,$(LANE_RTL) $(RTL_HEADERS) $(LANE_LAST_NETLIST) $(EQUIVALENCE_INPUTS),$(EQUIVALENCE_SETTINGS) $(LANE_LAST_NETLIST))

@@ -1,7 +1,7 @@
 # CONTINUOUS INTEGRATION
 # Each step is a make target; `make ci` runs them all and prints one summary line.
 
-CI_STEPS = function-jam_lane function-zaratite_jam place-jam_lane equiv-jam_lane \
+CI_STEPS = function-jam_lane function-zaratite_jam place-jam_lane route-jam_lane equiv-jam_lane \
            early-jam_lane early-zaratite_jam check-floorplan check-floorplan-fails
 CI_CORES ?= 8
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage

@@ -14,15 +14,15 @@ require_simulator = $(if $(strip $($(1))),,$(error $(1) is not set, and belongs 
 
 # NETLISTS AND PARASITICS
 # A level is read as routed where it can be: the sign-off run's own netlist and extraction once that run has
-# finished (its report is written last), else the layout's final netlist, else one written here from the
-# layout's final database, both with the layout's extraction. A level that is not routed yet is read as
-# placed, without parasitics. Nothing here rebuilds a layout.
+# finished (its report is written last), else one written here from the layout's final database, with the
+# layout's extraction. A level that is not routed yet is read as placed, without parasitics. Nothing here
+# rebuilds a layout, so the layout's own final.v, which may be older than its database, is not read.
 # $(1) sign-off folder
 signoff_done = $(and $(wildcard $(1)/report.json),$(wildcard $(1)/layout/final.v))
 
 # $(1) level folder, $(2) sign-off folder
-final_netlist = $(strip $(if $(call signoff_done,$(2)),$(2)/layout/final.v,$(if $(wildcard $(1)/final.v),\
-    $(1)/final.v,$(if $(wildcard $(1)/final.odb),$(CHECKS)/$(notdir $(1)).final.v,$(1)/placed.v))))
+final_netlist = $(strip $(if $(call signoff_done,$(2)),$(2)/layout/final.v,\
+    $(if $(wildcard $(1)/final.odb),$(CHECKS)/$(notdir $(1)).final.v,$(1)/placed.v)))
 
 # $(1) level folder, $(2) sign-off folder, $(3) corner
 final_parasitics = $(strip $(if $(call signoff_done,$(2)),$(2)/parasitics/$(3).spef,\

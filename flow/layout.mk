@@ -202,6 +202,20 @@ $(eval $(call layout_rules,$(LANE),views.tcl,views.ff,CORNER=FF ABSTRACT_SDC=$(L
 $(eval $(call layout_rules,$(LANE),views.tcl,views.tt,CORNER=TT ABSTRACT_SDC=$(LANE)/abstract.sdc VIEW_DIR=$(LANE_VIEWS),\
     $(LANE_VIEWS)/jam_lane_tt.lib,$(LANE_ROUTED)))
 
+# FINAL NETLIST
+# Written from the routed database without taps and fill, for equivalence and the hand-off.
+# $(1) level folder
+define write_netlist
+	DATABASE=$(1)/final.odb NETLIST=$(1)/final.v $(PNR) scripts/write_netlist.tcl > $(1)/netlist.log 2>&1 \
+	    || { tail -20 $(1)/netlist.log; exit 1; }
+endef
+
+$(LANE)/netlist.hash: FORCE | $(LANE)/final.odb scripts/write_netlist.tcl
+	$(call hash_stamp,$@,$|,$(LAYOUT_SETTINGS))
+
+$(LANE)/final.v: $(LANE)/netlist.hash
+	$(call write_netlist,$(LANE))
+
 # ROUTED PICTURE
 $(LANE)/routed.hash: FORCE | $(LANE)/final.def flow/routed_picture.tcl
 	$(call hash_stamp,$@,$|,$(PLATFORM_DIR))
@@ -211,12 +225,14 @@ $(LANE)/routed.png: $(LANE)/routed.hash
 	    $(OPENROAD) -gui -no_splash -threads $(THREADS) flow/routed_picture.tcl > $(@:.png=.log) 2>&1 \
 	    || { tail -20 $(@:.png=.log); exit 1; }
 
-.PHONY: cts-jam_lane route-jam_lane gds-jam_lane views-jam_lane routed-image-jam_lane signoff-jam_lane
+.PHONY: cts-jam_lane route-jam_lane gds-jam_lane views-jam_lane netlist-jam_lane routed-image-jam_lane \
+        signoff-jam_lane
 
 cts-jam_lane: $(LANE)/5_cts.odb
 route-jam_lane: $(LANE)/final.def $(LANE)/final.slack.tsv
 gds-jam_lane: $(LANE)/final.gds
 views-jam_lane: $(LANE_VIEWS)/jam_lane.lef $(LANE_VIEWS)/jam_lane_ss.lib $(LANE_VIEWS)/jam_lane_ff.lib $(LANE_VIEWS)/jam_lane_tt.lib
+netlist-jam_lane: $(LANE)/final.v
 
 routed-image-jam_lane: $(LANE)/routed.png
 	mkdir -p doc/images
@@ -258,6 +274,12 @@ $(TOP)/final.gds: $(TOP)/gds.hash
 	    --allow-empty 'fakeram_.*' --out $@ > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }; \
 	    echo "$(TOP) gds: $$((SECONDS - start)) s"
 
+$(TOP)/netlist.hash: FORCE | $(TOP)/final.odb scripts/write_netlist.tcl
+	$(call hash_stamp,$@,$|,$(LAYOUT_SETTINGS))
+
+$(TOP)/final.v: $(TOP)/netlist.hash
+	$(call write_netlist,$(TOP))
+
 $(TOP)/routed.hash: FORCE | $(TOP)/final.def $(LANE_VIEWS)/jam_lane.lef flow/top_routed_picture.tcl
 	$(call hash_stamp,$@,$|,$(PLATFORM_DIR))
 
@@ -267,11 +289,13 @@ $(TOP)/routed.png: $(TOP)/routed.hash
 	    $(OPENROAD) -gui -no_splash -threads $(THREADS) flow/top_routed_picture.tcl > $(@:.png=.log) 2>&1 \
 	    || { tail -20 $(@:.png=.log); exit 1; }
 
-.PHONY: cts-zaratite_jam route-zaratite_jam gds-zaratite_jam routed-image-zaratite_jam signoff-zaratite_jam
+.PHONY: cts-zaratite_jam route-zaratite_jam gds-zaratite_jam netlist-zaratite_jam routed-image-zaratite_jam \
+        signoff-zaratite_jam
 
 cts-zaratite_jam: $(TOP)/5_cts.odb
 route-zaratite_jam: $(TOP)/final.def $(TOP)/final.slack.tsv
 gds-zaratite_jam: $(TOP)/final.gds
+netlist-zaratite_jam: $(TOP)/final.v
 
 routed-image-zaratite_jam: $(TOP)/routed.png
 	mkdir -p doc/images
