@@ -177,21 +177,65 @@ add_pdn_connect -grid lanes -layers {M5 M6}
 pdngen
 
 # PINS
+# A lane's scan ports stand at the die edge level with the lane's pin edge,
+# on the side of the lane pin that each one meets, so that a chain enters
+# and leaves its lane over a few microns of wire. The lane's words keep the
+# rest of its height.
 proc edge_span {side y1 y2} {
   return "$side:[format %.3f [um $y1]]-[format %.3f [um $y2]]"
 }
 
+set scan_strip [dbu 6.0]
+set lane_middle [expr {$lane_x + $lane_width / 2}]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^scan_(in|out)\[} $name] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set box [$iterm getBBox]
+      set side [expr {([$box xMin] + [$box xMax]) / 2 < $lane_middle ? "left" : "right"}]
+      dict lappend lane_scan_ports "[lane_of [[$iterm getInst] getName]] $side" $name
+    }
+  }
+}
+
+set gap_below [list [dbu $top_lane_channel] [dbu $top_band_gap] 0 0]
+set gap_above [list 0 0 [dbu $top_band_gap] [dbu $top_lane_channel]]
 foreach index {0 1 2 3} {
-  set y1 [expr {$y($index) + [dbu 1.0]}]
-  set y2 [expr {$y($index) + $lane_height - [dbu 1.0]}]
-  set_io_pin_constraint -region [edge_span left $y1 $y2] \
+  set bottom $y($index)
+  set top [expr {$y($index) + $lane_height}]
+  if {[lindex $top_lane_orients $index] eq "MX"} {
+    set words [list [expr {$bottom + [dbu 1.0]}] [expr {$top - $scan_strip}]]
+    set scan [list [expr {$top - $scan_strip}] [expr {$top + [lindex $gap_above $index]}]]
+  } else {
+    set words [list [expr {$bottom + $scan_strip}] [expr {$top - [dbu 1.0]}]]
+    set scan [list [expr {$bottom - [lindex $gap_below $index]}] [expr {$bottom + $scan_strip}]]
+  }
+  set_io_pin_constraint -region [edge_span left {*}$words] \
     -pin_names [port_names [list rx_clk$index rx_rst_n$index rx_word$index*]]
-  set_io_pin_constraint -region [edge_span right $y1 $y2] -pin_names [port_names tx_word$index*]
+  set_io_pin_constraint -region [edge_span right {*}$words] -pin_names [port_names tx_word$index*]
+  foreach side {left right} {
+    if {[dict exists $lane_scan_ports "$index $side"]} {
+      set_io_pin_constraint -region [edge_span $side {*}$scan] \
+        -pin_names [dict get $lane_scan_ports "$index $side"]
+    }
+  }
+}
+
+set lane_scan_names [concat {*}[dict values $lane_scan_ports]]
+set top_scan_in {}
+set top_scan_out {}
+foreach name [port_names {scan_in* scan_out*}] {
+  if {$name ni $lane_scan_names} {
+    lappend top_scan_[expr {[string match scan_in* $name] ? "in" : "out"}] $name
+  }
 }
 set_io_pin_constraint -region [edge_span left $band_bottom $band_top] \
-  -pin_names [port_names {core_clk core_rst_n scan_en scan_mode scan_in*}]
+  -pin_names [concat [port_names {core_clk core_rst_n scan_en scan_mode}] $top_scan_in]
 set_io_pin_constraint -region [edge_span right $band_bottom $band_top] \
-  -pin_names [port_names {tx_clk tx_rst_n scan_out*}]
+  -pin_names [concat [port_names {tx_clk tx_rst_n}] $top_scan_out]
 place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 2
 
 # CHECKS

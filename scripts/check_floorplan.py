@@ -397,23 +397,36 @@ def check_top(report, design, macros, layers, settings, chains_file):
     halo = number(settings, "top_macro_halo")
     band_top = max(box[name][3] for name in srams.values()) + halo * design["units"]
     band_bottom = min(box[name][1] for name in srams.values()) - halo * design["units"]
-    if design["rows"]:
-        band_top = max(band_top, row_box(design, macros)[3])
-        band_bottom = min(band_bottom, row_box(design, macros)[1])
+
+    # Port columns west and east of the lanes hold the port buffers. Every other row is the band's.
+    lanes_west = min(box[name][0] for name in lanes.values())
+    lanes_east = max(box[name][2] for name in lanes.values())
+
+    def in_port_column(x1, x2):
+        return x2 <= lanes_west or x1 >= lanes_east
+
+    port_rows = [row for row in design["rows"] if in_port_column(row[0], row[0] + row[2] * row[3])]
+    band_rows = [row for row in design["rows"] if row not in port_rows]
+    if band_rows:
+        band_top = max(band_top, row_box({**design, "rows": band_rows}, macros)[3])
+        band_bottom = min(band_bottom, row_box({**design, "rows": band_rows}, macros)[1])
     gaps = [microns(design, box[lanes[1]][1] - band_top), microns(design, band_bottom - box[lanes[2]][3])]
     report.result(all(abs(value - channel) <= LENGTH_TOLERANCE for value in channels)
                   and all(abs(value - band_gap) <= LENGTH_TOLERANCE for value in gaps), "channels",
                   f"lanes 0/1 {channels[0]:.3f} um, lanes 2/3 {channels[1]:.3f} um ({channel}), "
                   f"lane 1 to band {gaps[0]:.3f} um, band to lane 2 {gaps[1]:.3f} um ({band_gap})")
 
-    # Rows and cells stay in the band
+    # Rows and cells stay in the band or the port columns
     outside = [name for name, component in design["components"].items()
                if is_std_cell(macros, component["master"]) and component["y"] is not None
                and not (band_bottom <= component["y"] and component["y"] + macros[component["master"]]["size"][1]
-                        * design["units"] <= band_top)]
-    rows_outside = [row for row in design["rows"] if row[1] < band_bottom or row[1] > band_top]
+                        * design["units"] <= band_top)
+               and not in_port_column(component["x"], component["x"] + macros[component["master"]]["size"][0]
+                                      * design["units"])]
+    rows_outside = [row for row in band_rows if row[1] < band_bottom or row[1] > band_top]
     report.result(not outside and not rows_outside, "band",
-                  f"rows and cells between {microns(design, band_bottom):.3f} and {microns(design, band_top):.3f} um"
+                  f"rows and cells between {microns(design, band_bottom):.3f} and {microns(design, band_top):.3f} um, "
+                  f"and {len(port_rows)} rows in the port columns"
                   if not outside and not rows_outside
                   else f"{len(rows_outside)} rows and {len(outside)} cells outside the band, such as "
                        f"{(outside or ['-'])[0]}")
