@@ -41,10 +41,12 @@ set_output_delay -clock tx_clk -min -100 [get_ports tx_word*]
 
 # SCAN PORTS
 # Chain 16N+k is chain k of lane N: chains 0 and 1 run on rx_clkN, chain 2 on tx_clk and the others on
-# core_clk. The top's own chains 64 to 74 run on core_clk and chain 75 on tx_clk. Scan inputs and outputs get
-# 40% of the period, so that the first and last flip-flop of every chain has a timed path in this mode too.
-# The tester's strobes follow the clock that reaches the chains' flip-flops, so the budgets count from the
-# mean arrival of each clock once the tree is built.
+# core_clk. The top's own chains 64 to 74 run on core_clk and chain 75 on tx_clk. Scan ports are timed in this
+# mode only so that the first and last flip-flop of every chain has a timed path, as scan_en holds every SI
+# pin deselected and the chains shift at 100 MHz in shift mode. On core_clk they get 30% of the period,
+# because a lane keeps 60% for its own path from scan_in to its first flip-flop. The tester's strobes follow
+# the clock that reaches the chains' flip-flops, so the budgets count from the mean arrival of each clock once
+# the tree is built.
 source /opt/signoff/sdc.tcl
 
 set chain_clocks {}
@@ -61,7 +63,7 @@ dict lappend chain_clocks tx_clk 75
 
 dict for {clock chains} $chain_clocks {
     set outside [at_mean_arrival $clock]
-    set budget [expr {$clock eq "core_clk" ? 400 : 993}]
+    set budget [expr {$clock eq "core_clk" ? 300 : 993}]
     set inputs [get_ports [lmap chain $chains {string cat scan_in \[ $chain \]}]]
     set outputs [get_ports [lmap chain $chains {string cat scan_out \[ $chain \]}]]
     set_input_delay {*}$outside -max $budget $inputs

@@ -46,9 +46,17 @@ modes = ["shift"]
 output_pct = [0, 40]
 
 [[timing.port]]
-name = "*"
+name = "scan_*"
+modes = ["shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
+
+# In functional mode the scan ports are timed only so that every chain's ends have a timed path. Their
+# core_clk budget is 30%, because each lane keeps 60% for its own path from scan_in to its first flip-flop.
+[[timing.port]]
+name = "*"
+input_pct = [0, 30]
+output_pct = [0, 30]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
