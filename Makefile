@@ -99,6 +99,9 @@ equiv-jam_lane: $(BUILD)/jam_lane/equiv.pass
 # CONTINUOUS INTEGRATION
 -include ci.mk
 
+# SIGN-OFF
+-include signoff.mk
+
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/jam_lane $(BUILD)/jam_lane.matchers* $(BUILD)/zaratite_jam

@@ -238,8 +238,14 @@ routed-image-jam_lane: $(LANE)/routed.png
 	mkdir -p doc/images
 	cp $< doc/images/jam_lane_routed.png
 
+# WHOLE SIGN-OFF
+# The configurations name build/, which these runs judge.
+# $(1) level
+SIGNOFF_CORES ?= 8
+signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --out build/signoff/$(1)
+
 signoff-jam_lane: $(BUILD)/jam_lane/synth.v $(BUILD)/jam_lane/final.def $(BUILD)/jam_lane/final.gds
-	signoff run signoff/jam_lane.toml -j 8 --out build/signoff/jam_lane
+	$(call signoff_run,jam_lane)
 
 -include flow/checks.mk
 
@@ -303,4 +309,4 @@ routed-image-zaratite_jam: $(TOP)/routed.png
 
 # The levels check needs the lane's own whole run in build/signoff/jam_lane.
 signoff-zaratite_jam: $(TOP)/synth.v $(TOP)/final.def $(TOP)/final.gds $(LANE_VIEWS)/jam_lane_tt.lib
-	signoff run signoff/zaratite_jam.toml -j 8 --out build/signoff/zaratite_jam
+	$(call signoff_run,zaratite_jam)
