@@ -618,10 +618,6 @@ class Model:
         arrival.decided = (arrival.t_end, arrival.t_end + PIPE_LATE)
         arrival.patches = []
         arrival.writes = []
-        for index in range(4):
-            if self.matcher_hit(lane, index, arrival):
-                done = arrival.byte_done(min(frame.length, 136) - 1)
-                self.count(("lane", lane, "MATCH_HITS", index), done, done + PIPE_LATE, False)
         key_time = arrival.byte_done(17)
         self.stable(reg.TOP, key_time, key_time + PIPE_LATE, "key check of frame %d" % frame.id)
         arrival.key_good = frame.field(14, 4) == self.top_registers[reg.KEY]
