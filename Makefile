@@ -102,6 +102,9 @@ equiv-jam_lane: $(BUILD)/jam_lane/equiv.pass
 # SIGN-OFF
 -include signoff.mk
 
+# HAND-OFF
+-include handoff.mk
+
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/jam_lane $(BUILD)/jam_lane.matchers* $(BUILD)/zaratite_jam
