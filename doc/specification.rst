@@ -377,8 +377,21 @@ holds most of the cells.
 
 The lane's outline is set from its cell area after the scan flops are swapped
 in, at 58% utilization and an aspect near 3:1: 181.0 x 61.0 um at four
-matchers. The top's die is then 185.1 x 354.2 um with a band 94 um high. The
+matchers. The lanes stand 3.0 um from the west and east die edges. The half
+micron next to each lane is kept clear, and the rest holds a column of rows
+for the buffers of the top's ports, as every port that switches must have a
+buffer of the top's own. The columns are kept free of other cells by
+placement blockages until the port buffers go in. The two rows of SRAMs stand
+20 um apart, which gives the clock trunk its channel and the band's logic its
+rows. The top's die is then 187.1 x 368.3 um with a band 108 um high. The
 outline is fixed at RTL freeze.
+
+The top's pins follow the lanes. Each lane's receive pins stand on the west
+edge and its transmit pins on the east edge, over the lane's height. Each
+lane's scan ports stand in the 6 um of edge level with its pin edge, on the
+side nearer the lane pin that they meet, so that no chain crosses the band.
+The clocks, resets, mode pins and the top's own scan ports are on the band's
+edges.
 
 Power grid
 ----------

@@ -10,7 +10,11 @@ estimate_parasitics -placement
 
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own, as in the lane. Those
-# beside the lanes stand in the rows west and east of them.
+# beside the lanes stand in the port columns west and east of them, which
+# are opened for them here.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 buffer_ports
 
 # ELECTRICAL REPAIR

@@ -124,23 +124,38 @@ foreach index {0 1 2 3} {
 # Rows stay in the band, clear of the SRAMs by the halo, so that the
 # channels between partitions hold no cells. Outside the band a row keeps
 # only its ends west and east of the lanes, where the port buffers stand.
+# The band's rows are cut around the SRAMs before the port columns are
+# made, so that the lanes' halo leaves the columns whole.
 set strip_sites [expr {($lane_x - [dbu $top_port_gap]) / $site_width}]
 set east_x [expr {$die_width - $strip_sites * $site_width}]
+set strip_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] < $band_bottom || [$box yMax] > $band_top} {
-    set name [$row getName]
-    set orient [$row getOrient]
+    lappend strip_rows [list [$row getName] [$box yMin] [$row getOrient]]
     odb::dbRow_destroy $row
-    foreach {side x} [list west 0 east $east_x] {
-      odb::dbRow_create $block ${name}_$side $row_site $x [$box yMin] $orient HORIZONTAL \
-        $strip_sites $site_width
-    }
   }
 }
 cut_rows -halo_width_x $top_macro_halo -halo_width_y $top_macro_halo
+foreach strip_row $strip_rows {
+  lassign $strip_row name row_y orient
+  foreach {side x} [list west 0 east $east_x] {
+    odb::dbRow_create $block ${name}_$side $row_site $x $row_y $orient HORIZONTAL $strip_sites $site_width
+  }
+}
+# The rows are already clear of the macros, so the taps take no halo of
+# their own, which would cut the port columns again beside the lanes.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $top_macro_halo -halo_width_y $top_macro_halo
+  -halo_width_x 0 -halo_width_y 0
+
+# The port columns are blocked between their end caps until the port
+# buffers go in, after placement, or the placer spills the band's logic
+# into them.
+set cap_width [[$db findMaster $tap_cell] getWidth]
+foreach {x1 x2} [list 0 [expr {$strip_sites * $site_width}] $east_x $die_width] {
+  odb::dbBlockage_create $block [expr {$x1 + $cap_width}] 0 [expr {$x2 - $cap_width}] $band_bottom
+  odb::dbBlockage_create $block [expr {$x1 + $cap_width}] $band_top [expr {$x2 - $cap_width}] $die_height
+}
 
 # POWER GRID
 # M6 and M7 cross everything and meet the lanes' M5 pins; M5 straps join
@@ -240,7 +255,9 @@ place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidan
 
 # CHECKS
 check_constraints
-check_fixed_cells $top_macro_halo
+# Band rows keep the full halo from the SRAMs, as cut_rows made them, and
+# the port columns keep top_port_gap from the lanes.
+check_fixed_cells $top_port_gap
 check_supplies
 
 save_stage 1_floorplan
