@@ -33,7 +33,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
-# In shift mode every clocked port gets 40% of the period outside, against the clock pin.
+# In shift mode every clocked port gets 40% of the period outside.
 
 # RECEIVE WORDS (rx_clkN)
 foreach lane {0 1 2 3} {
@@ -42,14 +42,17 @@ foreach lane {0 1 2 3} {
 }
 
 # TRANSMIT WORDS (tx_clk)
-set_output_delay -clock tx_clk -max 4000 [get_ports tx_word*]
-set_output_delay -clock tx_clk -min 0 [get_ports tx_word*]
+# The tester strobes the words in shift mode, so their budget counts from the mean arrival of tx_clk, which
+# the top's replica registers give. rx_clkN has no register at the top, so the receive words keep the pin.
+source /opt/signoff/sdc.tcl
+set tx_outside [at_mean_arrival tx_clk]
+set_output_delay {*}$tx_outside -max 4000 [get_ports tx_word*]
+set_output_delay {*}$tx_outside -min 0 [get_ports tx_word*]
 
 # SCAN PORTS
 # Chain 16N+k is chain k of lane N: chains 0 and 1 run on rx_clkN, chain 2 on tx_clk and the others on
 # core_clk. The top's own chains 64 to 74 run on core_clk and chain 75 on tx_clk. The budgets count from the
 # mean arrival of each clock once the tree is built, as in the functional mode.
-source /opt/signoff/sdc.tcl
 
 set chain_clocks {}
 foreach lane {0 1 2 3} {
