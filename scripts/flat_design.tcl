@@ -29,6 +29,11 @@ if {$::env(TOP_SPEF) eq ""} {
 set file [open $::env(REPORT).sdc w]
 puts $file $text
 close $file
+
+# With a routed top the port budgets count from the mean clock arrival, as sign-off reads them.
+if {$::env(TOP_SPEF) ne ""} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(REPORT).sdc
 set_propagated_clock [all_clocks]
 
