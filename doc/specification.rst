@@ -382,9 +382,10 @@ micron next to each lane is kept clear, and the rest holds a column of rows
 for the buffers of the top's ports, as every port that switches must have a
 buffer of the top's own. The columns are kept free of other cells by
 placement blockages until the port buffers go in. The two rows of SRAMs stand
-20 um apart, which gives the clock trunk its channel and the band's logic its
-rows. The top's die is then 187.1 x 368.3 um with a band 108 um high. The
-outline is fixed at RTL freeze.
+6 um apart, with the clock trunk between them, and 7 um of rows lie between
+each row of SRAMs and the lanes beside the band, so that the band holds its
+logic and no channel between macros is wider than 12 um. The top's die is then
+187.1 x 368.3 um with a band 108 um high. The outline is fixed at RTL freeze.
 
 The top's pins follow the lanes. Each lane's receive pins stand on the west
 edge and its transmit pins on the east edge, over the lane's height. Each

@@ -242,7 +242,9 @@ routed-image-jam_lane: $(LANE)/routed.png
 # The configurations name build/, which these runs judge.
 # $(1) level
 SIGNOFF_CORES ?= 8
-signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --out build/signoff/$(1)
+# SIGNOFF_FLAGS=--record writes the level's figures into runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(1)
 
 signoff-jam_lane: $(BUILD)/jam_lane/synth.v $(BUILD)/jam_lane/final.def $(BUILD)/jam_lane/final.gds
 	$(call signoff_run,jam_lane)

@@ -61,9 +61,10 @@ set y(2) [on_track [expr {$y(3) + $lane_height + [dbu $top_lane_channel]}] \
   [lindex $top_lane_orients 2] $lane_height]
 set band_bottom [expr {$y(2) + $lane_height + [dbu $top_band_gap]}]
 set halo [dbu $top_macro_halo]
-set sram_row(1) [on_track [expr {$band_bottom + $halo}] R0 0]
+set band_rows [dbu $top_band_rows]
+set sram_row(1) [on_track [expr {$band_bottom + $band_rows + $halo}] R0 0]
 set sram_row(0) [on_track [expr {$sram_row(1) + $sram_height + [dbu $top_sram_row_gap]}] R0 0]
-set band_top [expr {$sram_row(0) + $sram_height + $halo}]
+set band_top [expr {$sram_row(0) + $sram_height + $halo + $band_rows}]
 set y(1) [on_track [expr {$band_top + [dbu $top_band_gap]}] [lindex $top_lane_orients 1] $lane_height]
 set y(0) [on_track [expr {$y(1) + $lane_height + [dbu $top_lane_channel]}] \
   [lindex $top_lane_orients 0] $lane_height]

@@ -5,7 +5,8 @@ set top_lane_channel 6.0
 set top_band_gap 2.0
 set top_macro_halo 2.0
 set top_sram_channel 10.0
-set top_sram_row_gap 20.0           ;# the trunk's channel, and rows for the band's logic
+set top_sram_row_gap 6.0
+set top_band_rows 7.0               ;# rows for the band's logic between each row of SRAMs and its lanes
 set top_band_margin_x 3.0
 set top_lane_orients {R0 R0 MX MX}  ;# lanes 0 to 3, north to south
 set top_sram_orients {MY R0}        ;# duplicate buffer west, template store east
