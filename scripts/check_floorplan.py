@@ -395,8 +395,10 @@ def check_top(report, design, macros, layers, settings, chains_file):
     channels = [gap(lanes[0], lanes[1]), gap(lanes[2], lanes[3])]
     band_gap = number(settings, "top_band_gap")
     halo = number(settings, "top_macro_halo")
-    band_top = max(box[name][3] for name in srams.values()) + halo * design["units"]
-    band_bottom = min(box[name][1] for name in srams.values()) - halo * design["units"]
+    # The band reaches its rows' margin beyond the SRAMs' keep-out. Rows lie on their own grid inside it.
+    band_margin = (halo + number(settings, "top_band_rows")) * design["units"]
+    band_top = max(box[name][3] for name in srams.values()) + band_margin
+    band_bottom = min(box[name][1] for name in srams.values()) - band_margin
 
     # Port columns west and east of the lanes hold the port buffers. Every other row is the band's.
     lanes_west = min(box[name][0] for name in lanes.values())
@@ -407,9 +409,6 @@ def check_top(report, design, macros, layers, settings, chains_file):
 
     port_rows = [row for row in design["rows"] if in_port_column(row[0], row[0] + row[2] * row[3])]
     band_rows = [row for row in design["rows"] if row not in port_rows]
-    if band_rows:
-        band_top = max(band_top, row_box({**design, "rows": band_rows}, macros)[3])
-        band_bottom = min(band_bottom, row_box({**design, "rows": band_rows}, macros)[1])
     gaps = [microns(design, box[lanes[1]][1] - band_top), microns(design, band_bottom - box[lanes[2]][3])]
     report.result(all(abs(value - channel) <= LENGTH_TOLERANCE for value in channels)
                   and all(abs(value - band_gap) <= LENGTH_TOLERANCE for value in gaps), "channels",
@@ -423,7 +422,8 @@ def check_top(report, design, macros, layers, settings, chains_file):
                         * design["units"] <= band_top)
                and not in_port_column(component["x"], component["x"] + macros[component["master"]]["size"][0]
                                       * design["units"])]
-    rows_outside = [row for row in band_rows if row[1] < band_bottom or row[1] > band_top]
+    rows_outside = [row for row in band_rows
+                    if row[1] < band_bottom or row[1] + design["row_height"] > band_top]
     report.result(not outside and not rows_outside, "band",
                   f"rows and cells between {microns(design, band_bottom):.3f} and {microns(design, band_top):.3f} um, "
                   f"and {len(port_rows)} rows in the port columns"
