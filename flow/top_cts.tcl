@@ -17,6 +17,28 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 buffer_ports
 
+# buffer_ports passes over inputs that case analysis holds in some mode,
+# such as the resets in shift mode, so every input that still meets logic
+# directly gets its buffer here. Clocks and the mode pins are left out.
+set db_block [ord::get_db_block]
+foreach bterm [$db_block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [regexp {_clk[0-9]*$|^scan_(en|mode)$} $name]} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$db_block getDbUnitsPerMicron]}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$db_block getDbUnitsPerMicron]}]
+  insert_buffer -buffer_cell $port_buffer -net [$net getName] -location [list $x $y] \
+    -buffer_name ${name}_input -net_name ${name}_buffered
+  puts "port buffer added on $name"
+}
+
 # ELECTRICAL REPAIR
 # scan_en is held by case analysis in both modes, and repair passes the net
 # of such a port by unless -case_ports is given.

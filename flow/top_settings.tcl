@@ -1,6 +1,7 @@
 # TOP FLOORPLAN
 set top_margin_x 3.024              ;# west and east, the port pins and a column of port buffers
 set top_port_gap 0.5                ;# between the port buffers and a lane
+set port_buffer BUFx4_ASAP7_75t_R   ;# for inputs that buffer_ports passes over
 set top_lane_channel 6.0
 set top_band_gap 2.0
 set top_macro_halo 2.0
