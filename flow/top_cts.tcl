@@ -28,16 +28,42 @@ foreach bterm [$db_block getBTerms] {
     continue
   }
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+  set first_master [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && [string match BUF* [$first_master getName]]} {
     continue
   }
   set box [$bterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$db_block getDbUnitsPerMicron]}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$db_block getDbUnitsPerMicron]}]
+  regsub -all {[^A-Za-z0-9_]} $name _ base
+  puts "port buffer added on $name, ahead of [llength $loads] loads"
   insert_buffer -buffer_cell $port_buffer -net [$net getName] -location [list $x $y] \
-    -buffer_name ${name}_input -net_name ${name}_buffered
-  puts "port buffer added on $name"
+    -buffer_name ${base}_input -net_name ${base}_buffered
 }
+
+# Timing repair removes buffers that it finds useless, port buffers too, so
+# each port's own buffer is kept as it stands.
+set kept 0
+foreach bterm [$db_block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set ends [expr {[llength $iterms] == 1 ? $iterms : {}}]
+  } else {
+    set ends [lmap iterm $iterms {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+  }
+  foreach iterm $ends {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set_dont_touch [sta::db_to_sta_inst $inst]
+      incr kept
+    }
+  }
+}
+puts "port buffers kept: $kept"
 
 # ELECTRICAL REPAIR
 # scan_en is held by case analysis in both modes, and repair passes the net
