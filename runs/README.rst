@@ -107,3 +107,27 @@ Each run has a record of its own, named in the last column.
      - 0 router markers
      - 162,045 over all levels, die 185.1 x 354.2 um
      - ``first_signoff.rst``
+   * - top closure
+     - aed228b to 0d2fe90
+     - zaratite_jam
+     - GDS, five layouts
+     - from -0.211 after the tree to +0.090 routed, +0.608 and more on rx
+       and tx
+     - 0 at the end
+     - +0.013 at FF
+     - 0
+     - 0 router markers
+     - 30,894 / 10,274 um2 with SRAMs, die 187.1 x 368.3 um
+     - ``top_closure.rst``
+   * - whole sign-off, make signoff
+     - cb2a25f
+     - jam_lane
+     - GDS, whole sign-off: SIGNOFF PASS
+     - setup +0.045 (all clocks, both modes, SS to FF)
+     - 0
+     - +0.006
+     - 0
+     - 0 router markers
+     - 33,106 / 6,891 um2 of cells
+     - ``top_closure.rst``
+
