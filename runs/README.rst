@@ -108,11 +108,10 @@ Each run has a record of its own, named in the last column.
      - 162,045 over all levels, die 185.1 x 354.2 um
      - ``first_signoff.rst``
    * - top closure
-     - aed228b to 0d2fe90
+     - aed228b to 45549dc
      - zaratite_jam
-     - GDS, five layouts
-     - from -0.211 after the tree to +0.090 routed, +0.608 and more on rx
-       and tx
+     - GDS, six layouts
+     - from -0.211 after the tree to +0.089 routed
      - 0 at the end
      - +0.013 at FF
      - 0
@@ -120,7 +119,7 @@ Each run has a record of its own, named in the last column.
      - 30,894 / 10,274 um2 with SRAMs, die 187.1 x 368.3 um
      - ``top_closure.rst``
    * - whole sign-off, make signoff
-     - cb2a25f
+     - 45549dc
      - jam_lane
      - GDS, whole sign-off: SIGNOFF PASS
      - setup +0.045 (all clocks, both modes, SS to FF)
@@ -129,5 +128,16 @@ Each run has a record of its own, named in the last column.
      - 0
      - 0 router markers
      - 33,106 / 6,891 um2 of cells
+     - ``top_closure.rst``
+   * - whole sign-off, make signoff
+     - 45549dc
+     - zaratite_jam
+     - GDS, whole sign-off: SIGNOFF PASS
+     - setup +0.095 (all clocks, both modes, SS to FF)
+     - 0
+     - +0.013
+     - 0
+     - 0 router markers
+     - 30,882 / 7,405 um2 of cells, die 187.1 x 368.3 um
      - ``top_closure.rst``
 
