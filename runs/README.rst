@@ -3,7 +3,9 @@ Runs
 
 One row per run that decided something. Slack is the worst setup slack at the
 slow corner (SS) with the 5% derates and the locked uncertainties, in ns.
-Each run has a record of its own, named in the last column.
+Each run has a record of its own, named in the last column. The RTL was
+frozen at commit aed228b, the last commit that changed ``rtl/``, and every
+run from then on is of that RTL.
 
 .. list-table::
    :header-rows: 1
