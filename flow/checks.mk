@@ -80,8 +80,8 @@ reset-sim:
 reset-sim-fails:
 	$(call require_simulator,SIMULATE)
 	@mkdir -p $(CHECKS)/reset_case
-	$(PYTHON) $(RESET_CASE)/generate.py --check
-	! $(RESET_SIM) --replace $(RESET_CASE)/frame_editor.sv --work $(CHECKS)/reset_case \
+	$(PYTHON) $(RESET_CASE)/generate.py --out $(CHECKS)/reset_case/frame_editor.sv
+	! $(RESET_SIM) --replace $(CHECKS)/reset_case/frame_editor.sv --work $(CHECKS)/reset_case \
 	    > $(CHECKS)/reset_case/result.out
 	grep '^FAIL' $(CHECKS)/reset_case/result.out
 	for lane in 0 1 2 3; do grep -q "^FAIL reset u_lane$$lane.tmpl_req:" $(CHECKS)/reset_case/result.out || exit 1; done

@@ -18,16 +18,9 @@ def edited():
 
 def main():
     parser = argparse.ArgumentParser(description="Writes the frame editor whose template request has no reset.")
-    parser.add_argument("--check", action="store_true", help="only compare the kept case with a new one")
+    parser.add_argument("--out", required=True, help="the file to write, in the build folder")
     arguments = parser.parse_args()
-    kept = Path(__file__).with_name("frame_editor.sv")
-    text = edited()
-    if arguments.check:
-        if not kept.exists() or kept.read_text() != text:
-            print(f"{kept} differs from what {Path(__file__).name} writes")
-            return 1
-        return 0
-    kept.write_text(text)
+    Path(arguments.out).write_text(edited())
     return 0
 
 
