@@ -65,8 +65,10 @@ set_input_delay {*}$tx_outside -min 0 [get_ports tx_rst_n_sync]
 
 # SCAN PORTS
 # Chains 0 and 1 run on rx_clk, chain 2 on tx_clk and chains 3 to 15 on core_clk. Scan inputs and outputs get
-# 40% of the period against the clock pin, so that the first and last flip-flop of every chain has a timed
-# path in this mode too.
+# 40% of the period outside, so that the first and last flip-flop of every chain has a timed path in this mode
+# too. The chains' neighbours at the top are balanced to the mean arrival of each clock, as for the other
+# ports, so the budgets count from that mean. Counted from the clock pin, the hold check at scan_in asked for
+# the whole insertion delay of the lane's tree in buffers.
 foreach {clock chains budget} {
     rx_clk {0 1} 993
     tx_clk {2} 993
@@ -74,10 +76,11 @@ foreach {clock chains budget} {
 } {
     set inputs [get_ports [lmap chain $chains {string cat scan_in \[ $chain \]}]]
     set outputs [get_ports [lmap chain $chains {string cat scan_out \[ $chain \]}]]
-    set_input_delay -clock $clock -max $budget $inputs
-    set_input_delay -clock $clock -min 0 $inputs
-    set_output_delay -clock $clock -max $budget $outputs
-    set_output_delay -clock $clock -min 0 $outputs
+    set outside [at_mean_arrival $clock]
+    set_input_delay {*}$outside -max $budget $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+    set_output_delay {*}$outside -max $budget $outputs
+    set_output_delay {*}$outside -min 0 $outputs
 }
 
 # RESETS

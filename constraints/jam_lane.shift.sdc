@@ -64,7 +64,8 @@ set_input_delay {*}$tx_outside -max 4000 [get_ports tx_rst_n_sync]
 set_input_delay {*}$tx_outside -min 0 [get_ports tx_rst_n_sync]
 
 # SCAN PORTS
-# Chains 0 and 1 run on rx_clk, chain 2 on tx_clk and chains 3 to 15 on core_clk, all against the clock pin.
+# Chains 0 and 1 run on rx_clk, chain 2 on tx_clk and chains 3 to 15 on core_clk, counted from each clock's
+# mean arrival as in functional mode.
 foreach {clock chains budget} {
     rx_clk {0 1} 4000
     tx_clk {2} 4000
@@ -72,10 +73,11 @@ foreach {clock chains budget} {
 } {
     set inputs [get_ports [lmap chain $chains {string cat scan_in \[ $chain \]}]]
     set outputs [get_ports [lmap chain $chains {string cat scan_out \[ $chain \]}]]
-    set_input_delay -clock $clock -max $budget $inputs
-    set_input_delay -clock $clock -min 0 $inputs
-    set_output_delay -clock $clock -max $budget $outputs
-    set_output_delay -clock $clock -min 0 $outputs
+    set outside [at_mean_arrival $clock]
+    set_input_delay {*}$outside -max $budget $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+    set_output_delay {*}$outside -max $budget $outputs
+    set_output_delay {*}$outside -min 0 $outputs
 }
 
 # RESETS

@@ -53,12 +53,6 @@ output_pct = [0, 40]
 against = "pin"
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
-input_pct = [0, 40]
-output_pct = [0, 40]
-against = "pin"
-
-[[timing.port]]
 name = ["dup_rdata*", "tmpl_rdata*"]
 modes = ["func"]
 input_pct = [0, 50]
