@@ -204,3 +204,29 @@ cell-growth: $(foreach stage,$(GROWTH_STAGES),$(LANE)/$(stage).odb)
 	done
 	$(PYTHON) scripts/cell_growth.py --rows $$(sed -n 's/^rows \([0-9.]*\) um2$$/\1/p' $(CHECKS)/growth/final.log) \
 	    $(foreach stage,$(GROWTH_STAGES),$(stage)=$(CHECKS)/growth/$(stage).tsv) | tee $(CHECKS)/growth/summary.txt
+
+# OUTLINES
+# Every shape of each level's GDS and LEF must lie inside the die of its DEF. The kept case moves one of the
+# lane's obstructions 9 nm past its north edge, which must fail on that shape alone.
+OUTLINE_CHECK = $(PYTHON) scripts/check_outline.py
+OUTLINE_CASE := tests/cases/outline_shape_out
+TOP_LEF := $(TOP)/views/zaratite_jam.lef
+
+.PHONY: check-outline check-outline-fails
+
+check-outline: $(LANE)/final.def $(LANE)/final.gds $(LANE_VIEWS)/jam_lane.lef $(TOP)/final.def $(TOP)/final.gds $(TOP_LEF)
+	failed=0; \
+	$(OUTLINE_CHECK) --def $(LANE)/final.def --top jam_lane --gds $(LANE)/final.gds --lef $(LANE_VIEWS)/jam_lane.lef \
+	    || failed=1; \
+	$(OUTLINE_CHECK) --def $(TOP)/final.def --top zaratite_jam --gds $(TOP)/final.gds --lef $(TOP_LEF) || failed=1; \
+	test $$failed -eq 0
+
+check-outline-fails: $(LANE)/final.def $(LANE_VIEWS)/jam_lane.lef
+	@mkdir -p $(CHECKS)/outline_case
+	$(PYTHON) $(OUTLINE_CASE)/generate.py --lef $(LANE_VIEWS)/jam_lane.lef --out $(CHECKS)/outline_case/jam_lane.lef
+	! $(OUTLINE_CHECK) --def $(LANE)/final.def --top jam_lane --lef $(CHECKS)/outline_case/jam_lane.lef \
+	    > $(CHECKS)/outline_case/check.out
+	cat $(CHECKS)/outline_case/check.out
+	test "$$(grep -c '^  outside: ' $(CHECKS)/outline_case/check.out)" = 1
+	grep -q '^  outside: OBS layer [A-Z0-9]* line [0-9]*: .* 61.029$$' $(CHECKS)/outline_case/check.out
+	grep -q '^FAIL LEF .*: 1 shapes outside the die' $(CHECKS)/outline_case/check.out

@@ -69,8 +69,11 @@ set y(1) [on_track [expr {$band_top + [dbu $top_band_gap]}] [lindex $top_lane_or
 set y(0) [on_track [expr {$y(1) + $lane_height + [dbu $top_lane_channel]}] \
   [lindex $top_lane_orients 0] $lane_height]
 
-# The core is the whole die, on whole rows and sites, so that it holds the
-# lanes. Rows outside the band are removed below.
+# The core spans the die's width and stops two rows short of its south and
+# north edges. Rails, cells and straps reach half their width past the last
+# row and the grid's edge, so a core on the die's edge put metal outside it.
+# Two rows keep every row's orientation. Rows outside the band are removed
+# below.
 foreach lib [$db getLibs] {
   set row_site [$lib findSite $site]
   if {$row_site ne "NULL"} {
@@ -87,9 +90,10 @@ proc um {value} {
   return [expr {double($value) / $dbu}]
 }
 
+set core_margin [expr {2 * $row_height}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 [um $die_width] [um $die_height]] \
-  -core_area [list 0 0 [um $die_width] [um $die_height]]
+  -core_area [list 0 [um $core_margin] [um $die_width] [um [expr {$die_height - $core_margin}]]]
 source $platform/openRoad/make_tracks.tcl
 puts [format "top die %.3f x %.3f um, band %.3f to %.3f um" \
   [um $die_width] [um $die_height] [um $band_bottom] [um $band_top]]
