@@ -43,11 +43,10 @@ set_output_delay -clock tx_clk -min -100 [get_ports tx_word*]
 # Chain 16N+k is chain k of lane N: chains 0 and 1 run on rx_clkN, chain 2 on tx_clk and the others on
 # core_clk. The top's own chains 64 to 74 run on core_clk and chain 75 on tx_clk. Scan ports are timed in this
 # mode only so that the first and last flip-flop of every chain has a timed path, as scan_en holds every SI
-# pin deselected and the chains shift at 100 MHz in shift mode. On core_clk they get 20% of the period. A
-# lane keeps 60% for its own path from scan_in to its first flip-flop, counted from its clock pin, and the
-# mean arrival from which these budgets count lies later than that pin, so at 30% the flat path from scan_in
-# to a lane's first flip-flop missed by 38 ps. The tester's strobes follow
-# the clock that reaches the chains' flip-flops, so the budgets count from the mean arrival of each clock once
+# pin deselected and the chains shift at 100 MHz in shift mode. On core_clk they get 30% of the period. A
+# lane keeps 60% for its own path from scan_in to its first flip-flop, counted from the same mean arrival,
+# and the top's port buffer and wire to the lane's pin take the last 10%. The tester's strobes follow the
+# clock that reaches the chains' flip-flops, so the budgets count from the mean arrival of each clock once
 # the tree is built.
 source /opt/signoff/sdc.tcl
 
@@ -65,7 +64,7 @@ dict lappend chain_clocks tx_clk 75
 
 dict for {clock chains} $chain_clocks {
     set outside [at_mean_arrival $clock]
-    set budget [expr {$clock eq "core_clk" ? 200 : 993}]
+    set budget [expr {$clock eq "core_clk" ? 300 : 993}]
     set inputs [get_ports [lmap chain $chains {string cat scan_in \[ $chain \]}]]
     set outputs [get_ports [lmap chain $chains {string cat scan_out \[ $chain \]}]]
     set_input_delay {*}$outside -max $budget $inputs

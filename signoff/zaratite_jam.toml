@@ -52,12 +52,12 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 
 # In functional mode the scan ports are timed only so that every chain's ends have a timed path, and they are
-# the only ports that this entry budgets there. Their core_clk budget is 20%, because each lane keeps 60%,
-# counted from its clock pin, for its own path from scan_in to its first flip-flop.
+# the only ports that this entry budgets there. Their core_clk budget is 30%, because each lane keeps 60%
+# for its own path from scan_in to its first flip-flop and the top's port buffer and wire take the rest.
 [[timing.port]]
 name = "*"
-input_pct = [0, 20]
-output_pct = [0, 20]
+input_pct = [0, 30]
+output_pct = [0, 30]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
