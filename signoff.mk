@@ -5,8 +5,9 @@
 # with one line a step, and fails unless every step passed. A sign-off run that ends OPEN or PARTIAL has not
 # passed.
 SIGNOFF_STEPS_DIR := $(BUILD)/signoff_steps
-LAYOUT_CHECKS := equiv-jam_lane eco-case scan-shift flat-timing clock-figures check-top-views check-top-views-fails
-SOURCE_CHECKS := reset-sim scan-shift-fails reset-sim-fails flat-timing-fails clock-figures-fails
+LAYOUT_CHECKS := equiv-jam_lane eco-case scan-shift flat-timing clock-figures check-top-views check-top-views-fails \
+    pin-latency
+SOURCE_CHECKS := reset-sim scan-shift-fails reset-sim-fails flat-timing-fails clock-figures-fails pin-latency-fails
 
 # The steps call make through this name, so that `make -n signoff` prints them and runs nothing.
 STEP_MAKE = $(MAKE) --no-print-directory

@@ -188,6 +188,46 @@ clock-figures-fails:
 	cat $(CHECKS)/channel_case.out
 	grep -q '^FAIL channels zaratite_jam: widest 20.000 um' $(CHECKS)/channel_case.out
 
+# PIN LATENCY
+# The bench's lowest and highest latency of each lane, moved by the routed clocks and count buses at SS and
+# FF, must stay within 100 ns at the data pins and the lanes within 2.56 ns of each other. The bench's figures
+# are those of the top's sign-off run.
+BENCH_LOGS ?= $(SIGNOFF_BUILD)/zaratite_jam/bench
+PIN_LATENCY = $(PYTHON) scripts/pin_latency.py --limit-ns 100 --match-ns 2.56
+LATENCY_CASE := tests/cases/bench_latency_high
+
+.PHONY: pin-latency pin-latency-fails
+
+pin-latency: | $(EXPORTED_NETLISTS)
+	$(show_inputs)
+	@mkdir -p $(CHECKS)/pin_latency
+	rm -f $(CHECKS)/pin_latency/*.tsv
+	failed=0; \
+	for corner in SS FF; do \
+	    { $(call timing_session,pin_latency,func,$$corner,$(CHECKS)/pin_latency/$$corner,\
+	        $(call design_inputs,func,$$corner) THREADS=$(THREADS)); } || failed=1; \
+	done; \
+	$(PIN_LATENCY) --bench $(BENCH_LOGS) --timing $(foreach corner,SS FF,$(corner)=$(CHECKS)/pin_latency/$(corner).tsv) \
+	    --summary $(CHECKS)/pin_latency/summary.tsv || failed=1; \
+	test $$failed -eq 0
+
+# The case's bench gives lane 2 a highest latency of 99.9 ns, which must fail that lane alone at both
+# corners. A bench folder without its logs must fail as a missing input.
+pin-latency-fails:
+	@mkdir -p $(CHECKS)/latency_case
+	$(PYTHON) $(LATENCY_CASE)/generate.py --out $(CHECKS)/latency_case
+	! $(PIN_LATENCY) --bench $(CHECKS)/latency_case/bench \
+	    --timing $(foreach corner,SS FF,$(corner)=$(CHECKS)/latency_case/$(corner).tsv) > $(CHECKS)/latency_case/high.out
+	cat $(CHECKS)/latency_case/high.out
+	test "$$(grep '^FAIL' $(CHECKS)/latency_case/high.out | cut -d: -f1 | tr '\n' ,)" = \
+	    "FAIL pin_latency SS lane 2,FAIL pin_latency FF lane 2,"
+	test "$$(grep -c '^PASS' $(CHECKS)/latency_case/high.out)" = 10
+	rm -rf $(CHECKS)/latency_case/empty && mkdir $(CHECKS)/latency_case/empty
+	! $(PIN_LATENCY) --bench $(CHECKS)/latency_case/empty \
+	    --timing $(foreach corner,SS FF,$(corner)=$(CHECKS)/latency_case/$(corner).tsv) > $(CHECKS)/latency_case/missing.out
+	cat $(CHECKS)/latency_case/missing.out
+	grep -q '^FAIL pin_latency bench: no bench log .*run.test=alignment.log$$' $(CHECKS)/latency_case/missing.out
+
 # CELL GROWTH
 # Splits the lane's cell area that the clock tree, repair and port buffers add after placement by source,
 # from the placed, clock tree, routed and final databases. A report, not a check.
