@@ -208,21 +208,21 @@ them. The chip balances to the block's clock pins, not to its registers.
 
 What the chip must balance:
 
-* ``tx_clk``. The word leaves ``tx_wordN`` 0.50 to 0.80 ns after the
-  ``tx_clk`` edge at the pin at SS, and 0.26 to 0.41 ns at FF. The chip's
-  longest route to the transmit SerDes, plus the SerDes's setup and the
-  clock skew between the block's ``tx_clk`` pin and the SerDes, must fit in
-  1.10 ns. Its shortest route, less the SerDes's hold and that skew, must
+* ``tx_clk``. The word leaves ``tx_wordN`` 0.46 to 0.76 ns after the
+  ``tx_clk`` edge at the pin at SS, and 0.24 to 0.38 ns at FF, on the
+  release layouts. The chip's longest route to the transmit SerDes, plus the
+  SerDes's setup and the clock skew between the block's ``tx_clk`` pin and
+  the SerDes, must fit in 1.10 ns. Its shortest route, less the SerDes's hold and that skew, must
   not fall below -0.10 ns.
 * ``rx_clkN``. Each lane's clock and word travel together from the receive
   SerDes. The chip must route ``rx_clkN`` and ``rx_wordN`` of a lane so that
   the word reaches the pins 0.10 to 1.00 ns after the clock.
-* Lane to lane. The block holds its lane match at its own pins, at most
-  1.46 ns against 2.56 ns, as worked out on the layouts of commit 45549dc
-  (clock, Gray-bus and latency figures, section From
-  the bench to the block's pins). A difference between lanes in the chip's
-  ``rx_clkN`` or ``tx_wordN`` routes adds to the match seen at the SerDes and
-  must stay well inside the 1.1 ns that is left.
+* Lane to lane. The block holds its lane match at its own data pins, at
+  most 1.668 ns against 2.56 ns, on the release layouts of commit 74b07e7
+  (clock, Gray-bus and latency figures, section From the bench to the
+  block's pins). A difference between lanes in the chip's ``rx_clkN`` or
+  ``tx_wordN`` routes adds to the match seen at the SerDes and must stay well
+  inside the 0.89 ns that is left.
 * Between the two blocks. No functional path joins them. If their scan
   chains are joined or share tester channels, their ``core_clk`` and
   ``tx_clk`` pins must be balanced against each other and against the chip's
