@@ -69,11 +69,8 @@ set y(1) [on_track [expr {$band_top + [dbu $top_band_gap]}] [lindex $top_lane_or
 set y(0) [on_track [expr {$y(1) + $lane_height + [dbu $top_lane_channel]}] \
   [lindex $top_lane_orients 0] $lane_height]
 
-# The core spans the die's width and stops two rows short of its south and
-# north edges. Rails, cells and straps reach half their width past the last
-# row and the grid's edge, so a core on the die's edge put metal outside it.
-# Two rows keep every row's orientation. Rows outside the band are removed
-# below.
+# The core is the whole die, on whole rows and sites, so that it holds the
+# lanes. Rows outside the band are removed below.
 foreach lib [$db getLibs] {
   set row_site [$lib findSite $site]
   if {$row_site ne "NULL"} {
@@ -90,10 +87,9 @@ proc um {value} {
   return [expr {double($value) / $dbu}]
 }
 
-set core_margin [expr {2 * $row_height}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 [um $die_width] [um $die_height]] \
-  -core_area [list 0 [um $core_margin] [um $die_width] [um [expr {$die_height - $core_margin}]]]
+  -core_area [list 0 0 [um $die_width] [um $die_height]]
 source $platform/openRoad/make_tracks.tcl
 puts [format "top die %.3f x %.3f um, band %.3f to %.3f um" \
   [um $die_width] [um $die_height] [um $band_bottom] [um $band_top]]
@@ -142,8 +138,14 @@ foreach row [$block getRows] {
   }
 }
 cut_rows -halo_width_x $top_macro_halo -halo_width_y $top_macro_halo
+# The columns' rows keep two rows clear of the die's south and north edges,
+# since a cell's rails and wells reach past its row and would leave the die.
+set core_margin [expr {2 * $row_height}]
 foreach strip_row $strip_rows {
   lassign $strip_row name row_y orient
+  if {$row_y < $core_margin || $row_y + $row_height > $die_height - $core_margin} {
+    continue
+  }
   foreach {side x} [list west 0 east $east_x] {
     odb::dbRow_create $block ${name}_$side $row_site $x $row_y $orient HORIZONTAL $strip_sites $site_width
   }
@@ -164,7 +166,12 @@ foreach {x1 x2} [list 0 [expr {$strip_sites * $site_width}] $east_x $die_width] 
 
 # POWER GRID
 # M6 and M7 cross everything and meet the lanes' M5 pins; M5 straps join
-# the band's rails and, in a grid of their own, the SRAMs' M4 rails.
+# the band's rails and, in a grid of their own, the SRAMs' M4 rails. The
+# grid covers the core, and its straps end half a rail past it, so the core
+# is drawn in to the rows first and no strap reaches past the die.
+set core_box [odb::Rect]
+$core_box init 0 $core_margin $die_width [expr {$die_height - $core_margin}]
+$block setCoreArea $core_box
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect

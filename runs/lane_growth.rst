@@ -113,10 +113,69 @@ What stays
   between gated branches on functional paths, such as the delay line's
   entries, with the 10 ps hold margin kept for the top. We left them: the
   margin answers the hold that the lane loses at the top.
-* The 152 hold buffers on the scan inputs stay while the lane's scan ports
-  are timed against the clock pin.
+* The hold buffers on the scan inputs are taken up below.
 * The clock tree (789 buffers, 1.37 points) and setup repair are the lane's
   own.
 
 The lane of release 1.0 is this trial build's, byte for byte in its final
 DEF, so these figures are the release's.
+
+Scan ports from the mean arrival
+--------------------------------
+
+The lane timed its 16 scan inputs and outputs from its clock pin, while
+every other core port counted from the mean clock arrival at its registers.
+With a hold budget of 0 from the pin, a scan input had to reach its first
+flop after that flop's whole insertion delay (about 150 ps at FF), so hold
+repair filled the path with buffers. The scan ports now count from each
+clock's mean arrival, as the other ports do (commit 636b863), and the top's
+scan budget goes back to 30% of the core clock.
+
+``scripts/scan_input_holds.tcl`` counts the hold buffers between each scan
+input and its first flops in a database::
+
+    DATABASE=build/jam_lane/final.odb laypnr -no_init -no_splash -exit scripts/scan_input_holds.tcl
+
+Both builds start from the same netlist, which synthesis wrote byte for byte
+the same with the new constraints. The 1.0 column is the release layout of
+commit 74b07e7, the other the build of commit 636b863.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 (74b07e7)
+     - scan ports from the mean (636b863)
+   * - hold buffers on the scan inputs' paths
+     - 183
+     - 30
+   * - hold buffers on scan paths (``make cell-growth``)
+     - 508
+     - 330
+   * - hold buffers at ports
+     - 213
+     - 207
+   * - setup repair, new cells
+     - 1,308
+     - 1,466
+   * - growth after placement
+     - 3.52 points
+     - 3.58 points
+   * - placed utilization
+     - 59.53%
+     - 59.53%
+   * - routed utilization
+     - 63.06%
+     - 63.11%
+   * - worst setup slack, SS functional / shift
+     - +36 / +55 ps
+     - +47 / +55 ps
+   * - worst hold slack, FF
+     - +10 ps
+     - +7 ps
+
+The scan inputs lost 153 of their 183 hold buffers, and scan paths as a whole
+178. Routed utilization did not fall with them, because setup repair placed
+158 more cells in the same build. The slacks are the flow's own
+(``final.slack.tsv``), before sign-off.
+
