@@ -1,6 +1,6 @@
 # HAND-OFF
 # `make handoff` gathers each level's views into $(BUILD)/handoff/LEVEL/: GDS, final netlist without taps
-# and fill, SPEF, the SDC of each mode, its LEF and a Liberty view for each corner (SS, TT and FF).
+# and fill, SPEF, the SDC of each mode, its LEF and a Liberty view for each mode and corner (SS, TT and FF).
 HANDOFF := $(BUILD)/handoff
 MODES := func shift
 
@@ -26,11 +26,10 @@ $(foreach mode,$(MODES),$(eval $(call sdc_rules,$(TOP),zaratite_jam,$(mode),LEVE
 
 # TOP VIEWS
 # The routed top with its four lanes, written as the lane's routed views are: from constraints without the
-# driving cells, one corner a session. Each session reads the lanes' view of its own corner, and the SRAMs'
-# typical view at every corner.
+# driving cells, one corner a session. Each session reads the lanes' view of its own corner and mode, and the
+# SRAMs' typical view at every corner.
 TOP_VIEW_DIR := $(TOP)/views
 TOP_VIEW_LEFS := MACRO_LEFS="$(LANE_VIEWS)/jam_lane.lef $(SRAM_LEF)"
-TOP_VIEW_ENV = LEVEL=top ABSTRACT_SDC=$(TOP)/abstract.sdc VIEW_DIR=$(TOP_VIEW_DIR) $(TOP_VIEW_LEFS)
 TOP_ROUTED := $(TOP)/final.odb $(TOP)/final.spef $(TOP)/abstract.sdc $(LANE_VIEWS)/jam_lane.lef $(TOP_COMMON)
 
 $(TOP)/abstract_sdc.hash: FORCE | $(TOP_SDC)
@@ -39,22 +38,60 @@ $(TOP)/abstract_sdc.hash: FORCE | $(TOP_SDC)
 $(TOP)/abstract.sdc: $(TOP)/abstract_sdc.hash
 	grep -v '^ *set_driving_cell' $(TOP_SDC) > $@
 
-$(eval $(call layout_rules,$(TOP),top_views.tcl,views.ss,\
-    $(TOP_VIEW_ENV) CORNER=SS MACRO_LIBS_SS="$(LANE_VIEWS)/jam_lane_ss.lib $(SRAM_LIB)",\
+CORNERS := ss tt ff
+upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+
+# $(1) corner, in small letters
+top_view_env = LEVEL=top MODE=func CORNER=$(call upper,$(1)) ABSTRACT_SDC=$(TOP)/abstract.sdc VIEW_DIR=$(TOP_VIEW_DIR) \
+    $(TOP_VIEW_LEFS) MACRO_LIBS_$(call upper,$(1))="$(LANE_VIEWS)/jam_lane_$(1).lib $(SRAM_LIB)"
+
+$(eval $(call layout_rules,$(TOP),views.tcl,views.ss,$(call top_view_env,ss),\
     $(TOP_VIEW_DIR)/zaratite_jam_ss.lib $(TOP_VIEW_DIR)/zaratite_jam.lef,$(TOP_ROUTED) $(LANE_VIEWS)/jam_lane_ss.lib))
 
-$(eval $(call layout_rules,$(TOP),top_views.tcl,views.tt,\
-    $(TOP_VIEW_ENV) CORNER=TT MACRO_LIBS_TT="$(LANE_VIEWS)/jam_lane_tt.lib $(SRAM_LIB)",\
+$(eval $(call layout_rules,$(TOP),views.tcl,views.tt,$(call top_view_env,tt),\
     $(TOP_VIEW_DIR)/zaratite_jam_tt.lib,$(TOP_ROUTED) $(LANE_VIEWS)/jam_lane_tt.lib))
 
-$(eval $(call layout_rules,$(TOP),top_views.tcl,views.ff,\
-    $(TOP_VIEW_ENV) CORNER=FF MACRO_LIBS_FF="$(LANE_VIEWS)/jam_lane_ff.lib $(SRAM_LIB)",\
+$(eval $(call layout_rules,$(TOP),views.tcl,views.ff,$(call top_view_env,ff),\
     $(TOP_VIEW_DIR)/zaratite_jam_ff.lib,$(TOP_ROUTED) $(LANE_VIEWS)/jam_lane_ff.lib))
 
-TOP_VIEW_FILES := $(TOP_VIEW_DIR)/zaratite_jam.lef $(foreach corner,ss tt ff,$(TOP_VIEW_DIR)/zaratite_jam_$(corner).lib)
+TOP_VIEW_FILES := $(TOP_VIEW_DIR)/zaratite_jam.lef $(foreach corner,$(CORNERS),$(TOP_VIEW_DIR)/zaratite_jam_$(corner).lib)
 
 .PHONY: views-zaratite_jam
 views-zaratite_jam: $(TOP_VIEW_FILES)
+
+# SHIFT VIEWS
+# Each level's shift views come from its shift SDC without the driving cells and without the case analysis
+# that holds scan_en, scan_mode and the resets. The level's own shift_view SDC times those ports instead.
+# $(1) level folder, $(2) level, $(3) shift SDC
+define shift_sdc_rules
+$(1)/abstract_shift_sdc.hash: FORCE | $(3) constraints/$(2).shift_view.sdc
+	$$(call hash_stamp,$$@,$$|,)
+
+$(1)/abstract.shift.sdc: $(1)/abstract_shift_sdc.hash
+	grep -v -e '^ *set_driving_cell' -e '^ *set_case_analysis' $(3) | cat - constraints/$(2).shift_view.sdc > $$@
+endef
+
+$(eval $(call shift_sdc_rules,$(LANE),jam_lane,$(LANE_SHIFT_SDC)))
+$(eval $(call shift_sdc_rules,$(TOP),zaratite_jam,$(TOP_SHIFT_SDC)))
+
+LANE_SHIFT_ROUTED := $(LANE)/final.odb $(LANE)/final.spef $(LANE)/abstract.shift.sdc $(LAYOUT_COMMON)
+TOP_SHIFT_ROUTED := $(TOP)/final.odb $(TOP)/final.spef $(TOP)/abstract.shift.sdc $(LANE_VIEWS)/jam_lane.lef $(TOP_COMMON)
+
+$(foreach corner,$(CORNERS),$(eval $(call layout_rules,$(LANE),views.tcl,views.shift.$(corner),\
+    LEVEL=lane MODE=shift CORNER=$(call upper,$(corner)) ABSTRACT_SDC=$(LANE)/abstract.shift.sdc VIEW_DIR=$(LANE_VIEWS),\
+    $(LANE_VIEWS)/jam_lane_shift_$(corner).lib,$(LANE_SHIFT_ROUTED))))
+
+$(foreach corner,$(CORNERS),$(eval $(call layout_rules,$(TOP),views.tcl,views.shift.$(corner),\
+    LEVEL=top MODE=shift CORNER=$(call upper,$(corner)) ABSTRACT_SDC=$(TOP)/abstract.shift.sdc VIEW_DIR=$(TOP_VIEW_DIR) \
+    $(TOP_VIEW_LEFS) MACRO_LIBS_$(call upper,$(corner))="$(LANE_VIEWS)/jam_lane_shift_$(corner).lib $(SRAM_LIB)",\
+    $(TOP_VIEW_DIR)/zaratite_jam_shift_$(corner).lib,$(TOP_SHIFT_ROUTED) $(LANE_VIEWS)/jam_lane_shift_$(corner).lib)))
+
+LANE_SHIFT_VIEW_FILES := $(foreach corner,$(CORNERS),$(LANE_VIEWS)/jam_lane_shift_$(corner).lib)
+TOP_SHIFT_VIEW_FILES := $(foreach corner,$(CORNERS),$(TOP_VIEW_DIR)/zaratite_jam_shift_$(corner).lib)
+
+.PHONY: shift-views-jam_lane shift-views-zaratite_jam
+shift-views-jam_lane: $(LANE_SHIFT_VIEW_FILES)
+shift-views-zaratite_jam: $(TOP_SHIFT_VIEW_FILES)
 
 # VIEW CHECK
 # The routed top times a receive word's setup, the latest and the earliest transmit word and each clock's
@@ -120,13 +157,14 @@ endef
 handoff: handoff-jam_lane handoff-zaratite_jam
 
 handoff-jam_lane: $(LANE)/final.gds $(LANE)/final.v $(LANE)/final.spef $(foreach mode,$(MODES),$(LANE)/final.$(mode).sdc) \
-    $(LANE_VIEWS)/jam_lane.lef $(foreach corner,ss tt ff,$(LANE_VIEWS)/jam_lane_$(corner).lib)
+    $(LANE_VIEWS)/jam_lane.lef $(foreach corner,$(CORNERS),$(LANE_VIEWS)/jam_lane_$(corner).lib) $(LANE_SHIFT_VIEW_FILES)
 	$(call hand_off,jam_lane,$(LANE))
-	cp $(LANE_VIEWS)/jam_lane.lef $(foreach corner,ss tt ff,$(LANE_VIEWS)/jam_lane_$(corner).lib) $(HANDOFF)/jam_lane/
+	cp $(LANE_VIEWS)/jam_lane.lef $(foreach corner,$(CORNERS),$(LANE_VIEWS)/jam_lane_$(corner).lib) $(LANE_SHIFT_VIEW_FILES) \
+	    $(HANDOFF)/jam_lane/
 	$(call hand_off_sums,jam_lane)
 
 handoff-zaratite_jam: $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(foreach mode,$(MODES),$(TOP)/final.$(mode).sdc) \
-    $(TOP_VIEW_FILES)
+    $(TOP_VIEW_FILES) $(TOP_SHIFT_VIEW_FILES)
 	$(call hand_off,zaratite_jam,$(TOP))
-	cp $(TOP_VIEW_FILES) $(HANDOFF)/zaratite_jam/
+	cp $(TOP_VIEW_FILES) $(TOP_SHIFT_VIEW_FILES) $(HANDOFF)/zaratite_jam/
 	$(call hand_off_sums,zaratite_jam)

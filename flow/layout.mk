@@ -219,13 +219,13 @@ LANE_VIEWS := $(LANE)/views
 
 LANE_ROUTED := $(LANE)/final.odb $(LANE)/final.spef $(LANE)/abstract.sdc $(LAYOUT_COMMON)
 
-$(eval $(call layout_rules,$(LANE),views.tcl,views.ss,CORNER=SS ABSTRACT_SDC=$(LANE)/abstract.sdc VIEW_DIR=$(LANE_VIEWS),\
+$(eval $(call layout_rules,$(LANE),views.tcl,views.ss,LEVEL=lane MODE=func CORNER=SS ABSTRACT_SDC=$(LANE)/abstract.sdc VIEW_DIR=$(LANE_VIEWS),\
     $(LANE_VIEWS)/jam_lane_ss.lib $(LANE_VIEWS)/jam_lane.lef,$(LANE_ROUTED)))
 
-$(eval $(call layout_rules,$(LANE),views.tcl,views.ff,CORNER=FF ABSTRACT_SDC=$(LANE)/abstract.sdc VIEW_DIR=$(LANE_VIEWS),\
+$(eval $(call layout_rules,$(LANE),views.tcl,views.ff,LEVEL=lane MODE=func CORNER=FF ABSTRACT_SDC=$(LANE)/abstract.sdc VIEW_DIR=$(LANE_VIEWS),\
     $(LANE_VIEWS)/jam_lane_ff.lib,$(LANE_ROUTED)))
 
-$(eval $(call layout_rules,$(LANE),views.tcl,views.tt,CORNER=TT ABSTRACT_SDC=$(LANE)/abstract.sdc VIEW_DIR=$(LANE_VIEWS),\
+$(eval $(call layout_rules,$(LANE),views.tcl,views.tt,LEVEL=lane MODE=func CORNER=TT ABSTRACT_SDC=$(LANE)/abstract.sdc VIEW_DIR=$(LANE_VIEWS),\
     $(LANE_VIEWS)/jam_lane_tt.lib,$(LANE_ROUTED)))
 
 # FINAL NETLIST
