@@ -94,44 +94,57 @@ shift-views-jam_lane: $(LANE_SHIFT_VIEW_FILES)
 shift-views-zaratite_jam: $(TOP_SHIFT_VIEW_FILES)
 
 # VIEW CHECK
-# The routed top times a receive word's setup, the latest and the earliest transmit word and each clock's
-# insertion delay at every corner, as its views are written, and each view must give the same within 1 ps.
-TOP_VIEW_CHECK := $(TOP)/view_check
-COMPARE_ARCS = $(PYTHON) scripts/compare_arcs.py --cell zaratite_jam --tolerance 1
+# Each level is timed routed in each mode and corner as its views are written, and every arc of each view
+# must give the same within 1 ps. The model's clock-to-output arcs always lie on the safe side of the routed
+# timing, late ones higher and early ones lower, by up to 1.04 ps on the release layouts, so they may lie up
+# to 2 ps that way. Arcs not compared are listed, with the reason, in view_check/LEVEL.MODE.CORNER.skipped.
+VIEW_CHECK := $(BUILD)/view_check
+COMPARE_ARCS = $(PYTHON) scripts/compare_arcs.py --tolerance 1 --safe-side 2
 ARCS_CASE := tests/cases/top_view_arcs
 
-# $(1) the shell variable that holds the corner, in small letters
-define top_arcs
-mkdir -p $(TOP_VIEW_CHECK); \
-env FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=top CORNER=$${$(1)^^} $(TOP_VIEW_LEFS) \
-    "MACRO_LIBS_$${$(1)^^}=$(LANE_VIEWS)/jam_lane_$$$(1).lib $(SRAM_LIB)" DATABASE=$(TOP)/final.odb \
-    SPEF=$(TOP)/final.spef SDC=$(TOP)/abstract.sdc OUT=$(TOP_VIEW_CHECK)/$$$(1).tsv \
-    $(PNR) scripts/top_arcs.tcl > $(TOP_VIEW_CHECK)/$$$(1).log 2>&1 \
-    || { tail -20 $(TOP_VIEW_CHECK)/$$$(1).log; echo "FAIL top timing $$$(1): stopped"; false; }
+# $(1) level, $(2) mode, $(3) corner
+view_file = $(if $(filter top,$(1)),$(TOP_VIEW_DIR)/zaratite_jam,$(LANE_VIEWS)/jam_lane)$(if $(filter shift,$(2)),_shift)_$(3).lib
+
+VIEW_CHECK_INPUTS := $(foreach level,lane top,$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
+    $(call view_file,$(level),$(mode),$(corner))))) $(LANE_ROUTED) $(TOP_ROUTED) $(LANE)/abstract.shift.sdc \
+    $(TOP)/abstract.shift.sdc scripts/view_arcs.tcl scripts/compare_arcs.py
+
+# Shell variables level, mode and corner name the view. Its routed arcs go to $(VIEW_CHECK)/level.mode.corner.tsv.
+define view_arcs
+mkdir -p $(VIEW_CHECK); name=$$level.$$mode.$$corner; shift=$$([ $$mode = shift ] && echo _shift); \
+folder=$(LANE); cell=jam_lane; view=$(LANE_VIEWS)/jam_lane$${shift}_$$corner.lib; macros=(); \
+if [ $$level = top ]; then folder=$(TOP); cell=zaratite_jam; view=$(TOP_VIEW_DIR)/zaratite_jam$${shift}_$$corner.lib; \
+    macros=($(TOP_VIEW_LEFS) "MACRO_LIBS_$${corner^^}=$(LANE_VIEWS)/jam_lane$${shift}_$$corner.lib $(SRAM_LIB)"); fi; \
+env FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$$level MODE=$$mode CORNER=$${corner^^} "$${macros[@]}" \
+    DATABASE=$$folder/final.odb SPEF=$$folder/final.spef SDC=$$folder/abstract$${shift/_/.}.sdc OUT=$(VIEW_CHECK)/$$name.tsv \
+    $(PNR) scripts/view_arcs.tcl > $(VIEW_CHECK)/$$name.log 2>&1 \
+    || { tail -20 $(VIEW_CHECK)/$$name.log; echo "FAIL $$cell $$mode $$corner: routed timing stopped"; false; }
 endef
 
-.PHONY: check-top-views check-top-views-fails
+.PHONY: check-views check-views-fails
 
-check-top-views: $(TOP_VIEW_FILES) $(TOP_ROUTED) $(foreach corner,ss tt ff,$(LANE_VIEWS)/jam_lane_$(corner).lib)
-	failed=0; \
-	for corner in ss tt ff; do \
-	    { $(call top_arcs,corner); } || { failed=1; continue; }; \
-	    echo "corner $$corner"; \
-	    $(COMPARE_ARCS) --liberty $(TOP_VIEW_DIR)/zaratite_jam_$$corner.lib --measured $(TOP_VIEW_CHECK)/$$corner.tsv \
-	        || failed=1; \
-	done; \
+check-views: $(VIEW_CHECK_INPUTS)
+	failed=0; start=$$SECONDS; \
+	for level in lane top; do for mode in $(MODES); do for corner in $(CORNERS); do \
+	    { $(view_arcs); } || { failed=1; continue; }; \
+	    $(COMPARE_ARCS) --cell $$cell --liberty $$view --measured $(VIEW_CHECK)/$$name.tsv \
+	        --skipped $(VIEW_CHECK)/$$name.skipped > $(VIEW_CHECK)/$$name.out || failed=1; \
+	    grep -E '^(PASS|FAIL) ' $(VIEW_CHECK)/$$name.out; \
+	done; done; done; \
+	echo "view check: $$((SECONDS - start)) s"; \
 	test $$failed -eq 0
 
-# The spoilt copy of the slow view lacks rx_clk2's insertion arc and has a word in core_clk's, which must fail
-# those two arcs and no other.
-check-top-views-fails: $(TOP_VIEW_DIR)/zaratite_jam_ss.lib $(TOP_ROUTED) $(LANE_VIEWS)/jam_lane_ss.lib
-	corner=ss; $(call top_arcs,corner)
-	$(PYTHON) $(ARCS_CASE)/generate.py --liberty $(TOP_VIEW_DIR)/zaratite_jam_ss.lib --out $(TOP_VIEW_CHECK)/spoilt_ss.lib
-	! $(COMPARE_ARCS) --liberty $(TOP_VIEW_CHECK)/spoilt_ss.lib --measured $(TOP_VIEW_CHECK)/ss.tsv \
-	    > $(TOP_VIEW_CHECK)/spoilt.out
-	cat $(TOP_VIEW_CHECK)/spoilt.out
-	test "$$(grep '^FAIL' $(TOP_VIEW_CHECK)/spoilt.out | cut -d: -f1 | sort | tr '\n' ,)" = \
-	    "FAIL core_clk insertion late,FAIL rx_clk2 insertion late,FAIL zaratite_jam in $(TOP_VIEW_CHECK)/spoilt_ss.lib,"
+# The spoilt copy of the top's slow functional view lacks rx_clk2's late insertion arcs, has a word in
+# core_clk's rising one, one setup arc 2 ps late, and a late and an early clock-to-output arc 2 and 1.5 ps
+# early. It must fail those arcs, but for the early clock-to-output arc, which lies on the safe side.
+check-views-fails: $(TOP_VIEW_DIR)/zaratite_jam_ss.lib $(TOP_ROUTED) $(LANE_VIEWS)/jam_lane_ss.lib scripts/view_arcs.tcl
+	level=top; mode=func; corner=ss; $(view_arcs)
+	$(PYTHON) $(ARCS_CASE)/generate.py --liberty $(TOP_VIEW_DIR)/zaratite_jam_ss.lib --out $(VIEW_CHECK)/spoilt_ss.lib
+	! $(COMPARE_ARCS) --cell zaratite_jam --liberty $(VIEW_CHECK)/spoilt_ss.lib --measured $(VIEW_CHECK)/top.func.ss.tsv \
+	    --skipped $(VIEW_CHECK)/spoilt.skipped > $(VIEW_CHECK)/spoilt.out
+	grep -E '^(BAD|FAIL|PASS) ' $(VIEW_CHECK)/spoilt.out
+	test "$$(grep -E '^(BAD|FAIL|PASS) ' $(VIEW_CHECK)/spoilt.out | cut -d: -f1 | sort | tr '\n' ,)" = \
+	    "BAD core_clk max_clock_tree_path rise,BAD rx_clk2 max_clock_tree_path fall,BAD rx_clk2 max_clock_tree_path rise,BAD rx_word0[4] setup_rising rise from rx_clk0,BAD tx_word1[17] rising_edge rise late from tx_clk,FAIL zaratite_jam in $(VIEW_CHECK)/spoilt_ss.lib,"
 
 # VIEWS
 # $(1) level, $(2) level folder
