@@ -425,37 +425,69 @@ folders were made at commit 74b07e7, the release.
      - an abstract with every used layer blocked, from the SS session
      - the top's sign-off ``macros`` check found no difference from the LEF
        the top was made with
-   * - Liberty, SS, TT and FF
+   * - Liberty, func and shift, SS, TT and FF
      - yes
      - yes
-     - a timing model of the routed lane with its SPEF, without derates or
-       source latency, keeping the hold check of every input, one corner a
-       session
-     - lane: used by the top's layout and sign-off, and flat timing of
-       both levels without them passes too (func setup +41 ps at SS, hold
-       +6 ps at FF). Top: ``make check-top-views`` (below)
+     - a timing model of the routed level with its SPEF, without derates or
+       source latency, keeping the hold check of every input, one mode and
+       corner a session
+     - ``make check-views`` compares every arc of each view with the routed
+       level's timing (below). The lane's functional views are also used by
+       the top's layout and sign-off, and flat timing of both levels
+       without them passes too (func setup +41 ps at SS, hold +6 ps at FF)
 
 The chain order is not in the hand-off folders, and a chip that makes its own
 test patterns needs it.
 
-The top's LEF and Liberty
+The LEF and Liberty views
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``zaratite_jam.lef`` and ``zaratite_jam_ss.lib``, ``zaratite_jam_tt.lib`` and
-``zaratite_jam_ff.lib`` are in the top's hand-off folder. They are written
-from the routed top with its four lanes as the lane's views are, one corner a
-session, from the functional constraints without driving cells, with derates
-removed and source latency 0, and are what the chip reads for placement and
-timing. The LEF has the outline, 678 signal pins on M4 (392 on the west edge
-and 286 on the east), VDD and VSS with their M7 straps, and obstructions on
-M1 to M7.
+``zaratite_jam.lef`` is what the chip reads for placement. It has the
+outline, 678 signal pins on M4 (392 on the west edge and 286 on the east),
+VDD and VSS with their M7 straps, and obstructions on M1 to M7. The Liberty
+views are written from the routed top with its four lanes as the lane's are,
+one mode and corner a session, from the mode's constraints without driving
+cells, with derates removed and source latency 0. The chip adds its own
+derates and uncertainty. Each level's hand-off folder holds one view for
+each mode and corner:
 
-``make check-top-views`` times the routed top with its SPEF at each corner and
-compares twelve arcs with each Liberty view: a receive word's setup, the
-latest and the earliest transmit word's clock-to-output, and the insertion
-delay of each clock. In the release run all twelve agreed at each corner,
-within 0.51 ps at SS, 0.31 ps at TT and 0.36 ps at FF. Setup and insertion agree exactly, and the
-clock-to-output arcs differ by under a picosecond, late arcs reading high and
-early ones low, so both err on the chip's safe side. Hold at the receive
-words, the scan and reset ports and the early insertion delays were not
-compared, and shift mode has no view.
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SS (0.63 V, 100 C)
+     - TT
+     - FF
+   * - functional, 1.0 GHz core_clk, 2.482 ns rx_clkN and tx_clk
+     - ``zaratite_jam_ss.lib``
+     - ``zaratite_jam_tt.lib``
+     - ``zaratite_jam_ff.lib``
+   * - shift, every clock at 100 MHz
+     - ``zaratite_jam_shift_ss.lib``
+     - ``zaratite_jam_shift_tt.lib``
+     - ``zaratite_jam_shift_ff.lib``
+
+Setup is judged on the SS view of the mode and hold on the FF view, since
+each view holds only its own corner's delays. The TT views serve typical
+timing. The lane's views are named alike (``jam_lane_ss.lib`` to
+``jam_lane_shift_ff.lib``), and the top's shift views were written with the
+lane's shift views inside. One LEF serves both modes.
+
+In the functional views ``scan_en`` and ``scan_mode`` have no arcs, as the
+functional constraints hold them at 0. The shift views were written with
+``scan_en``, ``scan_mode`` and the reset pins free, so they give those ports
+setup and hold arcs at every clock they reach. ``scan_en`` needs up to 1.8 ns
+before the edge of an rx_clkN at SS. A chip that times these ports in shift
+mode must free them in its own constraints, since the handed-off shift SDC
+still holds them. The views leave out the bounds that the constraints give
+with ``-through`` or ``-to``, among them the 420 ps bound on the lanes' word
+counts, so the chip keeps those in its own constraints.
+
+``make check-views`` times each level routed, with its SPEF, in each mode and
+corner, and compares every arc of each view with it: setup and hold at each
+input, late and early clock-to-output at each output, and each clock's
+insertion delays and minimum period. In the run at commit 48aed69 on the
+release layouts all twelve views passed. Setup, hold, insertion and period
+agreed within 0.14 ps. The clock-to-output arcs differed by up to 1.04 ps,
+always on the chip's safe side, late arcs reading high and early ones low.
+Pulse-width arcs and output transitions were not compared.

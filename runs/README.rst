@@ -142,18 +142,18 @@ run from then on is of that RTL.
      - 0 router markers
      - 30,882 / 7,405 um2 of cells, die 187.1 x 368.3 um
      - ``top_closure.rst``
-   * - top views
-     - 580b5bb, on the layouts of 96c5292's build
-     - zaratite_jam
-     - LEF and Liberty at SS, TT and FF, 12 arcs a corner within 0.70 ps of
-       the routed top
+   * - views of both levels, both modes
+     - 48aed69, on the release layouts (74b07e7)
+     - both
+     - LEF, and Liberty for each mode at SS, TT and FF, every arc within
+       1 ps of the routed level (clock to output 1.04 ps, on the safe side)
      - not timed
      -
      -
      -
      -
      -
-     - ``top_views.rst``
+     - ``views.rst``
    * - surviving mutants, sign-off bench and mutants checks alone
      - c11c16a
      - both
