@@ -476,12 +476,14 @@ lane's shift views inside. One LEF serves both modes.
 In the functional views ``scan_en`` and ``scan_mode`` have no arcs, as the
 functional constraints hold them at 0. The shift views were written with
 ``scan_en``, ``scan_mode`` and the reset pins free, so they give those ports
-setup and hold arcs at every clock they reach. ``scan_en`` needs up to 1.8 ns
-before the edge of an rx_clkN at SS. A chip that times these ports in shift
-mode must free them in its own constraints, since the handed-off shift SDC
-still holds them. The views leave out the bounds that the constraints give
-with ``-through`` or ``-to``, among them the 420 ps bound on the lanes' word
-counts, so the chip keeps those in its own constraints.
+setup and hold arcs at every clock they reach. The reset pins' arcs include
+the recovery and removal checks at the reset synchronizers, as the views hold
+no arcs of those kinds. ``scan_en`` needs up to 1.8 ns before the edge of an
+rx_clkN at SS. A chip that times these ports in shift mode must free them in
+its own constraints, since the handed-off shift SDC still holds them. The
+views leave out the bounds that the constraints give with ``-through`` or
+``-to``, among them the 420 ps bound on the lanes' word counts, so the chip
+keeps those in its own constraints.
 
 ``make check-views`` times each level routed, with its SPEF, in each mode and
 corner, and compares every arc of each view with it: setup and hold at each

@@ -143,6 +143,11 @@ arc that the timing model holds:
 * each clock's minimum period, found before the clock uncertainty is taken
   off, since the model's holds it.
 
+The views hold no recovery or removal arcs. The model folds the recovery and
+removal checks at the reset synchronizers' asynchronous pins (6 flip-flops
+with an asynchronous reset in the lane, 14 at the top) into the reset pins'
+setup and hold arcs, and the script counts them the same way.
+
 Inputs get ideal edges and outputs 10 fF, the load of the constraints, and
 the clock uncertainty is 0, as in the model's setup and hold.
 ``scripts/compare_arcs.py`` reads every arc of the view. It fails an arc that
