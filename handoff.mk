@@ -30,7 +30,8 @@ $(foreach mode,$(MODES),$(eval $(call sdc_rules,$(TOP),zaratite_jam,$(mode),LEVE
 # SRAMs' typical view at every corner.
 TOP_VIEW_DIR := $(TOP)/views
 TOP_VIEW_LEFS := MACRO_LEFS="$(LANE_VIEWS)/jam_lane.lef $(SRAM_LEF)"
-TOP_ROUTED := $(TOP)/final.odb $(TOP)/final.spef $(TOP)/abstract.sdc $(LANE_VIEWS)/jam_lane.lef $(TOP_COMMON)
+TOP_ROUTED := $(TOP)/final.odb $(TOP)/final.spef $(TOP)/abstract.sdc $(LANE_VIEWS)/jam_lane.lef $(TOP_COMMON) \
+    $(VIEW_SCRIPTS)
 
 $(TOP)/abstract_sdc.hash: FORCE | $(TOP_SDC)
 	$(call hash_stamp,$@,$|,)
@@ -74,8 +75,9 @@ endef
 $(eval $(call shift_sdc_rules,$(LANE),jam_lane,$(LANE_SHIFT_SDC)))
 $(eval $(call shift_sdc_rules,$(TOP),zaratite_jam,$(TOP_SHIFT_SDC)))
 
-LANE_SHIFT_ROUTED := $(LANE)/final.odb $(LANE)/final.spef $(LANE)/abstract.shift.sdc $(LAYOUT_COMMON)
-TOP_SHIFT_ROUTED := $(TOP)/final.odb $(TOP)/final.spef $(TOP)/abstract.shift.sdc $(LANE_VIEWS)/jam_lane.lef $(TOP_COMMON)
+LANE_SHIFT_ROUTED := $(LANE)/final.odb $(LANE)/final.spef $(LANE)/abstract.shift.sdc $(LAYOUT_COMMON) $(VIEW_SCRIPTS)
+TOP_SHIFT_ROUTED := $(TOP)/final.odb $(TOP)/final.spef $(TOP)/abstract.shift.sdc $(LANE_VIEWS)/jam_lane.lef $(TOP_COMMON) \
+    $(VIEW_SCRIPTS)
 
 $(foreach corner,$(CORNERS),$(eval $(call layout_rules,$(LANE),views.tcl,views.shift.$(corner),\
     LEVEL=lane MODE=shift CORNER=$(call upper,$(corner)) ABSTRACT_SDC=$(LANE)/abstract.shift.sdc VIEW_DIR=$(LANE_VIEWS),\

@@ -151,7 +151,7 @@ pins.
        the ``tx_clk`` edge at the pin
      - 4.0 ns, from the mean ``tx_clk`` arrival inside the block
    * - ``scan_in``, ``scan_out``
-     - 200 ps on ``core_clk`` chains and 993 ps on receive and transmit
+     - 300 ps on ``core_clk`` chains and 993 ps on receive and transmit
        chains, from the mean arrival of the chain's clock
      - 4.0 ns, from the mean arrival of the chain's clock
    * - reset pins
@@ -162,8 +162,10 @@ pins.
      - constant 0
      - constant 1
 
-Neither mode times a change of ``scan_en`` or ``scan_mode``. The tester must
-change them with the clocks stopped or leave them time to settle.
+Neither mode's constraints time a change of ``scan_en`` or ``scan_mode``.
+The shift-mode views give their setup and hold arcs (Hand-off views, below). Without
+those, the tester must change them with the clocks stopped or leave them time
+to settle.
 
 Clocks
 ------

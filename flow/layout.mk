@@ -217,7 +217,9 @@ $(LANE)/final.gds: $(LANE)/gds.hash
 # As the placed views, from the routed lane and its extracted wires, one corner a session.
 LANE_VIEWS := $(LANE)/views
 
-LANE_ROUTED := $(LANE)/final.odb $(LANE)/final.spef $(LANE)/abstract.sdc $(LAYOUT_COMMON)
+# Every view session also raises the input arcs that the model leaves short.
+VIEW_SCRIPTS := flow/input_margins.tcl scripts/raise_arcs.py scripts/compare_arcs.py
+LANE_ROUTED := $(LANE)/final.odb $(LANE)/final.spef $(LANE)/abstract.sdc $(LAYOUT_COMMON) $(VIEW_SCRIPTS)
 
 $(eval $(call layout_rules,$(LANE),views.tcl,views.ss,LEVEL=lane MODE=func CORNER=SS ABSTRACT_SDC=$(LANE)/abstract.sdc VIEW_DIR=$(LANE_VIEWS),\
     $(LANE_VIEWS)/jam_lane_ss.lib $(LANE_VIEWS)/jam_lane.lef,$(LANE_ROUTED)))

@@ -136,52 +136,15 @@ foreach port [all_outputs] {
 }
 
 # SETUP AND HOLD
-# The model times each input from an arrival at 0 and keeps, for each
-# clock, the worst margin over the registers it reaches: data less clock
-# plus setup, or clock less data plus hold. Each clock launches at every
-# input in turn, so that its own paths are the worst at its registers.
-# The inputs' exceptions are taken off, since the model counts each
-# register's clock latency even where set_max_delay ignores it.
-unset_path_exceptions -from [all_inputs]
+# As the view writer times them (flow/input_margins.tcl).
+source $::env(FLOW_DIR)/input_margins.tcl
 set data_inputs {}
 foreach port [all_inputs] {
   if {[lsearch -exact $clock_ports [get_full_name $port]] < 0} {
     lappend data_inputs $port
   }
 }
-
-set margins [dict create]
-foreach clock [all_clocks] {
-  set_input_delay 0 -clock $clock $data_inputs
-  foreach port $data_inputs {
-    foreach edge {rise fall} {
-      set ends [find_timing_paths -${edge}_from $port -to $clock -path_delay min_max \
-                  -group_path_count 2 -endpoint_path_count 1]
-      foreach end $ends {
-        if {![$end is_check]} {
-          continue
-        }
-        set rising [expr {[[$end target_clk_edge] transition] in {rise ^}}]
-        set start [get_property [lindex [get_property $end points] 0] arrival]
-        set data [expr {[ps [$end data_arrival_time]] - $start}]
-        set latency [ps [$end target_clk_delay]]
-        set check [ps [$end margin]]
-        if {[$end min_max] eq "max"} {
-          set type [expr {$rising ? "setup_rising" : "setup_falling"}]
-          set value [expr {$data - $latency + $check}]
-        } else {
-          set type [expr {$rising ? "hold_rising" : "hold_falling"}]
-          set value [expr {$latency - $data + $check}]
-        }
-        set key [list [get_full_name $port] [get_name $clock] $type $edge]
-        if {![dict exists $margins $key] || [dict get $margins $key] < $value} {
-          dict set margins $key $value
-        }
-      }
-    }
-  }
-  unset_input_delay -clock $clock $data_inputs
-}
+set margins [input_margins $data_inputs]
 
 foreach port $data_inputs {
   set name [get_full_name $port]
