@@ -326,13 +326,79 @@ All six passed at commit 48aed69, with ``PNR`` given ``-threads 3`` and the
 sessions held to 3 cores, as other work shared the machine. ``make signoff``
 was not run.
 
+Input arcs the model leaves short
+---------------------------------
+
+On the layouts of commit 636b863 and later the check failed the lane's SS
+views (both modes) on four arcs: the setup of ``core_rst_n_sync`` and
+``tx_rst_n_core`` at ``core_clk``, rise and fall, which the view gave 5.9 to
+6.5 ps short of the routed lane::
+
+    tx_rst_n_core setup_rising rise from core_clk    205.60    212.14    -6.54
+    BAD tx_rst_n_core setup_rising rise from core_clk: differs by -6.54 ps, more than 1 ps
+
+The routed lane's worst path from ``tx_rst_n_core`` ends at
+``u_frame_editor.replace_denied[3]`` and runs through ``_53753_``, a
+``FAx1``, from its ``CON`` output to its ``SN`` output. With that arc
+disabled (``set_disable_timing -from CON -to SN``) the worst path ends at
+``u_frame_editor.store_state[1]`` with a margin of 205.73 ps, which is the
+view's figure. The timing model leaves out paths through a cell's arc from
+one output to another.
+
+The view sessions now time every input's setup and hold after writing the
+model, with the procedure that the check uses (``flow/input_margins.tcl``),
+and raise an arc that the model gives more than 1 ps short to the timed
+margin by adding the difference to its whole table
+(``scripts/raise_arcs.py``). Each raised arc is printed in the view's log::
+
+    raised tx_rst_n_core setup_rising rise from core_clk from 205.60 to 212.14 ps
+    4 arcs raised in build/jam_lane/views/jam_lane_ss.lib
+
+For a raised arc the check compares the view with the same timing that set
+it, so it shows only that the raise was written. Every other arc is still the
+model's own. Clock-to-output arcs are not raised.
+
+Shapes inside the die
+---------------------
+
+The top's core was the whole die, so the port columns' first and last rows,
+their rails and the grid's M5 and M7 straps reached 9 to 23 nm past it, and
+the LEF's obstructions with them. The port columns' rows now keep two rows
+clear of the die's south and north edges, and the core is drawn in to the
+rows before the grid is made (commit 12d8d1f), so no strap ends past the die.
+The lanes are still placed on the whole-die core, which their placement
+needs.
+
+``make check-outline`` reads each level's GDS (every layer whose bounding
+box passes the die is searched shape by shape) and LEF (every ``RECT`` and
+``POLYGON`` of the macro), and fails on any shape outside the die of the
+level's DEF, naming it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - 1.0 layouts (74b07e7)
+     - layouts of commit 12d8d1f
+   * - ``jam_lane`` GDS, LEF
+     - 0, 0 shapes outside
+     - 0, 0 shapes outside
+   * - ``zaratite_jam`` GDS
+     - 982 shapes outside (M1, M2 and M5 straps, vias, tap and filler cells)
+     - 0 shapes outside
+   * - ``zaratite_jam`` LEF
+     - 57 shapes outside (VDD and VSS pins on M7, obstructions)
+     - 0 of 6,307 shapes outside
+
+``make check-outline-fails`` moves the lane LEF's first obstruction 9 nm past
+its north edge and must fail on that shape alone::
+
+    outside: OBS layer LVTN line 5431: 0 0.009 181.008 61.029
+    FAIL LEF build/checks/outline_case/jam_lane.lef: 1 shapes outside the die
+
 Open
 ----
 
-* The LEF reaches beyond its outline: the obstructions run from -0.023 to
-  368.303 um in y on every layer, and the VDD and VSS straps on M7 and small
-  VSS shapes on M1 and M2 at the corners end 9 nm past the die, as the top's
-  grid does in the layout. A chip must keep at least 23 nm around the block.
 * Pulse-width arcs and output transitions are not compared.
 * The clock-to-output arcs lie up to 1.04 ps on the safe side of the routed
   timing, for a reason we did not trace.
@@ -344,7 +410,8 @@ Open
   resets by case analysis. A chip that times those ports in shift mode must
   free them in its own SDC, as the shift views were written.
 * No chip-level timing has read the top's views, and only the top's own
-  shift views read the lane's. The whole ``make signoff`` with the new check
-  among its steps has not been run.
+  shift views read the lane's.
+* A raised arc keeps the shape of the model's table, moved by the difference
+  at ideal edges. Its other points were not timed.
 * The layout stages pin four threads in ``flow/load.tcl``, so the sessions
   ran four threads on three cores.
