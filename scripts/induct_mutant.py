@@ -1,0 +1,240 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import re
+import resource
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+
+def fail(message):
+    sys.exit(f"induct_mutant: {message}")
+
+
+def sources(mutated, extras):
+    with open(ROOT / "design.json") as handle:
+        files = [mutated / Path(file).name for file in json.load(handle)["files"]]
+    files += [ROOT / "tb" / "cells" / "ICGx1_ASAP7_75t_R.v", ROOT / "tb" / "models" / "fakeram_256x64.v"]
+    for extra in extras:
+        files.append(ROOT / extra)
+        if (mutated / Path(extra).name).exists():
+            files.append(mutated / f"{Path(extra).stem}_copy.sv")
+            shutil.copy(mutated / Path(extra).name, files[-1])
+    return files
+
+
+def limit_memory(gigabytes):
+    def apply():
+        hard = resource.getrlimit(resource.RLIMIT_AS)[1]
+        size = gigabytes * 1024 ** 3 if hard == resource.RLIM_INFINITY else min(hard, gigabytes * 1024 ** 3)
+        resource.setrlimit(resource.RLIMIT_AS, (size, hard))
+    return apply
+
+
+# PREPARATION
+# Both designs are flattened, and every register that has the same name in both becomes an extra output,
+# so the harness can state that the two copies hold the same state.
+def prepare(out, scope, candidate, files, memory_map, gigabytes):
+    reader = " ".join(str(path) for path in files)
+    script = [f"read_slang --top {scope} --top {candidate} --single-unit --ignore-timing --ignore-assertions "
+              f"-I {ROOT / 'rtl'} {reader}",
+              "setattr -mod -unset top", "hierarchy", "proc", "flatten"]
+    if memory_map:
+        script.append("memory_map")
+    script += ["opt_clean", f"expose -dff -shared {scope} {candidate}",
+               f"write_rtlil {out / 'prepared.il'}", f"write_json {out / 'prepared.json'}"]
+    (out / "prepare.ys").write_text("\n".join(script) + "\n")
+    result = subprocess.run(["yosys", "-q", "-l", str(out / "prepare.log"), "-s", str(out / "prepare.ys")],
+                            capture_output=True, text=True, preexec_fn=limit_memory(gigabytes))
+    if result.returncode != 0:
+        fail(f"preparation failed, see {out / 'prepare.log'}\n{result.stderr[-2000:]}")
+    with open(out / "prepared.json") as handle:
+        modules = json.load(handle)["modules"]
+    if scope not in modules or candidate not in modules:
+        fail(f"{scope} or {candidate} missing after preparation")
+    return modules[scope]["ports"], modules[candidate]["ports"]
+
+
+# HARNESS
+def harness(scope, candidate, ports, mutant_ports, original, clock, reset, reset_cycles, multiclock, holds, differ, invariants,
+            compare_when):
+    state = [name for name in ports if name not in original]
+    missing = [name for name in ports if name not in mutant_ports]
+    if missing:
+        fail(f"ports only in the original: {missing[:5]}")
+
+    def width(name):
+        return len(ports[name]["bits"])
+
+    def wire(name, suffix):
+        return f"state{state.index(name)}_{suffix}"
+
+    lines = ["module induct_miter ("]
+    inputs = [name for name in original if ports[name]["direction"] == "input" and (not multiclock or name != clock)]
+    lines.append(",\n".join(f"  input logic [{width(name) - 1}:0] {name}" for name in inputs))
+    lines.append(");")
+    if multiclock:
+        lines += [f"  reg {clock} = 1'b0;", f"  always @($global_clock) {clock} <= !{clock};"]
+    outputs = [name for name in original if ports[name]["direction"] == "output"]
+    for name in outputs:
+        lines.append(f"  logic [{width(name) - 1}:0] {name}_gold, {name}_mutant;")
+    for name in state:
+        lines.append(f"  logic [{width(name) - 1}:0] {wire(name, 'gold')}, {wire(name, 'mutant')};  // {name}")
+
+    def escaped(name):
+        return name if re.fullmatch(r"[A-Za-z_]\w*", name) else f"\\{name} "
+
+    for design, suffix in ((scope, "gold"), (candidate, "mutant")):
+        connections = [f"    .{name} ({name})" for name in original if ports[name]["direction"] == "input"]
+        connections += [f"    .{name} ({name}_{suffix})" for name in outputs]
+        connections += [f"    .{escaped(name)}({wire(name, suffix)})" for name in state]
+        lines.append(f"  {design} u_{suffix} (\n" + ",\n".join(connections) + "\n  );")
+
+    lines += ["  reg [7:0] cycles = 8'd0;",
+              f"  always @(posedge {clock}) if (cycles != 8'hFF) cycles <= cycles + 8'd1;",
+              f"  always @* if (cycles < 8'd{reset_cycles}) assume (!{reset});"]
+    for name, value in holds:
+        lines.append(f"  always @* assume ({name} == {value});")
+
+    # outputs after the reset, as in the bounded check, some only where their readers use them
+    conditions = dict(pair.split("=", 1) for pair in compare_when)
+    for name in outputs:
+        condition = f"(cycles > 8'd{reset_cycles})"
+        if name in conditions:
+            condition += " && " + re.sub(r"\b(\w+)\b", lambda match: f"{match.group(1)}_gold"
+                                         if match.group(1) in outputs else match.group(1), conditions[name])
+        lines.append(f"  always @* if ({condition}) assert ({name}_gold == {name}_mutant);")
+
+    # paired registers in every step, the strengthening that makes the outputs inductive
+    paired = 0
+    for name in state:
+        if any(re.fullmatch(pattern, name) for pattern in differ):
+            continue
+        lines.append(f"  always @* assert ({wire(name, 'gold')} == {wire(name, 'mutant')});")
+        paired += 1
+
+    def substitute(match):
+        if match.group(2) not in state:
+            fail(f"no register {match.group(2)} to use in an invariant")
+        return wire(match.group(2), match.group(1))
+
+    for invariant in invariants:
+        expression = re.sub(r"\{(gold|mutant):([^}]+)\}", substitute, invariant)
+        lines.append(f"  always @* assert ({expression});")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n", len(state), paired
+
+
+# ENGINES
+def k_induction(out, depth, multiclock, wall, gigabytes):
+    (out / "induct.sby").write_text(
+        f"[options]\nmode prove\ndepth {depth}\n"
+        f"multiclock {'on' if multiclock else 'off'}\n"
+        f"timeout {wall}\n\n"
+        "[engines]\nsmtbmc yices\n\n"
+        "[script]\n"
+        "read_rtlil prepared.il\n"
+        "read_verilog -formal -sv miter.sv\n"
+        "hierarchy -top induct_miter\n"
+        "proc\nflatten\nopt_clean\n"
+        # Both designs power up with every register at 0, so that memories without a reset start alike.
+        "setundef -undriven -init -zero\n\n"
+        f"[files]\n{out / 'prepared.il'}\n{out / 'miter.sv'}\n"
+    )
+    try:
+        result = subprocess.run(["sby", "-f", "induct.sby"], cwd=out, capture_output=True, text=True,
+                                timeout=wall + 120, preexec_fn=limit_memory(gigabytes))
+        log = result.stdout + result.stderr
+    except subprocess.TimeoutExpired as expired:
+        log = (expired.stdout or b"").decode() + "\nwall budget used up\n"
+    (out / "sby.log").write_text(log)
+    status_file = out / "induct" / "status"
+    return status_file.read_text().split()[0] if status_file.exists() else "ERROR"
+
+
+# Single clock only. ABC's dprove finds the registers that stay equal by itself, which settles wide XOR
+# logic such as the CRC far faster than the SMT solver does.
+def signal_correspondence(out, wall, gigabytes):
+    script = ("read_rtlil prepared.il; read_verilog -formal -sv miter.sv; hierarchy -top induct_miter; proc; flatten; "
+              "opt_clean; setundef -undriven -init -zero; chformal -lower; async2sync; dffunmap; techmap; opt -fast; "
+              "dffunmap; abc -g AND; opt_clean; write_aiger -zinit miter.aig")
+    result = subprocess.run(["yosys", "-q", "-l", str(out / "aiger.log"), "-p", script], cwd=out, capture_output=True,
+                            text=True, preexec_fn=limit_memory(gigabytes))
+    if result.returncode != 0:
+        return "ERROR"
+    try:
+        result = subprocess.run(["yosys-abc", "-c", "read_aiger miter.aig; print_stats; fold; dprove -v"], cwd=out,
+                                capture_output=True, text=True, timeout=wall, preexec_fn=limit_memory(gigabytes))
+        log = result.stdout + result.stderr
+    except subprocess.TimeoutExpired as expired:
+        log = (expired.stdout or b"").decode() + "\nwall budget used up\n"
+    (out / "abc.log").write_text(log)
+    if "Networks are equivalent" in log:
+        return "PASS"
+    if "networks are not equivalent" in log.lower():
+        return "FAIL"
+    return "UNKNOWN"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("out")
+    parser.add_argument("scope", help="module or wrapper compared at its ports")
+    parser.add_argument("mutated", help="mutated copy of rtl/ from mutant_bench.py --apply-only")
+    parser.add_argument("depth", type=int, help="solver steps of the induction")
+    parser.add_argument("--clock", default="clk")
+    parser.add_argument("--reset", default="rst_n")
+    parser.add_argument("--reset-cycles", type=int, default=4)
+    parser.add_argument("--multiclock", action="store_true")
+    parser.add_argument("--memory-map", action="store_true", help="memories become registers and are paired")
+    parser.add_argument("--hold", nargs="*", default=[], help="inputs held, as name=value")
+    parser.add_argument("--differ", nargs="*", default=[], help="registers left unpaired (regular expressions)")
+    parser.add_argument("--invariant", action="append", default=[],
+                        help="further assertion, registers written {gold:NAME} or {mutant:NAME}")
+    parser.add_argument("--candidate", help="module compared with the scope (default SCOPE_mutant)")
+    parser.add_argument("--compare-when", nargs="*", default=[],
+                        help="output compared only under a condition on the original's outputs, as name=condition")
+    parser.add_argument("--extra", nargs="*", default=[], help="further sources, such as a wrapper or a model")
+    parser.add_argument("--dprove", action="store_true", help="ABC's dprove in place of k-induction")
+    parser.add_argument("--wall", type=int, default=1500, help="seconds")
+    parser.add_argument("--memory", type=int, default=8, help="gigabytes of address space for each tool")
+    arguments = parser.parse_args()
+
+    out = Path(arguments.out).resolve()
+    mutated = Path(arguments.mutated).resolve()
+    if out.exists():
+        shutil.rmtree(out)
+    out.mkdir(parents=True)
+    files = sources(mutated, arguments.extra)
+    text = "\n".join(path.read_text() for path in files)
+    candidate = arguments.candidate or f"{arguments.scope}_mutant"
+    if not re.search(rf"^module {candidate}\b", text, re.M):
+        fail(f"no module {candidate} in the sources")
+    header = re.search(rf"^module {arguments.scope}\b.*?\((.*?)\);", text, re.M | re.S)
+    original = re.findall(r"^\s*(?:input|output)\s+logic\s*(?:\[[^\]]*\])?\s*(\w+)", header.group(1), re.M)
+
+    start = time.time()
+    ports, mutant_ports = prepare(out, arguments.scope, candidate, files, arguments.memory_map, arguments.memory)
+    miter, exposed, paired = harness(arguments.scope, candidate, ports, mutant_ports, original, arguments.clock, arguments.reset,
+                                     arguments.reset_cycles, arguments.multiclock,
+                                     [hold.split("=") for hold in arguments.hold], arguments.differ,
+                                     arguments.invariant, arguments.compare_when)
+    (out / "miter.sv").write_text(miter)
+    print(f"induct: {exposed} registers in both, {paired} paired, {len(arguments.invariant)} invariants")
+
+    if arguments.dprove:
+        status = signal_correspondence(out, arguments.wall, arguments.memory)
+    else:
+        status = k_induction(out, arguments.depth, arguments.multiclock, arguments.wall, arguments.memory)
+    print(f"induct: {arguments.scope}, {'dprove' if arguments.dprove else f'depth {arguments.depth}'}, {status} "
+          f"after {time.time() - start:.0f} s")
+    sys.exit(0 if status == "PASS" else 1)
+
+
+if __name__ == "__main__":
+    main()
