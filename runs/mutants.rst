@@ -195,13 +195,164 @@ ends, the mutant loads ``reader_words``, and the byte count that the editor
 sends with the next copy's start item can come from a stage of the read pipe
 that was filled before the reload. The block encoder reads byte
 counts only of last words, so the lane's ports should not show it, but the
-lane-level proof gave no answer, and the mutant stays open.
+lane-level proof gave no answer. The induction below decides it.
 
 For mutants 23 and 29 the checker found no relation between the registers of
 the two designs. Both differences lie in storage that is written at another
 time or read more often (entry 3 of the delay line, the duplicate buffer's
 read register), which a register-to-register relation cannot follow. Both
-were then checked to a bound, below.
+were checked to a bound (section Bounded proofs) and then proved by the
+induction below.
+
+Induction with paired registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checker and the bounded check both carry the whole state of two copies
+that nothing ties together, so they gave no answer where the mutant changes
+one register or one memory read. ``scripts/induct_mutant.py`` takes the same
+scopes and mutated copies, flattens both designs and pairs every register
+that has the same name in both. The harness asserts that each pair is equal
+in every step, besides the outputs after the reset. The registers that the
+mutant changes are left unpaired and get an invariant that says when they
+agree instead. Every one of these is an assertion that the proof must show,
+not an assumption, so a wrong invariant fails the proof. Inputs are free
+apart from the reset, held low for the first 4 cycles, and ``scan_en`` at 0
+where it is named. The engine is k-induction (SymbiYosys with Yices), or ABC's
+``dprove``, which finds equal registers by itself and is the faster one on a
+single clock with CRC logic.
+
+``scripts/induct_survivors.sh`` applies the mutants and runs all nine proofs
+below. It passes only if each proof passes and each failing case fails with
+a counterexample. Run on commit 18ecc05, with the mutant lists of the release
+run, 3 cores and about 8 GB of address space for each tool:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - scope
+     - unpaired, and the invariant proved for them
+     - verdict
+     - time
+   * - top 23
+     - ``delay_line_sampled``, clock on both edges, 6 steps
+     - bytes 4 to 7 of entry 3 and the latch of their clock gate. The bytes
+       are equal after every rising edge, and the line holds 0 to 32 entries,
+       at least one while the head is valid.
+     - proved (basecase and induction pass)
+     - 95 s
+   * - top 1, the failing case
+     - as top 23
+     - as top 23
+     - fails at step 3 on the write pointer
+     - 7 s
+   * - top 23, the register paired in every step
+     - as top 23, 26 steps
+     - only the latch
+     - fails at step 10 on bytes 4 to 7 of entry 3, loaded at the falling
+       edge
+     - 13 s
+   * - lane 29
+     - ``duplicate_read``, 10 steps
+     - ``dup_ce`` and the buffer's read register. A write and a read in
+       flight have ``dup_ce`` set in both copies, and the read registers are
+       equal when the editor takes their word.
+     - proved
+     - 34 s
+   * - top 104, the failing case
+     - as lane 29
+     - as lane 29
+     - fails at step 8 on ``word_count``
+     - 10 s
+   * - top 100
+     - ``frame_editor``, 10 steps, ``out_bytes`` and ``out_last`` compared
+       only on valid data words
+     - ``reader_words`` and the read pipe's last flags and byte counts.
+       ``reader_words`` is equal while the reader is active.
+     - proved
+     - 28 s
+   * - top 104, the failing case
+     - as top 100
+     - as top 100
+     - fails at step 8 on ``word_count``
+     - 11 s
+   * - top 100, the lane's readers
+     - ``edit_encoder`` against ``edit_encoder_masked``, ``dprove``
+     - the byte count and last flag in the FCS generator's two side
+       registers, equal on valid data words
+     - proved ("Networks are equivalent")
+     - 81 s
+   * - a wrong mask, the failing case
+     - ``edit_encoder`` against ``edit_encoder_cleared``
+     - as above
+     - not equivalent, a property fails in frame 5 of ABC's first search
+     - 20 s
+
+Each proof ended as the solvers put it, for example top 23 and the encoder
+check::
+
+    engine_0.induction: ##   0:01:30  Temporal induction successful.
+    summary: successful proof by k-induction.
+    Latch-corr (I=  4):   Latches =  1011. Nodes =  23094. Time =    54.75 sec
+    Networks are equivalent.  Time =    57.69 sec
+
+The times are of the whole run, with the preparation. ``scripts/induct_survivors.sh``
+printed every line as expected and exited 0.
+
+Top 23 is the same mutant in both draws. The release draw's row names the
+clock net ``u_config_decoder.g_parser[0].u_parser.u_write_queue.g_entry[0].u_gate.clk``,
+which is only the name the netlist picked for ``core_clk``. In the draw's
+``mutated.v`` the mutant's select bit 23 inverts ``core_clk`` on its way to
+pin CLK of ``u_lane2.u_delay_line.g_entry[3].u_high_gate.u_icg``, while the
+write queue's gate keeps ``core_clk`` as it is. ``mutant_bench.py`` applies
+it there, to the delay line of lane 2. The mutant loads bytes 4 to 7 of entry
+3 at the falling edge with the data that the original loads at the next
+rising edge, because every input of the line changes only at rising edges.
+The line reads its storage only at rising edges, and the one read that could
+see the early value, the entry behind the head while a read command updates
+it, takes the update's data directly. The run with the register paired in
+every step shows that the register does differ for half a cycle. The proof is
+functional only; the falling-edge write is a timing path that sign-off of the
+mutant would have to time.
+
+Lane 29 is proved on ``duplicate_read``, which keeps the frame editor and
+replaces the 256 x 64 buffer by its read register. That register loads the
+input ``buffer_word`` in every cycle with ``dup_ce`` high, as the macro model
+loads the addressed word on a read and on a write, and both copies get the
+same ``buffer_word``. This keeps the question. Take any run of the two
+``duplicate_path`` copies and set ``buffer_word`` in each cycle to the word
+that the original's buffer holds at ``dup_addr``. While the two editors hold
+equal registers, both buffers take the same writes (a write has ``dup_ce``
+set in both copies, and ``dup_we``, ``dup_addr`` and ``dup_wdata`` are
+compared at the wrapper's ports) and are read at the same address, so each
+real read register takes the same word as the wrapper's. The proof shows
+that the editors' registers never differ, so a difference at the ports of
+``duplicate_path`` would show in the wrapper as well. The extra reads change
+only the read register, and the editor takes its word only two cycles after
+a read that it issued.
+
+Top 100 is proved at the lane's ports in two parts. At the editor's ports the
+mutant differs, as the checker found. While the reader is idle, the read
+pipe's byte count and last flag follow ``reader_words``, and the start item
+of the next copy carries them. The editor proof compares ``out_bytes`` and
+``out_last`` only when ``out_valid`` is set with a data word in ``out_kind``,
+and every other output in every cycle, so these two fields on other items
+are the only difference. In the lane ``edit_bytes`` and ``edit_last`` go only
+to the FCS generator, as ``in_bytes``, ``in_last`` and part of the side word,
+and through it to the block encoder. ``edit_encoder`` holds those two as the
+lane wires them, and ``edit_encoder_masked`` is the same with both fields
+cleared on every item that is not a valid data word. The two are proved
+equal with free inputs and both resets free, so the lane reads the fields
+only on valid data words, and the lane's ports cannot show the mutant.
+
+Two first tries gave no answer and were not kept. An induction of
+``duplicate_path`` itself, with both 256 x 64 memories mapped to registers
+and paired, passed its basecase and then ran out its 1,500 s budget in the
+induction step of a run of depth 3. This is why the read port got a wrapper
+of its own. The encoder check by k-induction ran out a budget of 600 s,
+since the SMT solver does not see that the two copies of the CRC logic are
+the same, and ``dprove`` settled it. No proof was run at the level of the
+whole lane or top.
 
 Bounded proofs
 --------------
@@ -246,12 +397,15 @@ never counts).
 Mutant 23 is proved to this bound. Entry 3 is written at the earliest 4
 cycles after the reset and can be read as the entry behind the head 2 cycles
 later, so the bound covers the early write and its reads several times over.
-It is a bounded proof, and the entry's write and read are reached in it.
+It is a bounded proof, and the entry's write and read are reached in it. The
+release draw's mutant 23 is the same gate, and the induction in section
+Proofs proves it without a bound.
 
 Mutant 29 is not. A copy is read back from the duplicate buffer at the
 earliest some 10 cycles after the reset, beyond the 8 cycles that the check
 reached with two 256 x 64 memories in it, so the bound does not reach the
-only state in which the extra reads could matter. It stays open.
+only state in which the extra reads could matter. The induction in section
+Proofs decides it without a bound.
 
 An unbounded proof by property-directed reachability (``--prove``, ABC's
 ``pdr``) of both wrappers ran for 31 minutes without an answer and was
