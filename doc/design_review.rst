@@ -191,3 +191,37 @@ the sign-off count.
        mutant, from reset (exit 0), which fails on a caught mutant of the same
        counter
 
+   * - lane 29
+     - The duplicate buffer's ``dup_ce`` is low in cycles without a capture
+       or a copy read, but reading the buffer in every cycle changes nothing.
+       The extra reads change only the buffer's read register, and the editor
+       takes a word from it only two cycles after a read that it issued. The
+       enable on reads serves no function at the ports (it saves read power).
+     - kept as it is, since the RTL is frozen. The mutant stays a survivor of
+       the lane's draw.
+     - induction of the frame editor with the buffer's read port, original
+       against mutant, with every other register paired, which fails on a
+       caught mutant of the editor's word count
+   * - top 23
+     - Bytes 4 to 7 of a delay line entry can be written at the falling edge
+       with the same result. Every input of the line changes only at rising
+       edges, the line reads its storage only at rising edges, and a read of
+       the entry behind the head during an update takes the update's data
+       directly. The rising-edge clock of that gate is not needed for
+       function, only for timing.
+     - kept as it is, since the RTL is frozen. The mutant stays a survivor of
+       the top's draw.
+     - induction of the delay line with sampled inputs and the clock on both
+       edges, which fails on a caught mutant of the write pointer
+   * - top 100
+     - ``reader_words`` is held while the tx side is in reset, but loading it
+       then changes nothing at the lane's ports. The reader starts only with
+       a later copy or template, which loads the count again, and what the
+       stale count reaches is the byte count and last flag of a start item,
+       which the FCS generator and the block encoder read only on valid data
+       words.
+     - kept as it is, since the RTL is frozen. The mutant stays a survivor of
+       the top's draw.
+     - induction of the frame editor with those two fields compared only on
+       valid data words, and a proof that the FCS generator and block encoder
+       ignore them on other items. Each fails on a bad input.
