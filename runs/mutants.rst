@@ -312,8 +312,11 @@ The line reads its storage only at rising edges, and the one read that could
 see the early value, the entry behind the head while a read command updates
 it, takes the update's data directly. The run with the register paired in
 every step shows that the register does differ for half a cycle. The proof is
-functional only; the falling-edge write is a timing path that sign-off of the
-mutant would have to time.
+functional only, and the falling-edge write would be a timing path of its
+own. The wrapper also samples the reset, while the lane's reset synchronizer
+asserts it at any time. That case is argued and not proved. The reset is
+held low for several cycles, both designs clear entry 3 at its first edge in
+that time, and the line's other registers are cleared at the rising edge.
 
 Lane 29 is proved on ``duplicate_read``, which keeps the frame editor and
 replaces the 256 x 64 buffer by its read register. That register loads the
