@@ -235,13 +235,18 @@ of retiming stages, so every lane leaves reset in the same cycle.
        idle until new frames arrive
    * - ``tx_rst_n``
      - resets every tx domain and the core side of every tx buffer. Frames
-       queued for transmit are lost. The tx estimate is not valid until it
-       settles, and frames decided meanwhile are counted in NOT_SETTLED
+       queued for transmit are lost, and so is the rest of a copy or template
+       being read. The tx estimate is not valid until it settles, and frames
+       decided meanwhile are counted in NOT_SETTLED
    * - ``rx_rst_nN``
      - resets lane N's rx domain and the core side of its elastic buffer. A
        frame in progress is cut. Lane N's rx estimate is not valid until it
        settles, and its frames are counted in NOT_SETTLED. The other lanes
        are not touched
+
+A copy or template cut by a transmit reset is not sent again. The first
+duplicate or replace that is decided after the tx estimate has settled again
+leaves whole, with its whole copy or template.
 
 Each end of a crossing combines its own reset with the other domain's reset
 synchronized into its clock. The reader stays empty until the writer's

@@ -372,6 +372,8 @@ class Model:
                     arrival.state = "relock"
 
                 duration = self.duration(frame.length)
+                if "reset_copy" in arrival.flags:
+                    duration *= 2
                 for start, end in self.core_resets:
                     if end <= arrival.t_start <= end + 30.0:
                         arrival.state = "core_access"
@@ -513,7 +515,11 @@ class Model:
                 self.lane_count(lane, name, early, out_late + 1000.0, False)
             arrival.outcome = "none"
             return
-        if arrival.state in ("core_access", "tx_unsettled", "tx_window", "relock"):
+        # A duplicate decided before a tx reset whose copy may be cut by it: the sequencer
+        # acts as usual, and the frame and its copy may leave or not.
+        in_flight = (arrival.state == "tx_window" and "reset_copy" in arrival.flags
+                     and any(late < start for start, end in self.tx_resets))
+        if arrival.state in ("core_access", "tx_unsettled", "tx_window", "relock") and not in_flight:
             if hits and self.lane_registers[lane][reg.CONTROL] & 1:
                 raise Ambiguous("frame %d near a reset hits a matcher" % frame.id)
             certain = arrival.state == "tx_unsettled"
@@ -546,6 +552,15 @@ class Model:
                     sequencer["counts"][stage] = 0
                     sequencer["stage"] = setting >> 4 & 3
         arrival.action = action
+        if in_flight:
+            if action != reg.ACTION_DUPLICATE:
+                raise Ambiguous("frame %d in flight at a tx reset is not a duplicate" % frame.id)
+            copy_late = out_late + self.duration(frame.length)
+            for name in ("DUPLICATED", "NOT_SETTLED", "LATE", "START_DROPPED"):
+                self.lane_count(lane, name, early, copy_late, False)
+            arrival.outcome = "optional"
+            arrival.copy_optional = True
+            return
         self.apply_action(arrival, action, early, late, out_late)
 
     def apply_action(self, arrival, action, early, late, out_late):
@@ -787,6 +802,15 @@ class Model:
                 record.end_char = start + 8 + length
                 last_end = record.end_char
                 last_kind = "template" if outcome in ("replace", "either") else "frame"
+                if getattr(arrival, "copy_optional", False):
+                    copy = self.main_record(arrival, "optional")
+                    copy.latency_ref = 0
+                    copy.sync = 0
+                    copy.start_char = record.end_char + 6 + (-(record.end_char + 6) % 4)
+                    copy.end_char = copy.start_char + 8 + copy.length
+                    copy.note = "copy"
+                    records.append(copy)
+                    last_copy = target + self.duration(frame.length) * 2
                 if outcome == "optional":
                     last_end = None
                 if outcome == "duplicate":

@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.dirname(HERE)))
 from model import frames as fr                              # noqa: E402
 from model import registers as reg                          # noqa: E402
 from model import scenario as sc                            # noqa: E402
-from model.jammer import Ambiguous                          # noqa: E402
+from model.jammer import Ambiguous, Model                   # noqa: E402
 from model.timing import LATENCY_NS, NOMINAL_PERIOD_FS, SLOT_BITS  # noqa: E402
 
 GENERATOR = "tests/cases/generate.py"
@@ -848,6 +848,12 @@ def drop_on_class(index):
     return commands + [write(index, reg.CONTROL, 1)]
 
 
+def duplicate_on_class(index):
+    commands = matcher_writes(index, 0, 14, byte_mask(0), value_at({0: 0xD1}))
+    commands += stage_writes(index, 0, or_select=0b0001, action=reg.ACTION_DUPLICATE)
+    return commands + [write(index, reg.CONTROL, 1)]
+
+
 def access_after(run, traffic, release, length=64):
     """A frame on every lane in the first receive cycle after a reset ends."""
     for lane in run.lanes:
@@ -909,6 +915,18 @@ def reset_tx(overrides):
     access_after(run, traffic, release, 300)
     quiet_until(run, release + 500.0)
     steady(traffic, latest(run) + 2000.0, seed=10)
+
+    # a tx reset while every lane reads a copy, then duplicates that must leave whole
+    setup(run, duplicate_on_class, latest(run) + 100.0)
+    originals = traffic.together(1000, {14: [0xD1]}, flags=("reset_copy",))
+    copy_middle = originals[0].t_start + LATENCY_NS + 2 * Model.duration(1000) - 150.0
+    run.tx_reset(copy_middle, 40.0)
+    quiet_until(run, copy_middle + 40.0 + 500.0)
+    traffic.together(64)
+    traffic.together(300, {14: [0xD1]})
+    traffic.together(64, gap=200)
+    traffic.together(700, {14: [0xD1]})
+    steady(traffic, latest(run) + 1000.0, lengths=(64, 128, 300), gap=200, seed=11)
     readback(run)
     run.end_ns = latest(run) + 200.0
     return run
