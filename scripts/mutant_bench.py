@@ -27,6 +27,14 @@ RECIPES = {
         "edits": [("assign second_start = storage_low[second_pointer][61];",
                    "assign second_start = ~storage_low[second_pointer][61];")],
     },
+    ("jam_lane", 11): {
+        "change": "rtl/rx_gearbox.sv:83: u_rx_gearbox.bit_location[1] stuck at 1 in 'if (block_complete) begin', "
+                  "in the logic of u_rx_gearbox.block_offset (Yosys's $mux, pin B, bit 1 of 6)",
+        "path": ["u_lane0", "u_rx_gearbox"],
+        "anchor": "if (block_complete) begin",
+        "edits": [("        block_offset <= bit_location[5:0];\n",
+                   "        block_offset <= bit_location[5:0] | 6'd2;\n")],
+    },
     ("jam_lane", 27): {
         "change": "rtl/frame_decoder.sv:722: u_frame_decision.fw_valid stuck at 1 in 'fw_valid & (head_index != 11'd0)', "
                   "in the logic of u_frame_decoder.cfg_word",
