@@ -373,7 +373,7 @@ class Model:
 
                 duration = self.duration(frame.length)
                 if "reset_copy" in arrival.flags:
-                    duration *= 2
+                    duration += max(duration, self.duration(reg.TEMPLATE_MAX + 4))
                 for start, end in self.core_resets:
                     if end <= arrival.t_start <= end + 30.0:
                         arrival.state = "core_access"
@@ -515,8 +515,8 @@ class Model:
                 self.lane_count(lane, name, early, out_late + 1000.0, False)
             arrival.outcome = "none"
             return
-        # A duplicate decided before a tx reset whose copy may be cut by it: the sequencer
-        # acts as usual, and the frame and its copy may leave or not.
+        # A duplicate or replace decided before a tx reset that may cut its copy or template:
+        # the sequencer acts as usual, and what the frame sends may leave or not.
         in_flight = (arrival.state == "tx_window" and "reset_copy" in arrival.flags
                      and any(late < start for start, end in self.tx_resets))
         if arrival.state in ("core_access", "tx_unsettled", "tx_window", "relock") and not in_flight:
@@ -553,13 +553,26 @@ class Model:
                     sequencer["stage"] = setting >> 4 & 3
         arrival.action = action
         if in_flight:
-            if action != reg.ACTION_DUPLICATE:
-                raise Ambiguous("frame %d in flight at a tx reset is not a duplicate" % frame.id)
             copy_late = out_late + self.duration(frame.length)
-            for name in ("DUPLICATED", "NOT_SETTLED", "LATE", "START_DROPPED"):
+            if action == reg.ACTION_DUPLICATE:
+                arrival.copy_optional = True
+                counters = ("DUPLICATED", "NOT_SETTLED", "LATE", "START_DROPPED")
+            elif action == reg.ACTION_REPLACE:
+                template = self.templates[lane]
+                written = template.writing and template.writing[-1][1] >= early
+                if not template.valid or template.unknown or written:
+                    raise Ambiguous("replace %d in flight at a tx reset without a settled template"
+                                    % frame.id)
+                arrival.template = (template.source, template.length)
+                copy_late = out_late + self.duration(template.length + 4)
+                template.holds.append((early, copy_late))
+                counters = ("REPLACED", "NOT_SETTLED", "LATE", "START_DROPPED")
+            else:
+                raise Ambiguous("frame %d in flight at a tx reset has no copy or template"
+                                % frame.id)
+            for name in counters:
                 self.lane_count(lane, name, early, copy_late, False)
             arrival.outcome = "optional"
-            arrival.copy_optional = True
             return
         self.apply_action(arrival, action, early, late, out_late)
 
@@ -873,6 +886,9 @@ class Model:
             record.patches = list(arrival.patches)
         if outcome == "optional":
             record.optional = True
+            if getattr(arrival, "template", None) is not None:
+                source, template_length = arrival.template
+                record.alternative = (source, reg.COMMAND_START, template_length + 4)
         if outcome == "either":
             source, template_length = arrival.template
             record.alternative = (source, reg.COMMAND_START, template_length + 4)

@@ -848,9 +848,9 @@ def drop_on_class(index):
     return commands + [write(index, reg.CONTROL, 1)]
 
 
-def duplicate_on_class(index):
-    commands = matcher_writes(index, 0, 14, byte_mask(0), value_at({0: 0xD1}))
-    commands += stage_writes(index, 0, or_select=0b0001, action=reg.ACTION_DUPLICATE)
+def class_action(index, mark, action):
+    commands = matcher_writes(index, 0, 14, byte_mask(0), value_at({0: mark}))
+    commands += stage_writes(index, 0, or_select=0b0001, action=action)
     return commands + [write(index, reg.CONTROL, 1)]
 
 
@@ -917,16 +917,31 @@ def reset_tx(overrides):
     steady(traffic, latest(run) + 2000.0, seed=10)
 
     # a tx reset while every lane reads a copy, then duplicates that must leave whole
-    setup(run, duplicate_on_class, latest(run) + 100.0)
+    setup(run, lambda index: class_action(index, 0xD1, reg.ACTION_DUPLICATE), latest(run) + 100.0)
     originals = traffic.together(1000, {14: [0xD1]}, flags=("reset_copy",))
     copy_middle = originals[0].t_start + LATENCY_NS + 2 * Model.duration(1000) - 150.0
     run.tx_reset(copy_middle, 40.0)
     quiet_until(run, copy_middle + 40.0 + 500.0)
     traffic.together(64)
     traffic.together(300, {14: [0xD1]})
-    traffic.together(64, gap=200)
+    traffic.together(64, gap=600)
     traffic.together(700, {14: [0xD1]})
     steady(traffic, latest(run) + 1000.0, lengths=(64, 128, 300), gap=200, seed=11)
+
+    # the same while every lane reads its template, then replaces that must send it whole
+    setup(run, lambda index: class_action(index, 0xE4, reg.ACTION_REPLACE), latest(run) + 100.0)
+    for lane in run.lanes:
+        send_template(run, lane, 1500, 110 + lane.index)
+    quiet_until(run, latest(run) + 300.0)
+    originals = traffic.together(64, {14: [0xE4]}, flags=("reset_copy",))
+    template_middle = originals[0].t_start + LATENCY_NS + 250.0
+    run.tx_reset(template_middle, 40.0)
+    quiet_until(run, template_middle + 40.0 + 500.0)
+    traffic.together(64)
+    traffic.together(64, {14: [0xE4]})
+    traffic.together(64, gap=1500)
+    traffic.together(300, {14: [0xE4]})
+    steady(traffic, latest(run) + 1000.0, lengths=(64, 128, 300), gap=200, seed=12)
     readback(run)
     run.end_ns = latest(run) + 200.0
     return run
