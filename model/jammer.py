@@ -620,9 +620,10 @@ class Model:
             if first <= late and last >= early:
                 raise Ambiguous("replace on lane %d while the template is held" % lane,
                                 arrival.frame.id)
+        # Without a valid template the store denies the request, written or not
         for first, last in template.writing:
             if first <= late and last >= early:
-                if first <= early and last >= late:
+                if first <= early and last >= late or not template.valid:
                     template.denied = True
                     break
                 raise Ambiguous("replace on lane %d meets a template write" % lane,

@@ -797,6 +797,15 @@ def templates(overrides):
     traffic.together(300, replace)
     quiet_until(run, latest(run) + 300.0)
 
+    # a template frame right behind a replace that finds no template: the replace passes and
+    # the template is written, as close to the replace's reads as the line allows
+    for lane in run.lanes:
+        traffic.send(lane, 64, body(lane.index, replace))
+        send_template(run, lane, 200, 55 + lane.index)
+    quiet_until(run, latest(run) + 300.0)
+    traffic.together(64, replace)
+    quiet_until(run, latest(run) + 800.0)
+
     # a template frame while the lane sends its template is refused whole (R5)
     for lane in run.lanes:
         send_template(run, lane, 1500, 60 + lane.index)
