@@ -295,6 +295,155 @@ clock ratio at the ports of the lane or the top, where each of these states
 can be reached, so a proof would need constraints on the receive timing that
 the flow does not give it.
 
+Cases for the 1.0 release draw
+------------------------------
+
+The release run of commit 74b07e7 leaves lane mutants 9, 11, 27 and 29 and top
+mutants 23, 91, 99, 100 and 109. We looked again at lane 11, which is new in
+this draw, and at lane 27 and top 100 and 109, and tried to write a case
+within the specification for each. The rows of 27, 100 and 109 read as in the
+table at the top. Lane 11 is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - place
+     - change
+   * - jam_lane
+     - 11
+     - ``rx_gearbox.sv:83``
+     - ``bit_location[1]`` stuck at 1 where ``block_offset`` is loaded, so a
+       block whose first bit lies at a position with bit 1 clear is tagged
+       two bits later
+
+Each mutant was applied alone with ``scripts/mutant_bench.py`` (which now has
+the edit for lane 11) on the bench of commit 93df14c, all 12 runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - case
+     - run
+     - bench on the mutant
+     - unmutated
+   * - lane 11
+     - none within the specification (below)
+     - ``twins`` fails when lane 0 alone has the mutant
+     - 11 of 12 pass, ``twins`` 27 BENCH FAIL
+     - 12 of 12 pass
+   * - top 109
+     - template frame at the minimum gap behind a replace that finds no
+       template
+     - ``templates``
+     - 12 of 12 pass
+     - 12 of 12 pass
+   * - lane 27
+     - none within the specification (below)
+     - none
+     - 12 of 12 pass
+     - 12 of 12 pass
+   * - top 100
+     - transmit reset while every lane reads a copy, and again while every
+       lane reads a template, then duplicates and replaces after it
+     - ``reset_tx``
+     - 12 of 12 pass
+     - 12 of 12 pass
+
+None of the four is caught by a case within the specification. The new
+cases stay in the bench, since they check behaviour that no run checked
+before, and nothing failed on the unmutated design.
+
+Lane 11
+~~~~~~~
+
+The block offset feeds only the arrival time of a block (offset times P/64),
+so the mutant makes half of all starts arrive 77.6 ps late in the lane's
+reckoning, and their targets move as much. Arrival times are kept in 1/16 ns
+(62.5 ps). The specification fixes a start's slot only against the lane's rx
+estimate, which may lie 0.5 ns from the common offset, and it lets two lanes
+one bit apart round their estimates either way. A 77.6 ps shift stays inside
+every allowance that follows: latency 96.4 to 100 ns, 2.38 ns of spread on
+one lane, 2.56 ns between lanes, and one slot in either order between twins
+one bit apart. The one exact rule, that lanes with the same words on the same
+clock send in the same slots, compares two lanes that both carry the mutant in
+the sign-off runs, because a lane mutant is applied to the lane module and so
+to all four lanes. ``scripts/mutant_bench.py`` applies it to lane 0 alone, and
+then ``test=twins`` fails at start-up::
+
+    BENCH FAIL group 42 left at 945.054 ns on lane 0 and at 943.774 ns on lane 1
+
+so the bench does see a two-bit offset error when only one lane of a pair has
+it. With the mutant in every lane no check within the specification can see
+it. A sharper rule, such as a lane one bit behind never leaving before its
+twin, is not in the specification, and the frozen design breaks it for 18 of
+the 742 twin frames of ``test=twins``. We leave it as a weakness: the
+specification's tolerance on the rx estimate is wider than the error.
+
+Top 109
+~~~~~~~
+
+The hold register fills only when lane 0 reads its template store in a cycle
+in which a word of a template frame that is being written arrives. The lane
+reads its store in the first two cycles of a request (words 0 and 1 ahead)
+and while a replace holds the store. A held store refuses template frames,
+and the request falls at least three cycles after the last template read. A
+request rises at the decision of a replace, or up to three cycles later while
+the store cools down after an earlier one. The decision comes five cycles
+after the frame's last word at the latest, while a template frame behind it on
+the same lane needs its start and four more blocks before its first template
+word. A template frame ahead of the replace has ended before the replace is
+decided.
+
+The new ``templates`` case puts a template frame at the minimum gap behind a
+replace that finds no template, so that the request is denied and the template
+frame is written. It is the closest approach that the specification allows.
+A probe in a scratch copy of the RTL (not kept) showed the first kept template
+word 12 or 13 core cycles after the second read on every lane, and no kept
+word met a read in any of the 12 runs. Only a receive clock near the core
+period would close that distance, and then the rx estimate is not valid, so
+no replace asks for the store. The mutant stays open as unreachable.
+
+Lane 27
+~~~~~~~
+
+The stale queue head that the mutant sends on needs the decoder queue's third
+place, which fills only after two blocks in consecutive core cycles that each
+give two items. A block gives two items when it is a terminate (the held word
+and the last word) or a start inside an open frame (the closing word and the
+start). After a terminate the next block is an idle, an ordered set or a
+start outside a frame, so only two starts in a row inside a frame, with the
+receive clock near the core period, reach it. A frame without its terminate
+is not a stream that the specification describes. The probe above found the
+third place never filled in the 12 runs, the fast phases of ``capacity``
+included. No case was added.
+
+Top 100
+~~~~~~~
+
+The specification said only that frames queued for transmit are lost at a
+transmit reset. We added, in section Resets of one domain, that the rest of a
+copy or template being read is lost as well and is not sent again, and that
+the first duplicate or replace decided after the tx estimate has settled again
+leaves whole with its whole copy or template. ``reset_tx`` now holds this: a
+tx reset 150 ns before the end of the copy of a 1,000-byte duplicate on every
+lane, then duplicates of 300 and 700 bytes, and a tx reset 250 ns into a
+1,500-byte template on every lane, then replaces of 64 and 300 bytes. The
+model takes the frame in flight and its copy or template as optional and its
+counters as open. A first version whose model took the copy as certain failed
+on the frozen design (``lane 0: output frame 44 at 12914.7 ns: length 64,
+expected 1000``), which showed that the bench sees a lost copy.
+
+The case passes on the mutant too. The mutant loads ``reader_words`` also while
+the tx side is in reset, but ``reader_active`` is cleared then, and every copy
+or template after the reset loads ``reader_words`` again before its first
+read. The stale value reaches only the byte count and last flag of a copy's
+start item, which the FCS generator, the block encoder and the credit count
+ignore for starts. By this reading the mutant changes nothing at the lane's
+ports. That is not proved, since the lane-level proof above gave no answer.
+
 Commands
 --------
 
@@ -358,3 +507,32 @@ c11c16a, whose RTL, bench and cases are those of the runs above:
 The mutant checks took 601 s (lane) and 927 s (top). No case was added to the
 bench, so the figures are those of the whole sign-off runs of commit 45549dc.
 A whole sign-off run was not made, and no proof ran beyond the budgets above.
+
+With the cases for the release draw, ``signoff run signoff/LEVEL.toml -j 4
+--only bench,mutants,coverage`` on commit 93df14c, the lane first and then the
+top, against the release draw (the RTL and the draw are unchanged):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - bench
+     - mutants caught
+     - survivors
+     - coverage, lines and branches
+   * - jam_lane
+     - PASS, 17 of 17 items, 104 s, 32.8 s of simulation
+     - 26 of 30 (2 more proved equivalent), 20 of 20 in control logic
+     - 9, 11, 27, 29
+     - PASS, 94.7% and 93.5%
+   * - zaratite_jam
+     - PASS, 20 of 20 items, 151 s, 32.2 s of simulation
+     - 29 of 30 (2 more proved equivalent), 16 of 20 in control logic (1 more
+       proved equivalent)
+     - 23, 91, 99, 100, 109
+     - PASS, 95.2% and 94.0%
+
+The mutant checks took 577 s (lane) and 933 s (top). The survivors and
+figures are those of the release run, since none of the new cases catches a
+survivor. The 12 runs stay within the 40 s that the bench may take. The
+gate-level runs and the rest of the sign-off were not run.
