@@ -367,9 +367,9 @@ estimate, which may lie 0.5 ns from the common offset, and it lets two lanes
 one bit apart round their estimates either way. A 77.6 ps shift stays inside
 every allowance that follows: latency 96.4 to 100 ns, 2.38 ns of spread on
 one lane, 2.56 ns between lanes, and one slot in either order between twins
-one bit apart. The one exact rule, that lanes with the same words on the same
-clock send in the same slots, compares two lanes that both carry the mutant in
-the sign-off runs, because a lane mutant is applied to the lane module and so
+one bit apart. The bench's one exact rule, that lanes with the same words on
+the same clock send in the same slots, compares two lanes that both carry the
+mutant in the sign-off runs, because a lane mutant is applied to the lane module and so
 to all four lanes. ``scripts/mutant_bench.py`` applies it to lane 0 alone, and
 then ``test=twins`` fails at start-up::
 
