@@ -937,6 +937,15 @@ def reset_tx(overrides):
     traffic.together(700, {14: [0xD1]})
     steady(traffic, latest(run) + 1000.0, lengths=(64, 128, 300), gap=200, seed=11)
 
+    # tx resets swept in 1 ns steps across the end of a duplicated frame, where the copy is set up
+    for step in range(6):
+        originals = traffic.together(64, {14: [0xD1]}, flags=("reset_copy",))
+        at = originals[0].t_start + LATENCY_NS + Model.duration(64) - 31.0 + step
+        run.tx_reset(at, 40.0)
+        quiet_until(run, at + 40.0 + 500.0)
+        traffic.together(300, {14: [0xD1]})
+        quiet_until(run, latest(run) + 200.0)
+
     # the same while every lane reads its template, then replaces that must send it whole
     setup(run, lambda index: class_action(index, 0xE4, reg.ACTION_REPLACE), latest(run) + 100.0)
     for lane in run.lanes:
