@@ -319,7 +319,9 @@ table at the top. Lane 11 is:
        two bits later
 
 Each mutant was applied alone with ``scripts/mutant_bench.py`` (which now has
-the edit for lane 11) on the bench of commit 93df14c, all 12 runs:
+the edit for lane 11) on the bench of commit 93df14c, all 12 runs. The sweep
+of transmit resets was added in commit 6ba3da8, and ``reset_tx`` of that
+commit passes on top mutant 100 and on the unmutated design:
 
 .. list-table::
    :header-rows: 1
@@ -429,17 +431,22 @@ copy or template being read is lost as well and is not sent again, and that
 the first duplicate or replace decided after the tx estimate has settled again
 leaves whole with its whole copy or template. ``reset_tx`` now holds this: a
 tx reset 150 ns before the end of the copy of a 1,000-byte duplicate on every
-lane, then duplicates of 300 and 700 bytes, and a tx reset 250 ns into a
-1,500-byte template on every lane, then replaces of 64 and 300 bytes. The
-model takes the frame in flight and its copy or template as optional and its
-counters as open. A first version whose model took the copy as certain failed
+lane, then duplicates of 300 and 700 bytes, six tx resets in 1 ns steps
+across the end of a duplicated 64-byte frame, each followed by a duplicate of
+300 bytes, and a tx reset 250 ns into a 1,500-byte template on every lane,
+then replaces of 64 and 300 bytes. The model takes the frame in flight and
+its copy or template as optional and its counters as open. The probe showed
+the copy being read (word 80 of 125) and the template being read (word 111 of
+188) on every lane at the first and last reset, and the sweep meets the cycle
+in which a copy is set up on lanes 0 and 1 in one step and on lanes 2 and 3
+in another, which is the state that the mutant changes. A first version whose model took the copy as certain failed
 on the frozen design (``lane 0: output frame 44 at 12914.7 ns: length 64,
 expected 1000``), which showed that the bench sees a lost copy.
 
-The case passes on the mutant too. The mutant loads ``reader_words`` also while
-the tx side is in reset, but ``reader_active`` is cleared then, and every copy
-or template after the reset loads ``reader_words`` again before its first
-read. The stale value reaches only the byte count and last flag of a copy's
+The case passes on the mutant too, with that state reached in lane 1. The
+mutant loads ``reader_words`` also while the tx side is in reset, but
+``reader_active`` is cleared then, and every copy or template after the reset
+loads ``reader_words`` again before its first read. The stale value reaches only the byte count and last flag of a copy's
 start item, which the FCS generator, the block encoder and the credit count
 ignore for starts. By this reading the mutant changes nothing at the lane's
 ports. That is not proved, since the lane-level proof above gave no answer.
