@@ -214,7 +214,7 @@ run from then on is of that RTL.
      - ``release.rst``
    * - cases for the release draw's survivors, sign-off bench, mutants and
        coverage checks alone
-     - 93df14c
+     - 520cfbd
      - both
      - all three checks PASS, lane 26 of 30 and 20 of 20 mutants caught, top
        29 of 30 and 16 of 20, the release run's survivors

@@ -516,8 +516,9 @@ bench, so the figures are those of the whole sign-off runs of commit 45549dc.
 A whole sign-off run was not made, and no proof ran beyond the budgets above.
 
 With the cases for the release draw, ``signoff run signoff/LEVEL.toml -j 4
---only bench,mutants,coverage`` on commit 93df14c, the lane first and then the
-top, against the release draw (the RTL and the draw are unchanged):
+--only bench,mutants,coverage`` on commit 520cfbd (the bench and cases of
+6ba3da8), the lane first and then the top, against the release draw (the RTL
+and the draw are unchanged):
 
 .. list-table::
    :header-rows: 1
@@ -528,18 +529,21 @@ top, against the release draw (the RTL and the draw are unchanged):
      - survivors
      - coverage, lines and branches
    * - jam_lane
-     - PASS, 17 of 17 items, 104 s, 32.8 s of simulation
+     - PASS, 17 of 17 items, 141 s, 35.7 s of simulation
      - 26 of 30 (2 more proved equivalent), 20 of 20 in control logic
      - 9, 11, 27, 29
      - PASS, 94.7% and 93.5%
    * - zaratite_jam
-     - PASS, 20 of 20 items, 151 s, 32.2 s of simulation
+     - PASS, 20 of 20 items, 119 s, 34.0 s of simulation
      - 29 of 30 (2 more proved equivalent), 16 of 20 in control logic (1 more
        proved equivalent)
      - 23, 91, 99, 100, 109
      - PASS, 95.2% and 94.0%
 
-The mutant checks took 577 s (lane) and 933 s (top). The survivors and
-figures are those of the release run, since none of the new cases catches a
-survivor. The 12 runs stay within the 40 s that the bench may take. The
-gate-level runs and the rest of the sign-off were not run.
+The mutant checks took 575 s (lane) and 1,039 s (top), while two whole
+sign-off runs of another worktree shared the machine. The same checks on
+commit 93df14c, before the sweep of transmit resets, gave the same counts
+and survivors with 32.8 s and 32.2 s of simulation. The survivors are those of
+the release run, since none of the new cases catches a survivor. The 12 runs
+stay within the 40 s that the bench may take, with about 4 s to spare on a
+loaded machine. The gate-level runs and the rest of the sign-off were not run.
