@@ -372,6 +372,8 @@ class Model:
                     arrival.state = "relock"
 
                 duration = self.duration(frame.length)
+                if "reset_copy" in arrival.flags:
+                    duration += max(duration, self.duration(reg.TEMPLATE_MAX + 4))
                 for start, end in self.core_resets:
                     if end <= arrival.t_start <= end + 30.0:
                         arrival.state = "core_access"
@@ -513,7 +515,11 @@ class Model:
                 self.lane_count(lane, name, early, out_late + 1000.0, False)
             arrival.outcome = "none"
             return
-        if arrival.state in ("core_access", "tx_unsettled", "tx_window", "relock"):
+        # A duplicate or replace decided before a tx reset that may cut its copy or template:
+        # the sequencer acts as usual, and what the frame sends may leave or not.
+        in_flight = (arrival.state == "tx_window" and "reset_copy" in arrival.flags
+                     and any(late < start for start, end in self.tx_resets))
+        if arrival.state in ("core_access", "tx_unsettled", "tx_window", "relock") and not in_flight:
             if hits and self.lane_registers[lane][reg.CONTROL] & 1:
                 raise Ambiguous("frame %d near a reset hits a matcher" % frame.id)
             certain = arrival.state == "tx_unsettled"
@@ -546,6 +552,28 @@ class Model:
                     sequencer["counts"][stage] = 0
                     sequencer["stage"] = setting >> 4 & 3
         arrival.action = action
+        if in_flight:
+            copy_late = out_late + self.duration(frame.length)
+            if action == reg.ACTION_DUPLICATE:
+                arrival.copy_optional = True
+                counters = ("DUPLICATED", "NOT_SETTLED", "LATE", "START_DROPPED")
+            elif action == reg.ACTION_REPLACE:
+                template = self.templates[lane]
+                written = template.writing and template.writing[-1][1] >= early
+                if not template.valid or template.unknown or written:
+                    raise Ambiguous("replace %d in flight at a tx reset without a settled template"
+                                    % frame.id)
+                arrival.template = (template.source, template.length)
+                copy_late = out_late + self.duration(template.length + 4)
+                template.holds.append((early, copy_late))
+                counters = ("REPLACED", "NOT_SETTLED", "LATE", "START_DROPPED")
+            else:
+                raise Ambiguous("frame %d in flight at a tx reset has no copy or template"
+                                % frame.id)
+            for name in counters:
+                self.lane_count(lane, name, early, copy_late, False)
+            arrival.outcome = "optional"
+            return
         self.apply_action(arrival, action, early, late, out_late)
 
     def apply_action(self, arrival, action, early, late, out_late):
@@ -592,9 +620,10 @@ class Model:
             if first <= late and last >= early:
                 raise Ambiguous("replace on lane %d while the template is held" % lane,
                                 arrival.frame.id)
+        # Without a valid template the store denies the request, written or not
         for first, last in template.writing:
             if first <= late and last >= early:
-                if first <= early and last >= late:
+                if first <= early and last >= late or not template.valid:
                     template.denied = True
                     break
                 raise Ambiguous("replace on lane %d meets a template write" % lane,
@@ -787,6 +816,15 @@ class Model:
                 record.end_char = start + 8 + length
                 last_end = record.end_char
                 last_kind = "template" if outcome in ("replace", "either") else "frame"
+                if getattr(arrival, "copy_optional", False):
+                    copy = self.main_record(arrival, "optional")
+                    copy.latency_ref = 0
+                    copy.sync = 0
+                    copy.start_char = record.end_char + 6 + (-(record.end_char + 6) % 4)
+                    copy.end_char = copy.start_char + 8 + copy.length
+                    copy.note = "copy"
+                    records.append(copy)
+                    last_copy = target + self.duration(frame.length) * 2
                 if outcome == "optional":
                     last_end = None
                 if outcome == "duplicate":
@@ -849,6 +887,9 @@ class Model:
             record.patches = list(arrival.patches)
         if outcome == "optional":
             record.optional = True
+            if getattr(arrival, "template", None) is not None:
+                source, template_length = arrival.template
+                record.alternative = (source, reg.COMMAND_START, template_length + 4)
         if outcome == "either":
             source, template_length = arrival.template
             record.alternative = (source, reg.COMMAND_START, template_length + 4)

@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.dirname(HERE)))
 from model import frames as fr                              # noqa: E402
 from model import registers as reg                          # noqa: E402
 from model import scenario as sc                            # noqa: E402
-from model.jammer import Ambiguous                          # noqa: E402
+from model.jammer import Ambiguous, Model                   # noqa: E402
 from model.timing import LATENCY_NS, NOMINAL_PERIOD_FS, SLOT_BITS  # noqa: E402
 
 GENERATOR = "tests/cases/generate.py"
@@ -797,6 +797,15 @@ def templates(overrides):
     traffic.together(300, replace)
     quiet_until(run, latest(run) + 300.0)
 
+    # a template frame right behind a replace that finds no template: the replace passes and
+    # the template is written, as close to the replace's reads as the line allows
+    for lane in run.lanes:
+        traffic.send(lane, 64, body(lane.index, replace))
+        send_template(run, lane, 200, 55 + lane.index)
+    quiet_until(run, latest(run) + 300.0)
+    traffic.together(64, replace)
+    quiet_until(run, latest(run) + 800.0)
+
     # a template frame while the lane sends its template is refused whole (R5)
     for lane in run.lanes:
         send_template(run, lane, 1500, 60 + lane.index)
@@ -845,6 +854,12 @@ def steady(traffic, until, lengths=(64, 128, 300, 700, 1518), marks=None, gap=sc
 def drop_on_class(index):
     commands = matcher_writes(index, 0, 14, byte_mask(0), value_at({0: 0xF1}))
     commands += stage_writes(index, 0, or_select=0b0001, action=reg.ACTION_DROP)
+    return commands + [write(index, reg.CONTROL, 1)]
+
+
+def class_action(index, mark, action):
+    commands = matcher_writes(index, 0, 14, byte_mask(0), value_at({0: mark}))
+    commands += stage_writes(index, 0, or_select=0b0001, action=action)
     return commands + [write(index, reg.CONTROL, 1)]
 
 
@@ -909,6 +924,42 @@ def reset_tx(overrides):
     access_after(run, traffic, release, 300)
     quiet_until(run, release + 500.0)
     steady(traffic, latest(run) + 2000.0, seed=10)
+
+    # a tx reset while every lane reads a copy, then duplicates that must leave whole
+    setup(run, lambda index: class_action(index, 0xD1, reg.ACTION_DUPLICATE), latest(run) + 100.0)
+    originals = traffic.together(1000, {14: [0xD1]}, flags=("reset_copy",))
+    copy_middle = originals[0].t_start + LATENCY_NS + 2 * Model.duration(1000) - 150.0
+    run.tx_reset(copy_middle, 40.0)
+    quiet_until(run, copy_middle + 40.0 + 500.0)
+    traffic.together(64)
+    traffic.together(300, {14: [0xD1]})
+    traffic.together(64, gap=600)
+    traffic.together(700, {14: [0xD1]})
+    steady(traffic, latest(run) + 1000.0, lengths=(64, 128, 300), gap=200, seed=11)
+
+    # tx resets swept in 1 ns steps across the end of a duplicated frame, where the copy is set up
+    for step in range(6):
+        originals = traffic.together(64, {14: [0xD1]}, flags=("reset_copy",))
+        at = originals[0].t_start + LATENCY_NS + Model.duration(64) - 31.0 + step
+        run.tx_reset(at, 40.0)
+        quiet_until(run, at + 40.0 + 500.0)
+        traffic.together(300, {14: [0xD1]})
+        quiet_until(run, latest(run) + 200.0)
+
+    # the same while every lane reads its template, then replaces that must send it whole
+    setup(run, lambda index: class_action(index, 0xE4, reg.ACTION_REPLACE), latest(run) + 100.0)
+    for lane in run.lanes:
+        send_template(run, lane, 1500, 110 + lane.index)
+    quiet_until(run, latest(run) + 300.0)
+    originals = traffic.together(64, {14: [0xE4]}, flags=("reset_copy",))
+    template_middle = originals[0].t_start + LATENCY_NS + 250.0
+    run.tx_reset(template_middle, 40.0)
+    quiet_until(run, template_middle + 40.0 + 500.0)
+    traffic.together(64)
+    traffic.together(64, {14: [0xE4]})
+    traffic.together(64, gap=1500)
+    traffic.together(300, {14: [0xE4]})
+    steady(traffic, latest(run) + 1000.0, lengths=(64, 128, 300), gap=200, seed=12)
     readback(run)
     run.end_ns = latest(run) + 200.0
     return run
