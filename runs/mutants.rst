@@ -605,8 +605,8 @@ mutant loads ``reader_words`` also while the tx side is in reset, but
 ``reader_active`` is cleared then, and every copy or template after the reset
 loads ``reader_words`` again before its first read. The stale value reaches only the byte count and last flag of a copy's
 start item, which the FCS generator, the block encoder and the credit count
-ignore for starts. By this reading the mutant changes nothing at the lane's
-ports. That is not proved, since the lane-level proof above gave no answer.
+ignore for starts. The two-part induction in Proofs above shows exactly
+this: the mutant changes nothing at the lane's ports.
 
 Commands
 --------
