@@ -1,11 +1,11 @@
 zaratite-jam clock, Gray-bus and latency figures
 ================================================
 
-The clock and bus figures are from the release layouts of version 1.0,
-timed flat over both levels with the sign-off extraction and 5% derates by
-``make clock-figures`` within ``make signoff`` (``runs/release.rst``). The
-latency figures are from the bench of the same run on the RTL frozen at
-aed228b.
+The clock and bus figures are from the layouts of release 1.1 (commit
+476427b). ``make clock-figures`` timed them flat over both levels with 5%
+derates and with the netlists and extraction of the record runs of commits
+a5d7049 (lane) and 476427b (top). The latency figures are from the bench of
+the top's record run of commit 476427b, on the RTL frozen at aed228b.
 
 Clocks
 ------
@@ -16,12 +16,12 @@ spread of those arrivals (ps).
 ===================  ===================  ============  ============  =========
 clock                reaches              SS            FF            limit
 ===================  ===================  ============  ============  =========
-``core_clk``         all levels           409.0, 74.0   242.6, 62.9   600, 100
-``tx_clk``           all levels           281.3, 19.8   157.5, 16.3   600, 100
-``rx_clk0``          lane 0               163.4, 10.2   89.5, 10.7    350, 80
-``rx_clk1``          lane 1               164.7, 10.2   90.2, 10.7    350, 80
-``rx_clk2``          lane 2               164.1, 10.2   89.8, 10.7    350, 80
-``rx_clk3``          lane 3               163.9, 10.2   89.8, 10.7    350, 80
+``core_clk``         all levels           413.7, 90.6   245.3, 66.5   600, 100
+``tx_clk``           all levels           271.5, 16.1   155.4, 17.3   600, 100
+``rx_clk0``          lane 0               163.0, 9.6    89.1, 10.2    350, 80
+``rx_clk1``          lane 1               163.9, 9.6    89.5, 10.1    350, 80
+``rx_clk2``          lane 2               163.6, 9.6    89.3, 10.1    350, 80
+``rx_clk3``          lane 3               163.3, 9.6    89.3, 10.1    350, 80
 ===================  ===================  ============  ============  =========
 
 Gray buses
@@ -34,31 +34,33 @@ four lanes share one layout and give equal pointer figures.
 ======================================  ============  ============  =========
 bus                                     SS            FF            limit
 ======================================  ============  ============  =========
-elastic buffer write pointer, a lane    163.3, 4.3    75.5, 1.4     800, 250
-elastic buffer read pointer, a lane     112.6, 22.6   54.4, 10.5    800, 250
-tx buffer write pointer, a lane         123.9, 35.0   57.4, 12.6    800, 250
-tx buffer read pointer, a lane          159.5, 23.7   75.2, 12.3    800, 250
-replica tx word count (top)             123.2, 3.1    59.7, 1.0     800, 250
-``rx_count_gray``, lane 0               215.8, 11.2   111.5, 7.2    800, 250
-``rx_count_gray``, lane 1               169.2, 8.2    80.5, 3.5     800, 250
-``rx_count_gray``, lane 2               172.2, 7.4    82.3, 3.1     800, 250
-``rx_count_gray``, lane 3               211.0, 10.0   108.5, 5.1    800, 250
-rx count spread between lanes           44.4          29.2          100
+elastic buffer write pointer, a lane    163.5, 3.7    75.7, 1.3     800, 250
+elastic buffer read pointer, a lane     110.9, 20.3   53.7, 9.3     800, 250
+tx buffer write pointer, a lane         109.0, 22.2   53.1, 10.3    800, 250
+tx buffer read pointer, a lane          159.6, 31.2   75.2, 15.0    800, 250
+replica tx word count (top)             131.7, 2.9    62.7, 1.3     800, 250
+``rx_count_gray``, lane 0               205.2, 6.1    107.3, 4.3    800, 250
+``rx_count_gray``, lane 1               169.2, 4.2    80.5, 2.8     800, 250
+``rx_count_gray``, lane 2               174.1, 7.5    82.8, 4.3     800, 250
+``rx_count_gray``, lane 3               203.2, 8.4    102.8, 5.4    800, 250
+rx count spread between lanes           35.4          26.1          100
 ======================================  ============  ============  =========
 
 The spread compares the lanes' mean count flights from the ``rx_clkN`` pin to
-the synchronizer, 365.6, 321.2, 323.4 and 362.1 ps for lanes 0 to 3 at SS.
-The top holds each count bus to 420 ps from the lane's clock pin, so that the
-outer lanes' flights stay near the inner ones'.
+the synchronizer, 359.9, 324.4, 326.8 and 355.0 ps for lanes 0 to 3 at SS. The
+flights of 365.6, 321.2, 323.4 and 362.1 ps that this note gave for the 1.0
+layouts did not match the output of that run. The top holds each count bus to
+420 ps from the lane's clock pin, so that the outer lanes' flights stay near
+the inner ones'.
 
 Latency
 -------
 
-The figures are from run ``test=alignment`` of the bench in the release run
-(four receive phases and +-100 ppm for 17 us, 842 frames), which prints each
-lane's lowest and highest latency. The bench and the RTL are those of every
-run since the twin-lane rule was settled, and CI on a clean clone of commit
-88e72de printed the same figures.
+The figures are from run ``test=alignment`` of the bench in the top's record
+run of commit 476427b (four receive phases and +-100 ppm for 17 us, 842
+frames), which prints each lane's lowest and highest latency. The bench and
+the RTL are those of every run since the twin-lane rule was settled, and CI on
+a clean clone of commit 88e72de printed the same figures.
 
 =============  =========  =========  =======
 lane           lowest     highest    limit
@@ -78,9 +80,10 @@ times at the ``rx_clkN`` and ``tx_clk`` edges at the pins. ``make
 pin-latency``, within ``make signoff``, times the routed levels flat at SS and
 FF with the sign-off netlists and extraction, and moves the bench's lowest and
 highest latency of each lane by what it finds. The figures below are from the
-release layouts of commit 74b07e7 and the bench figures above, timed by the
-script of commit 1b5ad30 in one run of 81 s on two threads. The routed clocks
-enter in three places.
+layouts of release 1.1 (commit 476427b) with the netlists and extraction of
+the record runs of commits a5d7049 and 476427b, and from the bench figures
+above. The script is unchanged since commit 1b5ad30 and ran on four threads.
+The routed clocks enter in three places.
 
 * Estimates. A tracker dates a count step by the core cycle in which the
   first flop of its synchronizer catches it. A bit that reaches that flop F
@@ -91,8 +94,8 @@ enter in three places.
   so every slot is reached that much earlier at the pins than the lane
   believes, and the start leaves earlier. A start therefore leaves later than
   in the bench by its lane's offset less the replica's.
-* Receive words. ``rx_wordN`` is sampled 153.8 to 158.5 ps after the
-  ``rx_clkN`` pin edge at SS and 79.6 to 83.5 ps at FF. Its budget is
+* Receive words. ``rx_wordN`` is sampled 154.1 to 159.1 ps after the
+  ``rx_clkN`` pin edge at SS and 79.9 to 83.9 ps at FF. Its budget is
   referred to that edge, and the count's flight is counted from the same
   edge, so the sampling adds nothing.
 * Transmit words. A word leaves ``tx_wordN`` its launch delay after the
@@ -107,55 +110,60 @@ corner for flights and clocks (ps).
 ============================  ==============  ==============  ==============  ==============
 term                          lane 0          lane 1          lane 2          lane 3
 ============================  ==============  ==============  ==============  ==============
-rx count flight, SS           361.7, 373.3    317.9, 326.0    320.7, 328.1    358.9, 372.1
-``core_clk`` at its sync, SS  359.7, 359.9    358.6, 359.0    354.2, 355.6    340.3, 356.6
-rx offset, SS                 1.9, 13.5       -40.8, -33.1    -34.8, -26.5    5.2, 31.8
-start moved, SS               -69.6, -56.2    -112.3, -102.8  -106.3, -96.2   -66.3, -37.9
-tx launch, SS                 467.1, 571.2    463.6, 736.2    464.5, 755.7    466.9, 571.8
-rx count flight, FF           189.2, 196.8    160.5, 164.0    162.2, 165.3    188.8, 196.5
-``core_clk`` at its sync, FF  204.9, 205.2    203.9, 204.3    201.8, 202.9    195.9, 204.3
-rx offset, FF                 -15.8, -8.4     -43.4, -40.4    -40.8, -36.9    -14.5, 0.5
-start moved, FF               -42.7, -34.7    -70.3, -66.7    -67.7, -63.2    -41.4, -25.8
-tx launch, FF                 243.5, 292.3    239.4, 373.6    240.6, 380.5    243.9, 293.3
+rx count flight, SS           356.3, 362.5    323.0, 327.2    324.3, 331.8    352.3, 360.6
+``core_clk`` at its sync, SS  351.2, 351.5    350.3, 350.7    331.9, 332.2    334.2, 334.6
+rx offset, SS                 4.9, 11.1       -27.4, -23.5    -7.9, -0.1      18.0, 26.3
+start moved, SS               -51.2, -42.0    -83.5, -76.6    -64.0, -53.2    -38.1, -26.8
+tx launch, SS                 463.8, 571.0    461.1, 755.9    454.3, 752.8    456.2, 562.3
+rx count flight, FF           186.9, 191.3    161.9, 164.7    162.5, 166.9    180.4, 185.7
+``core_clk`` at its sync, FF  200.2, 200.5    199.2, 199.6    189.3, 190.0    190.6, 191.1
+rx offset, FF                 -13.5, -9.1     -37.3, -34.9    -27.1, -22.4    -10.7, -5.2
+start moved, FF               -25.1, -19.3    -48.9, -45.1    -38.7, -32.6    -22.3, -15.4
+tx launch, FF                 246.1, 297.8    238.1, 380.7    237.1, 381.9    238.0, 288.3
 ============================  ==============  ==============  ==============  ==============
 
-The replica's count flies 411.4 to 413.3 ps at SS and 223.2 to 223.6 ps at
-FF, and ``core_clk`` reaches its synchronizer at 341.7 and 196.8 ps, so its
-offset is 69.7 to 71.5 ps at SS and 26.3 to 26.9 ps at FF. The replica's
-synchronizer is clocked up to 18 ps before the lanes', and that much of the
-move comes from ``core_clk`` rather than from the flights. Every start leaves
-earlier than in the bench, by 38 to 112 ps at SS and 26 to 70 ps at FF.
+The replica's count flies 390.8 to 393.7 ps at SS and 205.0 to 206.2 ps at
+FF, and ``core_clk`` reaches its synchronizer at 337.6 and 194.6 ps, so its
+offset is 53.1 to 56.1 ps at SS and 10.2 to 11.6 ps at FF. At SS the
+replica's synchronizer is clocked up to 14 ps before those of lanes 0 and 1
+and up to 6 ps after those of lanes 2 and 3. Those differences enter the move
+through ``core_clk``, not through the flights. Every start leaves earlier than
+in the bench, by 27 to 84 ps at SS and 15 to 49 ps at FF.
 
 Latency at the data pins (ns):
 
 =============  ================  ================  =======
 lane           SS                FF                limit
 =============  ================  ================  =======
-0              97.322, 98.876    97.125, 98.619    100
-1              97.253, 98.954    97.071, 98.628    100
-2              97.288, 99.004    97.103, 98.661    100
-3              97.337, 98.796    97.139, 98.529    100
-lane match     1.668             1.508             2.56
+0              97.337, 98.890    97.145, 98.639    100
+1              97.280, 99.000    97.091, 98.657    100
+2              97.320, 99.044    97.128, 98.693    100
+3              97.354, 98.797    97.152, 98.535    100
+lane match     1.682             1.520             2.56
 =============  ================  ================  =======
 
-The worst latency is 99.004 ns on lane 2 at SS, where the layouts of commit
-45549dc gave 99.16 ns. Without the earlier start it would be 99.10 ns. At the
-``tx_clk`` pin, as the specification counts, the lanes run from 96.790 to
-98.305 ns at SS. The bench's lane match of 1.360 ns is taken between lanes
-for the frames they send together, so it grows by the most that one lane's
-move can exceed another's: to 1.434 ns at the ``tx_clk`` pin and 1.668 ns at
-the data pins at SS, where the launch delays of lanes 1 and 2 spread most, and
-to 1.405 and 1.508 ns at FF.
+The worst latency is 99.044 ns on lane 2 at SS. The 1.0 layouts (commit
+74b07e7) gave 99.004 ns there and those of commit 45549dc 99.16 ns. Without
+the earlier start it would be 99.10 ns. At the ``tx_clk`` pin, as the
+specification counts, the lanes run from 96.819 to 98.319 ns at SS. The
+bench's lane match of 1.360 ns is taken between lanes for the frames they
+send together, so it grows by the most that one lane's move can exceed
+another's: to 1.417 ns at the ``tx_clk`` pin and 1.682 ns at the data pins at
+SS, where the launch delays of lanes 1 and 2 spread most, and to 1.394 and
+1.520 ns at FF.
 
 The check fails a lane above 100 ns at the data pins, a lane match above
 2.56 ns, and any missing timing table or bench log. Its failing case
 (``make pin-latency-fails``) gives lane 2 a highest latency of 99.9 ns in the
-bench, which fails that lane alone at 100.560 ns at SS and 100.217 ns at FF,
-and leaves out the bench's logs, which fails as a missing input.
+bench and leaves out the bench's logs. The case carries its own timing
+tables, those of the 1.0 layouts, so the lane fails alone at 100.560 ns at SS
+and 100.217 ns at FF whatever the layouts, and the missing logs fail as a
+missing input.
 
 The bench's range moves with the offsets as a whole, since its four phases
 and drift sweep the starts over the slot grid, but a single start can change
 its slot. The offsets take late arrivals on both buses, as the clock figures
 do, and no derate between them. A 5% difference on the replica's flight would
 move every lane by about 20 ps at SS. The first flops of the synchronizers
-are SDFHx2 and SDFHx3 cells, whose setup windows are taken as equal.
+are SDFHx1 and SDFHx2 cells in the sign-off netlist of commit 476427b, and
+their setup windows are taken as equal.

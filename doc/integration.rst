@@ -8,11 +8,11 @@ drives the four transmit lanes of the other SerDes on the opposite edge, with
 its own core, receive and transmit clocks and no signal between the two
 blocks.
 
-Every figure below is from the release layouts of version 1.0 (commit
-74b07e7), which ``make signoff`` built and judged on a clean clone
-(``runs/release.rst``), unless the text names another run. The views were
-gathered by ``make handoff`` from the same layouts. SS is the slow corner
-(0.63 V, 100 C) and FF the fast one.
+Every figure below is from the layouts of release 1.1 (commit 476427b),
+unless the text names another run. They come from the record runs of commits
+a5d7049 (lane) and 476427b (top) and from the project's own checks run on
+those layouts with the record runs' netlists and extraction. SS is the slow
+corner (0.63 V, 100 C) and FF the fast one.
 
 Outline and placement
 ---------------------
@@ -42,7 +42,7 @@ The block routes signals on M2 to M7 and has supply shapes on M1, M2, M5, M6
 and M7. M8 and M9 are unused. The chip must treat the whole outline as
 blocked on M1 to M7 and may route over it on M8 and M9 only.
 
-The block's parasitics were extracted with nothing above M7, where 72,900 um
+The block's parasitics were extracted with nothing above M7, where 74,300 um
 of its signal wire runs. Any chip wire over the block adds coupling that the
 block's timing does not contain, so we suggest that M8 over the block carries
 only the chip's supply straps and that signals cross on M9.
@@ -70,7 +70,7 @@ are the lowest and highest pin centres, from the south edge in R0.
      - in
      - 66
      - west
-     - 246.5 to 286.5
+     - 246.2 to 286.5
    * - ``rx_clk2``, ``rx_rst_n2``, ``rx_word2``
      - in
      - 66
@@ -91,12 +91,12 @@ are the lowest and highest pin centres, from the south edge in R0.
      - in
      - 4
      - west
-     - 144.9 to 175.5 (band)
+     - 145.2 to 175.5 (band)
    * - ``tx_clk``, ``tx_rst_n``
      - in
      - 2
      - east
-     - 157.7 and 145.4 (band)
+     - 157.7 and 145.5 (band)
    * - ``scan_in[64]`` to ``scan_in[75]``
      - in
      - 12
@@ -186,45 +186,45 @@ They come from ``make clock-figures`` on the routed layouts.
    * - ``core_clk``
      - 1.000 ns, 10 ns
      - every lane, the SRAMs, the top's registers
-     - 335.0 to 409.0, 74.0
-     - 179.7 to 242.6, 62.9
+     - 323.1 to 413.7, 90.6
+     - 178.9 to 245.3, 66.5
      - setup 30, hold 10
    * - ``tx_clk``
      - 2.482 ns, 10 ns
      - every lane and the top's replica
-     - 261.5 to 281.3, 19.8
-     - 141.2 to 157.5, 16.3
+     - 255.4 to 271.5, 16.1
+     - 138.1 to 155.4, 17.3
      - setup 75, hold 10
    * - ``rx_clk0`` to ``rx_clk3``
      - 2.482 ns, 10 ns
      - lane N and its count synchronizer in the top
-     - 153.2 to 164.7, 10.2
-     - 78.8 to 90.2, 10.7
+     - 153.4 to 163.9, 9.6
+     - 78.9 to 89.5, 10.2
      - setup 75, hold 10
 
 The mean arrival at the top's port registers, which the scan budgets count
-from, is 326.8 ps for ``core_clk`` and 271.7 ps for ``tx_clk`` at SS, and
-184.3 and 152.7 ps at FF (sign-off ``clocks``, without derates). The word
-budgets are referred to the clock pins, and the insertion above lies inside
-them. The chip balances to the block's clock pins, not to its registers.
+from, is 318.1 ps for ``core_clk`` and 244.0 ps for ``tx_clk`` at SS, and
+179.6 and 133.4 ps at FF (sign-off ``clocks`` of the top's record run, without
+derates). The word budgets are referred to the clock pins, and the insertion
+above lies inside them. The chip balances to the block's clock pins, not to
+its registers.
 
 What the chip must balance:
 
-* ``tx_clk``. The word leaves ``tx_wordN`` 0.46 to 0.76 ns after the
-  ``tx_clk`` edge at the pin at SS, and 0.24 to 0.38 ns at FF, on the
-  release layouts. The chip's longest route to the transmit SerDes, plus the
-  SerDes's setup and the clock skew between the block's ``tx_clk`` pin and
-  the SerDes, must fit in 1.10 ns. Its shortest route, less the SerDes's hold and that skew, must
-  not fall below -0.10 ns.
+* ``tx_clk``. The word leaves ``tx_wordN`` 0.45 to 0.76 ns after the
+  ``tx_clk`` edge at the pin at SS, and 0.24 to 0.38 ns at FF. The chip's
+  longest route to the transmit SerDes, plus the SerDes's setup and the clock
+  skew between the block's ``tx_clk`` pin and the SerDes, must fit in
+  1.10 ns. Its shortest route, less the SerDes's hold and that skew, must not
+  fall below -0.10 ns.
 * ``rx_clkN``. Each lane's clock and word travel together from the receive
   SerDes. The chip must route ``rx_clkN`` and ``rx_wordN`` of a lane so that
   the word reaches the pins 0.10 to 1.00 ns after the clock.
 * Lane to lane. The block holds its lane match at its own data pins, at
-  most 1.668 ns against 2.56 ns, on the release layouts of commit 74b07e7
-  (clock, Gray-bus and latency figures, section From the bench to the
-  block's pins). A difference between lanes in the chip's ``rx_clkN`` or
-  ``tx_wordN`` routes adds to the match seen at the SerDes and must stay well
-  inside the 0.89 ns that is left.
+  most 1.682 ns against 2.56 ns, at SS (clock, Gray-bus and latency
+  figures, section From the bench to the block's pins). A difference between
+  lanes in the chip's ``rx_clkN`` or ``tx_wordN`` routes adds to the match
+  seen at the SerDes and must stay well inside the 0.88 ns that is left.
 * Between the two blocks. No functional path joins them. If their scan
   chains are joined or share tester channels, their ``core_clk`` and
   ``tx_clk`` pins must be balanced against each other and against the chip's
@@ -347,15 +347,15 @@ lane, M1 and M2 rails).
      - measured static drop
    * - lane, from its M5 pins
      - 1.5%
-     - 0.19% (1.32 mV)
+     - 0.17% (1.19 mV)
    * - top with its lanes, from the M7 pins
      - 1.5% more, 3.0% in all
-     - 0.93% (6.05 mV on VDD, 6.48 mV on VSS)
+     - 0.87% (6.09 mV on VDD, 6.08 mV on VSS)
 
 The drop was computed with ideal supplies on the 18 M7 shapes of each net, at
-the TT power of the ``test=workload`` run, 104.6 mW a block with 3 mW taken
+the TT power of the ``test=workload`` run, 104.5 mW a block with 3 mW taken
 for each SRAM. The chip's own grid gets whatever its static budget leaves
-after the block's 3.0%. The measured 0.93% rests on the SRAM estimate, so we
+after the block's 3.0%. The measured 0.87% rests on the SRAM estimate, so we
 do not hand the unused part of the block's share to the chip.
 
 The SRAM macro
@@ -380,8 +380,11 @@ Hand-off views
 --------------
 
 ``make handoff`` fills ``build/handoff/LEVEL/`` from the routed layouts of
-each level, with ``commit`` and ``sha256sums`` beside the views. Both
-folders were made at commit 74b07e7, the release.
+each level, with ``commit`` and ``sha256sums`` beside the views. The last
+hand-off recorded here was made at commit 74b07e7 from the 1.0 layouts,
+before the shift-mode views and the raised arcs (below). No hand-off of the
+1.1 layouts is recorded in this note. The views described below were written
+from the 1.1 layouts in the build of commit 476427b and checked there.
 
 .. list-table::
    :header-rows: 1
@@ -419,8 +422,8 @@ folders were made at commit 74b07e7, the release.
      - no check of the project reads it back. For this note we read the
        top's pair once with the handed-off netlist, SPEF and lane views at
        SS, on the layouts of commit 45549dc. It gave no errors, and worst
-       setup came within 4 ps of sign-off's; this was not repeated on the
-       release layouts
+       setup came within 4 ps of sign-off's. This was not repeated on the
+       layouts of release 1.0 or 1.1
    * - LEF
      - yes
      - yes
@@ -436,7 +439,7 @@ folders were made at commit 74b07e7, the release.
      - ``make check-views`` compares every arc of each view with the routed
        level's timing (below). The lane's functional views are also used by
        the top's layout and sign-off, and flat timing of both levels
-       without them passes too (func setup +41 ps at SS, hold +6 ps at FF)
+       without them passes too (func setup +54 ps at SS, hold +8 ps at FF)
 
 The chain order is not in the hand-off folders, and a chip that makes its own
 test patterns needs it.
@@ -480,18 +483,32 @@ functional constraints hold them at 0. The shift views were written with
 ``scan_en``, ``scan_mode`` and the reset pins free, so they give those ports
 setup and hold arcs at every clock they reach. The reset pins' arcs include
 the recovery and removal checks at the reset synchronizers, as the views hold
-no arcs of those kinds. ``scan_en`` needs up to 1.8 ns before the edge of an
-rx_clkN at SS. A chip that times these ports in shift mode must free them in
-its own constraints, since the handed-off shift SDC still holds them. The
-views leave out the bounds that the constraints give with ``-through`` or
-``-to``, among them the 420 ps bound on the lanes' word counts, so the chip
-keeps those in its own constraints.
+no arcs of those kinds. ``scan_en`` needs up to 2.1 ns before an ``rx_clkN``
+edge at SS (``rx_clk0``). A chip that times these ports in shift mode must
+free them in its own constraints, since the handed-off shift SDC still holds
+them. The views leave out the bounds that the constraints give with
+``-through`` or ``-to``, among them the 420 ps bound on the lanes' word
+counts, so the chip keeps those in its own constraints.
 
 ``make check-views`` times each level routed, with its SPEF, in each mode and
 corner, and compares every arc of each view with it: setup and hold at each
 input, late and early clock-to-output at each output, and each clock's
-insertion delays and minimum period. In the run at commit 48aed69 on the
-release layouts all twelve views passed. Setup, hold, insertion and period
-agreed within 0.14 ps. The clock-to-output arcs differed by up to 1.04 ps,
-always on the chip's safe side, late arcs reading high and early ones low.
-Pulse-width arcs and output transitions were not compared.
+insertion delays and minimum period. On the 1.1 layouts all twelve views
+passed. Setup, hold, insertion and period agreed within 0.13 ps. The
+clock-to-output arcs differed by up to 1.06 ps, always on the chip's safe
+side, late arcs reading high and early ones low. Pulse-width arcs and output
+transitions were not compared, and each result lists the arcs it left out
+(8 in a functional and 6 in a shift view of the lane, 22 and 20 in the
+top's, besides the transition tables).
+
+The timing model leaves out paths through a cell's arc from one output to
+another, so it can give an input's setup short of the routed level's. The
+view sessions therefore time every input's setup and hold after writing the
+model and raise any arc that is more than 1 ps short to the timed margin,
+moving its whole table. On the 1.1 layouts this raised four arcs in each of
+the lane's SS views, functional and shift: the setup of ``core_rst_n_sync``
+and ``tx_rst_n_core`` at ``core_clk``, rise and fall, by 5.9 to 6.5 ps (to
+211.65 to 212.35 ps). No TT or FF view and none of the top's needed a raise.
+The check compares a raised arc with the timing that set it, so it shows only
+that the raise was written, and the other points of a raised table were not
+timed.
