@@ -380,11 +380,11 @@ Hand-off views
 --------------
 
 ``make handoff`` fills ``build/handoff/LEVEL/`` from the routed layouts of
-each level, with ``commit`` and ``sha256sums`` beside the views. The last
-hand-off recorded here was made at commit 74b07e7 from the 1.0 layouts,
-before the shift-mode views and the raised arcs (below). No hand-off of the
-1.1 layouts is recorded in this note. The views described below were written
-from the 1.1 layouts in the build of commit 476427b and checked there.
+each level, with ``commit`` and ``sha256sums`` beside the views. Release 1.1
+was handed off from a clean clone of commit 476427b, after its ``make
+signoff`` with ``--release`` had passed, and both folders name that commit.
+Each holds the level's LEF, its Liberty views of both modes at SS, TT and FF,
+the GDS, netlist, SPEF and both SDCs.
 
 .. list-table::
    :header-rows: 1

@@ -225,3 +225,48 @@ run from then on is of that RTL.
      -
      -
      - ``mutants.rst``
+   * - lane scan ports from the mean arrival, lane rebuilt
+     - 636b863
+     - jam_lane
+     - GDS, flow timing
+     - +0.047 (flow's own)
+     - 0
+     - +0.007
+     - 0
+     - not run
+     - 38,350 placed, 63.11% routed; scan-input hold buffers 183 to 30
+     - ``lane_growth.rst``
+   * - views of both modes, every arc compared; shapes inside the die
+     - 12d8d1f, 7ea4514
+     - both
+     - views and own checks on the rebuilt layouts
+     - not timed
+     -
+     -
+     -
+     -
+     - 12 views pass, 4 input arcs raised in each lane SS view; 0 shapes
+       outside either die
+     - ``views.rst``
+   * - record run, lane
+     - a5d7049
+     - jam_lane
+     - GDS, whole sign-off with --record: SIGNOFF PASS (27 checks)
+     - +0.054
+     - 0
+     - +0.006
+     - 0
+     - 0 router markers
+     - 38,358 placed / 6,782 um2 of cells, die 181.0 x 61.0 um
+     - ``release.rst``
+   * - record run, top
+     - 476427b
+     - zaratite_jam
+     - GDS, whole sign-off with --record: SIGNOFF PASS (29 checks)
+     - +0.030
+     - 0
+     - +0.011
+     - 0
+     - 0 router markers
+     - 46,451 placed / 6,977 um2 of cells, die 187.1 x 368.3 um
+     - ``release.rst``

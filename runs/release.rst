@@ -1,5 +1,172 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Version 1.1 is commit 476427b. We cloned the repository afresh into an empty
+folder, linked ``build/`` to an empty folder and, with a HOME of its own,
+built both levels (``make build-jam_lane build-zaratite_jam``) while the
+record runs below were under way. Once both records were committed we pulled
+them into the clone, so that it stood at 476427b, and ran::
+
+    make signoff SIGNOFF_FLAGS=--release
+    make handoff
+
+The records are read by sign-off alone and are no input of any build stage,
+so ``make signoff`` found every layout stage up to date and every build
+product is that of a clean clone of 476427b. The clone's DEFs, SPEF and the
+lane's views came out byte for byte equal to the working build's.
+
+CI (``bash .ci/run``) ran at the same time on another clean clone of 476427b.
+
+Steps
+~~~~~
+
+.. code-block:: text
+
+   PASS  build-jam_lane             6 s  
+   PASS  build-zaratite_jam         9 s  
+   PASS  signoff-jam_lane        2113 s  SIGNOFF PASS
+   PASS  signoff-zaratite_jam    2543 s  SIGNOFF PASS
+   PASS  equiv-jam_lane            26 s  
+   PASS  eco-case                  58 s  
+   PASS  scan-shift                 6 s  94 PASS and 0 FAIL lines
+   PASS  flat-timing               87 s  8 PASS and 0 FAIL lines
+   PASS  clock-figures             49 s  117 PASS and 0 FAIL lines
+   PASS  check-views              238 s  12 PASS and 0 FAIL lines
+   PASS  check-views-fails         15 s  
+   PASS  check-outline             22 s  4 PASS and 0 FAIL lines
+   PASS  check-outline-fails        4 s  
+   PASS  pin-latency               45 s  12 PASS and 0 FAIL lines
+   PASS  reset-sim                  2 s  58 PASS and 0 FAIL lines
+   PASS  scan-shift-fails           1 s  
+   PASS  reset-sim-fails            3 s  
+   PASS  flat-timing-fails          1 s  
+   PASS  clock-figures-fails        2 s  
+   PASS  pin-latency-fails          1 s  
+
+Every step passed, both sign-off runs with ``--release``. ``make handoff``
+then filled ``build/handoff/jam_lane`` and ``build/handoff/zaratite_jam``
+(``commit`` 476427b in both), each with its LEF, the Liberty views of both
+modes at SS, TT and FF, GDS, netlist, SPEF and both SDCs. Every arc of the
+twelve views agreed with the routed levels' own timing (setup, hold,
+insertion and period within 0.13 ps, clock to output within 1.06 ps on the
+safe side), after the view sessions raised four input arcs in each of the
+lane's SS views. No shape of either level's GDS or LEF lies outside its die.
+In flat timing over both levels, with sign-off's netlists and extraction, the
+worst slack was +54 ps setup at SS and +8 ps hold at FF in functional mode,
+and +58 ps and +8 ps in shift mode. At the block's pins the worst lane reads
+99.044 ns at SS and the lane match 1.682 ns.
+
+CI on the other clone passed 9 of 9 steps in 1,466 s.
+
+Lane
+~~~~
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 54 s
+   PASS  size         2 of 2 items passed, 76 s
+   PASS  structure    6 of 6 items passed, 83 s
+   PASS  design       14 of 14 items passed, 99 s
+   PASS  grid         7 of 7 items passed, 122 s
+   PASS  lvs          7 of 7 items passed, 340 s
+   PASS  parasitics   3 of 3 items passed, 415 s
+   PASS  electrical   13 of 13 items passed, 415 s
+   PASS  slack        36 of 36 items passed, 417 s
+   PASS  corners      11 of 11 items passed, 417 s
+   PASS  equiv        5 of 5 items passed, 495 s
+   PASS  crossings    7 of 7 items passed, 610 s
+   PASS  routing      6 of 6 items passed, 1290 s
+   PASS  coverage     3 of 3 items passed, 1295 s
+   PASS  power        5 of 5 items passed, 1438 s
+   PASS  rtl          6 of 6 items passed, 1529 s
+   PASS  bench        17 of 17 items passed, 1629 s
+   PASS  ir           2 of 2 items passed, 1684 s
+   PASS  drc          3 of 3 items passed, 1749 s
+   PASS  constrained  19 of 19 items passed, 1878 s
+   PASS  clocks       22 of 22 items passed, 1879 s
+   PASS  exceptions   3 of 3 items passed, 1879 s
+   PASS  sdc          24 of 24 items passed, 1881 s
+   PASS  gatesim      24 of 24 items passed, 1926 s
+   PASS  mutants      2 of 2 items passed, 2105 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS jam_lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+Setup +0.054 ns (functional mode at SS; shift +0.058 ns), hold +0.006 ns at
+FF, 11.20 mW at TT, static drop 0.17%, die 181.008 x 61.020 um (11,045 um2
+against the goal of 11,050), 38,358 placed cells, 26 of 30 and 20 of 20
+mutants caught (survivors 9, 11, 27 and 29), 94.7% of lines and 93.5% of
+branches covered.
+
+Top
+~~~
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 52 s
+   PASS  size         2 of 2 items passed, 63 s
+   PASS  structure    6 of 6 items passed, 68 s
+   PASS  design       14 of 14 items passed, 118 s
+   PASS  grid         7 of 7 items passed, 181 s
+   PASS  equiv        6 of 6 items passed, 184 s
+   PASS  parasitics   3 of 3 items passed, 480 s
+   PASS  electrical   13 of 13 items passed, 484 s
+   PASS  slack        39 of 39 items passed, 494 s
+   PASS  corners      11 of 11 items passed, 500 s
+   PASS  crossings    8 of 8 items passed, 513 s
+   PASS  rtl          6 of 6 items passed, 638 s
+   PASS  coverage     3 of 3 items passed, 682 s
+   PASS  routing      6 of 6 items passed, 722 s
+   PASS  lvs          7 of 7 items passed, 778 s
+   PASS  macros       11 of 11 items passed, 796 s
+   PASS  bench        20 of 20 items passed, 810 s
+   PASS  power        8 of 8 items passed, 1059 s
+   PASS  constrained  19 of 19 items passed, 1094 s
+   PASS  clocks       16 of 16 items passed, 1094 s
+   PASS  exceptions   3 of 3 items passed, 1095 s
+   PASS  sdc          27 of 27 items passed, 1097 s
+   PASS  ir           2 of 2 items passed, 1222 s
+   PASS  gatesim      24 of 24 items passed, 1328 s
+   PASS  mutants      2 of 2 items passed, 2494 s
+   PASS  drc          3 of 3 items passed, 2534 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS zaratite_jam: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Setup +0.030 ns (functional mode at SS; shift +0.087 ns), hold +0.011 ns at
+FF, 104.5 mW at TT with the four lanes and the SRAMs' estimate, static drop
+0.87% over both levels, die 187.056 x 368.280 um (68,889 um2 against the goal
+of 68,900), 46,451 placed cells and 163,220 over all levels, 29 of 30 and 16
+of 20 mutants caught (survivors 23, 91, 99, 100 and 109), 95.2% of lines and
+94.0% of branches covered. ``levels`` passed against the lane's run above.
+
+Record runs
+~~~~~~~~~~~
+
+The release bars compare the main figures with ``runs/signoff.csv``. The
+lane's came from a whole run with ``--record`` on the layouts of this release
+(commit a5d7049, SIGNOFF PASS, 27 checks), and then the top's (commit
+476427b, SIGNOFF PASS, 29 checks, ``levels`` against that lane run). Both
+ran in the working build, whose layouts the clone rebuilt byte for byte.
+
+Not run or not judged
+~~~~~~~~~~~~~~~~~~~~~
+
+* ``lock`` is not applicable in a clone outside the project's checkout,
+  where the locked files are not present. ``signoff lock`` passed in the
+  working checkout on the same limits.
+* The DRC deck ran on a sample of windows and leaves out the rules that stock
+  blocks break, as every earlier run did.
+* The views' pulse-width arcs and output transitions are not compared, and
+  the four raised input arcs of each lane SS view are compared only with the
+  timing that set them.
+
 Release 1.0
-===========
+-----------
 
 Version 1.0 is commit 74b07e7. We cloned the repository afresh into an empty
 folder, checked out that commit, linked ``build/`` to an empty folder and
@@ -25,7 +192,7 @@ CI (``bash .ci/run``) ran at the same time on another clean clone of 74b07e7,
 so both ran on a loaded machine.
 
 Steps
------
+~~~~~
 
 .. code-block:: text
 
@@ -55,7 +222,7 @@ and extraction, the worst slack was +41 ps setup at SS and +1 ps hold at FF
 in functional mode, and +56 ps and +2 ps in shift mode.
 
 Lane
-----
+~~~~
 
 .. code-block:: text
 
@@ -95,7 +262,7 @@ mutants caught (survivors 9, 11, 27 and 29), 94.7% of lines and 93.5% of
 branches covered.
 
 Top
----
+~~~
 
 .. code-block:: text
 
@@ -138,7 +305,7 @@ of 20 mutants caught (survivors 23, 91, 99, 100 and 109), 95.2% of lines and
 94.0% of branches covered. ``levels`` passed against the lane's run above.
 
 Record runs
------------
+~~~~~~~~~~~
 
 The release bars need the main figures on record. The lane's came from a
 whole run with ``--record`` on the layouts that the flow of commit fc45634
@@ -150,7 +317,7 @@ the configuration to 20%, and the SDC check alone then passed on the same
 layouts (27 of 27 items). The release layouts are those same layouts.
 
 Not run or not judged
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 * ``lock`` is not applicable in a clone outside the project's checkout,
   where the locked files are not present. ``signoff lock`` passed in the
