@@ -270,3 +270,16 @@ run from then on is of that RTL.
      - 0 router markers
      - 46,451 placed / 6,977 um2 of cells, die 187.1 x 368.3 um
      - ``release.rst``
+   * - release 1.1, make signoff with --release on a clean clone
+     - 476427b
+     - both
+     - GDS, both whole sign-off runs with --release: SIGNOFF PASS
+       (27 and 29 checks), all 20 steps PASS, handed off with both modes'
+       views
+     - lane +0.054, top +0.030
+     - 0
+     - lane +0.006, top +0.011
+     - 0
+     - 0 router markers
+     - 163,220 cells over all levels
+     - ``release.rst``
