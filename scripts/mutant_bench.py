@@ -199,11 +199,15 @@ def apply(level, number, row, rtl):
     line = int(place.group(2))
     if "anchor" in recipe and recipe["anchor"] not in source[line - 1]:
         fail(f"{place.group(1)}:{line} does not hold {recipe['anchor']}")
+    mutate(rtl, recipe["path"], recipe["edits"])
+    return recipe
 
+
+def mutate(rtl, instance_path, edits):
     # leaf module
     parent = TOP
     chain = []
-    for step in recipe["path"]:
+    for step in instance_path:
         generate = re.match(r"(\w+)\[(\d+)\]\.(\w+)$", step)
         instance = generate.group(3) if generate else step
         child = instance_module(module_of(rtl, parent).read_text(), instance)
@@ -212,8 +216,11 @@ def apply(level, number, row, rtl):
     leaf = parent
     leaf_path = module_of(rtl, leaf)
     text = leaf_path.read_text()
-    for old, new in recipe["edits"]:
+    for old, new in edits:
         text = replace_once(text, old, new, leaf)
+    if leaf == TOP:
+        leaf_path.write_text(text)
+        return
     text = replace_once(text, f"module {leaf} ", f"module {leaf}_mutant ", leaf)
     with open(leaf_path, "a") as handle:
         handle.write("\n" + text)
@@ -235,7 +242,6 @@ def apply(level, number, row, rtl):
             text = replace_once(text, f"module {parent} ", f"module {parent}_mutant ", parent)
             with open(path, "a") as handle:
                 handle.write("\n" + text)
-    return recipe
 
 
 def wrap(source, rtl):
@@ -256,13 +262,13 @@ def wrap(source, rtl):
 
 
 # BENCH
-def build(out, files):
+def build(out, files, extra=()):
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "--top-module", "zaratite_jam_tb",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
                "--x-initial", "unique", "--x-assign", "unique", "-j", "4", "--Mdir", str(out / "obj"),
                "-O1", "-f", str(ROOT / "tb" / "files.f"), str(ROOT / "tb" / "models" / "fakeram_256x64.v"),
                str(ROOT / "tb" / "cells" / "ICGx1_ASAP7_75t_R.v")]
-    command += [str(out / file) for file in files]
+    command += [str(out / file) for file in files] + [str(file) for file in extra]
     with open(out / "build.log", "w") as log:
         log.write(" ".join(command) + "\n")
         log.flush()
@@ -287,7 +293,8 @@ def run(binary, out, plusargs, limit):
         code = None
     seconds = time.monotonic() - start
     log_path.write_text(" ".join(command) + "\n" + text)
-    lines = [line for line in text.splitlines() if line.strip() and not line.startswith("- ")]
+    # GATE lines come from the activity probes' final blocks, after the verdict.
+    lines = [line for line in text.splitlines() if line.strip() and not line.startswith(("- ", "GATE "))]
     failures = [line for line in text.splitlines() if "BENCH FAIL" in line]
     if code is None:
         verdict = "hang"
