@@ -349,6 +349,7 @@ module zaratite_jam (
   // Each lane's memories and partition keep the names that the floorplan places.
   sram_256x64 u_template_store0 (
     .clk   (core_clk),
+    .test_enable (scan_en),
     .ce    (store_ce[0]),
     .we    (store_we[0]),
     .addr  (store_address[0]),
@@ -358,6 +359,7 @@ module zaratite_jam (
 
   sram_256x64 u_dup_buffer0 (
     .clk   (core_clk),
+    .test_enable (scan_en),
     .ce    (dup_ce[0]),
     .we    (dup_we[0]),
     .addr  (dup_addr[0]),
@@ -367,6 +369,7 @@ module zaratite_jam (
 
   sram_256x64 u_template_store1 (
     .clk   (core_clk),
+    .test_enable (scan_en),
     .ce    (store_ce[1]),
     .we    (store_we[1]),
     .addr  (store_address[1]),
@@ -376,6 +379,7 @@ module zaratite_jam (
 
   sram_256x64 u_dup_buffer1 (
     .clk   (core_clk),
+    .test_enable (scan_en),
     .ce    (dup_ce[1]),
     .we    (dup_we[1]),
     .addr  (dup_addr[1]),
@@ -385,6 +389,7 @@ module zaratite_jam (
 
   sram_256x64 u_template_store2 (
     .clk   (core_clk),
+    .test_enable (scan_en),
     .ce    (store_ce[2]),
     .we    (store_we[2]),
     .addr  (store_address[2]),
@@ -394,6 +399,7 @@ module zaratite_jam (
 
   sram_256x64 u_dup_buffer2 (
     .clk   (core_clk),
+    .test_enable (scan_en),
     .ce    (dup_ce[2]),
     .we    (dup_we[2]),
     .addr  (dup_addr[2]),
@@ -403,6 +409,7 @@ module zaratite_jam (
 
   sram_256x64 u_template_store3 (
     .clk   (core_clk),
+    .test_enable (scan_en),
     .ce    (store_ce[3]),
     .we    (store_we[3]),
     .addr  (store_address[3]),
@@ -412,6 +419,7 @@ module zaratite_jam (
 
   sram_256x64 u_dup_buffer3 (
     .clk   (core_clk),
+    .test_enable (scan_en),
     .ce    (dup_ce[3]),
     .we    (dup_we[3]),
     .addr  (dup_addr[3]),
