@@ -210,24 +210,45 @@ module config_decoder (
   end
 
   // LANE REGISTER BUSES
+  // A lane reads the address and data only behind reg_rd_en or reg_wr_en.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reg_wr_en <= '0;
       reg_rd_en <= '0;
-      reg_addr <= '0;
-      reg_wr_data <= '0;
     end else begin
-      for (int target = 0; target < 4; target++) begin
-        reg_rd_en[target] <= read_busy[target];
-        reg_wr_en[target] <= write_busy[target];
+      reg_rd_en <= read_busy;
+      reg_wr_en <= write_busy[3:0];
+    end
+  end
+
+  for (genvar target = 0; target < 4; target++) begin : g_bus
+    logic        bus_clk;
+    logic [11:0] address;
+    logic [31:0] data;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (read_busy[target] | write_busy[target] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (bus_clk)
+    );
+
+    always_ff @(posedge bus_clk) begin
+      if (!rst_n) begin
+        address <= '0;
+        data <= '0;
+      end else begin
         if (read_busy[target]) begin
-          reg_addr[target] <= read_address[read_source[target]][11:0];
+          address <= read_address[read_source[target]][11:0];
         end else begin
-          reg_addr[target] <= write_address[write_source[target]][11:0];
+          address <= write_address[write_source[target]][11:0];
         end
-        reg_wr_data[target] <= write_data[write_source[target]];
+        data <= write_data[write_source[target]];
       end
     end
+
+    assign reg_addr[target] = address;
+    assign reg_wr_data[target] = data;
   end
 
   // TOP REGISTER WRITES
@@ -236,14 +257,28 @@ module config_decoder (
   logic [31:0] top_write_data;
   logic        key_write;
   logic        key_clk;
+  logic        top_write_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       top_write <= 1'b0;
+    end else begin
+      top_write <= write_busy[4];
+    end
+  end
+
+  clock_gate u_top_write_gate (
+    .clk         (clk),
+    .enable      (write_busy[4] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (top_write_clk)
+  );
+
+  always_ff @(posedge top_write_clk) begin
+    if (!rst_n) begin
       top_write_address <= '0;
       top_write_data <= '0;
     end else begin
-      top_write <= write_busy[4];
       top_write_address <= write_address[write_source[4]][11:0];
       top_write_data <= write_data[write_source[4]];
     end
@@ -274,24 +309,63 @@ module config_decoder (
   logic [3:0][31:0] rejected_count;
   logic [3:0][31:0] refused_count;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      accepted_count <= '0;
-      rejected_count <= '0;
-      refused_count <= '0;
-    end else begin
-      for (int lane = 0; lane < 4; lane++) begin
-        if (frame_accepted[lane]) begin
-          accepted_count[lane] <= accepted_count[lane] + 32'd1;
-        end
-        if (frame_rejected[lane]) begin
-          rejected_count[lane] <= rejected_count[lane] + 32'd1;
-        end
-        if (template_rejected[lane]) begin
-          refused_count[lane] <= refused_count[lane] + 32'd1;
-        end
+  // Each counter steps behind a clock gate opened by its increment.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_count
+    logic        accepted_clk;
+    logic        rejected_clk;
+    logic        refused_clk;
+    logic [31:0] accepted;
+    logic [31:0] rejected;
+    logic [31:0] refused;
+
+    clock_gate u_accepted_gate (
+      .clk         (clk),
+      .enable      (frame_accepted[lane] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (accepted_clk)
+    );
+
+    clock_gate u_rejected_gate (
+      .clk         (clk),
+      .enable      (frame_rejected[lane] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (rejected_clk)
+    );
+
+    clock_gate u_refused_gate (
+      .clk         (clk),
+      .enable      (template_rejected[lane] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (refused_clk)
+    );
+
+    always_ff @(posedge accepted_clk) begin
+      if (!rst_n) begin
+        accepted <= '0;
+      end else begin
+        accepted <= accepted + 32'd1;
       end
     end
+
+    always_ff @(posedge rejected_clk) begin
+      if (!rst_n) begin
+        rejected <= '0;
+      end else begin
+        rejected <= rejected + 32'd1;
+      end
+    end
+
+    always_ff @(posedge refused_clk) begin
+      if (!rst_n) begin
+        refused <= '0;
+      end else begin
+        refused <= refused + 32'd1;
+      end
+    end
+
+    assign accepted_count[lane] = accepted;
+    assign rejected_count[lane] = rejected;
+    assign refused_count[lane] = refused;
   end
 
   // READ RETURN
@@ -306,19 +380,56 @@ module config_decoder (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       return_valid <= '0;
-      return_tag <= '0;
-      return_address <= '0;
       lane_read_data <= '0;
     end else begin
       return_valid[0] <= read_pop;
-      return_tag[0] <= read_tag;
-      return_address[0] <= read_address;
       for (int stage = 1; stage < RETURN_STAGES; stage++) begin
         return_valid[stage] <= return_valid[stage-1];
-        return_tag[stage] <= return_tag[stage-1];
-        return_address[stage] <= return_address[stage-1];
       end
       lane_read_data <= reg_rd_data;
+    end
+  end
+
+  // Tag and address of a read step only with the read's valid, and are
+  // used only where it is set.
+  for (genvar source = 0; source < 4; source++) begin : g_return
+    for (genvar stage = 0; stage < RETURN_STAGES; stage++) begin : g_stage
+      logic        stage_clk;
+      logic        load;
+      logic [4:0]  load_tag;
+      logic [15:0] load_address;
+      logic [4:0]  tag;
+      logic [15:0] address;
+
+      if (stage == 0) begin : g_first
+        assign load = read_pop[source];
+        assign load_tag = read_tag[source];
+        assign load_address = read_address[source];
+      end else begin : g_next
+        assign load = return_valid[stage-1][source];
+        assign load_tag = return_tag[stage-1][source];
+        assign load_address = return_address[stage-1][source];
+      end
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk)
+      );
+
+      always_ff @(posedge stage_clk) begin
+        if (!rst_n) begin
+          tag <= '0;
+          address <= '0;
+        end else begin
+          tag <= load_tag;
+          address <= load_address;
+        end
+      end
+
+      assign return_tag[stage][source] = tag;
+      assign return_address[stage][source] = address;
     end
   end
 
@@ -367,19 +478,40 @@ module config_decoder (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_rd_valid <= '0;
-      cfg_rd_tag <= '0;
-      cfg_rd_data <= '0;
     end else begin
       cfg_rd_valid <= read_done;
-      cfg_rd_tag <= return_tag[RETURN_STAGES-1];
-      for (int source = 0; source < 4; source++) begin
+    end
+  end
+
+  // A lane takes the tag and data only behind cfg_rd_valid.
+  for (genvar source = 0; source < 4; source++) begin : g_read_data
+    logic        read_data_clk;
+    logic [4:0]  tag;
+    logic [31:0] data;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (read_done[source] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (read_data_clk)
+    );
+
+    always_ff @(posedge read_data_clk) begin
+      if (!rst_n) begin
+        tag <= '0;
+        data <= '0;
+      end else begin
+        tag <= return_tag[RETURN_STAGES-1][source];
         if (final_top[source]) begin
-          cfg_rd_data[source] <= top_read_data[source];
+          data <= top_read_data[source];
         end else begin
-          cfg_rd_data[source] <= lane_read_data[final_address[source][13:12]];
+          data <= lane_read_data[final_address[source][13:12]];
         end
       end
     end
+
+    assign cfg_rd_tag[source] = tag;
+    assign cfg_rd_data[source] = data;
   end
 
 endmodule

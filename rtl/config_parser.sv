@@ -62,10 +62,28 @@ module config_parser (
   logic        judge_now;
   logic        judge_good;
 
+  logic data_clk;
+
+  // Every reader of word_data also needs word_valid, so the data register
+  // loads only behind a valid word.
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (cfg_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (!rst_n) begin
+      word_data <= '0;
+    end else begin
+      word_data <= cfg_data;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
-      word_data <= '0;
       word_first <= 1'b0;
       word_last <= 1'b0;
       word_bytes <= '0;
@@ -76,7 +94,6 @@ module config_parser (
       judge_good <= 1'b0;
     end else begin
       word_valid <= cfg_valid;
-      word_data <= cfg_data;
       word_first <= cfg_first;
       word_last <= cfg_last;
       word_bytes <= cfg_bytes;
@@ -96,15 +113,24 @@ module config_parser (
   logic [11:0] word_index;
   logic        abandon;
 
+  logic        word_clk;
+
   assign word_taken = word_valid & (word_first | frame_open);
   assign word_index = word_first ? 12'd0 : next_index;
   assign abandon = word_valid & word_first & frame_open;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_taken | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     if (!rst_n) begin
       frame_open <= 1'b0;
       next_index <= '0;
-    end else if (word_taken) begin
+    end else begin
       frame_open <= ~word_last;
       if (word_index != 12'hfff) begin
         next_index <= word_index + 12'd1;
@@ -131,16 +157,29 @@ module config_parser (
   assign access_now = header_word ? header_good & (kind == KIND_ACCESS) : access_frame;
   assign template_now = header_word ? header_good & (kind == KIND_TEMPLATE) : template_frame;
 
-  always_ff @(posedge clk) begin
+  logic        key_clk;
+
+  clock_gate u_key_gate (
+    .clk         (clk),
+    .enable      ((word_taken & (word_index == 12'd1)) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (key_clk)
+  );
+
+  always_ff @(posedge key_clk) begin
     if (!rst_n) begin
       key_high <= '0;
+    end else begin
+      key_high <= {word_data[55:48], word_data[63:56]};
+    end
+  end
+
+  always_ff @(posedge word_clk) begin
+    if (!rst_n) begin
       key_ok <= 1'b0;
       access_frame <= 1'b0;
       template_frame <= 1'b0;
-    end else if (word_taken) begin
-      if (word_index == 12'd1) begin
-        key_high <= {word_data[55:48], word_data[63:56]};
-      end
+    end else begin
       key_ok <= key_ok_now & ~word_first;
       access_frame <= access_now & ~word_first;
       template_frame <= template_now & ~word_first;
@@ -177,29 +216,43 @@ module config_parser (
   assign write_push = confirm & pending_write & ~write_blocked;
   assign overflow_now = (overflow & ~word_first) | (confirm & pending_write & write_blocked);
 
-  always_ff @(posedge clk) begin
+  logic        command_clk;
+
+  always_ff @(posedge word_clk) begin
     if (!rst_n) begin
       pending <= 1'b0;
+      overflow <= 1'b0;
+    end else begin
+      pending <= command_word;
+      overflow <= overflow_now;
+    end
+  end
+
+  clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (command_word | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    if (!rst_n) begin
       pending_write <= 1'b0;
       pending_address <= '0;
       pending_data <= '0;
       pending_tag <= '0;
-      overflow <= 1'b0;
-    end else if (word_taken) begin
-      pending <= command_word;
-      overflow <= overflow_now;
-      if (command_word) begin
-        pending_write <= opcode == OPCODE_WRITE;
-        pending_address <= {word_data[15:8], word_data[23:16]};
-        pending_data <= {word_data[39:32], word_data[47:40], word_data[55:48], word_data[63:56]};
-        pending_tag <= word_tag;
-      end
+    end else begin
+      pending_write <= opcode == OPCODE_WRITE;
+      pending_address <= {word_data[15:8], word_data[23:16]};
+      pending_data <= {word_data[39:32], word_data[47:40], word_data[55:48], word_data[63:56]};
+      pending_tag <= word_tag;
     end
   end
 
   config_read_queue u_read_queue (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .push         (read_push),
     .push_address (pending_address),
     .push_tag     (pending_tag),
@@ -212,20 +265,38 @@ module config_parser (
 
   // TEMPLATE WORDS
   logic template_open;
+  logic template_word;
+  logic template_clk;
+
+  assign template_word = word_taken & template_frame
+                       & (word_index >= FIRST_BODY_WORD) & (word_index <= LAST_TEMPLATE_WORD);
+
+  // The arbiter reads the address and data only behind template_valid.
+  clock_gate u_template_gate (
+    .clk         (clk),
+    .enable      (template_word | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (template_clk)
+  );
+
+  always_ff @(posedge template_clk) begin
+    if (!rst_n) begin
+      template_address <= '0;
+      template_data <= '0;
+    end else begin
+      template_address <= 8'(word_index - FIRST_BODY_WORD);
+      template_data <= word_data;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       template_valid <= 1'b0;
       template_first <= 1'b0;
-      template_address <= '0;
-      template_data <= '0;
       template_open <= 1'b0;
     end else begin
-      template_valid <= word_taken & template_frame
-                      & (word_index >= FIRST_BODY_WORD) & (word_index <= LAST_TEMPLATE_WORD);
+      template_valid <= template_word;
       template_first <= word_index == FIRST_BODY_WORD;
-      template_address <= 8'(word_index - FIRST_BODY_WORD);
-      template_data <= word_data;
       if (word_taken & word_first) begin
         template_open <= 1'b0;
       end else if (word_taken & template_frame & (word_index == FIRST_BODY_WORD)) begin
@@ -260,9 +331,27 @@ module config_parser (
   assign drop_writes = (judge & ~commit) | (abandon & ~judge_pending) | stale;
   assign drop_template = (abandon & ~judge_pending & template_open) | (stale & judge_started);
 
+  logic        last_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       judge_pending <= 1'b0;
+    end else if (word_taken & word_last) begin
+      judge_pending <= 1'b1;
+    end else if (judge) begin
+      judge_pending <= 1'b0;
+    end
+  end
+
+  clock_gate u_last_gate (
+    .clk         (clk),
+    .enable      ((word_taken & word_last) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
+    if (!rst_n) begin
       judge_key_ok <= 1'b0;
       judge_access <= 1'b0;
       judge_template <= 1'b0;
@@ -270,8 +359,7 @@ module config_parser (
       judge_overflow <= 1'b0;
       judge_legal <= 1'b0;
       judge_length <= '0;
-    end else if (word_taken & word_last) begin
-      judge_pending <= 1'b1;
+    end else begin
       judge_key_ok <= key_ok_now & ~word_first;
       judge_access <= access_now & ~word_first;
       judge_template <= template_now & ~word_first;
@@ -279,24 +367,40 @@ module config_parser (
       judge_overflow <= overflow_now;
       judge_legal <= (frame_length >= MIN_FRAME) & (frame_length <= MAX_FRAME);
       judge_length <= 12'(frame_length - HEADER_BYTES);
-    end else if (judge) begin
-      judge_pending <= 1'b0;
     end
   end
 
   // JUDGMENT
+  logic template_end_now;
+  logic length_clk;
+
+  assign template_end_now = (judge & judge_template & judge_started) | drop_template;
+
+  clock_gate u_length_gate (
+    .clk         (clk),
+    .enable      (template_end_now | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (length_clk)
+  );
+
+  always_ff @(posedge length_clk) begin
+    if (!rst_n) begin
+      template_length <= '0;
+    end else begin
+      template_length <= judge_length;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       template_end <= 1'b0;
       template_good <= 1'b0;
-      template_length <= '0;
       frame_accepted <= 1'b0;
       frame_rejected <= 1'b0;
       template_rejected <= 1'b0;
     end else begin
-      template_end <= (judge & judge_template & judge_started) | drop_template;
+      template_end <= template_end_now;
       template_good <= judge & judge_good & judge_legal;
-      template_length <= judge_length;
       frame_accepted <= judge & judge_key_ok & judge_good
                       & ((judge_access & ~judge_overflow) | (judge_template & judge_legal & ~template_refused));
       frame_rejected <= judge & judge_key_ok & (~judge_good | (judge_access & judge_overflow));

@@ -2,6 +2,7 @@
 module config_read_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        push,
   input  logic [15:0] push_address,
   input  logic [4:0]  push_tag,
@@ -17,16 +18,38 @@ module config_read_queue (
   logic [4:0] head;
   logic [4:0] tail;
 
-  logic [DEPTH-1:0][20:0] entry;
+  logic [20:0] entry [DEPTH];
 
+  // ENTRIES
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic        entry_clk;
+    logic [20:0] stored;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((push & (tail[3:0] == index)) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= {push_address, push_tag};
+      end
+    end
+
+    assign entry[index] = stored;
+  end
+
+  // POINTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= '0;
       tail <= '0;
-      entry <= '0;
     end else begin
       if (push) begin
-        entry[tail[3:0]] <= {push_address, push_tag};
         tail <= tail + 5'd1;
       end
       if (pop) begin

@@ -2,6 +2,7 @@
 module template_arbiter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // lane
   input  logic        lane_read,
@@ -145,25 +146,55 @@ module template_arbiter (
   assign store_address = lane_read ? lane_address : (hold_count != 2'd0) ? hold_address[0] : write_address;
   assign store_wdata = (hold_count != 2'd0) ? hold_data[0] : write_data;
 
+  // A word is pushed into entry ~hold_count[0] when the same cycle pops, and
+  // into entry hold_count[0] otherwise. Each entry loads behind its own gate.
+  logic [1:0] push_entry;
+  logic [1:0] hold_load;
+
+  always_comb begin
+    push_entry = '0;
+    if (hold_push & hold_pop) begin
+      push_entry[~hold_count[0]] = 1'b1;
+    end else if (hold_push & (hold_count != 2'd2)) begin
+      push_entry[hold_count[0]] = 1'b1;
+    end
+  end
+
+  assign hold_load = push_entry | {1'b0, hold_pop};
+
+  for (genvar index = 0; index < 2; index++) begin : g_hold
+    logic        hold_clk;
+    logic [7:0]  address;
+    logic [63:0] data;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (hold_load[index] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      if (!rst_n) begin
+        address <= '0;
+        data <= '0;
+      end else if (push_entry[index]) begin
+        address <= write_address;
+        data <= write_data;
+      end else begin
+        address <= hold_address[1];
+        data <= hold_data[1];
+      end
+    end
+
+    assign hold_address[index] = address;
+    assign hold_data[index] = data;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_count <= '0;
-      hold_address <= '0;
-      hold_data <= '0;
     end else begin
-      if (hold_pop) begin
-        hold_address[0] <= hold_address[1];
-        hold_data[0] <= hold_data[1];
-      end
-
-      if (hold_push & hold_pop) begin
-        hold_address[~hold_count[0]] <= write_address;
-        hold_data[~hold_count[0]] <= write_data;
-      end else if (hold_push & (hold_count != 2'd2)) begin
-        hold_address[hold_count[0]] <= write_address;
-        hold_data[hold_count[0]] <= write_data;
-      end
-
       if (hold_push & ~hold_pop & (hold_count != 2'd2)) begin
         hold_count <= hold_count + 2'd1;
       end else if (hold_pop & ~hold_push) begin

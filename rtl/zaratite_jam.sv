@@ -324,6 +324,7 @@ module zaratite_jam (
     template_arbiter u_template_arbiter (
       .clk           (core_clk),
       .rst_n         (template_rst_n),
+      .scan_en       (scan_en),
       .lane_read     (tmpl_ce[lane]),
       .lane_address  (tmpl_addr[lane]),
       .request       (tmpl_req[lane]),
