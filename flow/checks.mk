@@ -1,7 +1,8 @@
 # PROJECT CHECKS
 # Scan shift through every chain, a four-state reset simulation of the top, flat timing across both levels,
-# and the clock, Gray-bus and layout figures. Each script prints PASS and FAIL lines and fails its target on
-# any FAIL. Each also has a target that shows it failing on a bad case kept under tests/cases.
+# the clock, Gray-bus and layout figures, and the activity of the top's clock gates. Each script prints PASS
+# and FAIL lines and fails its target on any FAIL. Each also has a target that shows it failing on a bad case
+# kept under tests/cases or made from the RTL.
 CHECKS ?= $(BUILD)/checks
 SIGNOFF_BUILD := $(BUILD)/signoff
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
@@ -227,6 +228,26 @@ pin-latency-fails:
 	    --timing $(foreach corner,SS FF,$(corner)=$(CHECKS)/latency_case/$(corner).tsv) > $(CHECKS)/latency_case/missing.out
 	cat $(CHECKS)/latency_case/missing.out
 	grep -q '^FAIL pin_latency bench: no bench log .*run.test=alignment.log$$' $(CHECKS)/latency_case/missing.out
+
+# GATE ACTIVITY
+# Every clock gate of the top must open in exactly the cycles in which its group loads or is accessed, in
+# every bench run, and open at least once in test=workload.
+GATE_ACTIVITY = $(PYTHON) scripts/gate_activity.py --jobs $(THREADS)
+GATE_CASE := u_dup_buffer2.u_clock_gate
+
+.PHONY: gate-activity gate-activity-fails
+
+gate-activity:
+	$(GATE_ACTIVITY) --work $(CHECKS)/gate_activity
+
+# A copy of the RTL with the enable of one SRAM's gate tied to 1, which the bench cannot see, must fail on
+# that gate alone.
+gate-activity-fails:
+	@mkdir -p $(CHECKS)/gate_case
+	$(PYTHON) scripts/enable_mutants.py --apply-only --gate $(GATE_CASE) --value 1 --out $(CHECKS)/gate_case/tied
+	! $(GATE_ACTIVITY) --rtl $(CHECKS)/gate_case/tied/rtl --work $(CHECKS)/gate_case/work > $(CHECKS)/gate_case/check.out
+	grep '^FAIL' $(CHECKS)/gate_case/check.out
+	test "$$(grep '^FAIL gate_activity ' $(CHECKS)/gate_case/check.out | cut -d' ' -f3 | sort -u)" = "$(GATE_CASE):"
 
 # CELL GROWTH
 # Splits the lane's cell area that the clock tree, repair and port buffers add after placement by source,
