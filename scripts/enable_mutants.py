@@ -162,6 +162,10 @@ def main():
     out = Path(arguments.out).resolve()
     values = [int(value) for value in arguments.value or ["0", "1"]]
 
+    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT, capture_output=True,
+                            text=True).stdout.strip()
+    if subprocess.run(["git", "diff", "--quiet", "HEAD", "--", "rtl", "tb", "scripts"], cwd=ROOT).returncode:
+        commit += "+changes"
     current = [(gate, scope) for _, scope, gate in gates_of(ROOT / "rtl", out / "current")]
     scopes = dict(current)
     if arguments.gate:
@@ -175,7 +179,8 @@ def main():
         if not new:
             fail(f"no clock gate of the top is new since {arguments.base}")
         chosen = representatives(new)
-        print(f"{len(new)} clock gates are new since {arguments.base}, {len(chosen)} mutated (one per loop)")
+        print(f"{len(new)} clock gates are new since {arguments.base}, {len(chosen)} mutated (one per loop), "
+              f"on commit {commit}")
 
     if arguments.apply_only:
         if len(chosen) != 1 or len(values) != 1:
@@ -193,10 +198,6 @@ def main():
             row = f"{gate}\t{copies}\t{value}\t{bench}\t{activity}\t{result}"
             print(row, flush=True)
             rows.append(row)
-    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT, capture_output=True,
-                            text=True).stdout.strip()
-    if subprocess.run(["git", "diff", "--quiet", "HEAD", "--", "rtl", "tb", "scripts"], cwd=ROOT).returncode:
-        commit += "+changes"
     summary = out / "summary.tsv"
     summary.write_text(f"# commit {commit}\ngate\tcopies\ttie\tbench\tactivity\tresult\n" + "\n".join(rows) + "\n")
     print(f"wrote {summary}")
