@@ -45,14 +45,20 @@ set core_inputs [get_ports {
 set sram_read_data [get_ports {dup_rdata* tmpl_rdata*}]
 set core_outputs [get_ports {
     cfg_valid cfg_data* cfg_first cfg_last cfg_bytes* cfg_tag* cfg_fcs_valid cfg_fcs_good
-    reg_rd_data* dup_ce dup_we dup_addr* dup_wdata* tmpl_ce tmpl_addr* tmpl_req
+    reg_rd_data* dup_we dup_addr* dup_wdata* tmpl_addr* tmpl_req
 }]
+set sram_enables [get_ports {dup_ce tmpl_ce}]
 
 set core_outside [at_mean_arrival core_clk]
 set_input_delay {*}$core_outside -max 400 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 400 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# The SRAM enables also open each SRAM's clock gate at the top, whose enable is checked at the gate's clock pin,
+# one gate delay (up to 50 ps at SS) ahead of the SRAM's, so they leave 50 ps earlier than the other outputs.
+set_output_delay {*}$core_outside -max 450 $sram_enables
+set_output_delay {*}$core_outside -min 0 $sram_enables
 
 # SRAM read data leaves the macro 218 ps after the clock, 10% more under derate, and crosses the top, so
 # about 500 ps of the period stay inside the lane.
