@@ -71,3 +71,24 @@ proc report_clock_arrivals {file} {
   }
   close $out
 }
+
+# The SRAMs' read paths at SS and their input hold at FF, which the SRAMs'
+# clock gates must leave as they were.
+proc report_sram_paths {file} {
+  set pins [get_pins -of_objects [get_cells *u_ram]]
+  set outputs [lmap pin $pins {expr {[get_property $pin direction] eq "output" ? $pin : [continue]}}]
+  set inputs [lmap pin $pins {expr {[get_property $pin direction] eq "input" && ![string match */clk [get_full_name $pin]] ? $pin : [continue]}}]
+  set out [open $file w]
+  foreach {scene delay through} [list ss_func max $outputs ss_func max $inputs ff_func min $inputs] {
+    set paths [find_timing_paths -scenes $scene -path_delay $delay -through $through -group_path_count 1]
+    if {[llength $paths] == 0} {
+      error "no $delay path through the SRAMs' pins in $scene"
+    }
+    set line [format "%s %s %s: slack %.1f ps from %s to %s" $scene $delay \
+      [expr {$through eq $outputs ? "read data" : "inputs"}] [get_property [lindex $paths 0] slack] \
+      [get_full_name [get_property [lindex $paths 0] startpoint]] [get_full_name [get_property [lindex $paths 0] endpoint]]]
+    puts $out $line
+    puts "sram paths: $line"
+  }
+  close $out
+}

@@ -113,6 +113,8 @@ foreach iterm [[$block findNet core_clk] getITerms] {
     lappend srams $iterm
   } elseif {[$master isBlock]} {
     lappend lanes $iterm
+  } elseif {[string match ICG* [$master getName]] && [sram_behind_gate [$iterm getInst]] ne ""} {
+    lappend srams $iterm
   } elseif {[string match ICG* [$master getName]]} {
     lappend gates $iterm
   } else {
@@ -321,11 +323,14 @@ estimate_parasitics -placement
 report_cts -out_file $::env(OUT_DIR)/cts.rpt
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM gets a buffer of its own beside a buffer of the nearest
-# free-running register's tree, fishbone_sram_level levels above the
-# register, and fed from the same net. Its large clock pin would slow a leaf,
-# and the lanes' registers that drive its inputs need it a little early for
-# its hold time.
+# Each SRAM's clock gate stands beside its clock pin, fed from the net of a
+# buffer of the nearest free-running register's tree, fishbone_sram_level
+# levels above the register. Its large clock pin would slow a leaf, and the
+# lanes' registers that drive its inputs need it a little early for its hold
+# time. The gate is the SRAM's leaf driver and takes the place that a copy of
+# that buffer had before the SRAMs were gated, so the SRAM's clock arrives
+# as it did then; fishbone_sram_gate is the size whose delay into the SRAM's
+# pin comes nearest that buffer's.
 set free_registers {}
 foreach iterm $registers {
   set driver [[$iterm getNet] getFirstOutput]
@@ -335,7 +340,9 @@ foreach iterm $registers {
 }
 set rib_buffers [dict keys $ribs]
 foreach iterm $srams {
-  lassign [pin_location $iterm] sram_x sram_y
+  set gate [$iterm getInst]
+  set sram_pin [sram_behind_gate $gate]
+  lassign [pin_location $sram_pin] sram_x sram_y
   set nearest ""
   set best 1e12
   foreach register $free_registers {
@@ -351,17 +358,22 @@ foreach iterm $srams {
     set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
   }
   $iterm connect [[$driver findITerm A] getNet]
-  insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins [get_pins [pin_name $iterm]] \
-    -location [list $sram_x $sram_y] -buffer_name core_clk_sram -net_name core_clk_sram
-  puts "[pin_name $iterm]: beside [$driver getName], [format %.1f $best] um from [pin_name $nearest]"
+  $gate swapMaster [[ord::get_db] findMaster $fishbone_sram_gate]
+  $gate setLocation [expr {round($sram_x * $dbu)}] [expr {round($sram_y * $dbu)}]
+  $gate setPlacementStatus PLACED
+  puts "[pin_name $sram_pin]: gate [$gate getName] on the net of [$driver getName],\
+    [format %.1f $best] um from [pin_name $nearest]"
 }
 detailed_placement
 estimate_parasitics -placement
 
 # BALANCE
 set fishbone_routed 0
-balance_ribs 4
+set stage [balance_ribs 4]
+set target [balance_gates $stage]
+raise_ribs $stage $target 3
 balance_lanes
+balance_srams $stage
 freeze_clock_tree
 
 # PORT BUDGETS
@@ -381,6 +393,7 @@ check_placement -verbose
 estimate_parasitics -placement
 
 report_scene_slack $::env(OUT_DIR)/cts.slack.tsv
+report_sram_paths $::env(OUT_DIR)/cts.sram.txt
 report_clock_arrivals $::env(OUT_DIR)/cts.clocks.tsv
 foreach scene {ss_func ff_func} {
   report_clock_latency -scenes $scene -digits 1

@@ -27,6 +27,21 @@ proc mean_arrival {iterms} {
   return [expr {$sum / [llength $iterms]}]
 }
 
+# Each SRAM's clock comes from its own clock gate, which counts here as the SRAM.
+proc sram_behind_gate {inst} {
+  global sram_master
+  set output [$inst findITerm GCLK]
+  if {[$output getNet] eq "NULL"} {
+    return ""
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $sram_master} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 # Registers below a net, through buffers and clock gates, with macros left out.
 proc clocked_registers {net} {
   set registers {}
@@ -154,22 +169,26 @@ proc thaw_fishbone {} {
     unset_dont_touch [sta::db_to_sta_inst $inst]
     unset_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
   }
+  # SRAM gates may hang on a rib's delay stages, which the balance moves.
+  foreach gate [sram_gates] {
+    unset_dont_touch [sta::db_to_sta_inst $gate]
+  }
 }
 
-proc rib_registers {} {
+proc rib_registers {{pattern core_clk_*_rib*}} {
   set ribs {}
-  foreach buffer [fishbone_cells core_clk_*_rib*] {
+  foreach buffer [fishbone_cells $pattern] {
     dict set ribs $buffer [clocked_registers [[$buffer findITerm Y] getNet]]
   }
   return $ribs
 }
 
-# A rib's floor is its mean without its delay stages, and every rib is
-# brought up to the latest floor.
-proc balance_ribs {rounds} {
+# A rib's floor is its mean without its delay stages, and every register
+# rib is brought up to the latest floor, or to the given one if later. Gate
+# ribs are left to balance_gates.
+proc balance_ribs {rounds {stage 0.0} {least 0.0}} {
   thaw_fishbone
-  set ribs [rib_registers]
-  set stage 0.0
+  set ribs [rib_registers core_clk_register_rib*]
   for {set round 1} {$round <= $rounds} {incr round} {
     set means [dict map {buffer registers} $ribs {mean_arrival $registers}]
     set stages [dict map {buffer registers} $ribs {delay_stages [$buffer findITerm A]}]
@@ -189,7 +208,7 @@ proc balance_ribs {rounds} {
       continue
     }
     set floors [dict map {buffer mean} $means {expr {$mean - [dict get $stages $buffer] * $stage}}]
-    set target [tcl::mathfunc::max {*}[dict values $floors]]
+    set target [tcl::mathfunc::max $least {*}[dict values $floors]]
     set changed 0
     begin_edit
     dict for {buffer floor} $floors {
@@ -363,5 +382,254 @@ proc freeze_clock_tree {} {
   }
   foreach inst [fishbone_cells core_clk_*] {
     set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+  }
+}
+
+# SRAM BALANCE
+# Each SRAM's clock pin keeps its offset from its lane's mean register
+# arrival (fishbone_sram_offsets), taken as lane_clock_mean behind the lane's
+# pin. Where the pin is late, its gate moves up the tree a buffer at a time;
+# where early, delay stages go in ahead of the gate; the gate's size, from
+# fishbone_sram_gates, takes the rest.
+proc sram_offset {gate} {
+  global derate_late lane_clock_mean fishbone_sram_offsets
+  set pin [sram_behind_gate $gate]
+  set name [[$pin getInst] getName]
+  if {![regexp {^(u_dup_buffer|u_template_store)([0-3])\.} $name -> kind lane]} {
+    error "no lane for the SRAM $name"
+  }
+  set lane_pin ""
+  foreach iterm [lane_pins] {
+    if {[[$iterm getInst] getName] eq "u_lane$lane"} {
+      set lane_pin $iterm
+    }
+  }
+  set registers [expr {[mean_arrival [list $lane_pin]] + $derate_late * $lane_clock_mean}]
+  set offset [expr {[mean_arrival [list $pin]] - $registers}]
+  return [expr {$offset - [dict get $fishbone_sram_offsets $kind$lane]}]
+}
+
+proc sram_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [sram_behind_gate $inst] ne ""} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+proc balance_srams {stage} {
+  global fishbone_sram_gates
+  thaw_fishbone
+  foreach gate [sram_gates] {
+    unset_dont_touch [sta::db_to_sta_inst $gate]
+    set clock_pin [$gate findITerm CLK]
+    set own [delay_stages $clock_pin]
+    if {$own > 0} {
+      begin_edit
+      remove_delay $clock_pin $own
+      end_edit
+    }
+    set start [sram_offset $gate]
+    set error $start
+    set moves 0
+    while {$error > $stage / 2.0} {
+      set driver [[[$clock_pin getNet] getFirstOutput] getInst]
+      if {![regexp {^(clkbuf|core_clk_delay|core_clk_register_rib|core_clk_trunk_driver)} [$driver getName]]} {
+        break
+      }
+      # A chain of delay stages is passed whole, since its small buffers
+      # would slow their rib with the gate's load.
+      set upper [[$driver findITerm A] getNet]
+      while {[string match core_clk_delay* [[[$upper getFirstOutput] getInst] getName]]} {
+        set upper [[[[$upper getFirstOutput] getInst] findITerm A] getNet]
+      }
+      begin_edit
+      $clock_pin disconnect
+      $clock_pin connect $upper
+      end_edit
+      set error [sram_offset $gate]
+      incr moves
+    }
+    # Stages go in ahead of the gate; one stage fewer or more than the
+    # nearest count may suit a gate size better.
+    set nearest [expr {$error < -$stage / 2.0 ? round(-$error / $stage) : 0}]
+    set stages 0
+    set best ""
+    foreach count [lsort -unique -integer [list [expr {max(0, $nearest - 1)}] $nearest [expr {$nearest + 1}]]] {
+      if {$count != $stages} {
+        begin_edit
+        if {$count > $stages} {
+          add_delay [list $clock_pin] [expr {$count - $stages}]
+        } else {
+          remove_delay $clock_pin [expr {$stages - $count}]
+        }
+        end_edit
+        set stages $count
+      }
+      foreach master $fishbone_sram_gates {
+        $gate swapMaster [[ord::get_db] findMaster $master]
+        set error [sram_offset $gate]
+        if {$best eq "" || abs($error) < abs([lindex $best 2])} {
+          set best [list $count $master $error]
+        }
+      }
+    }
+    lassign $best count master error
+    if {$count != $stages} {
+      begin_edit
+      if {$count > $stages} {
+        add_delay [list $clock_pin] [expr {$count - $stages}]
+      } else {
+        remove_delay $clock_pin [expr {$stages - $count}]
+      }
+      end_edit
+      set stages $count
+    }
+    $gate swapMaster [[ord::get_db] findMaster $master]
+    set best [list $master [sram_offset $gate]]
+    puts [format "sram balance %s: %.1f ps off, %d levels up, %d delay stages, %s, %.1f ps off" \
+      [$gate getName] $start $moves $stages {*}$best]
+  }
+  end_edit
+}
+
+# GATE BALANCE
+# Gate ribs drive clock gates whose trees differ from one to three levels,
+# so each gate gets its own delay stages, behind its output where they
+# switch only in the cycles that the gate opens. A gate's floor is its
+# registers' mean without its stages; every gate and register rib is brought
+# up to the latest floor, which is returned.
+proc gate_entries {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  set count 0
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set inst [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match core_clk_delay* [$inst getName]]} {
+      return [list $loads $count]
+    }
+    set net [[$inst findITerm Y] getNet]
+    incr count
+  }
+}
+
+proc rib_gates {} {
+  set gates {}
+  foreach buffer [fishbone_cells core_clk_gate_rib*] {
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+      }
+    }
+  }
+  return $gates
+}
+
+# The tree below a gate is frozen once built, and its root takes the
+# stages.
+proc thaw_gate {gate} {
+  unset_dont_touch [sta::db_to_sta_inst $gate]
+  set net [[$gate findITerm GCLK] getNet]
+  while {1} {
+    unset_dont_touch [get_nets [$net getName]]
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set inst [$iterm getInst]
+        unset_dont_touch [sta::db_to_sta_inst $inst]
+        if {[string match core_clk_delay* [$inst getName]]} {
+          set next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    if {$next eq ""} {
+      return
+    }
+    set net $next
+  }
+}
+
+proc balance_gates {stage} {
+  thaw_fishbone
+  set floors {}
+  foreach gate [rib_gates] {
+    thaw_gate $gate
+    set registers [clocked_registers [[$gate findITerm GCLK] getNet]]
+    if {[llength $registers] == 0} {
+      continue
+    }
+    lassign [gate_entries $gate] loads count
+    dict set floors $gate [expr {[mean_arrival $registers] - $count * $stage}]
+  }
+  set register_floors {}
+  dict for {buffer registers} [rib_registers core_clk_register_rib*] {
+    lappend register_floors [expr {[mean_arrival $registers] - [delay_stages [$buffer findITerm A]] * $stage}]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $floors] {*}$register_floors]
+  foreach {gate floor} [lrange [lsort -stride 2 -index 1 -real -decreasing $floors] 0 9] {
+    puts [format "gate balance: %s at %.1f ps, %d registers" [$gate getName] $floor \
+      [llength [clocked_registers [[$gate findITerm GCLK] getNet]]]]
+  }
+  puts [format "gate balance: %d gates, floors %.1f to %.1f ps, register ribs to %.1f ps" [dict size $floors] \
+    [tcl::mathfunc::min {*}[dict values $floors]] [tcl::mathfunc::max {*}[dict values $floors]] \
+    [tcl::mathfunc::max {*}$register_floors]]
+  # Stages differ in delay with their load, so each round moves every gate
+  # by its own mean's distance from the target.
+  for {set round 1} {$round <= 3} {incr round} {
+    set changed 0
+    begin_edit
+    dict for {gate floor} $floors {
+      lassign [gate_entries $gate] loads count
+      set mean [mean_arrival [clocked_registers [[$gate findITerm GCLK] getNet]]]
+      set change [expr {max(-$count, round(($target - $mean) / $stage))}]
+      if {$change > 0} {
+        add_delay $loads $change
+      } elseif {$change < 0} {
+        remove_delay [lindex $loads 0] [expr {-$change}]
+      }
+      incr changed [expr {abs($change)}]
+    }
+    end_edit
+    if {$changed == 0} {
+      break
+    }
+  }
+  set added 0
+  dict for {gate floor} $floors {
+    incr added [lindex [gate_entries $gate] 1]
+  }
+  set means [dict values [dict map {gate floor} $floors {mean_arrival [clocked_registers [[$gate findITerm GCLK] getNet]]}]]
+  puts [format "gate balance: %d stages behind the gates, means %.1f to %.1f ps" $added \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+  return $target
+}
+
+# Register ribs up to a target, by their own means, as for the gates.
+proc raise_ribs {stage target rounds} {
+  thaw_fishbone
+  set ribs [rib_registers core_clk_register_rib*]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set changed 0
+    begin_edit
+    dict for {buffer registers} $ribs {
+      set count [delay_stages [$buffer findITerm A]]
+      set change [expr {max(-$count, round(($target - [mean_arrival $registers]) / $stage))}]
+      if {$change > 0} {
+        add_delay [$buffer findITerm A] $change
+      } elseif {$change < 0} {
+        remove_delay [$buffer findITerm A] [expr {-$change}]
+      }
+      incr changed [expr {abs($change)}]
+    }
+    end_edit
+    set means [dict values [dict map {buffer registers} $ribs {mean_arrival $registers}]]
+    puts [format "rib raise %d: means %.1f to %.1f ps, %d stages moved" $round \
+      [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $changed]
+    if {$changed == 0} {
+      break
+    }
   }
 }

@@ -26,8 +26,11 @@ report_clock_arrivals $::env(OUT_DIR)/grt.clocks.tsv
 
 # CLOCK BALANCE ON GLOBAL ROUTES
 set fishbone_routed 1
-balance_ribs 3
+set stage [balance_ribs 3]
+set target [balance_gates $stage]
+raise_ribs $stage $target 3
 balance_lanes
+balance_srams $stage
 freeze_clock_tree
 
 # REPAIR ON GLOBAL ROUTES
@@ -40,6 +43,7 @@ global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/congestion
 check_placement -verbose
 estimate_parasitics -global_routing
 report_scene_slack $::env(OUT_DIR)/grt.repaired.slack.tsv
+report_sram_paths $::env(OUT_DIR)/grt.sram.txt
 report_clock_arrivals $::env(OUT_DIR)/grt.repaired.clocks.tsv
 
 # ANTENNAS

@@ -36,6 +36,14 @@ set fishbone_lane_buffer BUFx12f_ASAP7_75t_R
 set fishbone_delay_buffer BUFx2_ASAP7_75t_R
 set fishbone_side_buffer BUFx6f_ASAP7_75t_R    ;# ahead of all four lane ribs, or the trunk and gate ribs
 set fishbone_sram_level 2               ;# tree levels above the registers where an SRAM joins
+set fishbone_sram_gate ICGx4_ASAP7_75t_R ;# each SRAM's clock gate, its leaf driver
+set fishbone_sram_gates {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+# ps at SS from the lane's mean register arrival to each SRAM's clock pin, late, as release 1.1 had them
+# (commit 476427b, flat timing on its sign-off parasitics); the gates keep them
+set fishbone_sram_offsets {
+  u_dup_buffer0 -107.8 u_dup_buffer1 -67.9 u_dup_buffer2 -87.1 u_dup_buffer3 -104.9
+  u_template_store0 -107.0 u_template_store1 -67.1 u_template_store2 -85.8 u_template_store3 -104.4
+}
 set fishbone_spacing *2                 ;# feed, trunk and lane ribs
 set lane_clock_mean 232                 ;# ps at SS behind a lane's core_clk pin, mean over the routed lane's registers
 set useful_skew_limit 60                ;# ps, keeps every register within 100 ps over all levels
