@@ -96,3 +96,9 @@ scheme = "other"
 from = ["rx_rst_n*"]
 to = ["u_lane*.rx_rst_n"]
 reason = "each receive reset pin goes straight to its lane, which synchronizes it in rx_clk and core_clk behind its own pin, under the lane's own reset entry"
+
+# POWER
+# The release's target for the whole chip on the workload, the lanes counted with their own runs.
+[[goal]]
+figure = "power_mw"
+max = 80
