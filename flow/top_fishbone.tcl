@@ -386,13 +386,12 @@ proc freeze_clock_tree {} {
 }
 
 # SRAM BALANCE
-# Each SRAM's clock pin keeps its offset from its lane's mean register
-# arrival (fishbone_sram_offsets), taken as lane_clock_mean behind the lane's
-# pin. Where the pin is late, its gate moves up the tree a buffer at a time;
-# where early, delay stages go in ahead of the gate; the gate's size, from
-# fishbone_sram_gates, takes the rest.
+# Each SRAM's clock pin keeps its offset from its lane's clock pin
+# (fishbone_sram_offsets). Where the pin is late, its gate moves up the tree
+# a buffer at a time; where early, delay stages go in ahead of the gate; the
+# gate's size, from fishbone_sram_gates, takes the rest.
 proc sram_offset {gate} {
-  global derate_late lane_clock_mean fishbone_sram_offsets
+  global fishbone_sram_offsets
   set pin [sram_behind_gate $gate]
   set name [[$pin getInst] getName]
   if {![regexp {^(u_dup_buffer|u_template_store)([0-3])\.} $name -> kind lane]} {
@@ -404,8 +403,7 @@ proc sram_offset {gate} {
       set lane_pin $iterm
     }
   }
-  set registers [expr {[mean_arrival [list $lane_pin]] + $derate_late * $lane_clock_mean}]
-  set offset [expr {[mean_arrival [list $pin]] - $registers}]
+  set offset [expr {[mean_arrival [list $pin]] - [mean_arrival [list $lane_pin]]}]
   return [expr {$offset - [dict get $fishbone_sram_offsets $kind$lane]}]
 }
 
@@ -631,5 +629,42 @@ proc raise_ribs {stage target rounds} {
     if {$changed == 0} {
       break
     }
+  }
+}
+
+# SRAM TRIM
+# On extracted wires, in the ECO stage: delay stages ahead of each SRAM's
+# gate, and its size, bring its offset within reach of a few ps. The stages
+# are routed by the stage that calls this.
+proc trim_srams {} {
+  global fishbone_sram_gates
+  thaw_fishbone
+  foreach gate [sram_gates] {
+    set clock_pin [$gate findITerm CLK]
+    unset_dont_touch [get_nets [[$clock_pin getNet] getName]]
+    set start [sram_offset $gate]
+    set error $start
+    set stages 0
+    while {$error < -10.0 && $stages < 4} {
+      add_delay [list $clock_pin] 1
+      incr stages
+      set error [sram_offset $gate]
+    }
+    while {$error > 10.0 && [delay_stages $clock_pin] > 0} {
+      remove_delay $clock_pin 1
+      incr stages -1
+      set error [sram_offset $gate]
+    }
+    set best ""
+    foreach master $fishbone_sram_gates {
+      $gate swapMaster [[ord::get_db] findMaster $master]
+      set error [sram_offset $gate]
+      if {$best eq "" || abs($error) < abs([lindex $best 1])} {
+        set best [list $master $error]
+      }
+    }
+    $gate swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    puts [format "sram trim %s: %.1f ps off, %+d delay stages, %s, %.1f ps off" \
+      [$gate getName] $start $stages {*}$best]
   }
 }
