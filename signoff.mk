@@ -5,7 +5,7 @@
 # with one line a step, and fails unless every step passed. A sign-off run that ends OPEN or PARTIAL has not
 # passed.
 SIGNOFF_STEPS_DIR := $(BUILD)/signoff_steps
-LAYOUT_CHECKS := equiv-jam_lane eco-case scan-shift flat-timing clock-figures check-views check-views-fails \
+LAYOUT_CHECKS := equiv-jam_lane eco-case scan-shift flat-timing clock-figures clock-figures-sram-fails check-views check-views-fails \
                  check-outline check-outline-fails pin-latency
 SOURCE_CHECKS := reset-sim scan-shift-fails reset-sim-fails flat-timing-fails clock-figures-fails pin-latency-fails
 

@@ -163,11 +163,27 @@ clock-figures: | $(EXPORTED_NETLISTS)
 	failed=0; \
 	for corner in SS FF; do \
 	    { $(call timing_session,clock_figures,func,$$corner,$(CHECKS)/figures/$$corner,\
-	        $(call design_inputs,func,$$corner)); } || failed=1; \
+	        $(call design_inputs,func,$$corner) SRAM_OFFSETS=1); } || failed=1; \
 	done; \
 	{ $(call layout_session,lane,$(LANE_DATABASE),$(CHECKS)/figures/lane.log); } || failed=1; \
 	{ $(call layout_session,top,$(TOP_DATABASE),$(CHECKS)/figures/top.log); } || failed=1; \
 	test $$failed -eq 0
+
+# The SRAM case puts three buffers ahead of u_dup_buffer0's clock pin in a copy of the routed top's netlist,
+# which must fail that SRAM's clock offset and nothing else.
+SRAM_LATE_CASE := tests/cases/sram_clock_late
+
+.PHONY: clock-figures-sram-fails
+
+clock-figures-sram-fails: | $(EXPORTED_NETLISTS)
+	@mkdir -p $(CHECKS)/sram_case
+	$(PYTHON) $(SRAM_LATE_CASE)/generate.py $(TOP_NETLIST) $(CHECKS)/sram_case/zaratite_jam.v
+	! { $(call timing_session,clock_figures,func,SS,$(CHECKS)/sram_case/SS,\
+	    $(call design_inputs,func,SS) TOP_NETLIST=$(CHECKS)/sram_case/zaratite_jam.v SRAM_OFFSETS=1); } \
+	    > $(CHECKS)/sram_case.out
+	grep '^FAIL' $(CHECKS)/sram_case.out
+	test "$$(grep -c '^FAIL' $(CHECKS)/sram_case.out)" = 1
+	grep -q '^FAIL sram_offset_change SS u_dup_buffer0:' $(CHECKS)/sram_case.out
 
 # The detour case must fail lane 2's count bus on its delay and its bit skew, and the lanes' match, and
 # nothing else. The channel case has lanes 1 and 2 20 um apart, which must fail the channel width.

@@ -51,6 +51,38 @@ foreach {clock instance insertion skew} {
   }
 }
 
+# SRAM CLOCK PINS
+# Each SRAM's clock pin against the mean core_clk arrival at the registers of the lane that reads it, both
+# late. The SRAMs' clock gates must leave the offsets of release 1.1 (commit 476427b, its sign-off
+# parasitics) within 5 ps, so that the read paths at SS and the SRAMs' input hold at FF keep their margins.
+set sram_reference {
+  SS {u_dup_buffer0 -107.8 u_dup_buffer1 -67.9 u_dup_buffer2 -87.1 u_dup_buffer3 -104.9
+      u_template_store0 -107.0 u_template_store1 -67.1 u_template_store2 -85.8 u_template_store3 -104.4}
+  FF {u_dup_buffer0 -63.6 u_dup_buffer1 -40.3 u_dup_buffer2 -49.4 u_dup_buffer3 -71.7
+      u_template_store0 -62.8 u_template_store1 -39.5 u_template_store2 -48.2 u_template_store3 -71.3}
+}
+# The small cases of clock-figures-fails have no SRAMs, and leave SRAM_OFFSETS unset.
+set sram_kinds [expr {[info exists ::env(SRAM_OFFSETS)] && $::env(SRAM_OFFSETS) ? {u_dup_buffer u_template_store} : {}}]
+foreach kind $sram_kinds {
+  foreach lane $lanes {
+    set index [string index $lane end]
+    set sram $kind$index
+    set pins [get_pins -quiet -hierarchical $sram*/clk -filter "direction == input"]
+    if {[llength $pins] != 1} {
+      error "found [llength $pins] clock pins for $sram"
+    }
+    set arrivals [clock_arrivals core_clk $lane/*]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set offset [expr {[get_property [lindex $pins 0] arrival_max_rise] - $mean}]
+    set reference [dict get $sram_reference $corner $sram]
+    set moved [expr {abs($offset - $reference)}]
+    set pin_arrival [get_property [get_pins $lane/core_clk] arrival_max_rise]
+    puts [format "  %s clock pin %.1f ps from %s's mean register arrival (release 1.1: %.1f ps),\
+      the lane's pin %.1f ps and mean %.1f ps" $sram $offset $lane $reference $pin_arrival $mean]
+    judge sram_offset_change $sram $moved 5
+  }
+}
+
 # GRAY BUSES
 # For each bit, the data delay from its register's clock pin to the first synchronizer flop (the path that
 # the constraints bound), and its total arrival with the launching clock's latency. Skew is the spread of the
