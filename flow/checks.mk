@@ -270,3 +270,28 @@ check-outline-fails: $(LANE)/final.def $(LANE_VIEWS)/jam_lane.lef
 	test "$$(grep -c '^  outside: ' $(CHECKS)/outline_case/check.out)" = 1
 	grep -q '^  outside: OBS layer [A-Z0-9]* line [0-9]*: .* 61.029$$' $(CHECKS)/outline_case/check.out
 	grep -q '^FAIL LEF .*: 1 shapes outside the die' $(CHECKS)/outline_case/check.out
+
+# TRANSMIT TRACES
+# Every bench run must give the same transmit words on every lane, cycle for cycle, on the working tree's RTL
+# as on that of release 1.1, which is read from the repository's history.
+TRACE_COMPARE = $(PYTHON) scripts/trace_compare.py --reference 476427b --builds $(CHECKS)/trace_builds \
+    --jobs $(THREADS)
+
+.PHONY: trace-compare trace-compare-fails
+
+trace-compare:
+	$(TRACE_COMPARE) --work $(CHECKS)/trace
+
+# Both sides run release 1.1's RTL. Bit 0 of lane 2's word at cycle 3000 of the config run is inverted in the
+# new trace, and the twins run's new trace loses its last cycle. Those two runs must fail, config on that word.
+trace-compare-fails:
+	@mkdir -p $(CHECKS)
+	! $(TRACE_COMPARE) --work $(CHECKS)/trace_case --new-commit 476427b --alter config:2:3000 --drop twins \
+	    > $(CHECKS)/trace_case.out
+	cat $(CHECKS)/trace_case.out
+	test "$$(grep -c '^PASS ' $(CHECKS)/trace_case.out)" = 10
+	test "$$(grep -c '^FAIL' $(CHECKS)/trace_case.out)" = 2
+	grep -q '^FAIL twins: trace lengths differ:' $(CHECKS)/trace_case.out
+	words=$$(sed -n 's/^FAIL config: lane 2 cycle 3000: 1.1 \([0-9a-f]\{16\}\) new \([0-9a-f]\{16\}\)$$/\1 \2/p' \
+	    $(CHECKS)/trace_case.out); \
+	test -n "$$words" && test $$(( 0x$${words% *} ^ 0x$${words#* } )) -eq 1
