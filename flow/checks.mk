@@ -273,14 +273,16 @@ check-outline-fails: $(LANE)/final.def $(LANE_VIEWS)/jam_lane.lef
 
 # TRANSMIT TRACES
 # Every bench run must give the same transmit words on every lane, cycle for cycle, on the working tree's RTL
-# as on that of release 1.1, which is read from the repository's history.
+# as on that of release 1.1, which is read from the repository's history. TRACE_FLAGS="--random-start SEED"
+# starts the working tree's side from random values instead of zeros, which a register left out of reset shows.
 TRACE_COMPARE = $(PYTHON) scripts/trace_compare.py --reference 476427b --builds $(CHECKS)/trace_builds \
     --jobs $(THREADS)
+TRACE_FLAGS ?=
 
 .PHONY: trace-compare trace-compare-fails
 
 trace-compare:
-	$(TRACE_COMPARE) --work $(CHECKS)/trace
+	$(TRACE_COMPARE) --work $(CHECKS)/trace $(TRACE_FLAGS)
 
 # Both sides run release 1.1's RTL. Bit 0 of lane 2's word at cycle 3000 of the config run is inverted in the
 # new trace, and the twins run's new trace loses its last cycle. Those two runs must fail, config on that word.

@@ -106,13 +106,13 @@ def build(rtl_files, builds, jobs):
 
 
 # RUNS
-def run(binary, plusargs, folder):
+def run(binary, plusargs, folder, start):
     single = re.fullmatch(r"\+test=(\w+)", plusargs)
     name = single.group(1) if single else plusargs.lstrip("+").replace(" +", ",")
     trace = folder / f"{name}.trace"
     log = folder / f"{name}.log"
     trace.unlink(missing_ok=True)
-    command = [str(binary), "+verilator+seed+1", *plusargs.split(), "+period_ns=1", f"+tx_trace={trace}"]
+    command = [str(binary), *start, *plusargs.split(), "+period_ns=1", f"+tx_trace={trace}"]
     start = time.monotonic()
     try:
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=RUN_LIMIT_S)
@@ -209,6 +209,8 @@ def main():
     parser.add_argument("--alter", type=alteration, action="append", default=[],
                         help="RUN:LANE:CYCLE, invert bit 0 of that word in a copy of the new trace")
     parser.add_argument("--drop", action="append", default=[], help="RUN, drop the last record of its new trace")
+    parser.add_argument("--random-start", type=int, metavar="SEED",
+                        help="start every variable of the new side from random values of this seed, not from zeros")
     arguments = parser.parse_args()
     work = Path(arguments.work).resolve()
     builds = Path(arguments.builds).resolve() if arguments.builds else work / "builds"
@@ -236,6 +238,10 @@ def main():
         return 1
 
     # RUNS
+    starts = {"1.1": ["+verilator+seed+1"], "new": ["+verilator+seed+1"]}
+    if arguments.random_start is not None:
+        starts["new"] = [f"+verilator+seed+{arguments.random_start}", "+verilator+rand+reset+2"]
+        print(f"new side from random values of seed {arguments.random_start}")
     tasks = []
     for side in ("1.1", "new"):
         folder = work / side
@@ -245,7 +251,7 @@ def main():
         tasks += [(side, entry, folder) for entry in plusargs]
     start = time.monotonic()
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        results = list(pool.map(lambda task: (task[0], *run(binaries[task[0]], task[1], task[2])), tasks))
+        results = list(pool.map(lambda task: (task[0], *run(binaries[task[0]], task[1], task[2], starts[task[0]])), tasks))
     runs = {}
     for side, name, trace, problem, seconds in results:
         runs.setdefault(name, {})[side] = (trace, problem, seconds)
