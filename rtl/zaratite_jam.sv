@@ -324,6 +324,7 @@ module zaratite_jam (
     template_arbiter u_template_arbiter (
       .clk           (core_clk),
       .rst_n         (template_rst_n),
+      .scan_en       (scan_en),
       .lane_read     (tmpl_ce[lane]),
       .lane_address  (tmpl_addr[lane]),
       .request       (tmpl_req[lane]),
@@ -349,6 +350,7 @@ module zaratite_jam (
   // Each lane's memories and partition keep the names that the floorplan places.
   sram_256x64 u_template_store0 (
     .clk   (core_clk),
+    .test_enable (scan_en),
     .ce    (store_ce[0]),
     .we    (store_we[0]),
     .addr  (store_address[0]),
@@ -358,6 +360,7 @@ module zaratite_jam (
 
   sram_256x64 u_dup_buffer0 (
     .clk   (core_clk),
+    .test_enable (scan_en),
     .ce    (dup_ce[0]),
     .we    (dup_we[0]),
     .addr  (dup_addr[0]),
@@ -367,6 +370,7 @@ module zaratite_jam (
 
   sram_256x64 u_template_store1 (
     .clk   (core_clk),
+    .test_enable (scan_en),
     .ce    (store_ce[1]),
     .we    (store_we[1]),
     .addr  (store_address[1]),
@@ -376,6 +380,7 @@ module zaratite_jam (
 
   sram_256x64 u_dup_buffer1 (
     .clk   (core_clk),
+    .test_enable (scan_en),
     .ce    (dup_ce[1]),
     .we    (dup_we[1]),
     .addr  (dup_addr[1]),
@@ -385,6 +390,7 @@ module zaratite_jam (
 
   sram_256x64 u_template_store2 (
     .clk   (core_clk),
+    .test_enable (scan_en),
     .ce    (store_ce[2]),
     .we    (store_we[2]),
     .addr  (store_address[2]),
@@ -394,6 +400,7 @@ module zaratite_jam (
 
   sram_256x64 u_dup_buffer2 (
     .clk   (core_clk),
+    .test_enable (scan_en),
     .ce    (dup_ce[2]),
     .we    (dup_we[2]),
     .addr  (dup_addr[2]),
@@ -403,6 +410,7 @@ module zaratite_jam (
 
   sram_256x64 u_template_store3 (
     .clk   (core_clk),
+    .test_enable (scan_en),
     .ce    (store_ce[3]),
     .we    (store_we[3]),
     .addr  (store_address[3]),
@@ -412,6 +420,7 @@ module zaratite_jam (
 
   sram_256x64 u_dup_buffer3 (
     .clk   (core_clk),
+    .test_enable (scan_en),
     .ce    (dup_ce[3]),
     .we    (dup_we[3]),
     .addr  (dup_addr[3]),
