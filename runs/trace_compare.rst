@@ -118,9 +118,11 @@ output does not depend on the start values and such a run is a fair test.
     FAIL config: lane 2 cycle 3000: 1.1 4b6bf76ff6f918ed new 4b6bf76ff6f918ec
     FAIL twins: trace lengths differ: 1.1 cycles 24 to 18544, new cycles 24 to 18543
 
-Building both benches took 33 s and 27 s with four jobs, and the 24 runs
-took 12 to 19 s in all, at most 5.2 s each. A bench whose sources are
-unchanged is not built again (``build/checks/trace_builds``).
+From an empty build folder ``make trace-compare`` took 83 s on f1d3883: 33 s
+to build each bench with four jobs and 15 s for the 24 runs, at most 4.4 s
+each. A bench whose sources are unchanged is not built again
+(``build/checks/trace_builds``), so ``make trace-compare-fails`` then took
+18 s.
 
 Gates without their reset term
 ------------------------------
