@@ -57,6 +57,8 @@ def design_files(tree):
     with open(tree / "design.json") as handle:
         design = json.load(handle)
     files = [tree / name for name in design["files"]]
+    if not design["bench"]["plusargs"]:
+        raise Stop(f"design.json of {tree} names no bench runs")
     missing = [str(path) for path in files if not path.is_file()]
     if missing:
         raise Stop(f"design.json of {tree} names missing files: {', '.join(missing)}")
@@ -251,7 +253,8 @@ def main():
         tasks += [(side, entry, folder) for entry in plusargs]
     start = time.monotonic()
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        results = list(pool.map(lambda task: (task[0], *run(binaries[task[0]], task[1], task[2], starts[task[0]])), tasks))
+        futures = [(side, pool.submit(run, binaries[side], entry, folder, starts[side])) for side, entry, folder in tasks]
+        results = [(side, *future.result()) for side, future in futures]
     runs = {}
     for side, name, trace, problem, seconds in results:
         runs.setdefault(name, {})[side] = (trace, problem, seconds)
@@ -275,7 +278,7 @@ def main():
         except Stop as stop:
             print(f"FAIL {name}: {stop}" + "".join(f", {line}" for line in bench if line not in str(stop)))
             failed += 1
-    unknown = {run for run, _, _ in arguments.alter} | set(arguments.drop)
+    unknown = {altered for altered, _, _ in arguments.alter} | set(arguments.drop)
     if unknown - set(runs):
         print(f"FAIL trace-compare: no run named {', '.join(sorted(unknown - set(runs)))}")
         failed += 1
