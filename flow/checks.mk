@@ -164,11 +164,27 @@ clock-figures: | $(EXPORTED_NETLISTS)
 	failed=0; \
 	for corner in SS FF; do \
 	    { $(call timing_session,clock_figures,func,$$corner,$(CHECKS)/figures/$$corner,\
-	        $(call design_inputs,func,$$corner)); } || failed=1; \
+	        $(call design_inputs,func,$$corner) SRAM_OFFSETS=1); } || failed=1; \
 	done; \
 	{ $(call layout_session,lane,$(LANE_DATABASE),$(CHECKS)/figures/lane.log); } || failed=1; \
 	{ $(call layout_session,top,$(TOP_DATABASE),$(CHECKS)/figures/top.log); } || failed=1; \
 	test $$failed -eq 0
+
+# The SRAM case puts three buffers ahead of u_dup_buffer0's clock pin in a copy of the routed top's netlist,
+# which must fail that SRAM's clock offset and nothing else.
+SRAM_LATE_CASE := tests/cases/sram_clock_late
+
+.PHONY: clock-figures-sram-fails
+
+clock-figures-sram-fails: | $(EXPORTED_NETLISTS)
+	@mkdir -p $(CHECKS)/sram_case
+	$(PYTHON) $(SRAM_LATE_CASE)/generate.py $(TOP_NETLIST) $(CHECKS)/sram_case/zaratite_jam.v
+	! { $(call timing_session,clock_figures,func,SS,$(CHECKS)/sram_case/SS,\
+	    $(call design_inputs,func,SS) TOP_NETLIST=$(CHECKS)/sram_case/zaratite_jam.v SRAM_OFFSETS=1); } \
+	    > $(CHECKS)/sram_case.out
+	grep '^FAIL' $(CHECKS)/sram_case.out
+	test "$$(grep -c '^FAIL' $(CHECKS)/sram_case.out)" = 1
+	grep -q '^FAIL sram_offset_change SS u_dup_buffer0:' $(CHECKS)/sram_case.out
 
 # The detour case must fail lane 2's count bus on its delay and its bit skew, and the lanes' match, and
 # nothing else. The channel case has lanes 1 and 2 20 um apart, which must fail the channel width.
@@ -291,3 +307,30 @@ check-outline-fails: $(LANE)/final.def $(LANE_VIEWS)/jam_lane.lef
 	test "$$(grep -c '^  outside: ' $(CHECKS)/outline_case/check.out)" = 1
 	grep -q '^  outside: OBS layer [A-Z0-9]* line [0-9]*: .* 61.029$$' $(CHECKS)/outline_case/check.out
 	grep -q '^FAIL LEF .*: 1 shapes outside the die' $(CHECKS)/outline_case/check.out
+
+# TRANSMIT TRACES
+# Every bench run must give the same transmit words on every lane, cycle for cycle, on the working tree's RTL
+# as on that of release 1.1, which is read from the repository's history. TRACE_FLAGS="--random-start SEED"
+# starts the working tree's side from random values instead of zeros, which a register left out of reset shows.
+TRACE_COMPARE = $(PYTHON) scripts/trace_compare.py --reference 476427b --builds $(CHECKS)/trace_builds \
+    --jobs $(THREADS)
+TRACE_FLAGS ?=
+
+.PHONY: trace-compare trace-compare-fails
+
+trace-compare:
+	$(TRACE_COMPARE) --work $(CHECKS)/trace $(TRACE_FLAGS)
+
+# Both sides run release 1.1's RTL. Bit 0 of lane 2's word at cycle 3000 of the config run is inverted in the
+# new trace, and the twins run's new trace loses its last cycle. Those two runs must fail, config on that word.
+trace-compare-fails:
+	@mkdir -p $(CHECKS)
+	! $(TRACE_COMPARE) --work $(CHECKS)/trace_case --new-commit 476427b --alter config:2:3000 --drop twins \
+	    > $(CHECKS)/trace_case.out
+	cat $(CHECKS)/trace_case.out
+	test "$$(grep -c '^PASS ' $(CHECKS)/trace_case.out)" = 10
+	test "$$(grep -c '^FAIL' $(CHECKS)/trace_case.out)" = 2
+	grep -q '^FAIL twins: trace lengths differ:' $(CHECKS)/trace_case.out
+	words=$$(sed -n 's/^FAIL config: lane 2 cycle 3000: 1.1 \([0-9a-f]\{16\}\) new \([0-9a-f]\{16\}\)$$/\1 \2/p' \
+	    $(CHECKS)/trace_case.out); \
+	test -n "$$words" && test $$(( 0x$${words% *} ^ 0x$${words#* } )) -eq 1
