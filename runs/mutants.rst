@@ -704,3 +704,212 @@ and survivors with 32.8 s and 32.2 s of simulation. The survivors are those of
 the release run, since none of the new cases catches a survivor. The 12 runs
 stay within the 40 s that the bench may take, with about 4 s to spare on a
 loaded machine. The gate-level runs and the rest of the sign-off were not run.
+
+Clock gate enables
+------------------
+
+This release adds clock gates to the top. There is one in front of each
+SRAM's clock pin (commit 8f06cf2) and one on each register group that holds
+in most cycles (commit ad700e9). Of the top's 211 gates, 145 are new since
+release 1.1. For each new gate we made two mutants, one with its enable tied
+to 0 and one with it tied to 1. Where a generate loop makes several gates,
+only the instance with the lowest index in every loop is mutated. For
+example, one entry out of the 64 read queue entries is mutated. That gives
+24 gates and 48 mutants. The second column of the table gives the number of
+gates that each mutated gate stands for.
+
+``scripts/enable_mutants.py`` finds the new gates by elaborating ``rtl/`` and
+the RTL of 476427b. It copies ``rtl/`` for each mutant and ties the enable of
+the chosen instance alone. The mutated module copies along the instance path
+come from ``mutant_bench.py``, and inside a loop the tie is guarded by a test
+on the index. The bench is then built with the gate activity probes, and the
+twelve runs are made, four at a time, with ``+verilator+rand+reset+1``. The
+verdicts and the activity counts come from the same build. The probes only
+observe. On commit 6984cac the unmutated design passes all twelve runs both
+with them (``make gate-activity``) and without them (``mutant_bench.py
+zaratite_jam none``).
+
+A tie to 0 must fail the bench. A tie to 1 passes the bench where the group
+has a load condition of its own or is read only behind its valid (SRAMs,
+stages). It must then fail the gate activity check on that gate alone. Where
+the gate is the only load enable of its group (counters, and the parser's
+word and judgment registers), a tie to 1 reloads the group in every cycle,
+and the bench catches that too. The activity check failed on the mutated gate
+alone for all 48 mutants. Each tie to 0 fails because the gate is closed in
+load cycles, and each tie to 1 because it opens without a load.
+
+Run on commit 2f4d744, whose RTL is that of main at ad700e9, with
+``python3 scripts/enable_mutants.py``. The results are in
+``build/enable_mutants/summary.tsv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - gates
+     - tie to 0: bench runs failed
+     - tie to 1: bench runs failed
+   * - ``g_template[0].u_template_arbiter.g_hold[0].u_gate``
+     - 8
+     - 0 of 12
+     - 0 of 12
+   * - ``u_config_decoder.g_bus[0].u_gate``
+     - 4
+     - 11 of 12
+     - 0 of 12
+   * - ``u_config_decoder.g_count[0].u_accepted_gate``
+     - 4
+     - 10 of 12
+     - 10 of 12
+   * - ``u_config_decoder.g_count[0].u_refused_gate``
+     - 4
+     - 10 of 12
+     - 10 of 12
+   * - ``u_config_decoder.g_count[0].u_rejected_gate``
+     - 4
+     - 10 of 12
+     - 10 of 12
+   * - ``u_config_decoder.g_parser[0].u_parser.u_command_gate``
+     - 4
+     - 11 of 12
+     - 0 of 12
+   * - ``u_config_decoder.g_parser[0].u_parser.u_data_gate``
+     - 4
+     - 11 of 12
+     - 0 of 12
+   * - ``u_config_decoder.g_parser[0].u_parser.u_key_gate``
+     - 4
+     - 11 of 12
+     - 0 of 12
+   * - ``u_config_decoder.g_parser[0].u_parser.u_last_gate``
+     - 4
+     - 10 of 12
+     - 6 of 12 (workload, actions, errors, templates, reset_tx, decision)
+   * - ``u_config_decoder.g_parser[0].u_parser.u_length_gate``
+     - 4
+     - 6 of 12 (workload, actions, errors, templates, reset_tx, decision)
+     - 0 of 12
+   * - ``u_config_decoder.g_parser[0].u_parser.u_read_queue.g_entry[0].u_gate``
+     - 64
+     - 11 of 12
+     - 0 of 12
+   * - ``u_config_decoder.g_parser[0].u_parser.u_template_gate``
+     - 4
+     - 4 of 12 (workload, actions, templates, reset_tx)
+     - 0 of 12
+   * - ``u_config_decoder.g_parser[0].u_parser.u_word_gate``
+     - 4
+     - 11 of 12
+     - 11 of 12
+   * - ``u_config_decoder.g_read_data[0].u_gate``
+     - 4
+     - 11 of 12
+     - 0 of 12
+   * - ``u_config_decoder.g_return[0].g_stage[0].u_gate``
+     - 16
+     - 11 of 12
+     - 0 of 12
+   * - ``u_config_decoder.u_top_write_gate``
+     - 1
+     - 1 of 12 (config)
+     - 0 of 12
+   * - ``u_dup_buffer0.u_clock_gate``
+     - 1
+     - 4 of 12 (workload, actions, errors, reset_tx)
+     - 0 of 12
+   * - ``u_dup_buffer1.u_clock_gate``
+     - 1
+     - 4 of 12 (workload, actions, errors, reset_tx)
+     - 0 of 12
+   * - ``u_dup_buffer2.u_clock_gate``
+     - 1
+     - 4 of 12 (workload, actions, errors, reset_tx)
+     - 0 of 12
+   * - ``u_dup_buffer3.u_clock_gate``
+     - 1
+     - 5 of 12 (workload, actions, errors, reset_tx, decision)
+     - 0 of 12
+   * - ``u_template_store0.u_clock_gate``
+     - 1
+     - 4 of 12 (workload, actions, templates, reset_tx)
+     - 0 of 12
+   * - ``u_template_store1.u_clock_gate``
+     - 1
+     - 4 of 12 (workload, actions, templates, reset_tx)
+     - 0 of 12
+   * - ``u_template_store2.u_clock_gate``
+     - 1
+     - 6 of 12 (workload, actions, errors, templates, reset_tx, decision)
+     - 0 of 12
+   * - ``u_template_store3.u_clock_gate``
+     - 1
+     - 5 of 12 (workload, actions, errors, templates, reset_tx)
+     - 0 of 12
+
+Every tie to 0 fails the bench except the one on the template hold register.
+Every tie to 1 passes the bench except those on the three frame counters and
+on the parser's word and judgment registers (``u_word_gate``,
+``u_last_gate``). Those gates are the only load enable of their group, so
+those mutants change function as well as power. The read queue entries and the
+parser's command and key registers have no load condition of their own
+either. They still pass the bench when tied to 1, because in these runs the
+extra loads take inputs that have not changed since the real load
+(``pending_address``, ``pending_tag`` and ``word_data`` hold between words),
+or they come after the entry has been read.
+
+The tie to 0 on ``g_hold[0]`` of lane 0's template arbiter survives the bench.
+It needs the same state as top mutant 109 (section Top 109): a template word
+for lane 0 that reaches the arbiter in a cycle in which lane 0 reads its
+template store. The activity check shows that no run reaches that state.
+Every hold entry of every lane opens only in the reset cycles (63 in
+``test=workload``, 149 in ``test=reset_core``), and its group loads nowhere
+else. The analysis of mutant 109 found the state unreachable within the
+specification, so no new case was written. The mutant stays open as 109
+does. Because the hold register never loads outside a reset in any run,
+neither the bench nor the activity check tests its gate beyond the reset.
+
+Gate activity
+~~~~~~~~~~~~~
+
+``make gate-activity`` on commit 6984cac (the RTL of ad700e9) passed for all
+211 gates over the twelve runs. No gate opened in a cycle without a load, and
+none was closed in a load cycle. In ``test=workload`` (15,676 core cycles),
+the gates by kind were open for these totals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - gates
+     - open cycles, summed
+     - share of cycles open
+   * - SRAM
+     - 8
+     - 758
+     - 0.60%
+   * - queue
+     - 136
+     - 9,069
+     - 0.43%
+   * - counter
+     - 12
+     - 806
+     - 0.43%
+   * - stage
+     - 37
+     - 4,291
+     - 0.74%
+   * - register
+     - 18
+     - 2,446
+     - 0.87%
+
+The SRAM gates are open in 0.11% (``u_dup_buffer1``) to 1.64%
+(``u_dup_buffer3``) of the cycles. ``make gate-activity-fails`` fails on
+``u_dup_buffer2``'s gate alone, in all twelve runs, while the bench passes.
+
+Not run: mutants of the gates with higher loop indices, mutants of the gates
+that release 1.1 already had (the write queue entries, the key and the
+timestamp offset), and the check in shift mode, where the probes count rises
+without judging them. The lanes' own gates are outside the check. The lane's
+RTL is unchanged.
