@@ -655,16 +655,28 @@ proc trim_srams {} {
       incr stages -1
       set error [sram_offset $gate]
     }
+
+    # Every size, and where the pin is early every size with one stage more.
+    set counts [expr {$error < 0 ? {0 1} : {0}}]
     set best ""
-    foreach master $fishbone_sram_gates {
-      $gate swapMaster [[ord::get_db] findMaster $master]
-      set error [sram_offset $gate]
-      if {$best eq "" || abs($error) < abs([lindex $best 1])} {
-        set best [list $master $error]
+    foreach extra $counts {
+      if {$extra} {
+        add_delay [list $clock_pin] 1
+      }
+      foreach master $fishbone_sram_gates {
+        $gate swapMaster [[ord::get_db] findMaster $master]
+        set error [sram_offset $gate]
+        if {$best eq "" || abs($error) < abs([lindex $best 2])} {
+          set best [list $extra $master $error]
+        }
       }
     }
-    $gate swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    lassign $best extra master error
+    if {[llength $counts] == 2 && !$extra} {
+      remove_delay $clock_pin 1
+    }
+    $gate swapMaster [[ord::get_db] findMaster $master]
     puts [format "sram trim %s: %.1f ps off, %+d delay stages, %s, %.1f ps off" \
-      [$gate getName] $start $stages {*}$best]
+      [$gate getName] $start [expr {$stages + $extra}] $master [sram_offset $gate]]
   }
 }

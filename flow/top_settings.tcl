@@ -38,12 +38,14 @@ set fishbone_side_buffer BUFx6f_ASAP7_75t_R    ;# ahead of all four lane ribs, o
 set fishbone_sram_level 2               ;# tree levels above the registers where an SRAM joins
 set fishbone_sram_gate ICGx4_ASAP7_75t_R ;# each SRAM's clock gate, its leaf driver
 set fishbone_sram_gates {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
-# ps at SS from the lane's core_clk pin to each SRAM's clock pin, late: release 1.1's offset from the lane's
-# mean register arrival (commit 476427b, flat timing on its sign-off parasitics) plus the lane's mean arrival
-# behind its pin (295 ps for lanes 0 and 3, 275 ps for 1 and 2, flat timing of this release's layouts)
+# ps at SS from the lane's core_clk pin, as the top's own timing with the lane's views sees it, to each SRAM's
+# clock pin, late: release 1.1's offset from the lane's mean register arrival (commit 476427b, flat timing on
+# its sign-off parasitics), plus the lane's mean arrival behind its pin in flat timing of this release's
+# layouts (295 ps for lanes 0 and 3, 275 ps for 1 and 2), less the 18 ps (lanes 0 and 3) and 7.5 ps (1 and 2)
+# by which the top's own timing puts the lane's pin later than flat timing does
 set fishbone_sram_offsets {
-  u_dup_buffer0 187.3 u_dup_buffer1 207.1 u_dup_buffer2 188.7 u_dup_buffer3 190.9
-  u_template_store0 188.1 u_template_store1 207.9 u_template_store2 190.0 u_template_store3 191.4
+  u_dup_buffer0 169.7 u_dup_buffer1 199.9 u_dup_buffer2 180.7 u_dup_buffer3 172.5
+  u_template_store0 170.5 u_template_store1 200.7 u_template_store2 182.0 u_template_store3 173.0
 }
 set fishbone_spacing *2                 ;# feed, trunk and lane ribs
 set lane_clock_mean 232                 ;# ps at SS behind a lane's core_clk pin, mean over the routed lane's registers
