@@ -696,6 +696,11 @@ class Model:
         if not good:
             self.count(("top", lane, "CFG_REJECTED"), early, late)
             return
+        # The model keeps no queue, so a case that fills its lane's write queue on purpose
+        # marks the frame whose writes find it full.
+        if "write_overflow" in arrival.flags and arrival.writes:
+            self.count(("top", lane, "CFG_REJECTED"), early, late)
+            return
         self.count(("top", lane, "CFG_ACCEPTED"), early, late, bool(arrival.writes))
         for target, register, data in arrival.writes:
             self.write(target, register, data, early, late, lane)

@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
+import argparse
+import filecmp
 import math
 import os
 import random
 import sys
+import tempfile
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.dirname(os.path.dirname(HERE)))
@@ -646,6 +649,97 @@ def config(overrides):
     traffic.config(run.lanes[2], [read(reg.TOP, reg.TIME_HI), read(reg.TOP, reg.TIME_LO),
                                   read(reg.TOP, reg.TIME_HI), write(5, 0, 0)])
     quiet_until(run, latest(run) + 300.0)
+    readback(run)
+    run.end_ns = latest(run) + 200.0
+    return run
+
+
+# QUEUE LIMITS
+# Plain registers of a lane that no traffic changes, and their values in both cases.
+def held_registers(target):
+    offsets = [reg.TRUNCATE_LENGTH]
+    for index in range(4):
+        offsets += [reg.matcher(index, offset) for offset in (
+            reg.MATCH_OFFSET, reg.MATCH_MASK_LO, reg.MATCH_MASK_HI, reg.MATCH_VALUE_LO,
+            reg.MATCH_VALUE_HI)]
+    offsets += [reg.stage(index, reg.STAGE_THRESHOLD) for index in range(4)]
+    return offsets
+
+
+def held_value(offset, seed):
+    value = random.Random(seed * 4096 + offset).getrandbits(32) & reg.lane_write_masks()[offset]
+    if offset in [reg.matcher(index, reg.MATCH_OFFSET) for index in range(4)]:
+        value %= reg.WINDOW_OFFSET_MAX + 1
+    return value
+
+
+# Every lane reads lane 2's registers at line rate, two frames of 16 reads each. The bus
+# serves one read a cycle, so reads wait in every lane's read queue, and lane 1's queue,
+# empty since reset, passes all 16 entries with most reads served several cycles after
+# their push.
+def read_queue_wrap(overrides):
+    run = sc.Run("read_queue_wrap", rx_ppm=(-30, 30, -80, 80),
+                 rx_phase_ps=(2000, 1500, 2600, 1800))
+    traffic = Traffic(run, overrides)
+    target = 2
+    offsets = held_registers(target)
+    quiet_until(run, START_NS)
+    traffic.config(run.lanes[target], [write(target, offset, held_value(offset, 1))
+                                       for offset in offsets[:16]])
+    traffic.config(run.lanes[target], [write(target, offset, held_value(offset, 1))
+                                       for offset in offsets[16:]])
+    quiet_until(run, latest(run) + 300.0)
+
+    for round in range(2):
+        for lane in run.lanes:
+            first = 4 * lane.index + 7 * round
+            reads = [read(target, offsets[(first + index) % len(offsets)]) for index in range(16)]
+            traffic.config(lane, reads)
+    readback(run)
+    run.end_ns = latest(run) + 200.0
+    return run
+
+
+# Lanes 0 to 2 each commit 16 writes to lane 1, to addresses that hold no register, and
+# lane 3 commits 16 writes to lane 1 just after them. Writes to one lane go one a cycle,
+# lowest lane first, so lane 3's queue stays full for the 48 writes ahead of it. Its next
+# frame carries 16 writes to the same registers and arrives while the queue is still full,
+# so that frame overflows, commits nothing and counts in CFG_REJECTED.
+OVERFLOW_MARGIN_NS = 10.0
+
+
+def write_overflow(overrides):
+    run = sc.Run("write_overflow", rx_ppm=(20, -20, 40, -40),
+                 rx_phase_ps=(1400, 1900, 2300, 2700))
+    traffic = Traffic(run, overrides)
+    target = 1
+    offsets = held_registers(target)[:16]
+    quiet_until(run, START_NS)
+    blockers = []
+    for lane, nowhere in zip(run.lanes[:3], (0x0FF, 0x3FF, 0xFFF)):
+        blockers.append(traffic.config(lane, [write(target, nowhere, index)
+                                              for index in range(16)]))
+
+    # Lane 3 commits after every blocker, so no write of its own goes before theirs.
+    writer = run.lanes[3]
+    writer.idle_until(START_NS + 10.0)
+    kept = traffic.config(writer, [write(target, offset, held_value(offset, 2))
+                                   for offset in offsets])
+    refused = traffic.config(writer, [write(target, offset, held_value(offset, 3))
+                                      for offset in offsets])
+    refused.flags.add("write_overflow")
+    first_write = refused.byte_done(reg.COMMAND_START + 15)
+    queue_full_until = min(blocker.t_end for blocker in blockers) + 48.0
+    assert kept.t_end > max(blocker.t_end for blocker in blockers) + 2.0
+    assert first_write + OVERFLOW_MARGIN_NS < queue_full_until, (first_write, queue_full_until)
+
+    # the queue is free again for a frame after the others' writes
+    quiet_until(run, latest(run) + 300.0)
+    traffic.config(writer, [write(target, reg.stage(0, reg.STAGE_THRESHOLD), 0x55)])
+    quiet_until(run, latest(run) + 300.0)
+    reader = run.lanes[0]
+    traffic.config(reader, [read(target, offset) for offset in offsets], 12)
+    traffic.config(reader, [read(target, offset) for offset in held_registers(target)[16:]], 12)
     readback(run)
     run.end_ns = latest(run) + 200.0
     return run
@@ -1305,18 +1399,41 @@ RUNS = {
     "capacity": capacity,
     "decision": decision,
     "twins": twins,
+    "read_queue_wrap": read_queue_wrap,
+    "write_overflow": write_overflow,
 }
 
 
-def main(names):
-    for name in names or RUNS:
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*", help="runs to write, all by default")
+    parser.add_argument("--check", action="store_true",
+                        help="write into a scratch folder and compare with the kept files")
+    arguments = parser.parse_args()
+    names = arguments.names or list(RUNS)
+    unknown = [name for name in names if name not in RUNS]
+    if unknown:
+        sys.exit("generate.py: no run named %s" % ", ".join(unknown))
+    scratch = tempfile.TemporaryDirectory()
+    differ = []
+    for name in names:
         run = build(name, RUNS[name])
-        path = os.path.join(HERE, name + ".hex")
+        kept = os.path.join(HERE, name + ".hex")
+        path = os.path.join(scratch.name, name + ".hex") if arguments.check else kept
         size = run.write(path, GENERATOR)
         records = sum(len(records) for records in run.model.records)
-        print("%-12s %6d words %5d frames %5d expected, ends at %.1f us"
-              % (name, size, len(run.frames), records, run.end_ns / 1000))
+        verdict = ""
+        if arguments.check:
+            same = os.path.exists(kept) and filecmp.cmp(path, kept, shallow=False)
+            verdict = "  same" if same else "  DIFFERS from the kept file"
+            if not same:
+                differ.append(name)
+        print("%-15s %6d words %5d frames %5d expected, ends at %.1f us%s"
+              % (name, size, len(run.frames), records, run.end_ns / 1000, verdict))
+    scratch.cleanup()
+    if differ:
+        sys.exit("generate.py: %s differ from what the model writes" % ", ".join(differ))
 
 
 if __name__ == "__main__":
-    main(sys.argv[1:])
+    main()
