@@ -116,6 +116,25 @@ RECIPES = {
                    "      end else if (consumer_emit & (consumer_kind == KIND_WORD)) begin\n"
                    "        word_count <= word_count;\n")],
     },
+    # caught by test=read_queue_wrap
+    ("zaratite_jam", 31): {
+        "change": "rtl/config_read_queue.sv:30: u_config_decoder.g_parser[1].u_parser.u_read_queue.g_entry[14]."
+                  "u_gate.enable inverted",
+        "path": ["u_config_decoder", "g_parser[1].u_parser", "u_read_queue"],
+        "anchor": "(push & (tail[3:0] == index)) | ~rst_n",
+        "edits": [("      .enable      ((push & (tail[3:0] == index)) | ~rst_n),\n",
+                   "      .enable      ((index == 14) ? ~((push & (tail[3:0] == index)) | ~rst_n)\n"
+                   "                                  : ((push & (tail[3:0] == index)) | ~rst_n)),\n")],
+    },
+    # caught by test=write_overflow
+    ("zaratite_jam", 17): {
+        "change": "rtl/config_parser.sv:216: '~write_blocked' stuck at 1, in the logic of "
+                  "u_config_decoder.g_parser[3].u_parser.write_push",
+        "path": ["u_config_decoder", "g_parser[3].u_parser"],
+        "anchor": "~write_blocked",
+        "edits": [("assign write_push = confirm & pending_write & ~write_blocked;",
+                   "assign write_push = confirm & pending_write & 1'b1;")],
+    },
     ("zaratite_jam", 109): {
         "change": "rtl/template_arbiter.sv:169: g_template[0].u_template_arbiter.hold_pop stuck at 0 in "
                   "'hold_pop & ~hold_push', in the logic of g_template[0].u_template_arbiter.hold_count",
@@ -315,8 +334,11 @@ def main():
     parser.add_argument("--csv", help="the level's mutants.csv from a sign-off run")
     parser.add_argument("--out", help="build folder (default build/mutants/LEVEL-NUMBER)")
     parser.add_argument("--only", help="run only these plusargs entries' names, comma separated")
+    parser.add_argument("--test", action="append",
+                        help="a run file of tests/cases to run as +test=NAME, also one outside the level's list")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--limit", type=float, default=60.0, help="wall seconds before a run counts as hung")
+    parser.add_argument("--commit", help="take rtl/ from this commit instead of the working tree (unmutated only)")
     parser.add_argument("--apply-only", action="store_true")
     parser.add_argument("--wrapper", action="append", help="a module around the mutated one, copied with the copies")
     arguments = parser.parse_args()
@@ -328,6 +350,17 @@ def main():
     (out / "rtl").mkdir(parents=True)
     for file in files:
         shutil.copy(ROOT / file, out / file)
+    if arguments.commit:
+        if arguments.number != "none":
+            fail("--commit runs the unmutated RTL of that commit only")
+        shutil.rmtree(out / "rtl")
+        archive = subprocess.run(["git", "archive", arguments.commit, "rtl"], cwd=ROOT, capture_output=True)
+        if archive.returncode != 0:
+            fail(f"git archive {arguments.commit} rtl: {archive.stderr.decode().strip()}")
+        subprocess.run(["tar", "-x", "-C", str(out)], input=archive.stdout, check=True)
+        missing = [file for file in files if not (out / file).exists()]
+        if missing:
+            fail(f"{arguments.commit} has no {', '.join(missing)}")
 
     if arguments.number != "none":
         if not arguments.csv:
@@ -346,12 +379,18 @@ def main():
         print(out / "rtl")
         return
 
+    for name in arguments.test or []:
+        if not (ROOT / "tests" / "cases" / f"{name}.hex").exists():
+            fail(f"no run file tests/cases/{name}.hex")
     binary = build(out, files)
     if arguments.only:
         wanted = set(arguments.only.split(","))
         plusargs = [entry for entry in plusargs if entry.lstrip("+").replace(" +", ",") in wanted]
         if not plusargs:
             fail(f"no plusargs entry is named {arguments.only}")
+    if arguments.test:
+        # alone they replace the level's list, and with --only they are run besides the chosen entries
+        plusargs = (plusargs if arguments.only else []) + [f"+test={name}" for name in arguments.test]
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         results = list(pool.map(lambda entry: run(binary, out, entry, arguments.limit), plusargs))
 
