@@ -8,7 +8,7 @@ SIGNOFF_STEPS_DIR := $(BUILD)/signoff_steps
 LAYOUT_CHECKS := equiv-jam_lane eco-case scan-shift flat-timing clock-figures clock-figures-sram-fails check-views check-views-fails \
                  check-outline check-outline-fails pin-latency
 SOURCE_CHECKS := reset-sim scan-shift-fails reset-sim-fails flat-timing-fails clock-figures-fails pin-latency-fails \
-                 trace-compare trace-compare-fails gate-activity gate-activity-fails
+                 trace-compare trace-compare-fails gate-activity gate-activity-fails mutant-cases
 
 # The steps call make through this name, so that `make -n signoff` prints them and runs nothing.
 STEP_MAKE = $(MAKE) --no-print-directory

@@ -334,3 +334,17 @@ trace-compare-fails:
 	words=$$(sed -n 's/^FAIL config: lane 2 cycle 3000: 1.1 \([0-9a-f]\{16\}\) new \([0-9a-f]\{16\}\)$$/\1 \2/p' \
 	    $(CHECKS)/trace_case.out); \
 	test -n "$$words" && test $$(( 0x$${words% *} ^ 0x$${words#* } )) -eq 1
+
+# MUTANT CASES
+# Two runs that are not in the sign-off's list catch top mutants that its twelve runs leave: read_queue_wrap
+# mutant 31 (entry 14 of lane 1's read queue) and write_overflow mutant 17 (lane 3's writes into a full
+# queue). Both runs must pass on the working RTL and each mutant must fail its own run, so the check shows
+# both outcomes itself. The rows come from the top's mutants.csv of a sign-off run, and a draw whose rows
+# have moved stops the check.
+TOP_MUTANTS ?= $(SIGNOFF_BUILD)/zaratite_jam/mutants.csv
+
+.PHONY: mutant-cases
+
+mutant-cases:
+	$(PYTHON) scripts/mutant_cases.py --csv $(TOP_MUTANTS) --expect 31:read_queue_wrap --expect 17:write_overflow \
+	    --work $(CHECKS)/mutant_cases
