@@ -913,3 +913,101 @@ that release 1.1 already had (the write queue entries, the key and the
 timestamp offset), and the check in shift mode, where the probes count rises
 without judging them. The lanes' own gates are outside the check. The lane's
 RTL is unchanged.
+
+Cases for the clock-gated draw
+------------------------------
+
+The sign-off draw of the top on commit d026934 leaves, among others, two
+mutants of the configuration decoder that all twelve runs pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - place
+     - change
+   * - 31
+     - ``config_read_queue.sv:30``
+     - enable of the gate of entry 14 in lane 1's read queue inverted, so the
+       entry loads in every cycle except the one that pushes into it
+   * - 17
+     - ``config_parser.sv:216``
+     - ``~write_blocked`` stuck at 1 in lane 3's ``write_push``, so a write
+       is pushed while the queue is full, a judgment is pending or the frame
+       has overflowed
+
+Mutant 31 holds the right read only in the cycle after the push, because the
+entry took the parser's pending command one cycle before it. From the next
+command on it holds another read's address and tag. No run sends 15 reads on
+lane 1 with a read still waiting two cycles after its push. A lane alone
+never waits, since the bus takes one read a cycle and words come at 0.39 a
+cycle. In ``read_queue_wrap`` all four lanes read lane 2 at line rate, two
+frames of 16 reads each, so reads wait behind the other lanes' reads. Lane 1
+has read nothing since reset, and its 15th and 31st reads land in entry 14.
+On the mutant both leave their command unchanged (``0xDEADBEEF``).
+
+Mutant 17 is seen only when a pushed write overwrites a committed one. With
+a full queue the push goes into the head entry. A judgment pending behind the
+next frame's writes cannot be reached, since the FCS result follows the last
+word by a few cycles. A frame has at most 16 commands, so the queue is full
+only while the previous frame's writes wait. In ``write_overflow`` lanes 0 to
+2 each commit 16 writes to lane 1, at addresses without a register, and
+lane 3 commits 16 writes to lane 1 about 10 ns after them. Writes to one lane
+go one a cycle, lowest lane first, so lane 3's queue stays full for the 48
+writes ahead of it. Its next frame has 16 writes to the same registers, and
+the first of them is confirmed 19 ns before the earliest the queue can have
+drained (the builder requires 10 ns). That frame overflows, commits nothing
+and counts in CFG_REJECTED(3). The model keeps no write queue, so the builder
+marks the frame and the model counts it as rejected. A read-back from lane 0
+then expects the first frame's values. On the mutant the second frame's
+writes replace those of the first in the queue, and 16 registers of lane 1
+read back the second frame's values.
+
+Each mutant was applied with ``scripts/mutant_bench.py``, which has both
+edits (for 31 on generate index 14 of parser 1 alone, for 17 on parser 3
+alone). The runs use ``+verilator+rand+reset+1`` and seed 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - case
+     - result
+     - commit
+   * - 31
+     - ``read_queue_wrap``
+     - fails, 2 BENCH FAIL (``read of 211a returned deadbeef``); the twelve
+       runs and ``write_overflow`` pass
+     - 85845f7
+   * - 17
+     - ``write_overflow``
+     - fails, 17 BENCH FAIL (``read of 1001 returned 000007c9``); the twelve
+       runs and ``read_queue_wrap`` pass
+     - 85845f7
+   * - none
+     - both
+     - pass, on the RTL of the branch (that of d026934) and on the RTL of
+       release 1.1 (``--commit 476427b``)
+     - 85845f7
+
+``make mutant-cases`` runs both cases on the RTL and each mutant on its own
+case. On commit fd49b32 it printed four PASS lines in 138 s, three builds
+included. The check shows both outcomes, so there is no
+``mutant-cases-fails``. With the cases swapped it printed two FAIL lines
+(``mutant 31 write_overflow: pass, not caught``) and exited 1. A row moved
+to entry 13 in the table, and a missing table, each gave a FAIL. Seeds 2 and
+7 gave the same verdicts on all six pairs of build and run. Each new run
+takes under 1 s of simulation.
+
+Commands, from the root of the worktree, with ``CSV`` the top's
+``mutants.csv`` of the draw::
+
+    python3 tests/cases/generate.py --check
+    python3 scripts/mutant_bench.py zaratite_jam 31 --csv CSV --test read_queue_wrap --test write_overflow
+    python3 scripts/mutant_bench.py zaratite_jam none --commit 476427b --test read_queue_wrap \
+        --test write_overflow
+    make mutant-cases TOP_MUTANTS=CSV
+
+Not run: the cases in the sign-off command's own bench and mutant checks
+(they are not in ``design.json``), the rest of the draw's survivors, and a
+whole sign-off run.
