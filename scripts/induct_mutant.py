@@ -37,8 +37,8 @@ def limit_memory(gigabytes):
 
 
 # PREPARATION
-# Both designs are flattened, and every register that has the same name in both becomes an extra output,
-# so the harness can state that the two copies hold the same state.
+# Both designs are flattened, and every register becomes an extra output, so the harness can state that
+# the registers of the same name in both copies hold the same value, and invariants can name the rest.
 def prepare(out, scope, candidate, files, memory_map, gigabytes):
     reader = " ".join(str(path) for path in files)
     script = [f"read_slang --top {scope} --top {candidate} --single-unit --ignore-timing --ignore-assertions "
@@ -46,7 +46,7 @@ def prepare(out, scope, candidate, files, memory_map, gigabytes):
               "setattr -mod -unset top", "hierarchy", "proc", "flatten"]
     if memory_map:
         script.append("memory_map")
-    script += ["opt_clean", f"expose -dff -shared {scope} {candidate}",
+    script += ["opt_clean", f"expose -dff {scope} {candidate}",
                f"write_rtlil {out / 'prepared.il'}", f"write_json {out / 'prepared.json'}"]
     (out / "prepare.ys").write_text("\n".join(script) + "\n")
     result = subprocess.run(["yosys", "-q", "-l", str(out / "prepare.log"), "-s", str(out / "prepare.ys")],
@@ -61,43 +61,57 @@ def prepare(out, scope, candidate, files, memory_map, gigabytes):
 
 
 # HARNESS
-def harness(scope, candidate, ports, mutant_ports, original, clock, reset, reset_cycles, multiclock, holds, differ, invariants,
-            compare_when):
-    state = [name for name in ports if name not in original]
-    missing = [name for name in ports if name not in mutant_ports]
-    if missing:
-        fail(f"ports only in the original: {missing[:5]}")
+# An input that only one design has (a new scan enable) is driven in that design alone, and should be held.
+def harness(scope, candidate, ports, mutant_ports, original, mutant_original, clock, reset, reset_cycles, multiclock,
+            holds, differ, invariants, compare_when):
+    registers = {"gold": [name for name in ports if name not in original],
+                 "mutant": [name for name in mutant_ports if name not in mutant_original]}
+    shared = [name for name in registers["gold"] if name in registers["mutant"]]
+    design_ports = {"gold": ports, "mutant": mutant_ports}
+    outputs = [name for name in original if ports[name]["direction"] == "output"]
+    mutant_outputs = [name for name in mutant_original if mutant_ports[name]["direction"] == "output"]
+    if set(outputs) != set(mutant_outputs):
+        fail(f"outputs not in both designs: {sorted(set(outputs) ^ set(mutant_outputs))[:5]}")
+    inputs = [name for name in original if ports[name]["direction"] == "input"]
+    inputs += [name for name in mutant_original if mutant_ports[name]["direction"] == "input" and name not in inputs]
+    for name in inputs + outputs:
+        if name in ports and name in mutant_ports and len(ports[name]["bits"]) != len(mutant_ports[name]["bits"]):
+            fail(f"port {name} has different widths")
+    for name, _ in holds:
+        if name not in inputs:
+            fail(f"no input {name} to hold")
 
     def width(name):
-        return len(ports[name]["bits"])
+        return len((ports if name in ports else mutant_ports)[name]["bits"])
 
     def wire(name, suffix):
-        return f"state{state.index(name)}_{suffix}"
+        return f"{suffix}{registers[suffix].index(name)}_state"
 
     lines = ["module induct_miter ("]
-    inputs = [name for name in original if ports[name]["direction"] == "input" and (not multiclock or name != clock)]
-    lines.append(",\n".join(f"  input logic [{width(name) - 1}:0] {name}" for name in inputs))
+    lines.append(",\n".join(f"  input logic [{width(name) - 1}:0] {name}" for name in inputs
+                            if not multiclock or name != clock))
     lines.append(");")
     if multiclock:
         lines += [f"  reg {clock} = 1'b0;", f"  always @($global_clock) {clock} <= !{clock};"]
-    outputs = [name for name in original if ports[name]["direction"] == "output"]
     for name in outputs:
         lines.append(f"  logic [{width(name) - 1}:0] {name}_gold, {name}_mutant;")
-    for name in state:
-        lines.append(f"  logic [{width(name) - 1}:0] {wire(name, 'gold')}, {wire(name, 'mutant')};  // {name}")
+    for suffix in ("gold", "mutant"):
+        for name in registers[suffix]:
+            lines.append(f"  logic [{len(design_ports[suffix][name]['bits']) - 1}:0] {wire(name, suffix)};  // {name}")
 
     def escaped(name):
         return name if re.fullmatch(r"[A-Za-z_]\w*", name) else f"\\{name} "
 
     for design, suffix in ((scope, "gold"), (candidate, "mutant")):
-        connections = [f"    .{name} ({name})" for name in original if ports[name]["direction"] == "input"]
+        connections = [f"    .{name} ({name})" for name in inputs if name in design_ports[suffix]]
         connections += [f"    .{name} ({name}_{suffix})" for name in outputs]
-        connections += [f"    .{escaped(name)}({wire(name, suffix)})" for name in state]
+        connections += [f"    .{escaped(name)}({wire(name, suffix)})" for name in registers[suffix]]
         lines.append(f"  {design} u_{suffix} (\n" + ",\n".join(connections) + "\n  );")
 
     lines += ["  reg [7:0] cycles = 8'd0;",
-              f"  always @(posedge {clock}) if (cycles != 8'hFF) cycles <= cycles + 8'd1;",
-              f"  always @* if (cycles < 8'd{reset_cycles}) assume (!{reset});"]
+              f"  always @(posedge {clock}) if (cycles != 8'hFF) cycles <= cycles + 8'd1;"]
+    if reset:
+        lines.append(f"  always @* if (cycles < 8'd{reset_cycles}) assume (!{reset});")
     for name, value in holds:
         lines.append(f"  always @* assume ({name} == {value});")
 
@@ -112,26 +126,27 @@ def harness(scope, candidate, ports, mutant_ports, original, clock, reset, reset
 
     # paired registers in every step, the strengthening that makes the outputs inductive
     paired = 0
-    for name in state:
+    for name in shared:
         if any(re.fullmatch(pattern, name) for pattern in differ):
             continue
         lines.append(f"  always @* assert ({wire(name, 'gold')} == {wire(name, 'mutant')});")
         paired += 1
 
     def substitute(match):
-        if match.group(2) not in state:
-            fail(f"no register {match.group(2)} to use in an invariant")
+        if match.group(2) not in registers[match.group(1)]:
+            fail(f"no register {match.group(2)} in the {match.group(1)} design to use in an invariant")
         return wire(match.group(2), match.group(1))
 
     for invariant in invariants:
         expression = re.sub(r"\{(gold|mutant):([^}]+)\}", substitute, invariant)
         lines.append(f"  always @* assert ({expression});")
     lines.append("endmodule")
-    return "\n".join(lines) + "\n", len(state), paired
+    alone = len(registers["gold"]) + len(registers["mutant"]) - 2 * len(shared)
+    return "\n".join(lines) + "\n", len(shared), paired, alone
 
 
 # ENGINES
-def k_induction(out, depth, multiclock, wall, gigabytes):
+def k_induction(out, depth, multiclock, wall, gigabytes, jobs):
     (out / "induct.sby").write_text(
         f"[options]\nmode prove\ndepth {depth}\n"
         f"multiclock {'on' if multiclock else 'off'}\n"
@@ -147,7 +162,7 @@ def k_induction(out, depth, multiclock, wall, gigabytes):
         f"[files]\n{out / 'prepared.il'}\n{out / 'miter.sv'}\n"
     )
     try:
-        result = subprocess.run(["sby", "-f", "induct.sby"], cwd=out, capture_output=True, text=True,
+        result = subprocess.run(["sby", "-j", str(jobs), "-f", "induct.sby"], cwd=out, capture_output=True, text=True,
                                 timeout=wall + 120, preexec_fn=limit_memory(gigabytes))
         log = result.stdout + result.stderr
     except subprocess.TimeoutExpired as expired:
@@ -157,11 +172,13 @@ def k_induction(out, depth, multiclock, wall, gigabytes):
     return status_file.read_text().split()[0] if status_file.exists() else "ERROR"
 
 
-# Single clock only. ABC's dprove finds the registers that stay equal by itself, which settles wide XOR
-# logic such as the CRC far faster than the SMT solver does.
-def signal_correspondence(out, wall, gigabytes):
+# ABC's dprove finds the registers that stay equal by itself, which settles wide XOR logic such as the CRC,
+# and wide storage, far faster than the SMT solver does. With two edges a cycle every register and latch is
+# first rewritten onto the solver's step, as sby does for multiclock.
+def signal_correspondence(out, multiclock, wall, gigabytes):
     script = ("read_rtlil prepared.il; read_verilog -formal -sv miter.sv; hierarchy -top induct_miter; proc; flatten; "
-              "opt_clean; setundef -undriven -init -zero; chformal -lower; async2sync; dffunmap; techmap; opt -fast; "
+              f"opt_clean; setundef -undriven -init -zero; {'clk2fflogic; ' if multiclock else ''}"
+              "chformal -lower; async2sync; dffunmap; techmap; opt -fast; "
               "dffunmap; abc -g AND; opt_clean; write_aiger -zinit miter.aig")
     result = subprocess.run(["yosys", "-q", "-l", str(out / "aiger.log"), "-p", script], cwd=out, capture_output=True,
                             text=True, preexec_fn=limit_memory(gigabytes))
@@ -188,7 +205,7 @@ def main():
     parser.add_argument("mutated", help="mutated copy of rtl/ from mutant_bench.py --apply-only")
     parser.add_argument("depth", type=int, help="solver steps of the induction")
     parser.add_argument("--clock", default="clk")
-    parser.add_argument("--reset", default="rst_n")
+    parser.add_argument("--reset", default="rst_n", help="held low after power-up, then free (empty for none)")
     parser.add_argument("--reset-cycles", type=int, default=4)
     parser.add_argument("--multiclock", action="store_true")
     parser.add_argument("--memory-map", action="store_true", help="memories become registers and are paired")
@@ -203,6 +220,7 @@ def main():
     parser.add_argument("--dprove", action="store_true", help="ABC's dprove in place of k-induction")
     parser.add_argument("--wall", type=int, default=1500, help="seconds")
     parser.add_argument("--memory", type=int, default=8, help="gigabytes of address space for each tool")
+    parser.add_argument("--jobs", type=int, default=2, help="solver processes of the k-induction")
     arguments = parser.parse_args()
 
     out = Path(arguments.out).resolve()
@@ -215,22 +233,29 @@ def main():
     candidate = arguments.candidate or f"{arguments.scope}_mutant"
     if not re.search(rf"^module {candidate}\b", text, re.M):
         fail(f"no module {candidate} in the sources")
-    header = re.search(rf"^module {arguments.scope}\b.*?\((.*?)\);", text, re.M | re.S)
-    original = re.findall(r"^\s*(?:input|output)\s+logic\s*(?:\[[^\]]*\])?\s*(\w+)", header.group(1), re.M)
+
+    def port_names(module):
+        header = re.search(rf"^module {module}\b.*?\((.*?)\);", text, re.M | re.S)
+        return re.findall(r"^\s*(?:input|output)\s+logic\s*(?:\[[^\]]*\]\s*)*(\w+)", header.group(1), re.M)
+
+    original = port_names(arguments.scope)
+    mutant_original = port_names(candidate)
 
     start = time.time()
     ports, mutant_ports = prepare(out, arguments.scope, candidate, files, arguments.memory_map, arguments.memory)
-    miter, exposed, paired = harness(arguments.scope, candidate, ports, mutant_ports, original, arguments.clock, arguments.reset,
-                                     arguments.reset_cycles, arguments.multiclock,
-                                     [hold.split("=") for hold in arguments.hold], arguments.differ,
-                                     arguments.invariant, arguments.compare_when)
+    miter, exposed, paired, alone = harness(arguments.scope, candidate, ports, mutant_ports, original, mutant_original,
+                                            arguments.clock, arguments.reset, arguments.reset_cycles,
+                                            arguments.multiclock, [hold.split("=") for hold in arguments.hold],
+                                            arguments.differ, arguments.invariant, arguments.compare_when)
     (out / "miter.sv").write_text(miter)
-    print(f"induct: {exposed} registers in both, {paired} paired, {len(arguments.invariant)} invariants")
+    print(f"induct: {exposed} registers in both, {paired} paired, {alone} in one design only, "
+          f"{len(arguments.invariant)} invariants")
 
     if arguments.dprove:
-        status = signal_correspondence(out, arguments.wall, arguments.memory)
+        status = signal_correspondence(out, arguments.multiclock, arguments.wall, arguments.memory)
     else:
-        status = k_induction(out, arguments.depth, arguments.multiclock, arguments.wall, arguments.memory)
+        status = k_induction(out, arguments.depth, arguments.multiclock, arguments.wall, arguments.memory,
+                             arguments.jobs)
     print(f"induct: {arguments.scope}, {'dprove' if arguments.dprove else f'depth {arguments.depth}'}, {status} "
           f"after {time.time() - start:.0f} s")
     sys.exit(0 if status == "PASS" else 1)
