@@ -16,10 +16,10 @@ def fail(message):
     sys.exit(f"induct_mutant: {message}")
 
 
-def sources(mutated, extras):
+def sources(mutated, extras, sram_model):
     with open(ROOT / "design.json") as handle:
         files = [mutated / Path(file).name for file in json.load(handle)["files"]]
-    files += [ROOT / "tb" / "cells" / "ICGx1_ASAP7_75t_R.v", ROOT / "tb" / "models" / "fakeram_256x64.v"]
+    files += [ROOT / "tb" / "cells" / "ICGx1_ASAP7_75t_R.v", ROOT / sram_model]
     for extra in extras:
         files.append(ROOT / extra)
         if (mutated / Path(extra).name).exists():
@@ -115,14 +115,30 @@ def harness(scope, candidate, ports, mutant_ports, original, mutant_original, cl
     for name, value in holds:
         lines.append(f"  always @* assume ({name} == {value});")
 
-    # outputs after the reset, as in the bounded check, some only where their readers use them
-    conditions = dict(pair.split("=", 1) for pair in compare_when)
+    # outputs after the reset, as in the bounded check, some only where their readers use them, a slice
+    # (name[msb:lsb]) of a bus under a condition of its own
+    conditions = {}
+    for pair in compare_when:
+        key, condition = pair.split("=", 1)
+        match = re.fullmatch(r"(\w+)(?:\[(\d+):(\d+)\])?", key)
+        if not match or match.group(1) not in outputs:
+            fail(f"no output {key} to compare")
+        conditions.setdefault(match.group(1), []).append((match.group(2), match.group(3), condition))
     for name in outputs:
-        condition = f"(cycles > 8'd{reset_cycles})"
-        if name in conditions:
-            condition += " && " + re.sub(r"\b(\w+)\b", lambda match: f"{match.group(1)}_gold"
-                                         if match.group(1) in outputs else match.group(1), conditions[name])
-        lines.append(f"  always @* if ({condition}) assert ({name}_gold == {name}_mutant);")
+        after = f"(cycles > 8'd{reset_cycles})"
+        if name not in conditions:
+            lines.append(f"  always @* if ({after}) assert ({name}_gold == {name}_mutant);")
+            continue
+        covered = set()
+        for msb, lsb, condition in conditions[name]:
+            msb, lsb = (int(msb), int(lsb)) if msb else (width(name) - 1, 0)
+            covered |= set(range(lsb, msb + 1))
+            condition = re.sub(r"\b(\w+)\b", lambda match: f"{match.group(1)}_gold" if match.group(1) in outputs
+                               else match.group(1), condition)
+            lines.append(f"  always @* if ({after} && ({condition})) "
+                         f"assert ({name}_gold[{msb}:{lsb}] == {name}_mutant[{msb}:{lsb}]);")
+        if covered != set(range(width(name))):
+            fail(f"bits of {name} are not compared under any condition")
 
     # paired registers in every step, the strengthening that makes the outputs inductive
     paired = 0
@@ -146,9 +162,9 @@ def harness(scope, candidate, ports, mutant_ports, original, mutant_original, cl
 
 
 # ENGINES
-def k_induction(out, depth, multiclock, wall, gigabytes, jobs):
-    (out / "induct.sby").write_text(
-        f"[options]\nmode prove\ndepth {depth}\n"
+def run_sby(out, name, mode, depth, multiclock, wall, gigabytes, jobs):
+    (out / f"{name}.sby").write_text(
+        f"[options]\nmode {mode}\ndepth {depth}\n"
         f"multiclock {'on' if multiclock else 'off'}\n"
         f"timeout {wall}\n\n"
         "[engines]\nsmtbmc yices\n\n"
@@ -162,14 +178,23 @@ def k_induction(out, depth, multiclock, wall, gigabytes, jobs):
         f"[files]\n{out / 'prepared.il'}\n{out / 'miter.sv'}\n"
     )
     try:
-        result = subprocess.run(["sby", "-j", str(jobs), "-f", "induct.sby"], cwd=out, capture_output=True, text=True,
+        result = subprocess.run(["sby", "-j", str(jobs), "-f", f"{name}.sby"], cwd=out, capture_output=True, text=True,
                                 timeout=wall + 120, preexec_fn=limit_memory(gigabytes))
         log = result.stdout + result.stderr
     except subprocess.TimeoutExpired as expired:
         log = (expired.stdout or b"").decode() + "\nwall budget used up\n"
-    (out / "sby.log").write_text(log)
-    status_file = out / "induct" / "status"
+    (out / ("sby.log" if name == "induct" else f"{name}.log")).write_text(log)
+    status_file = out / name / "status"
     return status_file.read_text().split()[0] if status_file.exists() else "ERROR"
+
+
+# An induction step that fails says only that the assertions are too weak to carry the proof. A longer
+# bounded search then tells a real difference (FAIL) from a proof that needs more (UNKNOWN).
+def k_induction(out, depth, multiclock, wall, gigabytes, jobs, search):
+    status = run_sby(out, "induct", "prove", depth, multiclock, wall, gigabytes, jobs)
+    if status in ("PASS", "FAIL") or search <= depth:
+        return status
+    return "FAIL" if run_sby(out, "search", "bmc", search, multiclock, wall, gigabytes, 1) == "FAIL" else status
 
 
 # ABC's dprove finds the registers that stay equal by itself, which settles wide XOR logic such as the CRC,
@@ -215,12 +240,16 @@ def main():
                         help="further assertion, registers written {gold:NAME} or {mutant:NAME}")
     parser.add_argument("--candidate", help="module compared with the scope (default SCOPE_mutant)")
     parser.add_argument("--compare-when", nargs="*", default=[],
-                        help="output compared only under a condition on the original's outputs, as name=condition")
+                        help="output or output slice compared only under a condition on the original's outputs, "
+                             "as name=condition or name[msb:lsb]=condition")
     parser.add_argument("--extra", nargs="*", default=[], help="further sources, such as a wrapper or a model")
+    parser.add_argument("--sram-model", default="tb/models/fakeram_256x64.v", help="model of the SRAM macro")
     parser.add_argument("--dprove", action="store_true", help="ABC's dprove in place of k-induction")
     parser.add_argument("--wall", type=int, default=1500, help="seconds")
     parser.add_argument("--memory", type=int, default=8, help="gigabytes of address space for each tool")
     parser.add_argument("--jobs", type=int, default=2, help="solver processes of the k-induction")
+    parser.add_argument("--search", type=int, default=0,
+                        help="solver steps of a bounded search for a difference when the induction fails")
     arguments = parser.parse_args()
 
     out = Path(arguments.out).resolve()
@@ -228,7 +257,7 @@ def main():
     if out.exists():
         shutil.rmtree(out)
     out.mkdir(parents=True)
-    files = sources(mutated, arguments.extra)
+    files = sources(mutated, arguments.extra, arguments.sram_model)
     text = "\n".join(path.read_text() for path in files)
     candidate = arguments.candidate or f"{arguments.scope}_mutant"
     if not re.search(rf"^module {candidate}\b", text, re.M):
@@ -255,7 +284,7 @@ def main():
         status = signal_correspondence(out, arguments.multiclock, arguments.wall, arguments.memory)
     else:
         status = k_induction(out, arguments.depth, arguments.multiclock, arguments.wall, arguments.memory,
-                             arguments.jobs)
+                             arguments.jobs, arguments.search)
     print(f"induct: {arguments.scope}, {'dprove' if arguments.dprove else f'depth {arguments.depth}'}, {status} "
           f"after {time.time() - start:.0f} s")
     sys.exit(0 if status == "PASS" else 1)
