@@ -270,3 +270,24 @@ check-outline-fails: $(LANE)/final.def $(LANE_VIEWS)/jam_lane.lef
 	test "$$(grep -c '^  outside: ' $(CHECKS)/outline_case/check.out)" = 1
 	grep -q '^  outside: OBS layer [A-Z0-9]* line [0-9]*: .* 61.029$$' $(CHECKS)/outline_case/check.out
 	grep -q '^FAIL LEF .*: 1 shapes outside the die' $(CHECKS)/outline_case/check.out
+
+# PROOFS AGAINST THE RELEASE
+# Each module of the top that may change is proved by induction against its release copy, with the clock
+# gate cell's latch, the reset free after 4 cycles and the scan inputs at 0. An undecided proof fails the
+# target. In the kept cases an entry gate of the read queue, and one of the parser's write queue, has lost
+# its reset term, and each must fail.
+PROVE_CHANGED = $(PYTHON) scripts/prove_changed.py --parallel 2 --jobs 2
+PROVE_CASES := read-queue-reset write-queue-reset
+
+.PHONY: prove-changed prove-changed-fails
+
+prove-changed:
+	$(PROVE_CHANGED) --out $(CHECKS)/prove_changed
+
+prove-changed-fails:
+	@mkdir -p $(CHECKS)/prove_case
+	for case in $(PROVE_CASES); do \
+	    ! $(PROVE_CHANGED) --case $$case --out $(CHECKS)/prove_case > $(CHECKS)/prove_case/$$case.out || exit 1; \
+	    cat $(CHECKS)/prove_case/$$case.out; \
+	    grep -q '^FAIL .*, fails on ' $(CHECKS)/prove_case/$$case.out || exit 1; \
+	done

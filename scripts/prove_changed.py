@@ -14,6 +14,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 RELEASE = "476427b"
 HELD = {"scan_en": 0, "test_enable": 0}
+SEARCH = 40  # half cycles of the bounded search after an induction step that fails
 
 
 # PROOFS
@@ -26,13 +27,59 @@ def entries(gold, mutant, count, width):
             for index in range(count)]
 
 
+def slices(name, count, width, condition):
+    return [f"{name}[{width * index + width - 1}:{width * index}]={condition.format(index)}" for index in range(count)]
+
+
+# The return stages of the decoder: tag and address of stage s and source i agree while the stage is valid.
+def return_stages():
+    return [f"!{{gold:return_valid}}[{4 * stage + source}] || "
+            f"({{gold:return_tag}}[{20 * stage + 5 * source + 4}:{20 * stage + 5 * source}] == "
+            f"{{mutant:g_return[{source}].g_stage[{stage}].tag}} && "
+            f"{{gold:return_address}}[{64 * stage + 16 * source + 15}:{64 * stage + 16 * source}] == "
+            f"{{mutant:g_return[{source}].g_stage[{stage}].address}})"
+            for stage in range(4) for source in range(4)]
+
+
+READ_QUEUE = entries("entry", "g_entry[{}].stored", 16, 21)
+
 PROOFS = {
-    "sram_256x64": {"depth": 4, "reset": "", "memory_map": True},
-    "config_read_queue": {"depth": 6},
+    "sram_256x64": {"depth": 4, "reset": "", "sram_model": "tb/proofs/fakeram_access.v"},
+    "config_read_queue": {"depth": 6, "changes": {"config_read_queue": {"invariants": READ_QUEUE}}},
     "config_write_queue": {"depth": 6},
-    "template_arbiter": {"depth": 6},
-    "config_parser": {"depth": 6},
-    "config_decoder": {"depth": 4, "shared": ["config_parser"]},
+    "template_arbiter": {
+        "depth": 6,
+        "changes": {"template_arbiter": {
+            "invariants": entries("hold_address", "g_hold[{}].address", 2, 8)
+            + entries("hold_data", "g_hold[{}].data", 2, 64)}},
+    },
+    "config_parser": {
+        "depth": 6,
+        "changes": {
+            "config_read_queue": {"invariants": [re.sub(r"\{(gold|mutant):", r"{\1:u_read_queue.", invariant)
+                                                 for invariant in READ_QUEUE]},
+            "config_parser": {
+                "differ": ["word_data"],
+                "invariants": ["!{gold:word_valid} || {gold:word_data} == {mutant:word_data}"],
+                "compare_when": ["template_address=template_valid", "template_data=template_valid",
+                                 "template_length=template_end"]},
+        },
+    },
+    "config_decoder": {
+        "depth": 4,
+        "shared": ["config_parser"],
+        "changes": {"config_decoder": {
+            "differ": ["top_write_address", "top_write_data"],
+            "invariants": ["!{gold:top_write} || ({gold:top_write_address} == {mutant:top_write_address} && "
+                           "{gold:top_write_data} == {mutant:top_write_data})"]
+            + entries("accepted_count", "g_count[{}].accepted", 4, 32)
+            + entries("rejected_count", "g_count[{}].rejected", 4, 32)
+            + entries("refused_count", "g_count[{}].refused", 4, 32) + return_stages(),
+            "compare_when": slices("reg_addr", 4, 12, "reg_rd_en[{0}] || reg_wr_en[{0}]")
+            + slices("reg_wr_data", 4, 32, "reg_rd_en[{0}] || reg_wr_en[{0}]")
+            + slices("cfg_rd_tag", 4, 5, "cfg_rd_valid[{0}]") + slices("cfg_rd_data", 4, 32, "cfg_rd_valid[{0}]")
+            + ["time_write_data=time_lo_write || time_hi_write"]}},
+    },
 }
 
 # The top's own change is wiring, so its text is compared with the release instead: every added line must
@@ -42,6 +89,18 @@ WIRING = {"zaratite_jam"}
 # FAILING CASES
 # A one-line edit of the working tree's RTL, proved against the release with the options of its scope.
 CASES = {
+    "read-queue-reset": {
+        "scope": "config_read_queue",
+        "file": "config_read_queue",
+        "old": "      .enable      ((push & (tail[3:0] == index)) | ~rst_n),\n",
+        "new": "      .enable      (push & (tail[3:0] == index)),\n",
+    },
+    "sram-gate-write": {
+        "scope": "sram_256x64",
+        "file": "sram_256x64",
+        "old": "    .enable      (ce),\n",
+        "new": "    .enable      (we),\n",
+    },
     "write-queue-reset": {
         "scope": "config_parser",
         "file": "config_write_queue",
@@ -138,11 +197,16 @@ def prove(scope, out, edit=None, jobs=2, wall=1500, memory=8):
                                               for name in release_names))
 
     # options, with those of every changed module below the scope
-    options = [str(recipe["depth"]), "--multiclock", "--reset", recipe.get("reset", "rst_n"),
+    dprove = recipe.get("engine") == "dprove"
+    options = [str(recipe.get("depth", 0)), "--multiclock", "--reset", recipe.get("reset", "rst_n"),
                "--candidate", scope, "--extra", str(out / "release.sv"), "--wall", str(wall),
-               "--memory", str(memory), "--jobs", str(jobs)]
+               "--memory", str(memory), "--jobs", str(jobs), "--search", str(SEARCH)]
     if recipe.get("memory_map"):
         options.append("--memory-map")
+    if recipe.get("sram_model"):
+        options += ["--sram-model", recipe["sram_model"]]
+    if dprove:
+        options.append("--dprove")
     headers = release_text(scope) + scope_text
     holds = [f"{name}={value}" for name, value in HELD.items() if re.search(rf"input\s+logic\s+{name}\b", headers)]
     if holds:
@@ -170,32 +234,34 @@ def prove(scope, out, edit=None, jobs=2, wall=1500, memory=8):
     seconds = time.time() - start
     summary = re.search(r"^induct: \d+ registers in both, (\d+) paired, (\d+) in one design only, (\d+) invariants",
                         result.stdout, re.M)
-    verdict = re.search(r"^induct: \S+, depth \d+, (\w+) after", result.stdout, re.M)
-    note = f"k-induction depth {recipe['depth']}, {seconds:.0f} s"
+    verdict = re.search(r"^induct: \S+, (?:depth \d+|dprove), (\w+) after", result.stdout, re.M)
+    note = f"{'dprove' if dprove else 'k-induction depth ' + str(recipe['depth'])}, {seconds:.0f} s"
     if summary:
         note += f", {summary.group(1)} paired, {summary.group(2)} unpaired, {summary.group(3)} invariants"
     if not verdict:
         return "UNKNOWN", f"{note}, no verdict: {(result.stderr.strip().splitlines() or ['?'])[-1]}"
     status = verdict.group(1)
     if status == "FAIL":
-        return "FAIL", f"{note}, {failed_assertion(out / 'induct')}"
+        return "FAIL", f"{note}, {'counterexample' if dprove else failed_assertion(out / 'induct')}"
     if status != "PASS":
         return "UNKNOWN", f"{note}, solver status {status}"
     return "PASS", note
 
 
-# The first failed assertion of the basecase, as its line of the harness.
+# The first failed assertion of the basecase or of the bounded search, as its line of the harness.
 def failed_assertion(folder):
-    log = (folder / "sby.log").read_text() if (folder / "sby.log").exists() else ""
-    found = re.search(r"basecase: .*Assert failed in induct_miter: \S*miter\.sv:(\d+)", log)
-    step = re.search(r"basecase: .*BMC failed!", log)
+    found = None
+    for name, prefix in (("sby.log", "basecase: "), ("search.log", "")):
+        log = (folder / name).read_text() if (folder / name).exists() else ""
+        found = found or re.search(rf"{prefix}.*Assert failed in induct_miter: \S*miter\.sv:(\d+)", log)
     if not found:
-        return "counterexample" if step else "failed"
-    line = (folder / "miter.sv").read_text().splitlines()[int(found.group(1)) - 1].strip()
-    names = dict(re.findall(r"logic \[\d+:0\] (\w+);  // (.+)", (folder / "miter.sv").read_text()))
-    line = re.sub(r"\b(gold\d+_state|mutant\d+_state)\b", lambda match: f"{match.group(1)[:4]}:{names[match.group(1)]}"
-                  if match.group(1) in names else match.group(1), line)
-    return f"basecase fails on {line}"
+        return "counterexample"
+    text = (folder / "miter.sv").read_text()
+    names = dict(re.findall(r"logic \[\d+:0\] (\w+);  // (.+)", text))
+    line = text.splitlines()[int(found.group(1)) - 1].strip()
+    line = re.sub(r"\b((?:gold|mutant)\d+_state)\b", lambda match: f"{{{match.group(1).split('_')[0].rstrip('0123456789')}:"
+                  f"{names[match.group(1)]}}}" if match.group(1) in names else match.group(1), line)
+    return f"fails on {line}"
 
 
 def main():
