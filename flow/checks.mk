@@ -275,9 +275,9 @@ check-outline-fails: $(LANE)/final.def $(LANE_VIEWS)/jam_lane.lef
 # Each module of the top that may change is proved by induction against its release copy, with the clock
 # gate cell's latch, the reset free after 4 cycles and the scan inputs at 0. An undecided proof fails the
 # target. In the kept cases an entry gate of the read queue, and one of the parser's write queue, has lost
-# its reset term, and each must fail.
+# its reset term, and the SRAM's gate opens on we alone. Each must fail.
 PROVE_CHANGED = $(PYTHON) scripts/prove_changed.py --parallel 2 --jobs 2
-PROVE_CASES := read-queue-reset write-queue-reset
+PROVE_CASES := read-queue-reset write-queue-reset sram-gate-write
 
 .PHONY: prove-changed prove-changed-fails
 
