@@ -65,8 +65,10 @@ PROOFS = {
                                  "template_length=template_end"]},
         },
     },
+    # About 1,400 s on a loaded machine, so the decoder gets more than the common budget.
     "config_decoder": {
         "depth": 4,
+        "wall": 2400,
         "shared": ["config_parser"],
         "changes": {"config_decoder": {
             "differ": ["top_write_address", "top_write_data"],
@@ -293,7 +295,7 @@ def main():
             return wiring(name)
         if name not in PROOFS:
             return "UNKNOWN", "no proof written for this module"
-        return prove(name, folder, edit, arguments.jobs, arguments.wall, arguments.memory)
+        return prove(name, folder, edit, arguments.jobs, PROOFS[name].get("wall", arguments.wall), arguments.memory)
 
     statuses = []
     with ThreadPoolExecutor(max_workers=arguments.parallel) as pool:
