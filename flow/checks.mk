@@ -1,7 +1,8 @@
 # PROJECT CHECKS
 # Scan shift through every chain, a four-state reset simulation of the top, flat timing across both levels,
-# and the clock, Gray-bus and layout figures. Each script prints PASS and FAIL lines and fails its target on
-# any FAIL. Each also has a target that shows it failing on a bad case kept under tests/cases.
+# the clock, Gray-bus and layout figures, and the activity of the top's clock gates. Each script prints PASS
+# and FAIL lines and fails its target on any FAIL. Each also has a target that shows it failing on a bad case
+# kept under tests/cases or made from the RTL.
 CHECKS ?= $(BUILD)/checks
 SIGNOFF_BUILD := $(BUILD)/signoff
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
@@ -163,11 +164,27 @@ clock-figures: | $(EXPORTED_NETLISTS)
 	failed=0; \
 	for corner in SS FF; do \
 	    { $(call timing_session,clock_figures,func,$$corner,$(CHECKS)/figures/$$corner,\
-	        $(call design_inputs,func,$$corner)); } || failed=1; \
+	        $(call design_inputs,func,$$corner) SRAM_OFFSETS=1); } || failed=1; \
 	done; \
 	{ $(call layout_session,lane,$(LANE_DATABASE),$(CHECKS)/figures/lane.log); } || failed=1; \
 	{ $(call layout_session,top,$(TOP_DATABASE),$(CHECKS)/figures/top.log); } || failed=1; \
 	test $$failed -eq 0
+
+# The SRAM case puts three buffers ahead of u_dup_buffer0's clock pin in a copy of the routed top's netlist,
+# which must fail that SRAM's clock offset and nothing else.
+SRAM_LATE_CASE := tests/cases/sram_clock_late
+
+.PHONY: clock-figures-sram-fails
+
+clock-figures-sram-fails: | $(EXPORTED_NETLISTS)
+	@mkdir -p $(CHECKS)/sram_case
+	$(PYTHON) $(SRAM_LATE_CASE)/generate.py $(TOP_NETLIST) $(CHECKS)/sram_case/zaratite_jam.v
+	! { $(call timing_session,clock_figures,func,SS,$(CHECKS)/sram_case/SS,\
+	    $(call design_inputs,func,SS) TOP_NETLIST=$(CHECKS)/sram_case/zaratite_jam.v SRAM_OFFSETS=1); } \
+	    > $(CHECKS)/sram_case.out
+	grep '^FAIL' $(CHECKS)/sram_case.out
+	test "$$(grep -c '^FAIL' $(CHECKS)/sram_case.out)" = 1
+	grep -q '^FAIL sram_offset_change SS u_dup_buffer0:' $(CHECKS)/sram_case.out
 
 # The detour case must fail lane 2's count bus on its delay and its bit skew, and the lanes' match, and
 # nothing else. The channel case has lanes 1 and 2 20 um apart, which must fail the channel width.
@@ -228,6 +245,26 @@ pin-latency-fails:
 	cat $(CHECKS)/latency_case/missing.out
 	grep -q '^FAIL pin_latency bench: no bench log .*run.test=alignment.log$$' $(CHECKS)/latency_case/missing.out
 
+# GATE ACTIVITY
+# Every clock gate of the top must open in exactly the cycles in which its group loads or is accessed, in
+# every bench run, and open at least once in test=workload.
+GATE_ACTIVITY = $(PYTHON) scripts/gate_activity.py --jobs $(THREADS)
+GATE_CASE := u_dup_buffer2.u_clock_gate
+
+.PHONY: gate-activity gate-activity-fails
+
+gate-activity:
+	$(GATE_ACTIVITY) --work $(CHECKS)/gate_activity
+
+# A copy of the RTL with the enable of one SRAM's gate tied to 1, which the bench cannot see, must fail on
+# that gate alone.
+gate-activity-fails:
+	@mkdir -p $(CHECKS)/gate_case
+	$(PYTHON) scripts/enable_mutants.py --apply-only --gate $(GATE_CASE) --value 1 --out $(CHECKS)/gate_case/tied
+	! $(GATE_ACTIVITY) --rtl $(CHECKS)/gate_case/tied/rtl --work $(CHECKS)/gate_case/work > $(CHECKS)/gate_case/check.out
+	grep '^FAIL' $(CHECKS)/gate_case/check.out
+	test "$$(grep '^FAIL gate_activity ' $(CHECKS)/gate_case/check.out | cut -d' ' -f3 | sort -u)" = "$(GATE_CASE):"
+
 # CELL GROWTH
 # Splits the lane's cell area that the clock tree, repair and port buffers add after placement by source,
 # from the placed, clock tree, routed and final databases. A report, not a check.
@@ -270,6 +307,33 @@ check-outline-fails: $(LANE)/final.def $(LANE_VIEWS)/jam_lane.lef
 	test "$$(grep -c '^  outside: ' $(CHECKS)/outline_case/check.out)" = 1
 	grep -q '^  outside: OBS layer [A-Z0-9]* line [0-9]*: .* 61.029$$' $(CHECKS)/outline_case/check.out
 	grep -q '^FAIL LEF .*: 1 shapes outside the die' $(CHECKS)/outline_case/check.out
+
+# TRANSMIT TRACES
+# Every bench run must give the same transmit words on every lane, cycle for cycle, on the working tree's RTL
+# as on that of release 1.1, which is read from the repository's history. TRACE_FLAGS="--random-start SEED"
+# starts the working tree's side from random values instead of zeros, which a register left out of reset shows.
+TRACE_COMPARE = $(PYTHON) scripts/trace_compare.py --reference 476427b --builds $(CHECKS)/trace_builds \
+    --jobs $(THREADS)
+TRACE_FLAGS ?=
+
+.PHONY: trace-compare trace-compare-fails
+
+trace-compare:
+	$(TRACE_COMPARE) --work $(CHECKS)/trace $(TRACE_FLAGS)
+
+# Both sides run release 1.1's RTL. Bit 0 of lane 2's word at cycle 3000 of the config run is inverted in the
+# new trace, and the twins run's new trace loses its last cycle. Those two runs must fail, config on that word.
+trace-compare-fails:
+	@mkdir -p $(CHECKS)
+	! $(TRACE_COMPARE) --work $(CHECKS)/trace_case --new-commit 476427b --alter config:2:3000 --drop twins \
+	    > $(CHECKS)/trace_case.out
+	cat $(CHECKS)/trace_case.out
+	test "$$(grep -c '^PASS ' $(CHECKS)/trace_case.out)" = 10
+	test "$$(grep -c '^FAIL' $(CHECKS)/trace_case.out)" = 2
+	grep -q '^FAIL twins: trace lengths differ:' $(CHECKS)/trace_case.out
+	words=$$(sed -n 's/^FAIL config: lane 2 cycle 3000: 1.1 \([0-9a-f]\{16\}\) new \([0-9a-f]\{16\}\)$$/\1 \2/p' \
+	    $(CHECKS)/trace_case.out); \
+	test -n "$$words" && test $$(( 0x$${words% *} ^ 0x$${words#* } )) -eq 1
 
 # PROOFS AGAINST THE RELEASE
 # Each module of the top that may change is proved by induction against its release copy, with the clock
