@@ -348,3 +348,24 @@ TOP_MUTANTS ?= $(SIGNOFF_BUILD)/zaratite_jam/mutants.csv
 mutant-cases:
 	$(PYTHON) scripts/mutant_cases.py --csv $(TOP_MUTANTS) --expect 31:read_queue_wrap --expect 17:write_overflow \
 	    --work $(CHECKS)/mutant_cases
+
+# PROOFS AGAINST THE RELEASE
+# Each module of the top that may change is proved by induction against its release copy, with the clock
+# gate cell's latch, the reset free after 4 cycles and the scan inputs at 0. An undecided proof fails the
+# target. In the kept cases an entry gate of the read queue, and one of the parser's write queue, has lost
+# its reset term, and the SRAM's gate opens on we alone. Each must fail.
+PROVE_CHANGED = $(PYTHON) scripts/prove_changed.py --parallel 2 --jobs 2
+PROVE_CASES := read-queue-reset write-queue-reset sram-gate-write
+
+.PHONY: prove-changed prove-changed-fails
+
+prove-changed:
+	$(PROVE_CHANGED) --out $(CHECKS)/prove_changed
+
+prove-changed-fails:
+	@mkdir -p $(CHECKS)/prove_case
+	for case in $(PROVE_CASES); do \
+	    ! $(PROVE_CHANGED) --case $$case --out $(CHECKS)/prove_case > $(CHECKS)/prove_case/$$case.out || exit 1; \
+	    cat $(CHECKS)/prove_case/$$case.out; \
+	    grep -q '^FAIL .*, fails on ' $(CHECKS)/prove_case/$$case.out || exit 1; \
+	done

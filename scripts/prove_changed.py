@@ -1,0 +1,309 @@
+#!/usr/bin/env python3
+import argparse
+import difflib
+import json
+import re
+import shlex
+import shutil
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+RELEASE = "476427b"
+HELD = {"scan_en": 0, "test_enable": 0}
+SEARCH = 40  # half cycles of the bounded search after an induction step that fails
+
+
+# PROOFS
+# Every module of the top's own RTL that may change has a proof against its release copy. Gated registers
+# need the clock on both edges, so every proof runs with --multiclock, and depths count half cycles.
+# "shared" modules take their release copy in both designs, so the proof covers the scope's own logic.
+# "changes" holds the options that a module of the scope needs once its RTL differs from the release.
+def entries(gold, mutant, count, width):
+    return [f"{{gold:{gold}}}[{width * index + width - 1}:{width * index}] == {{mutant:{mutant.format(index)}}}"
+            for index in range(count)]
+
+
+def slices(name, count, width, condition):
+    return [f"{name}[{width * index + width - 1}:{width * index}]={condition.format(index)}" for index in range(count)]
+
+
+# The return stages of the decoder: tag and address of stage s and source i agree while the stage is valid.
+def return_stages():
+    return [f"!{{gold:return_valid}}[{4 * stage + source}] || "
+            f"({{gold:return_tag}}[{20 * stage + 5 * source + 4}:{20 * stage + 5 * source}] == "
+            f"{{mutant:g_return[{source}].g_stage[{stage}].tag}} && "
+            f"{{gold:return_address}}[{64 * stage + 16 * source + 15}:{64 * stage + 16 * source}] == "
+            f"{{mutant:g_return[{source}].g_stage[{stage}].address}})"
+            for stage in range(4) for source in range(4)]
+
+
+READ_QUEUE = entries("entry", "g_entry[{}].stored", 16, 21)
+
+PROOFS = {
+    "sram_256x64": {"depth": 4, "reset": "", "sram_model": "tb/proofs/fakeram_access.v"},
+    "config_read_queue": {"depth": 6, "changes": {"config_read_queue": {"invariants": READ_QUEUE}}},
+    "config_write_queue": {"depth": 6},
+    "template_arbiter": {
+        "depth": 6,
+        "changes": {"template_arbiter": {
+            "invariants": entries("hold_address", "g_hold[{}].address", 2, 8)
+            + entries("hold_data", "g_hold[{}].data", 2, 64)}},
+    },
+    "config_parser": {
+        "depth": 6,
+        "changes": {
+            "config_read_queue": {"invariants": [re.sub(r"\{(gold|mutant):", r"{\1:u_read_queue.", invariant)
+                                                 for invariant in READ_QUEUE]},
+            "config_parser": {
+                "differ": ["word_data"],
+                "invariants": ["!{gold:word_valid} || {gold:word_data} == {mutant:word_data}"],
+                "compare_when": ["template_address=template_valid", "template_data=template_valid",
+                                 "template_length=template_end"]},
+        },
+    },
+    # About 1,400 s on a loaded machine, so the decoder gets more than the common budget.
+    "config_decoder": {
+        "depth": 4,
+        "wall": 2400,
+        "shared": ["config_parser"],
+        "changes": {"config_decoder": {
+            "differ": ["top_write_address", "top_write_data"],
+            "invariants": ["!{gold:top_write} || ({gold:top_write_address} == {mutant:top_write_address} && "
+                           "{gold:top_write_data} == {mutant:top_write_data})"]
+            + entries("accepted_count", "g_count[{}].accepted", 4, 32)
+            + entries("rejected_count", "g_count[{}].rejected", 4, 32)
+            + entries("refused_count", "g_count[{}].refused", 4, 32) + return_stages(),
+            "compare_when": slices("reg_addr", 4, 12, "reg_rd_en[{0}] || reg_wr_en[{0}]")
+            + slices("reg_wr_data", 4, 32, "reg_rd_en[{0}] || reg_wr_en[{0}]")
+            + slices("cfg_rd_tag", 4, 5, "cfg_rd_valid[{0}]") + slices("cfg_rd_data", 4, 32, "cfg_rd_valid[{0}]")
+            + ["time_write_data=time_lo_write || time_hi_write"]}},
+    },
+}
+
+# The top's own change is wiring, so its text is compared with the release instead: every added line must
+# connect a held scan input, and no other line may change.
+WIRING = {"zaratite_jam"}
+
+# FAILING CASES
+# A one-line edit of the working tree's RTL, proved against the release with the options of its scope.
+CASES = {
+    "read-queue-reset": {
+        "scope": "config_read_queue",
+        "file": "config_read_queue",
+        "old": "      .enable      ((push & (tail[3:0] == index)) | ~rst_n),\n",
+        "new": "      .enable      (push & (tail[3:0] == index)),\n",
+    },
+    "sram-gate-write": {
+        "scope": "sram_256x64",
+        "file": "sram_256x64",
+        "old": "    .enable      (ce),\n",
+        "new": "    .enable      (we),\n",
+    },
+    "write-queue-reset": {
+        "scope": "config_parser",
+        "file": "config_write_queue",
+        "old": "      .enable      ((push & (tail[3:0] == index)) | ~rst_n),\n",
+        "new": "      .enable      (push & (tail[3:0] == index)),\n",
+    },
+}
+
+
+def fail(message):
+    sys.exit(f"prove_changed: {message}")
+
+
+# SOURCES
+def design_files():
+    with open(ROOT / "design.json") as handle:
+        return [Path(file) for file in json.load(handle)["files"]]
+
+
+def release_text(name):
+    result = subprocess.run(["git", "-C", str(ROOT), "show", f"{RELEASE}:rtl/{name}.sv"], capture_output=True, text=True)
+    return result.stdout if result.returncode == 0 else None
+
+
+def modules_in(text, known):
+    text = re.sub(r"//.*", "", text)
+    return [name for name in known if re.search(rf"^\s*{name}\s+(?:#|\w+\s*\()", text, re.M)]
+
+
+def subtree(top, read, known, stop=()):
+    found = [top]
+    for name in found:
+        if name not in stop:
+            found += [child for child in modules_in(read(name), known) if child not in found]
+    return found
+
+
+def renamed(text, names, suffix):
+    for name in names:
+        text = re.sub(rf"^module {name}\b", f"module {name}{suffix}", text, flags=re.M)
+        text = re.sub(rf"^(\s*){name}(\s+(?:#|\w+\s*\())", rf"\g<1>{name}{suffix}\2", text, flags=re.M)
+    return text
+
+
+def changed_modules():
+    names = []
+    for path in sorted((ROOT / "rtl").glob("*.sv")):
+        if release_text(path.stem) != path.read_text():
+            names.append(path.stem)
+    return names
+
+
+# WIRING CHECK
+def wiring(name):
+    start = time.time()
+    release = [re.sub(r"\s+", "", line) for line in release_text(name).splitlines()]
+    current = [re.sub(r"\s+", "", line) for line in (ROOT / "rtl" / f"{name}.sv").read_text().splitlines()]
+    connections = {f".{port}(scan_en)" for port in HELD}
+    added = 0
+    for kind, _, _, first, last in difflib.SequenceMatcher(None, release, current, autojunk=False).get_opcodes():
+        if kind == "equal":
+            continue
+        if kind != "insert" or any(line.rstrip(",") not in connections for line in current[first:last]):
+            return "UNKNOWN", f"text compare, changes beyond scan input connections at line {first + 1}, not proved"
+        added += last - first
+    return "PASS", f"text compare, {time.time() - start:.0f} s, {added} scan input connections added and nothing else"
+
+
+# ONE PROOF
+def prove(scope, out, edit=None, jobs=2, wall=1500, memory=8):
+    start = time.time()
+    recipe = PROOFS[scope]
+    known = [path.stem for path in design_files()]
+    shared = recipe.get("shared", [])
+    current = (ROOT / "rtl").joinpath
+    release_names = subtree(scope, release_text, known)
+    if out.exists():
+        shutil.rmtree(out)
+    rtl = out / "rtl"
+    rtl.mkdir(parents=True)
+
+    # working tree, with the shared modules' release copies
+    for path in design_files():
+        shutil.copy(ROOT / path, rtl / path.name)
+    if edit:
+        target = rtl / f"{edit['file']}.sv"
+        text = target.read_text()
+        if text.count(edit["old"]) != 1:
+            return "UNKNOWN", f"the edit matches {text.count(edit['old'])} times in {edit['file']}, not once"
+        target.write_text(text.replace(edit["old"], edit["new"]))
+    scope_text = (rtl / f"{scope}.sv").read_text()
+    (rtl / f"{scope}.sv").write_text(renamed(scope_text, shared, "_release"))
+    (out / "release.sv").write_text("\n".join(renamed(release_text(name), release_names, "_release")
+                                              for name in release_names))
+
+    # options, with those of every changed module below the scope
+    dprove = recipe.get("engine") == "dprove"
+    options = [str(recipe.get("depth", 0)), "--multiclock", "--reset", recipe.get("reset", "rst_n"),
+               "--candidate", scope, "--extra", str(out / "release.sv"), "--wall", str(wall),
+               "--memory", str(memory), "--jobs", str(jobs), "--search", str(SEARCH)]
+    if recipe.get("memory_map"):
+        options.append("--memory-map")
+    if recipe.get("sram_model"):
+        options += ["--sram-model", recipe["sram_model"]]
+    if dprove:
+        options.append("--dprove")
+    headers = release_text(scope) + scope_text
+    holds = [f"{name}={value}" for name, value in HELD.items() if re.search(rf"input\s+logic\s+{name}\b", headers)]
+    if holds:
+        options += ["--hold"] + holds
+    below = subtree(scope, lambda name: current(f"{name}.sv").read_text(), known, shared)
+    differ, invariants, compare = [], [], []
+    for name in below:
+        if release_text(name) != current(f"{name}.sv").read_text():
+            extra = recipe.get("changes", {}).get(name, {})
+            differ += extra.get("differ", [])
+            invariants += extra.get("invariants", [])
+            compare += extra.get("compare_when", [])
+    if differ:
+        options += ["--differ"] + differ
+    for invariant in invariants:
+        options += ["--invariant", invariant]
+    if compare:
+        options += ["--compare-when"] + compare
+
+    command = [sys.executable, str(ROOT / "scripts" / "induct_mutant.py"), str(out / "induct"), f"{scope}_release",
+               str(rtl)] + options
+    (out / "command.txt").write_text(shlex.join(command) + "\n")
+    result = subprocess.run(command, capture_output=True, text=True)
+    (out / "induct.log").write_text(result.stdout + result.stderr)
+    seconds = time.time() - start
+    summary = re.search(r"^induct: \d+ registers in both, (\d+) paired, (\d+) in one design only, (\d+) invariants",
+                        result.stdout, re.M)
+    verdict = re.search(r"^induct: \S+, (?:depth \d+|dprove), (\w+) after", result.stdout, re.M)
+    note = f"{'dprove' if dprove else 'k-induction depth ' + str(recipe['depth'])}, {seconds:.0f} s"
+    if summary:
+        note += f", {summary.group(1)} paired, {summary.group(2)} unpaired, {summary.group(3)} invariants"
+    if not verdict:
+        return "UNKNOWN", f"{note}, no verdict: {(result.stderr.strip().splitlines() or ['?'])[-1]}"
+    status = verdict.group(1)
+    if status == "FAIL":
+        return "FAIL", f"{note}, {'counterexample' if dprove else failed_assertion(out / 'induct')}"
+    if status != "PASS":
+        return "UNKNOWN", f"{note}, solver status {status}"
+    return "PASS", note
+
+
+# The first failed assertion of the basecase or of the bounded search, as its line of the harness.
+def failed_assertion(folder):
+    found = None
+    for name, prefix in (("sby.log", "basecase: "), ("search.log", "")):
+        log = (folder / name).read_text() if (folder / name).exists() else ""
+        found = found or re.search(rf"{prefix}.*Assert failed in induct_miter: \S*miter\.sv:(\d+)", log)
+    if not found:
+        return "counterexample"
+    text = (folder / "miter.sv").read_text()
+    names = dict(re.findall(r"logic \[\d+:0\] (\w+);  // (.+)", text))
+    line = text.splitlines()[int(found.group(1)) - 1].strip()
+    line = re.sub(r"\b((?:gold|mutant)\d+_state)\b", lambda match: f"{{{match.group(1).split('_')[0].rstrip('0123456789')}:"
+                  f"{names[match.group(1)]}}}" if match.group(1) in names else match.group(1), line)
+    return f"fails on {line}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Proves each changed module of the top against its release copy.")
+    parser.add_argument("modules", nargs="*", help="modules to prove (default: every proof, and every changed module)")
+    parser.add_argument("--case", help="a failing case, proved in place of the modules")
+    parser.add_argument("--out", default="build/prove_changed")
+    parser.add_argument("--parallel", type=int, default=2, help="proofs side by side")
+    parser.add_argument("--jobs", type=int, default=2, help="solver processes of each proof")
+    parser.add_argument("--wall", type=int, default=1500, help="seconds for each proof")
+    parser.add_argument("--memory", type=int, default=8, help="gigabytes for each tool")
+    arguments = parser.parse_args()
+    out = Path(arguments.out).resolve()
+
+    if arguments.case:
+        if arguments.case not in CASES:
+            fail(f"no case {arguments.case}")
+        case = CASES[arguments.case]
+        work = [(case["scope"], out / f"case-{arguments.case}", case)]
+    else:
+        changed = changed_modules()
+        names = arguments.modules or sorted(set(PROOFS) | WIRING | set(changed))
+        print(f"release {RELEASE}, changed since: {' '.join(changed) or 'none'}")
+        work = [(name, out / name, None) for name in names]
+
+    def run(item):
+        name, folder, edit = item
+        if name in WIRING and not edit:
+            return wiring(name)
+        if name not in PROOFS:
+            return "UNKNOWN", "no proof written for this module"
+        return prove(name, folder, edit, arguments.jobs, PROOFS[name].get("wall", arguments.wall), arguments.memory)
+
+    statuses = []
+    with ThreadPoolExecutor(max_workers=arguments.parallel) as pool:
+        for (name, _, _), (status, note) in zip(work, pool.map(run, work)):
+            print(f"{status:<8}{name:<20}{note}", flush=True)
+            statuses.append(status)
+    return 0 if all(status == "PASS" for status in statuses) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
