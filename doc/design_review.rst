@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and read a second time later. Each row is a fault
 shown with a concrete case, the fix now in the specification, and the bench
 run or script that covers it. Bench runs are named by their plusargs. Rows
-from P1 on were found later by probes of the finished design.
+from P1 on were found later by probes of the finished design, and rows W1 to
+W5 by a reading of the power recovery plan of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -162,6 +163,67 @@ from P1 on were found later by probes of the finished design.
        RTL is unchanged.
      - ``test=twins`` (at these offsets 18 frames a slot earlier and 4 a
        slot later, at commit e425035)
+   * - W1
+     - The power plan checked function on the bench's runs alone. A new gate
+       that stays closed in a state no run reaches (a copy read in the first
+       cycle after a transmit reset, a write waiting in the template hold
+       register) would pass the run-by-run comparison, and where a gate takes
+       over a load enable, such as a counter's increment, an extra open edge
+       adds a count.
+     - serious
+     - Each changed module is proved sequentially equal to its release 1.1
+       RTL by induction, each clock gate modelled by the cell's latch, which
+       passes an edge exactly when its enable was set. An undecided proof is
+       listed, never a pass. Mutants tie each new enable to 1 and to 0.
+     - ``make prove-changed`` (``runs/proofs.rst``), ``make trace-compare``
+       (every run's transmit words equal to 1.1's, ``runs/trace_compare.rst``)
+       and the enable mutants (``runs/mutants.rst``)
+   * - W2
+     - A gate opened by the valid alone gives its stage no edge while the
+       synchronous reset is asserted, so a counter keeps its count and a
+       stale block can leave after a reset in mid-frame.
+     - serious
+     - Every new enable is the load condition or the valid that travels with
+       the data, or'ed with the register's own reset term, as the earlier
+       gates are.
+     - the proofs above, with reset a free input after the first four cycles
+       (a reset of the module in any cycle of traffic), ``make
+       trace-compare`` from zeros and from random starts (the runs
+       ``reset_core``, ``reset_rx`` and ``reset_tx`` reset each domain alone
+       in traffic and read the counters back), and ``make gate-activity``,
+       which counts reset cycles as loads
+   * - W3
+     - A gate in front of an SRAM's clock pin delays its clock by tens of ps
+       while the insertion and skew over all levels hardly move. The SRAMs'
+       read paths at SS and input hold at FF lose that margin, and the
+       enable, checked at the gate a gate delay ahead of the SRAM, has less
+       time than ``ce`` had.
+     - serious
+     - Each gate is its SRAM's leaf driver, and the tree, routing and ECO
+       stages hold each SRAM's clock at its 1.1 offset from its lane's
+       registers. The lane's ``dup_ce`` and ``tmpl_ce`` leave 50 ps earlier
+       than its other outputs.
+     - ``make clock-figures`` (each SRAM within 5 ps of its 1.1 offset at SS
+       and FF) with ``make clock-figures-sram-fails``, the SRAM path reports
+       of the tree and global-route stages, and ``make flat-timing``
+   * - W4
+     - The lane stands at 57.99% of a fixed core, 8.6 um2 from the bound. An
+       enable on a 64-bit stage costs about 8.4 um2 of muxes in a kit without
+       enable flops, and the flops' clock pins still switch.
+     - serious
+     - Clock gates only, on wide groups, at the top, where the gates replace
+       per-bit load muxes. The lane's RTL is unchanged.
+     - floorplan check on the new lane netlist (57.98%), the top's cell area
+       before and after in ``runs/power.rst``
+   * - W5
+     - No goal held ``power_mw``, so a sign-off pass said nothing of 80 mW,
+       and a follow-on change could count as a second attempt.
+     - serious
+     - The top's sign-off configuration has a goal of ``power_mw`` at most
+       80. Each change is laid out alone and measured by a sign-off power run
+       of its own layout.
+     - sign-off ``goals`` in the release run, and the table of changes in
+       ``runs/power.rst``
 
 Findings from the mutants
 -------------------------
