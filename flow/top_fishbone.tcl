@@ -634,49 +634,110 @@ proc raise_ribs {stage target rounds} {
 
 # SRAM TRIM
 # On extracted wires, in the ECO stage: delay stages ahead of each SRAM's
-# gate, and its size, bring its offset within reach of a few ps. The stages
-# are routed by the stage that calls this.
-proc trim_srams {} {
-  global fishbone_sram_gates
+# gate, and its size, bring its offset from its lane's clock pin within
+# reach of a few ps of its target at SS and at FF alike. The targets and the
+# bound at each corner come from the caller; every choice is printed with
+# both errors. The stages are routed by the stage that calls this.
+
+# Late arrival of a rising core_clk edge at a pin in one scene.
+proc scene_arrival {pin scene} {
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set iterator [$vertex path_iterator rise max]
+  set arrival ""
+  while {[$iterator has_next]} {
+    set path [$iterator next]
+    set tag [$path tag]
+    if {[lindex $tag 1] eq $scene && [lindex $tag 3] eq "core_clk"} {
+      set arrival [expr {[$path arrival] * 1e12}]
+    }
+  }
+  $iterator finish
+  if {$arrival eq ""} {
+    error "no core_clk arrival at $pin in scene $scene"
+  }
+  return $arrival
+}
+
+# An SRAM's clock pin against its lane's clock pin in each scene, less its target there.
+proc sram_errors {gate targets} {
+  set pin [pin_name [sram_behind_gate $gate]]
+  if {![regexp {^((u_dup_buffer|u_template_store)([0-3]))\.} $pin -> name kind lane]} {
+    error "no lane for the SRAM pin $pin"
+  }
+  set errors {}
+  dict for {scene target} [dict get $targets $name] {
+    dict set errors $scene [expr {[scene_arrival $pin $scene] - [scene_arrival u_lane$lane/core_clk $scene] - $target}]
+  }
+  return $errors
+}
+
+# The larger error of the scenes, as a share of the scene's bound.
+proc sram_cost {errors bounds} {
+  set cost 0.0
+  dict for {scene error} $errors {
+    set cost [expr {max($cost, abs($error) / [dict get $bounds $scene])}]
+  }
+  return $cost
+}
+
+proc error_text {errors} {
+  return [join [lmap {scene error} $errors {format "%s %+.1f" $scene $error}] ", "]
+}
+
+proc trim_srams {targets bounds cells} {
+  global fishbone_sram_gates fishbone_delay_buffer
   thaw_fishbone
   foreach gate [sram_gates] {
     set clock_pin [$gate findITerm CLK]
     unset_dont_touch [get_nets [[$clock_pin getNet] getName]]
-    set start [sram_offset $gate]
-    set error $start
+    set start [sram_errors $gate $targets]
+    # Whole stages first, on the slow scene's error.
     set stages 0
-    while {$error < -10.0 && $stages < 4} {
+    while {[dict get [sram_errors $gate $targets] ss_func] < -10.0 && $stages < 4} {
       add_delay [list $clock_pin] 1
       incr stages
-      set error [sram_offset $gate]
     }
-    while {$error > 10.0 && [delay_stages $clock_pin] > 0} {
+    while {[dict get [sram_errors $gate $targets] ss_func] > 10.0 && [delay_stages $clock_pin] > 0} {
       remove_delay $clock_pin 1
       incr stages -1
-      set error [sram_offset $gate]
     }
 
-    # Every size, and where the pin is early every size with one stage more.
-    set counts [expr {$error < 0 ? {0 1} : {0}}]
+    # The stage nearest the gate, if any, comes out, and each variant puts
+    # in no stage, one stage of any of the cells, or a plain stage and one
+    # of any of the cells. A cell's delay scales from SS to FF by its own
+    # ratio, which a gate size alone cannot change. Each variant is timed
+    # with every gate size and taken out again; the one whose larger error
+    # is least against its scene's bound is kept.
+    set variants [list {}]
+    foreach cell $cells {
+      lappend variants [list $cell] [list $fishbone_delay_buffer $cell]
+    }
+    set removed [expr {[delay_stages $clock_pin] > 0}]
+    remove_delay $clock_pin $removed
     set best ""
-    foreach extra $counts {
-      if {$extra} {
-        add_delay [list $clock_pin] 1
+    foreach variant $variants {
+      foreach cell $variant {
+        add_delay [list $clock_pin] 1 $cell
       }
       foreach master $fishbone_sram_gates {
         $gate swapMaster [[ord::get_db] findMaster $master]
-        set error [sram_offset $gate]
-        if {$best eq "" || abs($error) < abs([lindex $best 2])} {
-          set best [list $extra $master $error]
+        set errors [sram_errors $gate $targets]
+        set cost [sram_cost $errors $bounds]
+        puts [format "sram trim %s option: %+d stages, {%s}, %s, %s ps" [$gate getName] \
+          [expr {$stages - $removed + [llength $variant]}] [join $variant " "] $master [error_text $errors]]
+        if {$best eq "" || $cost < [lindex $best 2]} {
+          set best [list $variant $master $cost]
         }
       }
+      remove_delay $clock_pin [llength $variant]
     }
-    lassign $best extra master error
-    if {[llength $counts] == 2 && !$extra} {
-      remove_delay $clock_pin 1
+    lassign $best variant master cost
+    foreach cell $variant {
+      add_delay [list $clock_pin] 1 $cell
     }
     $gate swapMaster [[ord::get_db] findMaster $master]
-    puts [format "sram trim %s: %.1f ps off, %+d delay stages, %s, %.1f ps off" \
-      [$gate getName] $start [expr {$stages + $extra}] $master [sram_offset $gate]]
+    puts [format "sram trim %s: %s ps off, %+d stages, {%s}, %s, %s ps off" [$gate getName] \
+      [error_text $start] [expr {$stages - $removed + [llength $variant]}] [join $variant " "] $master \
+      [error_text [sram_errors $gate $targets]]]
   }
 }

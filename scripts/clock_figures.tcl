@@ -55,8 +55,8 @@ foreach {clock instance insertion skew} {
 # Each SRAM's clock pin against the mean core_clk arrival at the registers of the lane that reads it, both
 # late. The SRAMs' clock gates must leave the offsets of release 1.1 (commit 476427b, its sign-off
 # parasitics) within 5 ps at SS, so that the read paths at SS and the SRAMs' input hold at FF keep their
-# margins. The layout trims each gate at SS, and at FF a gate and its delay stages scale otherwise than the
-# buffer that 1.1 had, so FF is held within 6 ps.
+# margins. A gate and its delay stages scale from SS to FF otherwise than the buffer that 1.1 had, so the
+# layout trims each gate against both corners at once, and FF is held within 6 ps.
 set sram_reference {
   SS {u_dup_buffer0 -107.8 u_dup_buffer1 -67.9 u_dup_buffer2 -87.1 u_dup_buffer3 -104.9
       u_template_store0 -107.0 u_template_store1 -67.1 u_template_store2 -85.8 u_template_store3 -104.4}
