@@ -230,7 +230,7 @@ Findings from the mutants
 
 Sign-off draws mutants of the RTL, and a mutant that no bench run catches is
 either a missing test or logic that serves no function. Where a proof shows
-that the mutant's state cannot be reached, we enter the logic here. The RTL
+that the mutant's state cannot be reached, the logic is entered here. The RTL
 is frozen and the draw stays as it is, so such a mutant stays a survivor of
 the sign-off count.
 

@@ -419,8 +419,8 @@ the GDS, netlist, SPEF and both SDCs.
      - yes
      - written from the routed database, every port budget tied to its
        reference pin, so that it reads without the sign-off helper
-     - no check of the project reads it back. For this note we read the
-       top's pair once with the handed-off netlist, SPEF and lane views at
+     - no check of the project reads it back. For this note the
+       top's pair was read once with the handed-off netlist, SPEF and lane views at
        SS, on the layouts of commit 45549dc. It gave no errors, and worst
        setup came within 4 ps of sign-off's. This was not repeated on the
        layouts of release 1.0 or 1.1

@@ -4,11 +4,11 @@ Releases
 Release 1.1
 -----------
 
-Version 1.1 is commit 476427b. We cloned the repository afresh into an empty
-folder, linked ``build/`` to an empty folder and, with a HOME of its own,
-built both levels (``make build-jam_lane build-zaratite_jam``) while the
-record runs below were under way. Once both records were committed we pulled
-them into the clone, so that it stood at 476427b, and ran::
+Version 1.1 is commit 476427b. The repository was cloned afresh into an
+empty folder, ``build/`` linked to an empty folder and, with a HOME of its
+own, both levels built (``make build-jam_lane build-zaratite_jam``) while the
+record runs below were under way. Once both records were committed they were
+pulled into the clone, so that it stood at 476427b, and it ran::
 
     make signoff SIGNOFF_FLAGS=--release
     make handoff

@@ -5,7 +5,7 @@ The second whole sign-off run of the top (``first_signoff.rst``) left four
 open classes: setup inside the top on the deskew trackers' step-time sum
 (-0.108 ns at SS), setup on the scan outputs (-0.226 ns), 448 ports without a
 buffer of the top's own, and scan port delays written against the ideal clock
-edge. We took them in order, rebuilding the top from synthesis each time. The
+edge. They were taken in order, rebuilding the top from synthesis each time. The
 lane's RTL, constraints and layout did not change, and its rebuilt layout is
 the same as before.
 

@@ -103,15 +103,15 @@ commits, since each run compared the same number of cycles.
      - PASS
 
 Commit 5d9af84 has the RTL of 1.1, so its run compares one bench binary with
-itself and only shows that the harness runs. Commit ac7b4a0 is our branch
+itself and only shows that the harness runs. Commit ac7b4a0 is the working branch
 with the two clock gate commits merged (8f06cf2, the SRAM gates, and
 ad700e9, the register groups). Its summary line reads::
 
     trace-compare: 12 of 12 runs equal (413504 words), 0 failed, 1.1 at 476427b, new at ac7b4a0
 
 On ac7b4a0 the comparison also passed with ``--random-start`` seeds 3, 11
-and 29. Before that we ran 1.1's own bench from random values of seeds 2 and
-7 and found its traces byte for byte equal to those from zeros, so 1.1's
+and 29. Before that, 1.1's own bench ran from random values of seeds 2 and
+7, and its traces came out byte for byte equal to those from zeros, so 1.1's
 output does not depend on the start values and such a run is a fair test.
 ``make trace-compare-fails`` passed on both commits::
 
@@ -127,9 +127,9 @@ each. A bench whose sources are unchanged is not built again
 Gates without their reset term
 ------------------------------
 
-To see what the comparison can tell about the gates themselves, we took each
-of the 17 new gates whose enable carries ``~rst_n`` in a copy of ac7b4a0's
-RTL, dropped that term alone, and ran the comparison from zeros and from
+To see what the comparison can tell about the gates themselves, each of
+the 17 new gates whose enable carries ``~rst_n`` had that term alone dropped
+in a copy of ac7b4a0's RTL, and the comparison ran from zeros and from
 random values of seed 3. The copies were thrown away afterwards.
 
 .. list-table::
