@@ -201,11 +201,12 @@ W5 by a reading of the power recovery plan of release 1.2.
      - serious
      - Each gate is its SRAM's leaf driver, and the tree, routing and ECO
        stages hold each SRAM's clock at its 1.1 offset from its lane's
-       registers. The lane's ``dup_ce`` and ``tmpl_ce`` leave 50 ps earlier
-       than its other outputs.
+       registers, the ECO stage at SS and FF at once. The lane's ``dup_ce``
+       and ``tmpl_ce`` leave 50 ps earlier than its other outputs.
      - ``make clock-figures`` (each SRAM within 5 ps of its 1.1 offset at SS
-       and FF) with ``make clock-figures-sram-fails``, the SRAM path reports
-       of the tree and global-route stages, and ``make flat-timing``
+       and 6 ps at FF; 4.2 ps at most in release 1.2) with ``make
+       clock-figures-sram-fails``, the SRAM path reports of the tree and
+       global-route stages, and ``make flat-timing``
    * - W4
      - The lane stands at 57.99% of a fixed core, 8.6 um2 from the bound. An
        enable on a 64-bit stage costs about 8.4 um2 of muxes in a kit without

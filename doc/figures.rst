@@ -1,11 +1,13 @@
 zaratite-jam clock, Gray-bus and latency figures
 ================================================
 
-The clock and bus figures are from the layouts of release 1.1 (commit
-476427b). ``make clock-figures`` timed them flat over both levels with 5%
-derates and with the netlists and extraction of the record runs of commits
-a5d7049 (lane) and 476427b (top). The latency figures are from the bench of
-the top's record run of commit 476427b, on the RTL frozen at aed228b.
+The clock and bus figures are from the layouts of release 1.2 (commit
+bce950a). ``make clock-figures`` timed them flat over both levels with 5%
+derates and with the netlists and extraction of the record runs of this
+release (lane recorded at commit 307a666 and run again on the same layout at
+commit eb1687d, top at commit bce950a). The latency figures are from the
+bench of the top's record run of commit bce950a; the bench gives the same
+figures on the RTL of release 1.1, frozen at aed228b, and on 1.2's.
 
 Clocks
 ------
@@ -16,12 +18,12 @@ spread of those arrivals (ps).
 ===================  ===================  ============  ============  =========
 clock                reaches              SS            FF            limit
 ===================  ===================  ============  ============  =========
-``core_clk``         all levels           413.7, 90.6   245.3, 66.5   600, 100
-``tx_clk``           all levels           271.5, 16.1   155.4, 17.3   600, 100
-``rx_clk0``          lane 0               163.0, 9.6    89.1, 10.2    350, 80
-``rx_clk1``          lane 1               163.9, 9.6    89.5, 10.1    350, 80
-``rx_clk2``          lane 2               163.6, 9.6    89.3, 10.1    350, 80
-``rx_clk3``          lane 3               163.3, 9.6    89.3, 10.1    350, 80
+``core_clk``         all levels           473.3, 95.6   293.8, 66.8   600, 100
+``tx_clk``           all levels           290.6, 15.3   161.9, 11.2   600, 100
+``rx_clk0``          lane 0               164.6, 12.1   89.4, 9.2     350, 80
+``rx_clk1``          lane 1               165.4, 12.1   89.8, 9.2     350, 80
+``rx_clk2``          lane 2               165.2, 12.1   89.6, 9.2     350, 80
+``rx_clk3``          lane 3               164.9, 12.1   89.6, 9.2     350, 80
 ===================  ===================  ============  ============  =========
 
 Gray buses
@@ -34,30 +36,54 @@ four lanes share one layout and give equal pointer figures.
 ======================================  ============  ============  =========
 bus                                     SS            FF            limit
 ======================================  ============  ============  =========
-elastic buffer write pointer, a lane    163.5, 3.7    75.7, 1.3     800, 250
-elastic buffer read pointer, a lane     110.9, 20.3   53.7, 9.3     800, 250
-tx buffer write pointer, a lane         109.0, 22.2   53.1, 10.3    800, 250
-tx buffer read pointer, a lane          159.6, 31.2   75.2, 15.0    800, 250
-replica tx word count (top)             131.7, 2.9    62.7, 1.3     800, 250
-``rx_count_gray``, lane 0               205.2, 6.1    107.3, 4.3    800, 250
-``rx_count_gray``, lane 1               169.2, 4.2    80.5, 2.8     800, 250
-``rx_count_gray``, lane 2               174.1, 7.5    82.8, 4.3     800, 250
-``rx_count_gray``, lane 3               203.2, 8.4    102.8, 5.4    800, 250
-rx count spread between lanes           35.4          26.1          100
+elastic buffer write pointer, a lane    146.1, 2.0    69.7, 1.1     800, 250
+elastic buffer read pointer, a lane     105.0, 2.1    52.0, 1.9     800, 250
+tx buffer write pointer, a lane         122.5, 25.8   58.3, 11.9    800, 250
+tx buffer read pointer, a lane          144.0, 17.3   68.3, 9.3     800, 250
+replica tx word count (top)             119.3, 15.5   58.0, 9.4     800, 250
+``rx_count_gray``, lane 0               204.7, 11.2   106.8, 6.4    800, 250
+``rx_count_gray``, lane 1               179.4, 14.8   85.2, 6.2     800, 250
+``rx_count_gray``, lane 2               181.5, 16.7   86.1, 7.0     800, 250
+``rx_count_gray``, lane 3               208.9, 16.1   108.4, 9.4    800, 250
+rx count spread between lanes           27.4          21.5          100
 ======================================  ============  ============  =========
 
 The spread compares the lanes' mean count flights from the ``rx_clkN`` pin to
-the synchronizer, 359.9, 324.4, 326.8 and 355.0 ps for lanes 0 to 3 at SS. The
-flights of 365.6, 321.2, 323.4 and 362.1 ps that this note gave for the 1.0
-layouts did not match the output of that run. The top holds each count bus to
-420 ps from the lane's clock pin, so that the outer lanes' flights stay near
-the inner ones'.
+the synchronizer, 352.6, 327.8, 325.9 and 353.3 ps for lanes 0 to 3 at SS
+(359.9, 324.4, 326.8 and 355.0 ps in release 1.1). The top holds each count
+bus to 420 ps from the lane's clock pin, so that the outer lanes' flights
+stay near the inner ones'.
+
+SRAM clock pins
+---------------
+
+Each SRAM's clock pin against the mean ``core_clk`` arrival of its lane's
+registers, both late, and release 1.1's offset (ps). Since release 1.2 each
+SRAM is clocked through its own clock gate, and the layout trims each gate to
+keep 1.1's offset at SS and FF; the clock figures hold it within 5 ps at SS
+and 6 ps at FF.
+
+=====================  ================  ================
+SRAM                   SS (1.1)          FF (1.1)
+=====================  ================  ================
+``u_dup_buffer0``      -107.5 (-107.8)   -67.8 (-63.6)
+``u_dup_buffer1``      -63.7 (-67.9)     -43.6 (-40.3)
+``u_dup_buffer2``      -84.4 (-87.1)     -49.7 (-49.4)
+``u_dup_buffer3``      -107.1 (-104.9)   -75.9 (-71.7)
+``u_template_store0``  -105.1 (-107.0)   -66.3 (-62.8)
+``u_template_store1``  -64.0 (-67.1)     -43.4 (-39.5)
+``u_template_store2``  -85.5 (-85.8)     -50.7 (-48.2)
+``u_template_store3``  -105.3 (-104.4)   -71.0 (-71.3)
+=====================  ================  ================
+
+The largest change is 4.2 ps, at SS (``u_dup_buffer1``) and at FF
+(``u_dup_buffer0`` and ``u_dup_buffer3``).
 
 Latency
 -------
 
 The figures are from run ``test=alignment`` of the bench in the top's record
-run of commit 476427b (four receive phases and +-100 ppm for 17 us, 842
+run of commit bce950a (four receive phases and +-100 ppm for 17 us, 842
 frames), which prints each lane's lowest and highest latency. The bench and
 the RTL are those of every run since the twin-lane rule was settled, and CI on
 a clean clone of commit 88e72de printed the same figures.
@@ -80,9 +106,8 @@ times at the ``rx_clkN`` and ``tx_clk`` edges at the pins. ``make
 pin-latency``, within ``make signoff``, times the routed levels flat at SS and
 FF with the sign-off netlists and extraction, and moves the bench's lowest and
 highest latency of each lane by what it finds. The figures below are from the
-layouts of release 1.1 (commit 476427b) with the netlists and extraction of
-the record runs of commits a5d7049 and 476427b, and from the bench figures
-above. The script is unchanged since commit 1b5ad30 and ran on four threads.
+layouts of release 1.2 (commit bce950a) with the netlists and extraction of
+its record runs, and from the bench figures above. The script is unchanged since commit 1b5ad30 and ran on four threads.
 The routed clocks enter in three places.
 
 * Estimates. A tracker dates a count step by the core cycle in which the
@@ -95,7 +120,7 @@ The routed clocks enter in three places.
   believes, and the start leaves earlier. A start therefore leaves later than
   in the bench by its lane's offset less the replica's.
 * Receive words. ``rx_wordN`` is sampled 154.1 to 159.1 ps after the
-  ``rx_clkN`` pin edge at SS and 79.9 to 83.9 ps at FF. Its budget is
+  ``rx_clkN`` pin edge at SS and 80.9 to 85.1 ps at FF. Its budget is
   referred to that edge, and the count's flight is counted from the same
   edge, so the sampling adds nothing.
 * Transmit words. A word leaves ``tx_wordN`` its launch delay after the
@@ -110,47 +135,47 @@ corner for flights and clocks (ps).
 ============================  ==============  ==============  ==============  ==============
 term                          lane 0          lane 1          lane 2          lane 3
 ============================  ==============  ==============  ==============  ==============
-rx count flight, SS           356.3, 362.5    323.0, 327.2    324.3, 331.8    352.3, 360.6
-``core_clk`` at its sync, SS  351.2, 351.5    350.3, 350.7    331.9, 332.2    334.2, 334.6
-rx offset, SS                 4.9, 11.1       -27.4, -23.5    -7.9, -0.1      18.0, 26.3
-start moved, SS               -51.2, -42.0    -83.5, -76.6    -64.0, -53.2    -38.1, -26.8
-tx launch, SS                 463.8, 571.0    461.1, 755.9    454.3, 752.8    456.2, 562.3
-rx count flight, FF           186.9, 191.3    161.9, 164.7    162.5, 166.9    180.4, 185.7
-``core_clk`` at its sync, FF  200.2, 200.5    199.2, 199.6    189.3, 190.0    190.6, 191.1
-rx offset, FF                 -13.5, -9.1     -37.3, -34.9    -27.1, -22.4    -10.7, -5.2
-start moved, FF               -25.1, -19.3    -48.9, -45.1    -38.7, -32.6    -22.3, -15.4
-tx launch, FF                 246.1, 297.8    238.1, 380.7    237.1, 381.9    238.0, 288.3
+rx count flight, SS           347.5, 358.7    319.4, 334.2    319.4, 336.1    347.0, 363.2
+``core_clk`` at its sync, SS  393.9, 394.3    394.0, 394.3    379.2, 379.9    387.9, 388.2
+rx offset, SS                 -46.4, -35.3    -74.8, -59.8    -60.5, -43.8    -41.0, -24.8
+start moved, SS               -50.1, -23.9    -78.5, -48.4    -64.2, -32.4    -44.7, -13.4
+tx launch, SS                 463.1, 564.8    458.5, 692.6    464.1, 713.1    465.4, 568.2
+rx count flight, FF           181.8, 188.1    160.7, 166.9    160.7, 167.7    180.5, 189.9
+``core_clk`` at its sync, FF  242.0, 242.5    242.0, 242.4    237.0, 237.7    241.1, 241.4
+rx offset, FF                 -60.7, -53.9    -81.3, -75.2    -77.0, -70.0    -60.7, -51.2
+start moved, FF               -32.9, -17.1    -53.5, -38.4    -49.2, -33.2    -32.9, -14.4
+tx launch, FF                 244.0, 291.9    239.8, 353.2    241.9, 362.0    244.6, 293.0
 ============================  ==============  ==============  ==============  ==============
 
-The replica's count flies 390.8 to 393.7 ps at SS and 205.0 to 206.2 ps at
-FF, and ``core_clk`` reaches its synchronizer at 337.6 and 194.6 ps, so its
-offset is 53.1 to 56.1 ps at SS and 10.2 to 11.6 ps at FF. At SS the
-replica's synchronizer is clocked up to 14 ps before those of lanes 0 and 1
-and up to 6 ps after those of lanes 2 and 3. Those differences enter the move
-through ``core_clk``, not through the flights. Every start leaves earlier than
-in the bench, by 27 to 84 ps at SS and 15 to 49 ps at FF.
+The replica's count flies 382.1 to 397.6 ps at SS and 206.3 to 215.8 ps at
+FF, and ``core_clk`` reaches its synchronizer at 391.7 to 394.0 and 242.0 to
+243.7 ps, so its offset is -11.4 to 3.7 ps at SS and -36.8 to -27.8 ps at FF.
+At SS the replica's synchronizer is clocked within 3 ps of those of lanes 0
+and 1 and up to 15 ps after those of lanes 2 and 3. Those differences enter
+the move through ``core_clk``, not through the flights. Every start leaves
+earlier than in the bench, by 13 to 79 ps at SS and 14 to 54 ps at FF.
 
 Latency at the data pins (ns):
 
 =============  ================  ================  =======
 lane           SS                FF                limit
 =============  ================  ================  =======
-0              97.337, 98.890    97.145, 98.639    100
-1              97.280, 99.000    97.091, 98.657    100
-2              97.320, 99.044    97.128, 98.693    100
-3              97.354, 98.797    97.152, 98.535    100
-lane match     1.682             1.520             2.56
+0              97.337, 98.902    97.135, 98.636    100
+1              97.282, 98.965    97.088, 98.636    100
+2              97.330, 99.025    97.123, 98.673    100
+3              97.357, 98.817    97.148, 98.541    100
+lane match     1.661             1.502             2.56
 =============  ================  ================  =======
 
-The worst latency is 99.044 ns on lane 2 at SS. The 1.0 layouts (commit
-74b07e7) gave 99.004 ns there and those of commit 45549dc 99.16 ns. Without
-the earlier start it would be 99.10 ns. At the ``tx_clk`` pin, as the
-specification counts, the lanes run from 96.819 to 98.319 ns at SS. The
-bench's lane match of 1.360 ns is taken between lanes for the frames they
-send together, so it grows by the most that one lane's move can exceed
-another's: to 1.417 ns at the ``tx_clk`` pin and 1.682 ns at the data pins at
-SS, where the launch delays of lanes 1 and 2 spread most, and to 1.394 and
-1.520 ns at FF.
+The worst latency is 99.025 ns on lane 2 at SS. Release 1.1's layouts
+(commit 476427b) gave 99.044 ns there, the 1.0 layouts (commit 74b07e7)
+99.004 ns and those of commit 45549dc 99.16 ns. Without the earlier start it
+would be 99.06 ns. At the ``tx_clk`` pin, as the specification counts, the
+lanes run from 96.823 to 98.337 ns at SS. The bench's lane match of 1.360 ns
+is taken between lanes for the frames they send together, so it grows by the
+most that one lane's move can exceed another's: to 1.425 ns at the
+``tx_clk`` pin and 1.661 ns at the data pins at SS, where the launch delays
+of lanes 1 and 2 spread most, and to 1.399 and 1.502 ns at FF.
 
 The check fails a lane above 100 ns at the data pins, a lane match above
 2.56 ns, and any missing timing table or bench log. Its failing case
@@ -165,5 +190,5 @@ and drift sweep the starts over the slot grid, but a single start can change
 its slot. The offsets take late arrivals on both buses, as the clock figures
 do, and no derate between them. A 5% difference on the replica's flight would
 move every lane by about 20 ps at SS. The first flops of the synchronizers
-are SDFHx1 and SDFHx2 cells in the sign-off netlist of commit 476427b, and
+are SDFHx1 to SDFHx3 cells in the sign-off netlist of commit bce950a, and
 their setup windows are taken as equal.

@@ -4,8 +4,10 @@ Runs
 One row per run that decided something. Slack is the worst setup slack at the
 slow corner (SS) with the 5% derates and the locked uncertainties, in ns.
 Each run has a record of its own, named in the last column. The RTL was
-frozen at commit aed228b, the last commit that changed ``rtl/``, and every
-run from then on is of that RTL.
+frozen at commit aed228b for releases 1.0 and 1.1, and every run from then
+to release 1.1 is of that RTL. Release 1.2 changed the top's RTL at commits
+8f06cf2 (the SRAMs' clock gates) and ad700e9 (clock gates on the top's
+register groups); the lane's RTL is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -283,3 +285,83 @@ run from then on is of that RTL.
      - 0 router markers
      - 163,220 cells over all levels
      - ``release.rst``
+   * - power, SRAM clock gates alone
+     - RTL of 8f06cf2, flow of 08bc943
+     - zaratite_jam
+     - GDS, sign-off ``--only power``
+     - not judged
+     -
+     -
+     -
+     -
+     - top's part 38.3 mW (59.7 in 1.1)
+     - ``power.rst``
+   * - power, SRAM and register clock gates
+     - ad700e9, tree of 5d5fb39
+     - zaratite_jam
+     - GDS, sign-off ``--only power``
+     - +0.036 (flow's own)
+     - 0
+     - +0.012 (flow's own)
+     - 0
+     -
+     - top's part 31.6 mW; 26,988 cells after synthesis
+     - ``power.rst``
+   * - power, same without delay stages behind the gates
+     - ad700e9, tree of 5d5fb39 less balance_gates
+     - zaratite_jam
+     - GDS, sign-off ``--only power``
+     - not judged
+     -
+     -
+     -
+     -
+     - top's part 31.6 mW (tree 2.353 against 2.356 mW)
+     - ``power.rst``
+   * - record run, lane, release 1.2
+     - d026934 (recorded at 307a666), again at eb1687d
+     - jam_lane
+     - GDS, whole sign-off with --record: SIGNOFF PASS (27 checks)
+     - +0.033
+     - 0
+     - +0.010
+     - 0
+     - 0 router markers
+     - 6,761 um2 of cells, 11.05 mW; the same figures in both runs
+     - ``release.rst``
+   * - record run, top, release 1.2 (SRAM clocks trimmed at SS only)
+     - a2d69b0
+     - zaratite_jam
+     - GDS, whole sign-off with --record: SIGNOFF PASS (29 checks)
+     - +0.032
+     - 0
+     - +0.009
+     - 0
+     - 0 router markers
+     - 7,303 um2 of cells, 75.86 mW; clock figures then found three
+       SRAMs 6.4 to 7.3 ps off 1.1 at FF, over the bound of 6
+     - ``power.rst``
+   * - SRAM clocks trimmed at SS and FF at once
+     - 40d6f97
+     - zaratite_jam
+     - GDS, sign-off ``--only parasitics``, clock figures
+     - +0.032 (flow's own)
+     - 0
+     - +0.013 (flow's own)
+     - 0
+     - not run
+     - every SRAM within 4.2 ps of its 1.1 offset at SS and FF (7.3 ps at FF
+       before)
+     - ``power.rst``
+   * - record run, top, release 1.2
+     - bce950a
+     - zaratite_jam
+     - GDS, whole sign-off with --record: SIGNOFF PASS (29 checks)
+     - +0.032
+     - 0
+     - +0.009
+     - 0
+     - 0 router markers
+     - 49,248 placed / 7,304 um2 of cells, 75.87 mW, static drop 1.40%
+     - ``release.rst``
+

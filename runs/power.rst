@@ -172,6 +172,12 @@ less four lanes at 11.2 mW, 59.7 mW.
      - 31.6 mW both
      - -0.02 mW (tree 2.356 and 2.353 mW)
      - 772 delay stages behind gates, 107 ahead of register ribs
+   * - release 1.2, all three
+     - bce950a (whole ``--record`` run)
+     - 27.0 mW in all (the three estimates)
+     - 31.6 mW
+     - 28.7 mW in all (top's part 59.7 to 31.6 mW, lanes 44.8 to 44.2 mW)
+     - 7,303 um2 routed (6,977 in 1.1)
 
 The SRAMs' share of cycles with an access did not change: their clock pins
 now see 0.10% to 1.63% of the core's edges, the same as their ``ce``, and draw
@@ -186,3 +192,92 @@ stages, behind the gate where they switch only when it opens, and the
 register ribs rise to the latest gate: 369.5 to 411.5 ps on the flow's
 parasitics, and 91.1 ps of skew over all levels at SS in flat timing. Its
 power is within 0.02 mW of the tree without those stages.
+
+The release's layout differs from the one that first measured all three
+changes together (commit a2d69b0, 75.86 mW in a whole ``--record`` run) in
+the SRAM clocks' last trim alone, which now holds SS and FF at once (commit
+40d6f97): the ECO stage took out the stage nearest each of the 8 gates and
+put in 16, and the chip draws 75.87 mW.
+
+Where the power goes in release 1.2
+-----------------------------------
+
+From the top's whole sign-off run with ``--record`` on the layouts of commit
+bce950a (``make signoff-zaratite_jam SIGNOFF_FLAGS=--record``), which gives
+75.87 mW with each lane at its own run's 11.05 mW, against 104.5 mW in
+release 1.1 and the goal of 80 mW. The release run on a clean clone of that
+commit judges the same layouts (``runs/release.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - 1.1 mW
+     - 1.2 mW
+     - of which, in 1.2
+   * - eight SRAMs
+     - 46.6
+     - 25.2
+     - 24.0 the limits' 3 mW a macro, 1.03 leakage, 0.13 clock pins and
+       accesses (21.5 in 1.1)
+   * - four lanes
+     - 44.8
+     - 44.2
+     - a lane: registers 5.67, clock tree 2.96, nets 1.62, combinational
+       0.78, leakage 0.03 (the lane's RTL is that of 1.1)
+   * - top's own cells
+     - 13.3
+     - 6.5
+     - registers 2.53 (7.32), clock tree and gates 2.39 (4.27), nets 0.96
+       (1.01), combinational 0.56 (0.57), leakage 0.05
+   * - chip
+     - 104.5
+     - 75.9
+     -
+
+Of the 25.2 mW that the SRAMs draw, 24 mW is the limits' fixed 3 mW a macro
+and the rest the macro's typical model, the only view it has, so that part of
+the figure rests on those two and not on a model of the slow or fast corner.
+The SRAMs now see a clock edge in 0.10% (``u_dup_buffer1``) to 1.63%
+(``u_dup_buffer3``) of the core's edges, exactly their share of cycles with
+``ce`` set.
+
+The top's registers that are clocked on most edges and change on under 1% of
+them are now 704 bits and 0.87 mW, where they were 4,728 bits and 5.70 mW.
+The largest are the decoder's lane read data (128 bits, 0.16 mW, not gated)
+and the template
+arbiter's length registers (96 bits, 0.12 mW). The deskew trackers, 1.44 mW,
+change on a fifth of the edges and were left alone, as were the free-running
+core time stages and the timestamp counter, which change on half of them.
+
+Area
+~~~~
+
+The outlines of release 1.1 stay: lane 181.0 x 61.0 um, top 187.1 x
+368.3 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesis, 1.1 to 1.2
+     - routed cell area, 1.1 to 1.2
+     - floorplan check
+   * - lane
+     - 33,106 to 33,091 cells (the lane's RTL is unchanged; its constraints
+       give ``dup_ce`` and ``tmpl_ce`` a budget of their own)
+     - 6,782.2 to 6,761.2 um2
+     - 57.98% of the core with scan flops (57.99% in 1.1)
+   * - top
+     - 30,882 to 26,976 cells, 10,274 to 9,955 um2 with the SRAMs
+     - 6,977.0 to 7,303.6 um2
+     - port columns, band and channels as in 1.1
+
+Synthesis of the top loses 3,900 per-bit load muxes for 137 clock gates. The
+routed top still grows by 326 um2: the delay stages that balance each gate's
+registers with the rest of the tree (772 behind gates, 107 ahead of register
+ribs) and the repair that follows; the growth was not split further by
+source. Cell counts and routed areas are sign-off's ``synth_cells`` and
+``cell_area_um2`` of the record runs of commits 476427b and bce950a; the
+synthesis areas are the synthesis log's, and the lane's floorplan check is
+``make check-floorplan`` on its netlist.
