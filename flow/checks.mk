@@ -341,7 +341,7 @@ trace-compare-fails:
 # queue). Both runs must pass on the working RTL and each mutant must fail its own run, so the check shows
 # both outcomes itself. The rows come from the top's mutants.csv of a sign-off run, and a draw whose rows
 # have moved stops the check.
-TOP_MUTANTS ?= $(SIGNOFF_BUILD)/zaratite_jam/mutants.csv
+TOP_MUTANTS ?= $(SIGNOFF_BUILD)/zaratite_jam/mutants/mutants.csv
 
 .PHONY: mutant-cases
 
