@@ -8,9 +8,10 @@ drives the four transmit lanes of the other SerDes on the opposite edge, with
 its own core, receive and transmit clocks and no signal between the two
 blocks.
 
-Every figure below is from the layouts of release 1.1 (commit 476427b),
-unless the text names another run. They come from the record runs of commits
-a5d7049 (lane) and 476427b (top) and from the project's own checks run on
+Every figure below is from the layouts of release 1.2 (commit bce950a),
+unless the text names another run. They come from the record runs of that
+release (lane at commit 307a666, run again on the same layout at commit
+eb1687d, and top at commit bce950a) and from the project's own checks run on
 those layouts with the record runs' netlists and extraction. SS is the slow
 corner (0.63 V, 100 C) and FF the fast one.
 
@@ -186,25 +187,25 @@ They come from ``make clock-figures`` on the routed layouts.
    * - ``core_clk``
      - 1.000 ns, 10 ns
      - every lane, the SRAMs, the top's registers
-     - 323.1 to 413.7, 90.6
-     - 178.9 to 245.3, 66.5
+     - 377.7 to 473.3, 95.6
+     - 227.0 to 293.8, 66.8
      - setup 30, hold 10
    * - ``tx_clk``
      - 2.482 ns, 10 ns
      - every lane and the top's replica
-     - 255.4 to 271.5, 16.1
-     - 138.1 to 155.4, 17.3
+     - 275.3 to 290.6, 15.3
+     - 150.8 to 161.9, 11.2
      - setup 75, hold 10
    * - ``rx_clk0`` to ``rx_clk3``
      - 2.482 ns, 10 ns
      - lane N and its count synchronizer in the top
-     - 153.4 to 163.9, 9.6
-     - 78.9 to 89.5, 10.2
+     - 152.5 to 165.4, 12.1
+     - 80.2 to 89.8, 9.2
      - setup 75, hold 10
 
 The mean arrival at the top's port registers, which the scan budgets count
-from, is 318.1 ps for ``core_clk`` and 244.0 ps for ``tx_clk`` at SS, and
-179.6 and 133.4 ps at FF (sign-off ``clocks`` of the top's record run, without
+from, is 356.0 ps for ``core_clk`` and 259.4 ps for ``tx_clk`` at SS, and
+219.3 and 147.3 ps at FF (sign-off ``clocks`` of the top's record run, without
 derates). The word budgets are referred to the clock pins, and the insertion
 above lies inside them. The chip balances to the block's clock pins, not to
 its registers.
@@ -347,16 +348,19 @@ lane, M1 and M2 rails).
      - measured static drop
    * - lane, from its M5 pins
      - 1.5%
-     - 0.17% (1.19 mV)
+     - 0.18% (1.15 mV on VDD, 1.28 mV on VSS)
    * - top with its lanes, from the M7 pins
      - 1.5% more, 3.0% in all
-     - 0.87% (6.09 mV on VDD, 6.08 mV on VSS)
+     - 1.40% (9.81 mV on VDD, 9.45 mV on VSS)
 
 The drop was computed with ideal supplies on the 18 M7 shapes of each net, at
-the TT power of the ``test=workload`` run, 104.5 mW a block with 3 mW taken
-for each SRAM. The chip's own grid gets whatever its static budget leaves
-after the block's 3.0%. The measured 0.87% rests on the SRAM estimate, so we
-do not hand the unused part of the block's share to the chip.
+the TT power of the ``test=workload`` run, 75.9 mW a block with 3 mW taken
+for each SRAM. The drop is deepest at the centre of the top's clock trunk,
+where the drivers of the gate and lane ribs stand (0.87% in release 1.1,
+before the clock gates and their delay stages). The chip's own grid gets
+whatever its static budget leaves after the block's 3.0%. The measured 1.40%
+rests on the SRAM estimate, so the unused part of the block's share is not
+handed to the chip.
 
 The SRAM macro
 --------------
@@ -369,20 +373,28 @@ estimates:
 
 * timing through the SRAMs at SS and FF, read from the typical view with
   derates of 0.90 and 1.10 instead of 0.95 and 1.05
-* power and static drop, with 3 mW for each SRAM
+* power and static drop, with 3 mW for each SRAM, and the clock pin's
+  energy from the typical view
 * DRC and LVS, where the SRAMs are black boxes with their LEF pins. The top's
   GDS holds empty cells of that name.
 
-A chip that uses real memories must fill those cells and sign the top off
-again with the memories' own views.
+Since release 1.2 each SRAM is clocked through a clock gate of its own,
+which opens only in cycles with an access and always in shift mode, and which
+is the SRAM's leaf driver. The layout holds each SRAM's clock pin at release
+1.1's offset from its lane's registers (within 4.2 ps at SS and FF), so that
+the read paths and the input hold keep their margins. A chip that uses real
+memories must fill those cells, trim those gates again for the memories'
+clock pins, and sign the top off again with the memories' own views.
 
 Hand-off views
 --------------
 
 ``make handoff`` fills ``build/handoff/LEVEL/`` from the routed layouts of
-each level, with ``commit`` and ``sha256sums`` beside the views. Release 1.1
-was handed off from a clean clone of commit 476427b, after its ``make
-signoff`` with ``--release`` had passed, and both folders name that commit.
+each level, with ``commit`` and ``sha256sums`` beside the views. Release 1.2
+was handed off from a clean clone of commit bce950a, pulled to commit
+c41b4f0 after its ``make signoff`` with ``--release`` (both sign-off runs
+passed, and the one own check that failed on a wrong path passed once the
+path was mended), and both folders name c41b4f0.
 Each holds the level's LEF, its Liberty views of both modes at SS, TT and FF,
 the GDS, netlist, SPEF and both SDCs.
 
@@ -423,7 +435,7 @@ the GDS, netlist, SPEF and both SDCs.
        top's pair was read once with the handed-off netlist, SPEF and lane views at
        SS, on the layouts of commit 45549dc. It gave no errors, and worst
        setup came within 4 ps of sign-off's. This was not repeated on the
-       layouts of release 1.0 or 1.1
+       layouts of releases 1.0, 1.1 or 1.2
    * - LEF
      - yes
      - yes
@@ -439,7 +451,7 @@ the GDS, netlist, SPEF and both SDCs.
      - ``make check-views`` compares every arc of each view with the routed
        level's timing (below). The lane's functional views are also used by
        the top's layout and sign-off, and flat timing of both levels
-       without them passes too (func setup +54 ps at SS, hold +8 ps at FF)
+       without them passes too (func setup +37 ps at SS, hold +6 ps at FF)
 
 The chain order is not in the hand-off folders, and a chip that makes its own
 test patterns needs it.
@@ -493,10 +505,12 @@ counts, so the chip keeps those in its own constraints.
 ``make check-views`` times each level routed, with its SPEF, in each mode and
 corner, and compares every arc of each view with it: setup and hold at each
 input, late and early clock-to-output at each output, and each clock's
-insertion delays and minimum period. On the 1.1 layouts all twelve views
-passed. Setup, hold, insertion and period agreed within 0.13 ps. The
-clock-to-output arcs differed by up to 1.06 ps, always on the chip's safe
-side, late arcs reading high and early ones low. Pulse-width arcs and output
+insertion delays and minimum period. On the 1.2 layouts all twelve views
+passed, 2,666 to 2,780 arcs a view, the worst by +1.01 ps, a late
+clock-to-output arc of the top (on the 1.1 layouts setup, hold, insertion and
+period agreed within 0.13 ps, and the clock-to-output arcs differed by up to
+1.06 ps, always on the chip's safe side, late arcs reading high and early
+ones low). Pulse-width arcs and output
 transitions were not compared, and each result lists the arcs it left out
 (8 in a functional and 6 in a shift view of the lane, 22 and 20 in the
 top's, besides the transition tables).
@@ -505,7 +519,8 @@ The timing model leaves out paths through a cell's arc from one output to
 another, so it can give an input's setup short of the routed level's. The
 view sessions therefore time every input's setup and hold after writing the
 model and raise any arc that is more than 1 ps short to the timed margin,
-moving its whole table. On the 1.1 layouts this raised four arcs in each of
+moving its whole table. On the 1.2 layouts no arc of any view needed a
+raise. On the 1.1 layouts this raised four arcs in each of
 the lane's SS views, functional and shift: the setup of ``core_rst_n_sync``
 and ``tx_rst_n_core`` at ``core_clk``, rise and fall, by 5.9 to 6.5 ps (to
 211.65 to 212.35 ps). No TT or FF view and none of the top's needed a raise.

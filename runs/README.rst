@@ -364,4 +364,18 @@ register groups); the lane's RTL is unchanged.
      - 0 router markers
      - 49,248 placed / 7,304 um2 of cells, 75.87 mW, static drop 1.40%
      - ``release.rst``
+   * - release 1.2, make signoff with --release on a clean clone
+     - bce950a, then c41b4f0
+     - both
+     - GDS, both whole sign-off runs with --release: SIGNOFF PASS
+       (27 and 29 checks), 27 of 28 steps PASS (mutant-cases failed on a
+       wrong path, passed at c41b4f0 on the same run's table), handed off
+       at c41b4f0 with both modes' views
+     - lane +0.033, top +0.032
+     - 0
+     - lane +0.010, top +0.009
+     - 0
+     - 0 router markers
+     - 159,254 cells over all levels, 75.87 mW
+     - ``release.rst``
 

@@ -1,6 +1,182 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Version 1.2 is commit bce950a. It cuts the power of release 1.1 from
+104.5 mW to 75.9 mW on the same workload (``runs/power.rst``). The repository
+was cloned afresh into an empty folder with a HOME of its own and ``build/``
+linked to a folder of its own, and both levels were built (``make
+build-jam_lane build-zaratite_jam``) while the record runs below were under
+way; after the SRAM clock trim changed (commit 40d6f97) the clone was pulled
+and built again. Once the top's record was committed it was pulled into the
+clone, which then stood at bce950a with nothing changed, and ran::
+
+    make signoff SIGNOFF_FLAGS=--release
+    make handoff
+
+The records are read by sign-off alone and are no input of any build stage,
+so ``make signoff`` found every layout stage up to date. The clone's DEFs
+came out byte for byte equal to the working build's, which the records
+judged. The lane's record is that of its whole ``--record`` run on the
+layout of commit d026934 (committed at 307a666); a second whole run on this
+release's lane layout, which is the same, wrote the same figures.
+
+CI (``bash .ci/run``) ran at the same time on another clean clone of
+bce950a.
+
+Steps
+~~~~~
+
+.. code-block:: text
+
+   PASS  build-jam_lane             6 s
+   PASS  build-zaratite_jam         7 s
+   PASS  signoff-jam_lane        2285 s  SIGNOFF PASS
+   PASS  signoff-zaratite_jam    2828 s  SIGNOFF PASS
+   PASS  equiv-jam_lane            26 s
+   PASS  eco-case                  53 s
+   PASS  scan-shift                 5 s  94 PASS and 0 FAIL lines
+   PASS  flat-timing               97 s  8 PASS and 0 FAIL lines
+   PASS  clock-figures             65 s  133 PASS and 0 FAIL lines
+   PASS  clock-figures-sram-fails    30 s
+   PASS  check-views              288 s  12 PASS and 0 FAIL lines
+   PASS  check-views-fails         18 s
+   PASS  check-outline             22 s  4 PASS and 0 FAIL lines
+   PASS  check-outline-fails        4 s
+   PASS  pin-latency               50 s  12 PASS and 0 FAIL lines
+   PASS  reset-sim                  2 s  58 PASS and 0 FAIL lines
+   PASS  scan-shift-fails           2 s
+   PASS  reset-sim-fails            3 s
+   PASS  flat-timing-fails          2 s
+   PASS  clock-figures-fails        3 s
+   PASS  pin-latency-fails          1 s
+   PASS  trace-compare            105 s  12 PASS and 0 FAIL lines
+   PASS  trace-compare-fails       19 s
+   PASS  gate-activity             81 s  1 PASS and 0 FAIL lines
+   PASS  gate-activity-fails       82 s
+   FAIL  mutant-cases               1 s  0 PASS and 1 FAIL lines
+   PASS  prove-changed           1596 s  7 PASS and 0 FAIL lines
+   PASS  prove-changed-fails       18 s
+
+Both sign-off runs passed with ``--release``, and 27 of the 28 steps passed.
+``mutant-cases`` failed on a missing input: its default path to the top's
+mutant table named ``mutants.csv`` in the run's folder, where the sign-off
+run writes it to ``mutants/mutants.csv``. Commit c41b4f0 mends that path and
+changes nothing else. The clone, pulled to c41b4f0, then ran ``make
+mutant-cases`` on the release run's table::
+
+    PASS unmutated read_queue_wrap: pass
+    PASS unmutated write_overflow: pass
+    PASS mutant 31 read_queue_wrap: fail, BENCH FAIL lane 1: read of 211a returned deadbeef, expected 428269d2 to 428269d2
+    PASS mutant 17 write_overflow: fail, BENCH FAIL lane 0: read of 1001 returned 000007c9, expected 00000bd7 to 00000bd7
+    mutant cases: 4 passed, 0 failed
+
+and ``make handoff``, which filled ``build/handoff/jam_lane`` and
+``build/handoff/zaratite_jam`` (``commit`` c41b4f0 in both), each with its
+LEF, the Liberty views of both modes at SS, TT and FF, GDS, netlist, SPEF and
+both SDCs. Version 1.2 is therefore commit c41b4f0.
+
+Every arc of the twelve views agreed with the routed levels' own timing, the
+worst by +1.01 ps (a late clock-to-output arc of the top), and no view
+session raised an arc. No shape of either level's GDS or LEF lies outside its
+die. In flat timing over both levels, with sign-off's netlists and
+extraction, the worst slack was +37 ps setup at SS and +6 ps hold at FF in
+functional mode, and +70 ps and +6 ps in shift mode. Every SRAM's clock lies
+within 4.2 ps of its release 1.1 offset at SS and FF. At the block's pins the
+worst lane reads 99.025 ns at SS and the lane match 1.661 ns. Every changed
+top module was proved equal to its 1.1 copy (the configuration decoder in
+1,595 s), and every bench run's transmit words equal 1.1's.
+
+CI on the other clone passed 9 of 9 steps in 1,611 s.
+
+A second whole release run, on a clean clone of c41b4f0, was started after
+these and had not finished when this record was written.
+
+Lane
+~~~~
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 46 s
+   PASS  size         2 of 2 items passed, 60 s
+   PASS  structure    6 of 6 items passed, 67 s
+   PASS  grid         7 of 7 items passed, 85 s
+   PASS  design       14 of 14 items passed, 123 s
+   PASS  lvs          7 of 7 items passed, 256 s
+   PASS  crossings    7 of 7 items passed, 284 s
+   PASS  parasitics   3 of 3 items passed, 296 s
+   PASS  electrical   13 of 13 items passed, 296 s
+   PASS  slack        36 of 36 items passed, 298 s
+   PASS  corners      11 of 11 items passed, 298 s
+   PASS  equiv        5 of 5 items passed, 315 s
+   PASS  bench        17 of 17 items passed, 1362 s
+   PASS  constrained  19 of 19 items passed, 1366 s
+   PASS  exceptions   3 of 3 items passed, 1367 s
+   PASS  clocks       22 of 22 items passed, 1367 s
+   PASS  sdc          24 of 24 items passed, 1368 s
+   PASS  power        5 of 5 items passed, 1455 s
+   PASS  routing      6 of 6 items passed, 1456 s
+   PASS  coverage     3 of 3 items passed, 1491 s
+   PASS  ir           2 of 2 items passed, 1692 s
+   PASS  drc          3 of 3 items passed, 1708 s
+   PASS  gatesim      24 of 24 items passed, 1916 s
+   PASS  mutants      2 of 2 items passed, 2084 s
+   PASS  rtl          6 of 6 items passed, 2273 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS jam_lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+Setup +0.033 ns (functional mode at SS; shift +0.070 ns), hold +0.010 ns at
+FF, 11.05 mW at TT, static drop 0.18%, die 181.008 x 61.020 um (11,045 um2
+against the goal of 11,050), 38,173 placed cells, 26 of 30 and 20 of 20
+mutants caught (survivors 9, 11, 27 and 29), 94.7% of lines and 93.5% of
+branches covered.
+
+Top
+~~~
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 79 s
+   PASS  size         2 of 2 items passed, 86 s
+   PASS  structure    6 of 6 items passed, 93 s
+   PASS  design       14 of 14 items passed, 107 s
+   PASS  grid         7 of 7 items passed, 495 s
+   PASS  equiv        6 of 6 items passed, 530 s
+   PASS  parasitics   3 of 3 items passed, 542 s
+   PASS  electrical   13 of 13 items passed, 545 s
+   PASS  slack        39 of 39 items passed, 559 s
+   PASS  corners      11 of 11 items passed, 561 s
+   PASS  crossings    8 of 8 items passed, 586 s
+   PASS  bench        20 of 20 items passed, 592 s
+   PASS  macros       11 of 11 items passed, 754 s
+   PASS  lvs          7 of 7 items passed, 818 s
+   PASS  coverage     3 of 3 items passed, 884 s
+   PASS  routing      6 of 6 items passed, 900 s
+   PASS  rtl          6 of 6 items passed, 959 s
+   PASS  power        8 of 8 items passed, 1224 s
+   PASS  exceptions   3 of 3 items passed, 1472 s
+   PASS  clocks       16 of 16 items passed, 1473 s
+   PASS  constrained  19 of 19 items passed, 1473 s
+   PASS  sdc          27 of 27 items passed, 1474 s
+   PASS  ir           2 of 2 items passed, 1492 s
+   PASS  gatesim      24 of 24 items passed, 1539 s
+   PASS  drc          3 of 3 items passed, 2670 s
+   PASS  mutants      2 of 2 items passed, 2818 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS zaratite_jam: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Setup +0.032 ns (functional mode at SS; shift +0.101 ns), hold +0.009 ns at
+FF, 75.87 mW at TT against the goal of 80 (104.5 mW in 1.1), static drop
+1.40%, die 187.056 x 368.280 um (68,889 um2 against the goal of 68,900),
+49,248 placed cells at the top and 159,254 cells over all levels, 27 of 30
+and 16 of 20 mutants caught (survivors 17, 23, 31, 91, 99, 100 and 109),
+95.2% of lines and 94.0% of branches covered.
+
 Release 1.1
 -----------
 
