@@ -370,7 +370,8 @@ register groups); the lane's RTL is unchanged.
      - GDS, both whole sign-off runs with --release: SIGNOFF PASS
        (27 and 29 checks), 27 of 28 steps PASS (mutant-cases failed on a
        wrong path, passed at c41b4f0 on the same run's table), handed off
-       at c41b4f0 with both modes' views
+       at c41b4f0 with both modes' views; a second whole run on a clean
+       clone of c41b4f0: SIGNOFF PASS for both, all 28 steps PASS
      - lane +0.033, top +0.032
      - 0
      - lane +0.010, top +0.009

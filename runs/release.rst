@@ -91,8 +91,46 @@ top module was proved equal to its 1.1 copy (the configuration decoder in
 
 CI on the other clone passed 9 of 9 steps in 1,611 s.
 
-A second whole release run, on a clean clone of c41b4f0, was started after
-these and had not finished when this record was written.
+A second whole release run followed on a new clean clone of c41b4f0 itself,
+with ``build/`` linked to an empty folder and a HOME of its own: ``make
+build-jam_lane build-zaratite_jam``, whose DEFs came out byte for byte equal
+to the first clone's, then ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_CORES=12``. Every step passed:
+
+.. code-block:: text
+
+   PASS  build-jam_lane             6 s
+   PASS  build-zaratite_jam         8 s
+   PASS  signoff-jam_lane        1694 s  SIGNOFF PASS
+   PASS  signoff-zaratite_jam    2386 s  SIGNOFF PASS
+   PASS  equiv-jam_lane            32 s
+   PASS  eco-case                  74 s
+   PASS  scan-shift                 9 s  94 PASS and 0 FAIL lines
+   PASS  flat-timing              115 s  8 PASS and 0 FAIL lines
+   PASS  clock-figures             76 s  133 PASS and 0 FAIL lines
+   PASS  clock-figures-sram-fails    39 s
+   PASS  check-views              292 s  12 PASS and 0 FAIL lines
+   PASS  check-views-fails         19 s
+   PASS  check-outline             22 s  4 PASS and 0 FAIL lines
+   PASS  check-outline-fails        5 s
+   PASS  pin-latency               52 s  12 PASS and 0 FAIL lines
+   PASS  reset-sim                  3 s  58 PASS and 0 FAIL lines
+   PASS  scan-shift-fails           2 s
+   PASS  reset-sim-fails            4 s
+   PASS  flat-timing-fails          2 s
+   PASS  clock-figures-fails        3 s
+   PASS  pin-latency-fails          1 s
+   PASS  trace-compare             91 s  12 PASS and 0 FAIL lines
+   PASS  trace-compare-fails       19 s
+   PASS  gate-activity             84 s  1 PASS and 0 FAIL lines
+   PASS  gate-activity-fails       87 s
+   PASS  mutant-cases             155 s  4 PASS and 0 FAIL lines
+   PASS  prove-changed           1681 s  7 PASS and 0 FAIL lines
+   PASS  prove-changed-fails       19 s
+
+Both verdicts are SIGNOFF PASS (``jam_lane`` 27 checks, ``zaratite_jam`` 29
+checks), and every figure in both reports equals the first run's but the
+bench's simulation time.
 
 Lane
 ~~~~
