@@ -369,3 +369,21 @@ prove-changed-fails:
 	    cat $(CHECKS)/prove_case/$$case.out; \
 	    grep -q '^FAIL .*, fails on ' $(CHECKS)/prove_case/$$case.out || exit 1; \
 	done
+
+# LANE CLOCK
+# The lane's own core_clk, rx_clk and tx_clk arrivals behind its pins at SS and FF on the layout's extraction:
+# mean, earliest, latest and spread over all registers, the gated ones and the free ones. The top's clock
+# constants rest on the core_clk mean. A report, not a check: the clock figures judge the whole chip.
+.PHONY: lane-clock
+
+lane-clock: $(LANE)/final.odb $(LANE)/final.spef
+	@mkdir -p $(CHECKS)/lane_clock
+	DATABASE=$(LANE)/final.odb NETLIST=$(CHECKS)/lane_clock/jam_lane.v $(PNR) scripts/write_netlist.tcl \
+	    > $(CHECKS)/lane_clock/netlist.log 2>&1 || { tail -20 $(CHECKS)/lane_clock/netlist.log; exit 1; }
+	for corner in SS FF; do \
+	    FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=lane CORNER=$$corner \
+	        NETLIST=$(CHECKS)/lane_clock/jam_lane.v SDC=$(LANE_SDC) SPEF=$(LANE)/final.spef \
+	        REPORT=$(CHECKS)/lane_clock/$$corner.tsv $(PNR) scripts/lane_clock.tcl > $(CHECKS)/lane_clock/$$corner.log 2>&1 \
+	        || { tail -20 $(CHECKS)/lane_clock/$$corner.log; exit 1; }; \
+	done
+	cat $(CHECKS)/lane_clock/SS.tsv; tail -n +2 $(CHECKS)/lane_clock/FF.tsv
