@@ -101,4 +101,4 @@ reason = "each receive reset pin goes straight to its lane, which synchronizes i
 # The release's target for the whole chip on the workload, the lanes counted with their own runs.
 [[goal]]
 figure = "power_mw"
-max = 80
+max = 74
