@@ -4,6 +4,7 @@ module fcs_check #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 in_valid,
   input  logic                 in_first,
   input  logic                 in_last,
@@ -46,24 +47,36 @@ module fcs_check #(
   logic [3:0]           input_bytes;
   logic [63:0]          input_data;
   logic [TAG_WIDTH-1:0] input_tag;
+  logic                 input_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
+    end else begin
+      input_valid <= in_valid;
+    end
+  end
+
+  clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (in_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    if (!rst_n) begin
       input_first <= 1'b0;
       input_last <= 1'b0;
       input_bytes <= '0;
       input_data <= '0;
       input_tag <= '0;
     end else begin
-      input_valid <= in_valid;
-      if (in_valid) begin
-        input_first <= in_first;
-        input_last <= in_last;
-        input_bytes <= in_bytes;
-        input_data <= in_data;
-        input_tag <= in_tag;
-      end
+      input_first <= in_first;
+      input_last <= in_last;
+      input_bytes <= in_bytes;
+      input_data <= in_data;
+      input_tag <= in_tag;
     end
   end
 
@@ -128,24 +141,36 @@ module fcs_check #(
   logic [31:0]          check_state;
   logic [3:0]           check_bytes;
   logic [TAG_WIDTH-1:0] check_tag;
+  logic                 check_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= INITIAL;
       check_valid <= 1'b0;
-      check_state <= '0;
-      check_bytes <= '0;
-      check_tag <= '0;
     end else begin
       check_valid <= word_valid & word_last;
       if (word_valid) begin
         state <= state_next;
       end
-      if (word_valid & word_last) begin
-        check_state <= state_next;
-        check_bytes <= word_bytes;
-        check_tag <= word_tag;
-      end
+    end
+  end
+
+  clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      ((word_valid & word_last) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
+    if (!rst_n) begin
+      check_state <= '0;
+      check_bytes <= '0;
+      check_tag <= '0;
+    end else begin
+      check_state <= state_next;
+      check_bytes <= word_bytes;
+      check_tag <= word_tag;
     end
   end
 

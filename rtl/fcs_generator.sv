@@ -4,6 +4,7 @@ module fcs_generator #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  in_valid,     // a data word of the frame
   input  logic                  in_first,
   input  logic                  in_last,      // the last data word, the FCS follows it
@@ -135,19 +136,32 @@ module fcs_generator #(
     endcase
   end
 
+  logic fcs_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= INITIAL;
-      out_fcs <= '0;
       out_side <= '0;
     end else begin
       out_side <= word_side;
       if (word_valid) begin
         state <= state_next;
       end
-      if (word_valid & word_last) begin
-        out_fcs <= word_invert ? state_next : ~state_next;
-      end
+    end
+  end
+
+  clock_gate u_fcs_gate (
+    .clk         (clk),
+    .enable      ((word_valid & word_last) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (fcs_clk)
+  );
+
+  always_ff @(posedge fcs_clk) begin
+    if (!rst_n) begin
+      out_fcs <= '0;
+    end else begin
+      out_fcs <= word_invert ? state_next : ~state_next;
     end
   end
 

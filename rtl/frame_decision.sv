@@ -40,26 +40,38 @@ module frame_decision #(
   logic        word_cfg;
   logic        word_decide;
   logic        word_pass;
+  logic        word_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
-      word_index <= '0;
-      word_data <= '0;
-      word_bytes <= '0;
-      word_cfg <= 1'b0;
       word_decide <= 1'b0;
       word_pass <= 1'b0;
     end else begin
       word_valid <= fw_valid;
       word_decide <= fw_valid & ((fw_index == DECISION_WORD) | (fw_last & (fw_index < DECISION_WORD)));
       word_pass <= (fw_cfg & ~fw_first) | (fw_cut & fw_last);
-      if (fw_valid) begin
-        word_index <= fw_index;
-        word_data <= fw_data;
-        word_bytes <= fw_bytes;
-        word_cfg <= fw_cfg & ~fw_first;
-      end
+    end
+  end
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (fw_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (!rst_n) begin
+      word_index <= '0;
+      word_data <= '0;
+      word_bytes <= '0;
+      word_cfg <= 1'b0;
+    end else begin
+      word_index <= fw_index;
+      word_data <= fw_data;
+      word_bytes <= fw_bytes;
+      word_cfg <= fw_cfg & ~fw_first;
     end
   end
 
@@ -136,6 +148,7 @@ module frame_decision #(
     frame_matcher u_matcher (
       .clk         (clk),
       .rst_n       (rst_n),
+      .scan_en     (scan_en),
       .word_valid  (word_valid),
       .word_index  (word_index),
       .word_data   (word_data),

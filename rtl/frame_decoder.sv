@@ -2,6 +2,7 @@
 module frame_decoder (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        rx_active,          // low while the receive side is in reset
   input  logic        in_valid,
   input  logic [77:0] in_entry,           // word index 77:72, bit offset 71:66, block 65:0
@@ -549,8 +550,6 @@ module frame_decoder (
       carry_time <= '0;
       byte_count <= '0;
       frame_damaged <= 1'b0;
-      frame_time_valid <= 1'b0;
-      start_time <= '0;
       reset_pending <= 1'b0;
     end else begin
       in_frame <= in_frame_next;
@@ -566,11 +565,27 @@ module frame_decoder (
       carry_time <= carry_time_next;
       byte_count <= byte_count_next;
       frame_damaged <= frame_damaged_next;
-      if (started) begin
-        frame_time_valid <= block_reference_valid;
-        start_time <= (block_kind == KIND_START_LANE4) ? half_time : block_time;
-      end
       reset_pending <= ~rx_active & in_frame_next;
+    end
+  end
+
+  // START TIME
+  logic start_clk;
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (started | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    if (!rst_n) begin
+      frame_time_valid <= 1'b0;
+      start_time <= '0;
+    end else begin
+      frame_time_valid <= block_reference_valid;
+      start_time <= (block_kind == KIND_START_LANE4) ? half_time : block_time;
     end
   end
 
@@ -718,22 +733,61 @@ module frame_decoder (
   logic [3:0]  delayed_bytes;
   logic [4:0]  delayed_tag;
   logic        cfg_word;
+  logic        zero_word;
+  logic        zero_clk;
+  logic        delayed_clk;
 
   assign cfg_word = fw_valid & (head_index != 11'd0) & fw_cfg;
+  assign zero_word = fw_valid & (head_index == 11'd0);
 
-  always_ff @(posedge clk) begin
+  clock_gate u_zero_gate (
+    .clk         (clk),
+    .enable      (zero_word | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (zero_clk)
+  );
+
+  always_ff @(posedge zero_clk) begin
     if (!rst_n) begin
-      cfg_frame <= 1'b0;
       zero_last <= 1'b0;
       zero_data <= '0;
       zero_bytes <= '0;
       zero_tag <= '0;
-      delayed_valid <= 1'b0;
+    end else begin
+      zero_last <= head_last;
+      zero_data <= head_data;
+      zero_bytes <= head_bytes;
+      zero_tag <= entry_index;
+    end
+  end
+
+  clock_gate u_delayed_gate (
+    .clk         (clk),
+    .enable      (cfg_word | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (delayed_clk)
+  );
+
+  always_ff @(posedge delayed_clk) begin
+    if (!rst_n) begin
       delayed_data <= '0;
       delayed_first <= 1'b0;
       delayed_last <= 1'b0;
       delayed_bytes <= '0;
       delayed_tag <= '0;
+    end else begin
+      delayed_data <= head_data;
+      delayed_first <= 1'b0;
+      delayed_last <= head_last;
+      delayed_bytes <= head_bytes;
+      delayed_tag <= entry_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_frame <= 1'b0;
+      delayed_valid <= 1'b0;
       cfg_valid <= 1'b0;
       cfg_data <= '0;
       cfg_first <= 1'b0;
@@ -744,12 +798,8 @@ module frame_decoder (
       cfg_valid <= 1'b0;
       delayed_valid <= 1'b0;
 
-      if (fw_valid & (head_index == 11'd0)) begin
+      if (zero_word) begin
         cfg_frame <= 1'b0;
-        zero_last <= head_last;
-        zero_data <= head_data;
-        zero_bytes <= head_bytes;
-        zero_tag <= entry_index;
       end else if (fw_valid & (head_index == 11'd1)) begin
         cfg_frame <= cfg_word_one;
       end
@@ -774,11 +824,6 @@ module frame_decoder (
       end
       if (cfg_word) begin
         delayed_valid <= 1'b1;
-        delayed_data <= head_data;
-        delayed_first <= 1'b0;
-        delayed_last <= head_last;
-        delayed_bytes <= head_bytes;
-        delayed_tag <= entry_index;
       end
     end
   end

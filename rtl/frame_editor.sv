@@ -4,6 +4,7 @@ module frame_editor #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        tx_active,                     // core side of the tx buffer out of reset
 
   // estimates and settings
@@ -986,7 +987,6 @@ module frame_editor #(
       prefetch_count <= '0;
       prefetch_arrived <= '0;
       prefetch_data <= '0;
-      template_length <= '0;
       prefetch_pipe_one <= 1'b0;
       prefetch_pipe_two <= 1'b0;
     end else begin
@@ -1032,7 +1032,6 @@ module frame_editor #(
             resolve_denied <= resolving;
           end else if (tmpl_grant) begin
             store_state <= STORE_HELD;
-            template_length <= (tmpl_length == 12'd0) ? 12'd1 : tmpl_length;
           end
         end
         STORE_HELD: begin
@@ -1054,6 +1053,24 @@ module frame_editor #(
           end
         end
       endcase
+    end
+  end
+
+  // TEMPLATE LENGTH
+  logic length_clk;
+
+  clock_gate u_length_gate (
+    .clk         (clk),
+    .enable      (((store_state == STORE_WAIT) & ~tmpl_deny & tmpl_grant) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (length_clk)
+  );
+
+  always_ff @(posedge length_clk) begin
+    if (!rst_n) begin
+      template_length <= '0;
+    end else begin
+      template_length <= (tmpl_length == 12'd0) ? 12'd1 : tmpl_length;
     end
   end
 

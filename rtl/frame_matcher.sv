@@ -2,6 +2,7 @@
 module frame_matcher (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        word_valid,
   input  logic [4:0]  word_index,
   input  logic [63:0] word_data,
@@ -95,10 +96,19 @@ module frame_matcher (
   end
 
   // HIT COUNTER
-  always_ff @(posedge clk) begin
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (hit | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       hit_count <= '0;
-    end else if (hit) begin
+    end else begin
       hit_count <= hit_count + 32'd1;
     end
   end

@@ -366,6 +366,7 @@ module jam_lane #(
   frame_decoder u_frame_decoder (
     .clk              (core_clk),
     .rst_n            (core_rst_n_sync),
+    .scan_en          (scan_en),
     .rx_active        (rx_rst_n_core),
     .in_valid         (buffer_valid),
     .in_entry         (buffer_read),
@@ -416,6 +417,7 @@ module jam_lane #(
   fcs_check #(.TAG_WIDTH(3)) u_fcs_check (
     .clk       (core_clk),
     .rst_n     (core_rst_n_sync),
+    .scan_en   (scan_en),
     .in_valid  (fw_valid),
     .in_first  (fw_first),
     .in_last   (fw_last),
@@ -568,6 +570,7 @@ module jam_lane #(
   ) u_frame_editor (
     .clk               (core_clk),
     .rst_n             (core_rst_n_sync),
+    .scan_en           (scan_en),
     .tx_active         (transmit_write_rst_n),
     .tx_slot_time      (tx_slot_time_in),
     .tx_slot_ref       (tx_slot_ref_in),
@@ -657,6 +660,7 @@ module jam_lane #(
   ) u_fcs_generator (
     .clk       (core_clk),
     .rst_n     (core_rst_n_sync),
+    .scan_en   (scan_en),
     .in_valid  (edit_valid & (edit_kind == 2'd1)),
     .in_first  (edit_first),
     .in_last   (edit_last),

@@ -270,10 +270,19 @@ module lane_registers #(
   end
 
   for (genvar i = 0; i < NUM_EVENTS; i++) begin : g_event
-    always_ff @(posedge clk) begin
+    logic count_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (event_pulse[i] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
       if (!rst_n) begin
         event_count[i] <= '0;
-      end else if (event_pulse[i]) begin
+      end else begin
         event_count[i] <= event_count[i] + 32'd1;
       end
     end
