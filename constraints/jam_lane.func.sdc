@@ -38,7 +38,7 @@ set_output_delay -clock tx_clk -min -100 [get_ports tx_word*]
 source /opt/signoff/sdc.tcl
 
 set core_inputs [get_ports {
-    core_rst_n_sync tx_rst_n_core core_time* rx_time_ref* rx_ref_count* rx_ref_valid
+    tx_rst_n_core core_time* rx_time_ref* rx_ref_count* rx_ref_valid
     tx_slot_time* tx_slot_ref* tx_ref_valid cfg_rd_valid cfg_rd_tag* cfg_rd_data*
     reg_wr_en reg_rd_en reg_addr* reg_wr_data* tmpl_grant tmpl_deny tmpl_length*
 }]
@@ -59,6 +59,13 @@ set_output_delay {*}$core_outside -min 0 $core_outputs
 # one gate delay (up to 50 ps at SS) ahead of the SRAM's, so they leave 50 ps earlier than the other outputs.
 set_output_delay {*}$core_outside -max 450 $sram_enables
 set_output_delay {*}$core_outside -min 0 $sram_enables
+
+# The core reset reaches the enable of every clock gate in the lane through an inverter and an OR, because each
+# gate opens for the synchronous reset. A gate checks its enable at its own clock pin, which leads the registers
+# whose mean arrival the budget counts from. The lane's own timing sees that lead once the tree is built, so the
+# reset keeps 400 ps outside, and its budget stands alone to be moved if a gate's enable path runs short.
+set_input_delay {*}$core_outside -max 400 [get_ports core_rst_n_sync]
+set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n_sync]
 
 # SRAM read data leaves the macro 218 ps after the clock, 10% more under derate, and crosses the top, so
 # about 500 ps of the period stay inside the lane.
