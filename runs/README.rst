@@ -379,4 +379,25 @@ register groups); the lane's RTL is unchanged.
      - 0 router markers
      - 159,254 cells over all levels, 75.87 mW
      - ``release.rst``
-
+   * - synthesis, lane register clock gates
+     - 94546e5
+     - jam_lane
+     - synthesis, equivalence of the synthesized netlist, bench
+     - not timed
+     -
+     -
+     -
+     -
+     - 32,654 / 6,165.8 um2 with scan flops (57.38%), 159 ICGs
+     - ``spares.rst``
+   * - power, trial layout of the gated lane (core sized from its netlist)
+     - 94546e5
+     - jam_lane
+     - GDS, sign-off ``--only power``
+     - +0.030 (flow's own)
+     - 0
+     - +0.022 (flow's own)
+     - 0
+     - not run
+     - 6,739 um2 of cells, 9.48 mW (11.05 in release 1.2)
+     - ``spares.rst``

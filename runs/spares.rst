@@ -1,0 +1,447 @@
+Spare cells in the lane
+=======================
+
+Release 1.3 puts about 32 clusters of 14 spare cells into the lane, 1.47 um2
+a cluster and about 47 um2 in all, inside the outline of release 1.1, a die of
+181.008 x 61.020 um with a core of 179.280 x 59.940 um (10,745.4 um2). The lane's
+synthesized netlist, with its flops counted as the scan flops that the
+floorplan stage swaps in, must stay at 58% of that core with the spares,
+6,232.3 um2. In release 1.2 it stands at 6,230.4 um2 (57.98%), so the spares
+need room, and we aim at 6,170 um2 or less before them.
+
+Room in the lane
+----------------
+
+The room comes from clock gates on the lane's register groups that hold. In
+release 1.2 every such group is clocked on each core edge and keeps its value
+through a per-bit load mux. A gate in front of the group takes the place of
+those muxes (an ICGx1 is 0.262 um2) and stops the group's clock pins in the
+cycles in which it does not load, which the chip's power goal of 74 mW also
+needs.
+
+How we measured
+~~~~~~~~~~~~~~~
+
+The groups, their power and their change shares come from the lane's whole
+sign-off run on release 1.2's layout (the run that gives the lane's 11.05 mW)
+and its workload activity, read by ``scripts/power_breakdown.py --held``. A
+group is the set of flops that share a name but for their bit index. In that
+run 2,014 of the lane's 10,119 flops are clocked on every core edge and change
+on fewer than 1% of edges, 2.40 mW.
+
+With ``--netlist`` and the kit's cell LEFs the script also finds, in release
+1.2's synthesized lane netlist, each flop's load cells. These are the cells
+within three levels of its data pin that read its own output, directly or
+through an inverter. For a data stage these are its load mux. For a counter they also
+hold the incrementer, which stays after gating, so the figure overstates what
+a counter's gate frees.
+
+A gate's open share is the share of cycles in which its group loads. Where a
+register carries the load condition one cycle later (``delayed_valid``,
+``check_valid``, ``word_valid``, ``input_valid``) or the same number of times
+(``frame_started``), its time high gives the share. Elsewhere the script takes
+twice the busiest bit's changes per edge, which is exact for a counter's
+lowest bit and a lower bound for other groups. The estimated gain is the
+group's power times the share of cycles in which its gate stays shut. It
+leaves out the gate's own power (0.35 uW for an idle ICG in the same run, 0.01
+mW for 29 gates) and any change in the clock tree.
+
+Candidate groups
+~~~~~~~~~~~~~~~~
+
+Every held group of eight flops or more, and the two frame word stages that
+we gated although their data change on 6% of edges. Changes are per clock
+edge, as the script gives them (two edges a cycle). Load cells are from
+release 1.2's synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - flops
+     - mW
+     - changes
+     - loads a cycle
+     - load cells, um2
+     - gain, mW
+     - gated
+   * - ``u_registers.event_count`` (17 counters)
+     - 544
+     - 0.657
+     - 0.0023
+     - 0.0047 (busiest)
+     - 91.37 (with the incrementers)
+     - 0.654
+     - yes, a gate a counter
+   * - matchers' ``hit_count`` (4 counters)
+     - 128
+     - 0.154
+     - 0.0004
+     - 0.0009
+     - 21.58 (with the incrementers)
+     - 0.154
+     - yes, a gate a counter
+   * - editor ``prefetch_data``
+     - 128
+     - 0.153
+     - 0.0000
+     - 0.0001
+     - 20.53
+     - 0.153
+     - no, loaded from the template store
+   * - decision's frame word (``word_data``, ``word_index``, ``word_bytes``,
+       ``word_cfg``)
+     - 74
+     - 0.099
+     - 0.0634
+     - 0.2577
+     - 11.67
+     - 0.073
+     - yes
+   * - FCS check input (``input_data``, ``input_bytes``, ``input_tag``,
+       ``input_first``, ``input_last``)
+     - 73
+     - 0.097
+     - 0.0634
+     - 0.2577
+     - 11.67
+     - 0.072
+     - yes
+   * - sequencer ``stage_count``
+     - 64
+     - 0.077
+     - 0.0001
+     - 0.0003
+     - 11.87
+     - 0.077
+     - no, kept for the metal-only trial
+   * - decoder word 0 (``zero_data``, ``zero_bytes``, ``zero_tag``,
+       ``zero_last``)
+     - 74
+     - 0.089
+     - 0.0020
+     - 0.0047
+     - 10.81
+     - 0.089
+     - yes
+   * - decoder delayed word (``delayed_data``, ``delayed_bytes``,
+       ``delayed_tag``, ``delayed_last``, ``delayed_first``)
+     - 75
+     - 0.089
+     - 0.0082
+     - 0.0164
+     - 11.87
+     - 0.088
+     - yes
+   * - editor ``decision_queue``
+     - 64
+     - 0.077
+     - 0.0001
+     - 0.0001
+     - 8.86
+     - 0.077
+     - no, see below
+   * - decoder ``cfg_data``, ``cfg_tag``, ``cfg_bytes``
+     - 73
+     - 0.087
+     - 0.0082
+     - 0.0165
+     - 11.70
+     - 0.086
+     - no, drives lane ports
+   * - editor ``read_data``
+     - 64
+     - 0.074
+     - 0.0020
+     - 0.0040
+     - 13.12
+     - 0.073
+     - no, loaded from both SRAMs
+   * - editor ``dup_wdata``, ``dup_addr``, ``tmpl_addr``
+     - 80
+     - 0.091
+     - 0.0051
+     - 0.0101
+     - 12.47
+     - 0.091
+     - no, drive SRAM ports
+   * - ``reg_rd_data``
+     - 32
+     - 0.039
+     - 0.0003
+     - 0.0006
+     - 3.54
+     - 0.039
+     - no, drives lane ports
+   * - ``cfg_rd_data_in``, ``bus_data``, ``bus_addr``, ``tmpl_length_in``
+     - 88
+     - 0.106
+     - 0.0017
+     - 0.0033
+     - 0.00 (loaded every cycle)
+     - 
+     - no, loaded from lane ports
+   * - matchers' ``byte_equal``, ``event_pulse``, ``events``
+     - 66
+     - 0.080
+     - 0.0047
+     - 0.0093
+     - 0.00 (loaded every cycle)
+     - 
+     - no, no load condition
+   * - FCS check result (``check_state``, ``check_bytes``, ``check_tag``)
+     - 39
+     - 0.045
+     - 0.0008
+     - 0.0047
+     - 6.08
+     - 0.045
+     - yes
+   * - FCS generator ``out_fcs``
+     - 32
+     - 0.036
+     - 0.0013
+     - 0.0026
+     - 6.84
+     - 0.036
+     - yes
+   * - decoder start time (``start_time``, ``frame_time_valid``)
+     - 21
+     - 0.024
+     - 0.0015
+     - 0.0047
+     - 3.36
+     - 0.024
+     - yes
+   * - editor ``template_base``, ``ending_*``, ``frame_char``,
+       ``previous_end``, ``frame_truncate_length``, ``truncate_word``,
+       ``truncate_bytes`` and the reader's settings (``reader_slot``,
+       ``reader_words``, ``reader_last_bytes``, ``reader_next``,
+       ``reader_invert``, ``reader_lane4``, ``reader_template``)
+     - 138
+     - 0.160
+     - 0.0033
+     - 0.0066
+     - 23.68
+     - 0.159
+     - no, see below
+   * - editor ``template_length``
+     - 12
+     - 0.015
+     - 0.0000
+     - 0.0001
+     - 1.79
+     - 0.015
+     - yes
+   * - editor ``fcs_queue``
+     - 16
+     - 0.019
+     - 0.0000
+     - 0.0000
+     - 1.87
+     - 0.019
+     - no, one flop an entry
+
+The editor's remaining groups load on conditions that come from the delay
+line's pop, the start decision or ``tx_active``, which lie deep behind the
+ports ``core_rst_n_sync`` and ``tx_rst_n_core``. In release 1.2 the path from
+``core_rst_n_sync`` to ``template_base`` has 33 ps of setup slack at SS, and a
+gate would check such an enable about 115 ps earlier, at its own clock pin. The decision queue would need a gate for each of its 16
+entries of four bits, and its write condition also holds the pop. We left
+these, and the two SRAM-facing groups and the port registers, ungated. The
+FCS generator's word stage (70 flops, 0.094 mW, 11.3 um2 of load cells) and
+the FCS check's word stage (41 flops, 0.055 mW, 6.5 um2) are the next
+candidates of the frame word kind, and were not needed.
+
+Chosen gates
+~~~~~~~~~~~~
+
+Each gate is the project's ``clock_gate`` wrapper with ``scan_en`` on its test
+enable. Its enable is the group's load condition or'ed with ``~rst_n``, so
+that the synchronous reset gets its clock edge. ``rst_n`` is the lane's
+``core_rst_n_sync`` in every case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - flops
+     - enable, besides ``~rst_n``
+     - gain, mW
+   * - ``u_frame_decision.u_registers.g_event[i].u_gate``, i = 0 to 16
+     - ``event_count[i]``
+     - 32 each, 544
+     - ``event_pulse[i]``
+     - 0.654
+   * - ``u_frame_decision.g_matcher[m].u_matcher.u_count_gate``, m = 0 to 3
+     - ``hit_count``
+     - 32 each, 128
+     - ``hit``
+     - 0.154
+   * - ``u_frame_decision.u_word_gate``
+     - ``word_index``, ``word_data``, ``word_bytes``, ``word_cfg``
+     - 74
+     - ``fw_valid``
+     - 0.073
+   * - ``u_fcs_check.u_input_gate``
+     - ``input_first``, ``input_last``, ``input_bytes``, ``input_data``,
+       ``input_tag``
+     - 73
+     - ``in_valid`` (the decoder's ``fw_valid``)
+     - 0.072
+   * - ``u_frame_decoder.u_zero_gate``
+     - ``zero_last``, ``zero_data``, ``zero_bytes``, ``zero_tag``
+     - 74
+     - ``fw_valid & (head_index == 0)``
+     - 0.089
+   * - ``u_frame_decoder.u_delayed_gate``
+     - ``delayed_data``, ``delayed_first``, ``delayed_last``,
+       ``delayed_bytes``, ``delayed_tag``
+     - 75
+     - ``cfg_word``
+     - 0.088
+   * - ``u_fcs_check.u_check_gate``
+     - ``check_state``, ``check_bytes``, ``check_tag``
+     - 39
+     - ``word_valid & word_last``
+     - 0.045
+   * - ``u_fcs_generator.u_fcs_gate``
+     - ``out_fcs``
+     - 32
+     - ``word_valid & word_last``
+     - 0.036
+   * - ``u_frame_decoder.u_start_gate``
+     - ``start_time``, ``frame_time_valid``
+     - 21
+     - ``started``
+     - 0.024
+   * - ``u_frame_editor.u_length_gate``
+     - ``template_length``
+     - 12
+     - ``(store_state == STORE_WAIT) & ~tmpl_deny & tmpl_grant``
+     - 0.015
+
+These are 29 gates on 1,072 flops that drew 1.31 mW in release 1.2, and the
+estimated gain is 1.25 mW a lane, 5.0 mW for the four lanes, against the 0.5
+mW a lane that the goal of 74 mW asks for. Every enable's load term comes from
+the lane's own registers (``tmpl_grant`` and ``tmpl_deny`` are the lane's
+input registers of those ports). The one port that reaches the new enables is
+``core_rst_n_sync``, through the reset term, as at the 130 gates of release
+1.2. In release 1.2's lane sign-off run the enables of those gates have 92 ps
+or more of setup slack from it at SS. The lane's constraints give that port a
+budget of its own, still 400 ps outside.
+
+Every gated register loads in exactly the cycles in which it loaded before, and
+takes the same value, so the lane's state and its ports are unchanged cycle
+for cycle.
+
+Area before and after
+~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis of the lane (``make synth-jam_lane``, four threads), with the area
+of every flop taken as its scan twin's, as the floorplan stage counts it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - cells
+     - ICGs
+     - area, um2
+     - with scan flops, um2
+     - of the core
+   * - release 1.2 (this branch's base, d4d37ef)
+     - 33,091
+     - 130
+     - 5,493.1
+     - 6,230.4
+     - 57.98%
+   * - event and hit counters gated
+     - 33,250
+     - 151
+     - 5,479.0
+     - 6,216.2
+     - 57.85%
+   * - and the decoder's and FCS result groups
+     - 32,730
+     - 156
+     - 5,447.3
+     - 6,184.6
+     - 57.56%
+   * - and the frame word stages and template length (94546e5)
+     - 32,654
+     - 159
+     - 5,428.6
+     - 6,165.8
+     - 57.38%
+   * - 94546e5 with the 47 um2 of spares
+     -
+     -
+     -
+     - about 6,213
+     - 57.82%
+
+The gates free 64.6 um2. The counters gave the least area for their power.
+Synthesis had folded their enable into the incrementer's carry, so gating
+freed about 0.02 um2 a flop against about 0.13 um2 a flop for a data stage,
+net of the gates' own area. The lane's
+floorplan stage reads the same 6,165.8 um2 from the netlist of 94546e5.
+
+Checks
+~~~~~~
+
+* Equivalence of the synthesized netlist of 94546e5 with its RTL (``make
+  equiv-jam_lane`` with the synthesized netlist as the last one): equivalent,
+  in 20 s.
+* The bench on the lane (``signoff run signoff/jam_lane.toml --only
+  design,bench``): design 14 of 14, bench 17 of 17, with 0.3907 blocks a
+  cycle, 98.361 ns latency and 1.36 ns lane mismatch, the figures of release
+  1.2.
+* Synthesis estimates the core clock 36 ps short of 1 ns (30 ps in release
+  1.2), on the same reset paths from ``tx_rst_n_sync`` and
+  ``core_rst_n_sync`` into the transmit buffer and the encoder.
+
+Power of a trial layout
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We laid the netlist of 94546e5 out with the flow of this branch (``make
+gds-jam_lane``, four threads) and ran sign-off's power check on it
+(``signoff run signoff/jam_lane.toml --only power``). The floorplan stage
+sized the core from the smaller netlist, 10,623.6 um2 instead of 10,745.4, so
+this layout is not at the fixed outline of release 1.3 and its figures are a
+trial's. The flow's own timing met setup at SS by 30 ps on the core clock (32
+ps in release 1.2) and hold by 22 ps, and the finish stage reports 6,739 um2
+of cells (6,797 in release 1.2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part, mW
+     - release 1.2
+     - trial layout of 94546e5
+   * - registers
+     - 5.67
+     - 4.49
+   * - clock tree and gates
+     - 2.96
+     - 2.47
+   * - nets
+     - 1.62
+     - 1.67
+   * - combinational
+     - 0.78
+     - 0.82
+   * - lane
+     - 11.05
+     - 9.48
+
+The lane draws 1.58 mW less. The registers gave 1.18 mW of it, close to the
+estimate of 1.25 mW, and the clock tree 0.49 mW, since the leaf buffers
+behind the new gates switch only when the gates open. Four
+lanes at 9.48 mW would take the chip from 75.9 to about 69.6 mW, if the top
+is unchanged.
+
+Not run here: a layout at the 1.3 outline with the spares, its whole
+sign-off run, and the proofs against release 1.2, gate activity counts,
+enable mutants and reset simulation of the new gates.
