@@ -110,6 +110,9 @@ equiv-placed-jam_lane: $(BUILD)/jam_lane/placed/equiv.pass
 # CONTINUOUS INTEGRATION
 -include ci.mk
 
+# ECO TRIAL
+-include flow/eco_trial.mk
+
 # SIGN-OFF
 -include signoff.mk
 
