@@ -24,6 +24,71 @@ $(ECO_TRIAL)/synth/synth.hash: FORCE | $(ECO_TRIAL)/rtl/jam_lane.sv
 $(ECO_TRIAL)/synth/synth.v: $(ECO_TRIAL)/synth/synth.hash
 	$(call synthesize,$(ECO_TRIAL)/synth,jam_lane,$(ECO_TRIAL_RTL),constraints/jam_lane.func.sdc,,,)
 
+# The trial's design description is the lane's with the changed RTL, so that sign-off compares the final
+# netlist with the patched sources.
+$(ECO_TRIAL)/design.json: designs/jam_lane.json $(ECO_TRIAL)/rtl/jam_lane.sv
+	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    design["files"] = [name.replace("rtl/", sys.argv[2] + "/rtl/", 1) for name in design["files"]]; \
+	    json.dump(design, open(sys.argv[3], "w"), indent=2)' $< $(ECO_TRIAL) $@
+
 .PHONY: eco-trial-synth
 
 eco-trial-synth: $(ECO_TRIAL)/synth/synth.v
+
+# FUNCTIONAL PATCH
+# The base is read as its netlist, written from its routed database without taps and fill.
+ECO_TRIAL_LIBS := $(EQUIVALENCE_LIBS)
+
+$(ECO_TRIAL)/base.odb: $(ECO_TRIAL_BASE)/final.odb
+	@mkdir -p $(ECO_TRIAL)
+	cp $< $@
+
+$(ECO_TRIAL)/base.def: $(ECO_TRIAL_BASE)/final.def
+	@mkdir -p $(ECO_TRIAL)
+	cp $< $@
+
+$(ECO_TRIAL)/base.v: $(ECO_TRIAL)/base.odb scripts/write_netlist.tcl
+	DATABASE=$< NETLIST=$@ $(PNR) scripts/write_netlist.tcl > $(ECO_TRIAL)/base_netlist.log 2>&1 \
+	    || { tail -20 $(ECO_TRIAL)/base_netlist.log; exit 1; }
+
+$(ECO_TRIAL)/patch.tsv: $(ECO_TRIAL)/base.v $(ECO_TRIAL)/synth/synth.v $(ECO_TRIAL_CASE)/clears.tsv scripts/eco_patch.py
+	$(PYTHON) scripts/eco_patch.py --base $(ECO_TRIAL)/base.v --new $(ECO_TRIAL)/synth/synth.v \
+	    --clears $(ECO_TRIAL_CASE)/clears.tsv --liberty $(ECO_TRIAL_LIBS) --out $@.new > $(ECO_TRIAL)/patch.log \
+	    || { cat $(ECO_TRIAL)/patch.log; exit 1; }
+	grep -vE '^  u_' $(ECO_TRIAL)/patch.log
+	mv $@.new $@
+
+# LAYOUT
+# The patch goes onto spare cells of a copy of the base, and only the nets whose pins changed are routed
+# again. The changes report lists every other net whose wiring the router moved, and fails on a moved
+# clock net or any cell added, removed or moved.
+ECO_TRIAL_SPARES ?= spare_*
+
+$(ECO_TRIAL)/final.odb $(ECO_TRIAL)/final.def &: $(ECO_TRIAL)/base.odb $(ECO_TRIAL)/patch.tsv flow/eco_trial.tcl \
+        $(LANE_TIMED)
+	rm -f $(ECO_TRIAL)/final.odb $(ECO_TRIAL)/final.def
+	$(call layout_stage,$(ECO_TRIAL),eco_trial.tcl,eco_trial,$(LANE_MODES_ENV) PATCH=$(ECO_TRIAL)/patch.tsv \
+	    SPARES='$(ECO_TRIAL_SPARES)')
+	cat $(ECO_TRIAL)/eco_trial.rpt
+
+$(ECO_TRIAL)/changes.txt: $(ECO_TRIAL)/base.def $(ECO_TRIAL)/final.def scripts/def_changes.py
+	$(PYTHON) scripts/def_changes.py $(ECO_TRIAL)/base.def $(ECO_TRIAL)/final.def --cells '$(ECO_TRIAL_SPARES)' \
+	    $(shell cut -f4 $(ECO_TRIAL)/patch.tsv | tail -n +2 | tr ' ' '\n' | sed 's:/[^/]*$$::' | sort -u) \
+	    --moved $(ECO_TRIAL)/moved.txt > $@.new; status=$$?; tail -1 $@.new; mv $@.new $@; exit $$status
+
+$(ECO_TRIAL)/final.gds: $(ECO_TRIAL)/final.def flow/gds.py
+	$(PYTHON) flow/gds.py --def $< --top jam_lane --tech $(KLAYOUT_TECH) --lef $(CELL_LEFS) --gds $(CELL_GDS) \
+	    --out $@ > $(ECO_TRIAL)/gds.log 2>&1 || { tail -20 $(ECO_TRIAL)/gds.log; exit 1; }
+
+.PHONY: eco-trial
+
+eco-trial: $(ECO_TRIAL)/final.gds $(ECO_TRIAL)/changes.txt $(ECO_TRIAL)/design.json
+
+# SIGN-OFF
+# The groups that judge a layout change, in a run of its own.
+ECO_TRIAL_CHECKS ?= logic,layout,decks,timing
+
+.PHONY: eco-trial-signoff
+
+eco-trial-signoff: eco-trial
+	signoff run signoff/jam_lane_eco_trial.toml -j $(THREADS) --only $(ECO_TRIAL_CHECKS) --out $(ECO_TRIAL)/signoff

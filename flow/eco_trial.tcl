@@ -1,0 +1,195 @@
+source $::env(FLOW_DIR)/load.tcl
+
+read_db $::env(OUT_DIR)/base.odb
+source $::env(FLOW_DIR)/corners.tcl
+set ::clock_tree_built 1
+read_modes
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal M2-$lane_top_layer -clock $clock_layers
+
+set block [ord::get_db_block]
+set report [open $::env(OUT_DIR)/eco_trial.rpt w]
+
+# Names from the written netlist carry plain brackets, the database's escaped ones.
+proc find_object {kind name} {
+  global block
+  set object [$block find$kind $name]
+  if {$object eq "NULL"} {
+    set object [$block find$kind [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$object eq "NULL"} {
+    error "no [string tolower $kind] $name in the base"
+  }
+  return $object
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# PATCH TABLE
+set gates {}
+set file [open $::env(PATCH)]
+gets $file
+while {[gets $file line] >= 0} {
+  lassign [split $line "\t"] gate function inputs loads
+  lappend gates [list $gate $function $inputs $loads]
+}
+close $file
+
+# SPARES
+# A NOR2 is a NOR2 spare, or an AOI21 or AOI22 spare with the inputs of each AND tied together. The
+# nearest free spare to the gate's pins is taken, an AND-OR one only where it lies 3 um nearer.
+set forms {
+  NOR2 {NOR2 {A {0} B {1}} AOI21 {A1 {0} A2 {0} B {1}} AOI22 {A1 {0} A2 {0} B1 {1} B2 {1}}}
+}
+set form_penalty {NOR2 0 AOI21 3000 AOI22 3000}
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match $::env(SPARES) [$inst getName]]} {
+    regexp {^([A-Z0-9]+)x} [[$inst getMaster] getName] -> kind
+    lappend spares [list $inst $kind]
+  }
+}
+puts $report "spares in the base: [llength $spares]"
+if {[llength $spares] == 0} {
+  error "the base has no cells named $::env(SPARES)"
+}
+
+set used {}
+set touched {}
+set rerouted {}
+
+proc touch {net} {
+  global touched
+  if {$net ne "NULL"} {
+    dict set touched [$net getName] $net
+  }
+}
+
+global_route -start_incremental
+
+foreach gate $gates {
+  lassign $gate name function inputs loads
+  set input_nets [lmap input $inputs {find_object Net $input}]
+  set load_pins {}
+  set points {}
+  foreach load $loads {
+    regexp {^(.*)/([^/]+)$} $load -> inst_name pin_name
+    set inst [find_object Inst $inst_name]
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      error "no pin $load in the base"
+    }
+    lappend load_pins $iterm
+    lappend points [centre $inst]
+  }
+  foreach net $input_nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend points [centre [$iterm getInst]]
+      }
+    }
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+
+  # Nearest free spare of a usable kind
+  set best ""
+  set best_cost 1e18
+  foreach spare $spares {
+    lassign $spare inst kind
+    if {[lsearch -exact $used [$inst getName]] >= 0 || ![dict exists $forms $function $kind]} {
+      continue
+    }
+    lassign [centre $inst] spare_x spare_y
+    set cost [expr {abs($spare_x - $x) + abs($spare_y - $y) + [dict get $form_penalty $kind]}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $spare
+    }
+  }
+  if {$best eq ""} {
+    error "no free spare for $name ($function)"
+  }
+  lassign $best spare kind
+  lappend used [$spare getName]
+  $spare setDoNotTouch 0
+
+  # Spare inputs from their ties to the patch's nets
+  dict for {pin index} [dict get $forms $function $kind] {
+    set iterm [$spare findITerm $pin]
+    touch [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [lindex $input_nets $index]
+  }
+  foreach net $input_nets {
+    touch $net
+  }
+  set output [odb::dbNet_create $block $name]
+  foreach iterm [$spare getITerms] {
+    if {[$iterm isOutputSignal]} {
+      touch [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  touch $output
+
+  # Loads from the old nets to the new one
+  foreach iterm $load_pins {
+    touch [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  lassign [centre $spare] spare_x spare_y
+  set line [format "%s %s: %s (%s) at %.2f %.2f um, %.2f um from its pins' centre; inputs %s; %d loads" \
+    $name $function [$spare getName] [[$spare getMaster] getName] [expr {$spare_x / 1000.0}] \
+    [expr {$spare_y / 1000.0}] [expr {(abs($spare_x - $x) + abs($spare_y - $y)) / 1000.0}] $inputs \
+    [llength $load_pins]]
+  puts $report $line
+  puts "eco trial: $line"
+}
+
+# INCREMENTAL ROUTING
+# Only the nets whose pins changed lose their wires. A clock net among them would lose its tree's
+# routing, so the stage stops instead.
+dict for {name net} $touched {
+  if {[$net getSigType] ne "SIGNAL"} {
+    error "net $name is of type [$net getSigType], which the trial must not reroute"
+  }
+  if {[$net isSpecial]} {
+    error "net $name is special, which the trial must not reroute"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts $report "nets rerouted: [dict size $touched]"
+foreach name [lsort [dict keys $touched]] {
+  puts $report "  $name"
+}
+
+global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/congestion.rpt
+detailed_route -output_drc $::env(OUT_DIR)/route.drc.rpt -verbose 1
+puts $report "antenna violations: [check_antennas -report_file $::env(OUT_DIR)/antenna.rpt]"
+
+save_stage final
+write_def $::env(OUT_DIR)/final.def
+
+# TIMING
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(OUT_DIR)/final.spef
+read_spef $::env(OUT_DIR)/final.spef
+report_scene_slack $::env(OUT_DIR)/final.slack.tsv
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(OUT_DIR)/final.limits.txt
+set patched [get_nets [lmap gate $gates {lindex $gate 0}]]
+report_checks -path_delay max -through $patched -group_path_count 1 -fields {slew cap fanout} -digits 1 \
+  > $::env(OUT_DIR)/final.setup.txt
+report_checks -path_delay min -through $patched -group_path_count 1 -fields {slew cap fanout} -digits 1 \
+  > $::env(OUT_DIR)/final.hold.txt
+close $report
