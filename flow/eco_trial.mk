@@ -59,22 +59,40 @@ $(ECO_TRIAL)/patch.tsv: $(ECO_TRIAL)/base.v $(ECO_TRIAL)/synth/synth.v $(ECO_TRI
 	mv $@.new $@
 
 # LAYOUT
-# The patch goes onto spare cells of a copy of the base, and only the nets whose pins changed are routed
-# again. The changes report lists every other net whose wiring the router moved, and fails on a moved
-# clock net or any cell added, removed or moved.
+# The patch goes onto spare cells of a copy of the base, and only the nets whose pins changed lose their
+# wires. The router's own incremental route also moves some neighbours (routed.def), so the changed nets
+# are routed again in a scratch layout in which every other net is a special net with the same shapes,
+# and their wiring is spliced into the patched layout. The changes report fails on any cell added,
+# removed or moved, and on a moved clock net, and lists every other net that moved.
 ECO_TRIAL_SPARES ?= spare_*
+ECO_TRIAL_HELD_CELLS = $(shell cut -f4 $(ECO_TRIAL)/patch.tsv | tail -n +2 | tr ' ' '\n' | sed 's:/[^/]*$$::' | sort -u)
 
-$(ECO_TRIAL)/final.odb $(ECO_TRIAL)/final.def &: $(ECO_TRIAL)/base.odb $(ECO_TRIAL)/patch.tsv flow/eco_trial.tcl \
-        $(LANE_TIMED)
-	rm -f $(ECO_TRIAL)/final.odb $(ECO_TRIAL)/final.def
+$(ECO_TRIAL)/patched.def $(ECO_TRIAL)/routed.def $(ECO_TRIAL)/touched.txt &: $(ECO_TRIAL)/base.odb \
+        $(ECO_TRIAL)/patch.tsv flow/eco_trial.tcl $(LANE_TIMED)
+	rm -f $(ECO_TRIAL)/patched.def $(ECO_TRIAL)/routed.def
 	$(call layout_stage,$(ECO_TRIAL),eco_trial.tcl,eco_trial,$(LANE_MODES_ENV) PATCH=$(ECO_TRIAL)/patch.tsv \
 	    SPARES='$(ECO_TRIAL_SPARES)')
 	cat $(ECO_TRIAL)/eco_trial.rpt
 
-$(ECO_TRIAL)/changes.txt: $(ECO_TRIAL)/base.def $(ECO_TRIAL)/final.def scripts/def_changes.py
-	$(PYTHON) scripts/def_changes.py $(ECO_TRIAL)/base.def $(ECO_TRIAL)/final.def --cells '$(ECO_TRIAL_SPARES)' \
-	    $(shell cut -f4 $(ECO_TRIAL)/patch.tsv | tail -n +2 | tr ' ' '\n' | sed 's:/[^/]*$$::' | sort -u) \
-	    --moved $(ECO_TRIAL)/moved.txt > $@.new; status=$$?; tail -1 $@.new; mv $@.new $@; exit $$status
+$(ECO_TRIAL)/scratch.def: $(ECO_TRIAL)/patched.def $(ECO_TRIAL)/touched.txt scripts/def_hold.py
+	$(PYTHON) scripts/def_hold.py special --patched $< --touched $(ECO_TRIAL)/touched.txt --out $@
+
+$(ECO_TRIAL)/scratch.routed.def: $(ECO_TRIAL)/scratch.def flow/eco_trial_route.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,$(ECO_TRIAL),eco_trial_route.tcl,eco_trial_route,LEVEL=lane)
+	grep -E '^antenna|Number of violations' $(ECO_TRIAL)/eco_trial_route.log | tail -2
+
+$(ECO_TRIAL)/final.def: $(ECO_TRIAL)/scratch.routed.def scripts/def_hold.py
+	$(PYTHON) scripts/def_hold.py splice --patched $(ECO_TRIAL)/patched.def --touched $(ECO_TRIAL)/touched.txt \
+	    --routed $< --out $@
+
+$(ECO_TRIAL)/final.slack.tsv: $(ECO_TRIAL)/final.def flow/eco_trial_timing.tcl $(LANE_TIMED)
+	$(call layout_stage,$(ECO_TRIAL),eco_trial_timing.tcl,eco_trial_timing,$(LANE_MODES_ENV) PATCH=$(ECO_TRIAL)/patch.tsv)
+	cat $@
+
+$(ECO_TRIAL)/%.changes.txt: $(ECO_TRIAL)/base.def $(ECO_TRIAL)/%.def scripts/def_changes.py
+	$(PYTHON) scripts/def_changes.py $(ECO_TRIAL)/base.def $(ECO_TRIAL)/$*.def --cells '$(ECO_TRIAL_SPARES)' \
+	    $(ECO_TRIAL_HELD_CELLS) --moved $(ECO_TRIAL)/$*.moved.txt > $@.new; status=$$?; \
+	    echo "$*.def: $$(tail -1 $@.new)"; mv $@.new $@; exit $$status
 
 $(ECO_TRIAL)/final.gds: $(ECO_TRIAL)/final.def flow/gds.py
 	$(PYTHON) flow/gds.py --def $< --top jam_lane --tech $(KLAYOUT_TECH) --lef $(CELL_LEFS) --gds $(CELL_GDS) \
@@ -82,7 +100,8 @@ $(ECO_TRIAL)/final.gds: $(ECO_TRIAL)/final.def flow/gds.py
 
 .PHONY: eco-trial
 
-eco-trial: $(ECO_TRIAL)/final.gds $(ECO_TRIAL)/changes.txt $(ECO_TRIAL)/design.json
+eco-trial: $(ECO_TRIAL)/final.gds $(ECO_TRIAL)/final.changes.txt $(ECO_TRIAL)/routed.changes.txt \
+        $(ECO_TRIAL)/final.slack.tsv $(ECO_TRIAL)/design.json
 
 # SIGN-OFF
 # The groups that judge a layout change, in a run of its own.
@@ -92,3 +111,24 @@ ECO_TRIAL_CHECKS ?= logic,layout,decks,timing
 
 eco-trial-signoff: eco-trial
 	signoff run signoff/jam_lane_eco_trial.toml -j $(THREADS) --only $(ECO_TRIAL_CHECKS) --out $(ECO_TRIAL)/signoff
+
+# FAILING CASES
+# The patch derivation must refuse a clear table with stages 0 and 1 swapped, on exactly their 32 count
+# registers, and the changes report must fail a copy of the base with a clock net moved by a track and a
+# cell moved by a site, on those two alone.
+.PHONY: eco-trial-fails
+
+eco-trial-fails: $(ECO_TRIAL)/base.v $(ECO_TRIAL)/synth/synth.v $(ECO_TRIAL)/base.def
+	@mkdir -p $(ECO_TRIAL)/cases
+	! $(PYTHON) scripts/eco_patch.py --base $(ECO_TRIAL)/base.v --new $(ECO_TRIAL)/synth/synth.v \
+	    --clears $(ECO_TRIAL_CASE)/clears_swapped.tsv --liberty $(ECO_TRIAL_LIBS) --out $(ECO_TRIAL)/cases/patch.tsv \
+	    > $(ECO_TRIAL)/cases/swapped.out
+	grep '^FAIL' $(ECO_TRIAL)/cases/swapped.out | tail -3
+	test "$$(grep -c '^FAIL register u_frame_decision.u_sequencer.stage_count.*cleared by' $(ECO_TRIAL)/cases/swapped.out)" = 32
+	test "$$(grep -c '^FAIL' $(ECO_TRIAL)/cases/swapped.out)" = 33
+	$(PYTHON) $(ECO_TRIAL_CASE)/generate.py $(ECO_TRIAL)/base.def $(ECO_TRIAL)/cases/moved.def
+	! $(PYTHON) scripts/def_changes.py $(ECO_TRIAL)/base.def $(ECO_TRIAL)/cases/moved.def > $(ECO_TRIAL)/cases/moved.out
+	cat $(ECO_TRIAL)/cases/moved.out
+	test "$$(grep -c '^cell changed: ' $(ECO_TRIAL)/cases/moved.out)" = 1
+	test "$$(grep -c '^net moved (held): .* (clock)$$' $(ECO_TRIAL)/cases/moved.out)" = 1
+	grep -q ', 2 faults$$' $(ECO_TRIAL)/cases/moved.out

@@ -169,27 +169,20 @@ dict for {name net} $touched {
   }
 }
 puts $report "nets rerouted: [dict size $touched]"
+set names [open $::env(OUT_DIR)/touched.txt w]
 foreach name [lsort [dict keys $touched]] {
   puts $report "  $name"
+  puts $names $name
 }
+close $names
+
+# The patched layout with the changed nets unrouted, for routing with every other wire held
+write_def $::env(OUT_DIR)/patched.def
 
 global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/congestion.rpt
 detailed_route -output_drc $::env(OUT_DIR)/route.drc.rpt -verbose 1
-puts $report "antenna violations: [check_antennas -report_file $::env(OUT_DIR)/antenna.rpt]"
+puts $report "antenna violations without holding: [check_antennas -report_file $::env(OUT_DIR)/antenna.rpt]"
 
-save_stage final
-write_def $::env(OUT_DIR)/final.def
-
-# TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(OUT_DIR)/final.spef
-read_spef $::env(OUT_DIR)/final.spef
-report_scene_slack $::env(OUT_DIR)/final.slack.tsv
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(OUT_DIR)/final.limits.txt
-set patched [get_nets [lmap gate $gates {lindex $gate 0}]]
-report_checks -path_delay max -through $patched -group_path_count 1 -fields {slew cap fanout} -digits 1 \
-  > $::env(OUT_DIR)/final.setup.txt
-report_checks -path_delay min -through $patched -group_path_count 1 -fields {slew cap fanout} -digits 1 \
-  > $::env(OUT_DIR)/final.hold.txt
+# The router's own result, with whatever else it moved
+write_def $::env(OUT_DIR)/routed.def
 close $report
