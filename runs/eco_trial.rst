@@ -106,8 +106,8 @@ run on a scratch copy of release 1.2's routed lane (commit c41b4f0), to which
 two clusters of stand-in spares were added near the count registers
 (x 142 to 149 um, y 41 to 60 um): each 2 NOR2x1, 1 AOI21x1 and 1 AOI22x1 in
 LVT with their inputs on a TIELOx1, placed in place of fill and routed. The
-stand-ins are no part of the project. The stage ran on commit 35096b4 in
-2 min 42 s.
+stand-ins are no part of the project. The stage ran with the scripts of
+commit 35096b4, in 2 min 42 s.
 
 .. code-block:: text
 
@@ -186,8 +186,8 @@ NOR2 that drives 28 mux pins:
 Sign-off
 --------
 
-``make eco-trial-signoff`` ran on the stand-in trial at commit 35096b4 with
-four cores. Every check that had finished when this record was written
+``make eco-trial-signoff`` ran on the stand-in trial with the configuration
+of commit 35096b4 and four cores. Every check that had finished when this record was written
 passed: placement, size, structure, frozen, LVS, grid, electrical,
 parasitics, slack, corners, equiv, crossings, routing, power, exceptions,
 constrained, clocks, sdc and ir, with antenna and macros N/A (the kit has no
