@@ -187,12 +187,9 @@ Sign-off
 --------
 
 ``make eco-trial-signoff`` ran on the stand-in trial with the configuration
-of commit 35096b4 and four cores. Every check that had finished when this record was written
-passed: placement, size, structure, frozen, LVS, grid, electrical,
-parasitics, slack, corners, equiv, crossings, routing, power, exceptions,
-constrained, clocks, sdc and ir, with antenna and macros N/A (the kit has no
-antenna rules, the lane no macro). DRC and the rtl comparison were still
-running, so the run has no verdict line here.
+of commit 35096b4 and four cores, in 40 minutes. All 21 checks of the four
+groups passed, with antenna and macros N/A (the kit has no antenna rules,
+the lane no macro), so the verdict is PARTIAL only for the groups left out.
 
 .. code-block:: text
 
@@ -203,6 +200,13 @@ running, so the run has no verdict line here.
    PASS  routing      6 of 6 items passed, 1454 s
            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
    PASS  clocks       22 of 22 items passed, 1646 s
+   PASS  drc          3 of 3 items passed, 2162 s
+   PASS  rtl          6 of 6 items passed, 2378 s
+           note: not a full proof: 76 of 30621 compare points rest on 20000 random cycles (u_fcs_check.check_state[16], ...)
+   SIGNOFF PARTIAL jam_lane_eco_trial (not signed off): 21 passed; not applicable: macros, antenna; not run: lock, design, bench, coverage, mutants, gatesim, rebuilt, levels, goals, faults, record
+
+The frozen check's figures were 0 cells added, removed, resized or moved and
+22 nets rerouted.
 
 Sign-off's own timing, worst slack in ns, against the release 1.2 lane's
 whole run:
@@ -268,7 +272,9 @@ own clock arrivals from the trial's sign-off run stand in:
      - 133.1 ps
      - 133.1 ps
 
-No clock net was touched or moved, and the clocks check passed.
+The clock skew (32.7 ps), port skew (16.5 ps) and clock slew (26.4 ps) equal
+the release 1.2 lane's. No clock net was touched or moved, and the clocks
+check passed.
 
 What this asks of the base
 --------------------------
