@@ -132,9 +132,9 @@ clock's mean arrival, as the other ports do (commit 636b863), and the top's
 scan budget goes back to 30% of the core clock.
 
 ``scripts/scan_input_holds.tcl`` counts the hold buffers between each scan
-input and its first flops in a database::
-
-    DATABASE=build/jam_lane/final.odb laypnr -no_init -no_splash -exit scripts/scan_input_holds.tcl
+input and its first flops in a database. It runs in the router, as the layout
+stages do (``$(PNR)`` of ``tools/tools.mk``), with ``DATABASE`` set to the
+database, such as ``build/jam_lane/final.odb``.
 
 Both builds start from the same netlist, which synthesis wrote byte for byte
 the same with the new constraints. The 1.0 column is the release layout of
