@@ -350,12 +350,13 @@ mutant-cases:
 	    --work $(CHECKS)/mutant_cases
 
 # PROOFS AGAINST THE RELEASE
-# Each module of the top that may change is proved by induction against its release copy, with the clock
-# gate cell's latch, the reset free after 4 cycles and the scan inputs at 0. An undecided proof fails the
-# target. In the kept cases an entry gate of the read queue, and one of the parser's write queue, has lost
-# its reset term, and the SRAM's gate opens on we alone. Each must fail.
+# Each module of the top that may change is proved by induction against its copy in release 1.1, and each
+# lane module whose file differs from release 1.2 against that copy, with the clock gate cell's latch, the
+# reset free after 4 cycles and the scan inputs at 0. An undecided proof fails the target. In the kept cases
+# an entry gate of the read queue, one of the parser's write queue and the lane's event counter gates have
+# lost their reset term, and the SRAM's gate opens on we alone. Each must fail.
 PROVE_CHANGED = $(PYTHON) scripts/prove_changed.py --parallel 2 --jobs 2
-PROVE_CASES := read-queue-reset write-queue-reset sram-gate-write
+PROVE_CASES := read-queue-reset write-queue-reset sram-gate-write lane-counter-reset
 
 .PHONY: prove-changed prove-changed-fails
 

@@ -39,9 +39,10 @@ def limit_memory(gigabytes):
 # PREPARATION
 # Both designs are flattened, and every register becomes an extra output, so the harness can state that
 # the registers of the same name in both copies hold the same value, and invariants can name the rest.
-def prepare(out, scope, candidate, files, memory_map, gigabytes):
+def prepare(out, scope, candidate, files, memory_map, gigabytes, parameters):
     reader = " ".join(str(path) for path in files)
-    script = [f"read_slang --top {scope} --top {candidate} --single-unit --ignore-timing --ignore-assertions "
+    overrides = "".join(f"-G {parameter} " for parameter in parameters)
+    script = [f"read_slang --top {scope} --top {candidate} {overrides}--single-unit --ignore-timing --ignore-assertions "
               f"-I {ROOT / 'rtl'} {reader}",
               "setattr -mod -unset top", "hierarchy", "proc", "flatten"]
     if memory_map:
@@ -110,8 +111,10 @@ def harness(scope, candidate, ports, mutant_ports, original, mutant_original, cl
 
     lines += ["  reg [7:0] cycles = 8'd0;",
               f"  always @(posedge {clock}) if (cycles != 8'hFF) cycles <= cycles + 8'd1;"]
-    if reset:
-        lines.append(f"  always @* if (cycles < 8'd{reset_cycles}) assume (!{reset});")
+    for name in reset:
+        if name not in inputs:
+            fail(f"no input {name} to reset")
+        lines.append(f"  always @* if (cycles < 8'd{reset_cycles}) assume (!{name});")
     for name, value in holds:
         lines.append(f"  always @* assume ({name} == {value});")
 
@@ -230,9 +233,12 @@ def main():
     parser.add_argument("mutated", help="mutated copy of rtl/ from mutant_bench.py --apply-only")
     parser.add_argument("depth", type=int, help="solver steps of the induction")
     parser.add_argument("--clock", default="clk")
-    parser.add_argument("--reset", default="rst_n", help="held low after power-up, then free (empty for none)")
+    parser.add_argument("--reset", default="rst_n",
+                        help="held low after power-up, then free (comma separated for several, empty for none)")
     parser.add_argument("--reset-cycles", type=int, default=4)
     parser.add_argument("--multiclock", action="store_true")
+    parser.add_argument("--parameter", action="append", default=[],
+                        help="NAME=VALUE, a parameter of both designs as an instance in the level has it")
     parser.add_argument("--memory-map", action="store_true", help="memories become registers and are paired")
     parser.add_argument("--hold", nargs="*", default=[], help="inputs held, as name=value")
     parser.add_argument("--differ", nargs="*", default=[], help="registers left unpaired (regular expressions)")
@@ -271,9 +277,11 @@ def main():
     mutant_original = port_names(candidate)
 
     start = time.time()
-    ports, mutant_ports = prepare(out, arguments.scope, candidate, files, arguments.memory_map, arguments.memory)
+    ports, mutant_ports = prepare(out, arguments.scope, candidate, files, arguments.memory_map, arguments.memory,
+                                  arguments.parameter)
     miter, exposed, paired, alone = harness(arguments.scope, candidate, ports, mutant_ports, original, mutant_original,
-                                            arguments.clock, arguments.reset, arguments.reset_cycles,
+                                            arguments.clock, [name for name in arguments.reset.split(",") if name],
+                                            arguments.reset_cycles,
                                             arguments.multiclock, [hold.split("=") for hold in arguments.hold],
                                             arguments.differ, arguments.invariant, arguments.compare_when)
     (out / "miter.sv").write_text(miter)

@@ -12,7 +12,8 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-RELEASE = "476427b"
+TOP_RELEASE = "476427b"   # release 1.1, before the top's clock gates
+LANE_RELEASE = "c41b4f0"  # release 1.2, whose lane is that of 1.1
 HELD = {"scan_en": 0, "test_enable": 0}
 SEARCH = 40  # half cycles of the bounded search after an induction step that fails
 
@@ -22,6 +23,8 @@ SEARCH = 40  # half cycles of the bounded search after an induction step that fa
 # need the clock on both edges, so every proof runs with --multiclock, and depths count half cycles.
 # "shared" modules take their release copy in both designs, so the proof covers the scope's own logic.
 # "changes" holds the options that a module of the scope needs once its RTL differs from the release.
+# A module of the lane whose file differs from the lane's release gets a proof too, with DEFAULT where no
+# entry is written, and with the parameters that its instances in the lane have.
 def entries(gold, mutant, count, width):
     return [f"{{gold:{gold}}}[{width * index + width - 1}:{width * index}] == {{mutant:{mutant.format(index)}}}"
             for index in range(count)]
@@ -84,8 +87,12 @@ PROOFS = {
     },
 }
 
+DEFAULT = {"depth": 6}
+LANE_TOP = "jam_lane"
+
 # The top's own change is wiring, so its text is compared with the release instead: every added line must
-# connect a held scan input, and no other line may change.
+# connect a held scan input or declare one, and no other line may change. A changed lane module without a
+# written proof is compared in the same way first, and proved when its text has other changes.
 WIRING = {"zaratite_jam"}
 
 # FAILING CASES
@@ -102,6 +109,12 @@ CASES = {
         "file": "sram_256x64",
         "old": "    .enable      (ce),\n",
         "new": "    .enable      (we),\n",
+    },
+    "lane-counter-reset": {
+        "scope": "lane_registers",
+        "file": "lane_registers",
+        "old": "      .enable      (event_pulse[i] | ~rst_n),\n",
+        "new": "      .enable      (event_pulse[i]),\n",
     },
     "write-queue-reset": {
         "scope": "config_parser",
@@ -122,8 +135,18 @@ def design_files():
         return [Path(file) for file in json.load(handle)["files"]]
 
 
-def release_text(name):
-    result = subprocess.run(["git", "-C", str(ROOT), "show", f"{RELEASE}:rtl/{name}.sv"], capture_output=True, text=True)
+def lane_modules():
+    with open(ROOT / "designs" / f"{LANE_TOP}.json") as handle:
+        return {Path(file).stem for file in json.load(handle)["files"]}
+
+
+def release_of(name):
+    return LANE_RELEASE if name in lane_modules() else TOP_RELEASE
+
+
+def release_text(name, commit=None):
+    commit = commit or release_of(name)
+    result = subprocess.run(["git", "-C", str(ROOT), "show", f"{commit}:rtl/{name}.sv"], capture_output=True, text=True)
     return result.stdout if result.returncode == 0 else None
 
 
@@ -155,30 +178,105 @@ def changed_modules():
     return names
 
 
+# PARAMETERS IN THE LANE
+# Each instance's parameter overrides, followed down from the lane, whose own parameters keep their
+# defaults since the top sets none. Values are worked out as integers from literals, other parameters,
+# localparams, arithmetic and $clog2.
+def value_of(expression, values):
+    text = re.sub(r"//.*", "", expression).strip()
+    text = re.sub(r"\d*'[sS]?([dDhHbBoO])([0-9a-fA-F_]+)", lambda found: str(int(found.group(2).replace("_", ""),
+                  {"d": 10, "h": 16, "b": 2, "o": 8}[found.group(1).lower()])), text)
+    text = text.replace("$clog2", "clog2")
+    for name in set(re.findall(r"\b[A-Za-z_]\w*\b", text)) - {"clog2"}:
+        if name not in values:
+            return None
+        text = re.sub(rf"\b{name}\b", str(values[name]), text)
+    if not re.fullmatch(r"[\d\s+\-*/()<>clog2]*", text):
+        return None
+    try:
+        return int(eval(text.replace("/", "//"), {"__builtins__": {}}, {"clog2": lambda x: max(0, (x - 1).bit_length())}))
+    except (SyntaxError, ZeroDivisionError, TypeError):
+        return None
+
+
+def parameter_values(text, given):
+    values = {}
+    for kind, name, expression in re.findall(r"\b(parameter|localparam)\s+(?:int\s+|integer\s+|logic\s+)?(?:\[[^\]]*\]\s*)?"
+                                             r"(\w+)\s*=\s*([^,;\n]+)", re.sub(r"//.*", "", text)):
+        if kind == "parameter" and name in given:
+            values[name] = given[name]
+            continue
+        value = value_of(expression, values)
+        if value is not None:
+            values[name] = value
+    return values
+
+
+def instantiations(text, known):
+    text = re.sub(r"//.*", "", text)
+    for found in re.finditer(r"^\s*(\w+)\s*(#\s*\(|\w+\s*\()", text, re.M):
+        if found.group(1) not in known:
+            continue
+        if not found.group(2).startswith("#"):
+            yield found.group(1), {}
+            continue
+        depth, position = 1, found.end()
+        while depth and position < len(text):
+            depth += {"(": 1, ")": -1}.get(text[position], 0)
+            position += 1
+        yield found.group(1), dict(re.findall(r"\.(\w+)\s*\(([^()]*)\)", text[found.end():position - 1]))
+
+
+def lane_parameters(name):
+    known = {path.stem for path in design_files()}
+    sets = []
+
+    def walk(module, given):
+        text = (ROOT / "rtl" / f"{module}.sv").read_text()
+        if module == name:
+            if given not in sets:
+                sets.append(given)
+            return
+        values = parameter_values(text, given)
+        for child, overrides in instantiations(text, known):
+            passed = {}
+            for parameter, expression in overrides.items():
+                passed[parameter] = value_of(expression, values)
+                if passed[parameter] is None:
+                    fail(f"parameter {parameter} of {child} in {module} is {expression.strip()}, which is not worked out")
+            walk(child, passed)
+
+    walk(LANE_TOP, {})
+    return sets
+
+
 # WIRING CHECK
 def wiring(name):
     start = time.time()
     release = [re.sub(r"\s+", "", line) for line in release_text(name).splitlines()]
     current = [re.sub(r"\s+", "", line) for line in (ROOT / "rtl" / f"{name}.sv").read_text().splitlines()]
-    connections = {f".{port}(scan_en)" for port in HELD}
+    connections = {f".{port}(scan_en)" for port in HELD} | {f"inputlogic{port}" for port in HELD}
     added = 0
     for kind, _, _, first, last in difflib.SequenceMatcher(None, release, current, autojunk=False).get_opcodes():
         if kind == "equal":
             continue
         if kind != "insert" or any(line.rstrip(",") not in connections for line in current[first:last]):
-            return "UNKNOWN", f"text compare, changes beyond scan input connections at line {first + 1}, not proved"
+            return "UNKNOWN", (f"text compare against {release_of(name)}, changes beyond scan input connections at "
+                               f"line {first + 1}, not proved")
         added += last - first
-    return "PASS", f"text compare, {time.time() - start:.0f} s, {added} scan input connections added and nothing else"
+    return "PASS", (f"text compare against {release_of(name)}, {time.time() - start:.0f} s, {added} scan input "
+                    f"connections added and nothing else")
 
 
 # ONE PROOF
-def prove(scope, out, edit=None, jobs=2, wall=1500, memory=8):
+def prove(scope, out, edit=None, jobs=2, wall=1500, memory=8, parameters=None):
     start = time.time()
-    recipe = PROOFS[scope]
+    recipe = PROOFS.get(scope, DEFAULT)
     known = [path.stem for path in design_files()]
     shared = recipe.get("shared", [])
     current = (ROOT / "rtl").joinpath
-    release_names = subtree(scope, release_text, known)
+    commit = release_of(scope)
+    release_names = subtree(scope, lambda name: release_text(name, commit), known)
     if out.exists():
         shutil.rmtree(out)
     rtl = out / "rtl"
@@ -195,12 +293,14 @@ def prove(scope, out, edit=None, jobs=2, wall=1500, memory=8):
         target.write_text(text.replace(edit["old"], edit["new"]))
     scope_text = (rtl / f"{scope}.sv").read_text()
     (rtl / f"{scope}.sv").write_text(renamed(scope_text, shared, "_release"))
-    (out / "release.sv").write_text("\n".join(renamed(release_text(name), release_names, "_release")
+    (out / "release.sv").write_text("\n".join(renamed(release_text(name, commit), release_names, "_release")
                                               for name in release_names))
 
     # options, with those of every changed module below the scope
     dprove = recipe.get("engine") == "dprove"
-    options = [str(recipe.get("depth", 0)), "--multiclock", "--reset", recipe.get("reset", "rst_n"),
+    header = re.search(rf"^module {scope}\b.*?\);", scope_text, re.M | re.S).group(0)
+    resets = [name for name in re.findall(r"input\s+logic\s+(\w+)", header) if re.fullmatch(r"\w*rst_n\w*", name)]
+    options = [str(recipe.get("depth", 0)), "--multiclock", "--reset", recipe.get("reset", ",".join(resets)),
                "--candidate", scope, "--extra", str(out / "release.sv"), "--wall", str(wall),
                "--memory", str(memory), "--jobs", str(jobs), "--search", str(SEARCH)]
     if recipe.get("memory_map"):
@@ -209,14 +309,16 @@ def prove(scope, out, edit=None, jobs=2, wall=1500, memory=8):
         options += ["--sram-model", recipe["sram_model"]]
     if dprove:
         options.append("--dprove")
-    headers = release_text(scope) + scope_text
+    for name, value in sorted((parameters or {}).items()):
+        options += ["--parameter", f"{name}={value}"]
+    headers = release_text(scope, commit) + scope_text
     holds = [f"{name}={value}" for name, value in HELD.items() if re.search(rf"input\s+logic\s+{name}\b", headers)]
     if holds:
         options += ["--hold"] + holds
     below = subtree(scope, lambda name: current(f"{name}.sv").read_text(), known, shared)
     differ, invariants, compare = [], [], []
     for name in below:
-        if release_text(name) != current(f"{name}.sv").read_text():
+        if release_text(name, commit) != current(f"{name}.sv").read_text():
             extra = recipe.get("changes", {}).get(name, {})
             differ += extra.get("differ", [])
             invariants += extra.get("invariants", [])
@@ -237,7 +339,9 @@ def prove(scope, out, edit=None, jobs=2, wall=1500, memory=8):
     summary = re.search(r"^induct: \d+ registers in both, (\d+) paired, (\d+) in one design only, (\d+) invariants",
                         result.stdout, re.M)
     verdict = re.search(r"^induct: \S+, (?:depth \d+|dprove), (\w+) after", result.stdout, re.M)
-    note = f"{'dprove' if dprove else 'k-induction depth ' + str(recipe['depth'])}, {seconds:.0f} s"
+    note = f"{'dprove' if dprove else 'k-induction depth ' + str(recipe['depth'])} against {commit}, {seconds:.0f} s"
+    if parameters:
+        note += ", " + " ".join(f"{name}={value}" for name, value in sorted(parameters.items()))
     if summary:
         note += f", {summary.group(1)} paired, {summary.group(2)} unpaired, {summary.group(3)} invariants"
     if not verdict:
@@ -267,7 +371,7 @@ def failed_assertion(folder):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Proves each changed module of the top against its release copy.")
+    parser = argparse.ArgumentParser(description="Proves each changed module against its release copy.")
     parser.add_argument("modules", nargs="*", help="modules to prove (default: every proof, and every changed module)")
     parser.add_argument("--case", help="a failing case, proved in place of the modules")
     parser.add_argument("--out", default="build/prove_changed")
@@ -278,29 +382,45 @@ def main():
     arguments = parser.parse_args()
     out = Path(arguments.out).resolve()
 
+    lane = lane_modules()
+
+    def proofs_of(name, folder, edit=None):
+        if name not in lane:
+            return [(name, name, folder, edit, None)]
+        sets = lane_parameters(name) or [{}]
+        if len(sets) == 1:
+            return [(name, name, folder, edit, sets[0])]
+        return [(f"{name} ({' '.join(f'{key}={value}' for key, value in sorted(values.items()))})", name,
+                 folder.with_name(f"{folder.name}-{index}"), edit, values) for index, values in enumerate(sets)]
+
     if arguments.case:
         if arguments.case not in CASES:
             fail(f"no case {arguments.case}")
         case = CASES[arguments.case]
-        work = [(case["scope"], out / f"case-{arguments.case}", case)]
+        work = proofs_of(case["scope"], out / f"case-{arguments.case}", case)[:1]
     else:
         changed = changed_modules()
         names = arguments.modules or sorted(set(PROOFS) | WIRING | set(changed))
-        print(f"release {RELEASE}, changed since: {' '.join(changed) or 'none'}")
-        work = [(name, out / name, None) for name in names]
+        print(f"top against {TOP_RELEASE}, lane against {LANE_RELEASE}, changed since: {' '.join(changed) or 'none'}")
+        work = [item for name in names for item in proofs_of(name, out / name)]
 
     def run(item):
-        name, folder, edit = item
+        label, name, folder, edit, parameters = item
         if name in WIRING and not edit:
             return wiring(name)
-        if name not in PROOFS:
+        if name not in PROOFS and name not in lane:
             return "UNKNOWN", "no proof written for this module"
-        return prove(name, folder, edit, arguments.jobs, PROOFS[name].get("wall", arguments.wall), arguments.memory)
+        if name not in PROOFS and not edit:
+            status, note = wiring(name)
+            if status == "PASS":
+                return status, note
+        wall = PROOFS.get(name, DEFAULT).get("wall", arguments.wall)
+        return prove(name, folder, edit, arguments.jobs, wall, arguments.memory, parameters)
 
     statuses = []
     with ThreadPoolExecutor(max_workers=arguments.parallel) as pool:
-        for (name, _, _), (status, note) in zip(work, pool.map(run, work)):
-            print(f"{status:<8}{name:<20}{note}", flush=True)
+        for (label, *_), (status, note) in zip(work, pool.map(run, work)):
+            print(f"{status:<8}{label:<20}{note}", flush=True)
             statuses.append(status)
     return 0 if all(status == "PASS" for status in statuses) else 1
 
