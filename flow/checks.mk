@@ -246,8 +246,8 @@ pin-latency-fails:
 	grep -q '^FAIL pin_latency bench: no bench log .*run.test=alignment.log$$' $(CHECKS)/latency_case/missing.out
 
 # GATE ACTIVITY
-# Every clock gate of the top must open in exactly the cycles in which its group loads or is accessed, in
-# every bench run, and open at least once in test=workload.
+# Every clock gate of the top and of the four lanes must open in exactly the cycles in which its group loads
+# or is accessed, in every bench run, and open at least once in test=workload where its group loads there.
 GATE_ACTIVITY = $(PYTHON) scripts/gate_activity.py --jobs $(THREADS)
 GATE_CASE := u_dup_buffer2.u_clock_gate
 

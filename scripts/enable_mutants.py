@@ -13,7 +13,7 @@ import gate_activity  # noqa: E402
 import mutant_bench  # noqa: E402
 
 ROOT = mutant_bench.ROOT
-BASE = "476427b"
+BASE = "c41b4f0"  # release 1.2, whose gates are all but the lane's new ones
 
 
 def fail(message):
@@ -105,12 +105,14 @@ def base_rtl(base, out):
 
 
 def representatives(new_gates):
-    # One gate for each loop: the lowest index of every generate block.
+    # One gate for each loop: the lowest index of every generate block, and of the lanes that of lane 0.
+    def key(gate):
+        return re.sub(r"^u_lane\d\.", "u_lane*.", re.sub(r"\[\d+\]", "[*]", gate))
+
     chosen = {}
-    for gate, scope in new_gates:
-        key = re.sub(r"\[\d+\]", "[*]", gate)
-        if key not in chosen:
-            chosen[key] = (gate, scope, sum(1 for other, _ in new_gates if re.sub(r"\[\d+\]", "[*]", other) == key))
+    for gate, scope in sorted(new_gates, key=lambda pair: gate_activity.natural(pair[0])):
+        if key(gate) not in chosen:
+            chosen[key(gate)] = (gate, scope, sum(1 for other, _ in new_gates if key(other) == key(gate)))
     return list(chosen.values())
 
 

@@ -15,16 +15,18 @@ ROOT = mutant_bench.ROOT
 TOP = mutant_bench.TOP
 PROBE = ROOT / "tb" / "gate_activity_probe.sv"
 ACTIVITY_RUN = "test=workload"
-KINDS = ["sram", "queue", "counter", "stage", "register"]
+KINDS = ["sram", "queue", "counter", "stage", "register", "lane_entry", "lane_setting", "lane_counter", "lane_stage",
+         "lane_register"]
 
 # LOAD CONDITIONS
-# One row for each clock gate of the top: instance pattern, kind and load condition. The condition is the
-# group's load, access or valid as the release 1.1 RTL wrote it, or'ed with its reset. A {name} in the
-# pattern matches the index of a generate loop ({name:regex} limits it), and {expression} in the condition
-# is worked out from those indices. Names in the condition are those of the module that holds the gate, and
-# braces are kept for indices, so the conditions use no concatenation.
+# One row for each clock gate of the top and of the lanes: instance pattern, kind and load condition. The
+# condition is the group's load, access or valid as the release 1.1 RTL wrote it, or'ed with its reset. A
+# {name} in the pattern matches the index of a generate loop ({name:regex} limits it), and {expression} in
+# the condition is worked out from those indices. Names in the condition are those of the module that holds
+# the gate, and braces are kept for indices, so the conditions use no concatenation.
 PARSER = "u_config_decoder.g_parser[{lane}].u_parser"
 DECODER = "u_config_decoder"
+LANE = "u_lane{lane:[0-3]}"
 LOADS = [
     # SRAMs: an access
     ("u_template_store{lane}.u_clock_gate", "sram", "ce"),
@@ -61,6 +63,42 @@ LOADS = [
     (PARSER + ".u_key_gate", "register", "(word_taken & (word_index == 12'd1)) | ~rst_n"),
     (PARSER + ".u_command_gate", "register", "(word_taken & command_word) | ~rst_n"),
     (PARSER + ".u_last_gate", "register", "(word_taken & word_last) | ~rst_n"),
+
+    # The lane's gates of release 1.1 have no ungated RTL to take a load from, so their rows are their
+    # enables, and the check only shows that each opens with its enable.
+    (LANE + ".u_elastic_buffer.g_entry[{entry}].u_clock_gate", "lane_entry",
+     "(write_enable & (write_pointer[2:0] == 3'd{entry})) | ~wr_rst_n"),
+    (LANE + ".u_tx_buffer.g_entry[{entry}].u_clock_gate", "lane_entry",
+     "(write_enable & (write_pointer[3:0] == 4'd{entry})) | ~wr_rst_n"),
+    (LANE + ".u_delay_line.g_entry[{entry}].u_low_gate", "lane_entry",
+     "(write_enable & (write_pointer[4:0] == 5'd{entry})) | ~rst_n"),
+    (LANE + ".u_delay_line.g_entry[{entry}].u_high_gate", "lane_entry",
+     "(write_enable & (write_pointer[4:0] == 5'd{entry})) | (read_data_valid & (read_data_tag == 5'd{entry}))"
+     " | ~rst_n"),
+    (LANE + ".u_frame_decision.u_registers.u_control_gate", "lane_setting",
+     "(bus_write & control_space & (bus_addr[7:0] == 8'h00)) | ~rst_n"),
+    (LANE + ".u_frame_decision.u_registers.u_truncate_gate", "lane_setting",
+     "(bus_write & control_space & (bus_addr[7:0] == 8'h01)) | ~rst_n"),
+    (LANE + ".u_frame_decision.u_registers.g_match[{match}].g_field[{field}].u_gate", "lane_setting",
+     "(bus_write & match_space & (match_select == 5'd{match}) & (field == 3'd{6 if field == 5 else field})) | ~rst_n"),
+    (LANE + ".u_frame_decision.u_registers.g_stage[{stage}].g_field[{field}].u_gate", "lane_setting",
+     "(bus_write & stage_space & (stage_select == 2'd{stage}) & (field == 3'd{field})) | ~rst_n"),
+
+    # lane counters: an increment
+    (LANE + ".u_frame_decision.u_registers.g_event[{event}].u_gate", "lane_counter", "event_pulse[{event}] | ~rst_n"),
+    (LANE + ".u_frame_decision.g_matcher[{match}].u_matcher.u_count_gate", "lane_counter", "hit | ~rst_n"),
+
+    # lane stages: the valid, last word or start that loads them
+    (LANE + ".u_fcs_check.u_input_gate", "lane_stage", "in_valid | ~rst_n"),
+    (LANE + ".u_fcs_check.u_check_gate", "lane_stage", "(word_valid & word_last) | ~rst_n"),
+    (LANE + ".u_fcs_generator.u_fcs_gate", "lane_stage", "(word_valid & word_last) | ~rst_n"),
+    (LANE + ".u_frame_decoder.u_start_gate", "lane_register", "started | ~rst_n"),
+    (LANE + ".u_frame_decoder.u_zero_gate", "lane_stage", "(fw_valid & (head_index == 11'd0)) | ~rst_n"),
+    (LANE + ".u_frame_decoder.u_delayed_gate", "lane_stage",
+     "(fw_valid & (head_index != 11'd0) & fw_cfg) | ~rst_n"),
+    (LANE + ".u_frame_decision.u_word_gate", "lane_stage", "fw_valid | ~rst_n"),
+    # a grant in STORE_WAIT (2'd1) without a refusal
+    (LANE + ".u_frame_editor.u_length_gate", "lane_register", "((store_state == 2'd1) & ~tmpl_deny & tmpl_grant) | ~rst_n"),
 ]
 
 
@@ -69,7 +107,7 @@ def fail(message):
 
 
 # GATE INSTANCES
-# The gates are read from the elaborated design, down to the lanes, which are a partition of their own.
+# The gates are read from the elaborated design, the four lanes' included.
 def discover(rtl_files, work):
     out = work / "discover"
     if out.exists():
@@ -101,7 +139,7 @@ def discover(rtl_files, work):
         if node.get("type") == "CELL":
             child = modules.get(node["modp"])
             instance = path + [node["name"]]
-            if child is None or child.get("origName") == "jam_lane":
+            if child is None:
                 return
             if child.get("origName") == "clock_gate":
                 gates.append((".".join(instance), ".".join(scope), named(instance)))
@@ -231,24 +269,24 @@ def report(results, gates, matched, problems):
     activity = next((result for result in results if result[0] == ACTIVITY_RUN), results[0])
     counts = activity[5]
     print(f"activity in {activity[0]}")
-    print(f"{'gate':72s} {'kind':8s} {'open':>8s} {'load':>8s} {'total':>8s} {'open %':>7s}")
+    print(f"{'gate':72s} {'kind':13s} {'open':>8s} {'load':>8s} {'total':>8s} {'open %':>7s}")
     sums = {}
     for _, _, gate in gates:
         if gate not in counts:
             continue
         count = counts[gate]
         kind = matched.get(gate, ("none",))[0]
-        print(f"{gate:72s} {kind:8s} {count['open']:8d} {count['load']:8d} {count['total']:8d} "
+        print(f"{gate:72s} {kind:13s} {count['open']:8d} {count['load']:8d} {count['total']:8d} "
               f"{share(count['open'], count['total']):7.2f}")
         total = sums.setdefault(kind, [0, 0, 0, 0])
         for index, value in enumerate((1, count["open"], count["load"], count["total"])):
             total[index] += value
     print()
-    print(f"{'kind':8s} {'gates':>6s} {'open':>10s} {'load':>10s} {'total':>10s} {'open %':>7s}")
+    print(f"{'kind':13s} {'gates':>6s} {'open':>10s} {'load':>10s} {'total':>10s} {'open %':>7s}")
     for kind in KINDS + sorted(set(sums) - set(KINDS)):
         if kind in sums:
             gates_of_kind, open_cycles, load_cycles, total = sums[kind]
-            print(f"{kind:8s} {gates_of_kind:6d} {open_cycles:10d} {load_cycles:10d} {total:10d} "
+            print(f"{kind:13s} {gates_of_kind:6d} {open_cycles:10d} {load_cycles:10d} {total:10d} "
                   f"{share(open_cycles, total):7.2f}")
     print()
 
