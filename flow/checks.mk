@@ -370,3 +370,29 @@ prove-changed-fails:
 	    cat $(CHECKS)/prove_case/$$case.out; \
 	    grep -q '^FAIL .*, fails on ' $(CHECKS)/prove_case/$$case.out || exit 1; \
 	done
+
+# RESET READ-BACK
+# The reset runs and test=reset_readback, which reads every lane register back right after a reset of the
+# core, of lane 2's receive side and of the transmit side, each alone in mid-traffic. Every run must pass,
+# and every register behind a gate that the lanes gained in release 1.3 must hold its reset value in each
+# cycle of its reset.
+RESET_READBACK = $(PYTHON) scripts/reset_readback.py --jobs $(THREADS)
+READBACK_CASE := tests/cases/counter_gate_unreset
+
+.PHONY: reset-readback reset-readback-fails
+
+reset-readback:
+	$(RESET_READBACK) --work $(CHECKS)/reset_readback
+
+# The kept register bank's event counter gates open on their pulses alone, so a reset leaves the counts.
+# test=reset_readback must fail, and so must the counters' reset values.
+reset-readback-fails:
+	@mkdir -p $(CHECKS)/readback_case
+	$(PYTHON) $(READBACK_CASE)/generate.py --out $(CHECKS)/readback_case/lane_registers.sv
+	! $(RESET_READBACK) --replace $(CHECKS)/readback_case/lane_registers.sv --work $(CHECKS)/readback_case/work \
+	    > $(CHECKS)/readback_case/check.out
+	grep '^FAIL' $(CHECKS)/readback_case/check.out | head -20
+	grep -q '^FAIL reset_readback bench test=reset_readback: fail' $(CHECKS)/readback_case/check.out
+	grep -q '^FAIL reset_readback u_lane0.u_frame_decision.u_registers.g_event\[0\].u_gate:event_count\[0\]: ' \
+	    $(CHECKS)/readback_case/check.out
+	test -z "$$(grep '^FAIL reset_readback u_' $(CHECKS)/readback_case/check.out | grep -v ':event_count\[')"

@@ -1100,6 +1100,90 @@ def reset_rx(overrides):
     return run
 
 
+# RESET READ-BACK
+# Every lane register is read back right after a reset of each domain alone in mid-traffic: the
+# core first, then the receive side of lane 2, then the transmit side. The counters, match hits
+# and settings stand away from their reset values before each reset, so that a register that a
+# reset clears, or fails to clear, shows in the read-back.
+READBACK_LANE = 2
+
+
+def counting_settings(index, seed):
+    commands = []
+    for matcher in range(4):
+        commands += matcher_writes(index, matcher, 14, byte_mask(0), value_at({0: 0xF1 + matcher}))
+    commands += stage_writes(index, 0, or_select=0b0001, action=reg.ACTION_DROP)
+    commands += stage_writes(index, 1, or_select=0b0010, threshold=5 + seed, next_stage=2)
+    return commands + [write(index, reg.TRUNCATE_LENGTH, 200 + 16 * seed + index),
+                       write(index, reg.CONTROL, 1)]
+
+
+# Written without shadowed(), so that the stage selects read back as written. Matchers past 3 stay
+# disabled, so every outcome is still the same whatever NUM_MATCHERS is.
+def program(run, seed, start):
+    quiet_until(run, start)
+    for lane in run.lanes:
+        configure(run, lane, counting_settings(lane.index, seed))
+    quiet_until(run, latest(run) + 300.0)
+
+
+def counted_traffic(traffic, until, seed):
+    rng = random.Random(seed)
+    while latest(traffic.run) < until:
+        mark = rng.choice((None, 0xF1, 0xF2, 0xF3, 0xF4))
+        traffic.together(rng.choice((64, 128, 300, 700)), {14: [mark]} if mark else None)
+
+
+def every_register_readback(run, traffic, readers, pause=400.0):
+    quiet_until(run, latest(run) + pause)
+    for target in range(4):
+        reader = run.lanes[readers[target]]
+        for part in chunks(lane_readback(target) + every_lane_register(target)):
+            traffic.config(reader, part, 12)
+        quiet_until(run, latest(run) + 100.0)
+    quiet_until(run, latest(run) + 300.0)
+
+
+def reset_readback(overrides):
+    run = sc.Run("reset_readback", rx_ppm=(50, -50, 90, -90), rx_phase_ps=(2150, 1550, 2450, 1750))
+    traffic = Traffic(run, overrides)
+    readers = (1, 2, 3, 0)
+
+    # core reset
+    program(run, 1, START_NS)
+    counted_traffic(traffic, latest(run) + 1500.0, seed=40)
+    at = latest(run) - 20.0
+    run.core_reset(at, 40.0)
+    quiet_until(run, at + 40.0 + 1600.0)
+    every_register_readback(run, traffic, readers)
+
+    # receive reset of one lane, the others carrying frames throughout
+    program(run, 2, latest(run) + 100.0)
+    counted_traffic(traffic, latest(run) + 1500.0, seed=41)
+    quiet_until(run, latest(run))
+    rng = random.Random(42)
+    lane = run.lanes[READBACK_LANE]
+    traffic.send(lane, 1500, body(READBACK_LANE, {14: [0xF2]}), cut_bytes=600)
+    assert_time, release = lane.rx_reset(6)
+    for other in run.lanes:
+        if other is not lane:
+            other.idle_until(assert_time - 300.0)
+            while other.now() < release + 2700.0:
+                mark = rng.choice((None, 0xF1, 0xF3))
+                traffic.send(other, rng.choice((64, 200, 600)), body(other.index, {14: [mark]} if mark else {}))
+    lane.idle_until(release + 2700.0)
+    every_register_readback(run, traffic, (1, 0, 3, 0))
+
+    # transmit reset
+    counted_traffic(traffic, latest(run) + 1500.0, seed=43)
+    at = latest(run) - 20.0
+    run.tx_reset(at, 40.0)
+    quiet_until(run, at + 40.0 + 500.0)
+    every_register_readback(run, traffic, readers)
+    run.end_ns = latest(run) + 200.0
+    return run
+
+
 # ALIGNMENT
 # Four receive phases and +-100 ppm, with latency and lane match checked on every
 # start and every output gap held to 5 characters (R1, R4, R8).
@@ -1401,6 +1485,7 @@ RUNS = {
     "twins": twins,
     "read_queue_wrap": read_queue_wrap,
     "write_overflow": write_overflow,
+    "reset_readback": reset_readback,
 }
 
 
