@@ -9,7 +9,7 @@ LAYOUT_CHECKS := equiv-jam_lane eco-case scan-shift flat-timing clock-figures cl
                  check-outline check-outline-fails pin-latency
 SOURCE_CHECKS := reset-sim scan-shift-fails reset-sim-fails flat-timing-fails clock-figures-fails pin-latency-fails \
                  trace-compare trace-compare-fails gate-activity gate-activity-fails mutant-cases \
-                 prove-changed prove-changed-fails reset-readback reset-readback-fails
+                 prove-changed prove-changed-fails reset-readback reset-readback-fails reset-readback-mutant
 
 # The steps call make through this name, so that `make -n signoff` prints them and runs nothing.
 STEP_MAKE = $(MAKE) --no-print-directory

@@ -396,3 +396,21 @@ reset-readback-fails:
 	grep -q '^FAIL reset_readback u_lane0.u_frame_decision.u_registers.g_event\[0\].u_gate:event_count\[0\]: ' \
 	    $(CHECKS)/readback_case/check.out
 	test -z "$$(grep '^FAIL reset_readback u_' $(CHECKS)/readback_case/check.out | grep -v ':event_count\[')"
+
+# Lane mutant 26 of release 1.3's draw opens the frame decoder's start gate in every cycle out of reset and
+# keeps it shut in reset, which no bench run sees. Every run must pass on it, and lane 0's frame start
+# registers must fail their reset values, and nothing else. The row comes from the lane's mutants.csv of a
+# sign-off run, and a draw whose row has moved stops the check.
+LANE_MUTANTS ?= $(SIGNOFF_BUILD)/jam_lane/mutants/mutants.csv
+
+.PHONY: reset-readback-mutant
+
+reset-readback-mutant:
+	@mkdir -p $(CHECKS)/readback_mutant
+	$(PYTHON) scripts/mutant_bench.py jam_lane 26 --csv $(LANE_MUTANTS) --apply-only --out $(CHECKS)/readback_mutant/apply
+	! $(RESET_READBACK) --rtl $(CHECKS)/readback_mutant/apply/rtl --work $(CHECKS)/readback_mutant/work \
+	    > $(CHECKS)/readback_mutant/check.out
+	grep -E '^(run|FAIL)' $(CHECKS)/readback_mutant/check.out
+	! grep -q '^FAIL reset_readback bench ' $(CHECKS)/readback_mutant/check.out
+	test "$$(grep '^FAIL reset_readback u_' $(CHECKS)/readback_mutant/check.out | cut -d' ' -f3 | sort -u | tr '\n' ' ')" = \
+	    "u_lane0.u_frame_decoder.u_start_gate:frame_time_valid: u_lane0.u_frame_decoder.u_start_gate:start_time: "

@@ -50,6 +50,14 @@ RECIPES = {
         "edits": [("    end else begin\n      dup_ce <= 1'b0;\n",
                    "    end else begin\n      dup_ce <= 1'b1;\n")],
     },
+    # release 1.3's draw; caught by the reset values of make reset-readback
+    ("jam_lane", 26): {
+        "change": "rtl/frame_decoder.sv:577: u_frame_decision.g_matcher[0].u_matcher.rst_n inverted in '~rst_n', "
+                  "in the logic of u_frame_decoder.u_start_gate.enable",
+        "path": ["u_lane0", "u_frame_decoder"],
+        "anchor": "(started | ~rst_n)",
+        "edits": [("    .enable      (started | ~rst_n),\n", "    .enable      (started | rst_n),\n")],
+    },
     # caught by test=reset_tx; kept as the failing case of the bounded proof of the delay line
     ("zaratite_jam", 1): {
         "change": "rtl/delay_line.sv:92: u_lane3.u_frame_decision.g_matcher[0].u_matcher.rst_n inverted as the "

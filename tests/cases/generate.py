@@ -1134,6 +1134,18 @@ def counted_traffic(traffic, until, seed):
         traffic.together(rng.choice((64, 128, 300, 700)), {14: [mark]} if mark else None)
 
 
+# Bad FCS and a bad sync header inside a frame on every lane, so that BAD_FCS and BLOCK_ERRORS count too.
+def error_traffic(traffic):
+    run = traffic.run
+    traffic.together(300, bad_fcs=True)
+    traffic.together(128, {14: [0xF3]}, bad_fcs=True)
+    for lane in run.lanes:
+        lane.idle_until(latest(run) + 100.0)
+        lane.bad_header(frame_block(lane, 400, sc.MIN_GAP, 200))
+        traffic.send(lane, 400, body(lane.index, {}))
+    quiet_until(run, latest(run) + 100.0)
+
+
 def every_register_readback(run, traffic, readers, pause=400.0):
     quiet_until(run, latest(run) + pause)
     for target in range(4):
@@ -1151,7 +1163,9 @@ def reset_readback(overrides):
 
     # core reset
     program(run, 1, START_NS)
-    counted_traffic(traffic, latest(run) + 1500.0, seed=40)
+    counted_traffic(traffic, latest(run) + 1000.0, seed=40)
+    error_traffic(traffic)
+    counted_traffic(traffic, latest(run) + 500.0, seed=44)
     at = latest(run) - 20.0
     run.core_reset(at, 40.0)
     quiet_until(run, at + 40.0 + 1600.0)
@@ -1175,7 +1189,9 @@ def reset_readback(overrides):
     every_register_readback(run, traffic, (1, 0, 3, 0))
 
     # transmit reset
-    counted_traffic(traffic, latest(run) + 1500.0, seed=43)
+    counted_traffic(traffic, latest(run) + 1000.0, seed=43)
+    error_traffic(traffic)
+    counted_traffic(traffic, latest(run) + 500.0, seed=45)
     at = latest(run) - 20.0
     run.tx_reset(at, 40.0)
     quiet_until(run, at + 40.0 + 500.0)
