@@ -88,6 +88,12 @@ PROOFS = {
 }
 
 DEFAULT = {"depth": 6}
+
+# The CRC's XOR trees stall the SMT solver's induction step, and dprove settles them.
+PROOFS.update({
+    "fcs_check": {"engine": "dprove"},
+    "fcs_generator": {"engine": "dprove"},
+})
 LANE_TOP = "jam_lane"
 
 # The top's own change is wiring, so its text is compared with the release instead: every added line must
