@@ -17,6 +17,7 @@ MODELS = ["tb/models/fakeram_256x64.v", "tb/cells/ICGx1_ASAP7_75t_R.v"]
 BENCH = ["tb/zaratite_jam_tb.sv", "tb/tx_word_trace.sv"]
 RECORD = re.compile(r"(\d+) ([0-9a-f]{16}) ([0-9a-f]{16}) ([0-9a-f]{16}) ([0-9a-f]{16})")
 RUN_LIMIT_S = 120
+RELEASES = {"476427b": "1.1", "c41b4f0": "1.2"}
 
 
 class Stop(Exception):
@@ -154,15 +155,15 @@ def read_trace(path, side):
     return records
 
 
-def compare(reference, new):
+def compare(reference, new, label):
     for (cycle, old_words), (new_cycle, new_words) in zip(reference, new):
         if cycle != new_cycle:
-            raise Stop(f"cycle {cycle} in 1.1 stands against cycle {new_cycle} in new")
+            raise Stop(f"cycle {cycle} in {label} stands against cycle {new_cycle} in new")
         for lane in range(4):
             if old_words[lane] != new_words[lane]:
-                raise Stop(f"lane {lane} cycle {cycle}: 1.1 {old_words[lane]} new {new_words[lane]}")
+                raise Stop(f"lane {lane} cycle {cycle}: {label} {old_words[lane]} new {new_words[lane]}")
     if len(reference) != len(new):
-        raise Stop(f"trace lengths differ: 1.1 cycles {reference[0][0]} to {reference[-1][0]}, "
+        raise Stop(f"trace lengths differ: {label} cycles {reference[0][0]} to {reference[-1][0]}, "
                    f"new cycles {new[0][0]} to {new[-1][0]}")
     return 4 * len(reference)
 
@@ -203,7 +204,8 @@ def alteration(text):
 
 def main():
     parser = argparse.ArgumentParser(description="Transmit words of every bench run, on this RTL and on a release's.")
-    parser.add_argument("--reference", default="476427b", help="commit of the reference RTL (release 1.1)")
+    parser.add_argument("--reference", default="476427b",
+                        help="commit of the reference RTL (release 1.1, whose words release 1.2 gives in every run)")
     parser.add_argument("--new-commit", help="take the new RTL from this commit instead of the working tree")
     parser.add_argument("--work", required=True)
     parser.add_argument("--builds", help="folder of the built benches, kept between calls (default WORK/builds)")
@@ -228,9 +230,10 @@ def main():
         else:
             new_name = working_tree_name()
             new_files, plusargs = design_files(ROOT)
-        print(f"1.1 RTL from commit {reference_commit[:7]}, new RTL from {new_name}")
+        label = RELEASES.get(reference_commit[:7], reference_commit[:7])
+        print(f"{label} RTL from commit {reference_commit[:7]}, new RTL from {new_name}")
         binaries = {}
-        for side, files in (("1.1", reference_files), ("new", new_files)):
+        for side, files in ((label, reference_files), ("new", new_files)):
             start = time.monotonic()
             binaries[side], built = build(files, builds, arguments.jobs)
             print(f"{side} bench {'built' if built else 'unchanged'}: {binaries[side]}"
@@ -240,12 +243,12 @@ def main():
         return 1
 
     # RUNS
-    starts = {"1.1": ["+verilator+seed+1"], "new": ["+verilator+seed+1"]}
+    starts = {label: ["+verilator+seed+1"], "new": ["+verilator+seed+1"]}
     if arguments.random_start is not None:
         starts["new"] = [f"+verilator+seed+{arguments.random_start}", "+verilator+rand+reset+2"]
         print(f"new side from random values of seed {arguments.random_start}")
     tasks = []
-    for side in ("1.1", "new"):
+    for side in (label, "new"):
         folder = work / side
         if folder.exists():
             shutil.rmtree(folder)
@@ -264,12 +267,12 @@ def main():
     # COMPARISON
     passed = failed = words = 0
     for name, sides in runs.items():
-        bench = [f"bench failed on {side}: {sides[side][1]}" for side in ("1.1", "new") if sides[side][1]]
+        bench = [f"bench failed on {side}: {sides[side][1]}" for side in (label, "new") if sides[side][1]]
         try:
             new_trace, notes = spoil(sides["new"][0], arguments.alter, arguments.drop, name)
             for note in notes:
                 print(f"note: {name} new trace spoilt, {note}")
-            count = compare(read_trace(sides["1.1"][0], "1.1"), read_trace(new_trace, "new"))
+            count = compare(read_trace(sides[label][0], label), read_trace(new_trace, "new"), label)
             if bench:
                 raise Stop(", ".join(bench) + f", {count} words equal")
             print(f"PASS {name}: {count} words on 4 lanes equal")
@@ -283,7 +286,7 @@ def main():
         print(f"FAIL trace-compare: no run named {', '.join(sorted(unknown - set(runs)))}")
         failed += 1
     print(f"trace-compare: {passed} of {len(runs)} runs equal ({words} words), {failed} failed, "
-          f"1.1 at {reference_commit[:7]}, new at {new_name}")
+          f"{label} at {reference_commit[:7]}, new at {new_name}")
     return 1 if failed or passed != len(runs) else 0
 
 
