@@ -397,20 +397,28 @@ reset-readback-fails:
 	    $(CHECKS)/readback_case/check.out
 	test -z "$$(grep '^FAIL reset_readback u_' $(CHECKS)/readback_case/check.out | grep -v ':event_count\[')"
 
-# Lane mutant 26 of release 1.3's draw opens the frame decoder's start gate in every cycle out of reset and
-# keeps it shut in reset, which no bench run sees. Every run must pass on it, and lane 0's frame start
-# registers must fail their reset values, and nothing else. The row comes from the lane's mutants.csv of a
-# sign-off run, and a draw whose row has moved stops the check.
+# Two mutants of the frame decoder's start gate that every run passes: lane mutant 26 of release 1.3's draw,
+# whose gate opens in every cycle out of reset and stays shut in it, and the gate's enable tied to 0 in
+# lane 0. On each, every run must pass, and lane 0's frame start registers must fail their reset values and
+# nothing else. The row of mutant 26 comes from the lane's mutants.csv of a sign-off run, and a draw whose
+# row has moved stops the check.
 LANE_MUTANTS ?= $(SIGNOFF_BUILD)/jam_lane/mutants/mutants.csv
+START_GATE := u_lane0.u_frame_decoder.u_start_gate
+START_FAILS := $(START_GATE):frame_time_valid: $(START_GATE):start_time:
+
+# $(1) folder of the mutated RTL, $(2) work folder
+define start_gate_case
+! $(RESET_READBACK) --rtl $(1) --work $(2)/work > $(2)/check.out
+grep -E '^(run|FAIL)' $(2)/check.out
+! grep -q '^FAIL reset_readback bench ' $(2)/check.out
+test "$$(grep '^FAIL reset_readback u_' $(2)/check.out | cut -d' ' -f3 | sort -u | tr '\n' ' ')" = "$(START_FAILS) "
+endef
 
 .PHONY: reset-readback-mutant
 
 reset-readback-mutant:
-	@mkdir -p $(CHECKS)/readback_mutant
+	@mkdir -p $(CHECKS)/readback_mutant $(CHECKS)/readback_tied
 	$(PYTHON) scripts/mutant_bench.py jam_lane 26 --csv $(LANE_MUTANTS) --apply-only --out $(CHECKS)/readback_mutant/apply
-	! $(RESET_READBACK) --rtl $(CHECKS)/readback_mutant/apply/rtl --work $(CHECKS)/readback_mutant/work \
-	    > $(CHECKS)/readback_mutant/check.out
-	grep -E '^(run|FAIL)' $(CHECKS)/readback_mutant/check.out
-	! grep -q '^FAIL reset_readback bench ' $(CHECKS)/readback_mutant/check.out
-	test "$$(grep '^FAIL reset_readback u_' $(CHECKS)/readback_mutant/check.out | cut -d' ' -f3 | sort -u | tr '\n' ' ')" = \
-	    "u_lane0.u_frame_decoder.u_start_gate:frame_time_valid: u_lane0.u_frame_decoder.u_start_gate:start_time: "
+	$(call start_gate_case,$(CHECKS)/readback_mutant/apply/rtl,$(CHECKS)/readback_mutant)
+	$(PYTHON) scripts/enable_mutants.py --apply-only --gate $(START_GATE) --value 0 --out $(CHECKS)/readback_tied/apply
+	$(call start_gate_case,$(CHECKS)/readback_tied/apply/rtl,$(CHECKS)/readback_tied)
