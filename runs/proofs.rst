@@ -333,3 +333,160 @@ From the root of the worktree::
 Each proof's folder under ``build/checks/prove_changed/`` keeps its command
 line (``command.txt``), the harness (``induct/miter.sv``) and the solver's
 log (``induct/sby.log``).
+
+Lane clock gates against release 1.2
+====================================
+
+Release 1.3 puts clock gates on the lane's holding register groups (commit
+94546e5): the 17 event counters, the four hit counters, the frame decoder's
+word 0, delayed configuration word and frame start time, the FCS check's
+input and result registers, the FCS generator's result, the decision's frame
+word and the editor's template length. Each gate's enable is its group's
+load condition or'ed with its reset, with ``scan_en`` as test enable. The
+lane's RTL of release 1.2 (commit c41b4f0) is that of 1.1, so we proved each
+changed lane module against its copy in c41b4f0, with the harness above.
+
+Harness for the lane
+--------------------
+
+``scripts/prove_changed.py`` now takes a module's reference by its level:
+the modules of ``designs/jam_lane.json`` are compared with commit c41b4f0 and
+the others with commit 476427b, as before. A lane module whose file differs
+from its reference gets a proof even without a written entry:
+
+* If its text differs only by inserted scan enable connections or
+  declarations, it is compared as text, as the top is.
+* Otherwise it is proved by k-induction at depth 6 with the common rules.
+* Each proof elaborates the module with the parameters that its instances in
+  the lane have, followed down from ``jam_lane`` through literals,
+  parameters and localparams. A module with several parameter sets gets one
+  proof for each.
+
+The FCS check and generator are proved with ABC's ``dprove``. With
+k-induction the induction step of the FCS check had no answer after 1,521 s,
+on the CRC's XOR trees, and was UNKNOWN.
+
+Results
+-------
+
+``make prove-changed`` on commit 76a02d3 (the RTL of 94546e5 merged), two
+proofs side by side with two solver processes each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - reference
+     - engine
+     - time
+     - status
+     - options
+   * - ``fcs_check``
+     - c41b4f0
+     - dprove
+     - 47 s
+     - PASS
+     - TAG_WIDTH=3, 17 paired, 2 unpaired
+   * - ``fcs_generator``
+     - c41b4f0
+     - dprove
+     - 25 s
+     - PASS
+     - SIDE_WIDTH=82, 10 paired, 1 unpaired
+   * - ``frame_decision``
+     - c41b4f0
+     - k-induction, depth 6
+     - 68 s
+     - PASS
+     - NUM_MATCHERS=4, with the new register bank and matchers below it,
+       144 paired, 22 unpaired
+   * - ``frame_decoder``
+     - c41b4f0
+     - k-induction, depth 6
+     - 98 s
+     - PASS
+     - 37 paired, 3 unpaired
+   * - ``frame_editor``
+     - c41b4f0
+     - k-induction, depth 6
+     - 39 s
+     - PASS
+     - LATENCY=1552, 70 paired, 1 unpaired
+   * - ``frame_matcher``
+     - c41b4f0
+     - k-induction, depth 6
+     - 1 s
+     - PASS
+     - 6 paired, 1 unpaired
+   * - ``lane_registers``
+     - c41b4f0
+     - k-induction, depth 6
+     - 27 s
+     - PASS
+     - NUM_MATCHERS=4, 93 paired, 17 unpaired
+   * - ``jam_lane``
+     - c41b4f0
+     - text compare
+     - 0 s
+     - PASS
+     - 4 scan input connections added, nothing else changed
+
+The unpaired registers are the new gates' latches and nothing else. No
+register was renamed or moved, so no proof needs an invariant, and every
+output is compared in every step after the first 4 cycles. The proof of
+``frame_decision`` holds the new register bank and matchers on one side and
+their release copies on the other, so it covers them once more inside the
+decision block.
+
+The top's proofs against 476427b ran in the same target and passed as in
+the section Results above: ``config_decoder`` in 1,500 s (budget 2,400 s),
+``config_parser`` in 31 s, the queues, the SRAM wrapper and the template
+arbiter in 4 s or less, and the text compare of ``zaratite_jam``. The target
+passed (exit 0) with 15 PASS lines. The printout's first line names both
+references and the changed modules::
+
+    top against 476427b, lane against c41b4f0, changed since: config_decoder config_parser
+    config_read_queue fcs_check fcs_generator frame_decision frame_decoder frame_editor
+    frame_matcher jam_lane lane_registers sram_256x64 template_arbiter zaratite_jam
+
+Failing case
+------------
+
+``lane-counter-reset`` takes the reset term out of the event counter gates'
+enable in ``lane_registers`` (``event_pulse[i]`` alone) and proves the
+register bank against c41b4f0 with the same options. ``make
+prove-changed-fails`` on commit 76a02d3 passed (exit 0) with four FAIL lines
+as required:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - scope
+     - result
+   * - ``read-queue-reset``
+     - ``config_read_queue``
+     - FAIL in the bounded search on ``head_address``, 9 s
+   * - ``write-queue-reset``
+     - ``config_parser``
+     - FAIL on entry 0's gate latch, 4 s
+   * - ``sram-gate-write``
+     - ``sram_256x64``
+     - FAIL on the recorder's access toggle, 2 s
+   * - ``lane-counter-reset``
+     - ``lane_registers``
+     - FAIL on ``event_count``, 45 s
+
+The harness was first tried on a scratch copy with the event counters and
+the hit counters gated by hand, before the RTL of 94546e5 existed. There the
+text compare passed ``frame_decision``, which had gained one scan enable
+connection and nothing else, and the two proofs passed in 1 s and 22 s.
+
+Not run
+-------
+
+* Scan mode (``scan_en`` high) is held off in every proof, as for the top.
+* The whole lane was not proved. ``jam_lane`` is covered by its text compare
+  and by the proofs of the modules below it.
+* The lane's modules of release 1.1 that did not change (the delay line,
+  both FIFOs and the rest) have no proof, since their files equal c41b4f0's.
