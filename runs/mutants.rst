@@ -1011,3 +1011,197 @@ Commands, from the root of the worktree, with ``CSV`` the top's
 Not run: the cases in the sign-off command's own bench and mutant checks
 (they are not in ``design.json``), the rest of the draw's survivors, and a
 whole sign-off run.
+
+Lane clock gates (release 1.3)
+------------------------------
+
+Release 1.3 gates the lane's holding register groups (commit 94546e5, 29
+gates a lane, 116 over the four lanes). We merged that commit into this
+branch (commit 9d4053e) and ran the lane's mutant check on it::
+
+    signoff run signoff/jam_lane.toml -j 4 --only mutants --out build/signoff_mutants
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - release 1.2 (c41b4f0)
+     - release 1.3 RTL (9d4053e)
+     - bar
+   * - all
+     - 26 of 30, survivors 9, 11, 27, 29
+     - 25 of 30 (3 proved equivalent, 1 set aside), survivors 9, 11, 26,
+       28, 31
+     - 26 of 30, failed
+   * - control
+     - 20 of 20
+     - 19 of 20, survivor 96
+     - 14 of 20, passed
+
+The check took 648 s. The draw moved with the new text: survivors 28 and 31
+are 1.2's 27 and 29 on lines that moved (``fw_valid`` stuck at 1 in
+``cfg_word``, ``dup_ce`` stuck at 1 out of reset), and 9 and 11 are as
+before. Two are new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - place
+     - change
+   * - 26
+     - ``frame_decoder.sv:577``
+     - ``~rst_n`` inverted in the enable of the frame start gate, which then
+       opens in every cycle out of reset and stays shut in reset unless a
+       frame starts
+   * - 96 (control)
+     - ``lane_registers.sv:282``
+     - bit 24 of an event counter stuck at 0
+
+Mutant 26 reloads ``start_time`` and ``frame_time_valid`` in every cycle, and
+a core reset leaves them. The two reach the ports only through the time of a
+frame's words after its start: ``frame_time_valid`` gates each word's time
+valid, and a word without one is stored in the delay line with a time 16 ns
+before its write, so it becomes due earlier and waits behind the word ahead
+of it. ``start_time`` gives the time of a closing word only where no data is
+held, and a wrong time there falls outside the delay line's 48 ns sanity
+bound and takes the same fallback. No run shows either, and no stimulus
+within the specification was found that does. The tie to 0 of the same gate
+(below) passes all twelve runs too.
+
+The new case is the reset read-back check (``make reset-readback``, bench
+README, section Reset read-back). It requires every register behind a new
+lane gate to hold its reset value in each cycle of its reset, which the
+specification asks of every register of a domain. ``make
+reset-readback-mutant`` applies mutant 26 in lane 0 with
+``scripts/mutant_bench.py`` (its edit is written from the row of this draw):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - reset runs and ``reset_readback``
+     - reset values
+   * - 26
+     - all four pass
+     - FAIL on lane 0's ``start_time`` and ``frame_time_valid`` alone, in
+       every reset cycle of every run (149 in ``reset_core``)
+   * - start gate tied to 0
+     - all four pass
+     - the same two registers alone
+
+The target passed (exit 0) on commit af6d201, with this draw's table. The
+sign-off draw runs the locked run list, so 26 stays a survivor there, and the
+lane's mutant check fails its bar at 25 of 30 on the RTL of 94546e5. That is
+open: neither the draw nor the bench may change to remove it.
+
+Mutant 96 needs 2^24 counts of one event for the bit to be loaded, about
+335 ms of frames at the lane's rate, so no run can reach it. It is within the
+control bar, and no case was written.
+
+Enable mutants of the lane's gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/enable_mutants.py`` now takes the gates new since release 1.2
+(commit c41b4f0) by default and mutates lane 0 for the four lanes, so the
+116 new gates give 10 representatives and 20 mutants. Run on commit 76a02d3
+with ``python3 scripts/enable_mutants.py`` (``build/enable_mutants/summary.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate in ``u_lane0``
+     - gates
+     - tie to 0: bench runs failed
+     - tie to 1: bench runs failed
+   * - ``u_fcs_check.u_check_gate``
+     - 4
+     - 12 of 12
+     - 0 of 12
+   * - ``u_fcs_check.u_input_gate``
+     - 4
+     - 11 of 12
+     - 0 of 12
+   * - ``u_fcs_generator.u_fcs_gate``
+     - 4
+     - 12 of 12
+     - 0 of 12
+   * - ``u_frame_decision.g_matcher[0].u_matcher.u_count_gate``
+     - 16
+     - 7 of 12
+     - 10 of 12
+   * - ``u_frame_decision.u_registers.g_event[0].u_gate``
+     - 68
+     - 11 of 12
+     - 11 of 12
+   * - ``u_frame_decision.u_word_gate``
+     - 4
+     - 8 of 12
+     - 0 of 12
+   * - ``u_frame_decoder.u_delayed_gate``
+     - 4
+     - 11 of 12
+     - 0 of 12
+   * - ``u_frame_decoder.u_start_gate``
+     - 4
+     - 0 of 12
+     - 0 of 12
+   * - ``u_frame_decoder.u_zero_gate``
+     - 4
+     - 11 of 12
+     - 0 of 12
+   * - ``u_frame_editor.u_length_gate``
+     - 4
+     - 4 of 12 (workload, actions, templates, reset_tx)
+     - 0 of 12
+
+The gate activity check failed on the mutated gate alone for all 20. Every
+tie to 1 is caught by it, and the counters' ties to 1 fail the bench too,
+since their gate is the counter's only load enable. Every tie to 0 fails the
+bench but the frame start gate's, which the reset values catch as they catch
+mutant 26.
+
+Gate activity of the lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make gate-activity`` on commit 9d4053e passed for all 847 gates (211 of
+the top, 159 a lane) over the twelve runs. In ``test=workload`` (15,676 core
+cycles) the lanes' gates by kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - gates
+     - open cycles, summed
+     - share of cycles open
+   * - lane_entry (1.1)
+     - 352
+     - 91,090
+     - 1.75%
+   * - lane_setting (1.1)
+     - 168
+     - 10,752
+     - 0.41%
+   * - lane_counter (1.3)
+     - 84
+     - 5,854
+     - 0.44%
+   * - lane_stage (1.3)
+     - 24
+     - 34,581
+     - 9.19%
+   * - lane_register (1.3)
+     - 8
+     - 811
+     - 0.65%
+
+Every new gate opens in the workload, 64 of those cycles being the lane's
+reset. Eleven event counters count nothing there and open only in the reset,
+but each of the 29 new gates of a lane loads beyond its reset in some run.
+The FCS check's input stage opens most, in 26% of the cycles, since it loads
+with every frame word. ``make gate-activity-fails`` still fails on
+``u_dup_buffer2``'s gate alone.
+
+Not run: the enable mutants of the gates with higher indices and of lanes 1
+to 3, the lane's gates of release 1.1, and a whole sign-off run.
