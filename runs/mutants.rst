@@ -1059,15 +1059,15 @@ before. Two are new:
      - bit 24 of an event counter stuck at 0
 
 Mutant 26 reloads ``start_time`` and ``frame_time_valid`` in every cycle, and
-a core reset leaves them. The two reach the ports only through the time of a
-frame's words after its start: ``frame_time_valid`` gates each word's time
-valid, and a word without one is stored in the delay line with a time 16 ns
-before its write, so it becomes due earlier and waits behind the word ahead
-of it. ``start_time`` gives the time of a closing word only where no data is
-held, and a wrong time there falls outside the delay line's 48 ns sanity
-bound and takes the same fallback. No run shows either, and no stimulus
-within the specification was found that does. The tie to 0 of the same gate
-(below) passes all twelve runs too.
+a core reset leaves them. By reading the RTL, they reach the ports only
+through the times of a frame's words. ``frame_time_valid`` gates each
+non-start word's time valid, and a word without one is stored in the delay
+line with a time 16 ns before its write, so it becomes due earlier and still
+waits behind the word ahead of it. ``start_time`` gives the time of a
+closing word only where no data is held. No run shows either, and no
+stimulus within the specification was found that does. The tie to 0 of the
+same gate (below) passes all twelve runs too. That the two cannot change the
+lane's ports was argued, not proved.
 
 The new case is the reset read-back check (``make reset-readback``, bench
 README, section Reset read-back). It requires every register behind a new
@@ -1095,9 +1095,9 @@ sign-off draw runs the locked run list, so 26 stays a survivor there, and the
 lane's mutant check fails its bar at 25 of 30 on the RTL of 94546e5. That is
 open: neither the draw nor the bench may change to remove it.
 
-Mutant 96 needs 2^24 counts of one event for the bit to be loaded, about
-335 ms of frames at the lane's rate, so no run can reach it. It is within the
-control bar, and no case was written.
+Mutant 96 needs 2^24 counts of one event before the bit is loaded, about
+0.4 s of minimum-size frames at line rate, so no run can reach it. It is
+within the control bar, and no case was written.
 
 Enable mutants of the lane's gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
