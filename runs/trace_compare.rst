@@ -162,3 +162,37 @@ Not covered
 * The comparison sees only ``tx_word0`` to ``tx_word3``. Scan outputs and
   shift mode are not compared, and the bench never raises ``scan_en``.
 * Only the RTL is compared, not the synthesized or routed netlists.
+
+Lane clock gates (release 1.3)
+------------------------------
+
+With the lane's gates of commit 94546e5 merged, every run still gives release
+1.1's words. We kept 476427b as the reference. Release 1.2 gives the same
+413,504 words as 1.1 in every run, so both references give the same verdict,
+and 1.1, the last RTL without any register gate, compares the gates of both
+levels with the ungated design in one step. ``scripts/trace_compare.py`` now
+names the reference's release in its lines, so a run against c41b4f0 reads
+as 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - commit
+     - result
+   * - ``make trace-compare``
+     - 76a02d3
+     - 12 of 12 runs equal, 413,504 words
+   * - ``scripts/trace_compare.py --reference c41b4f0``
+     - af6d201
+     - 12 of 12 runs equal, 413,504 words, 1.2 at c41b4f0
+   * - ``make trace-compare TRACE_FLAGS="--random-start 3"``, and seed 11
+     - af6d201
+     - 12 of 12 runs equal from random start values, both seeds
+   * - ``make trace-compare-fails``
+     - af6d201
+     - passed, ``config`` and ``twins`` failed as required
+
+Commit af6d201 differs from 76a02d3 only in checks and documents. The
+comparison against c41b4f0 built one bench for each side in 37 s and ran the
+24 runs in 17 s.
