@@ -193,6 +193,6 @@ as 1.2.
      - af6d201
      - passed, ``config`` and ``twins`` failed as required
 
-Commit af6d201 differs from 76a02d3 only in checks and documents. The
-comparison against c41b4f0 built one bench for each side in 37 s and ran the
-24 runs in 17 s.
+Commit af6d201 differs from 76a02d3 only in checks and documents. On
+76a02d3 the new side's bench built in 37 s and the 24 runs took 17 s. Against
+c41b4f0 the release 1.2 bench built in 38 s.
