@@ -195,4 +195,4 @@ as 1.2.
 
 Commit af6d201 differs from 76a02d3 only in checks and documents. On
 76a02d3 the new side's bench built in 37 s and the 24 runs took 17 s. Against
-c41b4f0 the release 1.2 bench built in 38 s.
+c41b4f0 the release 1.2 bench built in 39 s.
