@@ -426,7 +426,7 @@ def main():
     statuses = []
     with ThreadPoolExecutor(max_workers=arguments.parallel) as pool:
         for (label, *_), (status, note) in zip(work, pool.map(run, work)):
-            print(f"{status:<8}{label:<20}{note}", flush=True)
+            print(f"{status:<8}{label:<19} {note}", flush=True)
             statuses.append(status)
     return 0 if all(status == "PASS" for status in statuses) else 1
 
