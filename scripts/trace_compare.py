@@ -207,6 +207,7 @@ def main():
     parser.add_argument("--reference", default="476427b",
                         help="commit of the reference RTL (release 1.1, whose words release 1.2 gives in every run)")
     parser.add_argument("--new-commit", help="take the new RTL from this commit instead of the working tree")
+    parser.add_argument("--new-rtl", help="take the new RTL from this folder, such as a mutated copy of rtl/")
     parser.add_argument("--work", required=True)
     parser.add_argument("--builds", help="folder of the built benches, kept between calls (default WORK/builds)")
     parser.add_argument("--jobs", type=int, default=4, help="runs side by side, and build jobs")
@@ -227,6 +228,13 @@ def main():
             new_name = git("rev-parse", "--short", arguments.new_commit).strip()
             reference_tree(arguments.new_commit, work / "new_source")
             new_files, plusargs = design_files(work / "new_source")
+        elif arguments.new_rtl:
+            new_name = arguments.new_rtl
+            _, plusargs = design_files(ROOT)
+            new_files = [Path(arguments.new_rtl).resolve() / path.name for path in design_files(ROOT)[0]]
+            missing = [str(path) for path in new_files if not path.is_file()]
+            if missing:
+                raise Stop(f"{arguments.new_rtl} has no {', '.join(missing)}")
         else:
             new_name = working_tree_name()
             new_files, plusargs = design_files(ROOT)
