@@ -87,13 +87,12 @@ PROOFS = {
     },
 }
 
-DEFAULT = {"depth": 6}
-
 # The CRC's XOR trees stall the SMT solver's induction step, and dprove settles them.
 PROOFS.update({
     "fcs_check": {"engine": "dprove"},
     "fcs_generator": {"engine": "dprove"},
 })
+DEFAULT = {"depth": 6}
 LANE_TOP = "jam_lane"
 
 # The top's own change is wiring, so its text is compared with the release instead: every added line must
@@ -197,7 +196,7 @@ def value_of(expression, values):
         if name not in values:
             return None
         text = re.sub(rf"\b{name}\b", str(values[name]), text)
-    if not re.fullmatch(r"[\d\s+\-*/()<>clog2]*", text):
+    if not re.fullmatch(r"(?:[\d\s+\-*/()<>]|clog2)*", text):
         return None
     try:
         return int(eval(text.replace("/", "//"), {"__builtins__": {}}, {"clog2": lambda x: max(0, (x - 1).bit_length())}))
