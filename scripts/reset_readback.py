@@ -17,8 +17,8 @@ PROBE = ROOT / "tb" / "reset_value_probe.sv"
 RUNS = ["test=reset_core", "test=reset_tx", "test=reset_rx", "test=reset_readback"]
 
 # GATED REGISTERS
-# The registers behind each clock gate that the lane gained in release 1.3, with their reset values. Each
-# must hold that value in every cycle of its module's reset, in every reset run. A {name} in the pattern
+# The registers behind each clock gate that the lane gained in release 1.3. Every one of them resets to zero,
+# and must hold zero in every cycle of its module's reset, in every reset run. A {name} in the pattern
 # matches a generate index, and {expression} in a register's name is worked out from it.
 LANE = "u_lane{lane:[0-3]}"
 REGISTERS = [
