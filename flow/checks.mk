@@ -246,8 +246,8 @@ pin-latency-fails:
 	grep -q '^FAIL pin_latency bench: no bench log .*run.test=alignment.log$$' $(CHECKS)/latency_case/missing.out
 
 # GATE ACTIVITY
-# Every clock gate of the top must open in exactly the cycles in which its group loads or is accessed, in
-# every bench run, and open at least once in test=workload.
+# Every clock gate of the top and of the four lanes must open in exactly the cycles in which its group loads
+# or is accessed, in every bench run, and open at least once in test=workload where its group loads there.
 GATE_ACTIVITY = $(PYTHON) scripts/gate_activity.py --jobs $(THREADS)
 GATE_CASE := u_dup_buffer2.u_clock_gate
 
@@ -350,12 +350,13 @@ mutant-cases:
 	    --work $(CHECKS)/mutant_cases
 
 # PROOFS AGAINST THE RELEASE
-# Each module of the top that may change is proved by induction against its release copy, with the clock
-# gate cell's latch, the reset free after 4 cycles and the scan inputs at 0. An undecided proof fails the
-# target. In the kept cases an entry gate of the read queue, and one of the parser's write queue, has lost
-# its reset term, and the SRAM's gate opens on we alone. Each must fail.
+# Each module of the top that may change is proved by induction against its copy in release 1.1, and each
+# lane module whose file differs from release 1.2 against that copy, with the clock gate cell's latch, the
+# reset free after 4 cycles and the scan inputs at 0. An undecided proof fails the target. In the kept cases
+# an entry gate of the read queue, one of the parser's write queue and the lane's event counter gates have
+# lost their reset term, and the SRAM's gate opens on we alone. Each must fail.
 PROVE_CHANGED = $(PYTHON) scripts/prove_changed.py --parallel 2 --jobs 2
-PROVE_CASES := read-queue-reset write-queue-reset sram-gate-write
+PROVE_CASES := read-queue-reset write-queue-reset sram-gate-write lane-counter-reset
 
 .PHONY: prove-changed prove-changed-fails
 
@@ -387,3 +388,55 @@ lane-clock: $(LANE)/final.odb $(LANE)/final.spef
 	        || { tail -20 $(CHECKS)/lane_clock/$$corner.log; exit 1; }; \
 	done
 	cat $(CHECKS)/lane_clock/SS.tsv; tail -n +2 $(CHECKS)/lane_clock/FF.tsv
+
+# RESET READ-BACK
+# The reset runs and test=reset_readback, which reads every lane register back right after a reset of the
+# core, of lane 2's receive side and of the transmit side, each alone in mid-traffic. Every run must pass,
+# and every register behind a gate that the lanes gained in release 1.3 must hold its reset value in each
+# cycle of its reset.
+RESET_READBACK = $(PYTHON) scripts/reset_readback.py --jobs $(THREADS)
+READBACK_CASE := tests/cases/counter_gate_unreset
+
+.PHONY: reset-readback reset-readback-fails
+
+reset-readback:
+	$(RESET_READBACK) --work $(CHECKS)/reset_readback
+
+# The kept register bank's event counter gates open on their pulses alone, so a reset leaves the counts.
+# test=reset_readback must fail, and so must the counters' reset values.
+reset-readback-fails:
+	@mkdir -p $(CHECKS)/readback_case
+	$(PYTHON) $(READBACK_CASE)/generate.py --out $(CHECKS)/readback_case/lane_registers.sv
+	! $(RESET_READBACK) --replace $(CHECKS)/readback_case/lane_registers.sv --work $(CHECKS)/readback_case/work \
+	    > $(CHECKS)/readback_case/check.out
+	grep '^FAIL' $(CHECKS)/readback_case/check.out | head -20
+	grep -q '^FAIL reset_readback bench test=reset_readback: fail' $(CHECKS)/readback_case/check.out
+	grep -q '^FAIL reset_readback u_lane0.u_frame_decision.u_registers.g_event\[0\].u_gate:event_count\[0\]: ' \
+	    $(CHECKS)/readback_case/check.out
+	test -z "$$(grep '^FAIL reset_readback u_' $(CHECKS)/readback_case/check.out | grep -v ':event_count\[')"
+
+# Two mutants of the frame decoder's start gate that every run passes: lane mutant 26 of release 1.3's draw,
+# whose gate opens in every cycle out of reset and stays shut in it, and the gate's enable tied to 0 in
+# lane 0. On each, every run must pass, and lane 0's frame start registers must fail their reset values and
+# nothing else. The row of mutant 26 comes from the lane's mutants.csv of a sign-off run, and a draw whose
+# row has moved stops the check.
+LANE_MUTANTS ?= $(SIGNOFF_BUILD)/jam_lane/mutants/mutants.csv
+START_GATE := u_lane0.u_frame_decoder.u_start_gate
+START_FAILS := $(START_GATE):frame_time_valid: $(START_GATE):start_time:
+
+# $(1) folder of the mutated RTL, $(2) work folder
+define start_gate_case
+! $(RESET_READBACK) --rtl $(1) --work $(2)/work > $(2)/check.out
+grep -E '^(run|FAIL)' $(2)/check.out
+! grep -q '^FAIL reset_readback bench ' $(2)/check.out
+test "$$(grep '^FAIL reset_readback u_' $(2)/check.out | cut -d' ' -f3 | sort -u | tr '\n' ' ')" = "$(START_FAILS) "
+endef
+
+.PHONY: reset-readback-mutant
+
+reset-readback-mutant:
+	@mkdir -p $(CHECKS)/readback_mutant $(CHECKS)/readback_tied
+	$(PYTHON) scripts/mutant_bench.py jam_lane 26 --csv $(LANE_MUTANTS) --apply-only --out $(CHECKS)/readback_mutant/apply
+	$(call start_gate_case,$(CHECKS)/readback_mutant/apply/rtl,$(CHECKS)/readback_mutant)
+	$(PYTHON) scripts/enable_mutants.py --apply-only --gate $(START_GATE) --value 0 --out $(CHECKS)/readback_tied/apply
+	$(call start_gate_case,$(CHECKS)/readback_tied/apply/rtl,$(CHECKS)/readback_tied)
