@@ -10,8 +10,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # CELL AREA WITH SCAN FLOPS
-# The flops are swapped after the floorplan, so the outline is sized for
-# the scan flops they will become.
+# The flops are swapped after the floorplan, so they count as the scan
+# flops they will become. The outline is fixed, so the figure is only
+# reported here, and the floorplan check holds it with the spares.
 proc master_area {master} {
   global dbu
   return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -39,13 +40,8 @@ foreach lib [$db getLibs] {
   }
 }
 set row_height [expr {double([$row_site getHeight]) / $dbu}]
-
-# Width steps keep the core on both the site grid and the M5 pitch, so
-# that the south pins stay on track in every orientation.
-set core_area [expr {$cell_area * 100.0 / $lane_utilization}]
-set rows [expr {2 * round(sqrt($core_area / $lane_aspect) / $row_height / 2.0)}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {$lane_width_step * round($core_area / $core_height / $lane_width_step)}]
+set core_width $lane_core_width
+set core_height $lane_core_height
 set die_width [expr {$core_width + 2 * $lane_margin_x}]
 set die_height [expr {$core_height + 2 * $lane_margin_y}]
 
@@ -54,8 +50,8 @@ initialize_floorplan -site $site \
   -core_area [list $lane_margin_x $lane_margin_y \
     [expr {$lane_margin_x + $core_width}] [expr {$lane_margin_y + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
-puts [format "lane die %.3f x %.3f um, core %.3f x %.3f um, %d rows, utilization %.1f%%" \
-  $die_width $die_height $core_width $core_height $rows \
+puts [format "lane die %.3f x %.3f um, core %.3f x %.3f um, %d rows, netlist at %.2f%% of the core" \
+  $die_width $die_height $core_width $core_height [llength [$block getRows]] \
   [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 
 # TAPS

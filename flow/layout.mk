@@ -46,9 +46,13 @@ $(eval $(call layout_rules,$(LANE),scan_swap.tcl,scan_swap,$(LANE_ENV),$(LANE)/2
 $(eval $(call layout_rules,$(LANE),place.tcl,place,$(LANE_ENV) SHIFT_SDC=$(LANE_SHIFT_SDC),$(LANE)/3_place.odb,\
     $(LANE)/2_scan.odb $(LANE_SDC) $(LANE_SHIFT_SDC) $(LAYOUT_COMMON)))
 
+# Spares are placed on the globally placed database and fixed before the stitch legalizes the rest.
+$(eval $(call layout_rules,$(LANE),spares.tcl,spares,$(LANE_ENV),$(LANE)/3_spares.odb $(LANE)/spares.tsv,\
+    $(LANE)/3_place.odb $(LAYOUT_COMMON)))
+
 $(eval $(call layout_rules,$(LANE),scan_stitch.tcl,scan_stitch,$(LANE_ENV),\
-    $(LANE)/4_stitched.odb $(LANE)/placed.def $(LANE)/placed.v $(LANE)/scan_chains.tsv,\
-    $(LANE)/3_place.odb $(LANE_SDC) $(LAYOUT_COMMON)))
+    $(LANE)/4_stitched.odb $(LANE)/placed.def $(LANE)/placed.v $(LANE)/scan_chains.tsv $(LANE)/scan_unchained.tsv,\
+    $(LANE)/3_spares.odb $(LANE_SDC) $(LAYOUT_COMMON)))
 
 $(eval $(call layout_rules,$(LANE),timing.tcl,timing.func,$(LANE_ENV) STAGE=4_stitched MODE=func,\
     $(LANE)/timing.func.summary.tsv,$(LANE)/4_stitched.odb $(LANE_SDC) $(LAYOUT_COMMON)))
@@ -87,9 +91,12 @@ $(eval $(call layout_rules,$(TOP),scan_swap.tcl,scan_swap,$(TOP_ENV),$(TOP)/2_sc
 $(eval $(call layout_rules,$(TOP),place.tcl,place,$(TOP_ENV) SHIFT_SDC=$(TOP_SHIFT_SDC),$(TOP)/3_place.odb,\
     $(TOP)/2_scan.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_VIEWS) $(TOP_COMMON)))
 
+$(eval $(call layout_rules,$(TOP),spares.tcl,spares,$(TOP_ENV),$(TOP)/3_spares.odb $(TOP)/spares.tsv,\
+    $(TOP)/3_place.odb $(TOP_VIEWS) $(TOP_COMMON)))
+
 $(eval $(call layout_rules,$(TOP),scan_stitch.tcl,scan_stitch,$(TOP_ENV),\
-    $(TOP)/4_stitched.odb $(TOP)/placed.def $(TOP)/placed.v $(TOP)/scan_chains.tsv,\
-    $(TOP)/3_place.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_COMMON)))
+    $(TOP)/4_stitched.odb $(TOP)/placed.def $(TOP)/placed.v $(TOP)/scan_chains.tsv $(TOP)/scan_unchained.tsv,\
+    $(TOP)/3_spares.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_COMMON)))
 
 $(eval $(call layout_rules,$(TOP),timing.tcl,timing.func,$(TOP_ENV) STAGE=4_stitched MODE=func,\
     $(TOP)/timing.func.summary.tsv,$(TOP)/4_stitched.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_COMMON)))

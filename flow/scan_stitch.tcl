@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 
-read_db $::env(OUT_DIR)/3_place.odb
+read_db $::env(OUT_DIR)/3_spares.odb
 read_checked_sdc $::env(SDC)
 
 set db [ord::get_db]
@@ -8,12 +8,32 @@ set block [ord::get_db_block]
 
 set chain_clocks [set $::env(LEVEL)_scan_chains]
 
+# SPARE FLOPS
+# A spare flop has its clock pin tied low and no function until an ECO
+# takes it, so it joins no chain.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend spare_flops [$inst getName]
+  }
+}
+set unchained [open $::env(OUT_DIR)/scan_unchained.tsv w]
+puts $unchained "instance\tcell\treason"
+foreach name [lsort $spare_flops] {
+  puts $unchained "$name\t[[[$block findInst $name] getMaster] getName]\tspare flop, clock pin tied low"
+}
+close $unchained
+puts "spare flops left off the chains: [llength $spare_flops]"
+
 # FLOPS BY CLOCK
 set clock_of {}
 foreach clock [lsort -unique [dict values $chain_clocks]] {
   set flops($clock) {}
   foreach cell [all_registers -clock $clock -cells] {
     set inst [sta::sta_to_db_inst $cell]
+    if {[$inst getName] in $spare_flops} {
+      continue
+    }
     if {[string match SDFH* [[$inst getMaster] getName]]} {
       if {[dict exists $clock_of [$inst getName]]} {
         error "scan flop [$inst getName] is clocked by more than one clock"

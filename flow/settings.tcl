@@ -7,11 +7,12 @@ set pin_hor_layer M4
 set pin_ver_layer M5
 
 # LANE FLOORPLAN
-set lane_utilization 58.0           ;# percent of the core, the netlist's cells with scan flops
-set lane_width_step 0.432           ;# um, the site and M5 pitches' common step
-set lane_aspect 3.0                 ;# core width over height
+# Release 1.1's outline: 415 M5 pitches by 222 rows.
+set lane_core_width 179.280
+set lane_core_height 59.940
 set lane_margin_x 0.864
 set lane_margin_y 0.54
+set lane_utilization 58.0           ;# percent of the core at most, the netlist's cells with scan flops and the spares
 set lane_west_pins {rx_clk rx_rst_n rx_word*}
 set lane_east_pins {tx_word*}
 set lane_top_layer M5
@@ -57,6 +58,33 @@ set repair_slew_margin 10
 set repair_cap_margin 10
 set cts_setup_margin 20             ;# ps kept for routing
 set cts_hold_margin 10              ;# ps, hold reads worse at the top than alone
+
+# SPARES
+# One cluster, in the order its cells stand in the row: kind, cell, count.
+# The high tie holds the inputs of the kinds in spare_high_kinds, the low
+# tie all others, the flop's clock among them.
+set spare_cells {
+  inv INVx1_ASAP7_75t_L 2
+  buf BUFx4_ASAP7_75t_L 1
+  nand2 NAND2x1_ASAP7_75t_L 2
+  nor2 NOR2x1_ASAP7_75t_L 2
+  tielo TIELOx1_ASAP7_75t_R 1
+  tiehi TIEHIx1_ASAP7_75t_R 1
+  aoi21 AOI21x1_ASAP7_75t_L 1
+  oai21 OAI21x1_ASAP7_75t_L 1
+  aoi22 AOI22x1_ASAP7_75t_L 1
+  xor2 XOR2x1_ASAP7_75t_L 1
+  dff DFFHQNx1_ASAP7_75t_R 1
+}
+set spare_high_kinds {nand2 aoi21 aoi22}
+set spare_pitch 18.0                ;# um along the rows
+set spare_row_pitch 22.0            ;# um between rows of clusters, every other row offset by half a pitch
+set spare_row_edge 8.0              ;# um from the core's south and north edges to the outer rows
+set spare_reach 15.0                ;# um from every cell to the nearest cluster
+set spare_register_reach 10.0       ;# um from the registers of spare_registers
+set spare_reach_margin 1.0          ;# um held back at placement for later moves
+set spare_registers {u_frame_decision.g_matcher* u_frame_decision.u_sequencer.* u_frame_decision.u_registers.event_count*}
+set spare_register_masters {DFF* SDF*}
 
 # ROUTING
 # The lane's ports crowd the horizontal layers at the south edge. M2 keeps

@@ -14,6 +14,9 @@ set top_sram_orients {MY R0}        ;# duplicate buffer west, template store eas
 set top_sram_ends {west east west east}
 set top_top_layer M7
 
+# TOP SPARES
+set top_spare_row_pitch 40.0        ;# um between the band's rows of clusters
+
 # TOP POWER
 set top_m5_pitch 5.4
 set top_m6_width 0.288
