@@ -43,15 +43,19 @@ set fishbone_sram_gate ICGx4_ASAP7_75t_R ;# each SRAM's clock gate, its leaf dri
 set fishbone_sram_gates {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 # ps at SS from the lane's core_clk pin, as the top's own timing with the lane's views sees it, to each SRAM's
 # clock pin, late: release 1.1's offset from the lane's mean register arrival (commit 476427b, flat timing on
-# its sign-off parasitics), plus the lane's mean arrival behind its pin in flat timing of this release's
-# layouts (295 ps for lanes 0 and 3, 275 ps for 1 and 2), less the 18 ps (lanes 0 and 3) and 7.5 ps (1 and 2)
-# by which the top's own timing puts the lane's pin later than flat timing does
+# its sign-off parasitics), plus the lane's mean arrival behind its pin in flat timing (295 ps for lanes 0 and
+# 3 and 275 ps for 1 and 2 on release 1.2's lane, and 5.1 ps more on this release's, whose own mean at SS is
+# 281.7 ps against 276.6, make lane-clock), less the 18 ps (lanes 0 and 3) and 7.5 ps (1 and 2) by which the
+# top's own timing puts the lane's pin later than flat timing does
 set fishbone_sram_offsets {
-  u_dup_buffer0 169.7 u_dup_buffer1 199.9 u_dup_buffer2 180.7 u_dup_buffer3 172.5
-  u_template_store0 170.5 u_template_store1 200.7 u_template_store2 182.0 u_template_store3 173.0
+  u_dup_buffer0 174.8 u_dup_buffer1 205.0 u_dup_buffer2 185.8 u_dup_buffer3 177.6
+  u_template_store0 175.6 u_template_store1 205.8 u_template_store2 187.1 u_template_store3 178.1
 }
 set fishbone_spacing *2                 ;# feed, trunk and lane ribs
-set lane_clock_mean 232                 ;# ps at SS behind a lane's core_clk pin, mean over the routed lane's registers
+# The top's registers are balanced to a lane's pin plus lane_clock_mean, derated: the routed lane's mean
+# register arrival at SS behind its pin (make lane-clock, 281.7 ps on this release's lane) less the 44.6 ps by
+# which the top's registers have led it since release 1.1 (276.6 and 232 ps on release 1.2's lane)
+set lane_clock_mean 237.1               ;# ps
 set useful_skew_limit 60                ;# ps, keeps every register within 100 ps over all levels
 set useful_skew_margin 50               ;# ps left on the paths that a skewed register starts
 set useful_skew_stage 25                ;# ps, a delay stage before a few clock pins at SS

@@ -7,22 +7,27 @@
 # in this stage's timing (the lanes' views, this flow's extraction): release
 # 1.1's offset from the lane's mean register arrival, as the clock figures
 # take it from flat timing on sign-off's extraction at each corner, carried
-# into this timing by the difference between the two on the layout of commit
-# a2d69b0. There the flow's offsets were, at SS and FF, dup 171.0/87.4,
-# 203.3/103.8, 181.6/96.9, 174.3/78.4 and template 174.0/89.0, 200.1/102.7,
-# 181.2/96.3, 175.8/82.2, and the clock figures found the SRAMs off 1.1 by
-# -4.4/-7.0, +3.9/-3.5, +2.2/-0.5, -2.8/-7.3 and -2.6/-6.4, +0.2/-5.3,
-# +0.3/-2.5, -1.7/-3.8 ps; each target is the first less the second.
+# into this timing by the difference between the two on this release's
+# first top layout on its own lane (the spare cells' commit 1f62189 with
+# the targets of release 1.2 moved by the lane's own change of mean). There
+# the flow's offsets after the trim were, at SS and FF, dup 182.3/94.6,
+# 207.1/106.1, 182.2/95.1, 183.5/87.7 and template 183.4/95.4, 208.3/107.7,
+# 189.6/100.4, 181.2/90.3, and the clock figures on sign-off's extraction
+# found the SRAMs off 1.1 by -1.9/-2.9, -3.1/-5.1, -10.7/-8.4, -4.8/-2.7 and
+# -1.5/-2.9, -2.3/-4.1, -3.9/-3.9, -7.4/-0.4 ps; each target is the first
+# less the second. The lanes' own means behind their pins moved by 0.2,
+# 9.5, 10.4 and 3.6 ps at SS in flat timing from release 1.2's lane, which
+# is most of the change from release 1.2's targets.
 source $::env(FLOW_DIR)/top_fishbone.tcl
 set sram_targets {
-  u_dup_buffer0     {ss_func 175.4 ff_func  94.4}
-  u_dup_buffer1     {ss_func 199.4 ff_func 107.3}
-  u_dup_buffer2     {ss_func 179.4 ff_func  97.4}
-  u_dup_buffer3     {ss_func 177.1 ff_func  85.7}
-  u_template_store0 {ss_func 176.6 ff_func  95.4}
-  u_template_store1 {ss_func 199.9 ff_func 108.0}
-  u_template_store2 {ss_func 180.9 ff_func  98.8}
-  u_template_store3 {ss_func 177.5 ff_func  86.0}
+  u_dup_buffer0     {ss_func 184.2 ff_func  97.5}
+  u_dup_buffer1     {ss_func 210.2 ff_func 111.2}
+  u_dup_buffer2     {ss_func 192.9 ff_func 103.5}
+  u_dup_buffer3     {ss_func 188.3 ff_func  90.4}
+  u_template_store0 {ss_func 184.9 ff_func  98.3}
+  u_template_store1 {ss_func 210.6 ff_func 111.8}
+  u_template_store2 {ss_func 193.5 ff_func 104.3}
+  u_template_store3 {ss_func 188.6 ff_func  90.7}
 }
 # The clock figures' bounds at each corner weigh the two errors. A gate size
 # or a plain stage moves FF by a third of what it moves SS, and the SRAMs
