@@ -89,10 +89,12 @@ $(ECO_TRIAL)/final.slack.tsv: $(ECO_TRIAL)/final.def flow/eco_trial_timing.tcl $
 	$(call layout_stage,$(ECO_TRIAL),eco_trial_timing.tcl,eco_trial_timing,$(LANE_MODES_ENV) PATCH=$(ECO_TRIAL)/patch.tsv)
 	cat $@
 
+# The held route's result must change nothing but the patch's nets. The router's own route is kept as a
+# record of what it would have moved, a clock net among them, and fails nothing.
 $(ECO_TRIAL)/%.changes.txt: $(ECO_TRIAL)/base.def $(ECO_TRIAL)/%.def scripts/def_changes.py
 	$(PYTHON) scripts/def_changes.py $(ECO_TRIAL)/base.def $(ECO_TRIAL)/$*.def --cells '$(ECO_TRIAL_SPARES)' \
 	    $(ECO_TRIAL_HELD_CELLS) --moved $(ECO_TRIAL)/$*.moved.txt > $@.new; status=$$?; \
-	    echo "$*.def: $$(tail -1 $@.new)"; mv $@.new $@; exit $$status
+	    echo "$*.def: $$(tail -1 $@.new)"; mv $@.new $@; test $* = routed || exit $$status
 
 $(ECO_TRIAL)/final.gds: $(ECO_TRIAL)/final.def flow/gds.py
 	$(PYTHON) flow/gds.py --def $< --top jam_lane --tech $(KLAYOUT_TECH) --lef $(CELL_LEFS) --gds $(CELL_GDS) \

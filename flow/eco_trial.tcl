@@ -46,6 +46,11 @@ set forms {
   NOR2 {NOR2 {A {0} B {1}} AOI21 {A1 {0} A2 {0} B {1}} AOI22 {A1 {0} A2 {0} B1 {1} B2 {1}}}
 }
 set form_penalty {NOR2 0 AOI21 3000 AOI22 3000}
+
+# An x1 spare gate drives at most this many pins. Past it the gate drives
+# a cluster's BUFx4 alone, and the buffer drives the loads: a NOR2x1 into
+# 29 pins gave a 239 ps slew and missed setup at SS by 8 ps.
+set spare_gate_loads 16
 set spares {}
 foreach inst [$block getInsts] {
   if {[string match $::env(SPARES) [$inst getName]]} {
@@ -138,17 +143,55 @@ foreach gate $gates {
   }
   touch $output
 
+  # A gate with many loads drives the nearest free spare buffer
+  set load_net $output
+  set buffer_text ""
+  if {[llength $load_pins] > $spare_gate_loads} {
+    set buffer ""
+    set buffer_cost 1e18
+    foreach candidate $spares {
+      lassign $candidate inst kind
+      if {$kind ne "BUF" || [lsearch -exact $used [$inst getName]] >= 0} {
+        continue
+      }
+      lassign [centre $inst] buffer_x buffer_y
+      set cost [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+      if {$cost < $buffer_cost} {
+        set buffer_cost $cost
+        set buffer $inst
+      }
+    }
+    if {$buffer eq ""} {
+      error "no free spare buffer for $name"
+    }
+    lappend used [$buffer getName]
+    $buffer setDoNotTouch 0
+    set iterm [$buffer findITerm A]
+    touch [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $output
+    set load_net [odb::dbNet_create $block ${name}_buffered]
+    set iterm [$buffer findITerm Y]
+    touch [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $load_net
+    touch $load_net
+    lassign [centre $buffer] buffer_x buffer_y
+    set buffer_text [format ", through %s at %.2f %.2f um" [$buffer getName] \
+      [expr {$buffer_x / 1000.0}] [expr {$buffer_y / 1000.0}]]
+  }
+
   # Loads from the old nets to the new one
   foreach iterm $load_pins {
     touch [$iterm getNet]
     $iterm disconnect
-    $iterm connect $output
+    $iterm connect $load_net
   }
   lassign [centre $spare] spare_x spare_y
-  set line [format "%s %s: %s (%s) at %.2f %.2f um, %.2f um from its pins' centre; inputs %s; %d loads" \
+  set line [format "%s %s: %s (%s) at %.2f %.2f um, %.2f um from its pins' centre; inputs %s; %d loads%s" \
     $name $function [$spare getName] [[$spare getMaster] getName] [expr {$spare_x / 1000.0}] \
     [expr {$spare_y / 1000.0}] [expr {(abs($spare_x - $x) + abs($spare_y - $y)) / 1000.0}] $inputs \
-    [llength $load_pins]]
+    [llength $load_pins] $buffer_text]
   puts $report $line
   puts "eco trial: $line"
 }

@@ -11,6 +11,7 @@ not this simulation, proves the result.
 """
 
 import argparse
+import fnmatch
 import collections
 import gzip
 import random
@@ -217,11 +218,14 @@ def main():
     parser.add_argument("--clears", required=True, help="table of registers and the base pin whose net clears them")
     parser.add_argument("--out", required=True, help="patch table for the layout stage")
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files with every cell's function")
+    parser.add_argument("--spares", default="spare_*", help="name pattern of the base's spare cells")
     arguments = parser.parse_args()
 
     base = Netlist(arguments.base)
     new = Netlist(arguments.new)
-    base_registers = base.registers()
+    # Spare flops stand only in the base, clocked by their tie, and take no part in the function.
+    base_registers = {name: value for name, value in base.registers().items()
+                      if not fnmatch.fnmatchcase(name, arguments.spares)}
     new_registers = new.registers()
     failures = 0
 
