@@ -308,6 +308,36 @@ check-outline-fails: $(LANE)/final.def $(LANE_VIEWS)/jam_lane.lef
 	grep -q '^  outside: OBS layer [A-Z0-9]* line [0-9]*: .* 61.029$$' $(CHECKS)/outline_case/check.out
 	grep -q '^FAIL LEF .*: 1 shapes outside the die' $(CHECKS)/outline_case/check.out
 
+# SPARES
+# Every spare of each level against the record that placement wrote: present, of its recorded cell, FIXED at
+# its recorded place, each cluster of the settings' mix, every input on its cluster's tie of the kind's
+# polarity, no output driving a net but a tie's own, the lane's listed registers and other cells within reach
+# of a cluster, and the top's clusters in the band. SPARE_STAGE=placed checks the placed DEFs instead.
+SPARE_STAGE ?= final
+SPARE_INPUTS = --settings flow/settings.tcl flow/top_settings.tcl --platform $(PLATFORM_DIR)
+SPARE_CHECK = $(PYTHON) scripts/check_spares.py $(SPARE_INPUTS)
+SPARE_LANE_LEF = $(if $(filter placed,$(SPARE_STAGE)),$(LANE)/jam_lane.lef,$(LANE_VIEWS)/jam_lane.lef)
+SPARE_DEFS = $(LANE)/$(SPARE_STAGE).def $(LANE)/spares.tsv $(TOP)/$(SPARE_STAGE).def $(TOP)/spares.tsv $(SPARE_LANE_LEF)
+
+# Shell variable level names the level. Sets def, spares and lef for it.
+define spare_level
+def=$(LANE)/$(SPARE_STAGE).def; spares=$(LANE)/spares.tsv; lef=(); \
+if [ $$level = top ]; then def=$(TOP)/$(SPARE_STAGE).def; spares=$(TOP)/spares.tsv; \
+    lef=(--lane-lef $(SPARE_LANE_LEF)); fi
+endef
+
+.PHONY: check-spares
+
+check-spares: $(SPARE_DEFS)
+	@mkdir -p $(CHECKS)/spares
+	failed=0; for level in lane top; do \
+	    $(spare_level); \
+	    $(SPARE_CHECK) $$level $$def --spares $$spares "$${lef[@]}" > $(CHECKS)/spares/$$level.out || failed=1; \
+	    grep -v '^  ' $(CHECKS)/spares/$$level.out; \
+	done; \
+	echo "spare lists in $(CHECKS)/spares/lane.out and top.out"; \
+	test $$failed -eq 0
+
 # TRANSMIT TRACES
 # Every bench run must give the same transmit words on every lane, cycle for cycle, on the working tree's RTL
 # as on that of release 1.1, which is read from the repository's history. TRACE_FLAGS="--random-start SEED"

@@ -399,7 +399,7 @@ def lane_index(name):
     return int(match.group(1)) if match else None
 
 
-def check_top(report, design, macros, layers, settings, chains_file):
+def top_regions(design, macros, settings):
     lanes = {}
     srams = {}
     for name, component in design["components"].items():
@@ -414,6 +414,20 @@ def check_top(report, design, macros, layers, settings, chains_file):
     if sorted(lanes) != [0, 1, 2, 3] or len(srams) != 8:
         raise Unreadable(f"found lanes {sorted(lanes)} and {len(srams)} SRAMs, not lanes 0 to 3 and 8 SRAMs")
     box = {name: component_box(design, macros, name) for name in list(lanes.values()) + list(srams.values())}
+
+    # The band reaches its rows' margin beyond the SRAMs' keep-out. Rows lie on their own grid inside it.
+    band_margin = (number(settings, "top_macro_halo") + number(settings, "top_band_rows")) * design["units"]
+    band_top = max(box[name][3] for name in srams.values()) + band_margin
+    band_bottom = min(box[name][1] for name in srams.values()) - band_margin
+
+    # Port columns west and east of the lanes hold the port buffers. Every other row is the band's.
+    lanes_west = min(box[name][0] for name in lanes.values())
+    lanes_east = max(box[name][2] for name in lanes.values())
+    return lanes, srams, box, (lanes_west, band_bottom, lanes_east, band_top)
+
+
+def check_top(report, design, macros, layers, settings, chains_file):
+    lanes, srams, box, (lanes_west, band_bottom, lanes_east, band_top) = top_regions(design, macros, settings)
 
     # Lanes
     orients = settings["top_lane_orients"]
@@ -431,14 +445,6 @@ def check_top(report, design, macros, layers, settings, chains_file):
     channels = [gap(lanes[0], lanes[1]), gap(lanes[2], lanes[3])]
     band_gap = number(settings, "top_band_gap")
     halo = number(settings, "top_macro_halo")
-    # The band reaches its rows' margin beyond the SRAMs' keep-out. Rows lie on their own grid inside it.
-    band_margin = (halo + number(settings, "top_band_rows")) * design["units"]
-    band_top = max(box[name][3] for name in srams.values()) + band_margin
-    band_bottom = min(box[name][1] for name in srams.values()) - band_margin
-
-    # Port columns west and east of the lanes hold the port buffers. Every other row is the band's.
-    lanes_west = min(box[name][0] for name in lanes.values())
-    lanes_east = max(box[name][2] for name in lanes.values())
 
     def in_port_column(x1, x2):
         return x2 <= lanes_west or x1 >= lanes_east
