@@ -6,7 +6,7 @@
 # passed.
 SIGNOFF_STEPS_DIR := $(BUILD)/signoff_steps
 LAYOUT_CHECKS := equiv-jam_lane eco-case scan-shift flat-timing clock-figures clock-figures-sram-fails check-views check-views-fails \
-                 check-outline check-outline-fails pin-latency
+                 check-outline check-outline-fails check-spares check-spares-fails pin-latency
 SOURCE_CHECKS := reset-sim scan-shift-fails reset-sim-fails flat-timing-fails clock-figures-fails pin-latency-fails \
                  trace-compare trace-compare-fails gate-activity gate-activity-fails mutant-cases \
                  prove-changed prove-changed-fails reset-readback reset-readback-fails reset-readback-mutant

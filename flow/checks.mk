@@ -316,6 +316,7 @@ check-outline-fails: $(LANE)/final.def $(LANE_VIEWS)/jam_lane.lef
 SPARE_STAGE ?= final
 SPARE_INPUTS = --settings flow/settings.tcl flow/top_settings.tcl --platform $(PLATFORM_DIR)
 SPARE_CHECK = $(PYTHON) scripts/check_spares.py $(SPARE_INPUTS)
+SPARE_CASE := tests/cases/spare_faults
 SPARE_LANE_LEF = $(if $(filter placed,$(SPARE_STAGE)),$(LANE)/jam_lane.lef,$(LANE_VIEWS)/jam_lane.lef)
 SPARE_DEFS = $(LANE)/$(SPARE_STAGE).def $(LANE)/spares.tsv $(TOP)/$(SPARE_STAGE).def $(TOP)/spares.tsv $(SPARE_LANE_LEF)
 
@@ -326,7 +327,7 @@ if [ $$level = top ]; then def=$(TOP)/$(SPARE_STAGE).def; spares=$(TOP)/spares.t
     lef=(--lane-lef $(SPARE_LANE_LEF)); fi
 endef
 
-.PHONY: check-spares
+.PHONY: check-spares check-spares-fails
 
 check-spares: $(SPARE_DEFS)
 	@mkdir -p $(CHECKS)/spares
@@ -336,6 +337,24 @@ check-spares: $(SPARE_DEFS)
 	    grep -v '^  ' $(CHECKS)/spares/$$level.out; \
 	done; \
 	echo "spare lists in $(CHECKS)/spares/lane.out and top.out"; \
+	test $$failed -eq 0
+
+# Each case spoils a copy of a level's DEF, and where it needs to the record, with one fault, and must fail on
+# its own item alone (the generator lists each case's level and item). The copies are removed once checked.
+check-spares-fails: $(SPARE_DEFS)
+	@mkdir -p $(CHECKS)/spare_case
+	failed=0; \
+	while read -r name level item; do \
+	    $(spare_level); out=$(CHECKS)/spare_case/$$name; \
+	    $(PYTHON) $(SPARE_CASE)/generate.py $$name --def $$def --spares $$spares $(SPARE_INPUTS) "$${lef[@]}" \
+	        --out $$out > $$out.made || { cat $$out.made; echo "FAIL $$name: the case was not made"; failed=1; continue; }; \
+	    $(SPARE_CHECK) $$level $$out.def --spares $$out.tsv "$${lef[@]}" > $$out.out; status=$$?; \
+	    rm -f $$out.def; \
+	    found="$$(grep -E '^(FAIL|ERROR)' $$out.out | cut -d: -f1 | tr '\n' ,)"; \
+	    if [ $$status -eq 1 ] && [ "$$found" = "FAIL $$item," ]; then echo "PASS $$name: $$(cat $$out.made)"; \
+	    else echo "FAIL $$name: status $$status, '$$found' for 'FAIL $$item'"; failed=1; fi; \
+	    grep -E '^(FAIL|ERROR)' $$out.out | sed 's/^/    /'; \
+	done < <($(PYTHON) $(SPARE_CASE)/generate.py --cases); \
 	test $$failed -eq 0
 
 # TRANSMIT TRACES
