@@ -408,15 +408,14 @@ end, and the core logic between them. Their regions are placement guides
 sized from each domain's synthesized area, not fences, since the core domain
 holds most of the cells.
 
-The lane's outline is set from its netlist's cell area with the flops
-counted as the scan flops they become, at 58% utilization and an aspect near
-3:1: 181.0 x 61.0 um at four matchers. Rows come in even numbers and the width
-in steps of 0.432 um (the site and the M5 pitch), and the width absorbs the
-rows' rounding, so the figure lands within half a width step over the core
-width of 58%, that is within 0.07 points (57.99% at four matchers). This
-figure is held by the floorplan check. The clock trees, timing repair and port
-buffers are added after the outline is fixed; their cells are reported after
-placement and routing but not held to 58%. The lanes stand 3.0 um from the west and east die edges. The half
+The lane's outline is fixed at release 1.1's: a core of 179.280 x 59.940 um
+(415 M5 pitches by 222 rows) in a die of 181.008 x 61.020 um. The netlist's
+cell area, with the flops counted as the scan flops they become, and the
+spare cells that placement adds must together stay at or below 58% of that
+core, 6,232.6 um2. The floorplan check holds this figure and reports the room
+left below it. The clock trees, timing repair and port buffers are added
+after placement; their cells are reported after placement and routing but not
+held to 58%. The lanes stand 3.0 um from the west and east die edges. The half
 micron next to each lane is kept clear, and the rest holds a column of rows
 for the buffers of the top's ports, as every port that switches must have a
 buffer of the top's own. The columns are kept free of other cells by

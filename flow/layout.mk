@@ -131,9 +131,10 @@ $(TOP)/placed.png: $(TOP)/placed.hash
 	$(call layout_picture,$(TOP)/placed.def,$@,$(LANE)/jam_lane.lef $(SRAM_LEF),$(TOP_HIGHLIGHT))
 
 # FLOORPLAN CHECK
-# check-floorplan-fails passes only when the check accepts the small lane case with every pin on its side and
-# rejects the kept copy with one receive pin moved east, for that pin alone, and the good case against a
-# netlist with more cells than its core was sized for, for utilization alone.
+# check-floorplan-fails passes only when the check accepts the lane case at the fixed outline with every pin on
+# its side and a netlist that fills 57.95% of the core with the spares, and rejects the kept copy with one
+# receive pin moved east, for that pin alone, the good case against a netlist that fills 58.05%, for
+# utilization alone, and the good case one M5 pitch wider than the settings' core, for the outline alone.
 FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl flow/top_settings.tcl --platform $(PLATFORM_DIR)
 BAD_PIN_CASE := tests/cases/floorplan_pin_side
 
@@ -159,15 +160,20 @@ check-floorplan: $(LANE)/placed.def $(LANE)/jam_lane.lef $(TOP)/placed.def
 
 check-floorplan-fails:
 	@mkdir -p $(BUILD)/floorplan_check
-	$(PYTHON) $(BAD_PIN_CASE)/generate.py --check --good $(BUILD)/floorplan_check/good.def
+	$(PYTHON) $(BAD_PIN_CASE)/generate.py --check --good $(BUILD)/floorplan_check/good.def \
+	    --large $(BUILD)/floorplan_check/large.v --wide $(BUILD)/floorplan_check/wide.def --platform $(PLATFORM_DIR)
 	$(FLOORPLAN_CHECK) lane $(BUILD)/floorplan_check/good.def --netlist $(BUILD)/floorplan_check/good.v
 	! $(FLOORPLAN_CHECK) lane $(BAD_PIN_CASE)/placed.def --netlist $(BAD_PIN_CASE)/synth.v > $(BUILD)/floorplan_check/bad.out
 	cat $(BUILD)/floorplan_check/bad.out
 	test "$$(grep '^FAIL' $(BUILD)/floorplan_check/bad.out | cut -d: -f1)" = "FAIL pin side"
-	! $(FLOORPLAN_CHECK) lane $(BUILD)/floorplan_check/good.def --netlist $(BAD_PIN_CASE)/synth_large.v \
+	! $(FLOORPLAN_CHECK) lane $(BUILD)/floorplan_check/good.def --netlist $(BUILD)/floorplan_check/large.v \
 	    > $(BUILD)/floorplan_check/large.out
 	cat $(BUILD)/floorplan_check/large.out
 	test "$$(grep '^FAIL' $(BUILD)/floorplan_check/large.out | cut -d: -f1)" = "FAIL utilization"
+	! $(FLOORPLAN_CHECK) lane $(BUILD)/floorplan_check/wide.def --netlist $(BUILD)/floorplan_check/good.v \
+	    > $(BUILD)/floorplan_check/wide.out
+	cat $(BUILD)/floorplan_check/wide.out
+	test "$$(grep '^FAIL' $(BUILD)/floorplan_check/wide.out | cut -d: -f1)" = "FAIL outline"
 
 # LANE CLOCK TREE, ROUTING, ECO AND FINISH
 # Each of these stages repairs and reports both modes at the slow and the fast corner (flow/corners.tcl).

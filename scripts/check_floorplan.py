@@ -9,7 +9,7 @@ from pathlib import Path
 # DEF orientation names of the settings' orientations
 DEF_ORIENT = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN", "R90": "W", "R270": "E"}
 LENGTH_TOLERANCE = 0.05  # um, on channels and gaps
-ASPECT_TOLERANCE = 0.05  # share of the aspect ratio
+OUTLINE_TOLERANCE = 0.001  # um, a database unit
 
 
 class Unreadable(Exception):
@@ -356,27 +356,38 @@ def netlist_area(path, macros, settings):
 def check_lane(report, design, macros, layers, settings, chains_file, netlist):
     core = row_box(design, macros)
     width, height = microns(design, core[2] - core[0]), microns(design, core[3] - core[1])
-    aspect = number(settings, "lane_aspect")
-    report.result(abs(width / height - aspect) <= ASPECT_TOLERANCE * aspect, "outline",
-                  f"die {microns(design, design['die'][2]):.3f} x {microns(design, design['die'][3]):.3f} um, "
-                  f"core {width:.3f} x {height:.3f} um, aspect {width / height:.2f} ({aspect:.2f})")
+    die_width, die_height = microns(design, design["die"][2]), microns(design, design["die"][3])
+    core_width, core_height = number(settings, "lane_core_width"), number(settings, "lane_core_height")
+    margin_x, margin_y = number(settings, "lane_margin_x"), number(settings, "lane_margin_y")
+    origin = (microns(design, core[0] - design["die"][0]), microns(design, core[1] - design["die"][1]))
+    outline = [(width, core_width), (height, core_height), (die_width, core_width + 2 * margin_x),
+               (die_height, core_height + 2 * margin_y), (origin[0], margin_x), (origin[1], margin_y)]
+    report.result(all(abs(found - wanted) <= OUTLINE_TOLERANCE for found, wanted in outline), "outline",
+                  f"die {die_width:.3f} x {die_height:.3f} um, core {width:.3f} x {height:.3f} um at "
+                  f"({origin[0]:.3f}, {origin[1]:.3f}) (settings: core {core_width:.3f} x {core_height:.3f} um, "
+                  f"margins {margin_x:.3f} and {margin_y:.3f} um)")
 
-    # The netlist's cells, scan flops counted, size the core. Rows come in even numbers and the width in
-    # steps, and the width takes up the rows' rounding, so the figure can miss the target by at most half
-    # a width step over the core's width. Cells that the flow adds later are reported, not held.
+    # The netlist's cells, scan flops counted, and the spares that placement adds must fit the fixed core.
+    # Cells that the flow adds later are reported, not held.
     area = netlist_area(netlist, macros, settings)
-    utilization = 100.0 * area / (width * height)
-    target = number(settings, "lane_utilization")
-    tolerance = target * number(settings, "lane_width_step") / 2 / width
-    report.result(abs(utilization - target) <= tolerance + 0.0005, "utilization",
-                  f"{utilization:.2f}% of the core ({target:.1f} +- {tolerance:.2f}), {area:.1f} um2 of the "
-                  f"netlist's cells with scan flops")
+    spares = [component["master"] for name, component in design["components"].items() if name.startswith("spare_")]
+    if any(macros.get(master, {}).get("size") is None for master in spares):
+        raise Unreadable("a spare's cell is in no LEF")
+    spare_area = sum(macros[master]["size"][0] * macros[master]["size"][1] for master in spares)
+    core_area = width * height
+    utilization = 100.0 * (area + spare_area) / core_area
+    limit = number(settings, "lane_utilization")
+    room = limit - utilization
+    report.result(room >= 0, "utilization",
+                  f"{utilization:.2f}% of the core (at most {limit:.1f}%, {abs(room):.2f} points or "
+                  f"{abs(room) * core_area / 100:.1f} um2 {'left' if room >= 0 else 'over'}), {area:.1f} um2 of the "
+                  f"netlist's cells with scan flops and {spare_area:.1f} um2 of {len(spares)} spares")
     placed = 0.0
     for component in design["components"].values():
         if is_std_cell(macros, component["master"]):
             cell_width, cell_height = macros[component["master"]]["size"]
             placed += cell_width * cell_height
-    print(f"NOTE placed utilization: {100.0 * placed / (width * height):.1f}% of the core, "
+    print(f"NOTE placed utilization: {100.0 * placed / core_area:.1f}% of the core, "
           f"{placed:.1f} um2 of placed cells")
 
     west = settings["lane_west_pins"]
@@ -526,7 +537,7 @@ def main():
     parser.add_argument("--platform", required=True, help="the kit's platform folder")
     parser.add_argument("--lane-lef", help="the lane's LEF view, for the top")
     parser.add_argument("--chains", help="the chain list that the flow wrote, compared with the layout")
-    parser.add_argument("--netlist", help="the lane's synthesized netlist, whose cells size the core")
+    parser.add_argument("--netlist", help="the lane's synthesized netlist, whose cells with the spares fill the core")
     arguments = parser.parse_args()
 
     report = Report()
