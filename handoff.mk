@@ -1,6 +1,7 @@
 # HAND-OFF
 # `make handoff` gathers each level's views into $(BUILD)/handoff/LEVEL/: GDS, final netlist without taps
-# and fill, SPEF, the SDC of each mode, its LEF and a Liberty view for each mode and corner (SS, TT and FF).
+# and fill, SPEF, the SDC of each mode, its LEF, a Liberty view for each mode and corner (SS, TT and FF) and
+# its spare list. The top's list holds every lane's spares in the top's coordinates and then its own.
 HANDOFF := $(BUILD)/handoff
 MODES := func shift
 
@@ -171,15 +172,21 @@ endef
 
 handoff: handoff-jam_lane handoff-zaratite_jam
 
+SPARE_LIST = $(PYTHON) scripts/spare_list.py --settings flow/settings.tcl flow/top_settings.tcl --platform $(PLATFORM_DIR)
+
 handoff-jam_lane: $(LANE)/final.gds $(LANE)/final.v $(LANE)/final.spef $(foreach mode,$(MODES),$(LANE)/final.$(mode).sdc) \
-    $(LANE_VIEWS)/jam_lane.lef $(foreach corner,$(CORNERS),$(LANE_VIEWS)/jam_lane_$(corner).lib) $(LANE_SHIFT_VIEW_FILES)
+    $(LANE_VIEWS)/jam_lane.lef $(foreach corner,$(CORNERS),$(LANE_VIEWS)/jam_lane_$(corner).lib) $(LANE_SHIFT_VIEW_FILES) \
+    $(LANE)/final.def
 	$(call hand_off,jam_lane,$(LANE))
 	cp $(LANE_VIEWS)/jam_lane.lef $(foreach corner,$(CORNERS),$(LANE_VIEWS)/jam_lane_$(corner).lib) $(LANE_SHIFT_VIEW_FILES) \
 	    $(HANDOFF)/jam_lane/
+	$(SPARE_LIST) lane $(LANE)/final.def --out $(HANDOFF)/jam_lane/jam_lane.spares.tsv
 	$(call hand_off_sums,jam_lane)
 
 handoff-zaratite_jam: $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(foreach mode,$(MODES),$(TOP)/final.$(mode).sdc) \
-    $(TOP_VIEW_FILES) $(TOP_SHIFT_VIEW_FILES)
+    $(TOP_VIEW_FILES) $(TOP_SHIFT_VIEW_FILES) $(TOP)/final.def $(LANE)/final.def $(LANE_VIEWS)/jam_lane.lef
 	$(call hand_off,zaratite_jam,$(TOP))
 	cp $(TOP_VIEW_FILES) $(TOP_SHIFT_VIEW_FILES) $(HANDOFF)/zaratite_jam/
+	$(SPARE_LIST) top $(TOP)/final.def --lane-def $(LANE)/final.def --lane-lef $(LANE_VIEWS)/jam_lane.lef \
+	    --out $(HANDOFF)/zaratite_jam/zaratite_jam.spares.tsv
 	$(call hand_off_sums,zaratite_jam)

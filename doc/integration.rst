@@ -396,7 +396,8 @@ c41b4f0 after its ``make signoff`` with ``--release`` (both sign-off runs
 passed, and the one own check that failed on a wrong path passed once the
 path was mended), and both folders name c41b4f0.
 Each holds the level's LEF, its Liberty views of both modes at SS, TT and FF,
-the GDS, netlist, SPEF and both SDCs.
+the GDS, netlist, SPEF and both SDCs. From release 1.3 each also holds a list
+of its spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -453,8 +454,31 @@ the GDS, netlist, SPEF and both SDCs.
        the top's layout and sign-off, and flat timing of both levels
        without them passes too (func setup +37 ps at SS, hold +6 ps at FF)
 
+   * - spare list
+     - yes, in the lane's coordinates
+     - yes, each lane's spares in the top's coordinates (``u_laneN/`` before
+       the name), then the top's own
+     - read from the final DEFs, each lane's spares moved by its instance's
+       origin and orientation (lanes 2 and 3 mirrored, MX)
+     - ``make check-spares`` on the same DEFs. The top's list was compared
+       once with the merged top GDS, where all 2,408 lane spares stood at
+       their listed place and orientation
+
 The chain order is not in the hand-off folders, and a chip that makes its own
 test patterns needs it.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level's ``LEVEL.spares.tsv`` lists one spare a line: its instance,
+cell, kind, the x and y of its lower left corner in um, its DEF orientation
+and the tie of its inputs. Every spare is FIXED, and its outputs are open.
+Clusters hold 14 cells in one row: two INVx1, a BUFx4, two NAND2x1, two
+NOR2x1, an AOI21x1, an OAI21x1, an AOI22x1 and an XOR2x1 in LVT, a DFFHQNx1
+in RVT, and the TIELOx1 and TIEHIx1 that hold their inputs (tie ``-``). The
+NAND2, AOI21 and AOI22 inputs are tied high and all others low, the flop's
+clock and data among them, so the flop never toggles and is on no scan
+chain.
 
 The LEF and Liberty views
 ~~~~~~~~~~~~~~~~~~~~~~~~~
