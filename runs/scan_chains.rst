@@ -41,10 +41,12 @@ Spare flops off the chains
 Release 1.3 puts a spare DFFHQNx1 into every cluster of spare cells. Its
 clock and data pins are tied to its cluster's low tie and its output is
 open, so it holds no state of the design until a metal-only change takes it.
-The scan swap leaves it a plain flop, and the stitch leaves it off the chains
-and lists it in ``scan_unchained.tsv`` with the reason "spare flop, clock pin
-tied low". A chain through it would not shift, since its clock never
-toggles, and an ECO that takes it would have to restitch the chain.
+It is placed after the scan swap, so it stays a plain flop without a scan
+input, and the stitch leaves it off the chains and lists it in
+``scan_unchained.tsv`` with the reason "spare flop, clock pin tied low". A
+chain through it would not shift, since its clock never toggles. A flop that
+a metal-only change takes stays off the chains too, and its state is not
+scanned.
 
 We counted both levels' lists and chain tables from the placed layouts of
 release 1.3 (the lane at 43 clusters, the top at 32).
