@@ -445,3 +445,126 @@ is unchanged.
 Not run here: a layout at the 1.3 outline with the spares, its whole
 sign-off run, and the proofs against release 1.2, gate activity counts,
 enable mutants and reset simulation of the new gates.
+
+Spare check on the 1.3 layouts
+------------------------------
+
+``make check-spares`` reads each level's final DEF with the kit's cell LEFs
+and the record that placement wrote (``spares.tsv``), lists every spare with
+its cell, place, orientation and tie, and fails on any item below. We ran it
+on the final DEFs of the lane and top laid out with the spares of commit
+1f62189, and on their placed DEFs, with the same outcome.
+
+.. code-block:: text
+
+   NOTE 43 clusters, 602 spares, 63.32 um2
+   PASS inputs: all 1075 inputs of the logic spares and flops on their cluster's tie
+   PASS register reach: 804 listed registers within 8.75 um of a cluster (at most 10.0)
+   PASS cell reach: 36,816 other cells within 13.93 um of a cluster (at most 15.0)
+   NOTE 32 clusters, 448 spares, 47.12 um2
+   PASS band: 32 clusters in the band, 3.024 to 184.032 um by 130.104 to 238.104 um, none in a port column
+   NOTE band reach: 46,875 cells of the band within 60.02 um of a cluster, farthest load_slew27971, not held at the top
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - lane
+     - top
+   * - spares, every recorded spare in the layout and no other
+     - 602 of 602
+     - 448 of 448
+   * - cells, each its recorded cell
+     - pass
+     - pass
+   * - places, FIXED at the recorded place
+     - pass
+     - pass
+   * - mix, each cluster of the settings' 14 cells
+     - 43 clusters
+     - 32 clusters
+   * - inputs on the cluster's own tie of the kind's polarity
+     - 1,075
+     - 800
+   * - outputs driving no net but the ties' own
+     - pass
+     - pass
+   * - listed registers within 10 um, other cells within 15 um
+     - 8.75 um, 13.93 um
+     - not held
+   * - clusters in the band, none in a port column
+     - 
+     - pass
+
+Placement reported registers within 8.70 um. The placed DEF, after
+legalization, gives 8.75 um, and the final DEF the same, inside the 1 um that
+placement held back.
+
+The floorplan check now holds the netlist with scan flops and the spares at
+most 58% of the fixed core. The lane reads 57.97%, with 3.6 um2 left:
+
+.. code-block:: text
+
+   PASS utilization: 57.97% of the core (at most 58.0%, 0.03 points or 3.6 um2 left), 6165.8 um2 of the netlist's cells with scan flops and 63.3 um2 of 602 spares
+
+Failing cases
+~~~~~~~~~~~~~
+
+``make check-spares-fails`` spoils a copy of a level's final DEF, and where
+the fault needs it the record, with one fault each. Every case failed on its
+own item alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - fault
+     - failed item
+   * - missing
+     - ``spare_00_inv_2`` taken out of the layout, kept in the record
+     - spares
+   * - floating
+     - ``spare_00_nor2_1`` B taken off its tie net
+     - inputs
+   * - untied
+     - ``spare_00_xor2_1`` A moved to a net of the logic
+     - inputs
+   * - output
+     - ``spare_00_inv_1`` Y driving an inverter of the logic
+     - outputs
+   * - mix
+     - ``spare_00_nand2_2`` taken out of the layout and the record
+     - mix
+   * - moved
+     - ``spare_00_xor2_1`` two sites east in the layout alone
+     - places
+   * - resized
+     - ``spare_00_inv_2`` made INVx2 in the layout alone
+     - cells
+   * - register_far
+     - cluster 12 taken out, a matcher's ``hit_count`` flop 13.72 um away
+     - register reach
+   * - cell_far
+     - cluster 09 taken out, a cell 29.57 um away
+     - cell reach
+   * - port_column
+     - the top's cluster 11 moved 9.072 um west, half into the port column
+     - band
+
+The whole failing run takes about three minutes on the final DEFs.
+
+Open
+~~~~
+
+* The top's clusters bunch between the SRAMs. The lattice's rows at 148 and
+  220 um run through the rows of SRAMs, and each of their points is moved
+  into the nearest row segment that holds a cluster, which is the one
+  between the SRAMs. In each of those rows five clusters stand end to end at
+  51.6 to 78.8 um and four at 124 to 135 um, where clusters 08 and 29 are
+  split around a neighbour. The band's farthest cell, at its south-east
+  corner, lies 60 um from a cluster. The top has no reach rule, so the
+  check passes it.
+* The logic spares' dont_touch is held in the database and not in the DEF,
+  so the check does not see it.
+* The hand-off spare list was written from these final DEFs by the script
+  alone. ``make handoff`` as a whole was not run on them.
