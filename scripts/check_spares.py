@@ -86,7 +86,6 @@ def find_spares(design, macros):
         spares[name] = {
             "cluster": match.group(1) if match else None,
             "kind": match.group(2) if match else None,
-            "index": int(match.group(3)) if match else None,
             "master": component["master"],
             "box": component_box(design, macros, name),
         }
