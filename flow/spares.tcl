@@ -127,21 +127,26 @@ proc walk {row start} {
   return $placed
 }
 
-# The nearest row within half a row pitch that holds the cluster takes it,
-# as near to the point as its obstacles allow.
+# The nearest row that holds the cluster within half a row pitch of the
+# point, and within half a pitch of it along the row, takes it, as near to
+# the point as its obstacles allow. A point with no such row gets no
+# cluster, so that the rows beside the top's SRAMs are not filled end to
+# end.
 proc fit_cluster {cx cy} {
   global rows row_height cluster_width site_width row_pitch spare_pitch
   set order {}
   foreach row $rows {
-    set distance [expr {abs([lindex $row 0] + $row_height / 2 - $cy)}]
-    if {$distance <= [dbu [expr {$row_pitch / 2}]]} {
-      lappend order [list $distance $row]
+    lassign $row y x1 x2
+    set start [expr {min(max($cx - $cluster_width / 2, $x1), $x2 - $cluster_width)}]
+    set across [expr {abs($start + $cluster_width / 2 - $cx)}]
+    set distance [expr {abs($y + $row_height / 2 - $cy)}]
+    if {$distance <= [dbu [expr {$row_pitch / 2}]] && $across <= [dbu [expr {$spare_pitch / 2}]]} {
+      lappend order [list [expr {$distance + $across}] $row $start]
     }
   }
   foreach item [lsort -integer -index 0 $order] {
-    set row [lindex $item 1]
+    lassign $item distance row start
     lassign $row y x1 x2
-    set start [expr {min(max($cx - $cluster_width / 2, $x1), $x2 - $cluster_width)}]
     for {set shift 0} {$shift <= [dbu [expr {$spare_pitch / 2}]]} {incr shift $site_width} {
       foreach trial [list [expr {$start - $shift}] [expr {$start + $shift}]] {
         if {$trial < $x1} {
