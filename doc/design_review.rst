@@ -1,12 +1,13 @@
 zaratite-jam design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and read a second time later. Each row is a fault
+The plan was read against the requirements before design work, and read a
+second time later. Each row is a fault
 shown with a concrete case, the fix now in the specification, and the bench
 run or script that covers it. Bench runs are named by their plusargs. Rows
 from P1 on were found later by probes of the finished design, and rows W1 to
-W5 by a reading of the power recovery plan of release 1.2.
+W5 by a reading of the power recovery plan of release 1.2, and rows S1 to S4
+by a reading of the spare cell plan of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -225,6 +226,55 @@ W5 by a reading of the power recovery plan of release 1.2.
        of its own layout.
      - sign-off ``goals`` in the release run, and the table of changes in
        ``runs/power.rst``
+   * - S1
+     - The lane's netlist stood at 57.98% of its core, and the floorplan check
+       held it within half a width step of 58% while the floorplan stage
+       derived the core from the netlist. Spares of about 47 um2 would fail
+       the check below its band or move the outline away from 1.1's.
+     - serious
+     - The lane's outline is release 1.1's, written into its settings. The
+       floorplan check holds the netlist with scan flops and the spares,
+       counted from the layout, at most 58% of that core. Clock gates on the
+       lane's holding register groups free the room (6,230.4 to 6,165.8 um2
+       with scan flops), and the power goal is 74 mW.
+     - floorplan check (57.97% with 602 spares, 3.6 um2 left) and ``make
+       check-floorplan-fails`` (a netlist at 58.05% fails on utilization
+       alone), the candidate table and area in ``runs/spares.rst``, sign-off
+       ``power`` of the lane (9.60 mW, from 11.05)
+   * - S2
+     - A clock gate adds 40 to 60 ps at SS in front of its registers, and the
+       top's register target, SRAM clock targets and trim targets rest on the
+       lane's mean arrival. A shift of a few ps fails the SRAM offsets.
+     - serious
+     - The lane's ECO stage holds its mean core_clk arrival at release 1.2's
+       with delay stages ahead of the tree's root. Registers on lane ports
+       and those that exchange data with the SRAMs stay ungated. The top's
+       constants are derived again from the routed 1.3 lane.
+     - ``make lane-clock`` against release 1.2 (``runs/spares.rst``), ``make
+       clock-figures`` at SS and FF, and the top's static drop in sign-off
+       ``ir``
+   * - S3
+     - A fix in the sequencer's state update through an RVT NOR2xp33 21 um
+       away takes 68 to 122 ps at SS against +33 ps of slack, and a
+       metal-only change cannot resize a spare or add a buffer.
+     - serious
+     - The mix is LVT at x1 with a BUFx4 in each cluster, and clusters stand
+       closer over the matchers, the sequencer and the counters (each of
+       their registers within 10 um of a cluster).
+     - ``make check-spares`` (registers within 8.75 um, other cells within
+       13.93 um) and the trial of S4, timed by sign-off at SS and FF
+   * - S4
+     - Nothing showed that the base takes a metal-only change. The ECO stage
+       repairs and places, and the router moves neighbouring wires and clock
+       trunks.
+     - serious
+     - A trial change on a scratch copy of the rebuilt lane (a write to a
+       stage's threshold clears its count) rewires spares only, destroys
+       only the touched nets' wires, and routes them with every other net
+       held.
+     - ``make eco-trial`` and its own sign-off configuration with the frozen
+       check keeping the base layers, pins, pin order and outline
+       (``runs/eco_trial.rst``), and ``make eco-trial-fails``
 
 Findings from the mutants
 -------------------------
