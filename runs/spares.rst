@@ -1,13 +1,15 @@
-Spare cells in the lane
-=======================
+Spare cells
+===========
 
-Release 1.3 puts about 32 clusters of 14 spare cells into the lane, 1.47 um2
-a cluster and about 47 um2 in all, inside the outline of release 1.1, a die of
+Release 1.3 puts clusters of 14 spare cells, 1.47 um2 a cluster, into both
+levels. In the lane they stand inside the outline of release 1.1, a die of
 181.008 x 61.020 um with a core of 179.280 x 59.940 um (10,745.4 um2). The lane's
 synthesized netlist, with its flops counted as the scan flops that the
 floorplan stage swaps in, must stay at 58% of that core with the spares,
 6,232.3 um2. In release 1.2 it stands at 6,230.4 um2 (57.98%), so the spares
-need room, and we aim at 6,170 um2 or less before them.
+need room, and we aimed at 6,170 um2 or less before them. The plan's 32
+clusters (47 um2) became 43 (63.3 um2) once every listed register had to be
+within 10 um of a cluster (section Clusters below).
 
 Room in the lane
 ----------------
@@ -445,6 +447,116 @@ is unchanged.
 Not run here: a layout at the 1.3 outline with the spares, its whole
 sign-off run, and the proofs against release 1.2, gate activity counts,
 enable mutants and reset simulation of the new gates.
+
+Clusters
+--------
+
+The spare stage (``flow/spares.tcl``) runs on the globally placed database,
+puts a cluster at each point of a lattice, legalizes it around the taps,
+fixes it, and records every spare in ``spares.tsv``. In the lane the lattice
+has three rows of clusters 22 um apart, the outer rows 8 um inside the core,
+with clusters every 18 um along them and every other row offset by half a
+pitch. That reaches every point of the core within 14 um. Clusters are then
+added where the most listed registers (the matchers', the sequencer's and
+the event counters', 804 flops) lie farther than 9 um. Both limits keep 1 um
+back for legalization. At the top the lattice runs over the band's rows at
+the same pitch, 40 um between rows of clusters, and a lattice point gets a
+cluster only where a row reaches within half a pitch of it, so the short rows
+beside the SRAMs are not filled end to end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spares
+     - area, um2
+     - reach
+   * - lane
+     - 43 (31 on the lattice, 12 for the registers)
+     - 602
+     - 63.32
+     - listed registers within 8.75 um, other cells within 13.93 um
+   * - top
+     - 32
+     - 448
+     - 47.12
+     - not held; every cell of the band within 26.59 um
+   * - chip (four lanes and the top)
+     - 204
+     - 2,856
+     - 300.4
+     -
+
+Figures from ``make check-spares`` on the final DEFs of commit 1f62189's
+spare stage, the top's with the lattice rule of the commit after it. The
+lane's spares are 1.75% of its other cells, the top's 1.21%.
+
+Lane clock
+----------
+
+The lane's new gates move its registers' clock, and the top's constants rest
+on the lane's mean core_clk arrival. The lane's ECO stage holds that mean at
+release 1.2's with delay stages ahead of the tree's root, which it adds only
+when the lane is early. On this release's lane the tree came out 5.1 ps late,
+so no stage was added. ``make lane-clock`` times the routed lane alone on the
+layout's extraction, arrivals behind the lane's pins in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - release 1.2 mean
+     - release 1.2 spread
+     - release 1.3 mean
+     - release 1.3 spread
+   * - core_clk, SS
+     - 276.6
+     - 37.0
+     - 281.7
+     - 33.0
+   * - core_clk, FF
+     - 149.4
+     - 19.7
+     - 152.1
+     - 20.0
+   * - rx_clk, SS
+     - 158.3
+     - 12.0
+     - 167.1
+     - 9.8
+   * - rx_clk, FF
+     - 83.9
+     - 9.2
+     - 88.7
+     - 8.3
+   * - tx_clk, SS
+     - 145.3
+     - 3.9
+     - 126.1
+     - 2.9
+   * - tx_clk, FF
+     - 80.2
+     - 4.7
+     - 67.3
+     - 3.2
+
+A trial layout of the gated lane, whose core the floorplan had sized from
+the smaller netlist, came out 21.2 ps early at SS. There the ECO stage's one
+BUFx4 stage ahead of the root brought the mean to 278.3 ps at SS and 151.0
+ps at FF, with the spread unchanged. The receive and transmit trees are
+small, and their means moved by 9 and 19 ps with the lane's placement, within
+their skew bounds over all levels (``make clock-figures``).
+
+The top's constants were derived again from this lane
+(``flow/top_settings.tcl`` and the ECO stage's change file). Its registers'
+target is the lane's mean at SS less the 44.6 ps by which the top's registers
+have led it since release 1.1. The tree's SRAM targets moved by the lane's own
+5.1 ps. In flat timing the lanes' means behind their pins moved by 0.2, 9.5,
+10.4 and 3.6 ps at SS from release 1.2's, since each lane's pin sees its own
+slew, so the ECO stage's SRAM targets were calibrated on the first top layout
+on this lane against the clock figures on sign-off's extraction, as in
+release 1.2.
 
 Spare check on the 1.3 layouts
 ------------------------------
