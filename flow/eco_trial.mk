@@ -134,3 +134,19 @@ eco-trial-fails: $(ECO_TRIAL)/base.v $(ECO_TRIAL)/synth/synth.v $(ECO_TRIAL)/bas
 	test "$$(grep -c '^cell changed: ' $(ECO_TRIAL)/cases/moved.out)" = 1
 	test "$$(grep -c '^net moved (held): .* (clock)$$' $(ECO_TRIAL)/cases/moved.out)" = 1
 	grep -q ', 2 faults$$' $(ECO_TRIAL)/cases/moved.out
+
+# CLOCK FIGURES
+# The chip's clock, SRAM and Gray-bus figures with the trial's lane in all four places: the lane's netlist
+# from the trial's sign-off run and its own extraction, the top as it is built.
+.PHONY: eco-trial-clock-figures
+
+eco-trial-clock-figures: $(ECO_TRIAL)/final.slack.tsv | $(EXPORTED_NETLISTS)
+	test -f $(ECO_TRIAL)/signoff/layout/final.v || { echo "run make eco-trial-signoff first"; exit 1; }
+	@mkdir -p $(ECO_TRIAL)/figures
+	failed=0; \
+	for corner in SS FF; do \
+	    { $(call timing_session,clock_figures,func,$$corner,$(ECO_TRIAL)/figures/$$corner,\
+	        $(call design_inputs,func,$$corner) LANE_NETLIST=$(ECO_TRIAL)/signoff/layout/final.v \
+	        LANE_SPEF=$(ECO_TRIAL)/final.spef SRAM_OFFSETS=1); } || failed=1; \
+	done; \
+	test $$failed -eq 0

@@ -98,11 +98,96 @@ derivation refusing a clear table with stages 0 and 1 swapped (32 registers
 named) and the changes report failing a copy of the base with one clock net
 moved by a track and one cell by a site.
 
+On release 1.3's lane
+---------------------
+
+The trial ran on a copy of this release's routed lane (``make eco-trial`` and
+``make eco-trial-signoff`` on commit 945e939, base from the lane of commit
+1f62189, 602 spares in 43 clusters). On this base the patch derivation found
+the same 64 count bits, now cleared by ``_10346_`` to ``_10349_``, and the
+same eight NOR2 gates.
+
+The first run put each gate on one x1 spare. ``eco_load_2`` on
+``spare_33_nor2_1`` drove 29 mux pins with a 239 ps slew, and the path from
+``core_rst_n_sync`` through the clear into ``stage_count[35]`` missed setup at
+SS by 8.2 ps in the flow's timing:
+
+.. code-block:: text
+
+   29   19.0  238.7  129.2 1080.6 ^ spare_33_nor2_1/Y (NOR2x1_ASAP7_75t_L)
+    1    0.8   27.2  101.0 1181.7 ^ _35879_/AO32x1_ASAP7_75t_R
+                              -8.2   slack (VIOLATED)
+
+The base already holds the fix, a BUFx4 in every cluster, so the base was
+left as it is and the stage now puts a gate with more than 16 loads behind
+the nearest free spare BUFx4. The four load gates each drive a buffer, and
+the eight gates and four buffers come from five clusters:
+
+.. code-block:: text
+
+   eco_load_0 NOR2: spare_02_nor2_1 at 44.50 8.51 um, 8.71 um from its pins' centre; 30 loads, through spare_02_buf_1
+   eco_hold_0 NOR2: spare_02_nor2_2 at 44.82 8.51 um, 9.01 um from its pins' centre; 16 loads
+   eco_load_1 NOR2: spare_02_aoi21_1 at 45.52 8.51 um, 9.42 um from its pins' centre; 29 loads, through spare_33_buf_1
+   eco_hold_1 NOR2: spare_02_aoi22_1 at 46.44 8.51 um, 10.38 um from its pins' centre; 16 loads
+   eco_load_2 NOR2: spare_33_nor2_1 at 40.01 18.50 um, 12.37 um from its pins' centre; 29 loads, through spare_37_buf_1
+   eco_hold_2 NOR2: spare_37_nor2_2 at 27.05 6.62 um, 12.35 um from its pins' centre; 16 loads
+   eco_load_3 NOR2: spare_33_nor2_2 at 40.34 18.50 um, 11.79 um from its pins' centre; 29 loads, through spare_01_buf_1
+   eco_hold_3 NOR2: spare_01_nor2_2 at 26.89 8.51 um, 13.39 um from its pins' centre; 16 loads
+   nets rerouted: 30
+
+Thirty nets were rewired and routed again: the eight gate outputs, the four
+buffer outputs, the four clears, the eight enables and six tie nets. In the
+held route no other net and no cell moved (``final.changes.txt``: 30 nets
+rewired and rerouted, 0 nets moved, 0 special nets changed). The router's own
+route, kept as a record, would have moved the clock net
+``clknet_leaf_73_core_clk`` and the signal net ``net137``, which is why the
+changed nets are routed with every other net held.
+
+The trial's own sign-off run (``signoff/jam_lane_eco_trial.toml``, ``--only
+logic,layout,decks,timing``, four cores, 43 minutes) passed every check it ran:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        5 of 5 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  clocks       22 of 22 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  rtl          6 of 6 items passed
+   SIGNOFF PARTIAL jam_lane_eco_trial (not signed off): 21 passed; not applicable: macros, antenna
+
+The frozen check found 0 cells added, removed, resized or moved and 30 nets
+rerouted, with the base layers, pins, pin order and outline unchanged. The
+equivalence check compared the final netlist with the patched RTL's
+synthesis. PARTIAL is the verdict of every ``--only`` run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst slack, ns
+     - base (lane sign-off run of the same layout)
+     - trial
+   * - setup, func, SS
+     - +0.042
+     - +0.032
+   * - setup, shift, SS
+     - +0.063
+     - +0.063
+   * - hold, func, FF
+     - +0.009
+     - +0.009
+
+The lane's own clock arrivals on the trial's extraction (``scripts/lane_clock.tcl``)
+equal the base's to 0.1 ps: core_clk 281.7 ps mean and 33.0 ps spread at SS,
+152.1 and 20.0 ps at FF; rx_clk 167.1 and 9.8 ps, tx_clk 126.1 and 2.9 ps at
+SS. No clock net was rewired or moved.
+
 Prototype on release 1.2
 ------------------------
 
-The spares branch had no routed lane while this was written, so the stage was
-run on a scratch copy of release 1.2's routed lane (commit c41b4f0), to which
+Before this release's lane was routed, the stage was run on a scratch copy of release 1.2's routed lane (commit c41b4f0), to which
 two clusters of stand-in spares were added near the count registers
 (x 142 to 149 um, y 41 to 60 um): each 2 NOR2x1, 1 AOI21x1 and 1 AOI22x1 in
 LVT with their inputs on a TIELOx1, placed in place of fill and routed. The
@@ -279,22 +364,22 @@ check passed.
 What this asks of the base
 --------------------------
 
-* Drive. ``eco_load_0`` drives 28 pins from an x1 NOR2 with a 193 ps slew
-  and 105 ps of delay, and takes 25 ps of the lane's 32 ps setup margin at SS.
-  A NOR2x2 in the mix, or the cluster's BUFx4 placed behind a NOR2 for loads
-  over 16, would keep the margin. The stage does not yet use the BUFx4.
+* Drive. An x1 spare into 29 pins misses setup at SS by 8 ps on this lane.
+  Each cluster's BUFx4 behind the gate mends it, which the stage now does
+  for more than 16 loads, so the mix stays as the plan gives it.
 * Mix. A count clear takes two NOR functions a register group. A cluster has
-  four cells that give a NOR2 (2 NOR2, 1 AOI21, 1 AOI22), so this change
-  needs two clusters within about 8 um of the sequencer's count registers.
-  The release's pitch of clusters within 10 um of every sequencer register
-  meets that, but a third NOR2 a cluster would leave the AOI cells for
+  four cells that give a NOR2 (2 NOR2, 1 AOI21, 1 AOI22), and with the
+  buffers this change took cells of five clusters within 13.4 um of the
+  count registers' pins. A third NOR2 a cluster would leave the AOI cells for
   AND-OR work.
-* Held resources. Two tie cells were left with no load once all four spares
-  of their cluster were used. That is legal, but a cluster whose tie net
-  keeps one load avoids a floating tie output in later changes.
+* Held resources. A tie cell can be left with no load once every spare of
+  its cluster is used. That is legal, but a cluster whose tie net keeps one
+  load avoids a floating tie output in later changes.
 * Names. A spare's tie net must not share its name with a cell: a
   stand-in cluster that did so stopped every netlist-reading check of sign-off
-  in its first run.
+  in its first run. The release's tie nets are ``spare_NN_low`` and
+  ``spare_NN_high``.
 
-Not done: the trial on release 1.3's own routed lane, and the clock figures
-of the top on the trial's lane.
+Not done: the top's own clock figures with the trial's lane in its four
+places (``make eco-trial-clock-figures``) were not run on the trial of
+commit 945e939.
