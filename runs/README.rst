@@ -401,3 +401,36 @@ register groups); the lane's RTL is unchanged.
      - not run
      - 6,739 um2 of cells, 9.48 mW (11.05 in release 1.2)
      - ``spares.rst``
+   * - whole sign-off, lane with spares and the new gates
+     - 1f62189
+     - jam_lane
+     - SIGNOFF FAIL: record (power moved), mutants open (25 of 30)
+     - +0.042
+     - 0
+     - +0.009
+     - 0
+     - 0 router markers
+     - 32,636 logic cells, 9.60 mW, drop 0.18%
+     - ``spares.rst``
+   * - whole sign-off, top with spares on the new lane
+     - e7a58d8
+     - zaratite_jam
+     - SIGNOFF FAIL: levels (the lane's verdict), record (power moved)
+     - +0.013
+     - 0
+     - +0.011
+     - 0
+     - 0 router markers
+     - 157,506 cells over all levels, 70.16 mW, drop 1.22%
+     - ``spares.rst``
+   * - ECO trial on the 1.3 lane, sign-off ``--only logic,layout,decks,timing``
+     - 945e939
+     - jam_lane
+     - 21 of 21 checks PASS (PARTIAL)
+     - +0.032
+     - 0
+     - +0.009
+     - 0
+     - 0
+     - 0 cells changed, 30 nets rerouted
+     - ``eco_trial.rst``

@@ -152,6 +152,9 @@ RECIPES = {
     },
 }
 
+# Release 1.3's lane RTL moved the draw: the read queue entry's mutant is 30 there.
+RECIPES[("zaratite_jam", 30)] = RECIPES[("zaratite_jam", 31)]
+
 
 def fail(message):
     sys.exit(f"mutant_bench: {message}")
