@@ -444,9 +444,59 @@ behind the new gates switch only when the gates open. Four
 lanes at 9.48 mW would take the chip from 75.9 to about 69.6 mW, if the top
 is unchanged.
 
-Not run here: a layout at the 1.3 outline with the spares, its whole
-sign-off run, and the proofs against release 1.2, gate activity counts,
-enable mutants and reset simulation of the new gates.
+The layouts at the 1.3 outline with the spares, and their whole sign-off
+runs, follow below. The proofs against release 1.2, gate activity, enable
+mutants and reset read-back of the new gates are in ``runs/proofs.rst`` and
+``runs/mutants.rst``.
+
+Layouts of release 1.3
+----------------------
+
+Both levels were laid out with the spares and the new gates (commit 0264941;
+the lane's stages there take the same inputs as at commit 1f62189) and
+judged by whole sign-off runs, the lane's on commit 1f62189 and the top's on
+commit e7a58d8, each at eight cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - lane power, mW
+     - 11.05
+     - 9.60
+   * - chip power, mW (goal 74 in 1.3, 80 in 1.2)
+     - 75.87
+     - 70.16
+   * - lane setup at SS / hold at FF, ns
+     - +0.033 / +0.010
+     - +0.042 / +0.009
+   * - top setup at SS / hold at FF, ns
+     - +0.032 / +0.009
+     - +0.013 / +0.011
+   * - lane / top static drop
+     - 0.18% / 1.40%
+     - 0.18% / 1.22%
+   * - lane cell area after routing, um2
+     - 6,761.2
+     - 6,774.2
+   * - top cell area after routing, um2
+     - 7,304
+     - 7,433.4
+
+The lane's sign-off run passed every check but ``record``, whose power moved
+from release 1.2's recorded 11.05 mW, and ``mutants``, which stays open at 25
+of 30 (``runs/mutants.rst``). The top's run passed every check but
+``record`` (power and wire length) and ``levels``, which reads the lane's
+verdict. The top's worst setup path at SS is a Gray-coded receive count
+crossing into the deskew synchronizers under its 420 ps bound.
+
+A later ``make`` of both levels in the same build folder redid every stage
+from synthesis and wrote both final DEFs byte for byte as before (lane
+``1ab83fa8b1843e19``, top ``327b53e3857ae1e5``, the first 16 hex digits of
+each SHA-256), so the GDS stages, which follow the DEFs' contents, were not
+redone. That is one rebuild of the same commit's inputs, not two clean clones.
 
 Clusters
 --------
