@@ -2,19 +2,19 @@ name,figure,value
 jam_lane,bench_blocks_per_cycle,0.3907
 jam_lane,bench_lane_mismatch_ns,1.36
 jam_lane,bench_latency_ns,98.361
-jam_lane,cell_area_um2,6761.23
+jam_lane,cell_area_um2,6774.17
 jam_lane,core_area_um2,10746
 jam_lane,die_area_um2,11045.1
 jam_lane,excepted_endpoints,2832
 jam_lane,exceptions,63
-jam_lane,hold_slack_ns,0.009716
+jam_lane,hold_slack_ns,0.009372
 jam_lane,max_delays_ns,1.05
 jam_lane,period_ns,1
-jam_lane,power_mw,11.0535
-jam_lane,setup_slack_ns,0.033419
-jam_lane,synth_cells,33091
-jam_lane,timed_endpoints,41279
-jam_lane,wire_length_um,219719
+jam_lane,power_mw,9.59535
+jam_lane,setup_slack_ns,0.041716
+jam_lane,synth_cells,32654
+jam_lane,timed_endpoints,41335
+jam_lane,wire_length_um,235304
 zaratite_jam,bench_blocks_per_cycle,0.3907
 zaratite_jam,bench_lane_mismatch_ns,1.36
 zaratite_jam,bench_latency_ns,98.361
