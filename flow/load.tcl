@@ -94,6 +94,19 @@ proc apply_derates {} {
 # input that the constraints bound with set_max_delay and cut for hold (a
 # lane's rx_rst_n at the top). Such a pin is listed here but passes; a pin
 # with no setup bound fails, as do all other gaps.
+proc spare_tie {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {[string match TIELO* [get_name [get_property [get_property $driver instance] liberty_cell]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc check_constraints {} {
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
@@ -103,7 +116,15 @@ proc check_constraints {} {
   set section ""
   foreach line [split $log "\n"] {
     if {[regexp {^Warning: There (is|are) \d+ (.*)\.$} $line -> verb section]} {
-      if {![string match "*unconstrained endpoint*" $section]} {
+      if {![string match "*unconstrained endpoint*" $section] && ![string match "*unclocked register*" $section]} {
+        incr gaps
+      }
+    } elseif {[string match "*unclocked register*" $section] && [regexp {^\s+(\S+)$} $line -> name]} {
+      # A spare flop's clock pin is tied low until an ECO takes the flop.
+      if {[string match spare_* $name] && [spare_tie [get_pins $name]]} {
+        puts "spare flop, clock pin tied low: $name"
+      } else {
+        puts "no clock at $name"
         incr gaps
       }
     } elseif {[string match "*unconstrained endpoint*" $section]
