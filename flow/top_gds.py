@@ -104,4 +104,7 @@ for index in merged.layer_indexes():
         pins[f"{info.layer}/{info.datatype}"] = count
 print(f"{arguments.top}: {merged.cells()} cells; top-level shapes off datatype 0: {pins}")
 
-merged.write(arguments.out)
+# No time stamps, so that the same DEF streams to the same file.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+merged.write(arguments.out, save)
