@@ -434,3 +434,25 @@ register groups); the lane's RTL is unchanged.
      - 0
      - 0 cells changed, 30 nets rerouted
      - ``eco_trial.rst``
+   * - whole sign-off with ``--record``, lane
+     - 379d56e
+     - jam_lane
+     - SIGNOFF OPEN: mutants open (25 of 30), 26 checks PASS
+     - +0.042
+     - 0
+     - +0.009
+     - 0
+     - 0 router markers
+     - 9.60 mW, figures in ``signoff.csv``
+     - ``spares.rst``, ``mutants.rst``
+   * - whole sign-off with ``--record``, top
+     - 2e831a1
+     - zaratite_jam
+     - SIGNOFF OPEN: levels open on the lane's verdict, 28 checks PASS
+     - +0.013
+     - 0
+     - +0.011
+     - 0
+     - 0 router markers
+     - 70.16 mW, figures in ``signoff.csv``
+     - ``spares.rst``
