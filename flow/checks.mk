@@ -386,9 +386,9 @@ trace-compare-fails:
 
 # MUTANT CASES
 # Two runs that are not in the sign-off's list catch top mutants that its twelve runs leave: read_queue_wrap
-# mutant 30 (entry 14 of lane 1's read queue; 31 in release 1.2's draw) and write_overflow mutant 17 (lane 3's writes into a full
-# queue). Both runs must pass on the working RTL and each mutant must fail its own run, so the check shows
-# both outcomes itself. The rows come from the top's mutants.csv of a sign-off run, and a draw whose rows
+# mutant 30 (entry 14 of lane 1's read queue, 31 in release 1.2's draw) and write_overflow mutant 17 (lane 3's
+# writes into a full queue). Both runs must pass on the working RTL and each mutant must fail its own run, so
+# the check shows both outcomes itself. The rows come from the top's mutants.csv of a sign-off run, and a draw whose rows
 # have moved stops the check.
 TOP_MUTANTS ?= $(SIGNOFF_BUILD)/zaratite_jam/mutants/mutants.csv
 
