@@ -496,7 +496,11 @@ A later ``make`` of both levels in the same build folder redid every stage
 from synthesis and wrote both final DEFs byte for byte as before (lane
 ``1ab83fa8b1843e19``, top ``327b53e3857ae1e5``, the first 16 hex digits of
 each SHA-256), so the GDS stages, which follow the DEFs' contents, were not
-redone. That is one rebuild of the same commit's inputs, not two clean clones.
+redone. Clean clones of commits f0f45b5 and 3986198 then wrote the same two DEFs. The
+top's GDS differed between them only in its library and structure dates,
+which its merge step wrote until commit 0dbf5e3; from there the clean clone
+of 3986198 and the build folder give the same GDS of both levels (lane
+``bdffd108``, top ``78493147``).
 
 Clusters
 --------
