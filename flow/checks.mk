@@ -489,3 +489,12 @@ reset-readback-mutant:
 	$(call start_gate_case,$(CHECKS)/readback_mutant/apply/rtl,$(CHECKS)/readback_mutant)
 	$(PYTHON) scripts/enable_mutants.py --apply-only --gate $(START_GATE) --value 0 --out $(CHECKS)/readback_tied/apply
 	$(call start_gate_case,$(CHECKS)/readback_tied/apply/rtl,$(CHECKS)/readback_tied)
+
+# WORD AGES
+# A measurement for lane mutant 26: the age of every timed entry at the delay line's write, against the
+# line's fallback age, and the rises of the receive reference that find a frame open, over every run file.
+.PHONY: word-ages
+
+word-ages:
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/word_ages.py --jobs $(THREADS) --work $(CHECKS)/word_ages

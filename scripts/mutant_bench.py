@@ -323,8 +323,8 @@ def run(binary, out, plusargs, limit):
         code = None
     seconds = time.monotonic() - start
     log_path.write_text(" ".join(command) + "\n" + text)
-    # GATE and RESET VALUE lines come from the probes' final blocks, after the verdict.
-    lines = [line for line in text.splitlines() if line.strip() and not line.startswith(("- ", "GATE ", "RESET VALUE "))]
+    # GATE, RESET VALUE, WORD AGE and REFERENCE RISE lines come from the probes' final blocks, after the verdict.
+    lines = [line for line in text.splitlines() if line.strip() and not line.startswith(("- ", "GATE ", "RESET VALUE ", "WORD AGE ", "REFERENCE RISE "))]
     failures = [line for line in text.splitlines() if "BENCH FAIL" in line]
     if code is None:
         verdict = "hang"
