@@ -34,9 +34,10 @@ early-zaratite_jam: build/zaratite_jam/synth.v abstract-jam_lane
 
 # FLOW FAULTS
 # The floorplan stages stop on four faults: an endpoint without a constraint, a constraint that matches
-# nothing, a macro that overlaps another and a supply pin left unconnected. flow-faults runs each stage once
-# on a copy of the flow or constraints with one fault put in, and passes only when every run stops with its
-# own message.
+# nothing, a macro that overlaps another and a supply pin left unconnected. The placed timing stage stops on a
+# fifth, a register that is not a spare with its clock pin on a spare's tie-low net. flow-faults runs each
+# stage once on a copy of the flow or constraints with one fault put in, and passes only when every run stops
+# with its own message.
 FAULTS := $(BUILD)/flow_faults
 
 # $(1) case, $(2) level script, $(3) environment, $(4) message
@@ -52,8 +53,8 @@ endef
 
 .PHONY: flow-faults
 
-flow-faults: $(LANE)/synth.v $(TOP)/synth.v $(LANE)/jam_lane.lef $(LANE)/jam_lane_ss.lib
-	@rm -rf $(FAULTS) && for case in unconstrained unmatched overlap supply; do \
+flow-faults: $(LANE)/synth.v $(TOP)/synth.v $(LANE)/jam_lane.lef $(LANE)/jam_lane_ss.lib $(LANE)/4_stitched.odb
+	@rm -rf $(FAULTS) && for case in unconstrained unmatched overlap supply unclocked; do \
 	    mkdir -p $(FAULTS)/$$case && cp -r flow $(FAULTS)/$$case/flow; done
 	grep -v '^set_output_delay .*tx_word' $(LANE_SDC) > $(FAULTS)/unconstrained/lane.sdc
 	{ cat $(LANE_SDC); echo 'set_false_path -to [get_ports no_such_port]'; } > $(FAULTS)/unmatched/lane.sdc
@@ -66,3 +67,6 @@ flow-faults: $(LANE)/synth.v $(TOP)/synth.v $(LANE)/jam_lane.lef $(LANE)/jam_lan
 	    SDC=$(FAULTS)/unmatched/lane.sdc,has constraints that match nothing)
 	$(call flow_fault,overlap,top_floorplan.tcl,$(TOP_ENV),overlap with other macros)
 	$(call flow_fault,supply,lane_floorplan.tcl,$(LANE_ENV),supply pins are not connected)
+	sed -i -e 's|^read_db .*|read_db $(CURDIR)/$(LANE)/4_stitched.odb|' \
+	    -e '/^read_db /r tests/cases/register_clock_tied/tie_clock.tcl' $(FAULTS)/unclocked/flow/timing.tcl
+	$(call flow_fault,unclocked,timing.tcl,$(LANE_ENV) STAGE=4_stitched MODE=func,no clock at)
