@@ -502,6 +502,10 @@ which its merge step wrote until commit 0dbf5e3; from there the clean clone
 of 3986198 and the build folder give the same GDS of both levels (lane
 ``bdffd108``, top ``78493147``).
 
+On a replaced machine, with the build folder empty, ``make build-jam_lane
+build-zaratite_jam`` at commit 85da29c (four threads) wrote the same two DEFs
+and the same two GDS files again.
+
 Clusters
 --------
 
