@@ -90,6 +90,25 @@ proc apply_derates {} {
   }
 }
 
+# Late arrival of a rising core_clk edge at a pin in one scene.
+proc scene_arrival {pin scene} {
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set iterator [$vertex path_iterator rise max]
+  set arrival ""
+  while {[$iterator has_next]} {
+    set path [$iterator next]
+    set tag [$path tag]
+    if {[lindex $tag 1] eq $scene && [lindex $tag 3] eq "core_clk"} {
+      set arrival [expr {[$path arrival] * 1e12}]
+    }
+  }
+  $iterator finish
+  if {$arrival eq ""} {
+    error "no core_clk arrival at $pin in scene $scene"
+  }
+  return $arrival
+}
+
 # check_setup also lists a pin whose only paths come from an asynchronous
 # input that the constraints bound with set_max_delay and cut for hold (a
 # lane's rx_rst_n at the top). Such a pin is listed here but passes; a pin

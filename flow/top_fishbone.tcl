@@ -639,25 +639,6 @@ proc raise_ribs {stage target rounds} {
 # bound at each corner come from the caller; every choice is printed with
 # both errors. The stages are routed by the stage that calls this.
 
-# Late arrival of a rising core_clk edge at a pin in one scene.
-proc scene_arrival {pin scene} {
-  set vertex [lindex [[get_pins $pin] vertices] 0]
-  set iterator [$vertex path_iterator rise max]
-  set arrival ""
-  while {[$iterator has_next]} {
-    set path [$iterator next]
-    set tag [$path tag]
-    if {[lindex $tag 1] eq $scene && [lindex $tag 3] eq "core_clk"} {
-      set arrival [expr {[$path arrival] * 1e12}]
-    }
-  }
-  $iterator finish
-  if {$arrival eq ""} {
-    error "no core_clk arrival at $pin in scene $scene"
-  }
-  return $arrival
-}
-
 # An SRAM's clock pin against its lane's clock pin in each scene, less its target there.
 proc sram_errors {gate targets} {
   set pin [pin_name [sram_behind_gate $gate]]

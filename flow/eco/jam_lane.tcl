@@ -10,24 +10,6 @@ set lane_clock_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R HB1x
   BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set lane_clock_stages 4
 
-proc scene_arrival {pin scene} {
-  set vertex [lindex [[get_pins $pin] vertices] 0]
-  set iterator [$vertex path_iterator rise max]
-  set arrival ""
-  while {[$iterator has_next]} {
-    set path [$iterator next]
-    set tag [$path tag]
-    if {[lindex $tag 1] eq $scene && [lindex $tag 3] eq "core_clk"} {
-      set arrival [expr {[$path arrival] * 1e12}]
-    }
-  }
-  $iterator finish
-  if {$arrival eq ""} {
-    error "no core_clk arrival at $pin in scene $scene"
-  }
-  return $arrival
-}
-
 proc register_mean {scene} {
   set sum 0.0
   set count 0
