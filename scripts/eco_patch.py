@@ -1,15 +1,3 @@
-"""Work out a metal-only functional patch from a base netlist and a resynthesized one.
-
-Registers keep their names through synthesis and layout, so the two netlists are compared register by
-register: each one's next state is simulated on the same random values of the registers and ports that
-reach its D pin, with the cells' functions from Liberty. Every register whose next state changed must be
-named in the clear table, and its new next state must be the base's with the clear net of the base
-forcing 0. Each such register is then given a synchronous clear: the two select terms of its hold mux,
-the load term (enable) and the hold term (its complement), are each ANDed with the complement of the
-clear. Registers that share an enable and a clear share the two gates. Sign-off's equivalence check,
-not this simulation, proves the result.
-"""
-
 import argparse
 import fnmatch
 import collections
@@ -211,8 +199,12 @@ def hold_mux(netlist, register):
     return mux, load_select, hold_select[0], enable_complement, pins[load_select[0]]
 
 
+# Registers keep their names through synthesis and layout, so the two netlists are compared register by
+# register, each next state simulated on random values with the cells' functions from Liberty. A changed
+# register must be in the clear table, and gets a synchronous clear: both select terms of its hold mux are
+# ANDed with the clear's complement. Sign-off's equivalence check, not this simulation, proves the result.
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description="Metal-only functional patch from a base and a new netlist.")
     parser.add_argument("--base", required=True, help="netlist written from the routed base")
     parser.add_argument("--new", required=True, help="netlist synthesized from the changed RTL")
     parser.add_argument("--clears", required=True, help="table of registers and the base pin whose net clears them")
