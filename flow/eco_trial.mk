@@ -137,16 +137,19 @@ eco-trial-fails: $(ECO_TRIAL)/base.v $(ECO_TRIAL)/synth/synth.v $(ECO_TRIAL)/bas
 
 # CLOCK FIGURES
 # The chip's clock, SRAM and Gray-bus figures with the trial's lane in all four places: the lane's netlist
-# from the trial's sign-off run and its own extraction, the top as it is built.
+# and extraction from the trial's sign-off run, the top's from its own, as make clock-figures reads the base.
+# The SRAM offsets differ by up to 2 ps between the flow's extraction and sign-off's, so both levels must be
+# read from sign-off's.
 .PHONY: eco-trial-clock-figures
 
 eco-trial-clock-figures: $(ECO_TRIAL)/final.slack.tsv | $(EXPORTED_NETLISTS)
 	test -f $(ECO_TRIAL)/signoff/layout/final.v || { echo "run make eco-trial-signoff first"; exit 1; }
+	test -n "$(call signoff_done,$(SIGNOFF_BUILD)/zaratite_jam)" || { echo "run the top's sign-off first"; exit 1; }
 	@mkdir -p $(ECO_TRIAL)/figures
 	failed=0; \
 	for corner in SS FF; do \
 	    { $(call timing_session,clock_figures,func,$$corner,$(ECO_TRIAL)/figures/$$corner,\
 	        $(call design_inputs,func,$$corner) LANE_NETLIST=$(ECO_TRIAL)/signoff/layout/final.v \
-	        LANE_SPEF=$(ECO_TRIAL)/final.spef SRAM_OFFSETS=1); } || failed=1; \
+	        LANE_SPEF=$(ECO_TRIAL)/signoff/parasitics/$$corner.spef SRAM_OFFSETS=1); } || failed=1; \
 	done; \
 	test $$failed -eq 0
