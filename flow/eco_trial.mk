@@ -138,8 +138,8 @@ eco-trial-fails: $(ECO_TRIAL)/base.v $(ECO_TRIAL)/synth/synth.v $(ECO_TRIAL)/bas
 # CLOCK FIGURES
 # The chip's clock, SRAM and Gray-bus figures with the trial's lane in all four places: the lane's netlist
 # and extraction from the trial's sign-off run, the top's from its own, as make clock-figures reads the base.
-# The SRAM offsets differ by up to 2 ps between the flow's extraction and sign-off's, so both levels must be
-# read from sign-off's.
+# Lane 3's SRAM offsets at FF read 4.6 ps further from their targets on the flow's netlists and extraction
+# than on sign-off's, so both levels must be read from sign-off's.
 .PHONY: eco-trial-clock-figures
 
 eco-trial-clock-figures: $(ECO_TRIAL)/final.slack.tsv | $(EXPORTED_NETLISTS)
