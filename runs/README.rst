@@ -456,3 +456,36 @@ register groups); the lane's RTL is unchanged.
      - 0 router markers
      - 70.16 mW, figures in ``signoff.csv``
      - ``spares.rst``
+   * - ``make signoff SIGNOFF_FLAGS=--release``, lane, clean clone
+     - 873f279
+     - jam_lane
+     - SIGNOFF FAIL: mutants (25 of 30), 26 checks PASS
+     - +0.042
+     - 0
+     - +0.009
+     - 0
+     - 0 router markers
+     - 9.60 mW
+     - ``release.rst``
+   * - ``make signoff SIGNOFF_FLAGS=--release``, top, clean clone
+     - 873f279
+     - zaratite_jam
+     - SIGNOFF FAIL: levels on the lane's verdict, 28 checks PASS
+     - +0.013
+     - 0
+     - +0.011
+     - 0
+     - 0 router markers
+     - 70.16 mW
+     - ``release.rst``
+   * - ECO trial and its sign-off, release run's clone
+     - 873f279
+     - jam_lane (trial)
+     - 21 of 21 checks PASS (PARTIAL), clock figures 132 PASS
+     - +0.032
+     - 0
+     - +0.009
+     - 0
+     - 0
+     - 0 cells changed, 30 nets rerouted
+     - ``eco_trial.rst``

@@ -184,6 +184,74 @@ equal the base's to 0.1 ps: core_clk 281.7 ps mean and 33.0 ps spread at SS,
 152.1 and 20.0 ps at FF; rx_clk 167.1 and 9.8 ps, tx_clk 126.1 and 2.9 ps at
 SS. No clock net was rewired or moved.
 
+On the release run's clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clone of the 1.3 release run (commit 873f279, ``runs/release.rst``), on
+a replaced machine, ran ``make eco-trial-signoff`` and then ``make
+eco-trial-clock-figures`` on its own rebuilt base, whose DEF equals the
+record runs' lane. The stage took the same spares and made the same change
+(``final.changes.txt``: 30 nets rewired and rerouted, 0 nets moved, 0
+special nets changed, 0 faults), and the trial's sign-off run passed the same
+21 checks in 14 minutes at four cores, with setup +0.032 ns and hold +0.009
+ns:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 88 s
+   PASS  lvs          7 of 7 items passed, 121 s
+   PASS  equiv        5 of 5 items passed, 142 s
+   PASS  routing      6 of 6 items passed, 430 s
+   PASS  slack        36 of 36 items passed, 479 s
+   PASS  rtl          6 of 6 items passed, 610 s
+   PASS  drc          3 of 3 items passed, 796 s
+   PASS  clocks       22 of 22 items passed, 834 s
+   SIGNOFF PARTIAL jam_lane_eco_trial (not signed off): 21 passed; not applicable: macros, antenna
+
+The chip's clock figures with the trial's lane in all four places then
+passed all 132 lines, read from sign-off's netlists and extraction of the
+trial lane and of the top as ``make clock-figures`` reads the base. Every
+line equals the base's in the same clone but one, the offset of
+``u_dup_buffer1``'s SRAM at SS (2.5 ps in the base, 2.6 ps with the trial):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - trial
+   * - core_clk insertion and skew, SS
+     - 481.2 ps, 88.0 ps
+     - 481.2 ps, 88.0 ps
+   * - core_clk insertion and skew, FF
+     - 298.4 ps, 64.4 ps
+     - 298.4 ps, 64.4 ps
+   * - tx_clk insertion, SS
+     - 245.9 ps
+     - 245.9 ps
+   * - rx_clk insertion, SS
+     - 171.6 to 172.1 ps
+     - 171.6 to 172.1 ps
+   * - worst SRAM offset change, SS
+     - 3.9 ps (``u_template_store1``)
+     - 3.9 ps (``u_template_store1``)
+   * - worst SRAM offset change, FF
+     - 4.7 ps (``u_template_store1``)
+     - 4.7 ps (``u_template_store1``)
+   * - rx count spread, SS and FF
+     - 42.1 ps, 28.7 ps
+     - 42.1 ps, 28.7 ps
+
+The first run of the target, in the working build folder on commit 85da29c,
+read the trial lane from its own sign-off netlist but the flow's extraction,
+and the top from the flow's netlist and extraction, since the top had no
+sign-off run there. It failed two lines, lane 3's SRAMs at FF at 6.0 and
+6.5 ps against 6, and ``make clock-figures`` on the base read in the same
+way failed the same two lines by the same figures. On sign-off's netlists
+and extraction the two read 1.4 and 1.9 ps. Since commit 873f279 the target
+reads the trial lane's extraction from its sign-off run and stops unless the
+top's sign-off run has finished.
+
 Prototype on release 1.2
 ------------------------
 
@@ -380,6 +448,6 @@ What this asks of the base
   in its first run. The release's tie nets are ``spare_NN_low`` and
   ``spare_NN_high``.
 
-Not done: the top's own clock figures with the trial's lane in its four
-places (``make eco-trial-clock-figures``) were not run on the trial of
-commit 945e939.
+The top's own clock figures with the trial's lane in its four places
+(``make eco-trial-clock-figures``) were run on the trial of commit 873f279
+(above), not on that of commit 945e939.

@@ -1,6 +1,79 @@
 Releases
 ========
 
+Release 1.3 (not released)
+--------------------------
+
+Version 1.3 is not released. The release run of commit 873f279 ran on a
+clean clone in an empty folder of its own, on a machine that had replaced the
+one of the earlier 1.3 runs and held no earlier build::
+
+    make signoff SIGNOFF_FLAGS=--release
+
+It took 66 minutes at four threads. Both levels' final DEFs and GDS files
+came out byte for byte as in the record runs' layouts (lane ``1ab83fa8``,
+top ``327b53e3``; GDS ``bdffd108`` and ``78493147``). 31 of the 33 steps
+passed, and neither sign-off run passed:
+
+.. code-block:: text
+
+   PASS  build-jam_lane           157 s
+   PASS  build-zaratite_jam       245 s
+   FAIL  signoff-jam_lane         864 s  SIGNOFF FAIL
+   FAIL  signoff-zaratite_jam    1369 s  SIGNOFF FAIL
+   PASS  equiv-jam_lane            12 s
+   PASS  eco-case                  26 s
+   PASS  scan-shift                 2 s  94 PASS and 0 FAIL lines
+   PASS  flat-timing               42 s  8 PASS and 0 FAIL lines
+   PASS  clock-figures             25 s  133 PASS and 0 FAIL lines
+   PASS  clock-figures-sram-fails    13 s
+   PASS  check-views              103 s  12 PASS and 0 FAIL lines
+   PASS  check-views-fails          5 s
+   PASS  check-outline              6 s  4 PASS and 0 FAIL lines
+   PASS  check-outline-fails        1 s
+   PASS  check-spares               9 s  15 PASS and 0 FAIL lines
+   PASS  check-spares-fails        80 s
+   PASS  pin-latency               22 s  12 PASS and 0 FAIL lines
+   PASS  reset-sim                  1 s  58 PASS and 0 FAIL lines
+   PASS  scan-shift-fails           1 s
+   PASS  reset-sim-fails            2 s
+   PASS  flat-timing-fails          1 s
+   PASS  clock-figures-fails        1 s
+   PASS  pin-latency-fails          0 s
+   PASS  trace-compare             38 s  12 PASS and 0 FAIL lines
+   PASS  trace-compare-fails        7 s
+   PASS  gate-activity             44 s  1 PASS and 0 FAIL lines
+   PASS  gate-activity-fails       46 s
+   PASS  mutant-cases              57 s  4 PASS and 0 FAIL lines
+   PASS  prove-changed            671 s  15 PASS and 0 FAIL lines
+   PASS  prove-changed-fails       22 s
+   PASS  reset-readback            27 s  1 PASS and 0 FAIL lines
+   PASS  reset-readback-fails      26 s
+   PASS  reset-readback-mutant     54 s  0 PASS and 18 FAIL lines
+
+The lane's run failed ``mutants`` alone, with 26 checks passed and the bar
+at 25 of 30 against 26 (survivors 9, 11, 26, 28 and 31, the same draw as in
+the record runs). The top's run failed ``levels`` alone, which reads the
+lane's verdict, with 28 checks passed, ``goals`` at 70.16 mW against 74 and
+``record`` among them:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 859 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 1 set aside)
+   SIGNOFF FAIL jam_lane (not signed off): 26 passed; failed: mutants
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail jam_lane: build/signoff/jam_lane/report.json says FAIL
+   SIGNOFF FAIL zaratite_jam (not signed off): 28 passed; failed: levels
+
+The figures equal the record runs': lane setup +0.042 ns, hold +0.009 ns,
+9.60 mW; top setup +0.013 ns, hold +0.011 ns, 70.16 mW; core_clk 481.2 and
+88.0 ps at SS, 298.4 and 64.4 ps at FF. ``make
+reset-readback-mutant`` prints 18 FAIL lines by design, the reset values
+that mutant 26 and the tied start gate miss, and passes. ``make handoff`` then
+filled both levels' folders (commit 873f279), and the clone ran the ECO
+trial and its clock figures (``runs/eco_trial.rst``).
+
 Release 1.2
 -----------
 
