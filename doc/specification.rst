@@ -328,6 +328,109 @@ release at 70 ns. A replace asks for its template at the decision and reads
 its first two words ahead, so a replace decided at the deadline still leaves
 on time.
 
+Age of an entry at the delay line
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decoder gives every delay line entry the pin time of its start or of its
+first byte, and the line takes it with the ``now`` of its write cycle. The
+difference, the entry's age, decides how the fallback time compares with real
+times. An entry whose time is not valid, because the lane's reference was not
+valid when its frame opened, is stored 16 ns before its write, so the line
+keeps moving while the frame waits to be dropped. Such an entry must never
+fall due after the start behind it.
+
+The age is the sum of these terms, with P = 2.4824 ns and b = P/64 = 38.8 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - range
+   * - place of the entry's time against the rx edge that samples the word
+       completing the block that releases it (below)
+     - -31b to 131b, -1.202 to 5.081 ns
+   * - gearbox, descrambler and elastic buffer write, 3 rx cycles at +-100 ppm
+     - 7.447 ns +- 0.001 ns
+   * - first synchronizer stage of the write pointer
+     - 0 to 1.000 ns
+   * - second stage, buffer read, decoder capture and word queue, 4 core cycles
+     - 4.000 ns
+   * - rx estimate against the common offset, less its own sampling delay
+     - -0.500 to +0.500 ns
+   * - rounding to 1/16 ns, and the nominal P over up to 31 words at
+       +-100 ppm
+     - -0.039 to +0.039 ns
+   * - total
+     - 9.71 to 18.07 ns
+
+The first term depends on the kind of entry and on the bit offset o of its
+block in the word that holds the block's first bit. A block is complete with
+its bit 65, which lies in the next word for o up to 62 and two words on for
+o = 63, and a lane-0 data word waits for the next block to show whether the
+frame ends there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry
+     - released by
+     - term
+   * - lane-0 start, or bytes in a lane-0 terminate block
+     - its own block
+     - 2b to 65b
+   * - lane-4 start, or bytes 4 to 7 of a lane-4 terminate block (time at
+       half a block)
+     - its own block
+     - -31b to 32b
+   * - lane-0 data word
+     - the next block
+     - 68b to 131b, 131b at o = 61
+   * - lane-4 data word (time at half a block)
+     - the next block
+     - 35b to 98b
+
+The other receive terms add nothing. The elastic buffer is read in every core
+cycle and has no recentring, and blocks are written at most once an rx cycle
+and read three core cycles after their pointer is seen, so a block never
+waits behind another. The gearbox slips only while the lane is out of lock,
+when no block is written, and after a slip blocks sit at odd offsets too,
+which the 131b end needs. A second entry from one block (the bytes of a
+terminate block behind the held word, or a start behind the word that closes
+an open frame) waits one more cycle in the word queue, which keeps it under
+65b + 1 ns and so inside the range.
+
+Starts are 9.71 to 15.51 ns old, or up to 16.51 ns as the second entry of a
+block. A start's hold-back margin is its time plus the 16 ns fallback age,
+less the write time of the entry before it. That entry is written at least
+one cycle earlier, so the margin is at least 16 - 15.51 + 1 = 1.49 ns, and
+0.49 ns for a start behind a closing word. Because it is positive, an entry
+with the fallback time is due before the start behind it and holds no start
+back. The largest age is also under 18.56 ns, the fallback age plus one
+block, which a frame's last word would need to pass the start one block
+behind it. Where margin and cycle rounding put both in one cycle, the start
+leaves one cycle later, which the 1.17 ns left in the latency budget covers.
+
+In simulation the count bus has no flight and the estimate stays within
+about 0.12 ns of its offset, so the range there is about 10.2 to 17.6 ns.
+``make word-ages`` measures it over every run (release 1.3: 10.12 to
+17.50 ns, starts 10.12 to 14.88 ns, smallest hold-back margin 3.50 ns).
+
+Clock loss and return
+~~~~~~~~~~~~~~~~~~~~~
+
+A receive clock may stop and return while the lane is in block lock, as when
+a link comes back up under traffic. The lane's estimate is not valid while
+its count stops, and turns valid again 64 word steps after the count resumes,
+about 165 ns. Every frame whose start block is decoded before then is dropped
+whole and counted in NOT_SETTLED, also when the estimate turns valid inside
+it. The next frame leaves as usual, with the usual latency, also at the
+minimum input gap of 9 bytes.
+
+A receive reset does not open such a window. Block lock needs 64 blocks and
+the estimate 64 word steps from the same release, and in every receive reset
+of the runs the estimate was valid again before the first block after lock
+reached the decoder.
+
 Clocking
 --------
 

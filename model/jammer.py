@@ -357,6 +357,16 @@ class Model:
                 for start, end in self.blind:
                     if start <= arrival.t_start <= end:
                         arrival.state = "blind"
+                for index, stop, resume in self.run.stalls:
+                    if index != lane.index or arrival.t_start < stop:
+                        continue
+                    rise = lane.reference_rise(resume)
+                    seen = lane.capture_edge(first_block)
+                    if seen < rise - 0.5:
+                        arrival.state = "rx_unsettled"
+                    elif seen < rise + 1.5:
+                        raise Ambiguous("frame %d starts as lane %d's reference turns valid"
+                                        % (frame.id, lane.index))
                 for block, assert_time, release in lane.rx_resets:
                     if frame.cut_bytes is not None and last_block + 1 >= block > first_block:
                         arrival.rx_cut = (assert_time, release)
@@ -519,10 +529,11 @@ class Model:
         # the sequencer acts as usual, and what the frame sends may leave or not.
         in_flight = (arrival.state == "tx_window" and "reset_copy" in arrival.flags
                      and any(late < start for start, end in self.tx_resets))
-        if arrival.state in ("core_access", "tx_unsettled", "tx_window", "relock") and not in_flight:
+        if arrival.state in ("core_access", "tx_unsettled", "rx_unsettled", "tx_window",
+                             "relock") and not in_flight:
             if hits and self.lane_registers[lane][reg.CONTROL] & 1:
                 raise Ambiguous("frame %d near a reset hits a matcher" % frame.id)
-            certain = arrival.state == "tx_unsettled"
+            certain = arrival.state in ("tx_unsettled", "rx_unsettled")
             self.lane_count(lane, "NOT_SETTLED", early, out_late, certain)
             if arrival.state == "relock":
                 arrival.outcome = "optional"

@@ -5,6 +5,18 @@ from . import registers as reg
 from .timing import Clock, TransmitGrid, NOMINAL_PERIOD_FS
 
 MIN_GAP = 9
+
+# DESIGN PIPELINE
+# A block is written into the elastic buffer three rx edges after the edge that samples the
+# word completing it, and the decoder captures it three core cycles after the first core edge
+# that samples the write pointer. The lane's reference turns valid six core cycles after the
+# first core edge past the step that completes the 64 steps after a restart.
+BLOCK_WRITE_WORDS = 3
+BLOCK_CAPTURE_CYCLES = 3
+WRITE_CYCLES = 4
+SETTLE_STEPS = 64
+REFERENCE_VALID_CYCLES = 6
+CORE_PERIOD_NS = 1.0
 HEX_MAGIC = 0x5A4A0001
 HEADER_WORDS = 64
 
@@ -110,6 +122,26 @@ class Lane:
 
     def word_of_block(self, block):
         return self.block_bit(block) // 64
+
+    def block_written(self, block):
+        """Core edge that samples the elastic buffer's write of the block."""
+        word = (self.block_bit(block) + 65) // 64
+        return self.run.core_edge_after(self.clock.edge(word + BLOCK_WRITE_WORDS))
+
+    def capture_edge(self, block):
+        """Core edge at which the frame decoder captures the block."""
+        return self.block_written(block) + BLOCK_CAPTURE_CYCLES * CORE_PERIOD_NS
+
+    def word_age(self, block, release_block, half=False):
+        """Age at the delay line of a word timed by block, written when release_block is decoded."""
+        time = self.block_time(block) + (33 * self.clock.period(0) / 64 if half else 0.0)
+        return self.block_written(release_block) + WRITE_CYCLES * CORE_PERIOD_NS - time
+
+    def reference_rise(self, resume):
+        """Core edge after which the decoder sees the reference valid again, after a clock stop."""
+        first = next(edge for edge, time, _ in self.clock.segments if abs(time - resume) < 1e-6)
+        step = self.clock.edge(first + SETTLE_STEPS - 1)
+        return self.run.core_edge_after(step) + REFERENCE_VALID_CYCLES * CORE_PERIOD_NS
 
     def now(self):
         return self.block_time(math.ceil(self.chars / 8))
@@ -273,6 +305,10 @@ class Run:
     def test_mode(self, time_ns, length_ns):
         """Hold scan_mode high for a while, so that every reset pin bypasses its synchronizer."""
         self.events.append((time_ns, EVENT_TEST_MODE, length_ns))
+
+    def core_edge_after(self, time_ns):
+        phase = self.core_phase_ps * 1e-3
+        return phase + (math.floor((time_ns - phase) / CORE_PERIOD_NS) + 1) * CORE_PERIOD_NS
 
     def tx_edge_after(self, time_ns):
         period = self.tx_period_fs * 1e-6

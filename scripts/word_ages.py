@@ -13,7 +13,8 @@ ROOT = mutant_bench.ROOT
 PROBE = ROOT / "tb" / "word_age_probe.sv"
 UNIT_NS = 1 / 16
 BLOCK_NS = 2.482 * 66 / 64
-AGE_LINE = re.compile(r"^WORD AGE \S*u_lane(\d)\.u_delay_line\S* writes (\d+) min (-?\d+) max (-?\d+)$", re.M)
+AGE_LINE = re.compile(r"^WORD AGE \S*u_lane(\d)\.u_delay_line\S* writes (\d+) min (-?\d+) max (-?\d+) "
+                      r"start_min (-?\d+) start_max (-?\d+) margin (-?\d+)$", re.M)
 RISE_LINE = re.compile(r"^REFERENCE RISE \S*u_lane(\d)\.u_frame_decoder\S* rises (\d+) in_frame (\d+)$", re.M)
 
 
@@ -53,8 +54,13 @@ def main():
 
     # A measurement, not a check: it fails only when it cannot measure.
     problems = []
-    ages, rises = [], []
-    print(f"{'run':22s} {'bench':6s} {'writes':>7s} {'min age':>8s} {'max age':>8s} {'rises':>6s} {'in frame':>9s}")
+    ages, starts, margins, rises = [], [], [], []
+    print(f"{'run':22s} {'bench':6s} {'writes':>7s} {'min age':>8s} {'max age':>8s} {'start min':>9s} "
+          f"{'start max':>9s} {'margin':>8s} {'rises':>6s} {'in frame':>9s}")
+
+    def shown(value):
+        return f"{value * UNIT_NS:6.2f}ns" if value is not None else f"{'-':>8s}"
+
     for name, verdict, _, _, first in results:
         text = (work / f"{name}.log").read_text()
         age_rows = AGE_LINE.findall(text)
@@ -65,22 +71,31 @@ def main():
             if sorted(row[0] for row in rows) != ["0", "1", "2", "3"]:
                 problems.append(f"FAIL word_ages {name}: {kind} lines for lanes "
                                 f"{','.join(row[0] for row in rows) or 'none'}, not 0 to 3")
-        counted = [row for row in age_rows if int(row[1]) > 0]
-        low = min((int(row[2]) for row in counted), default=None)
-        high = max((int(row[3]) for row in counted), default=None)
+        counted = [[int(field) for field in row[1:]] for row in age_rows if int(row[1]) > 0]
+        low = min((row[1] for row in counted), default=None)
+        high = max((row[2] for row in counted), default=None)
+        timed_starts = [row for row in counted if row[4] >= 0]
+        start_low = min((row[3] for row in timed_starts), default=None)
+        start_high = max((row[4] for row in timed_starts), default=None)
+        margin = min((row[5] for row in counted if row[5] < 1 << 30), default=None)
         total_rises = sum(int(row[1]) for row in rise_rows)
         in_frame = sum(int(row[2]) for row in rise_rows)
-        ages += [int(row[2]) for row in counted] + [int(row[3]) for row in counted]
+        ages += [row[1] for row in counted] + [row[2] for row in counted]
+        starts += [row[3] for row in timed_starts] + [row[4] for row in timed_starts]
+        margins += [margin] if margin is not None else []
         rises.append(in_frame)
-        print(f"{name:22s} {verdict:6s} {sum(int(row[1]) for row in age_rows):7d} "
-              f"{low * UNIT_NS if low is not None else float('nan'):6.2f}ns {high * UNIT_NS if high is not None else float('nan'):6.2f}ns "
-              f"{total_rises:6d} {in_frame:9d}")
+        print(f"{name:22s} {verdict:6s} {sum(int(row[1]) for row in age_rows):7d} {shown(low)} {shown(high)} "
+              f"{shown(start_low):>9s} {shown(start_high):>9s} {shown(margin)} {total_rises:6d} {in_frame:9d}")
 
     if ages:
         print(f"ages {min(ages) * UNIT_NS:.2f} to {max(ages) * UNIT_NS:.2f} ns over {len(runs)} runs "
-              f"({len(plusargs)} of the sign-off's list, {len(extra)} more: {', '.join(extra)}); "
+              f"({len(plusargs)} of the sign-off's list, {len(extra)} more: {', '.join(extra) or 'none'}); "
               f"the delay line's fallback age is {fallback * UNIT_NS:.2f} ns and a block takes {BLOCK_NS:.3f} ns")
-        print(f"reference rises with a frame open: {sum(rises)}")
+    if starts:
+        print(f"starts {min(starts) * UNIT_NS:.2f} to {max(starts) * UNIT_NS:.2f} ns; smallest hold-back margin "
+              f"{min(margins) * UNIT_NS:.2f} ns (a timed start's time plus the fallback age, less the write of "
+              f"the entry before it)")
+    print(f"reference rises with a frame open: {sum(rises)}")
     for line in problems:
         print(line)
     if problems:

@@ -1095,6 +1095,14 @@ def reset_rx(overrides):
     run.test_mode(begin - 100.0, max(releases) + 600.0 - begin)
     quiet_until(run, max(releases) + 2700.0)
     steady(traffic, latest(run) + 400.0, seed=31)
+
+    # link-up under traffic: each clock returns into a frame inside which the reference turns
+    # valid, and the next frame follows at the minimum gap with its latency checked
+    quiet_until(run, latest(run) + 100.0)
+    for lane in run.lanes:
+        clock_return(traffic, lane, rise_inside=True, largest=True)
+    quiet_until(run, latest(run) + 600.0)
+    steady(traffic, latest(run) + 400.0, seed=32)
     readback(run)
     run.end_ns = latest(run) + 200.0
     return run
@@ -1215,9 +1223,99 @@ def alignment(overrides):
         traffic.together(rng.choice((64, 64, 65, 66, 67, 68, 69, 70, 71, 128, 200, 333, 800,
                                      1518)), gap=rng.choice((9, 10, 12, 15, 20)),
                          lane4=rng.choice((None, True, False)))
+
+    # age ends: lanes 1 and 3 resume at odd bit offsets, so that blocks take every offset of a
+    # word, then short frames at both start lanes sweep the offsets against the core clock
+    quiet_until(run, latest(run) + 300.0)
+    releases = [lane.rx_reset(6, offset=1 + 32 * (lane.index // 2))[1] for lane in run.lanes[1::2]]
+    quiet_until(run, max(releases) + 2700.0)
+    end = latest(run) + 4000.0
+    while latest(run) < end:
+        traffic.together(rng.choice((64, 65, 66, 67, 68, 69, 70, 71, 128, 200)),
+                         gap=rng.choice((9, 10, 12)), lane4=rng.choice((True, False)))
+
+    # a frame dropped before the reference turns valid again, and the next one at the minimum
+    # gap, with the last word of the first and the start of the second at the largest age on
+    # the odd lanes and at the smallest on the even ones (the case file holds one clock stop a lane)
+    quiet_until(run, latest(run) + 100.0)
+    for lane in run.lanes:
+        clock_return(traffic, lane, rise_inside=False, largest=lane.index % 2 == 1)
+    quiet_until(run, latest(run) + 600.0)
     readback(run)
     run.end_ns = latest(run) + 200.0
     return run
+
+
+# CLOCK RETURN
+# A receive clock stops and returns with the lane still in block lock, as when a link comes
+# back up under traffic. The lane's reference turns valid again 64 word steps later, and
+# every frame whose start block is decoded before then is dropped and counted in NOT_SETTLED.
+# The frames around that moment are placed from the design's pipeline (model/scenario.py),
+# with a core cycle of margin on either side.
+def planned_start(lane, chars, last_block, gap, lane4):
+    kept = lane.chars, lane.last_terminate_block
+    lane.chars, lane.last_terminate_block = chars, last_block
+    try:
+        return lane.start_position(gap, lane4)
+    finally:
+        lane.chars, lane.last_terminate_block = kept
+
+
+def last_word_age(lane, start, length):
+    """Age at the delay line of a frame's last timed word, from its start and length."""
+    end = start + 8 + length
+    terminate = end // 8
+    if start % 8 == 0:
+        if end % 8 == 0:
+            return lane.word_age(terminate - 1, terminate)
+        return lane.word_age(terminate, terminate)
+    if end % 8 > 4:
+        return lane.word_age(terminate, terminate, half=True)
+    return lane.word_age(terminate - 1, terminate, half=True)
+
+
+def clock_return(traffic, lane, rise_inside, largest, stop_ns=200.0):
+    """Stop the lane's clock, then send a frame decoded before its reference turns valid and the
+    next one at the minimum gap behind it, with the reference turning valid inside the first
+    (rise_inside) or between the two. The first frame's last word is at the largest or the
+    smallest age that the placement allows, and the second's start with it."""
+    run = traffic.run
+    resume = lane.stall(lane.now(), stop_ns)
+    rise = lane.reference_rise(resume)
+    lane.idle_until(resume + 5.0)
+    lane4 = not largest
+    lengths = range(256, 1200, 8) if rise_inside else range(64, 520, 8)
+    best = None
+    for idle in range(0, 8 * 40, 8):
+        first = planned_start(lane, lane.chars + idle, lane.last_terminate_block, sc.MIN_GAP, lane4)
+        if lane.capture_edge(first // 8) > rise - 0.5:
+            break
+        for length in lengths:
+            length += 3 if lane4 else 0
+            end = first + 8 + length
+            second = planned_start(lane, end + 1, end // 8, sc.MIN_GAP, lane4)
+            closing = lane.capture_edge(end // 8)
+            if rise_inside and closing < rise + 1.5:
+                continue
+            if not rise_inside and closing > rise - 0.5:
+                continue
+            if lane.capture_edge(second // 8) < rise + 1.5:
+                continue
+            age = last_word_age(lane, first, length)
+            start_age = lane.word_age(second // 8, second // 8, half=lane4)
+            score = (age, start_age) if largest else (-age, -start_age)
+            if best is None or score > best[0]:
+                best = (score, idle, length, age, start_age)
+    if best is None:
+        raise RuntimeError("no frame pair for lane %d around its reference" % lane.index)
+    _, idle, length, age, start_age = best
+    lane.idle(idle)
+    dropped = traffic.send(lane, length, body(lane.index, {}), lane4=lane4)
+    kept = traffic.send(lane, 64 + 8 * lane.index, body(lane.index, {}), lane4=lane4)
+    run.notes.append("lane %d clock return: reference valid at %.1f ns, frame %d (%d bytes) "
+                     "last word %.2f ns old, frame %d start %.2f ns old"
+                     % (lane.index, rise, dropped.frame.id, length, age, kept.frame.id, start_age))
+    return dropped, kept
 
 
 # CAPACITY
@@ -1531,6 +1629,8 @@ def main():
                 differ.append(name)
         print("%-15s %6d words %5d frames %5d expected, ends at %.1f us%s"
               % (name, size, len(run.frames), records, run.end_ns / 1000, verdict))
+        for note in run.notes:
+            print("    " + note)
     scratch.cleanup()
     if differ:
         sys.exit("generate.py: %s differ from what the model writes" % ", ".join(differ))
