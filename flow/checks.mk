@@ -312,7 +312,8 @@ check-outline-fails: $(LANE)/final.def $(LANE_VIEWS)/jam_lane.lef
 # Every spare of each level against the record that placement wrote: present, of its recorded cell, FIXED at
 # its recorded place, each cluster of the settings' mix, every input on its cluster's tie of the kind's
 # polarity, no output driving a net but a tie's own, the lane's listed registers and other cells within reach
-# of a cluster, and the top's clusters in the band. SPARE_STAGE=placed checks the placed DEFs instead.
+# of a cluster, and the top's clusters in the band and the band's registers and other cells within reach of
+# one. SPARE_STAGE=placed checks the placed DEFs instead.
 SPARE_STAGE ?= final
 SPARE_INPUTS = --settings flow/settings.tcl flow/top_settings.tcl --platform $(PLATFORM_DIR)
 SPARE_CHECK = $(PYTHON) scripts/check_spares.py $(SPARE_INPUTS)

@@ -16,6 +16,12 @@ set top_top_layer M7
 
 # TOP SPARES
 set top_spare_row_pitch 40.0        ;# um between the band's rows of clusters
+# The farthest a point of the band lies from the lattice of clusters is 29 um, at its north and south edges:
+# half a pitch along an outer row (spare_pitch, 9 um) and half a row pitch (20 um) out. The bounds add 1 um for
+# cell size, as a cell is taken into the band by its corner and its centre may stand half the widest cell of
+# the band (0.84 um) beyond it.
+set top_spare_reach 30.0            ;# um from every other cell of the band to the nearest cluster
+set top_spare_register_reach 30.0   ;# um from the band's registers
 
 # TOP POWER
 set top_m5_pitch 5.4

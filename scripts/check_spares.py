@@ -239,30 +239,50 @@ def reach(point, boxes):
     return min(max(0, x1 - x, x - x2) + max(0, y1 - y, y - y2) for x1, y1, x2, y2 in boxes)
 
 
-def check_reach(report, design, macros, spares, settings):
-    boxes = list(cluster_boxes(spares).values())
-    registers = settings["spare_registers"]
-    register_masters = settings["spare_register_masters"]
-    register_limit = number(settings, "spare_register_reach")
-    cell_limit = number(settings, "spare_reach")
-    worst = {"register": (0.0, "-", 0), "cell": (0.0, "-", 0)}
+# The cells that a level's reach rule measures, each with its group, name and centre: in the lane every cell,
+# the listed registers apart, and at the top every cell whose south-west corner lies in the band between the
+# port columns, its registers apart.
+def reach_points(design, macros, spares, level, settings):
+    masters = settings["spare_register_masters"]
+    names = settings["spare_registers"] if level == "lane" else ["*"]
+    band = top_regions(design, macros, settings)[3] if level == "top" else None
+    points = []
     for name, component in design["components"].items():
         if name in spares or not is_std_cell(macros, component["master"]) or component["x"] is None:
             continue
+        if band and not (band[0] <= component["x"] < band[2] and band[1] <= component["y"] < band[3]):
+            continue
         x1, y1, x2, y2 = component_box(design, macros, name)
-        distance = microns(design, reach(((x1 + x2) / 2, (y1 + y2) / 2), boxes))
         plain = unescape(name)
-        group = "register" if (any(fnmatch.fnmatchcase(plain, pattern) for pattern in registers)
-                               and any(fnmatch.fnmatchcase(component["master"], pattern)
-                                       for pattern in register_masters)) else "cell"
+        register = (any(fnmatch.fnmatchcase(plain, pattern) for pattern in names)
+                    and any(fnmatch.fnmatchcase(component["master"], pattern) for pattern in masters))
+        points.append(("register" if register else "cell", plain, ((x1 + x2) / 2, (y1 + y2) / 2)))
+    if not any(group == "register" for group, _, _ in points):
+        raise Unreadable("no register matches spare_registers" if level == "lane"
+                         else "no register of the band matches spare_register_masters")
+    return points
+
+
+def reach_limits(level, settings):
+    prefix = "" if level == "lane" else "top_"
+    return {"register": number(settings, f"{prefix}spare_register_reach"),
+            "cell": number(settings, f"{prefix}spare_reach")}
+
+
+def check_reach(report, design, macros, spares, level, settings):
+    boxes = list(cluster_boxes(spares).values())
+    limits = reach_limits(level, settings)
+    worst = {"register": (0.0, "-", 0), "cell": (0.0, "-", 0)}
+    for group, name, point in reach_points(design, macros, spares, level, settings):
+        distance = microns(design, reach(point, boxes))
         far, farthest, count = worst[group]
-        worst[group] = (max(far, distance), plain if distance > far else farthest, count + 1)
-    if worst["register"][2] == 0:
-        raise Unreadable("no register matches spare_registers")
-    for group, limit, label in (("register", register_limit, "listed registers"), ("cell", cell_limit, "other cells")):
+        worst[group] = (max(far, distance), name if distance > far else farthest, count + 1)
+    labels = {"lane": ("listed registers", "other cells"), "top": ("registers of the band", "other cells of the band")}
+    for group, label in zip(("register", "cell"), labels[level]):
         far, farthest, count = worst[group]
-        report.result(far <= limit, f"{group} reach",
-                      f"{count:,} {label} within {far:.2f} um of a cluster (at most {limit:.1f}), farthest {farthest}")
+        report.result(far <= limits[group], f"{group} reach",
+                      f"{count:,} {label} within {far:.2f} um of a cluster (at most {limits[group]:.1f}), "
+                      f"farthest {farthest}")
 
 
 def check_band(report, design, macros, spares, settings):
@@ -279,14 +299,6 @@ def check_band(report, design, macros, spares, settings):
                   f"{len(boxes)} clusters in the band, {microns(design, x1):.3f} to {microns(design, x2):.3f} um by "
                   f"{microns(design, y1):.3f} to {microns(design, y2):.3f} um, none in a port column"
                   if not outside else listed(outside))
-    cells = [name for name, component in design["components"].items()
-             if name not in spares and is_std_cell(macros, component["master"]) and component["x"] is not None
-             and x1 <= component["x"] < x2 and y1 <= component["y"] < y2]
-    if cells:
-        far, farthest = max((reach(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2), list(boxes.values())), name)
-                            for name, box in ((name, component_box(design, macros, name)) for name in cells))
-        print(f"NOTE band reach: {len(cells):,} cells of the band within {microns(design, far):.2f} um of a cluster, "
-              f"farthest {unescape(farthest)}, not held at the top")
 
 
 # LIST
@@ -348,10 +360,9 @@ def main():
         check_mix(report, record, plan)
         check_inputs(report, spares, record, ties)
         check_outputs(report, design, macros, spares, nets)
-        if arguments.level == "lane":
-            check_reach(report, design, macros, spares, settings)
-        else:
+        if arguments.level == "top":
             check_band(report, design, macros, spares, settings)
+        check_reach(report, design, macros, spares, arguments.level, settings)
     except (Unreadable, KeyError, ValueError, AttributeError, IndexError) as error:
         print(f"ERROR cannot check {arguments.def_file}: {type(error).__name__} {error}")
         return 2

@@ -1,16 +1,15 @@
 #!/usr/bin/env python3
 import argparse
 import csv
-import fnmatch
 import re
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "scripts"))
 
-from check_floorplan import (Unreadable, component_box, is_std_cell, number, read_def, read_lef,  # noqa: E402
-                             read_settings, top_regions)
-from check_spares import cluster_boxes, find_spares, reach, read_record, unescape  # noqa: E402
+from check_floorplan import Unreadable, read_def, read_lef, read_settings, top_regions  # noqa: E402
+from check_spares import (cluster_boxes, find_spares, reach, reach_limits, reach_points,  # noqa: E402
+                          read_record)
 
 # case, level, the one item of the spare check that must fail
 CASES = [
@@ -24,6 +23,7 @@ CASES = [
     ("register_far", "lane", "register reach"),
     ("cell_far", "lane", "cell reach"),
     ("port_column", "top", "band"),
+    ("band_cell_far", "top", "cell reach"),
 ]
 CLUSTER = "00"
 SITE = 54  # dbu
@@ -111,27 +111,19 @@ def logic_load(design, spares):
     raise Unreadable("the layout has no connected inverter to load")
 
 
-def cluster_to_drop(design, macros, settings, spares, group):
+def cluster_to_drop(design, macros, settings, spares, level, group):
     # The cluster whose loss leaves its group farthest from the rest while the other group keeps its limit.
     # Each point keeps its nearest and second nearest cluster, which give its reach without any one cluster.
     boxes = cluster_boxes(spares)
     nearest = {"register": [], "cell": []}
-    for name, component in design["components"].items():
-        if name in spares or not is_std_cell(macros, component["master"]) or component["x"] is None:
-            continue
-        x1, y1, x2, y2 = component_box(design, macros, name)
-        listed = (any(fnmatch.fnmatchcase(unescape(name), pattern) for pattern in settings["spare_registers"])
-                  and any(fnmatch.fnmatchcase(component["master"], pattern)
-                          for pattern in settings["spare_register_masters"]))
-        point = ((x1 + x2) / 2, (y1 + y2) / 2)
+    for kind, _, point in reach_points(design, macros, spares, level, settings):
         ranked = sorted((reach(point, [box]), cluster) for cluster, box in boxes.items())
-        nearest["register" if listed else "cell"].append(ranked[:2])
+        nearest[kind].append(ranked[:2])
 
     def without(points, cluster):
         return max(second[0] if first[1] == cluster else first[0] for first, second in points)
 
-    limits = {"register": number(settings, "spare_register_reach") * design["units"],
-              "cell": number(settings, "spare_reach") * design["units"]}
+    limits = {kind: limit * design["units"] for kind, limit in reach_limits(level, settings).items()}
     other = "cell" if group == "register" else "register"
     best = None
     for cluster in sorted(boxes):
@@ -179,9 +171,10 @@ def spoil(case, text, design, macros, settings, record):
             raise Unreadable(f"{name.format('inv_2')} is {master}, not an INVx1")
         text = edit_component(text, name.format("inv_2"), master=bigger)
         return text, record, f"{name.format('inv_2')} made {bigger} in the layout alone"
-    if case in ("register_far", "cell_far"):
-        group = case.split("_")[0]
-        cluster, far = cluster_to_drop(design, macros, settings, spares, group)
+    if case in ("register_far", "cell_far", "band_cell_far"):
+        _, level, item = next(entry for entry in CASES if entry[0] == case)
+        group = item.split()[0]
+        cluster, far = cluster_to_drop(design, macros, settings, spares, level, group)
         for spare in [spare for spare in spares if spares[spare]["cluster"] == cluster]:
             text = remove_spare(text, design, spare)
         for tie in ("low", "high"):
