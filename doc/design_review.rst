@@ -7,7 +7,8 @@ shown with a concrete case, the fix now in the specification, and the bench
 run or script that covers it. Bench runs are named by their plusargs. Rows
 from P1 on were found later by probes of the finished design, and rows W1 to
 W5 by a reading of the power recovery plan of release 1.2, and rows S1 to S4
-by a reading of the spare cell plan of release 1.3.
+by a reading of the spare cell plan of release 1.3. Rows E4 and E5 come from
+a reading of the plan to close release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -275,6 +276,34 @@ by a reading of the spare cell plan of release 1.3.
      - ``make eco-trial`` and its own sign-off configuration with the frozen
        check keeping the base layers, pins, pin order and outline
        (``runs/eco_trial.rst``), and ``make eco-trial-fails``
+   * - E4
+     - The lane's decoder marks a word's time valid only while both its
+       frame's start and the current block saw the reference valid. With the
+       reference valid, or not valid, through a whole frame, the original
+       and mutant 26 give the same flag, so a run that reaches large ages
+       without the reference turning valid inside a frame shows nothing.
+       With either RTL, a dropped frame's last word older than 18.56 ns would
+       hold back the next start.
+     - serious
+     - The specification derives the age of a delay line entry (9.71 to
+       18.07 ns) and the hold-back margin of a start behind an entry with
+       the fallback time (at least 0.49 ns). The case for mutant 26 is one
+       stimulus: a link coming up under traffic, the reference turning valid
+       inside a frame whose last word is as old as the placement allows,
+       and the next frame at the minimum gap.
+     - ``reset_rx`` and ``alignment`` (clock return cases), ``make
+       word-ages`` (10.12 to 17.50 ns, hold-back margin at least 3.50 ns,
+       four reference rises inside a frame), mutant 26 run on both
+   * - E5
+     - The bench has twelve runs, the most that sign-off takes, at about 35
+       of its 40 s. A thirteenth run fails ``design``, and more than 40 s
+       fails ``bench``.
+     - moderate
+     - New stimulus is appended to existing runs (the link-up to
+       ``reset_rx``, the age ends to ``alignment``), and the workload run is
+       unchanged byte for byte.
+     - sign-off ``bench`` with its simulation time, and the bench README's
+       list of additions
 
 Findings from the mutants
 -------------------------

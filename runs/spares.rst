@@ -539,7 +539,8 @@ beside the SRAMs are not filled end to end.
      - 32
      - 448
      - 47.12
-     - not held; every cell of the band within 26.59 um
+     - registers of the band within 26.41 um, other cells within 26.59 um
+       (at most 30 um each)
    * - chip (four lanes and the top)
      - 204
      - 2,856
@@ -633,7 +634,8 @@ on the final DEFs of the lane and top laid out with the spares of commit
    PASS cell reach: 36,816 other cells within 13.93 um of a cluster (at most 15.0)
    NOTE 32 clusters, 448 spares, 47.12 um2
    PASS band: 32 clusters in the band, 3.024 to 184.032 um by 130.104 to 238.104 um, none in a port column
-   NOTE band reach: 46,875 cells of the band within 60.02 um of a cluster, farthest load_slew27971, not held at the top
+   PASS register reach: 9,133 registers of the band within 26.41 um of a cluster (at most 30.0), farthest u_config_decoder.g_parser[3].u_parser.template_data[30]$_DFF_P_
+   PASS cell reach: 37,705 other cells of the band within 26.59 um of a cluster (at most 30.0), farthest hold20813
 
 .. list-table::
    :header-rows: 1
@@ -659,9 +661,10 @@ on the final DEFs of the lane and top laid out with the spares of commit
    * - outputs driving no net but the ties' own
      - pass
      - pass
-   * - listed registers within 10 um, other cells within 15 um
+   * - lane: listed registers within 10 um, other cells within 15 um; top:
+       registers and other cells of the band within 30 um
      - 8.75 um, 13.93 um
-     - not held
+     - 26.41 um, 26.59 um
    * - clusters in the band, none in a port column
      - 
      - pass
@@ -720,6 +723,9 @@ own item alone.
    * - port_column
      - the top's cluster 11 moved 9.072 um west, half into the port column
      - band
+   * - band_cell_far
+     - the top's cluster 20 taken out, a cell of the band 35.15 um away
+     - cell reach
 
 The whole failing run takes about three minutes on the final DEFs.
 
@@ -731,9 +737,11 @@ Open
   into the nearest row segment that holds a cluster, which is the one
   between the SRAMs. In each of those rows five clusters stand end to end at
   51.6 to 78.8 um and four at 124 to 135 um, where clusters 08 and 29 are
-  split around a neighbour. The band's farthest cell, at its south-east
-  corner, lies 60 um from a cluster. The top has no reach rule, so the
-  check passes it.
+  split around a neighbour. The band's farthest cells, in the gaps between
+  paired SRAMs, lie 26.6 um from a cluster, inside the top's bound of 30 um
+  (29 um from the lattice's pitches, 18 um along the rows and 40 um between
+  them, and 1 um for cell size) but further than the 24.5 um that an
+  undisturbed lattice would leave.
 * The logic spares' dont_touch is held in the database and not in the DEF,
   so the check does not see it.
 * The hand-off spare list was written from these final DEFs by the script
