@@ -489,3 +489,37 @@ register groups); the lane's RTL is unchanged.
      - 0
      - 0 cells changed, 30 nets rerouted
      - ``eco_trial.rst``
+   * - ``signoff run signoff/jam_lane.toml --only mutants,bench,coverage``
+     - e376a84
+     - jam_lane
+     - mutants OPEN (25 of 30, 19 of 20), bench and coverage PASS, 24.2 s
+       of simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``mutants.rst``
+   * - ``make signoff SIGNOFF_FLAGS=--release``, lane, clean clone
+     - f6af833
+     - jam_lane
+     - SIGNOFF FAIL: mutants (25 of 30), 26 checks PASS
+     - +0.042
+     - 0
+     - +0.009
+     - 0
+     - 0 router markers
+     - 9.60 mW
+     - ``release.rst``
+   * - ``make signoff SIGNOFF_FLAGS=--release``, top, clean clone
+     - f6af833
+     - zaratite_jam
+     - SIGNOFF FAIL: levels on the lane's verdict, 28 checks PASS
+     - +0.013
+     - 0
+     - +0.011
+     - 0
+     - 0 router markers
+     - 70.16 mW
+     - ``release.rst``

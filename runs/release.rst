@@ -1,12 +1,52 @@
 Releases
 ========
 
-Release 1.3 (not released)
---------------------------
+Release 1.3 (commit f6af833, not signed off)
+--------------------------------------------
 
-Version 1.3 is not released. The release run of commit 873f279 ran on a
-clean clone in an empty folder of its own, on a machine that had replaced the
-one of the earlier 1.3 runs and held no earlier build::
+Version 1.3 is commit f6af833, whose bench holds the stimulus that closing
+the lane's mutant bar added (``runs/mutants.rst``, section Release 1.3
+close). Its release run ran on a clean clone in an empty folder of its own,
+beside other jobs on the machine::
+
+    make signoff SIGNOFF_FLAGS=--release
+
+It took 86 minutes at four threads. Both levels' final DEFs and GDS files
+came out byte for byte as in the record runs' layouts (lane ``1ab83fa8``,
+top ``327b53e3``; GDS ``bdffd108`` and ``78493147``). 31 of the 33 steps
+passed, and neither sign-off run passed:
+
+.. code-block:: text
+
+   PASS  build-jam_lane           198 s
+   PASS  build-zaratite_jam       342 s
+   FAIL  signoff-jam_lane        1201 s  SIGNOFF FAIL
+   FAIL  signoff-zaratite_jam    1561 s  SIGNOFF FAIL
+   PASS  check-spares              11 s  17 PASS and 0 FAIL lines
+   PASS  check-spares-fails       131 s
+   PASS  prove-changed            974 s  15 PASS and 0 FAIL lines
+
+   SIGNOFF FAIL jam_lane (not signed off): 26 passed; failed: mutants; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL zaratite_jam (not signed off): 28 passed; failed: levels; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every other step passed with the same lines as in the run of 873f279 below:
+scan shift 94, flat timing 8, clock figures 133, check-views 12,
+check-outline 4, pin latency 12, reset simulation 58, trace compare 12,
+mutant cases 4. The lane's mutant check caught 25 of 30 against 26 (83.3%,
+survivors 9, 11, 26, 28 and 31), and the top's ``levels`` read that verdict.
+The figures are those of 873f279: lane setup +0.042 ns, hold +0.009 ns,
+9.60 mW; top setup +0.013 ns, hold +0.011 ns, 70.16 mW; latency 98.361 ns,
+lane match 1.360 ns and 0.3907 blocks a cycle in the bench. The bench took
+28.8 s of simulation in the lane's run and 22.5 s in the top's, against 40 s.
+``make handoff`` then filled both levels' folders (commit f6af833). CI on a
+clean clone of f6af833 passed 9 of 9 steps in 1,084 s beside this run.
+
+Release 1.3, run of commit 873f279
+----------------------------------
+
+The release run of commit 873f279 ran on a clean clone in an empty folder of
+its own, on a machine that had replaced the one of the earlier 1.3 runs and
+held no earlier build::
 
     make signoff SIGNOFF_FLAGS=--release
 
