@@ -108,6 +108,7 @@ module frame_decision #(
   logic [3:0][1:0]               stage_next;
   logic [1:0]                    stage;
   logic [3:0][15:0]              stage_count;
+  logic [3:0]                    threshold_write;
 
   lane_registers #(
     .NUM_MATCHERS (NUM_MATCHERS)
@@ -137,6 +138,7 @@ module frame_decision #(
     .stage_threshold (stage_threshold),
     .stage_action    (stage_action),
     .stage_next      (stage_next),
+    .threshold_write (threshold_write),
     .stage           (stage),
     .stage_count     (stage_count)
   );
@@ -175,6 +177,7 @@ module frame_decision #(
     .hits            (hits),
     .jam_enable      (jam_enable),
     .restart         (restart),
+    .threshold_write (threshold_write),
     .stage_and       (stage_and),
     .stage_or        (stage_or),
     .stage_threshold (stage_threshold),

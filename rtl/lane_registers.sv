@@ -27,6 +27,7 @@ module lane_registers #(
   output logic [3:0][15:0]              stage_threshold,
   output logic [3:0][2:0]               stage_action,
   output logic [3:0][1:0]               stage_next,
+  output logic [3:0]                    threshold_write,
   input  logic [1:0]                    stage,
   input  logic [3:0][15:0]              stage_count
 );
@@ -255,6 +256,7 @@ module lane_registers #(
     assign stage_threshold[s] = threshold;
     assign stage_action[s] = action;
     assign stage_next[s] = next;
+    assign threshold_write[s] = write_field[2];
   end
 
   // EVENT COUNTERS

@@ -9,6 +9,7 @@ module trigger_sequencer #(
   input  logic [NUM_MATCHERS-1:0]      hits,
   input  logic                         jam_enable,
   input  logic                         restart,
+  input  logic [3:0]                   threshold_write,  // a stage's threshold written this cycle
   input  logic [3:0][NUM_MATCHERS-1:0] stage_and,
   input  logic [3:0][NUM_MATCHERS-1:0] stage_or,
   input  logic [3:0][15:0]             stage_threshold,
@@ -84,6 +85,12 @@ module trigger_sequencer #(
       stage_count[stage] <= 16'd0;
     end else if (counting) begin
       stage_count[stage] <= stage_count[stage] + 16'd1;
+    end
+    // A new threshold starts its stage's count again.
+    for (int s = 0; s < 4; s++) begin
+      if (threshold_write[s]) begin
+        stage_count[s] <= 16'd0;
+      end
     end
   end
 
