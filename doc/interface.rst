@@ -691,7 +691,8 @@ Lane registers
      - STAGE_THRESHOLD(s)
      - RW
      - 0
-     - bits 15:0, occurrences that fire the stage; 0 acts as 1
+     - bits 15:0, occurrences that fire the stage; 0 acts as 1. A write
+       clears the stage's count
    * - 0x203 + 8s
      - STAGE_ACTION(s)
      - RW
@@ -702,7 +703,8 @@ Lane registers
      - STAGE_COUNT(s)
      - RO
      - 0
-     - bits 15:0, occurrences counted since the stage last fired
+     - bits 15:0, occurrences counted since the stage last fired, its
+       threshold was written or the sequencer restarted
 
 m runs from 0 to ``NUM_MATCHERS`` - 1 and s from 0 to 3. Matcher m's window
 is frame bytes MATCH_OFFSET to MATCH_OFFSET + 7. Window byte 0 is compared
@@ -820,6 +822,10 @@ Where requests meet
    * - CONTROL restart in the cycle of a decision
      - the decision uses the old state, then the sequencer is at stage 0
        with every count cleared
+   * - STAGE_THRESHOLD write in the cycle of a decision
+     - the decision uses the old threshold and count, then the written
+       stage's count is cleared, and the stage change of a decision that
+       fires still takes place
    * - a lane's replace request and a template frame's first word reach a
        free store in one cycle
      - the request wins and the template frame is refused

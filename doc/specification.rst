@@ -154,8 +154,14 @@ select is not zero and every selected matcher hit, or when any matcher of its
 OR select hit. A frame that meets it adds one to the stage's occurrence count.
 When the count reaches the threshold (0 acts as 1), the frame gets the
 stage's action, the count clears and the sequencer moves to the next stage.
-A threshold written below the current count fires on the next frame that
-meets the stage. Any other frame passes.
+Any other frame passes.
+
+A write to a stage's threshold clears that stage's count in the cycle of the
+write, whether or not the stage is the current one. The stage then fires
+when its count, counted again from zero, reaches the new threshold, so a
+threshold written below the old count does not fire on the next frame
+unless it is 0 or 1. Writes to a stage's AND select, OR select, action and
+next stage leave its count as it is.
 
 Output rules
 ------------
