@@ -19,6 +19,7 @@ DUPLICATE_SPACING_NS = 120.0
 
 SELECTS = [reg.stage(index, register) for index in range(4)
            for register in (reg.STAGE_AND, reg.STAGE_OR)]
+THRESHOLDS = {reg.stage(index, reg.STAGE_THRESHOLD): index for index in range(4)}
 
 
 class Ambiguous(Exception):
@@ -109,6 +110,8 @@ class Model:
         self.commits = defaultdict(list)
         self.last_writes = {}
         self.decision_windows = defaultdict(list)
+        self.count_windows = defaultdict(list)
+        self.threshold_windows = defaultdict(list)
         self.records = [[] for _ in range(4)]
         self.reset_state(0.0, run.reset_release_ns)
 
@@ -188,6 +191,7 @@ class Model:
                 return self.counter_read(("lane", lane, "MATCH_HITS", index), early, late)
             if offset == reg.stage(index, reg.STAGE_COUNT):
                 self.sequencer_quiet(lane, early, late)
+                self.threshold_quiet(lane, index, early, late)
                 value = self.sequencer[lane]["counts"][index]
                 return value, value
         if offset in masks:
@@ -207,6 +211,12 @@ class Model:
         for first, last in self.decision_windows[lane]:
             if first <= late and last >= early:
                 raise Ambiguous("sequencer of lane %d read while it decides" % lane)
+
+    def threshold_quiet(self, lane, stage, early, late):
+        for first, last, written in self.threshold_windows[lane]:
+            if written == stage and first <= late and last >= early:
+                raise Ambiguous("STAGE_COUNT(%d) of lane %d read while its threshold is written"
+                                % (stage, lane))
 
     def read_top(self, offset, early, late, requester):
         if offset == reg.KEY:
@@ -275,6 +285,8 @@ class Model:
                 return
             if offset == reg.CONTROL and value & 2:
                 self.sequencer[target] = {"stage": 0, "counts": [0, 0, 0, 0]}
+            if offset in THRESHOLDS:
+                self.clear_count(target, THRESHOLDS[offset], early, late)
             if offset in SELECTS:
                 self.lane_registers[target][offset] = value & 0xFFF
             elif offset in masks:
@@ -287,6 +299,16 @@ class Model:
                 self.time_hi_staged = value & 0xFFFF
             elif offset == reg.TIME_LO:
                 self.time_base = (early, late, self.time_hi_staged << 32 | value)
+
+    # A threshold write clears its stage's count in the cycle in which it commits. A decision that
+    # counts on that stage inside the write's window may come before or after the clear.
+    def clear_count(self, lane, stage, early, late):
+        for first, last, counted, frame in self.count_windows[lane]:
+            if counted == stage and first <= late and last >= early:
+                raise Ambiguous("threshold write of lane %d stage %d meets frame %d counting there"
+                                % (lane, stage, frame), frame)
+        self.threshold_windows[lane].append((early, late, stage))
+        self.sequencer[lane]["counts"][stage] = 0
 
     # RECEIVE SIDE
     def classify(self):
@@ -555,6 +577,11 @@ class Model:
                                             if and_select >> index & 1)
             some = any(index in hits for index in range(4) if or_select >> index & 1)
             if every or some:
+                for first, last, written in self.threshold_windows[lane]:
+                    if written == stage and first <= late and last >= early:
+                        raise Ambiguous("frame %d counts on lane %d stage %d as its threshold is "
+                                        "written" % (frame.id, lane, stage), frame.id)
+                self.count_windows[lane].append((early, late, stage, frame.id))
                 sequencer["counts"][stage] = (sequencer["counts"][stage] + 1) & 0xFFFF
                 threshold = registers[reg.stage(stage, reg.STAGE_THRESHOLD)] or 1
                 if sequencer["counts"][stage] >= threshold:
