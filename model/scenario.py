@@ -269,6 +269,7 @@ class Run:
         self.window = [(0, 0)] * 4
         self.reset_release_ns = 60.0
         self.notes = []
+        self.spans = []
         self.stalls = []
 
     # FRAMES

@@ -649,9 +649,62 @@ def config(overrides):
     traffic.config(run.lanes[2], [read(reg.TOP, reg.TIME_HI), read(reg.TOP, reg.TIME_LO),
                                   read(reg.TOP, reg.TIME_HI), write(5, 0, 0)])
     quiet_until(run, latest(run) + 300.0)
+    threshold_clear(run, traffic)
     readback(run)
     run.end_ns = latest(run) + 200.0
     return run
+
+
+# A threshold write clears its stage's count in the cycle of the write (release 1.4). Lane 1 lowers
+# stage 0's threshold from 5 to 2 at a count of 3, and lane 3 raises it from 2 to 3 at a count of 1.
+# Writes of the stage's other fields come first and leave both counts. Each lane reads its own count
+# and sends as many frames that meet the stage as the new threshold, and only the last is dropped.
+# Release 1.3 drops an earlier one, so it fails on the first frame that differs in each lane.
+THRESHOLD_CASE = {1: (5, 3, 2), 3: (2, 1, 3)}   # old threshold, count at the write, new threshold
+THRESHOLD_MARK = {14: [0xA7]}
+
+
+def threshold_clear(run, traffic):
+    first = run.next_id
+
+    def on_case_lanes(commands):
+        for index in THRESHOLD_CASE:
+            for part in chunks(commands(index), 16):
+                traffic.config(run.lanes[index], part)
+        quiet_until(run, latest(run) + 150.0)
+
+    def count_stage(index):
+        commands = matcher_writes(index, 0, 14, byte_mask(0), value_at({0: 0xA7}))
+        commands += stage_writes(index, 0, or_select=0b0001, threshold=THRESHOLD_CASE[index][0],
+                                 action=reg.ACTION_DROP)
+        return shadowed(commands + [write(index, reg.CONTROL, 3)])
+
+    def meeting_frames(count):
+        for index in THRESHOLD_CASE:
+            lane = run.lanes[index]
+            for _ in range(THRESHOLD_CASE[index][count]):
+                traffic.send(lane, 100, body(index, THRESHOLD_MARK))
+            traffic.send(lane, 64, body(index, {}))
+        quiet_until(run, latest(run) + 150.0)
+
+    def count_read(index):
+        return read(index, reg.stage(0, reg.STAGE_COUNT))
+
+    # count, then the other fields, then the threshold
+    on_case_lanes(count_stage)
+    meeting_frames(1)
+    on_case_lanes(lambda index: shadowed([
+        write(index, reg.stage(0, reg.STAGE_AND), 0),
+        write(index, reg.stage(0, reg.STAGE_OR), 0b0001),
+        write(index, reg.stage(0, reg.STAGE_ACTION), reg.ACTION_DROP)]))
+    on_case_lanes(lambda index: [
+        count_read(index), write(index, reg.stage(0, reg.STAGE_THRESHOLD), THRESHOLD_CASE[index][2])])
+    on_case_lanes(lambda index: [count_read(index), write(5, 0, 0)])
+
+    # counted again from zero, then a restart with the jam off, so that both releases end alike
+    meeting_frames(2)
+    on_case_lanes(lambda index: [count_read(index), write(index, reg.CONTROL, 2)])
+    run.spans.append(("threshold case", sorted(THRESHOLD_CASE), first, run.next_id - 1))
 
 
 # QUEUE LIMITS
@@ -1629,6 +1682,12 @@ def main():
                 differ.append(name)
         print("%-15s %6d words %5d frames %5d expected, ends at %.1f us%s"
               % (name, size, len(run.frames), records, run.end_ns / 1000, verdict))
+        for label, lanes, first, last in run.spans:
+            for lane in lanes:
+                inside = [index for index, record in enumerate(run.model.records[lane])
+                          if first <= record.source <= last]
+                print("    %s: lane %d output frames %d to %d"
+                      % (label, lane, inside[0], inside[-1]))
         for note in run.notes:
             print("    " + note)
     scratch.cleanup()
