@@ -399,6 +399,26 @@ mutant-cases:
 	$(PYTHON) scripts/mutant_cases.py --csv $(TOP_MUTANTS) --expect 30:read_queue_wrap --expect 17:write_overflow \
 	    --work $(CHECKS)/mutant_cases
 
+# THRESHOLD RULE
+# Release 1.4 clears a stage's count when its threshold is written, and the config run's last case rests on
+# that rule. The lane of release 1.3, rebuilt from its three modules in flow/eco/base, must fail that run on
+# the case's own frames and nowhere else: its output frames on lanes 1 and 3, which the generator prints,
+# and each lane's read of its stage 0 count. The generator's check also keeps the run file current.
+THRESHOLD_BASE := flow/eco/base
+THRESHOLD_WORK := $(CHECKS)/threshold_case
+
+.PHONY: threshold-case-base
+
+threshold-case-base:
+	@mkdir -p $(THRESHOLD_WORK)
+	$(PYTHON) tests/cases/generate.py --check config > $(THRESHOLD_WORK)/generated.out \
+	    || { cat $(THRESHOLD_WORK)/generated.out; exit 1; }
+	cat $(THRESHOLD_WORK)/generated.out
+	$(PYTHON) scripts/mutant_bench.py jam_lane none --base-dir $(THRESHOLD_BASE) --only test=config \
+	    --out $(THRESHOLD_WORK)/bench
+	$(PYTHON) scripts/case_failures.py --generated $(THRESHOLD_WORK)/generated.out --case "threshold case" \
+	    --log '$(THRESHOLD_WORK)/bench/test=config.log' --reads 1204 3204
+
 # PROOFS AGAINST THE RELEASE
 # Each module of the top that may change is proved by induction against its copy in release 1.1, and each
 # lane module whose file differs from release 1.2 against that copy, with the clock gate cell's latch, the

@@ -350,6 +350,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--limit", type=float, default=60.0, help="wall seconds before a run counts as hung")
     parser.add_argument("--commit", help="take rtl/ from this commit instead of the working tree (unmutated only)")
+    parser.add_argument("--base-dir", help="replace the modules of rtl/ that this folder holds by its copies "
+                                           "(unmutated only)")
     parser.add_argument("--apply-only", action="store_true")
     parser.add_argument("--wrapper", action="append", help="a module around the mutated one, copied with the copies")
     arguments = parser.parse_args()
@@ -372,6 +374,18 @@ def main():
         missing = [file for file in files if not (out / file).exists()]
         if missing:
             fail(f"{arguments.commit} has no {', '.join(missing)}")
+    if arguments.base_dir:
+        if arguments.number != "none":
+            fail("--base-dir runs the unmutated RTL only")
+        base = Path(arguments.base_dir)
+        replaced = sorted(base.glob("*.sv"))
+        if not replaced:
+            fail(f"{base} holds no module")
+        for path in replaced:
+            if not (out / "rtl" / path.name).exists():
+                fail(f"{path.name} of {base} is not a source of {arguments.level}")
+            shutil.copy(path, out / "rtl" / path.name)
+        print(f"rtl/ with {' '.join(path.name for path in replaced)} from {base}")
 
     if arguments.number != "none":
         if not arguments.csv:
