@@ -360,23 +360,36 @@ check-spares-fails: $(SPARE_DEFS)
 
 # TRANSMIT TRACES
 # Every bench run must give the same transmit words on every lane, cycle for cycle, on the working tree's RTL
-# as on that of release 1.1, which is read from the repository's history. TRACE_FLAGS="--random-start SEED"
-# starts the working tree's side from random values instead of zeros, which a register left out of reset shows.
-TRACE_COMPARE = $(PYTHON) scripts/trace_compare.py --reference 476427b --builds $(CHECKS)/trace_builds \
-    --jobs $(THREADS)
+# as on that of release 1.3, which is read from the repository's history. The config run is compared only
+# up to its threshold case, where release 1.4's rule parts the two, and the generator's check gives that cycle.
+# TRACE_FLAGS="--random-start SEED" starts the working tree's side from random values instead of zeros,
+# which a register left out of reset shows.
+TRACE_COMPARE = $(PYTHON) scripts/trace_compare.py --builds $(CHECKS)/trace_builds --jobs $(THREADS)
+TRACE_REFERENCE ?= f6af833
 TRACE_FLAGS ?=
+
+# Sets the shell variable until to the tx cycle near which the threshold case's first frame leaves.
+define threshold_cycle
+$(PYTHON) tests/cases/generate.py --check config > $(CHECKS)/trace_config.out \
+    || { cat $(CHECKS)/trace_config.out; exit 1; }; \
+until=$$(sed -n 's/^    threshold case: first frame leaves near tx cycle \([0-9]*\)$$/\1/p' $(CHECKS)/trace_config.out); \
+test -n "$$until" || { echo "FAIL trace-compare: no cycle of the threshold case in $(CHECKS)/trace_config.out"; exit 1; }
+endef
 
 .PHONY: trace-compare trace-compare-fails
 
 trace-compare:
-	$(TRACE_COMPARE) --work $(CHECKS)/trace $(TRACE_FLAGS)
+	@mkdir -p $(CHECKS)
+	$(threshold_cycle); \
+	$(TRACE_COMPARE) --reference $(TRACE_REFERENCE) --until config:$$until --work $(CHECKS)/trace $(TRACE_FLAGS)
 
 # Both sides run release 1.1's RTL. Bit 0 of lane 2's word at cycle 3000 of the config run is inverted in the
 # new trace, and the twins run's new trace loses its last cycle. Those two runs must fail, config on that word.
 trace-compare-fails:
 	@mkdir -p $(CHECKS)
-	! $(TRACE_COMPARE) --work $(CHECKS)/trace_case --new-commit 476427b --alter config:2:3000 --drop twins \
-	    > $(CHECKS)/trace_case.out
+	$(threshold_cycle); \
+	! $(TRACE_COMPARE) --reference 476427b --work $(CHECKS)/trace_case --new-commit 476427b --until config:$$until \
+	    --alter config:2:3000 --drop twins > $(CHECKS)/trace_case.out
 	cat $(CHECKS)/trace_case.out
 	test "$$(grep -c '^PASS ' $(CHECKS)/trace_case.out)" = 10
 	test "$$(grep -c '^FAIL' $(CHECKS)/trace_case.out)" = 2

@@ -17,7 +17,7 @@ MODELS = ["tb/models/fakeram_256x64.v", "tb/cells/ICGx1_ASAP7_75t_R.v"]
 BENCH = ["tb/zaratite_jam_tb.sv", "tb/tx_word_trace.sv"]
 RECORD = re.compile(r"(\d+) ([0-9a-f]{16}) ([0-9a-f]{16}) ([0-9a-f]{16}) ([0-9a-f]{16})")
 RUN_LIMIT_S = 120
-RELEASES = {"476427b": "1.1", "c41b4f0": "1.2"}
+RELEASES = {"476427b": "1.1", "c41b4f0": "1.2", "f6af833": "1.3"}
 
 
 class Stop(Exception):
@@ -155,7 +155,13 @@ def read_trace(path, side):
     return records
 
 
-def compare(reference, new, label):
+def compare(reference, new, label, until=None):
+    if until is not None:
+        for side, records in ((label, reference), ("new", new)):
+            if records[-1][0] < until - 1:
+                raise Stop(f"{side} trace ends at cycle {records[-1][0]}, before cycle {until}")
+        reference = [record for record in reference if record[0] < until]
+        new = [record for record in new if record[0] < until]
     for (cycle, old_words), (new_cycle, new_words) in zip(reference, new):
         if cycle != new_cycle:
             raise Stop(f"cycle {cycle} in {label} stands against cycle {new_cycle} in new")
@@ -195,11 +201,29 @@ def spoil(trace, alter, drop, name):
     return spoilt, notes
 
 
+# The first word that differs at or after a cycle, for a run whose RTLs part there by design.
+def first_difference(reference, new, until):
+    for (cycle, old_words), (_, new_words) in zip(reference, new):
+        if cycle < until:
+            continue
+        for lane in range(4):
+            if old_words[lane] != new_words[lane]:
+                return f"first difference at lane {lane} cycle {cycle}"
+    return "no difference after it"
+
+
 def alteration(text):
     match = re.fullmatch(r"([\w,=]+):([0-3]):(\d+)", text)
     if not match:
         raise argparse.ArgumentTypeError("expected RUN:LANE:CYCLE")
     return match.group(1), int(match.group(2)), int(match.group(3))
+
+
+def limit(text):
+    match = re.fullmatch(r"(\w+):(\d+)", text)
+    if not match:
+        raise argparse.ArgumentTypeError("expected RUN:CYCLE")
+    return match.group(1), int(match.group(2))
 
 
 def main():
@@ -214,6 +238,9 @@ def main():
     parser.add_argument("--alter", type=alteration, action="append", default=[],
                         help="RUN:LANE:CYCLE, invert bit 0 of that word in a copy of the new trace")
     parser.add_argument("--drop", action="append", default=[], help="RUN, drop the last record of its new trace")
+    parser.add_argument("--until", type=limit, action="append", default=[],
+                        help="RUN:CYCLE, compare that run's words only before CYCLE, where the two RTLs part by "
+                             "design; its bench verdicts are then only printed")
     parser.add_argument("--random-start", type=int, metavar="SEED",
                         help="start every variable of the new side from random values of this seed, not from zeros")
     arguments = parser.parse_args()
@@ -274,22 +301,33 @@ def main():
 
     # COMPARISON
     passed = failed = words = 0
+    untils = dict(arguments.until)
     for name, sides in runs.items():
         bench = [f"bench failed on {side}: {sides[side][1]}" for side in (label, "new") if sides[side][1]]
+        until = untils.get(name)
+        if until is not None:
+            for line in bench:
+                print(f"note: {name} {line}")
+            bench = []
         try:
             new_trace, notes = spoil(sides["new"][0], arguments.alter, arguments.drop, name)
             for note in notes:
                 print(f"note: {name} new trace spoilt, {note}")
-            count = compare(read_trace(sides[label][0], label), read_trace(new_trace, "new"), label)
+            reference_records, new_records = read_trace(sides[label][0], label), read_trace(new_trace, "new")
+            count = compare(reference_records, new_records, label, until)
             if bench:
                 raise Stop(", ".join(bench) + f", {count} words equal")
-            print(f"PASS {name}: {count} words on 4 lanes equal")
+            if until is None:
+                print(f"PASS {name}: {count} words on 4 lanes equal")
+            else:
+                print(f"PASS {name}: {count} words on 4 lanes equal before cycle {until}, "
+                      f"{first_difference(reference_records, new_records, until)}")
             passed += 1
             words += count
         except Stop as stop:
             print(f"FAIL {name}: {stop}" + "".join(f", {line}" for line in bench if line not in str(stop)))
             failed += 1
-    unknown = {altered for altered, _, _ in arguments.alter} | set(arguments.drop)
+    unknown = {altered for altered, _, _ in arguments.alter} | set(arguments.drop) | set(untils)
     if unknown - set(runs):
         print(f"FAIL trace-compare: no run named {', '.join(sorted(unknown - set(runs)))}")
         failed += 1

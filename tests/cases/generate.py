@@ -1688,6 +1688,10 @@ def main():
                           if first <= record.source <= last]
                 print("    %s: lane %d output frames %d to %d"
                       % (label, lane, inside[0], inside[-1]))
+            start = min(arrival.t_start for arrival in run.arrivals
+                        if first <= arrival.frame.id <= last)
+            leaves = (start + LATENCY_NS - run.tx_phase_ps / 1000) / (run.tx_period_fs / 1e6)
+            print("    %s: first frame leaves near tx cycle %d" % (label, leaves))
         for note in run.notes:
             print("    " + note)
     scratch.cleanup()
