@@ -454,6 +454,28 @@ prove-changed-fails:
 	    grep -q '^FAIL .*, fails on ' $(CHECKS)/prove_case/$$case.out || exit 1; \
 	done
 
+# THRESHOLD RULE PROOFS
+# The three modules that release 1.4 changes, each proved against its release 1.3 copy with no threshold
+# write: the sequencer's new input held at 0, the register bank's new output left open, and in the decision
+# block the decode between them assumed 0. In the failing cases the hold or the assumption is dropped, and the
+# counter gates lose their reset term in the register bank, alone and under the decision block's assumption.
+PROVE_THRESHOLD := trigger_sequencer lane_registers frame_decision
+PROVE_THRESHOLD_CASES := threshold-write-free threshold-decode-free lane-counter-reset decision-counter-reset
+
+.PHONY: prove-threshold prove-threshold-fails
+
+prove-threshold:
+	$(PROVE_CHANGED) --lane-release f6af833 --out $(CHECKS)/prove_threshold $(PROVE_THRESHOLD)
+
+prove-threshold-fails:
+	@mkdir -p $(CHECKS)/prove_threshold_case
+	for case in $(PROVE_THRESHOLD_CASES); do \
+	    ! $(PROVE_CHANGED) --lane-release f6af833 --case $$case --out $(CHECKS)/prove_threshold_case \
+	        > $(CHECKS)/prove_threshold_case/$$case.out || exit 1; \
+	    cat $(CHECKS)/prove_threshold_case/$$case.out; \
+	    grep -q '^FAIL .*, fails on ' $(CHECKS)/prove_threshold_case/$$case.out || exit 1; \
+	done
+
 # LANE CLOCK
 # The lane's own core_clk, rx_clk and tx_clk arrivals behind its pins at SS and FF on the layout's extraction:
 # mean, earliest, latest and spread over all registers, the gated ones and the free ones. The top's clock

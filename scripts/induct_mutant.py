@@ -39,12 +39,13 @@ def limit_memory(gigabytes):
 # PREPARATION
 # Both designs are flattened, and every register becomes an extra output, so the harness can state that
 # the registers of the same name in both copies hold the same value, and invariants can name the rest.
-def prepare(out, scope, candidate, files, memory_map, gigabytes, parameters):
+def prepare(out, scope, candidate, files, memory_map, gigabytes, parameters, wires=()):
     reader = " ".join(str(path) for path in files)
     overrides = "".join(f"-G {parameter} " for parameter in parameters)
     script = [f"read_slang --top {scope} --top {candidate} {overrides}--single-unit --ignore-timing --ignore-assertions "
               f"-I {ROOT / 'rtl'} {reader}",
               "setattr -mod -unset top", "hierarchy", "proc", "flatten"]
+    script += [f"expose {candidate}/w:{wire}" for wire in wires]
     if memory_map:
         script.append("memory_map")
     script += ["opt_clean", f"expose -dff {scope} {candidate}",
@@ -63,14 +64,20 @@ def prepare(out, scope, candidate, files, memory_map, gigabytes, parameters):
 
 # HARNESS
 # An input that only one design has (a new scan enable) is driven in that design alone, and should be held.
+# An output that only the candidate has is left open. An exposed wire of the candidate is named like one of
+# its registers, so that an assumption can constrain it.
 def harness(scope, candidate, ports, mutant_ports, original, mutant_original, clock, reset, reset_cycles, multiclock,
-            holds, differ, invariants, compare_when):
+            holds, differ, invariants, compare_when, new_outputs=(), assumptions=()):
     registers = {"gold": [name for name in ports if name not in original],
                  "mutant": [name for name in mutant_ports if name not in mutant_original]}
     shared = [name for name in registers["gold"] if name in registers["mutant"]]
     design_ports = {"gold": ports, "mutant": mutant_ports}
     outputs = [name for name in original if ports[name]["direction"] == "output"]
     mutant_outputs = [name for name in mutant_original if mutant_ports[name]["direction"] == "output"]
+    for name in new_outputs:
+        if name not in mutant_outputs or name in outputs:
+            fail(f"{name} is not an output of {candidate} alone")
+    mutant_outputs = [name for name in mutant_outputs if name not in new_outputs]
     if set(outputs) != set(mutant_outputs):
         fail(f"outputs not in both designs: {sorted(set(outputs) ^ set(mutant_outputs))[:5]}")
     inputs = [name for name in original if ports[name]["direction"] == "input"]
@@ -159,6 +166,9 @@ def harness(scope, candidate, ports, mutant_ports, original, mutant_original, cl
     for invariant in invariants:
         expression = re.sub(r"\{(gold|mutant):([^}]+)\}", substitute, invariant)
         lines.append(f"  always @* assert ({expression});")
+    for assumption in assumptions:
+        expression = re.sub(r"\{(gold|mutant):([^}]+)\}", substitute, assumption)
+        lines.append(f"  always @* assume ({expression});")
     lines.append("endmodule")
     alone = len(registers["gold"]) + len(registers["mutant"]) - 2 * len(shared)
     return "\n".join(lines) + "\n", len(shared), paired, alone
@@ -244,6 +254,11 @@ def main():
     parser.add_argument("--differ", nargs="*", default=[], help="registers left unpaired (regular expressions)")
     parser.add_argument("--invariant", action="append", default=[],
                         help="further assertion, registers written {gold:NAME} or {mutant:NAME}")
+    parser.add_argument("--assume", action="append", default=[],
+                        help="a constraint in every step, written as an invariant")
+    parser.add_argument("--expose", nargs="*", default=[],
+                        help="wires of the candidate that an assumption names, as {mutant:NAME}")
+    parser.add_argument("--new-output", nargs="*", default=[], help="outputs of the candidate alone, left open")
     parser.add_argument("--candidate", help="module compared with the scope (default SCOPE_mutant)")
     parser.add_argument("--compare-when", nargs="*", default=[],
                         help="output or output slice compared only under a condition on the original's outputs, "
@@ -278,15 +293,16 @@ def main():
 
     start = time.time()
     ports, mutant_ports = prepare(out, arguments.scope, candidate, files, arguments.memory_map, arguments.memory,
-                                  arguments.parameter)
+                                  arguments.parameter, arguments.expose)
     miter, exposed, paired, alone = harness(arguments.scope, candidate, ports, mutant_ports, original, mutant_original,
                                             arguments.clock, [name for name in arguments.reset.split(",") if name],
                                             arguments.reset_cycles,
                                             arguments.multiclock, [hold.split("=") for hold in arguments.hold],
-                                            arguments.differ, arguments.invariant, arguments.compare_when)
+                                            arguments.differ, arguments.invariant, arguments.compare_when,
+                                            arguments.new_output, arguments.assume)
     (out / "miter.sv").write_text(miter)
     print(f"induct: {exposed} registers in both, {paired} paired, {alone} in one design only, "
-          f"{len(arguments.invariant)} invariants")
+          f"{len(arguments.invariant)} invariants, {len(arguments.assume)} assumptions")
 
     if arguments.dprove:
         status = signal_correspondence(out, arguments.multiclock, arguments.wall, arguments.memory)

@@ -92,6 +92,16 @@ PROOFS.update({
     "fcs_check": {"engine": "dprove"},
     "fcs_generator": {"engine": "dprove"},
 })
+
+# Release 1.4 clears a stage's count when its threshold is written. Without such writes the three modules
+# must equal their reference: the sequencer's new input held at 0, the register bank's new output left open,
+# and in the decision block the decode between the two assumed 0.
+PROOFS.update({
+    "trigger_sequencer": {"depth": 6, "changes": {"trigger_sequencer": {"hold": ["threshold_write=0"]}}},
+    "lane_registers": {"depth": 6, "changes": {"lane_registers": {"new_outputs": ["threshold_write"]}}},
+    "frame_decision": {"depth": 6, "changes": {"frame_decision": {
+        "expose": ["threshold_write"], "assume": ["{mutant:threshold_write} == 4'd0"]}}},
+})
 DEFAULT = {"depth": 6}
 LANE_TOP = "jam_lane"
 
@@ -126,6 +136,16 @@ CASES = {
         "file": "config_write_queue",
         "old": "      .enable      ((push & (tail[3:0] == index)) | ~rst_n),\n",
         "new": "      .enable      (push & (tail[3:0] == index)),\n",
+    },
+    # the threshold write let free, so that the count clears
+    "threshold-write-free": {"scope": "trigger_sequencer", "free": "threshold_write"},
+    "threshold-decode-free": {"scope": "frame_decision", "free": "threshold_write"},
+    # the decision block's assumption must still let a real difference fail
+    "decision-counter-reset": {
+        "scope": "frame_decision",
+        "file": "lane_registers",
+        "old": "      .enable      (event_pulse[i] | ~rst_n),\n",
+        "new": "      .enable      (event_pulse[i]),\n",
     },
 }
 
@@ -290,7 +310,7 @@ def prove(scope, out, edit=None, jobs=2, wall=1500, memory=8, parameters=None):
     # working tree, with the shared modules' release copies
     for path in design_files():
         shutil.copy(ROOT / path, rtl / path.name)
-    if edit:
+    if edit and "file" in edit:
         target = rtl / f"{edit['file']}.sv"
         text = target.read_text()
         if text.count(edit["old"]) != 1:
@@ -318,16 +338,36 @@ def prove(scope, out, edit=None, jobs=2, wall=1500, memory=8, parameters=None):
         options += ["--parameter", f"{name}={value}"]
     headers = release_text(scope, commit) + scope_text
     holds = [f"{name}={value}" for name, value in HELD.items() if re.search(rf"input\s+logic\s+{name}\b", headers)]
-    if holds:
-        options += ["--hold"] + holds
     below = subtree(scope, lambda name: current(f"{name}.sv").read_text(), known, shared)
-    differ, invariants, compare = [], [], []
+    differ, invariants, compare, new_holds, new_outputs, exposed, assumptions = [], [], [], [], [], [], []
     for name in below:
         if release_text(name, commit) != current(f"{name}.sv").read_text():
             extra = recipe.get("changes", {}).get(name, {})
             differ += extra.get("differ", [])
             invariants += extra.get("invariants", [])
             compare += extra.get("compare_when", [])
+            new_holds += extra.get("hold", [])
+            new_outputs += extra.get("new_outputs", [])
+            exposed += extra.get("expose", [])
+            assumptions += extra.get("assume", [])
+
+    # a failing case lets a held or assumed signal free
+    free = (edit or {}).get("free")
+    if free:
+        kept = [hold for hold in new_holds if hold.split("=")[0] != free]
+        kept_assumptions = [assumption for assumption in assumptions if f":{free}}}" not in assumption]
+        if len(kept) == len(new_holds) and len(kept_assumptions) == len(assumptions):
+            return "UNKNOWN", f"nothing holds {free} in the proof of {scope}, so it cannot be let free"
+        new_holds, assumptions = kept, kept_assumptions
+    holds += new_holds
+    if holds:
+        options += ["--hold"] + holds
+    if new_outputs:
+        options += ["--new-output"] + new_outputs
+    if exposed:
+        options += ["--expose"] + exposed
+    for assumption in assumptions:
+        options += ["--assume", assumption]
     if differ:
         options += ["--differ"] + differ
     for invariant in invariants:
@@ -376,6 +416,7 @@ def failed_assertion(folder):
 
 
 def main():
+    global LANE_RELEASE
     parser = argparse.ArgumentParser(description="Proves each changed module against its release copy.")
     parser.add_argument("modules", nargs="*", help="modules to prove (default: every proof, and every changed module)")
     parser.add_argument("--case", help="a failing case, proved in place of the modules")
@@ -384,8 +425,10 @@ def main():
     parser.add_argument("--jobs", type=int, default=2, help="solver processes of each proof")
     parser.add_argument("--wall", type=int, default=1500, help="seconds for each proof")
     parser.add_argument("--memory", type=int, default=8, help="gigabytes for each tool")
+    parser.add_argument("--lane-release", default=LANE_RELEASE, help="commit of the lane modules' reference")
     arguments = parser.parse_args()
     out = Path(arguments.out).resolve()
+    LANE_RELEASE = arguments.lane_release
 
     lane = lane_modules()
 
