@@ -157,11 +157,11 @@ stage's action, the count clears and the sequencer moves to the next stage.
 Any other frame passes.
 
 A write to a stage's threshold clears that stage's count in the cycle of the
-write, whether or not the stage is the current one. The stage then fires
-when its count, counted again from zero, reaches the new threshold, so a
-threshold written below the old count does not fire on the next frame
-unless it is 0 or 1. Writes to a stage's AND select, OR select, action and
-next stage leave its count as it is.
+write. The stage then fires when its count, counted again from zero,
+reaches the new threshold, so a threshold written below the old count does
+not fire on the next frame unless it is 0 or 1. Writes to a stage's AND
+select, OR select, action and next stage leave its count as it is, and so
+does a write to another stage's threshold.
 
 Output rules
 ------------

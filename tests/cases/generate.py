@@ -657,9 +657,10 @@ def config(overrides):
 
 # A threshold write clears its stage's count in the cycle of the write (release 1.4). Lane 1 lowers
 # stage 0's threshold from 5 to 2 at a count of 3, and lane 3 raises it from 2 to 3 at a count of 1.
-# Writes of the stage's other fields come first and leave both counts. Each lane reads its own count
-# and sends as many frames that meet the stage as the new threshold, and only the last is dropped.
-# Release 1.3 drops an earlier one, so it fails on the first frame that differs in each lane.
+# Writes of the stage's other fields and of stage 1's threshold come first and leave both counts. Each
+# lane reads its own count and sends as many frames that meet the stage as the new threshold, and only
+# the last is dropped. Release 1.3 drops an earlier one, so it fails on the first frame that differs
+# in each lane.
 THRESHOLD_CASE = {1: (5, 3, 2), 3: (2, 1, 3)}   # old threshold, count at the write, new threshold
 THRESHOLD_MARK = {14: [0xA7]}
 
@@ -690,13 +691,14 @@ def threshold_clear(run, traffic):
     def count_read(index):
         return read(index, reg.stage(0, reg.STAGE_COUNT))
 
-    # count, then the other fields, then the threshold
+    # count, then the other fields and another stage's threshold, then the threshold
     on_case_lanes(count_stage)
     meeting_frames(1)
     on_case_lanes(lambda index: shadowed([
         write(index, reg.stage(0, reg.STAGE_AND), 0),
         write(index, reg.stage(0, reg.STAGE_OR), 0b0001),
-        write(index, reg.stage(0, reg.STAGE_ACTION), reg.ACTION_DROP)]))
+        write(index, reg.stage(0, reg.STAGE_ACTION), reg.ACTION_DROP),
+        write(index, reg.stage(1, reg.STAGE_THRESHOLD), 7)]))
     on_case_lanes(lambda index: [
         count_read(index), write(index, reg.stage(0, reg.STAGE_THRESHOLD), THRESHOLD_CASE[index][2])])
     on_case_lanes(lambda index: [count_read(index), write(5, 0, 0)])
