@@ -523,3 +523,16 @@ register groups); the lane's RTL is unchanged.
      - 0 router markers
      - 70.16 mW
      - ``release.rst``
+   * - threshold rule of release 1.4, sign-off bench, mutants and coverage
+       checks alone
+     - ab42299
+     - jam_lane
+     - bench and coverage PASS, mutants OPEN: 25 of 30 and 19 of 20 caught,
+       the survivors of 1.3
+     - not timed
+     -
+     -
+     -
+     -
+     -
+     - ``threshold_rule.rst``
