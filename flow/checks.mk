@@ -29,7 +29,9 @@ final_netlist = $(strip $(if $(call signoff_done,$(2)),$(2)/layout/final.v,\
 final_parasitics = $(strip $(if $(call signoff_done,$(2)),$(2)/parasitics/$(3).spef,\
     $(if $(filter %/placed.v,$(call final_netlist,$(1),$(2))),,$(1)/final.spef)))
 
-LANE_NETLIST := $(call final_netlist,$(LANE),$(SIGNOFF_BUILD)/jam_lane)
+# The lane is read as it ships, the metal-only change of its base, once that exists.
+LANE_SHIPPED := $(if $(wildcard $(METAL)/final.odb),$(METAL),$(LANE))
+LANE_NETLIST := $(call final_netlist,$(LANE_SHIPPED),$(SIGNOFF_BUILD)/jam_lane)
 TOP_NETLIST := $(call final_netlist,$(TOP),$(SIGNOFF_BUILD)/zaratite_jam)
 EXPORTED_NETLISTS := $(filter $(CHECKS)/%,$(LANE_NETLIST) $(TOP_NETLIST))
 
@@ -102,7 +104,7 @@ endef
 
 # $(1) mode, $(2) corner
 design_inputs = LANE_NETLIST=$(LANE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
-    LANE_SPEF=$(call final_parasitics,$(LANE),$(SIGNOFF_BUILD)/jam_lane,$(2)) \
+    LANE_SPEF=$(call final_parasitics,$(LANE_SHIPPED),$(SIGNOFF_BUILD)/jam_lane,$(2)) \
     TOP_SPEF=$(call final_parasitics,$(TOP),$(SIGNOFF_BUILD)/zaratite_jam,$(2)) \
     TOP_SDC=constraints/zaratite_jam.$(1).sdc LANE_SDC=constraints/jam_lane.$(1).sdc
 
@@ -129,7 +131,7 @@ CHANNEL_CASE := tests/cases/top_channel_wide
 
 .PHONY: flat-timing flat-timing-fails clock-figures clock-figures-fails
 
-LANE_PARASITICS_READ = $(or $(call final_parasitics,$(LANE),$(SIGNOFF_BUILD)/jam_lane,CORNER),no parasitics)
+LANE_PARASITICS_READ = $(or $(call final_parasitics,$(LANE_SHIPPED),$(SIGNOFF_BUILD)/jam_lane,CORNER),no parasitics)
 TOP_PARASITICS_READ = $(or $(call final_parasitics,$(TOP),$(SIGNOFF_BUILD)/zaratite_jam,CORNER),no parasitics)
 
 define show_inputs
@@ -291,9 +293,9 @@ TOP_LEF := $(TOP)/views/zaratite_jam.lef
 
 .PHONY: check-outline check-outline-fails
 
-check-outline: $(LANE)/final.def $(LANE)/final.gds $(LANE_VIEWS)/jam_lane.lef $(TOP)/final.def $(TOP)/final.gds $(TOP_LEF)
+check-outline: $(METAL)/final.def $(METAL)/final.gds $(METAL_VIEWS)/jam_lane.lef $(TOP)/final.def $(TOP)/final.gds $(TOP_LEF)
 	failed=0; \
-	$(OUTLINE_CHECK) --def $(LANE)/final.def --top jam_lane --gds $(LANE)/final.gds --lef $(LANE_VIEWS)/jam_lane.lef \
+	$(OUTLINE_CHECK) --def $(METAL)/final.def --top jam_lane --gds $(METAL)/final.gds --lef $(METAL_VIEWS)/jam_lane.lef \
 	    || failed=1; \
 	$(OUTLINE_CHECK) --def $(TOP)/final.def --top zaratite_jam --gds $(TOP)/final.gds --lef $(TOP_LEF) || failed=1; \
 	test $$failed -eq 0
@@ -313,17 +315,20 @@ check-outline-fails: $(LANE)/final.def $(LANE_VIEWS)/jam_lane.lef
 # its recorded place, each cluster of the settings' mix, every input on its cluster's tie of the kind's
 # polarity, no output driving a net but a tie's own, the lane's listed registers and other cells within reach
 # of a cluster, and the top's clusters in the band and the band's registers and other cells within reach of
-# one. SPARE_STAGE=placed checks the placed DEFs instead.
+# one. The final lane is the shipped one, whose used spares are exempt from the tie and output rules.
+# SPARE_STAGE=placed checks the placed DEFs instead.
 SPARE_STAGE ?= final
 SPARE_INPUTS = --settings flow/settings.tcl flow/top_settings.tcl --platform $(PLATFORM_DIR)
 SPARE_CHECK = $(PYTHON) scripts/check_spares.py $(SPARE_INPUTS)
 SPARE_CASE := tests/cases/spare_faults
 SPARE_LANE_LEF = $(if $(filter placed,$(SPARE_STAGE)),$(LANE)/jam_lane.lef,$(LANE_VIEWS)/jam_lane.lef)
-SPARE_DEFS = $(LANE)/$(SPARE_STAGE).def $(LANE)/spares.tsv $(TOP)/$(SPARE_STAGE).def $(TOP)/spares.tsv $(SPARE_LANE_LEF)
+SPARE_LANE_DEF = $(if $(filter final,$(SPARE_STAGE)),$(METAL)/final.def,$(LANE)/$(SPARE_STAGE).def)
+SPARE_USED = $(if $(filter final,$(SPARE_STAGE)),--used $(METAL)/used_spares.txt)
+SPARE_DEFS = $(SPARE_LANE_DEF) $(LANE)/spares.tsv $(TOP)/$(SPARE_STAGE).def $(TOP)/spares.tsv $(SPARE_LANE_LEF)
 
-# Shell variable level names the level. Sets def, spares and lef for it.
+# Shell variable level names the level. Sets def, spares and lef (with the used list for the lane) for it.
 define spare_level
-def=$(LANE)/$(SPARE_STAGE).def; spares=$(LANE)/spares.tsv; lef=(); \
+def=$(SPARE_LANE_DEF); spares=$(LANE)/spares.tsv; lef=($(SPARE_USED)); \
 if [ $$level = top ]; then def=$(TOP)/$(SPARE_STAGE).def; spares=$(TOP)/spares.tsv; \
     lef=(--lane-lef $(SPARE_LANE_LEF)); fi
 endef

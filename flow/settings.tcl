@@ -96,3 +96,6 @@ set route_threads 8
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}  ;# each Vt fills its own neighbours
+
+# METAL-ONLY CHANGE
+set metal_change_top_layer M4     ;# new wiring stays below the straps and clock trunks on M5

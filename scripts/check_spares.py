@@ -200,23 +200,28 @@ def spare_ties(design, macros, spares, nets, settings):
     return ties
 
 
-def check_inputs(report, spares, record, ties):
+def check_inputs(report, spares, record, ties, used):
     problems = []
     for (name, pin), (wanted, found) in sorted(ties.items()):
+        if name in used:
+            continue
         if found == "open":
             problems.append(f"{name} {pin} is floating")
         elif found != wanted:
             problems.append(f"{name} {pin} is {found}, not on its cluster's {wanted} tie")
         elif name in record and record[name]["tie"] != wanted:
             problems.append(f"{name} is tied {wanted}, recorded {record[name]['tie']}")
-    count = len(ties)
-    report.result(not problems, "inputs", f"all {count} inputs of the logic spares and flops on their cluster's tie"
-                  if not problems else listed(problems))
+    count = len([key for key in ties if key[0] not in used])
+    spared = f", {len(used)} used spares apart" if used else ""
+    report.result(not problems, "inputs", f"all {count} inputs of the logic spares and flops on their cluster's "
+                  f"tie{spared}" if not problems else listed(problems))
 
 
-def check_outputs(report, design, macros, spares, nets):
+def check_outputs(report, design, macros, spares, nets, used):
     problems = []
     for name, spare in sorted(spares.items()):
+        if name in used:
+            continue
         for pin in pins_of(macros, spare["master"], "OUTPUT"):
             net = nets.get((name, pin))
             if net is None:
@@ -302,7 +307,7 @@ def check_band(report, design, macros, spares, settings):
 
 
 # LIST
-def list_spares(design, macros, spares, ties, path):
+def list_spares(design, macros, spares, ties, path, used):
     found = {}
     for (name, _), (_, tie) in ties.items():
         found.setdefault(name, set()).add(tie)
@@ -310,7 +315,7 @@ def list_spares(design, macros, spares, ties, path):
     for name, spare in sorted(spares.items(), key=lambda item: (item[1]["cluster"] or "", item[1]["box"][1::-1])):
         component = design["components"][name]
         tie = tie_of(macros, spare["master"])
-        text = f"drives {tie}" if tie else " ".join(sorted(found.get(name, []))) or "-"
+        text = f"drives {tie}" if tie else "used" if name in used else " ".join(sorted(found.get(name, []))) or "-"
         print(f"  {spare['cluster'] or '-':>3} {name:<22} {spare['master']:<22} {microns(design, component['x']):9.3f} "
               f"{microns(design, component['y']):9.3f} {component['orient']:<3} {text}")
 
@@ -323,6 +328,7 @@ def main():
     parser.add_argument("--settings", required=True, nargs="+", help="the flow's settings files (Tcl), read in order")
     parser.add_argument("--platform", required=True, help="the kit's platform folder")
     parser.add_argument("--lane-lef", help="the lane's LEF view, for the top")
+    parser.add_argument("--used", help="spares that a metal-only change used, one a line")
     arguments = parser.parse_args()
 
     report = Report()
@@ -350,16 +356,24 @@ def main():
         spares = find_spares(design, macros)
         nets = pin_nets(design)
         ties = spare_ties(design, macros, spares, nets, settings)
+        used = set()
+        if arguments.used:
+            try:
+                used = {line.strip() for line in open(arguments.used) if line.strip()}
+            except OSError as error:
+                raise Unreadable(str(error))
+            if not used or used - set(spares):
+                raise Unreadable(f"{arguments.used} names no spare, or names cells that are not spares")
 
-        list_spares(design, macros, spares, ties, arguments.def_file)
+        list_spares(design, macros, spares, ties, arguments.def_file, used)
         area = sum(macros[spare["master"]]["size"][0] * macros[spare["master"]]["size"][1] for spare in spares.values())
         print(f"NOTE {len(cluster_boxes(spares))} clusters, {len(spares)} spares, {area:.2f} um2")
         check_record(report, design, spares, record)
         check_cells(report, spares, record)
         check_places(report, design, spares, record)
         check_mix(report, record, plan)
-        check_inputs(report, spares, record, ties)
-        check_outputs(report, design, macros, spares, nets)
+        check_inputs(report, spares, record, ties, used)
+        check_outputs(report, design, macros, spares, nets, used)
         if arguments.level == "top":
             check_band(report, design, macros, spares, settings)
         check_reach(report, design, macros, spares, arguments.level, settings)

@@ -48,6 +48,7 @@ def main():
     parser.add_argument("--cells", nargs="*", default=[], help="patterns of cells whose connections may change")
     parser.add_argument("--held", nargs="*", default=[], help="patterns of nets that must not move")
     parser.add_argument("--moved", help="file for the names of moved nets")
+    parser.add_argument("--layers", help="file for the layers and vias that the changed nets' wiring uses")
     arguments = parser.parse_args()
 
     base = sections(arguments.base)
@@ -106,6 +107,32 @@ def main():
     if arguments.moved:
         with open(arguments.moved, "w") as out:
             out.writelines(name + "\n" for name in moved)
+
+    # MASKS
+    # A changed net's wiring before and after names each routing layer and via that it uses, and those are
+    # the masks that the change touches.
+    if arguments.layers:
+        vias = {}
+        for path in (arguments.base, arguments.changed):
+            section = re.search(r"^VIAS \d+ ;\n(.*?)^END VIAS", open(path).read(), re.S | re.M)
+            for statement in statements(section.group(1) if section else "").values():
+                layers = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", statement)
+                vias[statement.split()[1]] = {layers.group(2)} if layers else set(re.findall(r"RECT (V\d)", statement))
+        used = set()
+        for name in rewired + moved:
+            for nets in (nets_before, nets_after):
+                if name not in nets:
+                    continue
+                wiring = net_parts(nets[name])[1]
+                used.update(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", "ROUTED " + wiring))
+                for token in wiring.split():
+                    if token in vias:
+                        used |= vias[token]
+                    elif re.match(r"^VIA(\d)\d", token):
+                        used.add("V" + re.match(r"^VIA(\d)", token).group(1))
+        with open(arguments.layers, "w") as out:
+            out.writelines(name + "\n" for name in sorted(used))
+        print(f"layers of the changed nets' wiring: {' '.join(sorted(used))}")
     sys.exit(1 if faults else 0)
 
 

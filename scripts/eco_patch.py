@@ -144,6 +144,52 @@ class Netlist:
                 break
         return net, inversions % 2
 
+    def lane_inputs(self, net):
+        """The level's input ports that reach the net through logic, stopping at registers and ties."""
+        found = set()
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current in self.inputs:
+                found.add(current)
+                continue
+            driver = self.driver.get(current)
+            if driver is None:
+                continue
+            master, connections = self.cells[driver[0]]
+            if SEQUENTIAL.match(master) or master.startswith("TIE"):
+                continue
+            stack.extend(n for p, n in connections.items() if p not in OUTPUT_PINS)
+        return found
+
+    def registered_term(self, net):
+        """The one product term of the net's AND-OR driver that no input port reaches, as its nets."""
+        driver = self.driver.get(net)
+        if driver is None:
+            raise ValueError(f"{net} has no driving cell")
+        name, _ = driver
+        terms = AND_OR_TERMS.get(re.sub(r"x.*$", "", self.kind(name)))
+        if terms is None:
+            raise ValueError(f"{net} comes from {self.kind(name)} {name}, not an AND-OR cell")
+        pins = self.cells[name][1]
+        kept = [term for term in terms if not any(self.lane_inputs(pins[pin]) for pin in term)]
+        if len(kept) != 1:
+            raise ValueError(f"{net}: {len(kept)} of the product terms of {name} are free of input ports")
+        return [pins[pin] for pin in kept[0]]
+
+    def unbuffered(self, net):
+        """The net ahead of any buffers that drive it."""
+        for _ in range(16):
+            source = self.driver.get(net)
+            if source is None or not PASS_CELLS.match(self.kind(source[0])):
+                break
+            net = self.cells[source[0]][1]["A"]
+        return net
+
     def complementary(self, first, second):
         root_first, odd_first = self.through(first)
         root_second, odd_second = self.through(second)
@@ -207,7 +253,8 @@ def main():
     parser = argparse.ArgumentParser(description="Metal-only functional patch from a base and a new netlist.")
     parser.add_argument("--base", required=True, help="netlist written from the routed base")
     parser.add_argument("--new", required=True, help="netlist synthesized from the changed RTL")
-    parser.add_argument("--clears", required=True, help="table of registers and the base pin whose net clears them")
+    parser.add_argument("--clears", required=True,
+                        help="table of registers, the base pin whose net clears them, and how the clear is taken")
     parser.add_argument("--out", required=True, help="patch table for the layout stage")
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files with every cell's function")
     parser.add_argument("--spares", default="spare_*", help="name pattern of the base's spare cells")
@@ -231,18 +278,34 @@ def main():
     failures += len(only_base) + len(only_new)
 
     # CLEAR NETS
+    # A clear is the pin's net, or with "registered" the product term of its AND-OR driver that no input
+    # port reaches. Every clear must lie outside the fan-out of the level's inputs, so that no port's arc
+    # moves.
     clears = {}
     for line in open(arguments.clears):
         if line.startswith("#") or not line.strip() or line.startswith("registers\t"):
             continue
-        pattern, pin = line.split()
+        pattern, pin, take = line.split()
         instance, pin_name = pin.rsplit("/", 1)
         if instance not in base.cells or pin_name not in base.cells[instance][1]:
             print(f"FAIL clear pin {pin}: no such pin in the base")
             failures += 1
             continue
+        net = base.cells[instance][1][pin_name]
+        try:
+            terms = tuple(base.unbuffered(term) for term in base.registered_term(net)) if take == "registered" \
+                else (net,)
+        except ValueError as error:
+            print(f"FAIL clear pin {pin}: {error}")
+            failures += 1
+            continue
+        ports = sorted(set().union(*(base.lane_inputs(term) for term in terms)))
+        if ports:
+            print(f"FAIL clear pin {pin}: {' & '.join(terms)} lies in the fan-out of input {', '.join(ports)}")
+            failures += 1
+            continue
         for register in expand(pattern):
-            clears[register] = base.cells[instance][1][pin_name]
+            clears[register] = terms
 
     # NEXT STATES
     functions = read_functions(arguments.liberty)
@@ -267,7 +330,9 @@ def main():
             if before != after:
                 changed[name] += bin(before ^ after).count("1")
             if name in clears:
-                clear = base.value(clears[name], functions, source)
+                clear = mask
+                for term in clears[name]:
+                    clear &= base.value(term, functions, source)
                 asserted[name] += bin(clear).count("1")
                 unexplained[name] += bin(after ^ (before & ~clear & mask)).count("1")
     print(f"registers compared: {len(common)} on {ROUNDS * PATTERNS} random patterns, "
@@ -281,11 +346,11 @@ def main():
         failures += 1
     for name in sorted(set(clears) & set(changed)):
         if unexplained[name]:
-            print(f"FAIL register {name}: new next state is not the base's cleared by {clears[name]} "
+            print(f"FAIL register {name}: new next state is not the base's cleared by {' & '.join(clears[name])} "
                   f"in {unexplained[name]} patterns")
             failures += 1
         else:
-            print(f"  {name}: the base's next state cleared by {clears[name]} "
+            print(f"  {name}: the base's next state cleared by {' & '.join(clears[name])} "
                   f"(asserted in {asserted[name]} patterns, changed in {changed[name]})")
 
     # GATES
@@ -308,16 +373,35 @@ def main():
         group["hold"].append(f"{mux}/{hold_pin}")
         group["registers"].append(name)
 
+    # A clear of several terms is decoded first, two terms at a time: a NAND2 and an inverter each.
+    rows = []
+    decoded = {}
+
+    def decode(terms):
+        if len(terms) == 1:
+            return terms[0]
+        if terms not in decoded:
+            first = decode(terms[:-1])
+            index = len(decoded)
+            rows.append((f"eco_clear_{index}_n", "NAND2", f"{first} {terms[-1]}", ""))
+            rows.append((f"eco_clear_{index}", "INV", f"eco_clear_{index}_n", ""))
+            decoded[terms] = f"eco_clear_{index}"
+        return decoded[terms]
+
+    for index, group in enumerate(groups.values()):
+        clear = decode(group["clear"])
+        rows.append((f"eco_load_{index}", "NOR2", f"{group['enable_complement']} {clear}", " ".join(group["load"])))
+        rows.append((f"eco_hold_{index}", "NOR2", f"{group['enable']} {clear}", " ".join(group["hold"])))
+        first, last = group["registers"][0], group["registers"][-1]
+        print(f"  group {index}: {first} to {last} ({len(group['registers'])}), clear {' & '.join(group['clear'])}, "
+              f"enable {group['enable']} and {group['enable_complement']}, "
+              f"{len(group['load'])} load and {len(group['hold'])} hold pins")
     with open(arguments.out, "w") as out:
         out.write("gate\tfunction\tinputs\tloads\n")
-        for index, group in enumerate(groups.values()):
-            out.write(f"eco_load_{index}\tNOR2\t{group['enable_complement']} {group['clear']}\t{' '.join(group['load'])}\n")
-            out.write(f"eco_hold_{index}\tNOR2\t{group['enable']} {group['clear']}\t{' '.join(group['hold'])}\n")
-            first, last = group["registers"][0], group["registers"][-1]
-            print(f"  group {index}: {first} to {last} ({len(group['registers'])}), clear {group['clear']}, "
-                  f"enable {group['enable']} and {group['enable_complement']}, "
-                  f"{len(group['load'])} load and {len(group['hold'])} hold pins")
-    print(f"gates: {2 * len(groups)} NOR2")
+        for row in rows:
+            out.write("\t".join(row) + "\n")
+    kinds = collections.Counter(row[1] for row in rows)
+    print("gates: " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
 
     if failures:
         print(f"FAIL functional patch: {failures} problems")

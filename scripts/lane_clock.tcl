@@ -36,6 +36,9 @@ proc gated {pin} {
 
 set out [open $::env(REPORT) w]
 puts $out "corner\tclock\tgroup\tregisters\tmean_ps\tearliest_ps\tlatest_ps\tspread_ps"
+if {[info exists ::env(ARRIVALS)]} {
+  set each [open $::env(ARRIVALS) w]
+}
 foreach clock {core_clk rx_clk tx_clk} {
   set groups [dict create all {} gated {} free {}]
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
@@ -44,6 +47,9 @@ foreach clock {core_clk rx_clk tx_clk} {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]
+    if {[info exists each]} {
+      puts $each [format "%s\t%s\t%.3f\t%.3f" $clock [get_full_name $pin] $arrival [get_property $pin arrival_min_rise]]
+    }
     dict lappend groups all $arrival
     dict lappend groups [expr {[gated $pin] ? "gated" : "free"}] $arrival
   }
@@ -63,3 +69,6 @@ foreach clock {core_clk rx_clk tx_clk} {
   }
 }
 close $out
+if {[info exists each]} {
+  close $each
+}

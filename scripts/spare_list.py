@@ -17,7 +17,7 @@ PLACED_IN = {
 }
 
 
-def level_spares(design, macros, settings):
+def level_spares(design, macros, settings, used=frozenset()):
     spares = find_spares(design, macros)
     ties = {}
     for (name, _), (_, tie) in spare_ties(design, macros, spares, pin_nets(design), settings).items():
@@ -26,7 +26,9 @@ def level_spares(design, macros, settings):
     for name, spare in sorted(spares.items(), key=lambda item: (item[1]["cluster"] or "", item[1]["box"][1::-1])):
         component = design["components"][name]
         found = sorted(ties.get(name, []))
-        if len(found) > 1 or (found and found[0] not in ("low", "high")):
+        if name in used:
+            found = ["used"]
+        elif len(found) > 1 or (found and found[0] not in ("low", "high")):
             raise Unreadable(f"{name} has inputs {' '.join(found)}, not on one tie (make check-spares)")
         match = SPARE_NAME.match(name)
         rows.append({
@@ -72,6 +74,7 @@ def main():
     parser.add_argument("--settings", required=True, nargs="+", help="the flow's settings files (Tcl), read in order")
     parser.add_argument("--platform", required=True, help="the kit's platform folder")
     parser.add_argument("--out", required=True, help="the list to write")
+    parser.add_argument("--used", help="the lane's spares that a metal-only change used, marked so in the list")
     arguments = parser.parse_args()
 
     try:
@@ -91,7 +94,13 @@ def main():
             except OSError as error:
                 raise Unreadable(str(error))
         design = read_def(arguments.def_file)
-        rows = level_spares(design, macros, settings)
+        used = frozenset()
+        if arguments.used:
+            try:
+                used = frozenset(line.strip() for line in open(arguments.used) if line.strip())
+            except OSError as error:
+                raise Unreadable(str(error))
+        rows = level_spares(design, macros, settings, used if arguments.level == "lane" else frozenset())
         lanes = 0
         if arguments.level == "top":
             lane = read_def(arguments.lane_def)
@@ -102,7 +111,7 @@ def main():
             size = tuple(value * design["units"] for value in macros["jam_lane"]["size"])
             if any(abs(found - wanted) > 1 for found, wanted in zip(block, size)):
                 raise Unreadable(f"the lane's DEF die {block} differs from its LEF's size {size}")
-            lane_rows = level_spares(lane, macros, settings)
+            lane_rows = level_spares(lane, macros, settings, used)
             own = rows
             rows = []
             for name, component in sorted(design["components"].items()):

@@ -207,6 +207,7 @@ def main():
     parser.add_argument("--settings", nargs="+", help="the flow's settings files (Tcl), read in order")
     parser.add_argument("--platform", help="the kit's platform folder")
     parser.add_argument("--lane-lef", help="the lane's LEF view, for the top")
+    parser.add_argument("--used", help="the check's list of used spares, taken with its arguments and not read")
     parser.add_argument("--out", help="the case's files without suffix, in the build folder")
     arguments = parser.parse_args()
     if arguments.cases:

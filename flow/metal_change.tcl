@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 
-read_db $::env(OUT_DIR)/base.odb
+read_db $::env(BASE)
 source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
 read_modes
@@ -9,7 +9,7 @@ source $platform/setRC.tcl
 set_routing_layers -signal M2-$lane_top_layer -clock $clock_layers
 
 set block [ord::get_db_block]
-set report [open $::env(OUT_DIR)/eco_trial.rpt w]
+set report [open $::env(OUT_DIR)/metal_change.rpt w]
 
 # Names from the written netlist carry plain brackets, the database's escaped ones.
 proc find_object {kind name} {
@@ -40,12 +40,15 @@ while {[gets $file line] >= 0} {
 close $file
 
 # SPARES
-# A NOR2 is a NOR2 spare, or an AOI21 or AOI22 spare with the inputs of each AND tied together. The
-# nearest free spare to the gate's pins is taken, an AND-OR one only where it lies 3 um nearer.
+# A NOR2 is a NOR2 spare, or an AOI21 or AOI22 spare with the inputs of each AND tied together, and a
+# NAND2 a NAND2 spare or an OAI21 with its OR inputs tied. An inverter is an INV spare, or a NAND2 or NOR2
+# with both inputs tied. The nearest free spare to the gate's pins is taken, another form only where it
+# lies 3 um nearer.
 set forms {
-  NOR2 {NOR2 {A {0} B {1}} AOI21 {A1 {0} A2 {0} B {1}} AOI22 {A1 {0} A2 {0} B1 {1} B2 {1}}}
+  NOR2 {NOR2 {0 {A {0} B {1}}} AOI21 {3000 {A1 {0} A2 {0} B {1}}} AOI22 {3000 {A1 {0} A2 {0} B1 {1} B2 {1}}}}
+  NAND2 {NAND2 {0 {A {0} B {1}}} OAI21 {3000 {A1 {0} A2 {0} B {1}}}}
+  INV {INV {0 {A {0}}} NAND2 {3000 {A {0} B {0}}} NOR2 {3000 {A {0} B {0}}}}
 }
-set form_penalty {NOR2 0 AOI21 3000 AOI22 3000}
 
 # An x1 spare gate drives at most this many pins. Past it the gate drives
 # a cluster's BUFx4 alone, and the buffer drives the loads: a NOR2x1 into
@@ -110,7 +113,7 @@ foreach gate $gates {
       continue
     }
     lassign [centre $inst] spare_x spare_y
-    set cost [expr {abs($spare_x - $x) + abs($spare_y - $y) + [dict get $form_penalty $kind]}]
+    set cost [expr {abs($spare_x - $x) + abs($spare_y - $y) + [lindex [dict get $forms $function $kind] 0]}]
     if {$cost < $best_cost} {
       set best_cost $cost
       set best $spare
@@ -124,7 +127,7 @@ foreach gate $gates {
   $spare setDoNotTouch 0
 
   # Spare inputs from their ties to the patch's nets
-  dict for {pin index} [dict get $forms $function $kind] {
+  dict for {pin index} [lindex [dict get $forms $function $kind] 1] {
     set iterm [$spare findITerm $pin]
     touch [$iterm getNet]
     $iterm disconnect
@@ -193,7 +196,7 @@ foreach gate $gates {
     [expr {$spare_y / 1000.0}] [expr {(abs($spare_x - $x) + abs($spare_y - $y)) / 1000.0}] $inputs \
     [llength $load_pins] $buffer_text]
   puts $report $line
-  puts "eco trial: $line"
+  puts "metal change: $line"
 }
 
 # INCREMENTAL ROUTING
@@ -201,10 +204,10 @@ foreach gate $gates {
 # routing, so the stage stops instead.
 dict for {name net} $touched {
   if {[$net getSigType] ne "SIGNAL"} {
-    error "net $name is of type [$net getSigType], which the trial must not reroute"
+    error "net $name is of type [$net getSigType], which a metal-only change must not reroute"
   }
   if {[$net isSpecial]} {
-    error "net $name is special, which the trial must not reroute"
+    error "net $name is special, which a metal-only change must not reroute"
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -215,6 +218,12 @@ puts $report "nets rerouted: [dict size $touched]"
 set names [open $::env(OUT_DIR)/touched.txt w]
 foreach name [lsort [dict keys $touched]] {
   puts $report "  $name"
+  puts $names $name
+}
+close $names
+
+set names [open $::env(OUT_DIR)/used_spares.txt w]
+foreach name [lsort $used] {
   puts $names $name
 }
 close $names

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/load.tcl
 
 read_def $::env(OUT_DIR)/final.def
+write_db $::env(OUT_DIR)/final.odb
 source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
 read_modes
