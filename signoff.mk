@@ -10,7 +10,8 @@ LAYOUT_CHECKS := equiv-jam_lane eco-case metal-record metal-change-fails metal-a
                  check-outline-fails check-spares check-spares-fails pin-latency
 SOURCE_CHECKS := reset-sim scan-shift-fails reset-sim-fails flat-timing-fails clock-figures-fails pin-latency-fails \
                  trace-compare trace-compare-fails gate-activity gate-activity-fails mutant-cases \
-                 prove-changed prove-changed-fails reset-readback reset-readback-fails reset-readback-mutant
+                 prove-changed prove-changed-fails reset-readback reset-readback-fails reset-readback-mutant \
+                 threshold-case-base prove-threshold prove-threshold-fails
 
 # The steps call make through this name, so that `make -n signoff` prints them and runs nothing.
 STEP_MAKE = $(MAKE) --no-print-directory

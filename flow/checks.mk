@@ -440,21 +440,24 @@ threshold-case-base:
 # PROOFS AGAINST THE RELEASE
 # Each module of the top that may change is proved by induction against its copy in release 1.1, and each
 # lane module whose file differs from release 1.2 against that copy, with the clock gate cell's latch, the
-# reset free after 4 cycles and the scan inputs at 0. An undecided proof fails the target. In the kept cases
-# an entry gate of the read queue, one of the parser's write queue and the lane's event counter gates have
-# lost their reset term, and the SRAM's gate opens on we alone. Each must fail.
+# reset free after 4 cycles and the scan inputs at 0. The lane's modules are taken as its base is built, with
+# the three that release 1.4 changed from flow/eco/base; the threshold rule proofs below cover the change. An
+# undecided proof fails the target. In the kept cases an entry gate of the read queue, one of the parser's
+# write queue and the lane's event counter gates have lost their reset term, and the SRAM's gate opens on we
+# alone. Each must fail.
 PROVE_CHANGED = $(PYTHON) scripts/prove_changed.py --parallel 2 --jobs 2
 PROVE_CASES := read-queue-reset write-queue-reset sram-gate-write lane-counter-reset
 
 .PHONY: prove-changed prove-changed-fails
 
 prove-changed:
-	$(PROVE_CHANGED) --out $(CHECKS)/prove_changed
+	$(PROVE_CHANGED) --base-dir flow/eco/base --out $(CHECKS)/prove_changed
 
 prove-changed-fails:
 	@mkdir -p $(CHECKS)/prove_case
 	for case in $(PROVE_CASES); do \
-	    ! $(PROVE_CHANGED) --case $$case --out $(CHECKS)/prove_case > $(CHECKS)/prove_case/$$case.out || exit 1; \
+	    ! $(PROVE_CHANGED) --base-dir flow/eco/base --case $$case --out $(CHECKS)/prove_case > $(CHECKS)/prove_case/$$case.out \
+	        || exit 1; \
 	    cat $(CHECKS)/prove_case/$$case.out; \
 	    grep -q '^FAIL .*, fails on ' $(CHECKS)/prove_case/$$case.out || exit 1; \
 	done

@@ -154,6 +154,24 @@ def fail(message):
     sys.exit(f"prove_changed: {message}")
 
 
+# A module whose file stands in the base folder is read from there, so that the lane's base is proved as it
+# is built.
+BASE_DIR = None
+
+
+def source(name):
+    if BASE_DIR is not None and (BASE_DIR / f"{name}.sv").exists():
+        return BASE_DIR / f"{name}.sv"
+    return ROOT / "rtl" / f"{name}.sv"
+
+
+# The base's text has no threshold write, so its modules take the default proof.
+def recipe_of(name):
+    if BASE_DIR is not None and (BASE_DIR / f"{name}.sv").exists():
+        return None
+    return PROOFS.get(name)
+
+
 # SOURCES
 def design_files():
     with open(ROOT / "design.json") as handle:
@@ -198,7 +216,7 @@ def renamed(text, names, suffix):
 def changed_modules():
     names = []
     for path in sorted((ROOT / "rtl").glob("*.sv")):
-        if release_text(path.stem) != path.read_text():
+        if release_text(path.stem) != source(path.stem).read_text():
             names.append(path.stem)
     return names
 
@@ -257,7 +275,7 @@ def lane_parameters(name):
     sets = []
 
     def walk(module, given):
-        text = (ROOT / "rtl" / f"{module}.sv").read_text()
+        text = source(module).read_text()
         if module == name:
             if given not in sets:
                 sets.append(given)
@@ -279,7 +297,7 @@ def lane_parameters(name):
 def wiring(name):
     start = time.time()
     release = [re.sub(r"\s+", "", line) for line in release_text(name).splitlines()]
-    current = [re.sub(r"\s+", "", line) for line in (ROOT / "rtl" / f"{name}.sv").read_text().splitlines()]
+    current = [re.sub(r"\s+", "", line) for line in source(name).read_text().splitlines()]
     connections = {f".{port}(scan_en)" for port in HELD} | {f"inputlogic{port}" for port in HELD}
     added = 0
     for kind, _, _, first, last in difflib.SequenceMatcher(None, release, current, autojunk=False).get_opcodes():
@@ -296,10 +314,9 @@ def wiring(name):
 # ONE PROOF
 def prove(scope, out, edit=None, jobs=2, wall=1500, memory=8, parameters=None):
     start = time.time()
-    recipe = PROOFS.get(scope, DEFAULT)
+    recipe = recipe_of(scope) or DEFAULT
     known = [path.stem for path in design_files()]
     shared = recipe.get("shared", [])
-    current = (ROOT / "rtl").joinpath
     commit = release_of(scope)
     release_names = subtree(scope, lambda name: release_text(name, commit), known)
     if out.exists():
@@ -309,7 +326,7 @@ def prove(scope, out, edit=None, jobs=2, wall=1500, memory=8, parameters=None):
 
     # working tree, with the shared modules' release copies
     for path in design_files():
-        shutil.copy(ROOT / path, rtl / path.name)
+        shutil.copy(source(path.stem) if path.parent.name == "rtl" else ROOT / path, rtl / path.name)
     if edit and "file" in edit:
         target = rtl / f"{edit['file']}.sv"
         text = target.read_text()
@@ -338,10 +355,10 @@ def prove(scope, out, edit=None, jobs=2, wall=1500, memory=8, parameters=None):
         options += ["--parameter", f"{name}={value}"]
     headers = release_text(scope, commit) + scope_text
     holds = [f"{name}={value}" for name, value in HELD.items() if re.search(rf"input\s+logic\s+{name}\b", headers)]
-    below = subtree(scope, lambda name: current(f"{name}.sv").read_text(), known, shared)
+    below = subtree(scope, lambda name: source(name).read_text(), known, shared)
     differ, invariants, compare, new_holds, new_outputs, exposed, assumptions = [], [], [], [], [], [], []
     for name in below:
-        if release_text(name, commit) != current(f"{name}.sv").read_text():
+        if release_text(name, commit) != source(name).read_text():
             extra = recipe.get("changes", {}).get(name, {})
             differ += extra.get("differ", [])
             invariants += extra.get("invariants", [])
@@ -416,7 +433,7 @@ def failed_assertion(folder):
 
 
 def main():
-    global LANE_RELEASE
+    global LANE_RELEASE, BASE_DIR
     parser = argparse.ArgumentParser(description="Proves each changed module against its release copy.")
     parser.add_argument("modules", nargs="*", help="modules to prove (default: every proof, and every changed module)")
     parser.add_argument("--case", help="a failing case, proved in place of the modules")
@@ -426,9 +443,11 @@ def main():
     parser.add_argument("--wall", type=int, default=1500, help="seconds for each proof")
     parser.add_argument("--memory", type=int, default=8, help="gigabytes for each tool")
     parser.add_argument("--lane-release", default=LANE_RELEASE, help="commit of the lane modules' reference")
+    parser.add_argument("--base-dir", help="folder whose module files stand in for rtl/'s, such as the lane's base")
     arguments = parser.parse_args()
     out = Path(arguments.out).resolve()
     LANE_RELEASE = arguments.lane_release
+    BASE_DIR = (ROOT / arguments.base_dir).resolve() if arguments.base_dir else None
 
     lane = lane_modules()
 
@@ -456,13 +475,13 @@ def main():
         label, name, folder, edit, parameters = item
         if name in WIRING and not edit:
             return wiring(name)
-        if name not in PROOFS and name not in lane:
+        if recipe_of(name) is None and name not in lane:
             return "UNKNOWN", "no proof written for this module"
-        if name not in PROOFS and not edit:
+        if recipe_of(name) is None and not edit:
             status, note = wiring(name)
             if status == "PASS":
                 return status, note
-        wall = PROOFS.get(name, DEFAULT).get("wall", arguments.wall)
+        wall = (recipe_of(name) or DEFAULT).get("wall", arguments.wall)
         return prove(name, folder, edit, arguments.jobs, wall, arguments.memory, parameters)
 
     statuses = []
