@@ -159,10 +159,12 @@ metal-arcs: $(METAL_VIEW_FILES) $(LANE_VIEWS)/jam_lane_ss.lib $(LANE_VIEWS)/jam_
 # The patch derivation must refuse a clear table with stages 0 and 1 swapped, on exactly their 32 count
 # registers, and one that takes each clear as its gate's whole enable, on the four clears that the reset
 # input reaches. The changes report must fail a copy of the base with a clock net moved by a track and a
-# cell moved by a site, on those two alone.
+# cell moved by a site, on those two alone. The arc comparison must fail a view without one timing group,
+# and the record a change held below M3, which its M4 wiring breaks.
 .PHONY: metal-change-fails
 
-metal-change-fails: $(METAL)/base.v $(METAL)/synth/synth.v $(LANE)/final.def $(LANE_VIEWS)/jam_lane_ss.lib
+metal-change-fails: $(METAL)/base.v $(METAL)/synth/synth.v $(LANE)/final.def $(LANE_VIEWS)/jam_lane_ss.lib \
+        $(METAL)/record.txt
 	@mkdir -p $(METAL)/cases
 	! $(PYTHON) scripts/eco_patch.py --base $(METAL)/base.v --new $(METAL)/synth/synth.v \
 	    --clears $(METAL_CASE)/clears_swapped.tsv --liberty $(METAL_LIBS) --out $(METAL)/cases/patch.tsv \
@@ -185,6 +187,10 @@ metal-change-fails: $(METAL)/base.v $(METAL)/synth/synth.v $(LANE)/final.def $(L
 	! $(PYTHON) scripts/lib_arcs.py $(LANE_VIEWS)/jam_lane_ss.lib $(METAL)/cases/dropped.lib > $(METAL)/cases/arcs.out
 	grep '^FAIL arcs' $(METAL)/cases/arcs.out
 	grep -q '^FAIL arcs: .*, [1-9][0-9]* gone or unlike' $(METAL)/cases/arcs.out
+	! $(PYTHON) scripts/metal_record.py --report $(METAL)/metal_change.rpt --changes $(METAL)/final.changes.txt \
+	    --layers $(METAL)/final.layers.txt --spares $(LANE)/spares.tsv --lane-def $(LANE)/final.def \
+	    --top-def $(TOP)/final.def --top-layer M3 --out $(METAL)/cases/record.txt
+	grep '^FAIL masks above M3: V3 M4$$' $(METAL)/cases/record.txt
 
 # CLOCK ARRIVALS
 # No clock net is touched, so every register's clock arrival in the shipped lane must equal the base's, each

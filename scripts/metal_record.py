@@ -45,8 +45,8 @@ def main():
     if not used:
         fail(f"{arguments.report}: no spare used")
     rerouted = re.search(r"^nets rerouted: (\d+)", open(arguments.report).read(), re.M)
-    summary = open(arguments.changes).read().strip().splitlines()[-1]
-    if rerouted is None or not summary.startswith("summary:"):
+    summary = next((line for line in open(arguments.changes) if line.startswith("summary:")), "").strip()
+    if rerouted is None or not summary:
         fail("no count of rerouted nets, or no summary in the changes report")
 
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", open(arguments.lane_def).read())
@@ -70,7 +70,7 @@ def main():
     if any(layer not in order for layer in layers):
         fail(f"unknown layer in {arguments.layers}: {' '.join(layers)}")
     limit = order.index(arguments.top_layer)
-    above = [layer for layer in layers if order.index(layer) > limit]
+    above = sorted((layer for layer in layers if order.index(layer) > limit), key=order.index)
     lines.append(f"nets routed again: {rerouted.group(1)} ({summary[len('summary: '):]})")
     lines.append(f"masks that change: {' '.join(sorted(layers, key=order.index))}; every layer above "
                  f"{arguments.top_layer} unchanged" if not above else f"FAIL masks above {arguments.top_layer}: {' '.join(above)}")
