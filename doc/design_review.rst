@@ -7,8 +7,8 @@ shown with a concrete case, the fix now in the specification, and the bench
 run or script that covers it. Bench runs are named by their plusargs. Rows
 from P1 on were found later by probes of the finished design, and rows W1 to
 W5 by a reading of the power recovery plan of release 1.2, and rows S1 to S4
-by a reading of the spare cell plan of release 1.3. Rows E4 and E5 come from
-a reading of the plan to close release 1.3.
+by a reading of the spare cell plan of release 1.3. Rows E1 to E5 come from
+a reading of the plans to close release 1.3 and for release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -276,6 +276,43 @@ a reading of the plan to close release 1.3.
      - ``make eco-trial`` and its own sign-off configuration with the frozen
        check keeping the base layers, pins, pin order and outline
        (``runs/eco_trial.rst``), and ``make eco-trial-fails``
+   * - E1
+     - No configuration judged the top with the changed lane. The top's read
+       the lane's LEF, Liberty and GDS from the base build, and pointing only
+       those at the changed lane would fail ``levels`` on mismatched RTL, so
+       the chip that ships would see no LVS, DRC, bench or timing at the top.
+     - serious
+     - The top is built as in 1.3 against the base lane's views, and its
+       final DEF equals 1.3's. Its configuration lists the 1.4 RTL and reads
+       the shipped lane's LEF, Liberty and GDS (the chip GDS with the
+       shipped lane merged) and the shipped lane's sign-off report.
+     - the top's whole sign-off run with the shipped lane, and the top DEF's
+       hash against 1.3's (``runs/metal_change.rst``)
+   * - E2
+     - The trial took each stage's clear from its threshold gate's enable,
+       the write decode ORed with the reset, and the reset is the lane input
+       ``core_rst_n_sync``. That port's setup arc grows, while the top was
+       built against 1.3's.
+     - serious
+     - Each clear is the registered threshold-write decode, the product term
+       of the gate enable's AND-OR cell that no lane input reaches, decoded
+       again on spare NAND2s and inverters; the patch derivation refuses a
+       clear in a lane input's fan-out. The shipped lane's views are
+       compared arc by arc with the base's, and the top and flat timing read
+       them.
+     - ``make metal-change-fails`` (the whole enables are refused on the
+       four clears that ``core_rst_n_sync`` reaches), ``make metal-arcs``,
+       the top's sign-off timing and ``make flat-timing``
+   * - E3
+     - The tests would run against the base's RTL. With ``rtl/`` at 1.3 the
+       new case fails on the 1.3 sequencer, and with 1.3's tests the changed
+       lane fails every run whose records change.
+     - serious
+     - The repository's RTL, model, run files and bench are 1.4's, and CI
+       judges them. The base is built from 1.3's text of the three changed
+       modules in ``flow/eco/base``, and its final DEF and GDS equal 1.3's.
+     - CI's function checks on the 1.4 RTL, the base's hashes against 1.3's,
+       and ``make threshold-case-base`` (the 1.3 text fails the new case)
    * - E4
      - The lane's decoder marks a word's time valid only while both its
        frame's start and the current block saw the reference valid. With the

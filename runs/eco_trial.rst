@@ -1,6 +1,13 @@
 ECO trial on spare cells
 ========================
 
+Release 1.4 ships this change: the trial's stage became the lane's
+metal-only change (``flow/metal_change.mk``), with each clear taken from the
+registered threshold-write decode rather than the gate enable, and the
+release's record is ``runs/metal_change.rst``. The trial's targets and its
+sign-off configuration are gone. What follows is the trial's record on
+release 1.3.
+
 Release 1.3's routed lane is to carry spare cells, so that later fixes can be
 made in the metal alone. This trial shows the mechanics of such a change on a
 scratch copy of a routed lane, kept out of the release's function. The change
