@@ -98,11 +98,14 @@ $(METAL)/routed.changes.txt: $(METAL)/routed.def $(LANE)/final.def scripts/def_c
 	    $(METAL_HELD_CELLS) --moved $(METAL)/routed.moved.txt > $@.new; echo "routed.def: $$(tail -1 $@.new)"
 	mv $@.new $@
 
+METAL_FUNCTION := a write to a stage's threshold clears that stage's occurrence count in the cycle of the write
+METAL_RECORD = $(PYTHON) scripts/metal_record.py --report $(METAL)/metal_change.rpt --changes $(METAL)/final.changes.txt \
+    --layers $(METAL)/final.layers.txt --spares $(LANE)/spares.tsv --lane-def $(LANE)/final.def --top-def $(TOP)/final.def \
+    --function "$(METAL_FUNCTION)" --slack $(LANE)/final.slack.tsv $(METAL)/final.slack.tsv
+
 $(METAL)/record.txt: $(METAL)/final.changes.txt $(METAL)/metal_change.rpt $(TOP)/final.def $(LANE)/spares.tsv \
-        scripts/metal_record.py flow/settings.tcl
-	$(PYTHON) scripts/metal_record.py --report $(METAL)/metal_change.rpt --changes $(METAL)/final.changes.txt \
-	    --layers $(METAL)/final.layers.txt --spares $(LANE)/spares.tsv --lane-def $(LANE)/final.def \
-	    --top-def $(TOP)/final.def --top-layer $(shell sed -n 's/^set metal_change_top_layer *\([A-Z0-9]*\).*/\1/p' flow/settings.tcl) \
+        $(LANE)/final.slack.tsv $(METAL)/final.slack.tsv scripts/metal_record.py flow/settings.tcl
+	$(METAL_RECORD) --top-layer $(shell sed -n 's/^set metal_change_top_layer *\([A-Z0-9]*\).*/\1/p' flow/settings.tcl) \
 	    --out $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
@@ -187,9 +190,7 @@ metal-change-fails: $(METAL)/base.v $(METAL)/synth/synth.v $(LANE)/final.def $(L
 	! $(PYTHON) scripts/lib_arcs.py $(LANE_VIEWS)/jam_lane_ss.lib $(METAL)/cases/dropped.lib > $(METAL)/cases/arcs.out
 	grep '^FAIL arcs' $(METAL)/cases/arcs.out
 	grep -q '^FAIL arcs: .*, [1-9][0-9]* gone or unlike' $(METAL)/cases/arcs.out
-	! $(PYTHON) scripts/metal_record.py --report $(METAL)/metal_change.rpt --changes $(METAL)/final.changes.txt \
-	    --layers $(METAL)/final.layers.txt --spares $(LANE)/spares.tsv --lane-def $(LANE)/final.def \
-	    --top-def $(TOP)/final.def --top-layer M3 --out $(METAL)/cases/record.txt
+	! $(METAL_RECORD) --top-layer M3 --out $(METAL)/cases/record.txt
 	grep '^FAIL masks above M3: V3 M4$$' $(METAL)/cases/record.txt
 
 # CLOCK ARRIVALS

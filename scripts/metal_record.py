@@ -29,6 +29,9 @@ def main():
     parser.add_argument("--lane-def", required=True, help="the base's DEF, for the lane's size")
     parser.add_argument("--top-def", required=True, help="the top's DEF, for the lane instances")
     parser.add_argument("--top-layer", required=True, help="the highest layer that the change may touch")
+    parser.add_argument("--function", required=True, help="the change's function, one sentence")
+    parser.add_argument("--slack", nargs=2, required=True, metavar=("BASE", "CHANGED"),
+                        help="the layout flow's slack tables of the base and of the changed layout")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -54,7 +57,7 @@ def main():
     width, height = (int(die.group(3)) - int(die.group(1))) / lane_units, (int(die.group(4)) - int(die.group(2))) / lane_units
     _, instances = lane_instances(arguments.top_def)
 
-    lines = [f"spares used: {len(used)}, centres in the lane and in each lane instance (um)"]
+    lines = [f"function: {arguments.function}", f"spares used: {len(used)}, centres in the lane and in each lane instance (um)"]
     for spare, master, x, y, role in used:
         places = []
         for name, left, bottom, orient in instances:
@@ -74,6 +77,22 @@ def main():
     lines.append(f"nets routed again: {rerouted.group(1)} ({summary[len('summary: '):]})")
     lines.append(f"masks that change: {' '.join(sorted(layers, key=order.index))}; every layer above "
                  f"{arguments.top_layer} unchanged" if not above else f"FAIL masks above {arguments.top_layer}: {' '.join(above)}")
+
+    # FROZEN CELLS AND TIMING
+    changed_cells = sum(1 for line in open(arguments.changes) if line.startswith(("cell added", "cell removed", "cell changed")))
+    lines.append(f"cells added, removed, resized or moved: {changed_cells}")
+    tables = []
+    for path in arguments.slack:
+        rows = [line.rstrip("\n").split("\t") for line in open(path)]
+        if not rows or rows[0][:3] != ["scene", "clock", "setup_wns_ps"]:
+            fail(f"{path} is not a slack table")
+        tables.append({(row[0], row[1]): row for row in rows[1:]})
+    lines.append("timing of the layout flow, base -> changed (setup and hold WNS in ps):")
+    for key in sorted(tables[0]):
+        if key not in tables[1]:
+            fail(f"{key[0]} {key[1]} is missing from {arguments.slack[1]}")
+        before, after = tables[0][key], tables[1][key]
+        lines.append(f"  {key[0]} {key[1]}: setup {before[2]} -> {after[2]}, hold {before[5]} -> {after[5]}")
 
     # SPARES LEFT
     clusters = collections.OrderedDict()
