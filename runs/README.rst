@@ -536,3 +536,47 @@ register groups); the lane's RTL is unchanged.
      -
      -
      - ``threshold_rule.rst``
+   * - ``make signoff SIGNOFF_FLAGS=--record``, lane, build folder
+     - 4f0259d
+     - jam_lane (shipped, metal-only change)
+     - SIGNOFF OPEN: mutants (25 of 30), 26 checks PASS, frozen 6 of 6
+     - +0.042
+     - 0
+     - +0.010
+     - 0
+     - 0 router markers
+     - 9.60 mW, 22 spares, 44 nets rerouted
+     - ``metal_change.rst``
+   * - ``make signoff SIGNOFF_FLAGS=--record``, top, build folder
+     - 4f0259d
+     - zaratite_jam (with the shipped lane)
+     - SIGNOFF OPEN: levels on the lane's verdict, 27 checks PASS
+     - +0.013
+     - 0
+     - +0.011
+     - 0
+     - 0 router markers
+     - 70.16 mW
+     - ``metal_change.rst``
+   * - ``make signoff SIGNOFF_FLAGS=--release``, lane, clean clone
+     - 5688857
+     - jam_lane (shipped)
+     - SIGNOFF FAIL: mutants (25 of 30), 27 checks PASS
+     - +0.042
+     - 0
+     - +0.010
+     - 0
+     - 0 router markers
+     - 9.60 mW
+     - ``release.rst``
+   * - ``make signoff SIGNOFF_FLAGS=--release``, top, clean clone
+     - 5688857
+     - zaratite_jam (with the shipped lane)
+     - SIGNOFF FAIL: levels on the lane's verdict, 28 checks PASS
+     - +0.013
+     - 0
+     - +0.011
+     - 0
+     - 0 router markers
+     - 70.16 mW
+     - ``release.rst``

@@ -1,6 +1,75 @@
 Releases
 ========
 
+Release 1.4 (commit 5688857, not signed off)
+--------------------------------------------
+
+Version 1.4 is commit 5688857: the threshold rule, and the lane shipped as a
+metal-only change of release 1.3's routed lane (``runs/threshold_rule.rst``,
+``runs/metal_change.rst``). Its release run ran on a clean clone in an empty
+folder of its own, beside a clean rebuild and CI on the same machine::
+
+    make signoff SIGNOFF_FLAGS=--release
+
+It took 88 minutes at four threads. 39 of its 41 steps passed, and neither
+sign-off run passed:
+
+.. code-block:: text
+
+   PASS  build-jam_lane           320 s  1 PASS and 0 FAIL lines
+   PASS  build-zaratite_jam       296 s
+   FAIL  signoff-jam_lane        1099 s  SIGNOFF FAIL
+   FAIL  signoff-zaratite_jam    1582 s  SIGNOFF FAIL
+   PASS  equiv-jam_lane            57 s
+   PASS  metal-record               4 s
+   PASS  metal-change-fails        50 s
+   PASS  metal-arcs                38 s  6 PASS and 0 FAIL lines
+   PASS  metal-clock               17 s  2 PASS and 0 FAIL lines
+   PASS  metal-clock-fails          0 s
+   PASS  prove-changed            917 s  16 PASS and 0 FAIL lines
+   PASS  threshold-case-base       27 s  4 PASS and 0 FAIL lines
+   PASS  prove-threshold           34 s  3 PASS and 0 FAIL lines
+   PASS  prove-threshold-fails     24 s
+
+   SIGNOFF FAIL jam_lane (not signed off): 27 passed; failed: mutants; not applicable: lock, macros, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL zaratite_jam (not signed off): 28 passed; failed: levels; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every other own step passed with the lines of release 1.3's run: scan shift
+94, flat timing 8, clock figures 133, check-views 12, check-outline 4,
+check-spares 17, pin latency 12, reset simulation 58, trace compare 12,
+mutant cases 4. The lane failed ``mutants`` alone, 25 of 30 against 26 with
+1.3's survivors, since the frame decoder did not change; its ``frozen``
+check passed (0 cells added, removed, resized or moved, 44 nets rerouted).
+The top failed ``levels`` alone, which reads the lane's verdict, and its
+``record`` and ``goals`` passed. Figures: lane setup +0.042 ns, hold
++0.010 ns, 9.60 mW, drop 0.18%; top setup +0.013 ns, hold +0.011 ns,
+70.16 mW, drop 1.22%; the bench 23.1 s of simulation in the lane's run and
+31.1 s in the top's, against 40 s.
+
+The final files were the same in this clone and in a second clean clone that
+built both levels alone, and in the record runs' build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256 begins
+   * - base lane DEF and GDS (release 1.3's)
+     - ``1ab83fa8``, ``bdffd108``
+   * - shipped lane DEF and GDS
+     - ``3945387e``, ``fd149ca6``
+   * - top DEF and GDS (release 1.3's)
+     - ``327b53e3``, ``78493147``
+   * - chip GDS with the shipped lane
+     - ``b5321b6d``
+
+The clone was then pulled to commit 8d5cce0, whose change record adds the
+function, the frozen count and the timing before and after, and ``make
+handoff`` filled both levels' folders (commit 8d5cce0), with the shipped
+lane, its change note, both modes' views and the spare lists with the 22
+used spares marked in the lane's and 88 in the top's. CI on a clean clone of
+5688857 passed 9 of 9 steps in 1,079 s.
+
 Release 1.3 (commit f6af833, not signed off)
 --------------------------------------------
 
