@@ -196,6 +196,8 @@ module frame_decoder (
   logic        frame_time_valid;
   logic [19:0] start_time;
   logic        reset_pending;      // receive reset while a frame is open
+  logic        reference_seen;     // rx_ref_valid in the cycle before
+  logic        input_stopped;      // the estimate fell: its words have stopped
 
   // Items made from one block: at most a closing or finished word, and a
   // start or last word after it
@@ -485,9 +487,9 @@ module frame_decoder (
 
       endcase
 
-    end else if (reset_pending) begin
+    end else if (reset_pending | (input_stopped & in_frame)) begin
 
-      // RECEIVE RESET: CLOSE THE OPEN FRAME
+      // RECEIVE RESET OR STOPPED CLOCK: CLOSE THE OPEN FRAME
       first_valid = 1'b1;
       first_last = 1'b1;
       first_closed = 1'b1;
@@ -551,6 +553,8 @@ module frame_decoder (
       byte_count <= '0;
       frame_damaged <= 1'b0;
       reset_pending <= 1'b0;
+      reference_seen <= 1'b0;
+      input_stopped <= 1'b0;
     end else begin
       in_frame <= in_frame_next;
       lane4_frame <= lane4_frame_next;
@@ -566,6 +570,15 @@ module frame_decoder (
       byte_count <= byte_count_next;
       frame_damaged <= frame_damaged_next;
       reset_pending <= ~rx_active & in_frame_next;
+      // A receive clock that stops is seen when the estimate falls. The
+      // frame still open once the blocks before the stop have been read is
+      // cut, and the rest of it is discarded when the clock returns.
+      reference_seen <= rx_ref_valid;
+      if (reference_seen & ~rx_ref_valid) begin
+        input_stopped <= 1'b1;
+      end else if (!block_valid) begin
+        input_stopped <= 1'b0;
+      end
     end
   end
 

@@ -133,12 +133,13 @@ module frame_editor #(
 
   // DECISION AND FCS QUEUES
   // Sixteen places each: a frame holds at least two delay line entries.
-  logic [15:0][3:0] decision_queue;
+  logic [15:0][4:0] decision_queue;
   logic [4:0]       decision_write;
   logic [4:0]       decision_read;
   logic             decision_ready;
   logic [2:0]       decision_action;
   logic             decision_unsettled;
+  logic             decision_refused;
   logic             decision_pop;
 
   logic [15:0]      fcs_queue;
@@ -149,7 +150,8 @@ module frame_editor #(
   logic             fcs_pop;
 
   // A decision is taken in the cycle it arrives when none waits before it.
-  // A duplicate decided while a copy is still being read passes.
+  // A duplicate decided while a copy is still being read passes, and is
+  // counted as a cancelled copy only if its start goes out.
   logic       decision_waiting;
   logic       dec_unsettled;
   logic       copy_busy;
@@ -161,8 +163,8 @@ module frame_editor #(
   assign dec_action_taken = duplicate_refused ? ACTION_PASS : dec_action;
   assign decision_waiting = (decision_write != decision_read);
   assign decision_ready = decision_waiting | dec_valid;
-  assign {decision_unsettled, decision_action} = decision_waiting ? decision_queue[decision_read[3:0]]
-                                                                  : {dec_unsettled, dec_action_taken};
+  assign {decision_unsettled, decision_refused, decision_action} =
+      decision_waiting ? decision_queue[decision_read[3:0]] : {dec_unsettled, duplicate_refused, dec_action_taken};
   assign fcs_ready = (fcs_write != fcs_read);
   assign fcs_head_bad = fcs_queue[fcs_read[3:0]];
 
@@ -176,7 +178,7 @@ module frame_editor #(
       fcs_read <= '0;
     end else begin
       if (dec_valid & ~(decision_pop & ~decision_waiting)) begin
-        decision_queue[decision_write[3:0]] <= {dec_unsettled, dec_action_taken};
+        decision_queue[decision_write[3:0]] <= {dec_unsettled, duplicate_refused, dec_action_taken};
         decision_write <= decision_write + 5'd1;
       end
       if (decision_pop & decision_waiting) begin
@@ -270,7 +272,7 @@ module frame_editor #(
   logic        reader_active;
   logic        reader_template;
   logic        reader_start_pending;  // copy start not yet sent
-  logic [7:0]  reader_slot;
+  logic [13:0] reader_slot;
   logic        reader_lane4;
   logic [8:0]  reader_next;           // next word to issue
   logic [8:0]  reader_words;
@@ -324,7 +326,7 @@ module frame_editor #(
   // CONSUMER OF THE DELAY LINE
   logic        consumer_emit;
   logic [1:0]  consumer_kind;
-  logic [7:0]  consumer_slot;
+  logic [13:0] consumer_slot;
   logic [3:0]  consumer_bytes;
   logic        consumer_last;
   logic        consumer_invert;
@@ -345,6 +347,7 @@ module frame_editor #(
   logic        event_dropped;
   logic        event_truncated;
   logic        event_copy_cancelled;
+  logic        event_copy_refused;
   logic        event_start_dropped;
   logic        event_not_settled;
   logic        event_no_template;
@@ -393,7 +396,7 @@ module frame_editor #(
     fcs_pop = 1'b0;
     consumer_emit = 1'b0;
     consumer_kind = KIND_WORD;
-    consumer_slot = head_slot[7:0];
+    consumer_slot = head_slot;
     consumer_bytes = 4'd8;
     consumer_last = 1'b0;
     consumer_invert = 1'b0;
@@ -413,6 +416,7 @@ module frame_editor #(
     event_dropped = 1'b0;
     event_truncated = 1'b0;
     event_copy_cancelled = 1'b0;
+    event_copy_refused = 1'b0;
     event_start_dropped = 1'b0;
     event_not_settled = 1'b0;
     event_no_template = 1'b0;
@@ -443,8 +447,9 @@ module frame_editor #(
           pop = 1'b1;
           consumer_emit = 1'b1;
           consumer_kind = KIND_START;
+          event_copy_refused = decision_refused;
           if (gap_violation) begin
-            consumer_slot = moved_slot[7:0];
+            consumer_slot = moved_slot;
             frame_char_next = {moved_slot, 2'b00};
             frame_lane4_next = moved_slot[0];
             event_slot_moved = 1'b1;
@@ -657,6 +662,10 @@ module frame_editor #(
   logic        emit_last;
   logic        emit_lane4;
   logic [1:0]  reserved_blocks;
+  logic [13:0] emit_slot;
+  logic signed [13:0] emit_lead;
+  logic        start_passed;
+  logic [7:0]  passed_slot;
 
   logic out_reserved;                 // the output item's blocks were counted at its read
   logic out_lane4;
@@ -669,6 +678,14 @@ module frame_editor #(
   assign out_blocks = block_count(out_kind, out_last, out_bytes, out_lane4);
   // Reads count their blocks when issued, the rest when they go out
   assign reserved_blocks = reader_issue ? issue_blocks : 2'd0;
+
+  // A start whose slot has already left the pins, however late, goes out
+  // eight blocks behind the reference slot instead, so that the scheduler
+  // takes it as late, drops its frame and counts it.
+  assign emit_slot = reader_emit ? reader_slot : consumer_slot;
+  assign emit_lead = signed'(emit_slot - reference_slot);
+  assign start_passed = (emit_kind == KIND_START) & tx_ref_valid & (emit_lead < 14'sd0);
+  assign passed_slot = reference_slot[7:0] - 8'd16;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -690,7 +707,7 @@ module frame_editor #(
       out_lane4 <= emit_lane4;
       if (reader_emit) begin
         out_kind <= reader_kind;
-        out_slot <= reader_slot;
+        out_slot <= start_passed ? passed_slot : reader_slot[7:0];
         out_data <= reader_data;
         out_bytes <= reader_bytes;
         out_first <= reader_first;
@@ -700,7 +717,7 @@ module frame_editor #(
         out_error_high <= 1'b0;
       end else if (consumer_emit) begin
         out_kind <= consumer_kind;
-        out_slot <= consumer_slot;
+        out_slot <= start_passed ? passed_slot : consumer_slot[7:0];
         out_data <= head_data;
         out_bytes <= consumer_bytes;
         out_first <= (word_count == 11'd0);
@@ -886,7 +903,7 @@ module frame_editor #(
         reader_active <= 1'b1;
         reader_template <= 1'b0;
         reader_start_pending <= 1'b1;
-        reader_slot <= copy_char[9:2];
+        reader_slot <= copy_char[15:2];
         reader_lane4 <= copy_char[2];
         reader_next <= '0;
         reader_words <= ending_words[8:0];
@@ -896,7 +913,7 @@ module frame_editor #(
         reader_active <= 1'b1;
         reader_template <= 1'b1;
         reader_start_pending <= 1'b0;
-        reader_slot <= frame_char_next[9:2];
+        reader_slot <= frame_char_next[15:2];
         reader_lane4 <= frame_lane4_next;
         reader_next <= '0;
         reader_words <= 9'((template_length + 12'd7) >> 3);
@@ -1075,12 +1092,12 @@ module frame_editor #(
   end
 
   // EVENTS
-  // COPY_CANCELLED comes from a refused decision and from a frame's end. Two
-  // in one cycle leave one for the next.
+  // COPY_CANCELLED comes from the start of a refused duplicate and from a
+  // frame's end. Two in one cycle leave one for the next.
   logic [1:0] cancel_backlog;
   logic [1:0] cancel_total;
 
-  assign cancel_total = cancel_backlog + {1'b0, duplicate_refused} + {1'b0, event_copy_cancelled};
+  assign cancel_total = cancel_backlog + {1'b0, event_copy_refused} + {1'b0, event_copy_cancelled};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

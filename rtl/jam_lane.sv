@@ -69,7 +69,9 @@ module jam_lane #(
 
   // RESETS
   // Each end of a crossing is reset by its own domain's reset and by the
-  // other domain's reset synchronized into its clock.
+  // other domain's reset synchronized into its clock. Block lock, the
+  // gearbox's block position and the descrambler belong to the receive
+  // domain alone, so a core reset leaves them; the word count restarts.
   logic rx_own_rst_n;               // rx_rst_n in rx_clk
   logic core_reset_copy;            // core reset, one register before the crossing
   logic core_rst_n_rx;              // core reset in rx_clk
@@ -128,7 +130,8 @@ module jam_lane #(
 
   rx_gearbox u_rx_gearbox (
     .clk             (rx_clk),
-    .rst_n           (rx_domain_rst_n),
+    .rst_n           (rx_own_rst_n),
+    .count_rst_n     (rx_domain_rst_n),
     .word_in         (rx_word),
     .slip            (slip),
     .block_valid     (gearbox_valid),
@@ -140,7 +143,7 @@ module jam_lane #(
 
   block_lock u_block_lock (
     .clk         (rx_clk),
-    .rst_n       (rx_domain_rst_n),
+    .rst_n       (rx_own_rst_n),
     .block_valid (gearbox_valid),
     .header      (gearbox_block[1:0]),
     .locked      (locked),
@@ -151,7 +154,7 @@ module jam_lane #(
 
   rx_descrambler u_rx_descrambler (
     .clk       (rx_clk),
-    .rst_n     (rx_domain_rst_n),
+    .rst_n     (rx_own_rst_n),
     .in_valid  (gearbox_valid),
     .in_block  (gearbox_block),
     .in_tag    ({gearbox_index, gearbox_offset}),

@@ -2,6 +2,7 @@
 module rx_gearbox (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        count_rst_n,      // the word count also restarts on a core reset
   input  logic [63:0] word_in,
   input  logic        slip,
   output logic        block_valid,
@@ -27,18 +28,24 @@ module rx_gearbox (
       word <= '0;
       previous_word <= '0;
       previous_top <= 1'b0;
-      word_count <= '0;
-      word_count_gray <= '0;
       word_loaded <= 1'b0;
       previous_loaded <= 1'b0;
     end else begin
       word <= word_in;
       previous_word <= word;
       previous_top <= previous_word[63];
-      word_count <= word_count_next;
-      word_count_gray <= word_count_next ^ (word_count_next >> 1);
       word_loaded <= 1'b1;
       previous_loaded <= word_loaded;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!count_rst_n) begin
+      word_count <= '0;
+      word_count_gray <= '0;
+    end else begin
+      word_count <= word_count_next;
+      word_count_gray <= word_count_next ^ (word_count_next >> 1);
     end
   end
 
