@@ -335,7 +335,8 @@ South edge
      - out
      - 1
      - ``core_clk``
-     - template store read
+     - template store read. Words 0 and 1 are read as ``tmpl_req`` rises,
+       before ``tmpl_grant``
    * - ``tmpl_addr``
      - out
      - 8
@@ -415,10 +416,13 @@ cycle with ``cfg_valid`` set. The top returns one ``cfg_rd_valid`` pulse for
 every read command that it carries out, and the lane writes ``cfg_rd_data``
 into bytes 4 to 7 of the word with that tag before the word leaves. A command
 is carried out once the next word shows that its 8 bytes lie ahead of the FCS.
-Each lane's register bus takes one access a cycle, so with all four lanes
-reading one lane at line rate the data returns within 33 core cycles of the
-command word, well before the word's release 70 ns after its arrival. The
-top keeps at most 16 reads outstanding per lane.
+Each lane's register bus takes one access a cycle. With one frame of 16 reads
+of one lane on each of the four lanes at a time, the data returns within 33
+core cycles of the command word, well before the word's release 70 ns after
+its arrival. Such frames sent back to back on every lane at the minimum gap
+offer about 64 reads every 56 core cycles, more than the bus takes, so reads
+wait and some come back too late (section Counting rules). The top keeps at
+most 16 reads outstanding per lane.
 
 Register bus
 ~~~~~~~~~~~~
@@ -779,13 +783,18 @@ Counting rules
   at its start counts in neither DUPLICATED nor COPY_CANCELLED.
 * A frame is cut once a byte past 9,216 arrives, so a frame of exactly 9,216
   bytes passes. A cut frame leaves with the words before the cut and an error
-  block in place of the word at the cut, with no FCS.
+  block in place of the word at the cut, with no FCS. In an odd slot an output
+  block holds frame bytes 8k-4 to 8k+3, so the error block in place of word k
+  also takes the last four bytes of the word before it. A frame cut at 9,216
+  bytes leaves with bytes 0 to 9,207 from an even slot and 0 to 9,203 from an
+  odd one, where its last 12 bytes are not sent.
 * CFG_ACCEPTED counts register frames whose writes were committed and template
   frames whose template became valid. A configuration frame with more writes
   than its lane's write queue holds commits none of them and counts in
   CFG_REJECTED.
 * A read that finds the lane's 16 outstanding reads in use is not carried out,
-  and its bytes leave unchanged.
+  and its bytes leave unchanged. A read whose data cannot come back before its
+  word leaves is lost, and its bytes leave unchanged too.
 
 Where requests meet
 -------------------
@@ -796,8 +805,11 @@ Where requests meet
    * - case
      - outcome
    * - template store read by a replace against a configuration write
-     - cannot happen: a held store refuses template frames, and a store being
-       written denies replaces
+     - the reads of words 0 and 1, made with the request before the grant, can
+       meet the writes of a store that is being written. The next row's
+       outcome applies, and the denial that follows discards the words read.
+       Later reads cannot meet a write, since a held store refuses template
+       frames
    * - template store port, read and write in one cycle
      - the read wins, and the write waits in the two-word hold register
    * - two lanes commit a write to one register in one cycle

@@ -176,7 +176,11 @@ slot whose pin time is at or after its target.
      - what leaves
    * - pass
      - the frame as received. Its FCS is inverted if the received FCS was bad
-       or a block error was seen in it
+       or a block error was seen in it. An output block that holds any byte
+       of a bad block leaves as an error block. When the frame leaves in the
+       other half of a block than it arrived in, that can be the block that
+       would hold the end of the FCS and the terminate, and the frame then
+       ends with it, with neither FCS nor terminate
    * - drop
      - nothing. Idles fill the frame's time. Counted in DROPPED
    * - truncate
@@ -425,12 +429,20 @@ Clock loss and return
 ~~~~~~~~~~~~~~~~~~~~~
 
 A receive clock may stop and return while the lane is in block lock, as when
-a link comes back up under traffic. The lane's estimate is not valid while
-its count stops, and turns valid again 64 word steps after the count resumes,
-about 165 ns. Every frame whose start block is decoded before then is dropped
-whole and counted in NOT_SETTLED, also when the estimate turns valid inside
-it. The next frame leaves as usual, with the usual latency, also at the
-minimum input gap of 9 bytes.
+a link comes back up under traffic. The top takes the count as stopped once
+no step of it has arrived for 8 core cycles, so two ``rx_clk`` edges 9 ns or
+more apart are always seen as a stop and edges 8 ns or less apart never are.
+The lane's estimate is then not valid, and turns valid again 64 word steps
+after the count resumes, about 165 ns. Every frame whose start block is
+decoded before then is dropped whole and counted in NOT_SETTLED, also when
+the estimate turns valid inside it. The next frame leaves as usual, with the
+usual latency, also at the minimum input gap of 9 bytes.
+
+A stop too short to be seen lies far outside the clock's 402.83 MHz +-100
+ppm. It is taken as a phase step of the edge spacing less one period, which
+the estimate follows by 1/16 at each word step, so the lane's frames may
+leave up to that step early (5.5 ns after edges 8 ns apart) and are back
+within 0.1 ns of their usual time after 64 word steps.
 
 A receive reset does not open such a window. Block lock needs 64 blocks and
 the estimate 64 word steps from the same release, and in every receive reset
@@ -609,5 +621,6 @@ Buffer depths
      - One frame's 16 commands.
    * - outstanding reads
      - 16 per lane
-     - One frame's 16 commands. A read returns within 33 core cycles even
-       with all four lanes reading one lane.
+     - One frame's 16 commands. A read returns within 33 core cycles when
+       each of the four lanes reads one lane with one frame of 16 reads at a
+       time.
