@@ -214,7 +214,9 @@ South edge
      - in
      - 1
      - ``core_clk``
-     - the rx estimate has settled
+     - the rx estimate has settled. The top lowers it only in a core or
+       receive reset and when the lane's count stops or steps irregularly,
+       and raises it only once the estimate has settled again
    * - ``tx_slot_time``
      - in
      - 20
@@ -229,7 +231,9 @@ South edge
      - in
      - 1
      - ``core_clk``
-     - the tx estimate has settled
+     - the tx estimate has settled. The top lowers it only in a core or
+       transmit reset and when the replica's count stops or steps
+       irregularly, and raises it only once the estimate has settled again
    * - ``cfg_valid``
      - out
      - 1
@@ -484,8 +488,11 @@ Configuration frame format
 
 A frame with EtherType 0x88B5 is a configuration frame whatever its key and
 kind. It is never jammed, and it leaves with its read data filled in and its
-FCS recomputed. Its commands act only if the key matches and its kind is 0x01
-or 0x02.
+FCS recomputed, unless it is dropped whole like any other frame, for a start
+inside a copy or template or a decision while an estimate is not valid. Its
+read data is then lost with it, while its writes commit and it counts in
+CFG_ACCEPTED as if it had left. Its commands act only if the key matches and
+its kind is 0x01 or 0x02.
 
 Register access commands
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -589,17 +596,20 @@ Lane registers
      - BAD_FCS
      - RO
      - 0
-     - frames received with a bad FCS
+     - frames whose received FCS does not match the bytes received. A block
+       error alone does not count, nor does a frame closed with an error block
    * - 0x016
      - CUT
      - RO
      - 0
-     - frames closed with an error block (loss of lock, rx reset, oversize)
+     - frames cut on their way in (loss of lock, rx reset, stopped receive
+       clock, oversize), whatever their action
    * - 0x017
      - COPY_CANCELLED
      - RO
      - 0
-     - copies not sent (capture overflow, cut original)
+     - copies not sent (capture overflow, original closed with an error
+       block, a copy still being read)
    * - 0x018
      - START_DROPPED
      - RO
@@ -624,12 +634,14 @@ Lane registers
      - BLOCK_ERRORS
      - RO
      - 0
-     - bad sync headers and bad block types while locked
+     - bad sync headers and bad block types while locked, inside and between
+       frames, and the blocks that end a frame early (specification, section
+       Output rules)
    * - 0x01D
      - LOCK_LOSSES
      - RO
      - 0
-     - losses of block lock
+     - losses of block lock. A receive reset does not count
    * - 0x01E
      - LATE
      - RO
@@ -788,10 +800,14 @@ Counting rules
   also takes the last four bytes of the word before it. A frame cut at 9,216
   bytes leaves with bytes 0 to 9,207 from an even slot and 0 to 9,203 from an
   odd one, where its last 12 bytes are not sent.
-* CFG_ACCEPTED counts register frames whose writes were committed and template
-  frames whose template became valid. A configuration frame with more writes
-  than its lane's write queue holds commits none of them and counts in
+* CFG_ACCEPTED counts register frames whose writes were committed, also those
+  with a good key and FCS that carry no write, and template frames whose
+  template became valid. A configuration frame with more writes than its
+  lane's write queue has room for when they arrive, the writes of earlier
+  frames still waiting included, commits none of them and counts in
   CFG_REJECTED.
+* A configuration frame cut on its way in commits nothing and leaves no
+  template. Whether it counts in CFG_REJECTED and TEMPLATE_REFUSED is open.
 * A read that finds the lane's 16 outstanding reads in use is not carried out,
   and its bytes leave unchanged. A read whose data cannot come back before its
   word leaves is lost, and its bytes leave unchanged too.
@@ -824,7 +840,7 @@ Where requests meet
    * - duplicate capture against its copy
      - a new capture starts only after the copy has been read out. A
        duplicate that fires while a copy is still being read passes and is
-       counted in COPY_CANCELLED
+       counted in COPY_CANCELLED, unless its start is dropped
    * - a start inside a copy or a template
      - the frame is dropped whole and counted in START_DROPPED
    * - a template frame while its lane sends the template

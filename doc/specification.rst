@@ -145,9 +145,13 @@ Decisions
 
 Every frame gets one decision, five core cycles after its word 16 or its last
 word, whichever comes first. Configuration frames and frames cut before that
-point pass and leave the sequencer alone. Matchers whose window lies past the
-frame's end do not hit. With jam enable clear the action is pass, and the
-sequencer keeps its state, while hit counters still count.
+point pass and leave the sequencer alone. A receive reset clears the lane's
+estimate at once, so a frame that it cuts before that point finds
+``rx_ref_valid`` clear, is dropped whole and counts in CUT and NOT_SETTLED. A
+matcher hits only when every byte of its window lies in the frame, whose FCS
+counts as frame bytes. It compares the eight bytes of a bad block as
+received. With jam enable clear the action is pass, and the sequencer keeps
+its state, while hit counters still count.
 
 In the current stage, the frame meets the stage's condition when its AND
 select is not zero and every selected matcher hit, or when any matcher of its
@@ -190,7 +194,8 @@ slot whose pin time is at or after its target.
        fails are counted in TRUNCATED_BAD_FCS
    * - duplicate
      - the frame as for pass, then a copy of it in the first slot that clears
-       its terminate and the gap. The copy's FCS is inverted when the
+       its terminate and the gap. The copy carries the received bytes,
+       without error characters, and its FCS is inverted when the
        original's was. A frame of over 2,048 bytes without FCS overflows the
        capture and a cut frame is never copied: both count in
        COPY_CANCELLED
@@ -202,12 +207,25 @@ slot whose pin time is at or after its target.
      - as for pass, with read data in its read commands
 
 A block error is a data or control block with a bad sync header or an unknown
-block type inside a frame. It leaves as an error block (every character /E/),
-counts in BLOCK_ERRORS, and marks the frame bad.
+block type. Every block error while the lane is locked counts in
+BLOCK_ERRORS, between frames as well as inside them. Inside a frame it leaves
+as an error block (every character /E/) and marks the frame bad. A bad start
+block loses its frame, which FRAMES does not count. A frame whose terminate
+block is bad is closed with an error block by the block after it, which
+counts in BLOCK_ERRORS too.
 
-A frame that is cut before its terminate (loss of lock, rx reset, or 9,216
-bytes reached) is closed with an error block as its last block and counted in
-CUT (and in OVERSIZE when it reached 9,216 bytes). Its copy is cancelled.
+A start, an idle or error block (type 0x1E) or an ordered set inside a frame
+is not a block error, but it counts in BLOCK_ERRORS as well and ends the
+frame. The frame is closed there with an error block, as a cut frame is, so
+its rest and its FCS are not sent. It is decided on its words before that
+block, counts in neither CUT nor BAD_FCS, and its copy is cancelled. A start
+then opens its own frame.
+
+A frame that is cut on its way in (loss of lock, rx reset, a stopped receive
+clock, or 9,216 bytes reached) counts in CUT whatever its action, and in
+OVERSIZE when it reached 9,216 bytes. What leaves of it up to the cut, as for
+pass, duplicate or a truncate past the cut, is closed with an error block as
+its last block, and its copy is cancelled.
 
 Gap rule
 ~~~~~~~~
@@ -241,8 +259,10 @@ of retiming stages, so every lane leaves reset in the same cycle.
    * - ``core_rst_n``
      - resets the core logic of every lane and of the top, every register and
        counter, both ends of the elastic buffers and of the tx buffers, the tx
-       domains and the rx word counts. Frames in flight are lost. Output is
-       idle until new frames arrive
+       domains and the rx word counts. Block lock, the rx gearbox's block
+       position and the descrambler's state belong to the receive domain,
+       which ``rx_rst_nN`` resets, and are kept. Frames in flight are lost.
+       Output is idle until new frames arrive
    * - ``tx_rst_n``
      - resets every tx domain and the core side of every tx buffer. Frames
        queued for transmit are lost, and so is the rest of a copy or template
@@ -432,8 +452,11 @@ A receive clock may stop and return while the lane is in block lock, as when
 a link comes back up under traffic. The top takes the count as stopped once
 no step of it has arrived for 8 core cycles, so two ``rx_clk`` edges 9 ns or
 more apart are always seen as a stop and edges 8 ns or less apart never are.
-The lane's estimate is then not valid, and turns valid again 64 word steps
-after the count resumes, about 165 ns. Every frame whose start block is
+The lane sees the stop when its estimate turns not valid. A frame that it is
+receiving then is cut: it is closed with an error block, counted in CUT, its
+copy is cancelled and counted in COPY_CANCELLED, and the rest of it is
+discarded when the clock returns. The estimate turns valid again 64 word
+steps after the count resumes, about 165 ns. Every frame whose start block is
 decoded before then is dropped whole and counted in NOT_SETTLED, also when
 the estimate turns valid inside it. The next frame leaves as usual, with the
 usual latency, also at the minimum input gap of 9 bytes.
