@@ -236,8 +236,9 @@ whatever left before it (the terminate and a gap of 5). A start that breaks
 this after a copy or a template is dropped whole and counted in
 START_DROPPED. A start that breaks it after an ordinary frame (input gaps
 shrunk by ppm drift) moves to the first slot that clears it and is counted in
-SLOT_MOVED. With input gaps of 9 bytes or more neither happens, and the
-latency figures below hold for such input.
+SLOT_MOVED. With input gaps of 9 bytes or more neither happens (section
+Latency and lane alignment derives the margin), and the latency figures below
+hold for such input.
 
 Frames whose decision finds ``rx_ref_valid`` or ``tx_ref_valid`` clear are
 dropped whole and counted in NOT_SETTLED.
@@ -301,6 +302,33 @@ within 0.1 ns. Lane-to-lane mismatch is then at most the slot quantization,
 the spread of two estimates and the ``tx_clk`` skew between lane output
 registers, 1.28 + 1.0 + 0.1 = 2.38 ns, under 2.56 ns. The worst latency is
 97 + 1.28 + 0.5 + 0.1 = 98.9 ns, under 100 ns.
+
+The errors also change little from one start to the next, which the gap rule
+needs. At every word step the loop adds the nominal period to its estimate
+and 1/16 of the difference between the step's observed time and that
+prediction. An observation is the core cycle in which the step is seen, so it
+lies within 0.5 ns of the step's mean sampling delay, and the error, a
+weighted mean of such differences, stays within 0.5 ns. It therefore moves by
+at most (0.5 + 0.5)/16 = 62.5 ps in a word step, and by at most
+1 - (15/16)^k ns over k steps. A period 100 ppm off the nominal adds 0.25 ps
+a step, which the loop holds as a fixed lag of 15 x 0.25 ps.
+
+A gap of 9 bytes puts a start at least 10 characters after the terminate
+before it, one slot (1.28 ns) more than the gap rule needs, so the start keeps
+its place while its target comes at most one slot closer to the start before
+it than their arrivals are. Behind a 64-byte frame the two starts are 84
+characters (26.9 ns) apart, at most 12 word steps of either estimate, over
+which the bound lets the two errors change by 2 x 0.54 = 1.08 ns. Rounding
+three times to 1/16 ns at each start adds up to 0.19 ns, so the bound alone
+just reaches the slot, and behind longer frames it grows to the errors' whole
+spread. The margin is held by the sampling pattern instead. A word step of
+2.4824 ns moves the sampling phase by about half a core cycle, so successive
+sampling errors largely cancel. In simulation the rx estimate stays within
+about 0.12 ns of its offset (section Age of an entry at the delay line), and
+the tx estimate comes from the same loop. Two starts then come at most
+2 x 0.24 + 0.19 = 0.67 ns closer than their arrivals, and 1.26 ns behind a
+9,216-byte frame, whose 2.96 us add 0.59 ns at 200 ppm between ``rx_clk`` and
+``tx_clk``, just inside the slot.
 
 Two lanes fed the same words on one clock, one bit (38.8 ps) apart, must send
 every frame that both send at most one slot apart. Their arrivals differ by
