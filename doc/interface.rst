@@ -697,12 +697,14 @@ Lane registers
      - STAGE_AND(s)
      - RW
      - 0
-     - AND select of matcher hits, bit m for matcher m
+     - bits ``NUM_MATCHERS`` - 1:0, AND select of matcher hits, bit m for
+       matcher m
    * - 0x201 + 8s
      - STAGE_OR(s)
      - RW
      - 0
-     - OR select of matcher hits
+     - bits ``NUM_MATCHERS`` - 1:0, OR select of matcher hits, bit m for
+       matcher m
    * - 0x202 + 8s
      - STAGE_THRESHOLD(s)
      - RW

@@ -17,6 +17,7 @@ OVERSIZE_LENGTH = 9216
 WINDOW_OFFSET_MAX = 128
 
 TOP = 4
+NUM_MATCHERS = 4
 
 # LANE REGISTERS
 CONTROL = 0x000
@@ -74,10 +75,10 @@ def stage(index, register):
     return register + 8 * index
 
 
-def lane_write_masks():
-    """Bits that each writable lane register keeps, by offset."""
+def lane_write_masks(matchers=NUM_MATCHERS):
+    """Bits that each writable lane register keeps, by offset, in a lane of so many matchers."""
     masks = {CONTROL: 0x1, TRUNCATE_LENGTH: 0xFFF}
-    for index in range(16):
+    for index in range(matchers):
         masks[matcher(index, MATCH_OFFSET)] = 0xFF
         masks[matcher(index, MATCH_MASK_LO)] = 0xFFFFFFFF
         masks[matcher(index, MATCH_MASK_HI)] = 0xFFFFFFFF
@@ -85,8 +86,8 @@ def lane_write_masks():
         masks[matcher(index, MATCH_VALUE_HI)] = 0xFFFFFFFF
         masks[matcher(index, MATCH_ENABLE)] = 0x1
     for index in range(4):
-        masks[stage(index, STAGE_AND)] = 0xF
-        masks[stage(index, STAGE_OR)] = 0xF
+        masks[stage(index, STAGE_AND)] = (1 << matchers) - 1
+        masks[stage(index, STAGE_OR)] = (1 << matchers) - 1
         masks[stage(index, STAGE_THRESHOLD)] = 0xFFFF
         masks[stage(index, STAGE_ACTION)] = 0x37
     return masks
