@@ -145,9 +145,13 @@ Decisions
 
 Every frame gets one decision, five core cycles after its word 16 or its last
 word, whichever comes first. Configuration frames and frames cut before that
-point pass and leave the sequencer alone. Matchers whose window lies past the
-frame's end do not hit. With jam enable clear the action is pass, and the
-sequencer keeps its state, while hit counters still count.
+point pass and leave the sequencer alone. A receive reset clears the lane's
+estimate at once, so a frame that it cuts before that point finds
+``rx_ref_valid`` clear, is dropped whole and counts in CUT and NOT_SETTLED. A
+matcher hits only when every byte of its window lies in the frame, whose FCS
+counts as frame bytes. It compares the eight bytes of a bad block as
+received. With jam enable clear the action is pass, and the sequencer keeps
+its state, while hit counters still count.
 
 In the current stage, the frame meets the stage's condition when its AND
 select is not zero and every selected matcher hit, or when any matcher of its
@@ -176,7 +180,11 @@ slot whose pin time is at or after its target.
      - what leaves
    * - pass
      - the frame as received. Its FCS is inverted if the received FCS was bad
-       or a block error was seen in it
+       or a block error was seen in it. An output block that holds any byte
+       of a bad block leaves as an error block. When the frame leaves in the
+       other half of a block than it arrived in, that can be the block that
+       would hold the end of the FCS and the terminate, and the frame then
+       ends with it, with neither FCS nor terminate
    * - drop
      - nothing. Idles fill the frame's time. Counted in DROPPED
    * - truncate
@@ -186,7 +194,8 @@ slot whose pin time is at or after its target.
        fails are counted in TRUNCATED_BAD_FCS
    * - duplicate
      - the frame as for pass, then a copy of it in the first slot that clears
-       its terminate and the gap. The copy's FCS is inverted when the
+       its terminate and the gap. The copy carries the received bytes,
+       without error characters, and its FCS is inverted when the
        original's was. A frame of over 2,048 bytes without FCS overflows the
        capture and a cut frame is never copied: both count in
        COPY_CANCELLED
@@ -198,12 +207,25 @@ slot whose pin time is at or after its target.
      - as for pass, with read data in its read commands
 
 A block error is a data or control block with a bad sync header or an unknown
-block type inside a frame. It leaves as an error block (every character /E/),
-counts in BLOCK_ERRORS, and marks the frame bad.
+block type. Every block error while the lane is locked counts in
+BLOCK_ERRORS, between frames as well as inside them. Inside a frame it leaves
+as an error block (every character /E/) and marks the frame bad. A bad start
+block loses its frame, which FRAMES does not count. A frame whose terminate
+block is bad is closed with an error block by the block after it, which
+counts in BLOCK_ERRORS too.
 
-A frame that is cut before its terminate (loss of lock, rx reset, or 9,216
-bytes reached) is closed with an error block as its last block and counted in
-CUT (and in OVERSIZE when it reached 9,216 bytes). Its copy is cancelled.
+A start, an idle or error block (type 0x1E) or an ordered set inside a frame
+is not a block error, but it counts in BLOCK_ERRORS as well and ends the
+frame. The frame is closed there with an error block, as a cut frame is, so
+its rest and its FCS are not sent. It is decided on its words before that
+block, counts in neither CUT nor BAD_FCS, and its copy is cancelled. A start
+then opens its own frame.
+
+A frame that is cut on its way in (loss of lock, rx reset, a stopped receive
+clock, or 9,216 bytes reached) counts in CUT whatever its action, and in
+OVERSIZE when it reached 9,216 bytes. What leaves of it up to the cut, as for
+pass, duplicate or a truncate past the cut, is closed with an error block as
+its last block, and its copy is cancelled.
 
 Gap rule
 ~~~~~~~~
@@ -214,8 +236,9 @@ whatever left before it (the terminate and a gap of 5). A start that breaks
 this after a copy or a template is dropped whole and counted in
 START_DROPPED. A start that breaks it after an ordinary frame (input gaps
 shrunk by ppm drift) moves to the first slot that clears it and is counted in
-SLOT_MOVED. With input gaps of 9 bytes or more neither happens, and the
-latency figures below hold for such input.
+SLOT_MOVED. With input gaps of 9 bytes or more neither happens (section
+Latency and lane alignment derives the margin), and the latency figures below
+hold for such input.
 
 Frames whose decision finds ``rx_ref_valid`` or ``tx_ref_valid`` clear are
 dropped whole and counted in NOT_SETTLED.
@@ -237,8 +260,10 @@ of retiming stages, so every lane leaves reset in the same cycle.
    * - ``core_rst_n``
      - resets the core logic of every lane and of the top, every register and
        counter, both ends of the elastic buffers and of the tx buffers, the tx
-       domains and the rx word counts. Frames in flight are lost. Output is
-       idle until new frames arrive
+       domains and the rx word counts. Block lock, the rx gearbox's block
+       position and the descrambler's state belong to the receive domain,
+       which ``rx_rst_nN`` resets, and are kept. Frames in flight are lost.
+       Output is idle until new frames arrive
    * - ``tx_rst_n``
      - resets every tx domain and the core side of every tx buffer. Frames
        queued for transmit are lost, and so is the rest of a copy or template
@@ -277,6 +302,33 @@ within 0.1 ns. Lane-to-lane mismatch is then at most the slot quantization,
 the spread of two estimates and the ``tx_clk`` skew between lane output
 registers, 1.28 + 1.0 + 0.1 = 2.38 ns, under 2.56 ns. The worst latency is
 97 + 1.28 + 0.5 + 0.1 = 98.9 ns, under 100 ns.
+
+The errors also change little from one start to the next, which the gap rule
+needs. At every word step the loop adds the nominal period to its estimate
+and 1/16 of the difference between the step's observed time and that
+prediction. An observation is the core cycle in which the step is seen, so it
+lies within 0.5 ns of the step's mean sampling delay, and the error, a
+weighted mean of such differences, stays within 0.5 ns. It therefore moves by
+at most (0.5 + 0.5)/16 = 62.5 ps in a word step, and by at most
+1 - (15/16)^k ns over k steps. A period 100 ppm off the nominal adds 0.25 ps
+a step, which the loop holds as a fixed lag of 15 x 0.25 ps.
+
+A gap of 9 bytes puts a start at least 10 characters after the terminate
+before it, one slot (1.28 ns) more than the gap rule needs, so the start keeps
+its place while its target comes at most one slot closer to the start before
+it than their arrivals are. Behind a 64-byte frame the two starts are 84
+characters (26.9 ns) apart, at most 12 word steps of either estimate, over
+which the bound lets the two errors change by 2 x 0.54 = 1.08 ns. Rounding
+three times to 1/16 ns at each start adds up to 0.19 ns, so the bound alone
+just reaches the slot, and behind longer frames it grows to the errors' whole
+spread. The margin is held by the sampling pattern instead. A word step of
+2.4824 ns moves the sampling phase by about half a core cycle, so successive
+sampling errors largely cancel. In simulation the rx estimate stays within
+about 0.12 ns of its offset (section Age of an entry at the delay line), and
+the tx estimate comes from the same loop. Two starts then come at most
+2 x 0.24 + 0.19 = 0.67 ns closer than their arrivals, and 1.26 ns behind a
+9,216-byte frame, whose 2.96 us add 0.59 ns at 200 ppm between ``rx_clk`` and
+``tx_clk``, just inside the slot.
 
 Two lanes fed the same words on one clock, one bit (38.8 ps) apart, must send
 every frame that both send at most one slot apart. Their arrivals differ by
@@ -425,12 +477,23 @@ Clock loss and return
 ~~~~~~~~~~~~~~~~~~~~~
 
 A receive clock may stop and return while the lane is in block lock, as when
-a link comes back up under traffic. The lane's estimate is not valid while
-its count stops, and turns valid again 64 word steps after the count resumes,
-about 165 ns. Every frame whose start block is decoded before then is dropped
-whole and counted in NOT_SETTLED, also when the estimate turns valid inside
-it. The next frame leaves as usual, with the usual latency, also at the
-minimum input gap of 9 bytes.
+a link comes back up under traffic. The top takes the count as stopped once
+no step of it has arrived for 8 core cycles, so two ``rx_clk`` edges 9 ns or
+more apart are always seen as a stop and edges 8 ns or less apart never are.
+The lane sees the stop when its estimate turns not valid. A frame that it is
+receiving then is cut: it is closed with an error block, counted in CUT, its
+copy is cancelled and counted in COPY_CANCELLED, and the rest of it is
+discarded when the clock returns. The estimate turns valid again 64 word
+steps after the count resumes, about 165 ns. Every frame whose start block is
+decoded before then is dropped whole and counted in NOT_SETTLED, also when
+the estimate turns valid inside it. The next frame leaves as usual, with the
+usual latency, also at the minimum input gap of 9 bytes.
+
+A stop too short to be seen lies far outside the clock's 402.83 MHz +-100
+ppm. It is taken as a phase step of the edge spacing less one period, which
+the estimate follows by 1/16 at each word step, so the lane's frames may
+leave up to that step early (5.5 ns after edges 8 ns apart) and are back
+within 0.1 ns of their usual time after 64 word steps.
 
 A receive reset does not open such a window. Block lock needs 64 blocks and
 the estimate 64 word steps from the same release, and in every receive reset
@@ -609,5 +672,6 @@ Buffer depths
      - One frame's 16 commands.
    * - outstanding reads
      - 16 per lane
-     - One frame's 16 commands. A read returns within 33 core cycles even
-       with all four lanes reading one lane.
+     - One frame's 16 commands. A read returns within 33 core cycles when
+       each of the four lanes reads one lane with one frame of 16 reads at a
+       time.
