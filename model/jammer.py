@@ -12,10 +12,18 @@ OUTPUT_LATE = 100.0
 RELOCK_NS = 2500.0
 LOCK_MIN_NS = 150.0
 TX_SETTLE_NS = 400.0
-CORE_SETTLE_NS = 1500.0
 CHAR_NS = 2.482 * 66 / 64 / 8
 GAP_MARGIN = 8
 DUPLICATE_SPACING_NS = 120.0
+
+# CORE RESETS
+# A core reset restarts the word counts, so no estimate is valid until 64 word steps (159 ns) after
+# its release. A frame decided within 150 ns of the release is not settled, and one that arrives
+# 300 ns or more after it leaves as usual. A decision comes at most 21 ns after the pin time of
+# the block it needs: the block after it, and the decision budget of the specification.
+CORE_UNSETTLED_NS = 150.0
+CORE_SETTLE_NS = 300.0
+DECIDE_NS = 21.0
 
 SELECTS = [reg.stage(index, register) for index in range(4)
            for register in (reg.STAGE_AND, reg.STAGE_OR)]
@@ -409,6 +417,10 @@ class Model:
                 for start, end in self.core_resets:
                     if end <= arrival.t_start <= end + 30.0:
                         arrival.state = "core_access"
+                    # Block lock survives the reset, so the frame is decoded, but too early
+                    elif (end + 30.0 < arrival.t_start
+                          and self.decision_input(arrival) + DECIDE_NS < end + CORE_UNSETTLED_NS):
+                        arrival.state = "core_unsettled"
                     elif end + 30.0 < arrival.t_start < end + CORE_SETTLE_NS:
                         raise Ambiguous("frame %d too soon after a core reset" % frame.id)
                     elif arrival.t_start < end and (
@@ -551,11 +563,11 @@ class Model:
         # the sequencer acts as usual, and what the frame sends may leave or not.
         in_flight = (arrival.state == "tx_window" and "reset_copy" in arrival.flags
                      and any(late < start for start, end in self.tx_resets))
-        if arrival.state in ("core_access", "tx_unsettled", "rx_unsettled", "tx_window",
-                             "relock") and not in_flight:
+        if arrival.state in ("core_access", "tx_unsettled", "rx_unsettled", "core_unsettled",
+                             "tx_window", "relock") and not in_flight:
             if hits and self.lane_registers[lane][reg.CONTROL] & 1:
                 raise Ambiguous("frame %d near a reset hits a matcher" % frame.id)
-            certain = arrival.state in ("tx_unsettled", "rx_unsettled")
+            certain = arrival.state in ("tx_unsettled", "rx_unsettled", "core_unsettled")
             self.lane_count(lane, "NOT_SETTLED", early, out_late, certain)
             if arrival.state == "relock":
                 arrival.outcome = "optional"

@@ -1046,8 +1046,62 @@ def reset_core(overrides):
     setup(run, drop_on_class, latest(run) + 100.0)
     steady(traffic, latest(run) + 2500.0, seed=5)
     readback(run)
+    core_reset_under_lock(run, traffic)
     run.end_ns = latest(run) + 200.0
     return run
+
+
+# Block lock, the gearbox's block position and the descrambler's state belong to the receive domain
+# and survive a core reset, while the rx word counts restart. Every lane is locked on an idle line
+# through a 20 ns core reset, and from 306 ns after the release a 64-byte frame arrives on every lane
+# every 60 ns, ten times. Each must leave at its latency, and FRAMES counts them all. A second reset
+# adds a frame 80 ns after the release, which is decided before the estimates are valid again and is
+# dropped and counted in FRAMES and NOT_SETTLED.
+#
+# Each release is placed where every lane's block boundaries lie 40 bits or more after the start of
+# the words that follow it. A lane that wrongly searched for lock again from a word boundary would
+# need that many slips and would lose the first frames, whatever the lane's phase.
+RELEASE_WORDS = range(1, 5)                 # words from the first rx edge after the release
+
+
+def boundary_distance(lane, release):
+    block = lane.chars // 8
+    first = lane.clock.first_edge_after(release)
+    return min((lane.block_bit(block) - 64 * (first + words)) % 66 for words in RELEASE_WORDS)
+
+
+def release_far_from_boundaries(run, earliest, span=200.0, step=0.25):
+    best = None
+    for index in range(int(span / step)):
+        release = earliest + index * step
+        distance = min(boundary_distance(lane, release) for lane in run.lanes)
+        if best is None or distance > best[0]:
+            best = (distance, release)
+    assert best[0] >= 40, best
+    return best[1]
+
+
+def core_reset_under_lock(run, traffic):
+    for early in (None, 80.0):
+        first_id = run.next_id
+        quiet_until(run, latest(run) + 300.0)
+        release = release_far_from_boundaries(run, latest(run) + 20.0)
+        run.core_reset(release - 20.0, 20.0)
+        run.notes.append("core reset released at %.3f ns, block boundaries %d bits or more after "
+                         "each word start" % (release, min(boundary_distance(lane, release)
+                                                           for lane in run.lanes)))
+        if early is not None:
+            for lane in run.lanes:
+                lane.idle_until(release + early)
+                traffic.send(lane, 64, body(lane.index, {}), gap=0)
+        for step in range(10):
+            traffic.group += 1
+            for lane in run.lanes:
+                lane.idle_until(release + 306.0 + 60.0 * step)
+                traffic.send(lane, 64, body(lane.index, {}), gap=0, sync=traffic.group)
+        label = "core reset" if early is None else "core reset, early frame"
+        run.spans.append((label, [0, 1, 2, 3], first_id, run.next_id - 1))
+        readback(run)
 
 
 def reset_tx(overrides):
@@ -1692,7 +1746,10 @@ def main():
                       % (label, lane, inside[0], inside[-1]))
             start = min(arrival.t_start for arrival in run.arrivals
                         if first <= arrival.frame.id <= last)
+            end = max(arrival.t_end for arrival in run.arrivals
+                      if first <= arrival.frame.id <= last)
             leaves = (start + LATENCY_NS - run.tx_phase_ps / 1000) / (run.tx_period_fs / 1e6)
+            print("    %s: frames arrive from %.3f to %.3f us" % (label, start / 1000, end / 1000))
             print("    %s: first frame leaves near tx cycle %d" % (label, leaves))
         for note in run.notes:
             print("    " + note)
