@@ -16,7 +16,7 @@ CHAR_NS = 2.482 * 66 / 64 / 8
 GAP_MARGIN = 8
 DUPLICATE_SPACING_NS = 120.0
 
-# CORE RESETS
+# CORE RESETS AND CLOCK STOPS
 # A core reset restarts the word counts, so no estimate is valid until 64 word steps (159 ns) after
 # its release. A frame decided within 150 ns of the release is not settled, and one that arrives
 # 300 ns or more after it leaves as usual. A decision comes at most 21 ns after the pin time of
@@ -24,6 +24,11 @@ DUPLICATE_SPACING_NS = 120.0
 CORE_UNSETTLED_NS = 150.0
 CORE_SETTLE_NS = 300.0
 DECIDE_NS = 21.0
+
+# A frame cut by a clock stop may leave up to 48 bytes fewer than it received before the stop: three
+# words ahead of the elastic buffer, the word that the decoder holds for the next block, the word
+# that the editor holds for the next, and the word that the error block takes the place of.
+STOP_CUT_SLACK = 48
 
 SELECTS = [reg.stage(index, register) for index in range(4)
            for register in (reg.STAGE_AND, reg.STAGE_OR)]
@@ -388,7 +393,10 @@ class Model:
                     if start <= arrival.t_start <= end:
                         arrival.state = "blind"
                 for index, stop, resume in self.run.stalls:
-                    if index != lane.index or arrival.t_start < stop:
+                    if index != lane.index:
+                        continue
+                    if arrival.t_start < stop:
+                        self.stopped_inside(arrival, stop)
                         continue
                     rise = lane.reference_rise(resume)
                     seen = lane.capture_edge(first_block)
@@ -436,6 +444,33 @@ class Model:
                 if arrival.state in ("core_flight", "tx_window", "core_access", "tx_unsettled"):
                     if frame.is_config:
                         raise Ambiguous("configuration frame %d near a reset" % frame.id)
+
+    # A receive clock that stops inside a frame. Blocks written into the elastic buffer before the
+    # stop go on through the core and the rest wait for the clock, so a frame that is not whole in
+    # the core by then is cut, and what arrives of it after the return is discarded. Only a frame
+    # decided before the stop is accepted, since the estimate turns invalid soon after it.
+    def stopped_inside(self, arrival, stop):
+        lane = arrival.lane
+        frame = arrival.frame
+        last_word = lane.clock.first_edge_after(stop)
+        first_block = arrival.start // 8
+        last_block = (arrival.start + 8 + arrival.sent_bytes) // 8
+        decided = self.decision_input(arrival) + DECIDE_NS <= stop
+        if lane.block_written_word(last_block) + 2 <= last_word and decided:
+            return
+        if lane.block_written_word(first_block) + 2 > last_word or not decided:
+            raise Ambiguous("frame %d on lane %d meets a clock stop" % (frame.id, lane.index))
+        if lane.block_written_word(last_block) <= last_word:
+            raise Ambiguous("frame %d on lane %d ends as its clock stops" % (frame.id, lane.index))
+        received = 0
+        while (received < arrival.sent_bytes
+               and lane.block_done_word(arrival.byte_block(received)) <= last_word):
+            received += 1
+        arrival.stall_cut = (max(0, received - STOP_CUT_SLACK), received)
+
+    def is_cut(self, arrival):
+        return (arrival.frame.cut_bytes is not None or arrival.loss
+                or arrival.frame.length > reg.OVERSIZE_LENGTH or arrival.stall_cut is not None)
 
     def decision_input(self, arrival):
         if arrival.frame.cut_bytes is not None or arrival.loss:
@@ -498,11 +533,14 @@ class Model:
         time = arrival.t_end
         if arrival.state in ("core_flight", "core_access"):
             return
-        cut = frame.cut_bytes is not None or arrival.loss or frame.length > reg.OVERSIZE_LENGTH
+        cut = self.is_cut(arrival)
         if cut:
             late = arrival.t_start + LATENCY_NS + self.duration(
                 min(frame.length, reg.OVERSIZE_LENGTH)) + OUTPUT_LATE
-            self.lane_count(lane, "CUT", time - 200.0, late)
+            if arrival.stall_cut:
+                self.lane_count(lane, "CUT", arrival.t_start, max(late, time + PIPE_LATE))
+            else:
+                self.lane_count(lane, "CUT", time - 200.0, late)
             if frame.length > reg.OVERSIZE_LENGTH:
                 self.lane_count(lane, "OVERSIZE", arrival.byte_done(reg.OVERSIZE_LENGTH - 1), late)
             return
@@ -522,6 +560,8 @@ class Model:
         received = arrival.sent_bytes
         if arrival.loss:
             received = arrival.cut_first_bad
+        if arrival.stall_cut:
+            received = arrival.stall_cut[1]
         received = min(received, reg.OVERSIZE_LENGTH)
         if offset > reg.WINDOW_OFFSET_MAX or offset + 8 > received:
             return False
@@ -629,7 +669,7 @@ class Model:
     def apply_action(self, arrival, action, early, late, out_late):
         lane = arrival.lane.index
         frame = arrival.frame
-        cut = frame.cut_bytes is not None or arrival.loss or frame.length > reg.OVERSIZE_LENGTH
+        cut = self.is_cut(arrival)
         if action == reg.ACTION_DROP:
             arrival.outcome = "drop"
             self.lane_count(lane, "DROPPED", early, out_late)
@@ -910,7 +950,7 @@ class Model:
             record.word16 = "word16" in arrival.flags
             record.twin_behind = "twin_behind" in arrival.flags
             return record
-        cut = frame.cut_bytes is not None or arrival.loss or frame.length > reg.OVERSIZE_LENGTH
+        cut = self.is_cut(arrival)
         if cut:
             record = Record("cut", frame.id, 0, frame.length)
             if arrival.loss:
@@ -918,6 +958,8 @@ class Model:
                 record.cut_range = (max(0, first - 16), first)
             elif frame.cut_bytes is not None:
                 record.cut_range = (max(0, frame.cut_bytes - 160), frame.cut_bytes)
+            elif arrival.stall_cut:
+                record.cut_range = arrival.stall_cut
             else:
                 record.cut_range = (reg.OVERSIZE_LENGTH - 16, reg.OVERSIZE_LENGTH)
             record.latency_ref = frame.id

@@ -71,6 +71,7 @@ class Arrival:
         self.t_word16 = lane.char_done(start + 8 + 135) if sent > 136 else self.t_end
         self.error_bytes = set()
         self.loss = None
+        self.stall_cut = None
 
     def byte_done(self, index):
         return self.lane.char_done(self.start + 8 + index)
@@ -122,6 +123,14 @@ class Lane:
 
     def word_of_block(self, block):
         return self.block_bit(block) // 64
+
+    def block_done_word(self, block):
+        """Word whose rx edge samples the last bit of the block."""
+        return (self.block_bit(block) + 65) // 64
+
+    def block_written_word(self, block):
+        """Word whose rx edge writes the block into the elastic buffer."""
+        return self.block_done_word(block) + BLOCK_WRITE_WORDS
 
     def block_written(self, block):
         """Core edge that samples the elastic buffer's write of the block."""
@@ -332,6 +341,9 @@ class Run:
         words[2] = self.tx_period_fs
         words[3] = self.tx_phase_ps
         for index, lane in enumerate(self.lanes):
+            if len(lane.changes) > 2:
+                raise ValueError("%s: lane %d has %d clock changes, the case file holds 2"
+                                 % (self.name, index, len(lane.changes)))
             base = 4 + 6 * index
             words[base] = lane.period_fs
             words[base + 1] = lane.phase_ps

@@ -132,20 +132,21 @@ def latest(run):
     return max(lane.now() for lane in run.lanes)
 
 
-def readback(run, frames_figure=False, pause=400.0):
+def readback(run, frames_figure=False, pause=400.0, reader=0, second=1):
     """Read every lane's registers and the top's, with no traffic on the lanes read."""
     quiet_until(run, latest(run) + pause)
-    reader = run.lanes[0]
-    for target in (1, 2, 3):
+    for target in range(4):
+        if target == reader:
+            continue
         for part in chunks(lane_readback(target)):
-            arrival = reader.send(run.config(part), 12)
+            arrival = run.lanes[reader].send(run.config(part), 12)
             if frames_figure:
                 arrival.flags.add("frames_figure")
     for part in chunks(top_readback()):
-        reader.send(run.config(part), 12)
+        run.lanes[reader].send(run.config(part), 12)
     quiet_until(run, latest(run) + pause)
-    for part in chunks(lane_readback(0)):
-        arrival = run.lanes[1].send(run.config(part), 12)
+    for part in chunks(lane_readback(reader)):
+        arrival = run.lanes[second].send(run.config(part), 12)
         if frames_figure:
             arrival.flags.add("frames_figure")
     quiet_until(run, latest(run) + 300.0)
@@ -651,8 +652,44 @@ def config(overrides):
     quiet_until(run, latest(run) + 300.0)
     threshold_clear(run, traffic)
     readback(run)
+    clock_stop_in_duplicate(run, traffic)
     run.end_ns = latest(run) + 200.0
     return run
+
+
+# A receive clock that stops inside a duplicated frame after its decision and returns 300 ns later,
+# with the word stream going on where it stopped. The frame is cut: it leaves the bytes that reached
+# the lane before the stop, closed by an error block, counts in CUT, and its copy is cancelled and
+# counted. The rest of it arrives after the return and is discarded. Twelve plain frames follow at
+# a gap of 12 once the estimate is valid again and must leave at their latency. The lanes duplicate
+# frames whose byte 0 has bit 1 set, and each lane's clock gives no edge from its own point in the
+# frame on, counted from the start. Lane 2 is left out, since its one clock stop of the run is used.
+STOP_CASE = {3: 71.0, 0: 93.0, 1: 136.0}
+STOP_MASK = 0x02 << 56
+
+
+def clock_stop_in_duplicate(run, traffic):
+    first_id = run.next_id
+
+    def duplicate_on_bit(index):
+        commands = matcher_writes(index, 0, 0, STOP_MASK, STOP_MASK)
+        commands += stage_writes(index, 0, or_select=0b0001, action=reg.ACTION_DUPLICATE)
+        return shadowed(commands + [write(index, reg.CONTROL, 3)])
+
+    quiet_until(run, latest(run) + 150.0)
+    for index in STOP_CASE:
+        for part in chunks(duplicate_on_bit(index), 16):
+            traffic.config(run.lanes[index], part)
+    quiet_until(run, latest(run) + 300.0)
+    for index, after in STOP_CASE.items():
+        lane = run.lanes[index]
+        start = lane.start_position(12)
+        lane.stall(lane.char_time(start) + after, 300.0)
+        traffic.send(lane, 1495, body(index, {}), gap=12)
+        for _ in range(12):
+            traffic.send(lane, 100, body(index, {0: [0x00]}), gap=12)
+    run.spans.append(("clock stop in a duplicate", sorted(STOP_CASE), first_id, run.next_id - 1))
+    readback(run, reader=2, second=3)
 
 
 # A threshold write clears its stage's count in the cycle of the write (release 1.4). Lane 1 lowers
@@ -1744,6 +1781,11 @@ def main():
                           if first <= record.source <= last]
                 print("    %s: lane %d output frames %d to %d"
                       % (label, lane, inside[0], inside[-1]))
+                for index in inside:
+                    record = run.model.records[lane][index]
+                    if record.kind == "cut":
+                        print("    %s: lane %d output frame %d cut after %d to %d bytes"
+                              % (label, lane, index, *record.cut_range))
             start = min(arrival.t_start for arrival in run.arrivals
                         if first <= arrival.frame.id <= last)
             end = max(arrival.t_end for arrival in run.arrivals
