@@ -685,11 +685,13 @@ class Model:
         elif action == reg.ACTION_DUPLICATE:
             if arrival.error_bytes and not cut:
                 raise Ambiguous("duplicate of a frame with a block error")
+            # Counted when the start is placed, since a start dropped inside a copy counts in
+            # neither
             if cut or frame.length - 4 > reg.CAPTURE_MAX:
-                self.lane_count(lane, "COPY_CANCELLED", early, out_late)
+                arrival.copy_count = ("COPY_CANCELLED", early, out_late)
             else:
                 arrival.outcome = "duplicate"
-                self.lane_count(lane, "DUPLICATED", early, out_late)
+                arrival.copy_count = ("DUPLICATED", early, out_late)
         elif action == reg.ACTION_REPLACE:
             self.replace(arrival, early, late, out_late)
 
@@ -886,8 +888,12 @@ class Model:
                     elif start + 4 < need:
                         decided = arrival.decided
                         window = (decided[0], target + self.duration(frame.length) + OUTPUT_LATE)
+                        # A duplicate dropped here is expected only where the case marks it.
+                        # Elsewhere the generator changes the frame, as it did before this was
+                        # modelled, so that older runs keep their stimulus.
                         if last_kind in ("copy", "template"):
-                            if outcome not in ("pass", "config"):
+                            if outcome not in ("pass", "config") and not (
+                                    outcome == "duplicate" and "inside_copy" in arrival.flags):
                                 raise Ambiguous("frame %d with an action starts inside a copy"
                                                 % frame.id, frame.id)
                             self.lane_count(lane.index, "START_DROPPED", *window)
@@ -898,6 +904,8 @@ class Model:
                     else:
                         raise Ambiguous("frame %d starts %d characters from the gap limit"
                                         % (frame.id, start - need), frame.id, gap=True)
+                if getattr(arrival, "copy_count", None):
+                    self.lane_count(lane.index, *arrival.copy_count)
                 record = self.main_record(arrival, outcome)
                 record.start_char = start
                 if outcome in ("pass", "config") and not moved and record.kind == "frame":

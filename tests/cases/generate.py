@@ -468,8 +468,44 @@ def actions(overrides):
     traffic.together(136)
     traffic.together(137, lane4=True)
     readback(run)
+    duplicates_inside_copy(run, traffic)
     run.end_ns = latest(run) + 200.0
     return run
+
+
+# A duplicate whose start falls inside the copy of the frame before it is dropped at its start, and
+# its own copy counts in neither DUPLICATED nor COPY_CANCELLED. One lane duplicates every frame.
+# Each pair is a 273-byte frame and a second frame whose start is asked for 60 + 5k ns after the
+# first one's, or at the minimum gap behind it where that comes later. The copy of the first frame
+# is read from about 160 to 250 ns after its start, so the later second frames are decided while it
+# is read and the rest before. Release 1.4 counts the first kind in COPY_CANCELLED.
+INSIDE_COPY_LANE = 2
+INSIDE_COPY_PAIRS = [(87, step) for step in range(20)] + [(2100, step) for step in range(6)]
+
+
+def duplicates_inside_copy(run, traffic):
+    lane = run.lanes[INSIDE_COPY_LANE]
+    first_id = run.next_id
+    commands = matcher_writes(lane.index, 0, 0, 0, 0)
+    commands += stage_writes(lane.index, 0, or_select=0b0001, action=reg.ACTION_DUPLICATE)
+    for part in chunks(shadowed(commands + [write(lane.index, reg.CONTROL, 3)]), 16):
+        traffic.config(lane, part)
+    quiet_until(run, latest(run) + 300.0)
+    spacing = {}
+    for length, step in INSIDE_COPY_PAIRS:
+        first = traffic.send(lane, 273, body(lane.index, {}), gap=12)
+        position = lane.start_position(sc.MIN_GAP)
+        while lane.char_time(position) < first.t_start + 60.0 + 5.0 * step:
+            position += 4
+        second = traffic.send(lane, length, body(lane.index, {}), gap=position - lane.chars,
+                              flags=("inside_copy",))
+        spacing.setdefault(length, []).append(second.t_start - first.t_start)
+        lane.idle_until(first.t_start + 300.0)
+    for length, starts in spacing.items():
+        run.notes.append("inside copy: %d-byte second frames %s ns after the first"
+                         % (length, " ".join("%.1f" % start for start in starts)))
+    run.spans.append(("duplicates inside a copy", [lane.index], first_id, run.next_id - 1))
+    readback(run)
 
 
 # CONFIGURATION
