@@ -132,20 +132,21 @@ def latest(run):
     return max(lane.now() for lane in run.lanes)
 
 
-def readback(run, frames_figure=False, pause=400.0):
+def readback(run, frames_figure=False, pause=400.0, reader=0, second=1):
     """Read every lane's registers and the top's, with no traffic on the lanes read."""
     quiet_until(run, latest(run) + pause)
-    reader = run.lanes[0]
-    for target in (1, 2, 3):
+    for target in range(4):
+        if target == reader:
+            continue
         for part in chunks(lane_readback(target)):
-            arrival = reader.send(run.config(part), 12)
+            arrival = run.lanes[reader].send(run.config(part), 12)
             if frames_figure:
                 arrival.flags.add("frames_figure")
     for part in chunks(top_readback()):
-        reader.send(run.config(part), 12)
+        run.lanes[reader].send(run.config(part), 12)
     quiet_until(run, latest(run) + pause)
-    for part in chunks(lane_readback(0)):
-        arrival = run.lanes[1].send(run.config(part), 12)
+    for part in chunks(lane_readback(reader)):
+        arrival = run.lanes[second].send(run.config(part), 12)
         if frames_figure:
             arrival.flags.add("frames_figure")
     quiet_until(run, latest(run) + 300.0)
@@ -467,8 +468,44 @@ def actions(overrides):
     traffic.together(136)
     traffic.together(137, lane4=True)
     readback(run)
+    duplicates_inside_copy(run, traffic)
     run.end_ns = latest(run) + 200.0
     return run
+
+
+# A duplicate whose start falls inside the copy of the frame before it is dropped at its start, and
+# its own copy counts in neither DUPLICATED nor COPY_CANCELLED. One lane duplicates every frame.
+# Each pair is a 273-byte frame and a second frame whose start is asked for 60 + 5k ns after the
+# first one's, or at the minimum gap behind it where that comes later. The copy of the first frame
+# is read from about 160 to 250 ns after its start, so the later second frames are decided while it
+# is read and the rest before. Release 1.4 counts the first kind in COPY_CANCELLED.
+INSIDE_COPY_LANE = 2
+INSIDE_COPY_PAIRS = [(87, step) for step in range(20)] + [(2100, step) for step in range(6)]
+
+
+def duplicates_inside_copy(run, traffic):
+    lane = run.lanes[INSIDE_COPY_LANE]
+    first_id = run.next_id
+    commands = matcher_writes(lane.index, 0, 0, 0, 0)
+    commands += stage_writes(lane.index, 0, or_select=0b0001, action=reg.ACTION_DUPLICATE)
+    for part in chunks(shadowed(commands + [write(lane.index, reg.CONTROL, 3)]), 16):
+        traffic.config(lane, part)
+    quiet_until(run, latest(run) + 300.0)
+    spacing = {}
+    for length, step in INSIDE_COPY_PAIRS:
+        first = traffic.send(lane, 273, body(lane.index, {}), gap=12)
+        position = lane.start_position(sc.MIN_GAP)
+        while lane.char_time(position) < first.t_start + 60.0 + 5.0 * step:
+            position += 4
+        second = traffic.send(lane, length, body(lane.index, {}), gap=position - lane.chars,
+                              flags=("inside_copy",))
+        spacing.setdefault(length, []).append(second.t_start - first.t_start)
+        lane.idle_until(first.t_start + 300.0)
+    for length, starts in spacing.items():
+        run.notes.append("inside copy: %d-byte second frames %s ns after the first"
+                         % (length, " ".join("%.1f" % start for start in starts)))
+    run.spans.append(("duplicates inside a copy", [lane.index], first_id, run.next_id - 1))
+    readback(run)
 
 
 # CONFIGURATION
@@ -651,8 +688,44 @@ def config(overrides):
     quiet_until(run, latest(run) + 300.0)
     threshold_clear(run, traffic)
     readback(run)
+    clock_stop_in_duplicate(run, traffic)
     run.end_ns = latest(run) + 200.0
     return run
+
+
+# A receive clock that stops inside a duplicated frame after its decision and returns 300 ns later,
+# with the word stream going on where it stopped. The frame is cut: it leaves the bytes that reached
+# the lane before the stop, closed by an error block, counts in CUT, and its copy is cancelled and
+# counted. The rest of it arrives after the return and is discarded. Twelve plain frames follow at
+# a gap of 12 once the estimate is valid again and must leave at their latency. The lanes duplicate
+# frames whose byte 0 has bit 1 set, and each lane's clock gives no edge from its own point in the
+# frame on, counted from the start. Lane 2 is left out, since its one clock stop of the run is used.
+STOP_CASE = {3: 71.0, 0: 93.0, 1: 136.0}
+STOP_MASK = 0x02 << 56
+
+
+def clock_stop_in_duplicate(run, traffic):
+    first_id = run.next_id
+
+    def duplicate_on_bit(index):
+        commands = matcher_writes(index, 0, 0, STOP_MASK, STOP_MASK)
+        commands += stage_writes(index, 0, or_select=0b0001, action=reg.ACTION_DUPLICATE)
+        return shadowed(commands + [write(index, reg.CONTROL, 3)])
+
+    quiet_until(run, latest(run) + 150.0)
+    for index in STOP_CASE:
+        for part in chunks(duplicate_on_bit(index), 16):
+            traffic.config(run.lanes[index], part)
+    quiet_until(run, latest(run) + 300.0)
+    for index, after in STOP_CASE.items():
+        lane = run.lanes[index]
+        start = lane.start_position(12)
+        lane.stall(lane.char_time(start) + after, 300.0)
+        traffic.send(lane, 1495, body(index, {}), gap=12)
+        for _ in range(12):
+            traffic.send(lane, 100, body(index, {0: [0x00]}), gap=12)
+    run.spans.append(("clock stop in a duplicate", sorted(STOP_CASE), first_id, run.next_id - 1))
+    readback(run, reader=2, second=3)
 
 
 # A threshold write clears its stage's count in the cycle of the write (release 1.4). Lane 1 lowers
@@ -1046,8 +1119,62 @@ def reset_core(overrides):
     setup(run, drop_on_class, latest(run) + 100.0)
     steady(traffic, latest(run) + 2500.0, seed=5)
     readback(run)
+    core_reset_under_lock(run, traffic)
     run.end_ns = latest(run) + 200.0
     return run
+
+
+# Block lock, the gearbox's block position and the descrambler's state belong to the receive domain
+# and survive a core reset, while the rx word counts restart. Every lane is locked on an idle line
+# through a 20 ns core reset, and from 306 ns after the release a 64-byte frame arrives on every lane
+# every 60 ns, ten times. Each must leave at its latency, and FRAMES counts them all. A second reset
+# adds a frame 80 ns after the release, which is decided before the estimates are valid again and is
+# dropped and counted in FRAMES and NOT_SETTLED.
+#
+# Each release is placed where every lane's block boundaries lie 40 bits or more after the start of
+# the words that follow it. A lane that wrongly searched for lock again from a word boundary would
+# need that many slips and would lose the first frames, whatever the lane's phase.
+RELEASE_WORDS = range(1, 5)                 # words from the first rx edge after the release
+
+
+def boundary_distance(lane, release):
+    block = lane.chars // 8
+    first = lane.clock.first_edge_after(release)
+    return min((lane.block_bit(block) - 64 * (first + words)) % 66 for words in RELEASE_WORDS)
+
+
+def release_far_from_boundaries(run, earliest, span=200.0, step=0.25):
+    best = None
+    for index in range(int(span / step)):
+        release = earliest + index * step
+        distance = min(boundary_distance(lane, release) for lane in run.lanes)
+        if best is None or distance > best[0]:
+            best = (distance, release)
+    assert best[0] >= 40, best
+    return best[1]
+
+
+def core_reset_under_lock(run, traffic):
+    for early in (None, 80.0):
+        first_id = run.next_id
+        quiet_until(run, latest(run) + 300.0)
+        release = release_far_from_boundaries(run, latest(run) + 20.0)
+        run.core_reset(release - 20.0, 20.0)
+        run.notes.append("core reset released at %.3f ns, block boundaries %d bits or more after "
+                         "each word start" % (release, min(boundary_distance(lane, release)
+                                                           for lane in run.lanes)))
+        if early is not None:
+            for lane in run.lanes:
+                lane.idle_until(release + early)
+                traffic.send(lane, 64, body(lane.index, {}), gap=0)
+        for step in range(10):
+            traffic.group += 1
+            for lane in run.lanes:
+                lane.idle_until(release + 306.0 + 60.0 * step)
+                traffic.send(lane, 64, body(lane.index, {}), gap=0, sync=traffic.group)
+        label = "core reset" if early is None else "core reset, early frame"
+        run.spans.append((label, [0, 1, 2, 3], first_id, run.next_id - 1))
+        readback(run)
 
 
 def reset_tx(overrides):
@@ -1690,9 +1817,17 @@ def main():
                           if first <= record.source <= last]
                 print("    %s: lane %d output frames %d to %d"
                       % (label, lane, inside[0], inside[-1]))
+                for index in inside:
+                    record = run.model.records[lane][index]
+                    if record.kind == "cut":
+                        print("    %s: lane %d output frame %d cut after %d to %d bytes"
+                              % (label, lane, index, *record.cut_range))
             start = min(arrival.t_start for arrival in run.arrivals
                         if first <= arrival.frame.id <= last)
+            end = max(arrival.t_end for arrival in run.arrivals
+                      if first <= arrival.frame.id <= last)
             leaves = (start + LATENCY_NS - run.tx_phase_ps / 1000) / (run.tx_period_fs / 1e6)
+            print("    %s: frames arrive from %.3f to %.3f us" % (label, start / 1000, end / 1000))
             print("    %s: first frame leaves near tx cycle %d" % (label, leaves))
         for note in run.notes:
             print("    " + note)
