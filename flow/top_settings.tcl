@@ -48,14 +48,11 @@ set fishbone_sram_level 2               ;# tree levels above the registers where
 set fishbone_sram_gate ICGx4_ASAP7_75t_R ;# each SRAM's clock gate, its leaf driver
 set fishbone_sram_gates {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 # ps at SS from the lane's core_clk pin, as the top's own timing with the lane's views sees it, to each SRAM's
-# clock pin, late: release 1.1's offset from the lane's mean register arrival (commit 476427b, flat timing on
-# its sign-off parasitics), plus the lane's mean arrival behind its pin in flat timing (295 ps for lanes 0 and
-# 3 and 275 ps for 1 and 2 on release 1.2's lane, and 5.1 ps more on this release's, whose own mean at SS is
-# 281.7 ps against 276.6, make lane-clock), less the 18 ps (lanes 0 and 3) and 7.5 ps (1 and 2) by which the
-# top's own timing puts the lane's pin later than flat timing does
+# clock pin, late: where the tree puts each SRAM before the ECO stage's trim (flow/eco/zaratite_jam.tcl),
+# about 85 ps ahead of the latest core_clk register over both levels
 set fishbone_sram_offsets {
-  u_dup_buffer0 174.8 u_dup_buffer1 205.0 u_dup_buffer2 185.8 u_dup_buffer3 177.6
-  u_template_store0 175.6 u_template_store1 205.8 u_template_store2 187.1 u_template_store3 178.1
+  u_dup_buffer0 202.1 u_dup_buffer1 209.6 u_dup_buffer2 209.2 u_dup_buffer3 196.6
+  u_template_store0 201.5 u_template_store1 215.0 u_template_store2 210.0 u_template_store3 194.9
 }
 set fishbone_spacing *2                 ;# feed, trunk and lane ribs
 # The top's registers are balanced to a lane's pin plus lane_clock_mean, derated: the routed lane's mean

@@ -16,7 +16,8 @@ proc judge {figure name value limit} {
 
 # CLOCK TREES
 # Latest arrival of a rising edge at every standard-cell register clocked from the clock's port, over both
-# levels. Skew is taken between late arrivals alone, so that the derates do not count as skew.
+# levels, and for core_clk at the SRAMs' clock pins too. Skew is taken between late arrivals alone, so that
+# the derates do not count as skew.
 proc clock_arrivals {clock {instance *}} {
   set arrivals {}
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
@@ -27,6 +28,17 @@ proc clock_arrivals {clock {instance *}} {
     }
   }
   return [lsort -real $arrivals]
+}
+
+# The small cases of clock-figures-fails have no SRAMs, and leave SRAM_OFFSETS unset.
+set sram_kinds [expr {[info exists ::env(SRAM_OFFSETS)] && $::env(SRAM_OFFSETS) ? {u_dup_buffer u_template_store} : {}}]
+
+proc sram_pin {sram} {
+  set pins [get_pins -quiet -hierarchical $sram*/clk -filter "direction == input"]
+  if {[llength $pins] != 1} {
+    error "found [llength $pins] clock pins for $sram"
+  }
+  return [lindex $pins 0]
 }
 
 foreach {clock instance insertion skew} {
@@ -41,9 +53,24 @@ foreach {clock instance insertion skew} {
   if {[llength $arrivals] == 0} {
     error "no registers on $clock"
   }
+  set registers [llength $arrivals]
+  set register_range [list [lindex $arrivals 0] [lindex $arrivals end]]
+  set srams {}
+  if {$clock eq "core_clk"} {
+    foreach kind $sram_kinds {
+      foreach lane $lanes {
+        lappend srams [get_property [sram_pin $kind[string index $lane end]] arrival_max_rise]
+      }
+    }
+    set arrivals [lsort -real [concat $arrivals $srams]]
+  }
   judge insertion $clock [lindex $arrivals end] $insertion
   judge skew $clock [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] $skew
-  puts "  [llength $arrivals] registers, earliest [format %.1f [lindex $arrivals 0]] ps"
+  puts [format "  %d registers, from %.1f to %.1f ps" $registers {*}$register_range]
+  if {[llength $srams] > 0} {
+    set srams [lsort -real $srams]
+    puts [format "  %d SRAM clock pins, from %.1f to %.1f ps" [llength $srams] [lindex $srams 0] [lindex $srams end]]
+  }
   if {$instance eq "*"} {
     set inside [clock_arrivals $clock u_lane*]
     puts [format "  %d of them in the lanes, from %.1f to %.1f ps" [llength $inside] [lindex $inside 0] \
@@ -53,34 +80,30 @@ foreach {clock instance insertion skew} {
 
 # SRAM CLOCK PINS
 # Each SRAM's clock pin against the mean core_clk arrival at the registers of the lane that reads it, both
-# late. The SRAMs' clock gates must leave the offsets of release 1.1 (commit 476427b, its sign-off
-# parasitics) within 5 ps at SS, so that the read paths at SS and the SRAMs' input hold at FF keep their
-# margins. A gate and its delay stages scale from SS to FF otherwise than the buffer that 1.1 had, so the
-# layout trims each gate against both corners at once, and FF is held within 6 ps.
+# late. The offsets put every SRAM's clock pin about 85 ps ahead of the latest register at SS, so that the
+# skew over all of core_clk's sinks stays within 100 ps, the read paths keep about 130 ps and the SRAMs'
+# input hold at FF keeps its margin. The layout trims each SRAM's gate against both corners at once, and
+# holds it within 5 ps of its offset at SS and 6 ps at FF.
 set sram_reference {
-  SS {u_dup_buffer0 -107.8 u_dup_buffer1 -67.9 u_dup_buffer2 -87.1 u_dup_buffer3 -104.9
-      u_template_store0 -107.0 u_template_store1 -67.1 u_template_store2 -85.8 u_template_store3 -104.4}
-  FF {u_dup_buffer0 -63.6 u_dup_buffer1 -40.3 u_dup_buffer2 -49.4 u_dup_buffer3 -71.7
-      u_template_store0 -62.8 u_template_store1 -39.5 u_template_store2 -48.2 u_template_store3 -71.3}
+  SS {u_dup_buffer0 -65.0 u_dup_buffer1 -44.0 u_dup_buffer2 -44.0 u_dup_buffer3 -65.0
+      u_template_store0 -65.0 u_template_store1 -44.0 u_template_store2 -44.0 u_template_store3 -65.0}
+  FF {u_dup_buffer0 -47.0 u_dup_buffer1 -30.7 u_dup_buffer2 -29.8 u_dup_buffer3 -47.2
+      u_template_store0 -44.2 u_template_store1 -36.5 u_template_store2 -30.3 u_template_store3 -46.8}
 }
-# The small cases of clock-figures-fails have no SRAMs, and leave SRAM_OFFSETS unset.
-set sram_kinds [expr {[info exists ::env(SRAM_OFFSETS)] && $::env(SRAM_OFFSETS) ? {u_dup_buffer u_template_store} : {}}]
 foreach kind $sram_kinds {
   foreach lane $lanes {
     set index [string index $lane end]
     set sram $kind$index
-    set pins [get_pins -quiet -hierarchical $sram*/clk -filter "direction == input"]
-    if {[llength $pins] != 1} {
-      error "found [llength $pins] clock pins for $sram"
-    }
+    set pin [sram_pin $sram]
     set arrivals [clock_arrivals core_clk $lane/*]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set offset [expr {[get_property [lindex $pins 0] arrival_max_rise] - $mean}]
+    set arrival [get_property $pin arrival_max_rise]
+    set offset [expr {$arrival - $mean}]
     set reference [dict get $sram_reference $corner $sram]
     set moved [expr {abs($offset - $reference)}]
     set pin_arrival [get_property [get_pins $lane/core_clk] arrival_max_rise]
-    puts [format "  %s clock pin %.1f ps from %s's mean register arrival (release 1.1: %.1f ps),\
-      the lane's pin %.1f ps and mean %.1f ps" $sram $offset $lane $reference $pin_arrival $mean]
+    puts [format "  %s clock pin at %.1f ps, %.1f ps from %s's mean register arrival (set: %.1f ps),\
+      the lane's pin %.1f ps and mean %.1f ps" $sram $arrival $offset $lane $reference $pin_arrival $mean]
     judge sram_offset_change $sram $moved [expr {$corner eq "FF" ? 6 : 5}]
   }
 }
