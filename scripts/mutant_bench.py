@@ -50,8 +50,9 @@ RECIPES = {
         "edits": [("    end else begin\n      dup_ce <= 1'b0;\n",
                    "    end else begin\n      dup_ce <= 1'b1;\n")],
     },
-    # release 1.3's draw; caught by the reset values of make reset-readback
+    # release 1.3's draw, kept as a case (--kept): caught by the reset values of make reset-readback
     ("jam_lane", 26): {
+        "kept": True,
         "change": "rtl/frame_decoder.sv:577: u_frame_decision.g_matcher[0].u_matcher.rst_n inverted in '~rst_n', "
                   "in the logic of u_frame_decoder.u_start_gate.enable",
         "path": ["u_lane0", "u_frame_decoder"],
@@ -353,6 +354,8 @@ def main():
     parser.add_argument("--base-dir", help="replace the modules of rtl/ that this folder holds by its copies "
                                            "(unmutated only)")
     parser.add_argument("--apply-only", action="store_true")
+    parser.add_argument("--kept", action="store_true",
+                        help="apply the written edit of a mutant of an earlier draw that is kept as a case")
     parser.add_argument("--wrapper", action="append", help="a module around the mutated one, copied with the copies")
     arguments = parser.parse_args()
 
@@ -387,7 +390,17 @@ def main():
             shutil.copy(path, out / "rtl" / path.name)
         print(f"rtl/ with {' '.join(path.name for path in replaced)} from {base}")
 
-    if arguments.number != "none":
+    if arguments.number != "none" and arguments.kept:
+        # A mutant of an earlier draw, kept as a case: its written edit alone, with no row to check it against.
+        number = int(arguments.number)
+        recipe = RECIPES.get((arguments.level, number))
+        if recipe is None or not recipe.get("kept"):
+            fail(f"mutant {number} of {arguments.level} is not kept as a case")
+        mutate(out / "rtl", recipe["path"], recipe["edits"])
+        print(f"kept mutant {number} of {arguments.level}: {recipe['change']}")
+        diff = subprocess.run(["diff", "-ru", str(ROOT / "rtl"), str(out / "rtl")], capture_output=True, text=True)
+        (out / "mutant.diff").write_text(diff.stdout)
+    elif arguments.number != "none":
         if not arguments.csv:
             fail("--csv is needed to apply a mutant")
         number = int(arguments.number)
