@@ -99,3 +99,31 @@ for {set stage 0} {$stage < $lane_clock_stages} {incr stage} {
   set errors [mean_errors $base $root]
   puts $report "lane clock mean: stage [expr {$stage + 1}] [lindex $best 0], off by [mean_text $errors] ps"
 }
+
+# SCAN INPUT HOLD
+# Sign-off reads hold from a scan input port a few ps worse at FF than this
+# stage does: on release 1.5's first lane layout, scan_in[12] to the scan
+# input of u_frame_editor.read_data[11] read +3.0 ps here and -1.5 ps in
+# sign-off. A scan input path that reads under scan_hold_margin here at FF,
+# in either mode, gets a buffer ahead of its flop.
+set scan_hold_margin 6.0
+set scan_hold_cell BUFx2_ASAP7_75t_R
+set padded {}
+foreach scene {ff_func ff_shift} {
+  foreach path [find_timing_paths -scenes $scene -path_delay min -from [get_ports scan_in*] \
+                  -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint \
+                  -slack_max $scan_hold_margin] {
+    set pin [get_full_name [get_property $path endpoint]]
+    if {[dict exists $padded $pin]} {
+      continue
+    }
+    set slack [get_property $path slack]
+    set box [[sta::sta_to_db_inst [get_property [get_pins $pin] instance]] getBBox]
+    insert_buffer -buffer_cell $scan_hold_cell -load_pins [get_pins $pin] \
+      -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+      -buffer_name scan_hold -net_name scan_hold
+    dict set padded $pin $slack
+    puts $report [format "scan input hold: %s %.1f ps at %s, %s ahead" $pin $slack $scene $scan_hold_cell]
+  }
+}
+puts $report "scan input hold: [dict size $padded] flops padded"
