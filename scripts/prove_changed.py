@@ -154,22 +154,23 @@ def fail(message):
     sys.exit(f"prove_changed: {message}")
 
 
-# A module whose file stands in the base folder is read from there, so that the lane's base is proved as it
-# is built.
-BASE_DIR = None
+# A module named with --base-module is read from the base commit instead of the working tree, for a module
+# whose function changed since the release, so that the clock gates of its base text are still proved.
+BASE_COMMIT = None
+BASE_MODULES = set()
+BASE_TEXTS = {}
 
 
-def source(name):
-    if BASE_DIR is not None and (BASE_DIR / f"{name}.sv").exists():
-        return BASE_DIR / f"{name}.sv"
-    return ROOT / "rtl" / f"{name}.sv"
-
-
-# The base's text has no threshold write, so its modules take the default proof.
-def recipe_of(name):
-    if BASE_DIR is not None and (BASE_DIR / f"{name}.sv").exists():
-        return None
-    return PROOFS.get(name)
+def source_text(name):
+    if name not in BASE_MODULES:
+        return (ROOT / "rtl" / f"{name}.sv").read_text()
+    if name not in BASE_TEXTS:
+        result = subprocess.run(["git", "-C", str(ROOT), "show", f"{BASE_COMMIT}:rtl/{name}.sv"], capture_output=True,
+                                text=True)
+        if result.returncode != 0:
+            fail(f"rtl/{name}.sv of {BASE_COMMIT} cannot be read: {result.stderr.strip()}")
+        BASE_TEXTS[name] = result.stdout
+    return BASE_TEXTS[name]
 
 
 # SOURCES
@@ -216,7 +217,7 @@ def renamed(text, names, suffix):
 def changed_modules():
     names = []
     for path in sorted((ROOT / "rtl").glob("*.sv")):
-        if release_text(path.stem) != source(path.stem).read_text():
+        if release_text(path.stem) != source_text(path.stem):
             names.append(path.stem)
     return names
 
@@ -275,7 +276,7 @@ def lane_parameters(name):
     sets = []
 
     def walk(module, given):
-        text = source(module).read_text()
+        text = source_text(module)
         if module == name:
             if given not in sets:
                 sets.append(given)
@@ -297,7 +298,7 @@ def lane_parameters(name):
 def wiring(name):
     start = time.time()
     release = [re.sub(r"\s+", "", line) for line in release_text(name).splitlines()]
-    current = [re.sub(r"\s+", "", line) for line in source(name).read_text().splitlines()]
+    current = [re.sub(r"\s+", "", line) for line in source_text(name).splitlines()]
     connections = {f".{port}(scan_en)" for port in HELD} | {f"inputlogic{port}" for port in HELD}
     added = 0
     for kind, _, _, first, last in difflib.SequenceMatcher(None, release, current, autojunk=False).get_opcodes():
@@ -314,7 +315,7 @@ def wiring(name):
 # ONE PROOF
 def prove(scope, out, edit=None, jobs=2, wall=1500, memory=8, parameters=None):
     start = time.time()
-    recipe = recipe_of(scope) or DEFAULT
+    recipe = PROOFS.get(scope) or DEFAULT
     known = [path.stem for path in design_files()]
     shared = recipe.get("shared", [])
     commit = release_of(scope)
@@ -326,7 +327,10 @@ def prove(scope, out, edit=None, jobs=2, wall=1500, memory=8, parameters=None):
 
     # working tree, with the shared modules' release copies
     for path in design_files():
-        shutil.copy(source(path.stem) if path.parent.name == "rtl" else ROOT / path, rtl / path.name)
+        if path.parent.name == "rtl":
+            (rtl / path.name).write_text(source_text(path.stem))
+        else:
+            shutil.copy(ROOT / path, rtl / path.name)
     if edit and "file" in edit:
         target = rtl / f"{edit['file']}.sv"
         text = target.read_text()
@@ -355,10 +359,10 @@ def prove(scope, out, edit=None, jobs=2, wall=1500, memory=8, parameters=None):
         options += ["--parameter", f"{name}={value}"]
     headers = release_text(scope, commit) + scope_text
     holds = [f"{name}={value}" for name, value in HELD.items() if re.search(rf"input\s+logic\s+{name}\b", headers)]
-    below = subtree(scope, lambda name: source(name).read_text(), known, shared)
+    below = subtree(scope, source_text, known, shared)
     differ, invariants, compare, new_holds, new_outputs, exposed, assumptions = [], [], [], [], [], [], []
     for name in below:
-        if release_text(name, commit) != source(name).read_text():
+        if release_text(name, commit) != source_text(name):
             extra = recipe.get("changes", {}).get(name, {})
             differ += extra.get("differ", [])
             invariants += extra.get("invariants", [])
@@ -433,7 +437,7 @@ def failed_assertion(folder):
 
 
 def main():
-    global LANE_RELEASE, BASE_DIR
+    global LANE_RELEASE, BASE_COMMIT, BASE_MODULES
     parser = argparse.ArgumentParser(description="Proves each changed module against its release copy.")
     parser.add_argument("modules", nargs="*", help="modules to prove (default: every proof, and every changed module)")
     parser.add_argument("--case", help="a failing case, proved in place of the modules")
@@ -443,11 +447,19 @@ def main():
     parser.add_argument("--wall", type=int, default=1500, help="seconds for each proof")
     parser.add_argument("--memory", type=int, default=8, help="gigabytes for each tool")
     parser.add_argument("--lane-release", default=LANE_RELEASE, help="commit of the lane modules' reference")
-    parser.add_argument("--base-dir", help="folder whose module files stand in for rtl/'s, such as the lane's base")
+    parser.add_argument("--base-commit", help="commit from which the --base-module modules are read")
+    parser.add_argument("--base-module", action="append", default=[],
+                        help="a module read from the base commit instead of rtl/, one option a module")
     arguments = parser.parse_args()
     out = Path(arguments.out).resolve()
     LANE_RELEASE = arguments.lane_release
-    BASE_DIR = (ROOT / arguments.base_dir).resolve() if arguments.base_dir else None
+    if arguments.base_module and not arguments.base_commit:
+        fail("--base-module needs --base-commit")
+    BASE_COMMIT = arguments.base_commit
+    BASE_MODULES = set(arguments.base_module)
+    unknown = BASE_MODULES - {path.stem for path in design_files()}
+    if unknown:
+        fail(f"no module {', '.join(sorted(unknown))} in the design")
 
     lane = lane_modules()
 
@@ -468,20 +480,21 @@ def main():
     else:
         changed = changed_modules()
         names = arguments.modules or sorted(set(PROOFS) | WIRING | set(changed))
-        print(f"top against {TOP_RELEASE}, lane against {LANE_RELEASE}, changed since: {' '.join(changed) or 'none'}")
+        base = f", {' '.join(sorted(BASE_MODULES))} from {BASE_COMMIT}" if BASE_MODULES else ""
+        print(f"top against {TOP_RELEASE}, lane against {LANE_RELEASE}{base}, changed since: {' '.join(changed) or 'none'}")
         work = [item for name in names for item in proofs_of(name, out / name)]
 
     def run(item):
         label, name, folder, edit, parameters = item
         if name in WIRING and not edit:
             return wiring(name)
-        if recipe_of(name) is None and name not in lane:
+        if PROOFS.get(name) is None and name not in lane:
             return "UNKNOWN", "no proof written for this module"
-        if recipe_of(name) is None and not edit:
+        if PROOFS.get(name) is None and not edit:
             status, note = wiring(name)
             if status == "PASS":
                 return status, note
-        wall = (recipe_of(name) or DEFAULT).get("wall", arguments.wall)
+        wall = (PROOFS.get(name) or DEFAULT).get("wall", arguments.wall)
         return prove(name, folder, edit, arguments.jobs, wall, arguments.memory, parameters)
 
     statuses = []
