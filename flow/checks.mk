@@ -365,35 +365,39 @@ check-spares-fails: $(SPARE_DEFS)
 
 # TRANSMIT TRACES
 # Every bench run must give the same transmit words on every lane, cycle for cycle, on the working tree's RTL
-# as on that of release 1.3, which is read from the repository's history. The config run is compared only
-# up to its threshold case, where release 1.4's rule parts the two, and the generator's check gives that cycle.
-# TRACE_FLAGS="--random-start SEED" starts the working tree's side from random values instead of zeros,
-# which a register left out of reset shows.
+# as on that of release 1.3, which is read from the repository's history. A run that holds cases whose
+# outcome changed since then is compared only up to the first of them: the tx cycle near which that case's
+# first frame leaves, as the generator's check prints it for each case (config's threshold case, where
+# release 1.4's rule parts the two). A case line must therefore come at or before the first word that a
+# release changes in its run. TRACE_FLAGS="--random-start SEED" starts the working tree's side from random
+# values instead of zeros, which a register left out of reset shows.
 TRACE_COMPARE = $(PYTHON) scripts/trace_compare.py --builds $(CHECKS)/trace_builds --jobs $(THREADS)
 TRACE_REFERENCE ?= f6af833
 TRACE_FLAGS ?=
 
-# Sets the shell variable until to the tx cycle near which the threshold case's first frame leaves.
-define threshold_cycle
-$(PYTHON) tests/cases/generate.py --check config > $(CHECKS)/trace_config.out \
-    || { cat $(CHECKS)/trace_config.out; exit 1; }; \
-until=$$(sed -n 's/^    threshold case: first frame leaves near tx cycle \([0-9]*\)$$/\1/p' $(CHECKS)/trace_config.out); \
-test -n "$$until" || { echo "FAIL trace-compare: no cycle of the threshold case in $(CHECKS)/trace_config.out"; exit 1; }
+# Sets the shell variable until to one --until option for each run for which the generator prints a case.
+define case_cycles
+$(PYTHON) tests/cases/generate.py --check > $(CHECKS)/trace_cases.out || { cat $(CHECKS)/trace_cases.out; exit 1; }; \
+until=$$(awk '/^[^ ]/ { run = $$1 } \
+    /: first frame leaves near tx cycle [0-9]+$$/ && !(run in cycle && cycle[run] <= $$NF) { cycle[run] = $$NF } \
+    END { for (run in cycle) printf " --until %s:%d", run, cycle[run] }' $(CHECKS)/trace_cases.out); \
+test -n "$$until" || { echo "FAIL trace-compare: no case in $(CHECKS)/trace_cases.out"; exit 1; }; \
+echo "runs compared up to their first case:$$until"
 endef
 
 .PHONY: trace-compare trace-compare-fails
 
 trace-compare:
 	@mkdir -p $(CHECKS)
-	$(threshold_cycle); \
-	$(TRACE_COMPARE) --reference $(TRACE_REFERENCE) --until config:$$until --work $(CHECKS)/trace $(TRACE_FLAGS)
+	$(case_cycles); \
+	$(TRACE_COMPARE) --reference $(TRACE_REFERENCE) $$until --work $(CHECKS)/trace $(TRACE_FLAGS)
 
 # Both sides run release 1.1's RTL. Bit 0 of lane 2's word at cycle 3000 of the config run is inverted in the
 # new trace, and the twins run's new trace loses its last cycle. Those two runs must fail, config on that word.
 trace-compare-fails:
 	@mkdir -p $(CHECKS)
-	$(threshold_cycle); \
-	! $(TRACE_COMPARE) --reference 476427b --work $(CHECKS)/trace_case --new-commit 476427b --until config:$$until \
+	$(case_cycles); \
+	! $(TRACE_COMPARE) --reference 476427b --work $(CHECKS)/trace_case --new-commit 476427b $$until \
 	    --alter config:2:3000 --drop twins > $(CHECKS)/trace_case.out
 	cat $(CHECKS)/trace_case.out
 	test "$$(grep -c '^PASS ' $(CHECKS)/trace_case.out)" = 10
