@@ -24,12 +24,6 @@ rtl_files = $(eval RTL_SEEN :=)$(strip $(call rtl_walk,$(1),$(2)))$(call rtl_sor
 LANE_RTL := $(call rtl_files,jam_lane)
 TOP_RTL := $(call rtl_files,zaratite_jam,jam_lane)
 
-# The lane's layout is release 1.3's, built from 1.3's text of the modules that the later function changed,
-# and the lane ships as a metal-only change of it (flow/metal_change.mk).
-LANE_BASE_RTL := $(foreach file,$(LANE_RTL),$(or $(wildcard flow/eco/base/$(notdir $(file))),$(file)))
-METAL := $(BUILD)/jam_lane_metal
-METAL_VIEWS := $(METAL)/views
-
 # The lane's default comes from its RTL. NUM_MATCHERS=N builds a trial lane in a folder of its own.
 MATCHERS_DEFAULT := $(shell sed -n 's/.*NUM_MATCHERS *= *\([0-9][0-9]*\).*/\1/p' rtl/jam_lane.sv 2>/dev/null | head -1)
 NUM_MATCHERS ?=
@@ -64,10 +58,10 @@ synth-jam_lane: $(LANE)/synth.v
 synth-zaratite_jam: $(TOP)/synth.v
 
 $(LANE)/synth.hash: FORCE
-	$(call hash_stamp,$@,$(LANE_BASE_RTL) $(RTL_HEADERS) constraints/jam_lane.func.sdc $(SYNTHESIS_INPUTS),$(SYNTHESIS_SETTINGS) $(LANE_PARAMETERS))
+	$(call hash_stamp,$@,$(LANE_RTL) $(RTL_HEADERS) constraints/jam_lane.func.sdc $(SYNTHESIS_INPUTS),$(SYNTHESIS_SETTINGS) $(LANE_PARAMETERS))
 
 $(LANE)/synth.v: $(LANE)/synth.hash
-	$(call synthesize,$(LANE),jam_lane,$(LANE_BASE_RTL),constraints/jam_lane.func.sdc,,,$(LANE_PARAMETERS))
+	$(call synthesize,$(LANE),jam_lane,$(LANE_RTL),constraints/jam_lane.func.sdc,,,$(LANE_PARAMETERS))
 
 $(TOP)/synth.hash: FORCE
 	$(call hash_stamp,$@,$(TOP_RTL) $(RTL_HEADERS) constraints/zaratite_jam.func.sdc constraints/zaratite_jam.synth.sdc \
@@ -88,11 +82,11 @@ cells: synth-jam_lane synth-zaratite_jam
 	@column -s, -t runs/synthesis_cells.csv
 
 # EQUIVALENCE
-# The shipped lane's netlist, written without taps and fill, is proved against the RTL. Without the layout's
+# The lane's routed netlist, written without taps and fill, is proved against its RTL. Without the layout's
 # stages the synthesized netlist stands in.
 .PHONY: equiv-jam_lane
 
-LANE_LAST_NETLIST ?= $(if $(wildcard flow/layout.mk),$(METAL)/final.v,$(BUILD)/jam_lane/synth.v)
+LANE_LAST_NETLIST ?= $(if $(wildcard flow/layout.mk),$(BUILD)/jam_lane/final.v,$(BUILD)/jam_lane/synth.v)
 
 $(BUILD)/jam_lane/equiv.hash: FORCE | $(LANE_LAST_NETLIST)
 	$(call hash_stamp,$@,$(LANE_RTL) $(RTL_HEADERS) $(LANE_LAST_NETLIST) $(EQUIVALENCE_INPUTS),$(EQUIVALENCE_SETTINGS) $(LANE_LAST_NETLIST))
@@ -106,18 +100,15 @@ equiv-jam_lane: $(BUILD)/jam_lane/equiv.pass
 .PHONY: equiv-placed-jam_lane
 
 $(BUILD)/jam_lane/placed/equiv.hash: FORCE | $(BUILD)/jam_lane/placed.v
-	$(call hash_stamp,$@,$(LANE_BASE_RTL) $(RTL_HEADERS) $(BUILD)/jam_lane/placed.v $(EQUIVALENCE_INPUTS),$(EQUIVALENCE_SETTINGS))
+	$(call hash_stamp,$@,$(LANE_RTL) $(RTL_HEADERS) $(BUILD)/jam_lane/placed.v $(EQUIVALENCE_INPUTS),$(EQUIVALENCE_SETTINGS))
 
 $(BUILD)/jam_lane/placed/equiv.pass: $(BUILD)/jam_lane/placed/equiv.hash
-	$(call prove_equal,$(BUILD)/jam_lane/placed,jam_lane,$(LANE_BASE_RTL),$(BUILD)/jam_lane/placed.v,core_clk rx_clk tx_clk)
+	$(call prove_equal,$(BUILD)/jam_lane/placed,jam_lane,$(LANE_RTL),$(BUILD)/jam_lane/placed.v,core_clk rx_clk tx_clk)
 
 equiv-placed-jam_lane: $(BUILD)/jam_lane/placed/equiv.pass
 
 # CONTINUOUS INTEGRATION
 -include ci.mk
-
-# METAL-ONLY CHANGE OF THE LANE
--include flow/metal_change.mk
 
 # SIGN-OFF
 -include signoff.mk

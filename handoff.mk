@@ -22,17 +22,16 @@ endef
 TOP_VIEWS_READ := $(LANE_VIEWS)/jam_lane.lef $(LANE_VIEWS)/jam_lane_ss.lib
 
 $(foreach mode,$(MODES),$(eval $(call sdc_rules,$(LANE),jam_lane,$(mode),LEVEL=lane,)))
-$(foreach mode,$(MODES),$(eval $(call sdc_rules,$(METAL),jam_lane,$(mode),LEVEL=lane,)))
 $(foreach mode,$(MODES),$(eval $(call sdc_rules,$(TOP),zaratite_jam,$(mode),LEVEL=top $(TOP_ROUTED_MACROS),\
     $(TOP_COMMON) $(TOP_VIEWS_READ))))
 
 # TOP VIEWS
 # The routed top with its four lanes, written as the lane's routed views are: from constraints without the
-# driving cells, one corner a session. Each session reads the shipped lane's view of its own corner and mode,
-# and the SRAMs' typical view at every corner.
+# driving cells, one corner a session. Each session reads the lanes' view of its own corner and mode, and the
+# SRAMs' typical view at every corner.
 TOP_VIEW_DIR := $(TOP)/views
-TOP_VIEW_LEFS := MACRO_LEFS="$(METAL_VIEWS)/jam_lane.lef $(SRAM_LEF)"
-TOP_ROUTED := $(TOP)/final.odb $(TOP)/final.spef $(TOP)/abstract.sdc $(METAL_VIEWS)/jam_lane.lef $(TOP_COMMON) \
+TOP_VIEW_LEFS := MACRO_LEFS="$(LANE_VIEWS)/jam_lane.lef $(SRAM_LEF)"
+TOP_ROUTED := $(TOP)/final.odb $(TOP)/final.spef $(TOP)/abstract.sdc $(LANE_VIEWS)/jam_lane.lef $(TOP_COMMON) \
     $(VIEW_SCRIPTS)
 
 $(TOP)/abstract_sdc.hash: FORCE | $(TOP_SDC)
@@ -46,16 +45,16 @@ upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 
 # $(1) corner, in small letters
 top_view_env = LEVEL=top MODE=func CORNER=$(call upper,$(1)) ABSTRACT_SDC=$(TOP)/abstract.sdc VIEW_DIR=$(TOP_VIEW_DIR) \
-    $(TOP_VIEW_LEFS) MACRO_LIBS_$(call upper,$(1))="$(METAL_VIEWS)/jam_lane_$(1).lib $(SRAM_LIB)"
+    $(TOP_VIEW_LEFS) MACRO_LIBS_$(call upper,$(1))="$(LANE_VIEWS)/jam_lane_$(1).lib $(SRAM_LIB)"
 
 $(eval $(call layout_rules,$(TOP),views.tcl,views.ss,$(call top_view_env,ss),\
-    $(TOP_VIEW_DIR)/zaratite_jam_ss.lib $(TOP_VIEW_DIR)/zaratite_jam.lef,$(TOP_ROUTED) $(METAL_VIEWS)/jam_lane_ss.lib))
+    $(TOP_VIEW_DIR)/zaratite_jam_ss.lib $(TOP_VIEW_DIR)/zaratite_jam.lef,$(TOP_ROUTED) $(LANE_VIEWS)/jam_lane_ss.lib))
 
 $(eval $(call layout_rules,$(TOP),views.tcl,views.tt,$(call top_view_env,tt),\
-    $(TOP_VIEW_DIR)/zaratite_jam_tt.lib,$(TOP_ROUTED) $(METAL_VIEWS)/jam_lane_tt.lib))
+    $(TOP_VIEW_DIR)/zaratite_jam_tt.lib,$(TOP_ROUTED) $(LANE_VIEWS)/jam_lane_tt.lib))
 
 $(eval $(call layout_rules,$(TOP),views.tcl,views.ff,$(call top_view_env,ff),\
-    $(TOP_VIEW_DIR)/zaratite_jam_ff.lib,$(TOP_ROUTED) $(METAL_VIEWS)/jam_lane_ff.lib))
+    $(TOP_VIEW_DIR)/zaratite_jam_ff.lib,$(TOP_ROUTED) $(LANE_VIEWS)/jam_lane_ff.lib))
 
 TOP_VIEW_FILES := $(TOP_VIEW_DIR)/zaratite_jam.lef $(foreach corner,$(CORNERS),$(TOP_VIEW_DIR)/zaratite_jam_$(corner).lib)
 
@@ -78,7 +77,7 @@ $(eval $(call shift_sdc_rules,$(LANE),jam_lane,$(LANE_SHIFT_SDC)))
 $(eval $(call shift_sdc_rules,$(TOP),zaratite_jam,$(TOP_SHIFT_SDC)))
 
 LANE_SHIFT_ROUTED := $(LANE)/final.odb $(LANE)/final.spef $(LANE)/abstract.shift.sdc $(LAYOUT_COMMON) $(VIEW_SCRIPTS)
-TOP_SHIFT_ROUTED := $(TOP)/final.odb $(TOP)/final.spef $(TOP)/abstract.shift.sdc $(METAL_VIEWS)/jam_lane.lef $(TOP_COMMON) \
+TOP_SHIFT_ROUTED := $(TOP)/final.odb $(TOP)/final.spef $(TOP)/abstract.shift.sdc $(LANE_VIEWS)/jam_lane.lef $(TOP_COMMON) \
     $(VIEW_SCRIPTS)
 
 $(foreach corner,$(CORNERS),$(eval $(call layout_rules,$(LANE),views.tcl,views.shift.$(corner),\
@@ -87,8 +86,8 @@ $(foreach corner,$(CORNERS),$(eval $(call layout_rules,$(LANE),views.tcl,views.s
 
 $(foreach corner,$(CORNERS),$(eval $(call layout_rules,$(TOP),views.tcl,views.shift.$(corner),\
     LEVEL=top MODE=shift CORNER=$(call upper,$(corner)) ABSTRACT_SDC=$(TOP)/abstract.shift.sdc VIEW_DIR=$(TOP_VIEW_DIR) \
-    $(TOP_VIEW_LEFS) MACRO_LIBS_$(call upper,$(corner))="$(METAL_VIEWS)/jam_lane_shift_$(corner).lib $(SRAM_LIB)",\
-    $(TOP_VIEW_DIR)/zaratite_jam_shift_$(corner).lib,$(TOP_SHIFT_ROUTED) $(METAL_VIEWS)/jam_lane_shift_$(corner).lib)))
+    $(TOP_VIEW_LEFS) MACRO_LIBS_$(call upper,$(corner))="$(LANE_VIEWS)/jam_lane_shift_$(corner).lib $(SRAM_LIB)",\
+    $(TOP_VIEW_DIR)/zaratite_jam_shift_$(corner).lib,$(TOP_SHIFT_ROUTED) $(LANE_VIEWS)/jam_lane_shift_$(corner).lib)))
 
 LANE_SHIFT_VIEW_FILES := $(foreach corner,$(CORNERS),$(LANE_VIEWS)/jam_lane_shift_$(corner).lib)
 TOP_SHIFT_VIEW_FILES := $(foreach corner,$(CORNERS),$(TOP_VIEW_DIR)/zaratite_jam_shift_$(corner).lib)
@@ -107,20 +106,20 @@ COMPARE_ARCS = $(PYTHON) scripts/compare_arcs.py --tolerance 1 --safe-side 2
 ARCS_CASE := tests/cases/top_view_arcs
 
 # $(1) level, $(2) mode, $(3) corner
-view_file = $(if $(filter top,$(1)),$(TOP_VIEW_DIR)/zaratite_jam,$(METAL_VIEWS)/jam_lane)$(if $(filter shift,$(2)),_shift)_$(3).lib
+view_file = $(if $(filter top,$(1)),$(TOP_VIEW_DIR)/zaratite_jam,$(LANE_VIEWS)/jam_lane)$(if $(filter shift,$(2)),_shift)_$(3).lib
 
 VIEW_CHECK_INPUTS := $(foreach level,lane top,$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
-    $(call view_file,$(level),$(mode),$(corner))))) $(METAL_ROUTED) $(TOP_ROUTED) $(LANE)/abstract.shift.sdc \
+    $(call view_file,$(level),$(mode),$(corner))))) $(LANE_ROUTED) $(TOP_ROUTED) $(LANE)/abstract.shift.sdc \
     $(TOP)/abstract.shift.sdc scripts/view_arcs.tcl scripts/compare_arcs.py
 
 # Shell variables level, mode and corner name the view. Its routed arcs go to $(VIEW_CHECK)/level.mode.corner.tsv.
 define view_arcs
 mkdir -p $(VIEW_CHECK); name=$$level.$$mode.$$corner; shift=$$([ $$mode = shift ] && echo _shift); \
-folder=$(METAL); sdcs=$(LANE); cell=jam_lane; view=$(METAL_VIEWS)/jam_lane$${shift}_$$corner.lib; macros=(); \
-if [ $$level = top ]; then folder=$(TOP); sdcs=$(TOP); cell=zaratite_jam; view=$(TOP_VIEW_DIR)/zaratite_jam$${shift}_$$corner.lib; \
-    macros=($(TOP_VIEW_LEFS) "MACRO_LIBS_$${corner^^}=$(METAL_VIEWS)/jam_lane$${shift}_$$corner.lib $(SRAM_LIB)"); fi; \
+folder=$(LANE); cell=jam_lane; view=$(LANE_VIEWS)/jam_lane$${shift}_$$corner.lib; macros=(); \
+if [ $$level = top ]; then folder=$(TOP); cell=zaratite_jam; view=$(TOP_VIEW_DIR)/zaratite_jam$${shift}_$$corner.lib; \
+    macros=($(TOP_VIEW_LEFS) "MACRO_LIBS_$${corner^^}=$(LANE_VIEWS)/jam_lane$${shift}_$$corner.lib $(SRAM_LIB)"); fi; \
 env FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$$level MODE=$$mode CORNER=$${corner^^} "$${macros[@]}" \
-    DATABASE=$$folder/final.odb SPEF=$$folder/final.spef SDC=$$sdcs/abstract$${shift/_/.}.sdc OUT=$(VIEW_CHECK)/$$name.tsv \
+    DATABASE=$$folder/final.odb SPEF=$$folder/final.spef SDC=$$folder/abstract$${shift/_/.}.sdc OUT=$(VIEW_CHECK)/$$name.tsv \
     $(PNR) scripts/view_arcs.tcl > $(VIEW_CHECK)/$$name.log 2>&1 \
     || { tail -20 $(VIEW_CHECK)/$$name.log; echo "FAIL $$cell $$mode $$corner: routed timing stopped"; false; }
 endef
@@ -141,7 +140,7 @@ check-views: $(VIEW_CHECK_INPUTS)
 # The spoilt copy of the top's slow functional view lacks rx_clk2's late insertion arcs, has a word in
 # core_clk's rising one, one setup arc 2 ps late, and a late and an early clock-to-output arc 2 and 1.5 ps
 # early. It must fail those arcs, but for the early clock-to-output arc, which lies on the safe side.
-check-views-fails: $(TOP_VIEW_DIR)/zaratite_jam_ss.lib $(TOP_ROUTED) $(METAL_VIEWS)/jam_lane_ss.lib scripts/view_arcs.tcl
+check-views-fails: $(TOP_VIEW_DIR)/zaratite_jam_ss.lib $(TOP_ROUTED) $(LANE_VIEWS)/jam_lane_ss.lib scripts/view_arcs.tcl
 	level=top; mode=func; corner=ss; $(view_arcs)
 	$(PYTHON) $(ARCS_CASE)/generate.py --liberty $(TOP_VIEW_DIR)/zaratite_jam_ss.lib --out $(VIEW_CHECK)/spoilt_ss.lib
 	! $(COMPARE_ARCS) --cell zaratite_jam --liberty $(VIEW_CHECK)/spoilt_ss.lib --measured $(VIEW_CHECK)/top.func.ss.tsv \
@@ -175,21 +174,19 @@ handoff: handoff-jam_lane handoff-zaratite_jam
 
 SPARE_LIST = $(PYTHON) scripts/spare_list.py --settings flow/settings.tcl flow/top_settings.tcl --platform $(PLATFORM_DIR)
 
-# The lane that ships is the metal-only change of its base, with its change note (the stage's record).
-handoff-jam_lane: $(METAL)/final.gds $(METAL)/final.v $(METAL)/final.spef $(foreach mode,$(MODES),$(METAL)/final.$(mode).sdc) \
-    $(METAL_VIEW_FILES) $(METAL)/final.def $(METAL)/used_spares.txt $(METAL)/record.txt
-	$(call hand_off,jam_lane,$(METAL))
-	cp $(METAL_VIEW_FILES) $(HANDOFF)/jam_lane/
-	cp $(METAL)/record.txt $(HANDOFF)/jam_lane/jam_lane.change.txt
-	$(SPARE_LIST) lane $(METAL)/final.def --used $(METAL)/used_spares.txt --out $(HANDOFF)/jam_lane/jam_lane.spares.tsv
+handoff-jam_lane: $(LANE)/final.gds $(LANE)/final.v $(LANE)/final.spef $(foreach mode,$(MODES),$(LANE)/final.$(mode).sdc) \
+    $(LANE_VIEWS)/jam_lane.lef $(foreach corner,$(CORNERS),$(LANE_VIEWS)/jam_lane_$(corner).lib) $(LANE_SHIFT_VIEW_FILES) \
+    $(LANE)/final.def
+	$(call hand_off,jam_lane,$(LANE))
+	cp $(LANE_VIEWS)/jam_lane.lef $(foreach corner,$(CORNERS),$(LANE_VIEWS)/jam_lane_$(corner).lib) $(LANE_SHIFT_VIEW_FILES) \
+	    $(HANDOFF)/jam_lane/
+	$(SPARE_LIST) lane $(LANE)/final.def --out $(HANDOFF)/jam_lane/jam_lane.spares.tsv
 	$(call hand_off_sums,jam_lane)
 
-handoff-zaratite_jam: $(TOP)/shipped.gds $(TOP)/final.v $(TOP)/final.spef $(foreach mode,$(MODES),$(TOP)/final.$(mode).sdc) \
-    $(TOP_VIEW_FILES) $(TOP_SHIFT_VIEW_FILES) $(TOP)/final.def $(METAL)/final.def $(METAL_VIEWS)/jam_lane.lef \
-    $(METAL)/used_spares.txt
+handoff-zaratite_jam: $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(foreach mode,$(MODES),$(TOP)/final.$(mode).sdc) \
+    $(TOP_VIEW_FILES) $(TOP_SHIFT_VIEW_FILES) $(TOP)/final.def $(LANE)/final.def $(LANE_VIEWS)/jam_lane.lef
 	$(call hand_off,zaratite_jam,$(TOP))
-	cp $(TOP)/shipped.gds $(HANDOFF)/zaratite_jam/zaratite_jam.gds
 	cp $(TOP_VIEW_FILES) $(TOP_SHIFT_VIEW_FILES) $(HANDOFF)/zaratite_jam/
-	$(SPARE_LIST) top $(TOP)/final.def --lane-def $(METAL)/final.def --lane-lef $(METAL_VIEWS)/jam_lane.lef \
-	    --used $(METAL)/used_spares.txt --out $(HANDOFF)/zaratite_jam/zaratite_jam.spares.tsv
+	$(SPARE_LIST) top $(TOP)/final.def --lane-def $(LANE)/final.def --lane-lef $(LANE_VIEWS)/jam_lane.lef \
+	    --out $(HANDOFF)/zaratite_jam/zaratite_jam.spares.tsv
 	$(call hand_off_sums,zaratite_jam)

@@ -5,23 +5,19 @@
 # with one line a step, and fails unless every step passed. A sign-off run that ends OPEN or PARTIAL has not
 # passed.
 SIGNOFF_STEPS_DIR := $(BUILD)/signoff_steps
-LAYOUT_CHECKS := equiv-jam_lane eco-case metal-record metal-change-fails metal-arcs metal-clock metal-clock-fails scan-shift \
-                 flat-timing clock-figures clock-figures-sram-fails check-views check-views-fails check-outline \
-                 check-outline-fails check-spares check-spares-fails pin-latency
+LAYOUT_CHECKS := equiv-jam_lane eco-case scan-shift flat-timing clock-figures clock-figures-sram-fails check-views check-views-fails \
+                 check-outline check-outline-fails check-spares check-spares-fails pin-latency
 SOURCE_CHECKS := reset-sim scan-shift-fails reset-sim-fails flat-timing-fails clock-figures-fails pin-latency-fails \
                  trace-compare trace-compare-fails gate-activity gate-activity-fails mutant-cases \
-                 prove-changed prove-changed-fails reset-readback reset-readback-fails reset-readback-mutant \
-                 threshold-case-base prove-threshold prove-threshold-fails
+                 prove-changed prove-changed-fails reset-readback reset-readback-fails reset-readback-mutant
 
 # The steps call make through this name, so that `make -n signoff` prints them and runs nothing.
 STEP_MAKE = $(MAKE) --no-print-directory
 
 .PHONY: signoff build-jam_lane build-zaratite_jam
 
-# The lane's build ends with its metal-only change and the shipped lane's views, and the top's with the chip
-# GDS that holds the shipped lane.
-build-jam_lane: synth-jam_lane route-jam_lane gds-jam_lane views-jam_lane metal-change views-jam_lane_metal
-build-zaratite_jam: synth-zaratite_jam route-zaratite_jam gds-zaratite_jam $(TOP)/shipped.gds
+build-jam_lane: synth-jam_lane route-jam_lane gds-jam_lane views-jam_lane shift-views-jam_lane
+build-zaratite_jam: synth-zaratite_jam route-zaratite_jam gds-zaratite_jam
 
 signoff:
 	$(if $(filter build,$(BUILD)),,$(error make signoff builds in build/, which the sign-off configurations read))

@@ -29,9 +29,7 @@ final_netlist = $(strip $(if $(call signoff_done,$(2)),$(2)/layout/final.v,\
 final_parasitics = $(strip $(if $(call signoff_done,$(2)),$(2)/parasitics/$(3).spef,\
     $(if $(filter %/placed.v,$(call final_netlist,$(1),$(2))),,$(1)/final.spef)))
 
-# The lane is read as it ships, the metal-only change of its base, once that exists.
-LANE_SHIPPED := $(if $(wildcard $(METAL)/final.odb),$(METAL),$(LANE))
-LANE_NETLIST := $(call final_netlist,$(LANE_SHIPPED),$(SIGNOFF_BUILD)/jam_lane)
+LANE_NETLIST := $(call final_netlist,$(LANE),$(SIGNOFF_BUILD)/jam_lane)
 TOP_NETLIST := $(call final_netlist,$(TOP),$(SIGNOFF_BUILD)/zaratite_jam)
 EXPORTED_NETLISTS := $(filter $(CHECKS)/%,$(LANE_NETLIST) $(TOP_NETLIST))
 
@@ -104,7 +102,7 @@ endef
 
 # $(1) mode, $(2) corner
 design_inputs = LANE_NETLIST=$(LANE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
-    LANE_SPEF=$(call final_parasitics,$(LANE_SHIPPED),$(SIGNOFF_BUILD)/jam_lane,$(2)) \
+    LANE_SPEF=$(call final_parasitics,$(LANE),$(SIGNOFF_BUILD)/jam_lane,$(2)) \
     TOP_SPEF=$(call final_parasitics,$(TOP),$(SIGNOFF_BUILD)/zaratite_jam,$(2)) \
     TOP_SDC=constraints/zaratite_jam.$(1).sdc LANE_SDC=constraints/jam_lane.$(1).sdc
 
@@ -131,7 +129,7 @@ CHANNEL_CASE := tests/cases/top_channel_wide
 
 .PHONY: flat-timing flat-timing-fails clock-figures clock-figures-fails
 
-LANE_PARASITICS_READ = $(or $(call final_parasitics,$(LANE_SHIPPED),$(SIGNOFF_BUILD)/jam_lane,CORNER),no parasitics)
+LANE_PARASITICS_READ = $(or $(call final_parasitics,$(LANE),$(SIGNOFF_BUILD)/jam_lane,CORNER),no parasitics)
 TOP_PARASITICS_READ = $(or $(call final_parasitics,$(TOP),$(SIGNOFF_BUILD)/zaratite_jam,CORNER),no parasitics)
 
 define show_inputs
@@ -293,9 +291,9 @@ TOP_LEF := $(TOP)/views/zaratite_jam.lef
 
 .PHONY: check-outline check-outline-fails
 
-check-outline: $(METAL)/final.def $(METAL)/final.gds $(METAL_VIEWS)/jam_lane.lef $(TOP)/final.def $(TOP)/final.gds $(TOP_LEF)
+check-outline: $(LANE)/final.def $(LANE)/final.gds $(LANE_VIEWS)/jam_lane.lef $(TOP)/final.def $(TOP)/final.gds $(TOP_LEF)
 	failed=0; \
-	$(OUTLINE_CHECK) --def $(METAL)/final.def --top jam_lane --gds $(METAL)/final.gds --lef $(METAL_VIEWS)/jam_lane.lef \
+	$(OUTLINE_CHECK) --def $(LANE)/final.def --top jam_lane --gds $(LANE)/final.gds --lef $(LANE_VIEWS)/jam_lane.lef \
 	    || failed=1; \
 	$(OUTLINE_CHECK) --def $(TOP)/final.def --top zaratite_jam --gds $(TOP)/final.gds --lef $(TOP_LEF) || failed=1; \
 	test $$failed -eq 0
@@ -315,20 +313,17 @@ check-outline-fails: $(LANE)/final.def $(LANE_VIEWS)/jam_lane.lef
 # its recorded place, each cluster of the settings' mix, every input on its cluster's tie of the kind's
 # polarity, no output driving a net but a tie's own, the lane's listed registers and other cells within reach
 # of a cluster, and the top's clusters in the band and the band's registers and other cells within reach of
-# one. The final lane is the shipped one, whose used spares are exempt from the tie and output rules.
-# SPARE_STAGE=placed checks the placed DEFs instead.
+# one. SPARE_STAGE=placed checks the placed DEFs instead.
 SPARE_STAGE ?= final
 SPARE_INPUTS = --settings flow/settings.tcl flow/top_settings.tcl --platform $(PLATFORM_DIR)
 SPARE_CHECK = $(PYTHON) scripts/check_spares.py $(SPARE_INPUTS)
 SPARE_CASE := tests/cases/spare_faults
 SPARE_LANE_LEF = $(if $(filter placed,$(SPARE_STAGE)),$(LANE)/jam_lane.lef,$(LANE_VIEWS)/jam_lane.lef)
-SPARE_LANE_DEF = $(if $(filter final,$(SPARE_STAGE)),$(METAL)/final.def,$(LANE)/$(SPARE_STAGE).def)
-SPARE_USED = $(if $(filter final,$(SPARE_STAGE)),--used $(METAL)/used_spares.txt)
-SPARE_DEFS = $(SPARE_LANE_DEF) $(LANE)/spares.tsv $(TOP)/$(SPARE_STAGE).def $(TOP)/spares.tsv $(SPARE_LANE_LEF)
+SPARE_DEFS = $(LANE)/$(SPARE_STAGE).def $(LANE)/spares.tsv $(TOP)/$(SPARE_STAGE).def $(TOP)/spares.tsv $(SPARE_LANE_LEF)
 
-# Shell variable level names the level. Sets def, spares and lef (with the used list for the lane) for it.
+# Shell variable level names the level. Sets def, spares and lef for it.
 define spare_level
-def=$(SPARE_LANE_DEF); spares=$(LANE)/spares.tsv; lef=($(SPARE_USED)); \
+def=$(LANE)/$(SPARE_STAGE).def; spares=$(LANE)/spares.tsv; lef=(); \
 if [ $$level = top ]; then def=$(TOP)/$(SPARE_STAGE).def; spares=$(TOP)/spares.tsv; \
     lef=(--lane-lef $(SPARE_LANE_LEF)); fi
 endef
@@ -421,26 +416,6 @@ mutant-cases:
 	$(PYTHON) scripts/mutant_cases.py --csv $(TOP_MUTANTS) --expect 30:read_queue_wrap --expect 17:write_overflow \
 	    --work $(CHECKS)/mutant_cases
 
-# THRESHOLD RULE
-# Release 1.4 clears a stage's count when its threshold is written, and the config run's last case rests on
-# that rule. The lane of release 1.3, rebuilt from its three modules in flow/eco/base, must fail that run on
-# the case's own frames and nowhere else: its output frames on lanes 1 and 3, which the generator prints,
-# and each lane's read of its stage 0 count. The generator's check also keeps the run file current.
-THRESHOLD_BASE := flow/eco/base
-THRESHOLD_WORK := $(CHECKS)/threshold_case
-
-.PHONY: threshold-case-base
-
-threshold-case-base:
-	@mkdir -p $(THRESHOLD_WORK)
-	$(PYTHON) tests/cases/generate.py --check config > $(THRESHOLD_WORK)/generated.out \
-	    || { cat $(THRESHOLD_WORK)/generated.out; exit 1; }
-	cat $(THRESHOLD_WORK)/generated.out
-	$(PYTHON) scripts/mutant_bench.py jam_lane none --base-dir $(THRESHOLD_BASE) --only test=config \
-	    --out $(THRESHOLD_WORK)/bench
-	$(PYTHON) scripts/case_failures.py --generated $(THRESHOLD_WORK)/generated.out --case "threshold case" \
-	    --log '$(THRESHOLD_WORK)/bench/test=config.log' --reads 1204 3204
-
 # PROOFS AGAINST THE RELEASE
 # Each module of the top that may change is proved by induction against its copy in release 1.1, and each
 # lane module whose file differs from release 1.2 against that copy, with the clock gate cell's latch, the
@@ -471,28 +446,6 @@ prove-changed-fails:
 	        || exit 1; \
 	    cat $(CHECKS)/prove_case/$$case.out; \
 	    grep -q '^FAIL .*, fails on ' $(CHECKS)/prove_case/$$case.out || exit 1; \
-	done
-
-# THRESHOLD RULE PROOFS
-# The three modules that release 1.4 changes, each proved against its release 1.3 copy with no threshold
-# write: the sequencer's new input held at 0, the register bank's new output left open, and in the decision
-# block the decode between them assumed 0. In the failing cases the hold or the assumption is dropped, and the
-# counter gates lose their reset term in the register bank, alone and under the decision block's assumption.
-PROVE_THRESHOLD := trigger_sequencer lane_registers frame_decision
-PROVE_THRESHOLD_CASES := threshold-write-free threshold-decode-free lane-counter-reset decision-counter-reset
-
-.PHONY: prove-threshold prove-threshold-fails
-
-prove-threshold:
-	$(PROVE_CHANGED) --lane-release f6af833 --out $(CHECKS)/prove_threshold $(PROVE_THRESHOLD)
-
-prove-threshold-fails:
-	@mkdir -p $(CHECKS)/prove_threshold_case
-	for case in $(PROVE_THRESHOLD_CASES); do \
-	    ! $(PROVE_CHANGED) --lane-release f6af833 --case $$case --out $(CHECKS)/prove_threshold_case \
-	        > $(CHECKS)/prove_threshold_case/$$case.out || exit 1; \
-	    cat $(CHECKS)/prove_threshold_case/$$case.out; \
-	    grep -q '^FAIL .*, fails on ' $(CHECKS)/prove_threshold_case/$$case.out || exit 1; \
 	done
 
 # LANE CLOCK

@@ -288,7 +288,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(1)
 
-signoff-jam_lane: $(BUILD)/jam_lane_metal/synth/synth.v $(BUILD)/jam_lane_metal/final.def $(BUILD)/jam_lane_metal/final.gds
+signoff-jam_lane: $(BUILD)/jam_lane/synth.v $(BUILD)/jam_lane/final.def $(BUILD)/jam_lane/final.gds
 	$(call signoff_run,jam_lane)
 
 -include flow/checks.mk
@@ -356,5 +356,5 @@ routed-image-zaratite_jam: $(TOP)/routed.png
 	cp $< doc/images/zaratite_jam_routed.png
 
 # The levels check needs the lane's own whole run in build/signoff/jam_lane.
-signoff-zaratite_jam: $(TOP)/synth.v $(TOP)/final.def $(TOP)/shipped.gds $(BUILD)/jam_lane_metal/views/jam_lane_tt.lib
+signoff-zaratite_jam: $(TOP)/synth.v $(TOP)/final.def $(TOP)/final.gds $(LANE_VIEWS)/jam_lane_tt.lib
 	$(call signoff_run,zaratite_jam)

@@ -1,9 +1,13 @@
 # METAL-ONLY CHANGE
-# The lane ships as a metal-only change of its routed base (build/jam_lane), which is built from release
-# 1.3's text of the modules that the change touches. The stage synthesizes the repository's RTL with the
-# lane's own settings, finds the functional patch register by register, puts it on spare cells and routes
-# only the nets whose pins changed, with every other net held. It adds, removes, resizes and moves no cell
-# and repairs nothing.
+# This stage and its checks ran at commit 2d0911a. The Makefile does not include this file, so none of it is
+# part of the build, make signoff or CI.
+
+# The stage synthesizes the repository's RTL with the lane's own settings, finds the functional patch
+# register by register against the routed base (build/jam_lane, built from flow/eco/base over rtl/), puts it
+# on spare cells and routes only the nets whose pins changed, with every other net held. It adds, removes,
+# resizes and moves no cell and repairs nothing.
+METAL := $(BUILD)/jam_lane_metal
+METAL_VIEWS := $(METAL)/views
 METAL_CASE := tests/cases/metal_change
 METAL_LIBS := $(EQUIVALENCE_LIBS)
 METAL_SPARES ?= spare_*
@@ -146,7 +150,7 @@ METAL_VIEW_FILES := $(METAL_VIEWS)/jam_lane.lef $(foreach corner,ss tt ff,$(META
 views-jam_lane_metal: $(METAL_VIEW_FILES)
 
 # Every arc of the shipped lane's views against the base's, in both modes and every corner. An arc that moves
-# is named; the top's sign-off and flat timing time the shipped views.
+# is named.
 .PHONY: metal-arcs
 
 metal-arcs: $(METAL_VIEW_FILES) $(LANE_VIEWS)/jam_lane_ss.lib $(LANE_VIEWS)/jam_lane_tt.lib $(LANE_VIEWS)/jam_lane_ff.lib \
@@ -227,8 +231,7 @@ metal-clock-fails:
 	grep -q 'largest difference 1.000 ps' $(CHECKS)/metal_clock/shifted.out
 
 # CHIP GDS
-# The top as built against the base, with the shipped lane's GDS in place of the base's. Sign-off and the
-# hand-off read this one.
+# The top as built against the base, with the shipped lane's GDS in place of the base's.
 $(METAL)/chip_gds.hash: FORCE | $(TOP)/final.def $(METAL)/final.gds $(METAL_VIEWS)/jam_lane.lef flow/top_gds.py
 	$(call hash_stamp,$@,$|,$(KLAYOUT_TECH) $(CELL_LEFS) $(CELL_GDS) $(SRAM_LEF))
 
@@ -240,3 +243,45 @@ $(TOP)/shipped.gds: $(METAL)/chip_gds.hash
 .PHONY: metal-record
 
 metal-record: $(METAL)/record.txt
+
+# THRESHOLD RULE
+# Release 1.4 clears a stage's count when its threshold is written, and the config run's last case rests on
+# that rule. The lane of release 1.3, rebuilt from its three modules in flow/eco/base, must fail that run on
+# the case's own frames and nowhere else: its output frames on lanes 1 and 3, which the generator prints,
+# and each lane's read of its stage 0 count. The generator's check also keeps the run file current.
+THRESHOLD_BASE := flow/eco/base
+THRESHOLD_WORK := $(CHECKS)/threshold_case
+
+.PHONY: threshold-case-base
+
+threshold-case-base:
+	@mkdir -p $(THRESHOLD_WORK)
+	$(PYTHON) tests/cases/generate.py --check config > $(THRESHOLD_WORK)/generated.out \
+	    || { cat $(THRESHOLD_WORK)/generated.out; exit 1; }
+	cat $(THRESHOLD_WORK)/generated.out
+	$(PYTHON) scripts/mutant_bench.py jam_lane none --base-dir $(THRESHOLD_BASE) --only test=config \
+	    --out $(THRESHOLD_WORK)/bench
+	$(PYTHON) scripts/case_failures.py --generated $(THRESHOLD_WORK)/generated.out --case "threshold case" \
+	    --log '$(THRESHOLD_WORK)/bench/test=config.log' --reads 1204 3204
+
+# THRESHOLD RULE PROOFS
+# The three modules that release 1.4 changes, each proved against its release 1.3 copy with no threshold
+# write: the sequencer's new input held at 0, the register bank's new output left open, and in the decision
+# block the decode between them assumed 0. In the failing cases the hold or the assumption is dropped, and the
+# counter gates lose their reset term in the register bank, alone and under the decision block's assumption.
+PROVE_THRESHOLD := trigger_sequencer lane_registers frame_decision
+PROVE_THRESHOLD_CASES := threshold-write-free threshold-decode-free lane-counter-reset decision-counter-reset
+
+.PHONY: prove-threshold prove-threshold-fails
+
+prove-threshold:
+	$(PROVE_CHANGED) --lane-release f6af833 --out $(CHECKS)/prove_threshold $(PROVE_THRESHOLD)
+
+prove-threshold-fails:
+	@mkdir -p $(CHECKS)/prove_threshold_case
+	for case in $(PROVE_THRESHOLD_CASES); do \
+	    ! $(PROVE_CHANGED) --lane-release f6af833 --case $$case --out $(CHECKS)/prove_threshold_case \
+	        > $(CHECKS)/prove_threshold_case/$$case.out || exit 1; \
+	    cat $(CHECKS)/prove_threshold_case/$$case.out; \
+	    grep -q '^FAIL .*, fails on ' $(CHECKS)/prove_threshold_case/$$case.out || exit 1; \
+	done

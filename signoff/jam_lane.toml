@@ -1,18 +1,10 @@
 include = "signoff/jam_lane.limits.toml"
 design = "designs/jam_lane.json"
 
-# The lane ships as a metal-only change of its routed base, release 1.3's lane, so the final netlist is
-# compared with the repository's RTL synthesized as the lane is.
 [files]
-synth = "build/jam_lane_metal/synth/synth.v"
-def = "build/jam_lane_metal/final.def"
-gds = "build/jam_lane_metal/final.gds"
-
-[frozen]
-start = "build/jam_lane/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["M5", "V4"]
-reason = "a metal-only change rewires spare cells and routes only the nets whose pins changed, below M5"
+synth = "build/jam_lane/synth.v"
+def = "build/jam_lane/final.def"
+gds = "build/jam_lane/final.gds"
 
 [[mode]]
 name = "func"

@@ -1,16 +1,15 @@
 include = "signoff/zaratite_jam.limits.toml"
 design = "design.json"
 
-# The lane's views: the shipped lane's by default, the metal-only change of
-# the routed base that the top was built against; CI's early run points at
+# The lane's views: the routed lane's by default; CI's early run points at
 # the placed lane's with -D lane_views=build/jam_lane.
 [vars]
-lane_views = "build/jam_lane_metal/views"
+lane_views = "build/jam_lane/views"
 
 [files]
 synth = "build/zaratite_jam/synth.v"
 def = "build/zaratite_jam/final.def"
-gds = "build/zaratite_jam/shipped.gds"
+gds = "build/zaratite_jam/final.gds"
 
 [[mode]]
 name = "func"
@@ -26,7 +25,7 @@ name = "fakeram_256x64"
 [[macro]]
 name = "jam_lane"
 lef = "$lane_views/jam_lane.lef"
-gds = "build/jam_lane_metal/final.gds"
+gds = "build/jam_lane/final.gds"
 lib = { slow = "$lane_views/jam_lane_ss.lib", fast = "$lane_views/jam_lane_ff.lib", typical = "$lane_views/jam_lane_tt.lib" }
 
 [[inserted]]
