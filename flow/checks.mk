@@ -29,9 +29,7 @@ final_netlist = $(strip $(if $(call signoff_done,$(2)),$(2)/layout/final.v,\
 final_parasitics = $(strip $(if $(call signoff_done,$(2)),$(2)/parasitics/$(3).spef,\
     $(if $(filter %/placed.v,$(call final_netlist,$(1),$(2))),,$(1)/final.spef)))
 
-# The lane is read as it ships, the metal-only change of its base, once that exists.
-LANE_SHIPPED := $(if $(wildcard $(METAL)/final.odb),$(METAL),$(LANE))
-LANE_NETLIST := $(call final_netlist,$(LANE_SHIPPED),$(SIGNOFF_BUILD)/jam_lane)
+LANE_NETLIST := $(call final_netlist,$(LANE),$(SIGNOFF_BUILD)/jam_lane)
 TOP_NETLIST := $(call final_netlist,$(TOP),$(SIGNOFF_BUILD)/zaratite_jam)
 EXPORTED_NETLISTS := $(filter $(CHECKS)/%,$(LANE_NETLIST) $(TOP_NETLIST))
 
@@ -104,7 +102,7 @@ endef
 
 # $(1) mode, $(2) corner
 design_inputs = LANE_NETLIST=$(LANE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
-    LANE_SPEF=$(call final_parasitics,$(LANE_SHIPPED),$(SIGNOFF_BUILD)/jam_lane,$(2)) \
+    LANE_SPEF=$(call final_parasitics,$(LANE),$(SIGNOFF_BUILD)/jam_lane,$(2)) \
     TOP_SPEF=$(call final_parasitics,$(TOP),$(SIGNOFF_BUILD)/zaratite_jam,$(2)) \
     TOP_SDC=constraints/zaratite_jam.$(1).sdc LANE_SDC=constraints/jam_lane.$(1).sdc
 
@@ -131,7 +129,7 @@ CHANNEL_CASE := tests/cases/top_channel_wide
 
 .PHONY: flat-timing flat-timing-fails clock-figures clock-figures-fails
 
-LANE_PARASITICS_READ = $(or $(call final_parasitics,$(LANE_SHIPPED),$(SIGNOFF_BUILD)/jam_lane,CORNER),no parasitics)
+LANE_PARASITICS_READ = $(or $(call final_parasitics,$(LANE),$(SIGNOFF_BUILD)/jam_lane,CORNER),no parasitics)
 TOP_PARASITICS_READ = $(or $(call final_parasitics,$(TOP),$(SIGNOFF_BUILD)/zaratite_jam,CORNER),no parasitics)
 
 define show_inputs
@@ -293,9 +291,9 @@ TOP_LEF := $(TOP)/views/zaratite_jam.lef
 
 .PHONY: check-outline check-outline-fails
 
-check-outline: $(METAL)/final.def $(METAL)/final.gds $(METAL_VIEWS)/jam_lane.lef $(TOP)/final.def $(TOP)/final.gds $(TOP_LEF)
+check-outline: $(LANE)/final.def $(LANE)/final.gds $(LANE_VIEWS)/jam_lane.lef $(TOP)/final.def $(TOP)/final.gds $(TOP_LEF)
 	failed=0; \
-	$(OUTLINE_CHECK) --def $(METAL)/final.def --top jam_lane --gds $(METAL)/final.gds --lef $(METAL_VIEWS)/jam_lane.lef \
+	$(OUTLINE_CHECK) --def $(LANE)/final.def --top jam_lane --gds $(LANE)/final.gds --lef $(LANE_VIEWS)/jam_lane.lef \
 	    || failed=1; \
 	$(OUTLINE_CHECK) --def $(TOP)/final.def --top zaratite_jam --gds $(TOP)/final.gds --lef $(TOP_LEF) || failed=1; \
 	test $$failed -eq 0
@@ -315,20 +313,17 @@ check-outline-fails: $(LANE)/final.def $(LANE_VIEWS)/jam_lane.lef
 # its recorded place, each cluster of the settings' mix, every input on its cluster's tie of the kind's
 # polarity, no output driving a net but a tie's own, the lane's listed registers and other cells within reach
 # of a cluster, and the top's clusters in the band and the band's registers and other cells within reach of
-# one. The final lane is the shipped one, whose used spares are exempt from the tie and output rules.
-# SPARE_STAGE=placed checks the placed DEFs instead.
+# one. SPARE_STAGE=placed checks the placed DEFs instead.
 SPARE_STAGE ?= final
 SPARE_INPUTS = --settings flow/settings.tcl flow/top_settings.tcl --platform $(PLATFORM_DIR)
 SPARE_CHECK = $(PYTHON) scripts/check_spares.py $(SPARE_INPUTS)
 SPARE_CASE := tests/cases/spare_faults
 SPARE_LANE_LEF = $(if $(filter placed,$(SPARE_STAGE)),$(LANE)/jam_lane.lef,$(LANE_VIEWS)/jam_lane.lef)
-SPARE_LANE_DEF = $(if $(filter final,$(SPARE_STAGE)),$(METAL)/final.def,$(LANE)/$(SPARE_STAGE).def)
-SPARE_USED = $(if $(filter final,$(SPARE_STAGE)),--used $(METAL)/used_spares.txt)
-SPARE_DEFS = $(SPARE_LANE_DEF) $(LANE)/spares.tsv $(TOP)/$(SPARE_STAGE).def $(TOP)/spares.tsv $(SPARE_LANE_LEF)
+SPARE_DEFS = $(LANE)/$(SPARE_STAGE).def $(LANE)/spares.tsv $(TOP)/$(SPARE_STAGE).def $(TOP)/spares.tsv $(SPARE_LANE_LEF)
 
-# Shell variable level names the level. Sets def, spares and lef (with the used list for the lane) for it.
+# Shell variable level names the level. Sets def, spares and lef for it.
 define spare_level
-def=$(SPARE_LANE_DEF); spares=$(LANE)/spares.tsv; lef=($(SPARE_USED)); \
+def=$(LANE)/$(SPARE_STAGE).def; spares=$(LANE)/spares.tsv; lef=(); \
 if [ $$level = top ]; then def=$(TOP)/$(SPARE_STAGE).def; spares=$(TOP)/spares.tsv; \
     lef=(--lane-lef $(SPARE_LANE_LEF)); fi
 endef
@@ -365,35 +360,39 @@ check-spares-fails: $(SPARE_DEFS)
 
 # TRANSMIT TRACES
 # Every bench run must give the same transmit words on every lane, cycle for cycle, on the working tree's RTL
-# as on that of release 1.3, which is read from the repository's history. The config run is compared only
-# up to its threshold case, where release 1.4's rule parts the two, and the generator's check gives that cycle.
-# TRACE_FLAGS="--random-start SEED" starts the working tree's side from random values instead of zeros,
-# which a register left out of reset shows.
+# as on that of release 1.3, which is read from the repository's history. A run that holds cases whose
+# outcome changed since then is compared only up to the first of them: the tx cycle near which that case's
+# first frame leaves, as the generator's check prints it for each case (config's threshold case, where
+# release 1.4's rule parts the two). A case line must therefore come at or before the first word that a
+# release changes in its run. TRACE_FLAGS="--random-start SEED" starts the working tree's side from random
+# values instead of zeros, which a register left out of reset shows.
 TRACE_COMPARE = $(PYTHON) scripts/trace_compare.py --builds $(CHECKS)/trace_builds --jobs $(THREADS)
 TRACE_REFERENCE ?= f6af833
 TRACE_FLAGS ?=
 
-# Sets the shell variable until to the tx cycle near which the threshold case's first frame leaves.
-define threshold_cycle
-$(PYTHON) tests/cases/generate.py --check config > $(CHECKS)/trace_config.out \
-    || { cat $(CHECKS)/trace_config.out; exit 1; }; \
-until=$$(sed -n 's/^    threshold case: first frame leaves near tx cycle \([0-9]*\)$$/\1/p' $(CHECKS)/trace_config.out); \
-test -n "$$until" || { echo "FAIL trace-compare: no cycle of the threshold case in $(CHECKS)/trace_config.out"; exit 1; }
+# Sets the shell variable until to one --until option for each run for which the generator prints a case.
+define case_cycles
+$(PYTHON) tests/cases/generate.py --check > $(CHECKS)/trace_cases.out || { cat $(CHECKS)/trace_cases.out; exit 1; }; \
+until=$$(awk '/^[^ ]/ { run = $$1 } \
+    /: first frame leaves near tx cycle [0-9]+$$/ && !(run in cycle && cycle[run] <= $$NF) { cycle[run] = $$NF } \
+    END { for (run in cycle) printf " --until %s:%d", run, cycle[run] }' $(CHECKS)/trace_cases.out); \
+test -n "$$until" || { echo "FAIL trace-compare: no case in $(CHECKS)/trace_cases.out"; exit 1; }; \
+echo "runs compared up to their first case:$$until"
 endef
 
 .PHONY: trace-compare trace-compare-fails
 
 trace-compare:
 	@mkdir -p $(CHECKS)
-	$(threshold_cycle); \
-	$(TRACE_COMPARE) --reference $(TRACE_REFERENCE) --until config:$$until --work $(CHECKS)/trace $(TRACE_FLAGS)
+	$(case_cycles); \
+	$(TRACE_COMPARE) --reference $(TRACE_REFERENCE) $$until --work $(CHECKS)/trace $(TRACE_FLAGS)
 
 # Both sides run release 1.1's RTL. Bit 0 of lane 2's word at cycle 3000 of the config run is inverted in the
 # new trace, and the twins run's new trace loses its last cycle. Those two runs must fail, config on that word.
 trace-compare-fails:
 	@mkdir -p $(CHECKS)
-	$(threshold_cycle); \
-	! $(TRACE_COMPARE) --reference 476427b --work $(CHECKS)/trace_case --new-commit 476427b --until config:$$until \
+	$(case_cycles); \
+	! $(TRACE_COMPARE) --reference 476427b --work $(CHECKS)/trace_case --new-commit 476427b $$until \
 	    --alter config:2:3000 --drop twins > $(CHECKS)/trace_case.out
 	cat $(CHECKS)/trace_case.out
 	test "$$(grep -c '^PASS ' $(CHECKS)/trace_case.out)" = 10
@@ -417,71 +416,36 @@ mutant-cases:
 	$(PYTHON) scripts/mutant_cases.py --csv $(TOP_MUTANTS) --expect 30:read_queue_wrap --expect 17:write_overflow \
 	    --work $(CHECKS)/mutant_cases
 
-# THRESHOLD RULE
-# Release 1.4 clears a stage's count when its threshold is written, and the config run's last case rests on
-# that rule. The lane of release 1.3, rebuilt from its three modules in flow/eco/base, must fail that run on
-# the case's own frames and nowhere else: its output frames on lanes 1 and 3, which the generator prints,
-# and each lane's read of its stage 0 count. The generator's check also keeps the run file current.
-THRESHOLD_BASE := flow/eco/base
-THRESHOLD_WORK := $(CHECKS)/threshold_case
-
-.PHONY: threshold-case-base
-
-threshold-case-base:
-	@mkdir -p $(THRESHOLD_WORK)
-	$(PYTHON) tests/cases/generate.py --check config > $(THRESHOLD_WORK)/generated.out \
-	    || { cat $(THRESHOLD_WORK)/generated.out; exit 1; }
-	cat $(THRESHOLD_WORK)/generated.out
-	$(PYTHON) scripts/mutant_bench.py jam_lane none --base-dir $(THRESHOLD_BASE) --only test=config \
-	    --out $(THRESHOLD_WORK)/bench
-	$(PYTHON) scripts/case_failures.py --generated $(THRESHOLD_WORK)/generated.out --case "threshold case" \
-	    --log '$(THRESHOLD_WORK)/bench/test=config.log' --reads 1204 3204
-
 # PROOFS AGAINST THE RELEASE
 # Each module of the top that may change is proved by induction against its copy in release 1.1, and each
 # lane module whose file differs from release 1.2 against that copy, with the clock gate cell's latch, the
-# reset free after 4 cycles and the scan inputs at 0. The lane's modules are taken as its base is built, with
-# the three that release 1.4 changed from flow/eco/base; the threshold rule proofs below cover the change. An
-# undecided proof fails the target. In the kept cases an entry gate of the read queue, one of the parser's
-# write queue and the lane's event counter gates have lost their reset term, and the SRAM's gate opens on we
-# alone. Each must fail.
+# reset free after 4 cycles and the scan inputs at 0. An undecided proof fails the target. In the kept cases
+# an entry gate of the read queue, one of the parser's write queue and the lane's event counter gates have
+# lost their reset term, and the SRAM's gate opens on we alone. Each must fail.
 PROVE_CHANGED = $(PYTHON) scripts/prove_changed.py --parallel 2 --jobs 2
 PROVE_CASES := read-queue-reset write-queue-reset sram-gate-write lane-counter-reset
+
+# Release 1.5 changes the lane's function after a core reset, at a receive clock stop inside a copy and at a
+# duplicate's start dropped inside a copy, in the modules listed here. Their proofs against release 1.2 would
+# fail on that by design, so they are read from release 1.4 (commit 5688857), whose text holds release 1.3's
+# clock gates and none of the new function, which the bench covers. The threshold rule's three modules are
+# read from rtl/, with the threshold write held off as their proofs say.
+PROVE_BASE_COMMIT := 5688857
+PROVE_BASE_MODULES := jam_lane rx_gearbox frame_decoder frame_editor tx_scheduler
+PROVE_BASE = --base-commit $(PROVE_BASE_COMMIT) $(addprefix --base-module=,$(PROVE_BASE_MODULES))
 
 .PHONY: prove-changed prove-changed-fails
 
 prove-changed:
-	$(PROVE_CHANGED) --base-dir flow/eco/base --out $(CHECKS)/prove_changed
+	$(PROVE_CHANGED) $(PROVE_BASE) --out $(CHECKS)/prove_changed
 
 prove-changed-fails:
 	@mkdir -p $(CHECKS)/prove_case
 	for case in $(PROVE_CASES); do \
-	    ! $(PROVE_CHANGED) --base-dir flow/eco/base --case $$case --out $(CHECKS)/prove_case > $(CHECKS)/prove_case/$$case.out \
+	    ! $(PROVE_CHANGED) $(PROVE_BASE) --case $$case --out $(CHECKS)/prove_case > $(CHECKS)/prove_case/$$case.out \
 	        || exit 1; \
 	    cat $(CHECKS)/prove_case/$$case.out; \
 	    grep -q '^FAIL .*, fails on ' $(CHECKS)/prove_case/$$case.out || exit 1; \
-	done
-
-# THRESHOLD RULE PROOFS
-# The three modules that release 1.4 changes, each proved against its release 1.3 copy with no threshold
-# write: the sequencer's new input held at 0, the register bank's new output left open, and in the decision
-# block the decode between them assumed 0. In the failing cases the hold or the assumption is dropped, and the
-# counter gates lose their reset term in the register bank, alone and under the decision block's assumption.
-PROVE_THRESHOLD := trigger_sequencer lane_registers frame_decision
-PROVE_THRESHOLD_CASES := threshold-write-free threshold-decode-free lane-counter-reset decision-counter-reset
-
-.PHONY: prove-threshold prove-threshold-fails
-
-prove-threshold:
-	$(PROVE_CHANGED) --lane-release f6af833 --out $(CHECKS)/prove_threshold $(PROVE_THRESHOLD)
-
-prove-threshold-fails:
-	@mkdir -p $(CHECKS)/prove_threshold_case
-	for case in $(PROVE_THRESHOLD_CASES); do \
-	    ! $(PROVE_CHANGED) --lane-release f6af833 --case $$case --out $(CHECKS)/prove_threshold_case \
-	        > $(CHECKS)/prove_threshold_case/$$case.out || exit 1; \
-	    cat $(CHECKS)/prove_threshold_case/$$case.out; \
-	    grep -q '^FAIL .*, fails on ' $(CHECKS)/prove_threshold_case/$$case.out || exit 1; \
 	done
 
 # LANE CLOCK
