@@ -495,9 +495,8 @@ reset-readback-fails:
 # Two mutants of the frame decoder's start gate that every run passes: lane mutant 26 of release 1.3's draw,
 # whose gate opens in every cycle out of reset and stays shut in it, and the gate's enable tied to 0 in
 # lane 0. On each, every run must pass, and lane 0's frame start registers must fail their reset values and
-# nothing else. The row of mutant 26 comes from the lane's mutants.csv of a sign-off run, and a draw whose
-# row has moved stops the check.
-LANE_MUTANTS ?= $(SIGNOFF_BUILD)/jam_lane/mutants/mutants.csv
+# nothing else. Mutant 26 is kept as a case (scripts/mutant_bench.py --kept), since release 1.5's changes to
+# the lane's RTL move every row of the draw.
 START_GATE := u_lane0.u_frame_decoder.u_start_gate
 START_FAILS := $(START_GATE):frame_time_valid: $(START_GATE):start_time:
 
@@ -513,7 +512,7 @@ endef
 
 reset-readback-mutant:
 	@mkdir -p $(CHECKS)/readback_mutant $(CHECKS)/readback_tied
-	$(PYTHON) scripts/mutant_bench.py jam_lane 26 --csv $(LANE_MUTANTS) --apply-only --out $(CHECKS)/readback_mutant/apply
+	$(PYTHON) scripts/mutant_bench.py jam_lane 26 --kept --apply-only --out $(CHECKS)/readback_mutant/apply
 	$(call start_gate_case,$(CHECKS)/readback_mutant/apply/rtl,$(CHECKS)/readback_mutant)
 	$(PYTHON) scripts/enable_mutants.py --apply-only --gate $(START_GATE) --value 0 --out $(CHECKS)/readback_tied/apply
 	$(call start_gate_case,$(CHECKS)/readback_tied/apply/rtl,$(CHECKS)/readback_tied)

@@ -467,7 +467,10 @@ def actions(overrides):
     traffic.together(135)
     traffic.together(136)
     traffic.together(137, lane4=True)
+    # The read-back before the case holds the COPY_CANCELLED read that the counting rule moves.
+    first_id = run.next_id
     readback(run)
+    run.spans.append(("capture limits read-back", [0, 1], first_id, run.next_id - 1))
     duplicates_inside_copy(run, traffic)
     run.end_ns = latest(run) + 200.0
     return run
