@@ -954,10 +954,15 @@ def errors(overrides):
 
     # loss of lock in the middle of a frame, plain on lanes 0 and 2 and under a duplicate
     # on lanes 1 and 3 (R3, C4)
+    # Block lock's windows count from the lock taken at start-up, which release 1.5's lane takes before the
+    # core reset ends, so the bad header that loses lock can fall at another block: the span marks where the
+    # transmit words of the two releases part.
     quiet_until(run, latest(run) + 100.0)
+    first_id = run.next_id
     for lane in run.lanes:
         lane.bad_header(frame_block(lane, 1500, sc.MIN_GAP, 700 + 100 * lane.index), 40)
         traffic.send(lane, 1500, body(lane.index, duplicate if lane.index % 2 else {}))
+    run.spans.append(("loss of lock", [0, 1, 2, 3], first_id, run.next_id - 1))
     quiet_until(run, latest(run) + 2700.0)
     traffic.together(100)
     traffic.together(120, duplicate)
@@ -1728,9 +1733,12 @@ def twins(overrides):
     run.flags |= sc.RUN_TWIN_LANES
     twin_lanes = TwinLanes(run, overrides, 15)
 
-    # start-up lock
+    # start-up lock. Release 1.5's lane keeps the lock that it takes before the core reset ends, so frames
+    # that release 1.3's lost at start-up leave: the span marks where the transmit words of the two part.
     quiet_until(run, run.reset_release_ns + 200.0)
+    first_id = run.next_id
     twin_lanes.traffic(run.reset_release_ns + 2600.0, (True, True))
+    run.spans.append(("start-up", [0, 1, 2, 3], first_id, run.next_id - 1))
 
     # each pair in turn takes a receive reset while the other carries on
     for pair, offset in ((1, 22), (0, 45)):
