@@ -80,15 +80,17 @@ foreach {clock instance insertion skew} {
 
 # SRAM CLOCK PINS
 # Each SRAM's clock pin against the mean core_clk arrival at the registers of the lane that reads it, both
-# late. The offsets put every SRAM's clock pin about 85 ps ahead of the latest register at SS, so that the
-# skew over all of core_clk's sinks stays within 100 ps, the read paths keep about 130 ps and the SRAMs'
-# input hold at FF keeps its margin. The layout trims each SRAM's gate against both corners at once, and
-# holds it within 5 ps of its offset at SS and 6 ps at FF.
+# late. The layout puts every SRAM's clock pin about 85 ps ahead of the latest register at SS, level with
+# the earliest registers, so that the skew over all of core_clk's sinks is about that of the registers,
+# while the read paths keep over 100 ps and the SRAMs' inputs their hold at FF (117 ps and 28 ps at the
+# layout's global route). The offsets below are release 1.5's, read on sign-off's extraction in the record
+# runs of its layouts; the layout's trim sets each within a few ps of them (flow/eco/zaratite_jam.tcl), and
+# the check holds each within 5 ps at SS and 6 ps at FF.
 set sram_reference {
-  SS {u_dup_buffer0 -65.0 u_dup_buffer1 -44.0 u_dup_buffer2 -44.0 u_dup_buffer3 -65.0
-      u_template_store0 -65.0 u_template_store1 -44.0 u_template_store2 -44.0 u_template_store3 -65.0}
-  FF {u_dup_buffer0 -47.0 u_dup_buffer1 -30.7 u_dup_buffer2 -29.8 u_dup_buffer3 -47.2
-      u_template_store0 -44.2 u_template_store1 -36.5 u_template_store2 -30.3 u_template_store3 -46.8}
+  SS {u_dup_buffer0 -70.0 u_dup_buffer1 -41.0 u_dup_buffer2 -38.0 u_dup_buffer3 -62.6
+      u_template_store0 -69.3 u_template_store1 -39.8 u_template_store2 -36.5 u_template_store3 -66.6}
+  FF {u_dup_buffer0 -48.8 u_dup_buffer1 -29.8 u_dup_buffer2 -30.5 u_dup_buffer3 -50.9
+      u_template_store0 -48.2 u_template_store1 -33.5 u_template_store2 -30.3 u_template_store3 -50.5}
 }
 foreach kind $sram_kinds {
   foreach lane $lanes {
