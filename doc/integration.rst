@@ -399,15 +399,8 @@ Each holds the level's LEF, its Liberty views of both modes at SS, TT and FF,
 the GDS, netlist, SPEF and both SDCs. From release 1.3 each also holds a list
 of its spare cells.
 
-From release 1.4 the lane's folder holds the lane that ships, the metal-only
-change of release 1.3's routed lane, with its change note
-(``jam_lane.change.txt``): the spares used, with their places in each of the
-four lane instances, the nets routed again, the masks that change (M1 to M4
-and V1 to V3) and the spares left in each cluster. The spare lists mark the
-used spares with the tie ``used``, since their inputs and outputs now belong
-to the function. The top's folder holds the chip's GDS with the shipped lane
-in all four places, and its Liberty views are written with the shipped
-lane's. The top's layout, and so its DEF, SPEF and SDCs, are release 1.3's.
+Both levels are laid out from the repository's RTL. The lane's folder holds
+the routed lane, and the top's the top's GDS with the lane in all four places.
 
 .. list-table::
    :header-rows: 1

@@ -604,24 +604,6 @@ side nearer the lane pin that they meet, so that no chain crosses the band.
 The clocks, resets, mode pins and the top's own scan ports are on the band's
 edges.
 
-Metal-only change of the lane
------------------------------
-
-Release 1.4's lane is release 1.3's routed lane with the threshold rule
-added in metal alone. The base is built from 1.3's text of the three modules
-that the rule changed (the decision block, the register bank and the
-sequencer), and its layout equals 1.3's. The repository's RTL is synthesized
-as the lane is, and the patch is found register by register: the 64 count
-bits of the four stages each get a synchronous clear from their stage's
-registered threshold-write decode, which no lane input reaches. Each patch
-gate takes the nearest free spare of a usable kind, and a gate with more
-than 16 loads drives them through a cluster's BUFx4. Only the nets whose
-pins changed are routed again, on M1 to M4, with every other net held, so
-the masks of M5 and above, where the straps and clock trunks run, stay as
-they are. No cell is added, removed, resized or moved, and nothing is
-repaired. The top is built against the base's views, its layout equals
-1.3's, and the chip's GDS takes the shipped lane in all four places.
-
 Power grid
 ----------
 
