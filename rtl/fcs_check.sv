@@ -105,20 +105,34 @@ module fcs_check #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
+    end else begin
+      word_valid <= input_valid;
+    end
+  end
+
+  // The word stage loads only with a word.
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (input_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (!rst_n) begin
       word_first <= 1'b0;
       word_last <= 1'b0;
       word_bytes <= '0;
       word_part <= '0;
       word_tag <= '0;
     end else begin
-      word_valid <= input_valid;
-      if (input_valid) begin
-        word_first <= input_first;
-        word_last <= input_last;
-        word_bytes <= input_bytes;
-        word_part <= data_part;
-        word_tag <= input_tag;
-      end
+      word_first <= input_first;
+      word_last <= input_last;
+      word_bytes <= input_bytes;
+      word_part <= data_part;
+      word_tag <= input_tag;
     end
   end
 
@@ -143,15 +157,29 @@ module fcs_check #(
   logic [TAG_WIDTH-1:0] check_tag;
   logic                 check_clk;
 
+  logic state_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= INITIAL;
       check_valid <= 1'b0;
     end else begin
       check_valid <= word_valid & word_last;
-      if (word_valid) begin
-        state <= state_next;
-      end
+    end
+  end
+
+  // The register steps only with a word.
+  clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (word_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
+    if (!rst_n) begin
+      state <= INITIAL;
+    end else begin
+      state <= state_next;
     end
   end
 

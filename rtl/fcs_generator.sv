@@ -83,6 +83,25 @@ module fcs_generator #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
+      word_side <= '0;
+    end else begin
+      word_valid <= in_valid;
+      word_side <= in_side;
+    end
+  end
+
+  // The word stage loads only with a word.
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (in_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (!rst_n) begin
       word_first <= 1'b0;
       word_last <= 1'b0;
       word_short <= 1'b0;
@@ -90,19 +109,14 @@ module fcs_generator #(
       word_invert <= 1'b0;
       word_part <= '0;
       word_partial <= '0;
-      word_side <= '0;
     end else begin
-      word_valid <= in_valid;
-      word_side <= in_side;
-      if (in_valid) begin
-        word_first <= in_first;
-        word_last <= in_last;
-        word_short <= (short_bytes != 2'd0);
-        word_quads <= in_last ? in_bytes[3:2] : 2'd2;
-        word_invert <= in_invert;
-        word_part <= data_part;
-        word_partial <= state_partial;
-      end
+      word_first <= in_first;
+      word_last <= in_last;
+      word_short <= (short_bytes != 2'd0);
+      word_quads <= in_last ? in_bytes[3:2] : 2'd2;
+      word_invert <= in_invert;
+      word_part <= data_part;
+      word_partial <= state_partial;
     end
   end
 
@@ -138,15 +152,29 @@ module fcs_generator #(
 
   logic fcs_clk;
 
+  logic state_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= INITIAL;
       out_side <= '0;
     end else begin
       out_side <= word_side;
-      if (word_valid) begin
-        state <= state_next;
-      end
+    end
+  end
+
+  // The register steps only with a word.
+  clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (word_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
+    if (!rst_n) begin
+      state <= INITIAL;
+    end else begin
+      state <= state_next;
     end
   end
 

@@ -86,11 +86,11 @@ module frame_editor #(
   output logic        slot_moved
 );
 
-  localparam logic [2:0] ACTION_PASS = 3'd0;
   localparam logic [2:0] ACTION_DROP = 3'd1;
   localparam logic [2:0] ACTION_TRUNCATE = 3'd2;
   localparam logic [2:0] ACTION_DUPLICATE = 3'd3;
   localparam logic [2:0] ACTION_REPLACE = 3'd4;
+  localparam logic [2:0] ACTION_REFUSED = 3'd5;        // a duplicate refused while a copy is read: passes
 
   localparam logic [1:0] KIND_START = 2'd0;
   localparam logic [1:0] KIND_WORD = 2'd1;
@@ -133,13 +133,12 @@ module frame_editor #(
 
   // DECISION AND FCS QUEUES
   // Sixteen places each: a frame holds at least two delay line entries.
-  logic [15:0][4:0] decision_queue;
+  logic [15:0][3:0] decision_queue;
   logic [4:0]       decision_write;
   logic [4:0]       decision_read;
   logic             decision_ready;
   logic [2:0]       decision_action;
   logic             decision_unsettled;
-  logic             decision_refused;
   logic             decision_pop;
 
   logic [15:0]      fcs_queue;
@@ -160,11 +159,11 @@ module frame_editor #(
 
   assign dec_unsettled = ~rx_ref_valid | ~tx_ref_valid;
   assign duplicate_refused = dec_valid & (dec_action == ACTION_DUPLICATE) & copy_busy;
-  assign dec_action_taken = duplicate_refused ? ACTION_PASS : dec_action;
+  assign dec_action_taken = duplicate_refused ? ACTION_REFUSED : dec_action;
   assign decision_waiting = (decision_write != decision_read);
   assign decision_ready = decision_waiting | dec_valid;
-  assign {decision_unsettled, decision_refused, decision_action} =
-      decision_waiting ? decision_queue[decision_read[3:0]] : {dec_unsettled, duplicate_refused, dec_action_taken};
+  assign {decision_unsettled, decision_action} = decision_waiting ? decision_queue[decision_read[3:0]]
+                                                                  : {dec_unsettled, dec_action_taken};
   assign fcs_ready = (fcs_write != fcs_read);
   assign fcs_head_bad = fcs_queue[fcs_read[3:0]];
 
@@ -178,7 +177,7 @@ module frame_editor #(
       fcs_read <= '0;
     end else begin
       if (dec_valid & ~(decision_pop & ~decision_waiting)) begin
-        decision_queue[decision_write[3:0]] <= {dec_unsettled, duplicate_refused, dec_action_taken};
+        decision_queue[decision_write[3:0]] <= {dec_unsettled, dec_action_taken};
         decision_write <= decision_write + 5'd1;
       end
       if (decision_pop & decision_waiting) begin
@@ -272,7 +271,8 @@ module frame_editor #(
   logic        reader_active;
   logic        reader_template;
   logic        reader_start_pending;  // copy start not yet sent
-  logic [13:0] reader_slot;
+  logic [7:0]  reader_slot;
+  logic        reader_passed;         // the copy's slot had passed when it was set up
   logic        reader_lane4;
   logic [8:0]  reader_next;           // next word to issue
   logic [8:0]  reader_words;
@@ -447,7 +447,7 @@ module frame_editor #(
           pop = 1'b1;
           consumer_emit = 1'b1;
           consumer_kind = KIND_START;
-          event_copy_refused = decision_refused;
+          event_copy_refused = (decision_action == ACTION_REFUSED);
           if (gap_violation) begin
             consumer_slot = moved_slot;
             frame_char_next = {moved_slot, 2'b00};
@@ -662,8 +662,7 @@ module frame_editor #(
   logic        emit_last;
   logic        emit_lane4;
   logic [1:0]  reserved_blocks;
-  logic [13:0] emit_slot;
-  logic signed [13:0] emit_lead;
+  logic signed [13:0] consumer_lead;
   logic        start_passed;
   logic [7:0]  passed_slot;
 
@@ -681,10 +680,11 @@ module frame_editor #(
 
   // A start whose slot has already left the pins, however late, goes out
   // eight blocks behind the reference slot instead, so that the scheduler
-  // takes it as late, drops its frame and counts it.
-  assign emit_slot = reader_emit ? reader_slot : consumer_slot;
-  assign emit_lead = signed'(emit_slot - reference_slot);
-  assign start_passed = (emit_kind == KIND_START) & tx_ref_valid & (emit_lead < 14'sd0);
+  // takes it as late, drops its frame and counts it. A copy's slot is
+  // judged when the copy is set up, a few cycles before its start leaves.
+  assign consumer_lead = signed'(consumer_slot - reference_slot);
+  assign start_passed = (emit_kind == KIND_START)
+                      & (reader_emit ? reader_passed : tx_ref_valid & (consumer_lead < 14'sd0));
   assign passed_slot = reference_slot[7:0] - 8'd16;
 
   always_ff @(posedge clk) begin
@@ -707,7 +707,7 @@ module frame_editor #(
       out_lane4 <= emit_lane4;
       if (reader_emit) begin
         out_kind <= reader_kind;
-        out_slot <= start_passed ? passed_slot : reader_slot[7:0];
+        out_slot <= start_passed ? passed_slot : reader_slot;
         out_data <= reader_data;
         out_bytes <= reader_bytes;
         out_first <= reader_first;
@@ -771,6 +771,10 @@ module frame_editor #(
 
   assign ending_char = ending_base + {12'd0, ending_bytes};
   assign copy_char = (ending_char + 16'd9) & 16'hFFFC;
+  logic copy_passed;
+  logic signed [13:0] copy_lead;
+  assign copy_lead = signed'(copy_char[15:2] - reference_slot);
+  assign copy_passed = tx_ref_valid & (copy_lead < 14'sd0);
   // The copy ends four characters of FCS after its data
   assign copy_end = copy_char + 16'd4 + {2'd0, ending_words, 3'd0} + {12'd0, ending_bytes};
 
@@ -870,6 +874,7 @@ module frame_editor #(
       reader_template <= 1'b0;
       reader_start_pending <= 1'b0;
       reader_slot <= '0;
+      reader_passed <= 1'b0;
       reader_lane4 <= 1'b0;
       reader_next <= '0;
       reader_words <= '0;
@@ -903,7 +908,8 @@ module frame_editor #(
         reader_active <= 1'b1;
         reader_template <= 1'b0;
         reader_start_pending <= 1'b1;
-        reader_slot <= copy_char[15:2];
+        reader_slot <= copy_char[9:2];
+        reader_passed <= copy_passed;
         reader_lane4 <= copy_char[2];
         reader_next <= '0;
         reader_words <= ending_words[8:0];
@@ -913,7 +919,8 @@ module frame_editor #(
         reader_active <= 1'b1;
         reader_template <= 1'b1;
         reader_start_pending <= 1'b0;
-        reader_slot <= frame_char_next[15:2];
+        reader_slot <= frame_char_next[9:2];
+        reader_passed <= 1'b0;
         reader_lane4 <= frame_lane4_next;
         reader_next <= '0;
         reader_words <= 9'((template_length + 12'd7) >> 3);
