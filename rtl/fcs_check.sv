@@ -157,29 +157,15 @@ module fcs_check #(
   logic [TAG_WIDTH-1:0] check_tag;
   logic                 check_clk;
 
-  logic state_clk;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      state <= INITIAL;
       check_valid <= 1'b0;
     end else begin
       check_valid <= word_valid & word_last;
-    end
-  end
-
-  // The register steps only with a word.
-  clock_gate u_state_gate (
-    .clk         (clk),
-    .enable      (word_valid | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (state_clk)
-  );
-
-  always_ff @(posedge state_clk) begin
-    if (!rst_n) begin
-      state <= INITIAL;
-    end else begin
-      state <= state_next;
+      if (word_valid) begin
+        state <= state_next;
+      end
     end
   end
 

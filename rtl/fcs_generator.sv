@@ -152,29 +152,15 @@ module fcs_generator #(
 
   logic fcs_clk;
 
-  logic state_clk;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      state <= INITIAL;
       out_side <= '0;
     end else begin
       out_side <= word_side;
-    end
-  end
-
-  // The register steps only with a word.
-  clock_gate u_state_gate (
-    .clk         (clk),
-    .enable      (word_valid | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (state_clk)
-  );
-
-  always_ff @(posedge state_clk) begin
-    if (!rst_n) begin
-      state <= INITIAL;
-    end else begin
-      state <= state_next;
+      if (word_valid) begin
+        state <= state_next;
+      end
     end
   end
 

@@ -326,7 +326,7 @@ module frame_editor #(
   // CONSUMER OF THE DELAY LINE
   logic        consumer_emit;
   logic [1:0]  consumer_kind;
-  logic [13:0] consumer_slot;
+  logic [7:0]  consumer_slot;
   logic [3:0]  consumer_bytes;
   logic        consumer_last;
   logic        consumer_invert;
@@ -396,7 +396,7 @@ module frame_editor #(
     fcs_pop = 1'b0;
     consumer_emit = 1'b0;
     consumer_kind = KIND_WORD;
-    consumer_slot = head_slot;
+    consumer_slot = head_slot[7:0];
     consumer_bytes = 4'd8;
     consumer_last = 1'b0;
     consumer_invert = 1'b0;
@@ -449,7 +449,7 @@ module frame_editor #(
           consumer_kind = KIND_START;
           event_copy_refused = (decision_action == ACTION_REFUSED);
           if (gap_violation) begin
-            consumer_slot = moved_slot;
+            consumer_slot = moved_slot[7:0];
             frame_char_next = {moved_slot, 2'b00};
             frame_lane4_next = moved_slot[0];
             event_slot_moved = 1'b1;
@@ -662,7 +662,6 @@ module frame_editor #(
   logic        emit_last;
   logic        emit_lane4;
   logic [1:0]  reserved_blocks;
-  logic signed [13:0] consumer_lead;
   logic        start_passed;
   logic [7:0]  passed_slot;
 
@@ -678,13 +677,12 @@ module frame_editor #(
   // Reads count their blocks when issued, the rest when they go out
   assign reserved_blocks = reader_issue ? issue_blocks : 2'd0;
 
-  // A start whose slot has already left the pins, however late, goes out
-  // eight blocks behind the reference slot instead, so that the scheduler
-  // takes it as late, drops its frame and counts it. A copy's slot is
-  // judged when the copy is set up, a few cycles before its start leaves.
-  assign consumer_lead = signed'(consumer_slot - reference_slot);
-  assign start_passed = (emit_kind == KIND_START)
-                      & (reader_emit ? reader_passed : tx_ref_valid & (consumer_lead < 14'sd0));
+  // A copy whose slot has already left the pins when the copy is set up, a
+  // few cycles before its start leaves, however late, goes out eight blocks
+  // behind the reference slot instead, so that the scheduler takes it as
+  // late, drops it and counts it. A frame's own start waits at most for a
+  // copy or template to be read, and the gap rule then drops it.
+  assign start_passed = (emit_kind == KIND_START) & reader_emit & reader_passed;
   assign passed_slot = reference_slot[7:0] - 8'd16;
 
   always_ff @(posedge clk) begin
@@ -717,7 +715,7 @@ module frame_editor #(
         out_error_high <= 1'b0;
       end else if (consumer_emit) begin
         out_kind <= consumer_kind;
-        out_slot <= start_passed ? passed_slot : consumer_slot[7:0];
+        out_slot <= consumer_slot;
         out_data <= head_data;
         out_bytes <= consumer_bytes;
         out_first <= (word_count == 11'd0);

@@ -17,7 +17,7 @@ PROBE = ROOT / "tb" / "reset_value_probe.sv"
 RUNS = ["test=reset_core", "test=reset_tx", "test=reset_rx", "test=reset_readback"]
 
 # GATED REGISTERS
-# The registers behind each clock gate that the lane gained in release 1.3. Every one of them resets to zero,
+# The registers behind each clock gate that the lane gained in releases 1.3 and 1.5. Every one of them resets to zero,
 # and must hold zero in every cycle of its module's reset, in every reset run. A {name} in the pattern
 # matches a generate index, and {expression} in a register's name is worked out from it.
 LANE = "u_lane{lane:[0-3]}"
@@ -26,6 +26,9 @@ REGISTERS = [
     (LANE + ".u_frame_decision.g_matcher[{match}].u_matcher.u_count_gate", ["hit_count"]),
     (LANE + ".u_fcs_check.u_input_gate", ["input_first", "input_last", "input_bytes", "input_data", "input_tag"]),
     (LANE + ".u_fcs_check.u_check_gate", ["check_state", "check_bytes", "check_tag"]),
+    (LANE + ".u_fcs_check.u_word_gate", ["word_first", "word_last", "word_bytes", "word_part", "word_tag"]),
+    (LANE + ".u_fcs_generator.u_word_gate",
+     ["word_first", "word_last", "word_short", "word_quads", "word_invert", "word_part", "word_partial"]),
     (LANE + ".u_fcs_generator.u_fcs_gate", ["out_fcs"]),
     (LANE + ".u_frame_decoder.u_start_gate", ["frame_time_valid", "start_time"]),
     (LANE + ".u_frame_decoder.u_zero_gate", ["zero_last", "zero_data", "zero_bytes", "zero_tag"]),
