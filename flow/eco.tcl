@@ -124,9 +124,25 @@ for {set round 1} {$round <= 3} {incr round} {
     rewired $rewired; nets rerouted [dict size $touched]"
   puts $report $line
   puts "eco: $line"
+  # A repair that tries a change and takes it back can leave the nets it
+  # touched without their wires, and no cell then reads as changed.
+  set unwired {}
   if {$changed == 0} {
-    global_route -end_incremental
-    break
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial] && [$net getWire] eq "NULL"
+          && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        dict set touched [$net getName] $net
+        lappend unwired [$net getName]
+      }
+    }
+    if {[llength $unwired] == 0} {
+      global_route -end_incremental
+      break
+    }
+    set line "round $round: [llength $unwired] nets without wires after the repair, routed again: [join $unwired { }]"
+    puts $report $line
+    puts "eco: $line"
+    incr total [llength $unwired]
   }
   incr total $changed
 
