@@ -51,14 +51,15 @@ set fishbone_sram_gates {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R I
 # clock pin, late: where the tree puts each SRAM before the ECO stage's trim (flow/eco/zaratite_jam.tcl),
 # about 85 ps ahead of the latest core_clk register over both levels
 set fishbone_sram_offsets {
-  u_dup_buffer0 202.1 u_dup_buffer1 209.6 u_dup_buffer2 209.2 u_dup_buffer3 196.6
-  u_template_store0 201.5 u_template_store1 215.0 u_template_store2 210.0 u_template_store3 194.9
+  u_dup_buffer0 215.4 u_dup_buffer1 222.9 u_dup_buffer2 222.5 u_dup_buffer3 209.9
+  u_template_store0 214.8 u_template_store1 228.3 u_template_store2 223.3 u_template_store3 208.2
 }
 set fishbone_spacing *2                 ;# feed, trunk and lane ribs
 # The top's registers are balanced to a lane's pin plus lane_clock_mean, derated: the routed lane's mean
-# register arrival at SS behind its pin (make lane-clock, 281.7 ps on this release's lane) less the 44.6 ps by
-# which the top's registers have led it since release 1.1 (276.6 and 232 ps on release 1.2's lane)
-set lane_clock_mean 237.1               ;# ps
+# register arrival at SS behind its pin (make lane-clock, 281.7 ps on release 1.3's lane, 13.3 ps more by the
+# lane ECO stage's timing on release 1.5's) less the 44.6 ps by which the top's registers have led it since
+# release 1.1 (276.6 and 232 ps on release 1.2's lane)
+set lane_clock_mean 250.4               ;# ps
 set useful_skew_limit 60                ;# ps, keeps every register within 100 ps over all levels
 set useful_skew_margin 50               ;# ps left on the paths that a skewed register starts
 set useful_skew_stage 25                ;# ps, a delay stage before a few clock pins at SS

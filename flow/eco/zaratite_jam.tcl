@@ -15,14 +15,14 @@
 # of it at FF, the ratio of the trim's stages between the corners.
 source $::env(FLOW_DIR)/top_fishbone.tcl
 set sram_targets {
-  u_dup_buffer0     {ss_func 207.6 ff_func 104.2}
-  u_dup_buffer1     {ss_func 215.3 ff_func 112.9}
-  u_dup_buffer2     {ss_func 219.2 ff_func 116.0}
-  u_dup_buffer3     {ss_func 208.7 ff_func 104.5}
-  u_template_store0 {ss_func 207.5 ff_func 107.0}
-  u_template_store1 {ss_func 219.2 ff_func 109.3}
-  u_template_store2 {ss_func 218.6 ff_func 115.2}
-  u_template_store3 {ss_func 208.3 ff_func 104.7}
+  u_dup_buffer0     {ss_func 220.9 ff_func 109.5}
+  u_dup_buffer1     {ss_func 228.6 ff_func 118.2}
+  u_dup_buffer2     {ss_func 232.5 ff_func 121.3}
+  u_dup_buffer3     {ss_func 222.0 ff_func 109.8}
+  u_template_store0 {ss_func 220.8 ff_func 112.3}
+  u_template_store1 {ss_func 232.5 ff_func 114.6}
+  u_template_store2 {ss_func 231.9 ff_func 120.5}
+  u_template_store3 {ss_func 221.6 ff_func 110.0}
 }
 # The clock figures' bounds at each corner weigh the two errors. A gate size
 # or a plain stage moves SS and FF in a ratio of its own, so the trim also
