@@ -80,17 +80,18 @@ foreach {clock instance insertion skew} {
 
 # SRAM CLOCK PINS
 # Each SRAM's clock pin against the mean core_clk arrival at the registers of the lane that reads it, both
-# late. The layout puts every SRAM's clock pin about 85 ps ahead of the latest register at SS, level with
-# the earliest registers, so that the skew over all of core_clk's sinks is about that of the registers,
-# while the read paths keep over 100 ps and the SRAMs' inputs their hold at FF (117 ps and 28 ps at the
-# layout's global route). The offsets below are release 1.5's, read on sign-off's extraction in the record
-# runs of its layouts; the layout's trim sets each within a few ps of them (flow/eco/zaratite_jam.tcl), and
-# the check holds each within 5 ps at SS and 6 ps at FF.
+# late. The layout puts every SRAM's clock pin about 75 ps ahead of the latest register at SS, with the
+# earliest registers, so that the skew over all of core_clk's sinks is about that of the registers, while the
+# read paths keep over 100 ps and the SRAMs' inputs their hold at FF. The offsets below are release 1.5's:
+# the flow's extraction of its final layouts, moved by the difference between the flow's and sign-off's
+# extraction of each offset on its first layouts (-2.8 to +2.7 ps at SS, -3.5 to +1.1 ps at FF). The
+# layout's trim sets each within a few ps of them (flow/eco/zaratite_jam.tcl), and the check holds each
+# within 5 ps at SS and 6 ps at FF.
 set sram_reference {
-  SS {u_dup_buffer0 -70.0 u_dup_buffer1 -41.0 u_dup_buffer2 -38.0 u_dup_buffer3 -62.6
-      u_template_store0 -69.3 u_template_store1 -39.8 u_template_store2 -36.5 u_template_store3 -66.6}
-  FF {u_dup_buffer0 -48.8 u_dup_buffer1 -29.8 u_dup_buffer2 -30.5 u_dup_buffer3 -50.9
-      u_template_store0 -48.2 u_template_store1 -33.5 u_template_store2 -30.3 u_template_store3 -50.5}
+  SS {u_dup_buffer0 -65.7 u_dup_buffer1 -41.3 u_dup_buffer2 -36.6 u_dup_buffer3 -57.5
+      u_template_store0 -63.0 u_template_store1 -40.0 u_template_store2 -39.1 u_template_store3 -60.6}
+  FF {u_dup_buffer0 -49.8 u_dup_buffer1 -33.3 u_dup_buffer2 -28.0 u_dup_buffer3 -49.1
+      u_template_store0 -46.6 u_template_store1 -35.3 u_template_store2 -29.4 u_template_store3 -48.1}
 }
 foreach kind $sram_kinds {
   foreach lane $lanes {
