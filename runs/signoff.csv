@@ -2,19 +2,19 @@ name,figure,value
 jam_lane,bench_blocks_per_cycle,0.3907
 jam_lane,bench_lane_mismatch_ns,1.36
 jam_lane,bench_latency_ns,98.361
-jam_lane,cell_area_um2,6778.27
+jam_lane,cell_area_um2,6783.52
 jam_lane,core_area_um2,10746
 jam_lane,die_area_um2,11045.1
 jam_lane,excepted_endpoints,2094
 jam_lane,exceptions,63
-jam_lane,hold_slack_ns,0.005579
+jam_lane,hold_slack_ns,0.009634
 jam_lane,max_delays_ns,1.05
 jam_lane,period_ns,1
-jam_lane,power_mw,9.4934
-jam_lane,setup_slack_ns,0.034372
-jam_lane,synth_cells,32721
-jam_lane,timed_endpoints,41431
-jam_lane,wire_length_um,226185
+jam_lane,power_mw,9.515
+jam_lane,setup_slack_ns,0.040822
+jam_lane,synth_cells,32631
+jam_lane,timed_endpoints,41351
+jam_lane,wire_length_um,229983
 zaratite_jam,bench_blocks_per_cycle,0.3907
 zaratite_jam,bench_lane_mismatch_ns,1.36
 zaratite_jam,bench_latency_ns,98.361
