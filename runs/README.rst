@@ -580,3 +580,49 @@ register groups); the lane's RTL is unchanged.
      - 0 router markers
      - 70.16 mW
      - ``release.rst``
+   * - ``signoff run --record``, lane, build folder, first layout
+     - f66ec76 tree at 55bbe20 RTL
+     - jam_lane
+     - SIGNOFF FAIL: slack (hold -1.5 ps at FF, one scan input), mutants
+       OPEN (25 of 30)
+     - +0.034
+     - 0
+     - -0.002
+     - 0
+     - 0 router markers
+     - 9.49 mW, 32,721 cells
+     - ``release_1_5.rst``
+   * - ``signoff run --record``, lane, after the scan input hold pad
+     - 07bf763
+     - jam_lane
+     - SIGNOFF OPEN: mutants (25 of 30), 26 checks PASS
+     - +0.034
+     - 0
+     - +0.006
+     - 0
+     - 0 router markers
+     - 9.49 mW; floorplan check 58.08%, FAIL
+     - ``release_1_5.rst``
+   * - ``signoff run --record``, top, on that lane
+     - 07bf763
+     - zaratite_jam
+     - SIGNOFF OPEN: levels on the lane's verdict, 28 checks PASS; core_clk
+       skew over every sink 88.9 ps
+     - +0.019
+     - 0
+     - +0.013
+     - 0
+     - 0 router markers
+     - 69.83 mW
+     - ``release_1_5.rst``
+   * - ``signoff run --record``, lane, final layout
+     - 77d0215
+     - jam_lane
+     - SIGNOFF OPEN: mutants (25 of 30), 26 checks PASS
+     - +0.041
+     - 0
+     - +0.010
+     - 0
+     - 0 router markers
+     - 9.52 mW, 32,631 cells; floorplan check 57.95%
+     - ``release_1_5.rst``
