@@ -51,33 +51,21 @@ rx count spread between lanes           27.4          21.5          100
 The spread compares the lanes' mean count flights from the ``rx_clkN`` pin to
 the synchronizer, 352.6, 327.8, 325.9 and 353.3 ps for lanes 0 to 3 at SS
 (359.9, 324.4, 326.8 and 355.0 ps in release 1.1). The top holds each count
-bus to 420 ps from the lane's clock pin, so that the outer lanes' flights
-stay near the inner ones'.
+bus to 440 ps from the lane's clock pin (420 ps before release 1.5), so that
+the outer lanes' flights stay near the inner ones'.
 
 SRAM clock pins
 ---------------
 
 Each SRAM's clock pin against the mean ``core_clk`` arrival of its lane's
-registers, both late, and release 1.1's offset (ps). Since release 1.2 each
-SRAM is clocked through its own clock gate, and the layout trims each gate to
-keep 1.1's offset at SS and FF; the clock figures hold it within 5 ps at SS
-and 6 ps at FF.
+registers, both late, and the offset that the clock figures hold it to (ps),
+in release 1.5's release run. Since release 1.2 each SRAM is clocked through
+its own clock gate, and the layout trims each gate at SS and FF. Since release
+1.5 the SRAM pins count in the ``core_clk`` skew over all levels, and sit with
+the top's earliest registers; the clock figures hold each within 5 ps of its
+offset at SS and 6 ps at FF.
 
-=====================  ================  ================
-SRAM                   SS (1.1)          FF (1.1)
-=====================  ================  ================
-``u_dup_buffer0``      -107.5 (-107.8)   -67.8 (-63.6)
-``u_dup_buffer1``      -63.7 (-67.9)     -43.6 (-40.3)
-``u_dup_buffer2``      -84.4 (-87.1)     -49.7 (-49.4)
-``u_dup_buffer3``      -107.1 (-104.9)   -75.9 (-71.7)
-``u_template_store0``  -105.1 (-107.0)   -66.3 (-62.8)
-``u_template_store1``  -64.0 (-67.1)     -43.4 (-39.5)
-``u_template_store2``  -85.5 (-85.8)     -50.7 (-48.2)
-``u_template_store3``  -105.3 (-104.4)   -71.0 (-71.3)
-=====================  ================  ================
-
-The largest change is 4.2 ps, at SS (``u_dup_buffer1``) and at FF
-(``u_dup_buffer0`` and ``u_dup_buffer3``).
+{SRAMTABLE}
 
 Latency
 -------

@@ -171,9 +171,11 @@ to settle.
 Clocks
 ------
 
-Insertion is the latest arrival of a rising edge at any register, and skew the
-spread of those arrivals, each from the block's clock pin with the 5% derates.
-They come from ``make clock-figures`` on the routed layouts.
+Insertion is the latest arrival of a rising edge at any register, and for
+``core_clk`` at any SRAM clock pin too, and skew the spread of those
+arrivals, each from the block's clock pin with the 5% derates. They come from
+``make clock-figures`` on the routed layouts of release 1.5, in its release
+run.
 
 .. list-table::
    :header-rows: 1
@@ -187,21 +189,26 @@ They come from ``make clock-figures`` on the routed layouts.
    * - ``core_clk``
      - 1.000 ns, 10 ns
      - every lane, the SRAMs, the top's registers
-     - 377.7 to 473.3, 95.6
-     - 227.0 to 293.8, 66.8
+     - {CORE_SS}
+     - {CORE_FF}
      - setup 30, hold 10
    * - ``tx_clk``
      - 2.482 ns, 10 ns
      - every lane and the top's replica
-     - 275.3 to 290.6, 15.3
-     - 150.8 to 161.9, 11.2
+     - {TX_SS}
+     - {TX_FF}
      - setup 75, hold 10
    * - ``rx_clk0`` to ``rx_clk3``
      - 2.482 ns, 10 ns
      - lane N and its count synchronizer in the top
-     - 152.5 to 165.4, 12.1
-     - 80.2 to 89.8, 9.2
+     - {RX_SS}
+     - {RX_FF}
      - setup 75, hold 10
+
+The eight SRAM clock pins are among ``core_clk``'s sinks: they arrive at
+{SRAM_SS} ps at SS and {SRAM_FF} ps at FF, each {SRAM_OFF} ps ahead of the mean
+arrival at its lane's registers at SS, level with the top's earliest
+registers.
 
 The mean arrival at the top's port registers, which the scan budgets count
 from, is 356.0 ps for ``core_clk`` and 259.4 ps for ``tx_clk`` at SS, and
@@ -380,9 +387,9 @@ estimates:
 
 Since release 1.2 each SRAM is clocked through a clock gate of its own,
 which opens only in cycles with an access and always in shift mode, and which
-is the SRAM's leaf driver. The layout holds each SRAM's clock pin at release
-1.1's offset from its lane's registers (within 4.2 ps at SS and FF), so that
-the read paths and the input hold keep their margins. A chip that uses real
+is the SRAM's leaf driver. The layout puts each SRAM's clock pin with the
+top's earliest registers, inside the ``core_clk`` skew over all levels, and
+the read paths and the input hold keep their margins (section Clocks). A chip that uses real
 memories must fill those cells, trim those gates again for the memories'
 clock pins, and sign the top off again with the memories' own views.
 
@@ -526,7 +533,7 @@ no arcs of those kinds. ``scan_en`` needs up to 2.1 ns before an ``rx_clkN``
 edge at SS (``rx_clk0``). A chip that times these ports in shift mode must
 free them in its own constraints, since the handed-off shift SDC still holds
 them. The views leave out the bounds that the constraints give with
-``-through`` or ``-to``, among them the 420 ps bound on the lanes' word
+``-through`` or ``-to``, among them the 440 ps bound on the lanes' word
 counts, so the chip keeps those in its own constraints.
 
 ``make check-views`` times each level routed, with its SPEF, in each mode and

@@ -535,9 +535,9 @@ The rx period is 402.83 MHz plus 100 ppm, rounded down. The clocks are
 asynchronous to each other, and every crossing is a Gray pointer, a toggle or
 a reset through a two-stage synchronizer, bounded in the constraints by a
 maximum delay with its hold check removed. The rx word count buses, whose
-flights must match within 0.1 ns, are bounded at 420 ps from the lane's clock
+flights must match within 0.1 ns, are bounded at 440 ps from the lane's clock
 pin rather than at the 800 ps that a Gray bus may take, since the lanes beside
-the band need about 350 ps and an outer lane's bus left at 800 ps took up to
+the band need about 340 ps and an outer lane's bus left at 800 ps took up to
 470 ps.
 
 ``core_clk`` is a fishbone. A trunk runs along the middle of the band, driven
