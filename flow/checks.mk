@@ -393,11 +393,11 @@ trace-compare-fails:
 	@mkdir -p $(CHECKS)
 	$(case_cycles); \
 	! $(TRACE_COMPARE) --reference 476427b --work $(CHECKS)/trace_case --new-commit 476427b $$until \
-	    --alter config:2:3000 --drop twins > $(CHECKS)/trace_case.out
+	    --alter config:2:3000 --drop alignment > $(CHECKS)/trace_case.out
 	cat $(CHECKS)/trace_case.out
 	test "$$(grep -c '^PASS ' $(CHECKS)/trace_case.out)" = 10
 	test "$$(grep -c '^FAIL' $(CHECKS)/trace_case.out)" = 2
-	grep -q '^FAIL twins: trace lengths differ:' $(CHECKS)/trace_case.out
+	grep -q '^FAIL alignment: trace lengths differ:' $(CHECKS)/trace_case.out
 	words=$$(sed -n 's/^FAIL config: lane 2 cycle 3000: 1.1 \([0-9a-f]\{16\}\) new \([0-9a-f]\{16\}\)$$/\1 \2/p' \
 	    $(CHECKS)/trace_case.out); \
 	test -n "$$words" && test $$(( 0x$${words% *} ^ 0x$${words#* } )) -eq 1
