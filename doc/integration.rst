@@ -189,24 +189,24 @@ run.
    * - ``core_clk``
      - 1.000 ns, 10 ns
      - every lane, the SRAMs, the top's registers
-     - {CORE_SS}
-     - {CORE_FF}
+     - 378.9 to 473.4, 94.5
+     - 224.2 to 292.6, 68.3
      - setup 30, hold 10
    * - ``tx_clk``
      - 2.482 ns, 10 ns
      - every lane and the top's replica
-     - {TX_SS}
-     - {TX_FF}
+     - 233.5 to 247.7, 14.2
+     - 126.1 to 141.8, 15.7
      - setup 75, hold 10
    * - ``rx_clk0`` to ``rx_clk3``
      - 2.482 ns, 10 ns
      - lane N and its count synchronizer in the top
-     - {RX_SS}
-     - {RX_FF}
+     - 163.6 to 170.3, 6.7
+     - 85.4 to 92.3, 6.9
      - setup 75, hold 10
 
 The eight SRAM clock pins are among ``core_clk``'s sinks: they arrive at
-{SRAM_SS} ps at SS and {SRAM_FF} ps at FF, each {SRAM_OFF} ps ahead of the mean
+389.2 to 396.3 ps at SS and 229.8 to 237.5 ps at FF, each 39.2 to 67.7 ps ahead of the mean
 arrival at its lane's registers at SS, level with the top's earliest
 registers.
 
