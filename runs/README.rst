@@ -626,3 +626,26 @@ register groups); the lane's RTL is unchanged.
      - 0 router markers
      - 9.52 mW, 32,631 cells; floorplan check 57.95%
      - ``release_1_5.rst``
+   * - ``make signoff SIGNOFF_FLAGS=--release``, lane, clean clone
+     - ffbb539
+     - jam_lane
+     - SIGNOFF FAIL: mutants (25 of 30), 26 checks PASS
+     - +0.041
+     - 0
+     - +0.010
+     - 0
+     - 0 router markers
+     - 9.52 mW, 32,631 cells
+     - ``release.rst``
+   * - ``make signoff SIGNOFF_FLAGS=--release``, top, clean clone
+     - ffbb539
+     - zaratite_jam
+     - SIGNOFF FAIL: levels on the lane's verdict, 28 checks PASS; core_clk
+       skew over every sink 94.5 ps
+     - +0.014
+     - 0
+     - +0.011
+     - 0
+     - 0 router markers
+     - 69.88 mW
+     - ``release.rst``
