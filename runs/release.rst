@@ -1,6 +1,79 @@
 Releases
 ========
 
+Release 1.5 (not signed off)
+----------------------------
+
+Release 1.5's release run ran on a clean clone of commit 2db0efa, pulled to
+ffbb539 (documents only) before the run began, in an empty folder of its own,
+beside CI on a clean clone of 2db0efa on the same machine::
+
+    make signoff SIGNOFF_FLAGS=--release
+
+It took 76 minutes at four threads, and 27 of its 33 steps passed:
+
+.. code-block:: text
+
+   PASS  build-jam_lane             2 s  
+   PASS  build-zaratite_jam         1 s  
+   FAIL  signoff-jam_lane        1370 s  SIGNOFF FAIL
+   FAIL  signoff-zaratite_jam    1656 s  SIGNOFF FAIL
+   PASS  equiv-jam_lane             1 s  
+   PASS  eco-case                  30 s  
+   PASS  scan-shift                 2 s  94 PASS and 0 FAIL lines
+   FAIL  flat-timing               56 s  6 PASS and 2 FAIL lines
+   FAIL  clock-figures             38 s  132 PASS and 1 FAIL lines
+   FAIL  clock-figures-sram-fails    18 s  
+   PASS  check-views               59 s  12 PASS and 0 FAIL lines
+   PASS  check-views-fails          7 s  
+   PASS  check-outline              9 s  4 PASS and 0 FAIL lines
+   PASS  check-outline-fails        2 s  
+   PASS  check-spares              11 s  17 PASS and 0 FAIL lines
+   PASS  check-spares-fails       137 s  
+   PASS  pin-latency               27 s  12 PASS and 0 FAIL lines
+   PASS  reset-sim                  2 s  58 PASS and 0 FAIL lines
+   PASS  scan-shift-fails           1 s  
+   PASS  reset-sim-fails            2 s  
+   PASS  flat-timing-fails          0 s  
+   PASS  clock-figures-fails        2 s  
+   PASS  pin-latency-fails          0 s  
+   PASS  trace-compare             16 s  12 PASS and 0 FAIL lines
+   FAIL  trace-compare-fails       14 s  
+   PASS  gate-activity             64 s  1 PASS and 0 FAIL lines
+   PASS  gate-activity-fails       70 s  
+   PASS  mutant-cases              83 s  4 PASS and 0 FAIL lines
+   PASS  prove-changed            745 s  16 PASS and 0 FAIL lines
+   PASS  prove-changed-fails       26 s  
+   PASS  reset-readback            35 s  1 PASS and 0 FAIL lines
+   PASS  reset-readback-fails      31 s  
+   PASS  reset-readback-mutant     69 s  0 PASS and 18 FAIL lines
+
+   SIGNOFF FAIL jam_lane (not signed off): 26 passed; failed: mutants; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL zaratite_jam (not signed off): 28 passed; failed: levels; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The lane failed ``mutants`` alone: 25 of 30 against 26 (survivors 9, 11, 26,
+28 and 31, and control 97, 19 of 20), with its record check within the bars
+of the lane's record run. The top failed ``levels`` alone, with 28 checks passed and its record
+check within the bars of the earlier top record (setup +0.014 ns, hold
++0.011 ns, 69.88 mW). Flat timing failed hold at FF by 9 ps at one top
+endpoint in both modes (a read queue entry of the configuration decoder into
+``scan_out[74]``); the clock figures failed ``u_dup_buffer3``'s offset, 5.6
+ps against 5, and with it the SRAM failing case, which must fail one SRAM
+alone; the core_clk skew over every sink read 94.5 ps at SS. The failing
+case of trace compare failed because its dropped twins record now lies
+outside the compared span; commit 185b075 drops one of alignment, and the
+case passes on the build folder. Every other step passed: scan shift 94,
+clock figures 132 of 133, check-views 12, check-outline 4, check-spares 17,
+pin latency 12, reset simulation 58, trace compare 12, mutant cases 4,
+prove-changed 16. Both levels' final DEFs equal the build folder's (lane
+9b9678b0, top a9a172b2).
+
+An earlier attempt with ``--release --record`` stopped at once (the sign-off
+command writes a record only in a run of its own), and a run of commit
+f66ec76 was stopped when the floorplan check showed the mends over the lane's
+58% (``runs/release_1_5.rst``). CI on a clean clone of 2db0efa passed 9 of 9
+steps in 1,798 s at four cores beside this run.
+
 Release 1.4 (commit 5688857, not signed off)
 --------------------------------------------
 
