@@ -170,7 +170,7 @@ clock-figures: | $(EXPORTED_NETLISTS)
 	{ $(call layout_session,top,$(TOP_DATABASE),$(CHECKS)/figures/top.log); } || failed=1; \
 	test $$failed -eq 0
 
-# The SRAM case puts three buffers ahead of u_dup_buffer0's clock pin in a copy of the routed top's netlist,
+# The SRAM case puts a buffer ahead of u_dup_buffer0's clock pin in a copy of the routed top's netlist,
 # which must fail that SRAM's clock offset and nothing else.
 SRAM_LATE_CASE := tests/cases/sram_clock_late
 

@@ -4,13 +4,15 @@ import re
 import sys
 from pathlib import Path
 
-# A copy of the routed top's netlist with three buffers put in ahead of the
+# A copy of the routed top's netlist with one buffer put in ahead of the
 # clock pin of u_dup_buffer0's SRAM, so that its clock arrives late against
-# lane 0's registers and only that SRAM's offset moves. The new nets have no
-# parasitics, which leaves them ideal wires.
+# lane 0's registers and only that SRAM's offset moves. The SRAMs count in the
+# core_clk skew, so the buffer must leave the pin inside the registers' range:
+# three took it past the latest register. The new nets have no parasitics,
+# which leaves them ideal wires.
 SRAM = r"\u_dup_buffer0.u_ram "
 BUFFER = "BUFx2_ASAP7_75t_R"
-STAGES = 3
+STAGES = 1
 
 
 def main():
