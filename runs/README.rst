@@ -649,3 +649,39 @@ register groups); the lane's RTL is unchanged.
      - 0 router markers
      - 69.88 mW
      - ``release.rst``
+   * - top ECO stage with the scan output hold budgets and the new
+       ``u_dup_buffer3`` target, whole top sign-off, build folder
+     - 177771c
+     - zaratite_jam
+     - SIGNOFF OPEN: levels on the lane's verdict, 29 checks PASS; flat hold
+       +9 ps at FF (was -9), ``u_dup_buffer3`` 2.0 ps off (was 5.6)
+     - +0.014
+     - 0
+     - +0.011
+     - 0
+     - 0 router markers
+     - 69.88 mW; one hold buffer
+     - ``release_1_5.rst``
+   * - ``make signoff SIGNOFF_FLAGS=--release``, lane, clean clone
+     - eb2e93b
+     - jam_lane
+     - SIGNOFF FAIL: mutants (25 of 30), 26 checks PASS
+     - +0.041
+     - 0
+     - +0.010
+     - 0
+     - 0 router markers
+     - 9.52 mW, 32,631 cells
+     - ``release.rst``
+   * - ``make signoff SIGNOFF_FLAGS=--release``, top, clean clone
+     - eb2e93b
+     - zaratite_jam
+     - SIGNOFF FAIL: levels on the lane's verdict, 28 checks PASS; every own
+       step PASS (31 of 33 steps)
+     - +0.014
+     - 0
+     - +0.011
+     - 0
+     - 0 router markers
+     - 69.88 mW
+     - ``release.rst``

@@ -1,8 +1,107 @@
 Releases
 ========
 
-Release 1.5 (not signed off)
-----------------------------
+Release 1.5 at eb2e93b (not signed off)
+---------------------------------------
+
+The layout repair of release 1.5 (flat hold at the top's scan outputs and
+``u_dup_buffer3``'s clock offset, ``runs/release_1_5.rst``) ran on a clean
+clone of commit eb2e93b in an empty folder of its own, beside CI on another
+clean clone of eb2e93b::
+
+    make signoff SIGNOFF_FLAGS=--release
+
+It took 78 minutes at four threads, and 31 of its 33 steps passed:
+
+.. code-block:: text
+
+   PASS  build-jam_lane           271 s
+   PASS  build-zaratite_jam       419 s
+   FAIL  signoff-jam_lane        1183 s  SIGNOFF FAIL
+   FAIL  signoff-zaratite_jam    1516 s  SIGNOFF FAIL
+   PASS  equiv-jam_lane            11 s
+   PASS  eco-case                  28 s
+   PASS  scan-shift                 2 s  94 PASS and 0 FAIL lines
+   PASS  flat-timing               50 s  8 PASS and 0 FAIL lines
+   PASS  clock-figures             31 s  133 PASS and 0 FAIL lines
+   PASS  clock-figures-sram-fails    16 s
+   PASS  check-views               94 s  12 PASS and 0 FAIL lines
+   PASS  check-views-fails          5 s
+   PASS  check-outline              7 s  4 PASS and 0 FAIL lines
+   PASS  check-outline-fails        2 s
+   PASS  check-spares               9 s  17 PASS and 0 FAIL lines
+   PASS  check-spares-fails       105 s
+   PASS  pin-latency               24 s  12 PASS and 0 FAIL lines
+   PASS  reset-sim                  1 s  58 PASS and 0 FAIL lines
+   PASS  scan-shift-fails           1 s
+   PASS  reset-sim-fails            1 s
+   PASS  flat-timing-fails          1 s
+   PASS  clock-figures-fails        1 s
+   PASS  pin-latency-fails          0 s
+   PASS  trace-compare             47 s  12 PASS and 0 FAIL lines
+   PASS  trace-compare-fails       26 s
+   PASS  gate-activity             49 s  1 PASS and 0 FAIL lines
+   PASS  gate-activity-fails       51 s
+   PASS  mutant-cases              60 s  4 PASS and 0 FAIL lines
+   PASS  prove-changed            539 s  16 PASS and 0 FAIL lines
+   PASS  prove-changed-fails       19 s
+   PASS  reset-readback            27 s  1 PASS and 0 FAIL lines
+   PASS  reset-readback-fails      27 s
+   PASS  reset-readback-mutant     57 s  0 PASS and 18 FAIL lines
+
+   SIGNOFF FAIL jam_lane (not signed off): 26 passed; failed: mutants; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL zaratite_jam (not signed off): 28 passed; failed: levels; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The lane failed ``mutants`` alone (25 of 30 against 26, survivors 9, 11, 26,
+28 and 31) and the top ``levels`` alone. Every one of the project's own steps
+passed. Flat timing::
+
+   PASS flat timing func FF hold: WNS 9 ps, TNS 0 ps, 0 failing endpoints, 0 of them in the lanes
+   worst hold: 9 ps from u_config_decoder.g_parser[1].u_parser.u_read_queue.g_entry[5].stored[2]$_DFF_P_/QN to scan_out[74]
+   PASS flat timing shift FF hold: WNS 9 ps, TNS 0 ps, 0 failing endpoints, 0 of them in the lanes
+
+and func setup +36 ps, shift setup +68 ps at SS. The clock figures passed all
+133 lines: core_clk skew over every sink 94.5 ps at SS and 68.3 ps at FF, the
+SRAM pins at 389.2 to 401.9 ps at SS, ``u_dup_buffer3`` at -55.5 ps from its
+lane's mean against the set -57.5 ps (2.0 ps) and every SRAM within 2.6 ps at
+SS and 2.5 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release run of ffbb539
+     - release run of eb2e93b
+   * - lane setup / hold
+     - +0.041 / +0.010 ns
+     - +0.041 / +0.010 ns
+   * - top setup / hold
+     - +0.014 / +0.011 ns
+     - +0.014 / +0.011 ns
+   * - flat hold at FF, both modes
+     - -9 ps (``scan_out[74]``)
+     - +9 ps (``scan_out[74]``)
+   * - ``u_dup_buffer3`` offset at SS
+     - 5.6 ps off (FAIL)
+     - 2.0 ps off
+   * - power, IR drop (top)
+     - 69.88 mW, 1.35%
+     - 69.88 mW, 1.35%
+   * - pin latency, lane match
+     - 99.088, 1.649 ns
+     - 99.088, 1.649 ns
+   * - steps passed
+     - 27 of 33
+     - 31 of 33
+
+The lane's final DEF and GDS are those of ffbb539 (9b9678b0, 0ed1f235); the
+top's are new (DEF 23193dd8, GDS 12966916) and equal the build folder's, where
+the top's whole sign-off ran before the release run with the same outcome.
+CI on a clean clone of eb2e93b passed 9 of 9 steps in 1,515 s at four cores
+beside this run.
+
+Release 1.5 at ffbb539 (not signed off)
+---------------------------------------
 
 Release 1.5's release run ran on a clean clone of commit 2db0efa, pulled to
 ffbb539 (documents only) before the run began, in an empty folder of its own,

@@ -1,5 +1,5 @@
 Release 1.5: three lane faults, the SRAM clock pins in the skew, the lane from rtl/
-==================================================================================
+===================================================================================
 
 Release 1.5 mends three faults of the lane's RTL, counts the SRAMs' clock
 pins in the core_clk skew over all levels, and lays both levels out again from
@@ -199,9 +199,93 @@ that. Two faults showed on the way:
   lane pin: the lane's view gives the count 325.1 ps behind ``rx_clk``, and
   repair found no move on the two buffers and the gate ahead of the flop.
   The bound exists to keep the four counts within 100 ps of each other, and
-  the lanes beside the band take about 340 ps, so it is 430 ps now, leaving
-  them 90 ps.
+  the lanes beside the band take about 340 ps, so it went to 430 ps, and to
+  440 ps once lanes 0 and 3 missed 430 ps by 4.7 ps on the next layout.
 
 A slip in the trim's bounds (they were moved with the targets, to 18.3 and
 11.3 ps) let one top layout end with an SRAM 14.8 ps off its offset at SS;
 the bounds are 5 and 6 ps again.
+
+Flat hold at the top's scan outputs
+-----------------------------------
+
+The release run of ffbb539 failed flat timing on one endpoint, in both modes
+at FF, where the top's own sign-off passed hold (+0.011 ns worst, the port
++0.058 ns)::
+
+   FAIL flat timing func FF hold: WNS -9 ps, TNS -9 ps, 1 failing endpoints, 0 of them in the lanes
+   worst hold: -9 ps from u_config_decoder.g_parser[1].u_parser.u_read_queue.g_entry[5].stored[2]$_DFF_P_/QN to scan_out[74]
+
+The path is a top register at 189.5 ps, its scan output buffer and the port
+buffer, 265.5 ps at the port. The scan ports' budgets count from the mean
+clock arrival at the registers. In the top's own timing that mean is over
+the top's registers, and the reference register arrives at 242.0 to 247.1 ps
+at FF. Over both levels the lanes' registers, over four fifths of the sinks,
+arrive behind the top's, since the top's tree leads the lanes' mean by design
+(``lane_clock_mean``), and the flat reference (a lane 2 register) arrives at
+266.8 ps. The same path thus had 11.6 ps in the flow's final timing and
+-8.6 ps flat. Release 1.4's layout had +10 ps there only because its path
+was longer; nothing in the flow held the top's scan outputs to the flat
+reference.
+
+The top's ECO stage now sets each scan output's hold budget from the lanes'
+mean register arrival at FF before its repair: the lane's clock pin in the
+stage's timing plus the lane's own mean behind it (151.9, 88.7 and 69.1 ps
+for core_clk, rx_clk and tx_clk, ``make lane-clock`` on this lane at FF).
+That lies a few ps behind the flat mean, which the top's registers pull
+earlier, so the repair keeps that in hand. On this layout the budgets moved
+by 27.5 ps (core_clk), 9.2 ps (tx_clk) and 94.6 ps (rx_clk, which has no top
+register), and the repair put one buffer ahead of ``scan_out[74]``'s port
+buffer (commit 177771c).
+
+SRAM offset of u_dup_buffer3
+----------------------------
+
+In the same run the clock figures read ``u_dup_buffer3`` 5.6 ps early against
+its set offset at SS (-63.1 against -57.5 ps), over the 5 ps bound, while the
+trim had put it 0.6 ps from its target in the flow's extraction: on this
+SRAM's stages the flow's extraction and sign-off's differed by 6.2 ps, where
+the others' differed by 0.4 to 3.8 ps. Its trim target moved by the figures'
+distance at each corner (228.2 and 109.4 ps, from 222.0 and 109.8), and the
+trim chose a different stage and gate for it. The other seven targets stay.
+
+The failing case of the SRAM check (``clock-figures-sram-fails``) put three
+buffers ahead of ``u_dup_buffer0``'s clock pin, which took it 116.3 ps late,
+past the latest register. Since the SRAM pins count in the core_clk skew,
+that also failed the skew (131.6 ps), so the case failed two items where it
+must fail one, three in the release run with ``u_dup_buffer3``'s own miss. It now puts one buffer there, 67.9 ps off the offset, inside
+the registers' range (commit eb2e93b).
+
+Both changes, from the ECO stage on the routed top of ffbb539, on the build
+folder, with a whole sign-off of the top and the checks on its extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release run of ffbb539
+     - layout of eb2e93b
+   * - flat hold at FF, func and shift
+     - -8.6 ps (``scan_out[74]``)
+     - +8.7 ps (``scan_out[74]``)
+   * - flat setup at SS, func / shift
+     - +36 / +68 ps
+     - +36 / +68 ps
+   * - ``u_dup_buffer3`` from its offset, SS / FF
+     - 5.6 / 0.1 ps
+     - 2.0 / 2.5 ps
+   * - SRAM clock pins at SS
+     - 389.2 to 396.3 ps
+     - 389.2 to 401.9 ps
+   * - core_clk skew over every sink, SS / FF
+     - 94.5 / 68.3 ps
+     - 94.5 / 68.3 ps
+   * - top sign-off
+     - levels alone; setup +0.014, hold +0.011 ns, 69.88 mW
+     - levels alone (OPEN, lane not in release mode); setup +0.014, hold
+       +0.011 ns, 69.88 mW
+   * - ``clock-figures-sram-fails``
+     - FAIL (skew, ``u_dup_buffer0`` and ``u_dup_buffer3``)
+     - PASS (``u_dup_buffer0``'s offset alone)
+
+The release run of that commit is in ``runs/release.rst``.
