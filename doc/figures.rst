@@ -59,7 +59,7 @@ SRAM clock pins
 
 Each SRAM's clock pin against the mean ``core_clk`` arrival of its lane's
 registers, both late, and the offset that the clock figures hold it to (ps),
-in release 1.5's release run. Since release 1.2 each SRAM is clocked through
+in release 1.5's release run (commit eb2e93b). Since release 1.2 each SRAM is clocked through
 its own clock gate, and the layout trims each gate at SS and FF. Since release
 1.5 the SRAM pins count in the ``core_clk`` skew over all levels, and sit with
 the top's earliest registers; the clock figures hold each within 5 ps of its
@@ -71,16 +71,14 @@ SRAM                   SS (offset)       FF (offset)
 ``u_dup_buffer0``      -67.7 (-65.7)     -50.7 (-49.8)   
 ``u_dup_buffer1``      -43.4 (-41.3)     -33.1 (-33.3)   
 ``u_dup_buffer2``      -39.2 (-36.6)     -29.0 (-28.0)   
-``u_dup_buffer3``      -63.1 (-57.5)     -49.2 (-49.1)   
+``u_dup_buffer3``      -55.5 (-57.5)     -46.6 (-49.1)   
 ``u_template_store0``  -65.3 (-63.0)     -47.7 (-46.6)   
 ``u_template_store1``  -40.5 (-40.0)     -34.4 (-35.3)   
-``u_template_store2``  -41.6 (-39.1)     -30.4 (-29.4)   
+``u_template_store2``  -41.6 (-39.1)     -30.3 (-29.4)   
 ``u_template_store3``  -61.0 (-60.6)     -47.4 (-48.1)   
 =====================  ================  ================
 
-``u_dup_buffer3`` lies 5.6 ps from its offset at SS, over the 5 ps that the
-clock figures hold; every other SRAM is within 5 ps at SS and all within 6 ps
-at FF.
+Every SRAM lies within 2.6 ps of its offset at SS and 2.5 ps at FF.
 
 Latency
 -------

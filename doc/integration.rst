@@ -206,15 +206,17 @@ run.
      - setup 75, hold 10
 
 The eight SRAM clock pins are among ``core_clk``'s sinks: they arrive at
-389.2 to 396.3 ps at SS and 229.8 to 237.5 ps at FF, each 39.2 to 67.7 ps ahead of the mean
+389.2 to 401.9 ps at SS and 229.8 to 237.5 ps at FF, each 39.2 to 67.7 ps ahead of the mean
 arrival at its lane's registers at SS, level with the top's earliest
 registers.
 
 The mean arrival at the top's port registers, which the scan budgets count
 from, is 356.0 ps for ``core_clk`` and 259.4 ps for ``tx_clk`` at SS, and
 219.3 and 147.3 ps at FF (sign-off ``clocks`` of the top's record run, without
-derates). The word budgets are referred to the clock pins, and the insertion
-above lies inside them. The chip balances to the block's clock pins, not to
+derates). The lanes' registers arrive later, so the mean over both levels is
+about 25 ps later at FF, and the scan outputs also meet hold counted from it,
+as the flat timing counts them. The word budgets are referred to the clock
+pins, and the insertion above lies inside them. The chip balances to the block's clock pins, not to
 its registers.
 
 What the chip must balance:
