@@ -685,3 +685,16 @@ register groups); the lane's RTL is unchanged.
      - 0 router markers
      - 69.88 mW
      - ``release.rst``
+   * - ``signoff run --record``, top, the handed-off layout, build folder
+     - cbc833e
+     - zaratite_jam
+     - SIGNOFF OPEN: levels on the lane's verdict, 28 checks PASS; figures
+       written to ``signoff.csv`` (the top's record was of the 07bf763
+       layout)
+     - +0.014
+     - 0
+     - +0.011
+     - 0
+     - 0 router markers
+     - 69.88 mW, figures in ``signoff.csv``
+     - ``release.rst``

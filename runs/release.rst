@@ -100,6 +100,12 @@ the top's whole sign-off ran before the release run with the same outcome.
 CI on a clean clone of eb2e93b passed 9 of 9 steps in 1,515 s at four cores
 beside this run.
 
+After the run, ``make signoff-zaratite_jam SIGNOFF_FLAGS=--record`` on the
+build folder's top (the same DEF and GDS) wrote the top's figures into
+``runs/signoff.csv``, whose top record had been of the 07bf763 layout: setup
++0.013944 ns (was +0.019238), hold +0.011282 ns (+0.012694), 69.88 mW
+(69.83), cell area 7,495.9 um2 (7,427.6).
+
 Release 1.5 at ffbb539 (not signed off)
 ---------------------------------------
 

@@ -18,16 +18,16 @@ jam_lane,wire_length_um,229983
 zaratite_jam,bench_blocks_per_cycle,0.3907
 zaratite_jam,bench_lane_mismatch_ns,1.36
 zaratite_jam,bench_latency_ns,98.361
-zaratite_jam,cell_area_um2,7427.56
+zaratite_jam,cell_area_um2,7495.91
 zaratite_jam,core_area_um2,68687
 zaratite_jam,die_area_um2,68889
 zaratite_jam,excepted_endpoints,206
 zaratite_jam,exceptions,15
-zaratite_jam,hold_slack_ns,0.012694
-zaratite_jam,max_delays_ns,1.47
+zaratite_jam,hold_slack_ns,0.011282
+zaratite_jam,max_delays_ns,1.49
 zaratite_jam,period_ns,1
-zaratite_jam,power_mw,69.8287
-zaratite_jam,setup_slack_ns,0.019238
+zaratite_jam,power_mw,69.88
+zaratite_jam,setup_slack_ns,0.013944
 zaratite_jam,synth_cells,26976
 zaratite_jam,timed_endpoints,41817
-zaratite_jam,wire_length_um,507401
+zaratite_jam,wire_length_um,508358
