@@ -90,21 +90,21 @@ proc apply_derates {} {
   }
 }
 
-# Late arrival of a rising core_clk edge at a pin in one scene.
-proc scene_arrival {pin scene} {
+# Late arrival of a rising clock edge at a pin in one scene.
+proc scene_arrival {pin scene {clock core_clk}} {
   set vertex [lindex [[get_pins $pin] vertices] 0]
   set iterator [$vertex path_iterator rise max]
   set arrival ""
   while {[$iterator has_next]} {
     set path [$iterator next]
     set tag [$path tag]
-    if {[lindex $tag 1] eq $scene && [lindex $tag 3] eq "core_clk"} {
+    if {[lindex $tag 1] eq $scene && [lindex $tag 3] eq $clock} {
       set arrival [expr {[$path arrival] * 1e12}]
     }
   }
   $iterator finish
   if {$arrival eq ""} {
-    error "no core_clk arrival at $pin in scene $scene"
+    error "no $clock arrival at $pin in scene $scene"
   }
   return $arrival
 }

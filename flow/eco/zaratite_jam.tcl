@@ -47,24 +47,6 @@ trim_srams $sram_targets {ss_func 5.0 ff_func 6.0} \
 # that much in hand.
 set lane_register_mean_ff {core_clk 151.9 rx_clk 88.7 tx_clk 69.1}
 
-proc clock_arrival_in {pin clock scene} {
-  set vertex [lindex [[get_pins $pin] vertices] 0]
-  set iterator [$vertex path_iterator rise max]
-  set arrival ""
-  while {[$iterator has_next]} {
-    set path [$iterator next]
-    set tag [$path tag]
-    if {[lindex $tag 1] eq $scene && [lindex $tag 3] eq $clock} {
-      set arrival [expr {[$path arrival] * 1e12}]
-    }
-  }
-  $iterator finish
-  if {$arrival eq ""} {
-    error "no $clock arrival at $pin in scene $scene"
-  }
-  return $arrival
-}
-
 proc lane_clock_pins {clock} {
   if {[regexp {^rx_clk([0-3])$} $clock -> lane]} {
     return [list u_lane$lane/rx_clk]
@@ -87,12 +69,12 @@ foreach mode {func shift} {
     set outside [at_mean_arrival $clock]
     set reference 0.0
     if {[dict exists $outside -reference_pin]} {
-      set reference [clock_arrival_in [get_full_name [dict get $outside -reference_pin]] $clock $scene]
+      set reference [scene_arrival [get_full_name [dict get $outside -reference_pin]] $scene $clock]
     }
     set pins [lane_clock_pins $clock]
     set sum 0.0
     foreach pin $pins {
-      set sum [expr {$sum + [clock_arrival_in $pin $clock $scene]}]
+      set sum [expr {$sum + [scene_arrival $pin $scene $clock]}]
     }
     set kind [expr {[string match rx_clk* $clock] ? "rx_clk" : $clock}]
     set lanes [expr {$sum / [llength $pins] + [dict get $lane_register_mean_ff $kind]}]
