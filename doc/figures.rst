@@ -59,7 +59,7 @@ SRAM clock pins
 
 Each SRAM's clock pin against the mean ``core_clk`` arrival of its lane's
 registers, both late, and the offset that the clock figures hold it to (ps),
-in release 1.5's release run (commit eb2e93b). Since release 1.2 each SRAM is clocked through
+in release 1.5's release run (commit 8c78e6f). Since release 1.2 each SRAM is clocked through
 its own clock gate, and the layout trims each gate at SS and FF. Since release
 1.5 the SRAM pins count in the ``core_clk`` skew over all levels, and sit with
 the top's earliest registers; the clock figures hold each within 5 ps of its

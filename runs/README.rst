@@ -698,3 +698,27 @@ register groups); the lane's RTL is unchanged.
      - 0 router markers
      - 69.88 mW, figures in ``signoff.csv``
      - ``release.rst``
+   * - ``make signoff SIGNOFF_FLAGS=--release``, lane, clean clone
+     - 8c78e6f
+     - jam_lane
+     - SIGNOFF FAIL: mutants (25 of 30), 26 checks PASS; DEF and GDS equal
+       to eb2e93b's
+     - +0.041
+     - 0
+     - +0.010
+     - 0
+     - 0 router markers
+     - 9.52 mW, 32,631 cells
+     - ``release.rst``
+   * - ``make signoff SIGNOFF_FLAGS=--release``, top, clean clone
+     - 8c78e6f
+     - zaratite_jam
+     - SIGNOFF FAIL: levels on the lane's verdict, 28 checks PASS; every own
+       step PASS (31 of 33 steps); DEF and GDS equal to eb2e93b's
+     - +0.014
+     - 0
+     - +0.011
+     - 0
+     - 0 router markers
+     - 69.88 mW
+     - ``release.rst``

@@ -1,6 +1,59 @@
 Releases
 ========
 
+Release 1.5 at 8c78e6f (not signed off)
+---------------------------------------
+
+Commit 8c78e6f lets the flow's scene_arrival take a clock, in place of a
+copy of it in the top's ECO stage. That changes an input of every layout
+stage, so the release run was repeated on a clean clone of 8c78e6f, beside CI
+on another clean clone of it. Both levels' final DEF and GDS equal eb2e93b's
+(lane 9b9678b0 and 0ed1f235, top 23193dd8 and 12966916), and every figure
+below the step list in the eb2e93b section is the same in this run. It took
+78 minutes at four threads, and 31 of its 33 steps passed:
+
+.. code-block:: text
+
+   PASS  build-jam_lane           216 s
+   PASS  build-zaratite_jam       394 s
+   FAIL  signoff-jam_lane        1222 s  SIGNOFF FAIL
+   FAIL  signoff-zaratite_jam    1564 s  SIGNOFF FAIL
+   PASS  equiv-jam_lane             9 s
+   PASS  eco-case                  27 s
+   PASS  scan-shift                 2 s  94 PASS and 0 FAIL lines
+   PASS  flat-timing               47 s  8 PASS and 0 FAIL lines
+   PASS  clock-figures             31 s  133 PASS and 0 FAIL lines
+   PASS  clock-figures-sram-fails    15 s
+   PASS  check-views               89 s  12 PASS and 0 FAIL lines
+   PASS  check-views-fails          5 s
+   PASS  check-outline              7 s  4 PASS and 0 FAIL lines
+   PASS  check-outline-fails        1 s
+   PASS  check-spares               8 s  17 PASS and 0 FAIL lines
+   PASS  check-spares-fails        98 s
+   PASS  pin-latency               23 s  12 PASS and 0 FAIL lines
+   PASS  reset-sim                  1 s  58 PASS and 0 FAIL lines
+   PASS  scan-shift-fails           1 s
+   PASS  reset-sim-fails            1 s
+   PASS  flat-timing-fails          1 s
+   PASS  clock-figures-fails        1 s
+   PASS  pin-latency-fails          0 s
+   PASS  trace-compare             43 s  12 PASS and 0 FAIL lines
+   PASS  trace-compare-fails       25 s
+   PASS  gate-activity             53 s  1 PASS and 0 FAIL lines
+   PASS  gate-activity-fails       51 s
+   PASS  mutant-cases              58 s  4 PASS and 0 FAIL lines
+   PASS  prove-changed            558 s  16 PASS and 0 FAIL lines
+   PASS  prove-changed-fails       22 s
+   PASS  reset-readback            28 s  1 PASS and 0 FAIL lines
+   PASS  reset-readback-fails      26 s
+   PASS  reset-readback-mutant     55 s  0 PASS and 18 FAIL lines
+
+   SIGNOFF FAIL jam_lane (not signed off): 26 passed; failed: mutants; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL zaratite_jam (not signed off): 28 passed; failed: levels; not applicable: lock, frozen, antenna, rebuilt, faults
+
+CI on a clean clone of 8c78e6f passed 9 of 9 steps in 1,607 s at four cores
+beside this run.
+
 Release 1.5 at eb2e93b (not signed off)
 ---------------------------------------
 
